@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 36000                      # twice the 18,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.0                  # 1% of the 3% per rail; the top takes 2%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 2.5     # every SRAM taken as active, on top of its Liberty clock power
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
