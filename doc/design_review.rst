@@ -1,0 +1,150 @@
+Furud-OSB design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and
+the plan. Each finding below is a concrete case worked through the plan, with the fix that the specification now
+holds and the test or run that covers it. A second review of the fixed plan raised the cases S1 to S5. No
+requirement was eased.
+
+The bench runs named below are those of the top-level testbench (workload, cold_start, transposed, single_beat,
+core_reset, fab_reset, ahb, order3x3 and idle). The protocol models are the Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Reads start on the first filled rows of a pair and follow the fill into the same bank. The reads of the 2x2
+       order then take most of each macro's port cycles, the fill loses write slots it can never make up at equal
+       link and read rates, and the feed settles between 67 and 80%.
+     - A pair is read only once all its lines are scheduled into the SRAMs, and a bank is released at its last
+       SRAM read. The fill runs one pair ahead, and the hand-off has two cycles of slack.
+     - Protocol model of the sequencer pipeline. Workload (``FIGURE feed_pct`` of 100 over at least four swaps)
+       and cold_start.
+   * - R2
+     - high
+     - The platform's SRAM model ORs each write into the old word. A refilled bank reads the old pair ORed with the
+       new one, and a first write of zeros reads X.
+     - Our own macro model writes plainly and is the macro's model in every simulation.
+     - Workload, every beat checked against the reference model over at least four swaps, on RTL and on netlists
+       (sign-off's gate simulation).
+   * - R3
+     - high
+     - After a core reset or at power-on the L2 holds no credit and the buffer is empty, so the link never starts.
+       Without a pair marker a restart in mid-pair sends every later line to the wrong bank.
+     - After ``fill_ready`` rises the buffer returns its 8 credits one per cycle. ``fill_last`` ends each pair,
+       the L2 restarts at a pair boundary, and lines in flight at the reset are dropped.
+     - Protocol model of the link messages. core_reset (reset in mid-traffic and a fill in the first cycle after
+       it).
+   * - R4
+     - high
+     - The partition clock enables come from logic that is itself in reset, so slices and crossbar see no edge
+       during reset and keep power-up or scan values in ``ce_in``, ``arr_valid`` and the read bank.
+     - Every clock-gate enable is forced on while its domain is in reset, and the reset pulse is at least 16
+       cycles long.
+     - Own four-state reset simulation of the netlist (no control output unknown after reset). Sign-off's gate
+       simulation from random starts.
+   * - R5
+     - high
+     - Partition registers see the clock 310 to 430 ps after the centre tap and the top's registers 100 to 150 ps
+       after it. Matching only the top's boundary registers leaves a step of 200 to 300 ps among the top's port
+       registers, or else thousands of hold buffers.
+     - The top's registers hang below a common trunk delay, so both levels see one latency. Target 30 ps between
+       top and partitions, requirement 100 ps across partitions.
+     - Own skew script on the routed hierarchy. Own flat timing with extracted parasitics at SS and FF. Sign-off's
+       clock checks at each level.
+   * - R6
+     - medium
+     - The SRAM Liberty already charges about 3 mW to each macro clocked at full rate, and the 2.5 mW allowance
+       adds to it. A top fed at realistic points can drop 1.3 to 2.7%, so a 1% share for the top is too small.
+     - The 3% are split as 1% per partition and 2% at the top. SRAM clocks are gated by their chip enable. The
+       2.5 mW per SRAM stays, with every SRAM taken as active.
+     - Sign-off's IR-drop check at every level, and the sum of partition and top drops stated with the results.
+   * - R7
+     - medium
+     - Partition clock enables tied to issue activity stop edges 5 to 8 after the last beat, so the last beats
+       never reach the array. An ``arr_valid`` inside a gated group stays at 1, and the array takes the last pair
+       twice.
+     - Each enable comes from a valid shift register that spans the partition's stages plus one edge. Stage
+       valids and ``arr_valid`` sit outside the register-group gates.
+     - single_beat (an isolated beat and stall bubbles, ``arr_valid`` checked every cycle). Sign-off's mutants on
+       the enables.
+   * - R8
+     - medium
+     - A fabric reset between the core's acknowledge and its arrival in the fabric leaves a stale acknowledge, so
+       the next AHB write gets OKAY and is lost. During a core reset a write either stalls the bus for the whole
+       reset or is taken by logic in reset.
+     - Each domain's reset is synchronized into the other and clears its half of every handshake. Core-side
+       accesses during a core reset end with ERROR. The specification states what each reset alone does.
+     - fab_reset and core_reset, each alone in mid-traffic with an AHB access in the first cycle after the reset
+       ends. ahb.
+   * - R9
+     - medium
+     - One valid bit per row cannot follow transposed lines, which write one quarter of four rows each. A row can
+       be marked valid while three of its quarters hold the old panel.
+     - Removed with R1. Reads wait for the whole pair, and no row tracking is kept.
+     - transposed (transposed groups with quarters out of order, interleaved with the other operand).
+   * - R10
+     - medium
+     - M6 and M8 both run horizontally, so the top's M8 straps meet a partition's M6 straps only where they lie
+       exactly over them. A partition off that grid has an unconnected supply.
+     - The top joins M8 to the partitions' M6 straps through M7 straps over every partition. Their M7 track cost
+       is to be measured.
+     - Sign-off's grid check at the top. The unconnected-supply check of the CI placement run.
+   * - R11
+     - medium
+     - Every top port needs a buffer, but with the crossbar flush against the north edge the top has no rows for
+       2,049 port buffers.
+     - A band of top rows, about 5 um, between the crossbar and the north edge holds the port buffers in pin
+       order.
+     - Sign-off's electrical checks. The CI floorplan check of pin sides and keep-outs.
+   * - R12
+     - medium
+     - A count of the planned contents gives about 11,000 cells a slice and 14,000 for the crossbar, 20 to 40%
+       under the estimates. One reuse entry moves the total by about 2,800 cells, so ``REUSE_DEPTH`` cannot bring
+       it to 106,000.
+     - ``REUSE_DEPTH`` is set nearest 106,000 within 4 to 6, the sizes are corrected to the synthesized count,
+       and no logic is added to reach a size.
+     - The first synthesis's cell counts, recorded in runs/ against the estimates and entered in the
+       specification's size table.
+   * - S1
+     - high
+     - The row-by-row release kept as a fallback would let a transposed line, which writes four rows at once,
+       overwrite a row of the old pair that has not been read yet.
+     - Row-by-row release is not used. A line is written only into a released bank, and banks are released and
+       read as whole pairs.
+     - Protocol model of the sequencer pipeline. transposed and workload.
+   * - S2
+     - medium
+     - The top's limits list no partition power, so the top's IR-drop check runs without the partitions' load and
+       its figure is too low.
+     - The specification lists the power of each partition that must be added at the top. Until it is, the
+       top-level drop figure is incomplete and is not taken as met.
+     - Sign-off's IR-drop check at the top, with the partitions' power added.
+   * - S3
+     - high
+     - After a core reset the buffer cannot tell which pair the L2 restarts with, and prefetched pairs would meet
+       commands meant for other pairs.
+     - Every prefetched pair is discarded at a core reset. The L2 restarts with the first line of the pair named
+       by the first command accepted after the reset.
+     - core_reset. Protocol model of the link messages.
+   * - S4
+     - medium
+     - After a reset of one domain the core's copy of ``CTRL`` and the fabric's register can disagree.
+     - After a core-only reset ``osb_regs`` sends the whole ``CTRL`` again, and ``cmd_ready`` stays low until it
+       arrives. A fabric-only reset returns ``CTRL`` to its reset value and sends that to the core after the reset
+       ends.
+     - core_reset, fab_reset and ahb.
+   * - S5
+     - medium
+     - If lines waiting for a bank held the slice clocks on, the idle state with a full buffer would keep every
+       slice clocked and could break the 15% idle limit.
+     - Slice clocks are enabled for arriving lines and issued pops only. The idle ratio is measured with both
+       banks and the fill buffers full.
+     - idle. Own idle-ratio script on two windows of the workload.

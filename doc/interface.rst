@@ -1,0 +1,342 @@
+Furud-OSB interface
+===================
+
+The block has four functional ports and a scan port. The array port delivers one operand pair per cycle, the fill
+link brings panel lines from the L2 under credit flow control, the command port takes read commands from the issue
+logic, and an AHB-Lite slave on the fabric clock holds the configuration, status and counters. Every core-domain
+signal is sampled or launched at the rising edge of ``core_clk``, and every AHB signal at the rising edge of
+``fab_clk``.
+
+The design behind these ports (data layout, pipeline, tile orders, banks and latency) is described in
+*Furud-OSB specification*.
+
+
+Top ports
+---------
+
+====================  ===  =====  =====  ==============================================================================
+port                  dir  width  clock  meaning
+====================  ===  =====  =====  ==============================================================================
+core_clk              in   1             core clock
+core_rst_n            in   1             core reset, active low, asserted asynchronously
+fab_clk               in   1             fabric clock
+fab_rst_n             in   1             fabric reset, active low, asserted asynchronously
+scan_en               in   1             scan shift enable, also the test enable of every clock gate
+scan_in               in   20            chain inputs
+scan_out              out  20            chain outputs (tied low in the RTL, stitched after placement)
+cmd_valid             in   1      core   a command is offered
+cmd_order             in   1      core   0 for the 2x2 tile order, 1 for the 3x3 order (2x2 unless REUSE_DEPTH = 6)
+cmd_ready             out  1      core   the command is accepted at an edge with cmd_valid and cmd_ready high
+fill_valid            in   1      core   a line is on the link in this cycle
+fill_data             in   512    core   the line, quarter or chunk q is bits [128q+127:128q]
+fill_operand          in   1      core   0 for A, 1 for B
+fill_layout           in   1      core   0 for row-wise, 1 for transposed
+fill_row              in   8      core   row r of a row-wise line. For a transposed line [7:2] is m (rows 4m to 4m+3) and [1:0] are ignored
+fill_quarter          in   2      core   quarter q carried by a transposed line, ignored for row-wise lines
+fill_last             in   1      core   last line of a panel pair
+fill_credit           out  1      core   one credit is returned in this cycle
+fill_ready            out  1      core   low while the core domain is in reset
+arr_q0_a..arr_q3_a    out  256    core   A half i for quadrant q = 2i + j (q0 and q1 take half 0, q2 and q3 half 1)
+arr_q0_b..arr_q3_b    out  256    core   B half j (q0 and q2 take half 0, q1 and q3 half 1)
+arr_valid             out  1      core   the operand pair on arr_q* is valid in this cycle
+ahb_hsel              in   1      fab    slave select
+ahb_haddr             in   12     fab    byte address
+ahb_htrans            in   2      fab    transfer type
+ahb_hwrite            in   1      fab    1 for a write
+ahb_hsize             in   3      fab    transfer size, only 3'b010 (word) is served
+ahb_hwdata            in   32     fab    write data
+ahb_hready            in   1      fab    the previous transfer on the bus has completed
+ahb_hrdata            out  32     fab    read data
+ahb_hreadyout         out  1      fab    low to insert a wait state
+ahb_hresp             out  1      fab    0 for OKAY, 1 for ERROR
+====================  ===  =====  =====  ==============================================================================
+
+Half i of a 512-bit vector is bits [256i+255:256i]. The scan chains map onto the ports as follows.
+
+=============  ========  ========================
+scan_in bits   level     port of the partition
+=============  ========  ========================
+[2:0]          u_slice0  scan_in[2:0]
+[5:3]          u_slice1  scan_in[2:0]
+[8:6]          u_slice2  scan_in[2:0]
+[11:9]         u_slice3  scan_in[2:0]
+[15:12]        u_xbar    scan_in[3:0]
+[19:16]        top       chains of the top's flops
+=============  ========  ========================
+
+``scan_out`` follows the same numbering. ``scan_en`` must be low in functional operation.
+
+
+Array port
+----------
+
+``arr_valid`` is high for every cycle that carries a beat, and the beats of a command appear in the tile order of
+the specification, one per cycle unless the sequencer stalls. A beat with A row a and B row b presents
+
+- ``arr_q0_a`` = ``arr_q1_a`` = A[a] bits [255:0] and ``arr_q2_a`` = ``arr_q3_a`` = A[a] bits [511:256],
+- ``arr_q0_b`` = ``arr_q2_b`` = B[b] bits [255:0] and ``arr_q1_b`` = ``arr_q3_b`` = B[b] bits [511:256].
+
+Row r of an operand is the 512-bit vector whose quarter q (bits [128q+127:128q]) was filled either as quarter q of
+a row-wise line with ``fill_row`` = r, or as chunk r mod 4 of a transposed line with ``fill_row[7:2]`` = r div 4
+and ``fill_quarter`` = q, in the pair that the command reads. The operand outputs are not defined in a cycle with
+``arr_valid`` low. The timing from command to first beat is given in the specification, section Read pipeline.
+
+
+Command port
+------------
+
+A command is accepted at a ``core_clk`` edge at which ``cmd_valid`` and ``cmd_ready`` are both high, and
+``cmd_order`` is sampled at that edge. The port places no other rule on ``cmd_valid`` or ``cmd_order``. Every
+accepted command reads one whole panel pair, and commands read the pairs in the order in which the link filled
+them, starting with the first pair filled after the last core reset. The buffer carries no pair identifier.
+
+The command queue holds two commands. A command occupies the queue from the edge that accepts it to the
+edge at which the sequencer issues its last beat, so the queue holds the running command and one waiting command.
+``cmd_ready`` is high when all of these hold.
+
+- The queue holds fewer than two commands.
+- The core domain is out of reset.
+- The CTRL register has arrived in the core since the last core reset.
+- ``CTRL.ENABLE`` is 1 in the core.
+
+A command starts once its pair is full in the read bank and the previous command has issued its last beat. It
+then issues 512 beats (2x2) or 765 beats (3x3), one per cycle. A 3x3 command with ``REUSE_DEPTH`` below 6 runs as
+2x2.
+
+
+Fill link
+---------
+
+The L2 keeps a credit count. It adds one for every cycle in which ``fill_credit`` is high, and subtracts one for
+every line that it sends. It sends a line (``fill_valid`` high for one cycle, with ``fill_data`` and the header
+fields valid in that cycle) only while the count is above zero.
+
+``fill_ready`` is low while the core domain is in reset. While it is low the L2 sets its count to zero and sends
+nothing, and ``fill_valid`` is ignored. After ``fill_ready`` rises the buffer returns ``FILL_DEPTH`` (8)
+credits in consecutive cycles, the first in the cycle after ``fill_ready`` rises or later. After that it returns
+one credit for each buffered line that is scheduled into the SRAMs, in the cycle after the scheduling edge or, if
+another credit takes that cycle, in a later one. A line that cannot be written yet, because no bank is free, keeps
+its credit until it is. The L2's credit count therefore never exceeds 8.
+
+The lines of a panel pair are 512 lines, 256 of each operand, row-wise and transposed in any mix and in any order,
+such that every quarter of every row of both operands is sent exactly once. ``fill_last`` is high on the pair's
+last line and low on all others. The next line starts the next pair. Pairs are sent in the order in which the
+commands will read them.
+
+After a core reset every pair that was sent before it is discarded, complete or not, and lines in flight are
+dropped. The L2 restarts with the first line of the pair named by the first command accepted after the reset. The
+L2 and the issue logic agree on that pair between themselves.
+
+The register ``LINES`` counts every line sampled with ``fill_valid`` and ``fill_ready`` both high.
+
+
+Registers
+---------
+
+The registers are 32 bits wide and are reached by word accesses only. Bits not listed read as 0 and ignore writes.
+``ID`` and ``CTRL`` are held in the fabric domain. ``STATUS`` and the counters are held in the core domain
+(core-side registers) and read through a handshake.
+
+======  =======  ======  ==========  ===================  ==============================================
+addr    name     access  held in     reset value          fields
+======  =======  ======  ==========  ===================  ==============================================
+0x000   ID       RO      fabric      0x0100_0408          [31:16] ID_VERSION 0x0100, [15:8] REUSE_DEPTH,
+                                     (REUSE_DEPTH 4)      [7:0] FILL_DEPTH
+0x004   CTRL     RW      fabric,     0x0000_0001          [0] ENABLE, commands are accepted while 1,
+                         copied to                        [1] CLOCK_FORCE, every top clock gate is
+                         the core                         enabled while 1
+0x008   STATUS   RO      core        0x0000_0000          [0] bank 0 full, [1] bank 1 full, [2] read
+                                                          bank, [3] fill bank, [7:4] fill buffer
+                                                          occupancy (lines not yet written, 0 to 8),
+                                                          [9:8] command queue occupancy (0 to 2),
+                                                          [10] read pipeline busy (a command running
+                                                          or a beat in stages 0 to 7)
+0x00C   BEATS    RO      core        0                    beats issued since the last core reset
+0x010   LINES    RO      core        0                    lines accepted from the link since the last
+                                                          core reset
+0x014   STALLS   RO      core        0                    edges at which the command queue holds a
+                                                          command and no beat is issued
+======  =======  ======  ==========  ===================  ==============================================
+
+The counters wrap modulo 2^32. The core reset sets ``STATUS`` and the counters to their reset values, and the
+fabric reset does not touch them. The fabric reset sets ``CTRL`` to 0x0000_0001, and the core reset leaves the
+fabric's ``CTRL`` as it is. A command accepted into an idle block whose bank is full is issued at the next edge
+and adds nothing to ``STALLS``.
+
+``CTRL`` is written only from the AHB side. ``STATUS`` and the counters are written only by the core. No register
+has two writers, so an AHB write and a core update never meet on one register.
+
+
+AHB-Lite behaviour
+------------------
+
+A transfer is taken at a ``fab_clk`` edge at which ``ahb_hsel``, ``ahb_htrans[1]`` (NONSEQ or SEQ) and
+``ahb_hready`` are high. IDLE and BUSY transfers get a zero-wait OKAY and have no effect. Each transfer is served
+on its own, so bursts are served beat by beat.
+
+A transfer ends with a two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) and
+has no effect in these cases.
+
+- ``ahb_hsize`` is not 3'b010 (word).
+- ``ahb_haddr`` is not one of the six register addresses, which includes any address with bits [1:0] not zero.
+- The transfer writes a read-only register.
+- It accesses a core-side register while the core domain is in reset, as seen in the fabric domain.
+- It reads a core-side register and the core enters reset before the value has returned.
+
+Otherwise the transfer ends with OKAY.
+
+- A read of ``ID`` or ``CTRL`` has no wait state. ``CTRL`` reads return the fabric's value, which is the last
+  value written, also while a transfer of that value to the core is still in flight.
+- A write of ``CTRL`` has no wait state. The fabric register takes the new value, and a transfer to the core
+  starts, with the data held until the core acknowledges them. A write during a transfer in flight is also taken
+  at once, and its value is sent when that transfer completes. The core therefore always ends with the last value
+  written, and a value written in between may never reach it.
+- A read of a core-side register holds ``ahb_hreadyout`` low while a request crosses to the core and the value
+  crosses back, each through a two-flop synchronizer. The value is the one that the core held when the request
+  arrived. The number of wait states depends on the phase of the two clocks, and the testbench must not assume a
+  fixed count.
+
+``ahb_hrdata`` is defined only in the cycle that completes a read with OKAY.
+
+While ``fab_rst_n`` is low, or before its synchronizer has released, the slave holds ``ahb_hreadyout`` high and
+``ahb_hresp`` at OKAY and accepts no transfer. A write offered then has no effect, and read data are not defined.
+
+
+Conflicts and resets
+--------------------
+
+This section gives the outcome wherever two requests can meet on one address or resource, or states that the
+order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - a fill write and a read on one SRAM macro
+     - Cannot happen. A pop is issued only into a released bank, and a read only from a full bank, with the same
+       delay to the macro. The slice would give the read priority and the popped line's write would be lost. The
+       testbench asserts that the case never occurs.
+   * - an AHB write and a core update of one register
+     - Cannot happen, because each register has one writer (see Registers).
+   * - an AHB read of ``CTRL`` during a ``CTRL`` transfer to the core
+     - Returns the fabric's value, the last value written.
+   * - a command while no bank is full
+     - The command waits in the queue, and ``cmd_ready`` stays high while the queue has room. Each edge without
+       a beat counts in ``STALLS``. The command starts at the edge after its pair's last line is popped.
+   * - ``fill_valid`` without a credit
+     - A protocol error of the L2. The line may be lost or may overwrite a waiting line, and the data of its pair
+       are then not defined. The block does not detect it.
+   * - ``fill_last`` early or late
+     - A protocol error of the L2. The pair boundary follows ``fill_last`` and nothing else. If it comes early,
+       the bank is marked full with the rows not yet sent holding older data. If it comes late, the extra lines
+       overwrite rows of the same pair. The alternation of banks is kept either way.
+   * - lines of one pair, and the layouts and operands within it
+     - The order is free, as long as each quarter of each row is sent exactly once.
+   * - commands of the two tile orders
+     - May follow each other in any order. Each one reads the next full pair.
+   * - ``CTRL.ENABLE`` cleared with commands queued
+     - ``cmd_ready`` falls once the new value has reached the core. Commands already accepted still run.
+   * - AHB traffic against core traffic
+     - The order is free. No AHB access waits for the core's commands, lines or beats, and none of these waits
+       for the AHB side.
+
+A reset of one domain stops every port whose logic is in that reset, and the other domain keeps working.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - core reset, command port
+     - ``cmd_ready`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls at the latest. Every command accepted
+       before the reset is discarded, whether it had started or not. After the reset ``cmd_ready`` stays low until
+       the ``CTRL`` register sent by ``osb_regs`` has arrived, so a command offered in the first cycle after the
+       reset waits.
+   * - core reset, fill link
+     - ``fill_ready`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls at the latest. Lines on the port are
+       ignored, lines in the input and rotation registers and in the fill buffer are dropped, and both banks are
+       emptied. After ``fill_ready`` rises the 8 credits follow. A line sent before the first credit is a protocol
+       error.
+   * - core reset, array port
+     - ``arr_valid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls at the latest, and stays low until the
+       first beat of a command accepted after the reset.
+   * - core reset, AHB
+     - Accesses to ``STATUS`` and the counters end with ERROR while the fabric domain sees the core in reset, and
+       a read of them still waiting when the core enters reset also ends with ERROR. ``ID`` and ``CTRL`` work as
+       usual, and a ``CTRL`` write is kept in the fabric. Once the end of the core reset has crossed into the
+       fabric domain (at most 3 ``fab_clk`` edges after the core synchronizer releases), core-side accesses are
+       served again. An access in that window may still end with ERROR.
+   * - core reset, ``CTRL`` transfer in flight
+     - The core's half of the handshake is cleared. After the reset ``osb_regs`` sends the whole ``CTRL``
+       register again.
+   * - fabric reset, AHB
+     - A transfer in progress is abandoned, and the slave accepts none until its reset ends. ``CTRL`` returns to
+       0x0000_0001. The first transfer after the reset is served as usual.
+   * - fabric reset, ``CTRL`` transfer or core-side read in flight
+     - Both halves of the handshake are cleared. The core keeps running with its last ``CTRL`` value until the
+       reset value, sent after the fabric reset ends, has arrived.
+   * - fabric reset, core ports
+     - No effect. Commands, lines and beats go on, and ``STATUS`` and the counters keep counting.
+
+A reset pin must be held low for at least 16 cycles of its own clock (see the specification, section Resets).
+
+
+Slice ports
+-----------
+
+Every ``osb_slice`` input is captured by a register at the slice input, and every output comes from a register.
+
+=============================  ===  =====  ====================================================================
+port                           dir  width  meaning
+=============================  ===  =====  ====================================================================
+core_clk                       in   1      gated partition clock from the top
+core_rst_n                     in   1      synchronized core reset from the top, used synchronously
+scan_en                        in   1      scan shift enable
+scan_in, scan_out              in,  3      chains (scan_out tied low in the RTL)
+                               out
+rd_valid                       in   1      a beat is issued in this cycle
+rd_bank                        in   1      bank read, 0 for ping, 1 for pong
+rd_a_fetch, rd_b_fetch         in   1      read this operand from the SRAM in this beat, otherwise reuse
+rd_a_addr, rd_b_addr           in   8      row address, used with fetch
+rd_a_entry, rd_b_entry         in   3      reuse entry written (fetch) or read (reuse)
+fill_push                      in   1      a chunk enters the fill buffer tail at this edge
+fill_chunk                     in   128    the chunk
+fill_operand                   in   1      its operand
+fill_addr                      in   8      its row address in this slice
+fill_pop                       in   1      write the fill buffer head into the SRAM
+fill_bank                      in   1      bank of the popped line
+out_a, out_b                   out  128    output registers (edge 4 of the read pipeline)
+=============================  ===  =====  ====================================================================
+
+The fill buffer is a FIFO of ``FILL_DEPTH`` entries (chunk, operand, address) with its pointers kept in the slice.
+The four slices see the same pushes and pops, so their pointers are identical. A pushed chunk is written into the
+tail entry directly. A pop is captured at the slice input (edge 1) and writes the head entry into the macro of its
+operand in bank ``fill_bank`` at edge 2, where the head advances.
+
+
+Crossbar ports
+--------------
+
+Every ``osb_xbar`` input is captured by a register, and every output comes from a register.
+
+=============================  ===  =====  ====================================================================
+port                           dir  width  meaning
+=============================  ===  =====  ====================================================================
+core_clk                       in   1      gated partition clock from the top
+core_rst_n                     in   1      synchronized core reset from the top, used synchronously
+scan_en                        in   1      scan shift enable
+scan_in, scan_out              in,  4      chains (scan_out tied low in the RTL)
+                               out
+in_valid                       in   1      beat valid, aligned with the slice outputs
+in_rot_a, in_rot_b             in   2      A row[1:0] and B row[1:0] of that beat
+slice0_a..slice3_a             in   128    A outputs of the slices
+slice0_b..slice3_b             in   128    B outputs of the slices
+arr_q0_a..arr_q3_a             out  256    broadcast registers for A
+arr_q0_b..arr_q3_b             out  256    broadcast registers for B
+arr_valid                      out  1      the operand pair is valid
+=============================  ===  =====  ====================================================================
+
+``arr_valid`` falls at edge 8 after the last beat, and the crossbar's clock enable covers that edge.
