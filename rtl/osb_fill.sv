@@ -1,0 +1,184 @@
+// Fill link input, rotation into slice chunks, pop scheduling and credit return.
+module osb_fill
+  import osb_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic                                gate_force,     // CLOCK_FORCE or core reset
+  input  logic                                fill_valid,
+  input  logic [LINE_BITS-1:0]                fill_data,
+  input  logic                                fill_operand,
+  input  logic                                fill_layout,
+  input  logic [ADDR_BITS-1:0]                fill_row,
+  input  logic [1:0]                          fill_quarter,
+  input  logic                                fill_last,
+  output logic                                fill_credit,
+  output logic                                fill_ready,
+  input  logic [1:0]                          bank_full,
+  input  logic                                fill_bank,
+  output logic                                set_full,
+  output logic                                line_captured,  // push to the slices on the next edge
+  output logic                                pop_request,    // pop register set on the next edge
+  output logic                                push,
+  output logic                                push_operand,
+  output logic [SLICES-1:0][QUARTER_BITS-1:0] push_chunk,
+  output logic [SLICES-1:0][ADDR_BITS-1:0]    push_addr,
+  output logic                                pop,
+  output logic                                pop_bank,
+  output logic [3:0]                          occupancy,
+  output logic [31:0]                         line_count
+);
+
+  logic                       input_clk;
+  logic                       rotate_clk;
+
+  logic                       in_valid;
+  logic [LINE_BITS-1:0]       in_data;
+  logic                       in_operand;
+  logic                       in_layout;
+  logic [ADDR_BITS-1:0]       in_row;
+  logic                       in_last;
+  logic [1:0]                 in_shift;       // rotation of the line
+  logic [SLICES-1:0]          in_select;      // the same, one-hot
+  logic [1:0]                 shift;
+
+  logic                       push_last;
+  logic [FILL_DEPTH-1:0]      last_flags;
+  logic [FILL_PTR_BITS-1:0]   head;
+  logic [FILL_PTR_BITS-1:0]   tail;
+  logic                       head_last;
+  logic                       pop_next;
+
+  logic [3:0]                 unadvertised;
+  logic                       credit_next;
+
+  // INPUT REGISTERS
+  osb_clkgate u_input_clkgate (
+    .clk         (clk),
+    .enable      (fill_valid | gate_force),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready <= 1'b0;
+      in_valid <= 1'b0;
+    end else begin
+      fill_ready <= 1'b1;
+      in_valid <= fill_valid & fill_ready;
+    end
+  end
+
+  // Row-wise lines rotate by the row, transposed lines by the quarter
+  assign shift = (fill_layout == LAYOUT_TRANSPOSED) ? fill_quarter : fill_row[1:0];
+
+  // The rotation is decoded ahead of the input register because its selects fan out to every data bit
+  always_ff @(posedge input_clk) begin
+    in_data <= fill_data;
+    in_operand <= fill_operand;
+    in_layout <= fill_layout;
+    in_row <= fill_row;
+    in_last <= fill_last;
+    in_shift <= shift;
+    in_select <= SLICES'(1) << shift;
+  end
+
+  assign line_captured = in_valid;
+
+  // ROTATION
+  osb_clkgate u_rotate_clkgate (
+    .clk         (clk),
+    .enable      (in_valid | gate_force),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
+  // Slice s takes chunk (s - shift) mod 4
+  for (genvar s = 0; s < SLICES; s++) begin : g_rotate
+    logic [1:0]              chunk_index;
+    logic [QUARTER_BITS-1:0] chunk;
+
+    assign chunk_index = 2'(s) - in_shift;
+
+    always_comb begin
+      chunk = '0;
+      for (int i = 0; i < SLICES; i++) begin
+        chunk = chunk | ({QUARTER_BITS{in_select[(s - i) & 3]}} & in_data[i * QUARTER_BITS +: QUARTER_BITS]);
+      end
+    end
+
+    always_ff @(posedge rotate_clk) begin
+      push_chunk[s] <= chunk;
+      push_addr[s] <= (in_layout == LAYOUT_TRANSPOSED) ? {in_row[ADDR_BITS-1:2], chunk_index} : in_row;
+    end
+  end
+
+  always_ff @(posedge rotate_clk) begin
+    push_operand <= in_operand;
+    push_last <= in_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+    end else begin
+      push <= in_valid;
+    end
+  end
+
+  // POP SCHEDULING
+  // A line may be popped in the edge after its push, so an empty buffer bypasses the pushed flag
+  assign head_last = (occupancy == 4'd0) ? push_last : last_flags[head];
+  assign pop_next = ((occupancy != 4'd0) | push) & ~bank_full[fill_bank];
+  assign set_full = pop_next & head_last;
+  assign pop_request = pop_next;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      last_flags[tail] <= push_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      occupancy <= 4'd0;
+      pop <= 1'b0;
+    end else begin
+      head <= head + FILL_PTR_BITS'(pop_next);
+      tail <= tail + FILL_PTR_BITS'(push);
+      occupancy <= occupancy + {3'd0, push} - {3'd0, pop_next};
+      pop <= pop_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_bank <= fill_bank;
+  end
+
+  // CREDITS
+  // Free entries not yet advertised go out one a cycle, so reset credits and pop credits never collide
+  assign credit_next = fill_ready & ((unadvertised != 4'd0) | pop_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unadvertised <= 4'(FILL_DEPTH);
+      fill_credit <= 1'b0;
+    end else begin
+      unadvertised <= unadvertised + {3'd0, pop_next} - {3'd0, credit_next};
+      fill_credit <= credit_next;
+    end
+  end
+
+  // LINE COUNTER
+  osb_counter u_line_counter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .count (in_valid),
+    .value (line_count)
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+// Full flags and fill and read pointers of the ping and pong banks.
+module osb_swap (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       set_full,       // last line of a pair popped into the fill bank
+  input  logic       release_read,   // last SRAM read of a command issued
+  output logic [1:0] full,
+  output logic       fill_bank,
+  output logic       read_bank
+);
+
+  logic [1:0] set_bank;
+  logic [1:0] clear_bank;
+
+  assign set_bank = {set_full & fill_bank, set_full & ~fill_bank};
+  assign clear_bank = {release_read & read_bank, release_read & ~read_bank};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= 2'b00;
+      fill_bank <= 1'b0;
+      read_bank <= 1'b0;
+    end else begin
+      full <= (full & ~clear_bank) | set_bank;
+      fill_bank <= fill_bank ^ set_full;
+      read_bank <= read_bank ^ release_read;
+    end
+  end
+
+endmodule
