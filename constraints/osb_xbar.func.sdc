@@ -1,0 +1,7 @@
+# CORE CLOCK
+create_clock -name core_clk -period 889 [get_ports core_clk]
+
+# CLOCK TREE
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,254 @@
+Port budgets
+============
+
+Every core-clock path that crosses a partition edge runs from a register to a register: the top's
+sequencer, fill rotation and reset registers feed the slice and crossbar input registers, the slice
+output registers feed the crossbar input registers, and the crossbar broadcast registers drive the
+array ports through the top's port buffers. Each such path gets the full 889 ps period less the
+27 ps setup uncertainty, and we split it between the levels that it passes. A partition's input
+delay is everything that happens before its pin, and its output delay everything after it, so the
+partition's own share is what remains of the period.
+
+The constraints hold one budget per port group. The slice is placed four times, twice as drawn (R0,
+west) and twice mirrored (MY, east), so each slice budget is taken from the worst of the four places.
+
+Assumptions
+-----------
+
+Floorplan
+~~~~~~~~~
+
+The trial outlines are 94 x 86 um for the slice and 88 x 49 um for the crossbar, which puts the top
+at about 300 x 200 um. The direct route from a lower slice's read-data pins to the crossbar's south
+edge is about 150 um, and from the fill registers to an upper slice about 190 um. We budget 250 um
+for every route across the top's centre, which leaves room for detours around the top's own logic.
+The routes we assume, each the longest of its kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - length
+   * - slice 0 or 1 read data to the crossbar west or east edge
+     - under 50 um (a 12 um channel and the offset along the edge)
+   * - slice 2 or 3 read data to the crossbar south edge, through the top's centre
+     - 250 um
+   * - sequencer or fill rotation registers to any slice's inner edge
+     - 250 um
+   * - top delay line (die centre) to the crossbar south edge
+     - 100 um
+   * - crossbar north edge to the array ports (port buffer band)
+     - 10 um
+   * - west-edge scan ports to the slices on the east side
+     - 350 um
+   * - partition pin to its own port register
+     - 150 um
+
+Wires and registers at SS
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed a chain of repeaters at the SS corner (LVT, 0.63 V, 100 C) with the platform's resistance
+and capacitance per micrometre, 20 ohm and 0.19 fF on M4, 19 ohm and 0.17 fF on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeater and spacing
+     - M4
+     - M5
+   * - BUFx6f every 100 um
+     - 587 ps/mm
+     - 545 ps/mm
+   * - BUFx12f every 125 um
+     - 540 ps/mm
+     - 499 ps/mm
+   * - BUFx4 every 100 um
+     - 829 ps/mm
+     - 777 ps/mm
+
+BUFx4 is much slower than BUFx6f for the same area class, so long routes should not be repeated with
+it. We budget 0.6 ps/um, or 0.63 ps/um with the 5% late derate, which gives 158 ps for 250 um.
+
+Every register becomes a scan flop (SDFHx1) after the floorplan. At SS it has 91 ps from clock to
+QN into 5 fF and a setup time of 21 ps, which we take as 95 ps and 25 ps with the derate. At FF its
+clock to QN is 46 ps, or 43 ps with the early derate.
+
+Clock latency
+~~~~~~~~~~~~~
+
+All core-clock registers of the three levels hang below one common insertion delay, and the design
+target is that they lie within 30 ps of each other at SS (design review R5). Port delays are set
+against the mean clock arrival of the level's own registers, so every boundary path keeps 30 ps for
+this spread. For hold, the sending register covers the spread: its 43 ps from clock to output at FF
+exceeds 30 ps, so a partition output is held to a minimum of -30 ps at no cost, and a partition input
+may assume that nothing arrives before the mean edge (a minimum of 0 ps).
+
+Partition budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - path
+     - outside the partition
+     - partition share
+     - delay (max / min)
+   * - slice
+     - ``rd_*``, ``fill_*``
+     - top register to slice input register
+     - clock to output 95, 250 um 158, fan-out to four slices 30, spread 30: 313
+     - 512
+     - input 350 / 0
+   * - slice
+     - ``core_rst_n``
+     - reset synchronizer to slice reset register
+     - clock to output 95, fan-out tree (estimate) 250, 250 um 158, spread 30: 533
+     - 312
+     - input 550 / 0
+   * - slice
+     - ``out_a``, ``out_b``
+     - slice output register to crossbar input register
+     - 250 um 158, spread 30, margin 12, crossbar share 382: 582
+     - 280
+     - output 582 / -30
+   * - crossbar
+     - ``slice0_*`` to ``slice3_*``
+     - slice output register to crossbar input register
+     - slice share 280, 250 um 158, spread 30, margin 12: 480
+     - 382
+     - input 480 / 0
+   * - crossbar
+     - ``in_valid``, ``in_rot_a``, ``in_rot_b``
+     - top delay line to crossbar input register
+     - clock to output 95, 100 um 63, spread 30: 188, held at 350 like the slice commands
+     - 512
+     - input 350 / 0
+   * - crossbar
+     - ``core_rst_n``
+     - reset synchronizer to crossbar reset register
+     - as for the slice
+     - 312
+     - input 550 / 0
+   * - crossbar
+     - ``arr_*``
+     - broadcast register to the array
+     - port buffer (BUFx4f into 10 fF) 37, 10 um 6, spread 30, margin 12, array 355: 440
+     - 422
+     - output 440 / -30
+   * - both
+     - ``scan_in``, ``scan_out``
+     - top scan port to the chain and back
+     - tester 300, 350 um 220, spread 30: 550
+     - 312
+     - input 550 / 0, output 550 / -30
+   * - both
+     - ``scan_en``
+     - top scan port to every scan flop and clock gate
+     - top 1,000 of 5,000
+     - 4,000
+     - maximum delay 4,000, no hold
+
+The top's share of each path is what its flat timing sees between the partition views. The 30 ps of
+fan-out allowed on the read command covers the four branches from the sequencer at the die centre.
+The fill rotation registers feed one slice each. The slice and the crossbar keep a large part of
+each period, because their port registers sit near their pins. It is the top's 250 um routes that
+need the repeater spacing above.
+
+The same budgets hold in mode shift, where the period is 10 ns. Minimum delays are what count there.
+
+Top budgets
+-----------
+
+The top's port budgets are set by the array, the L2 and the issue logic. They count from the mean
+arrival of the top's own registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay (max / min)
+   * - ``arr_*``
+     - core_clk
+     - output 355 / 0
+   * - ``fill_*`` inputs and ``fill_credit``, ``fill_ready``
+     - core_clk
+     - input 445 / 0, output 445 / 0
+   * - ``cmd_valid``, ``cmd_order``, ``cmd_ready``
+     - core_clk
+     - input 400 / 0, output 400 / 0
+   * - ``ahb_*``
+     - fab_clk
+     - input 750 / 0, output 750 / 0
+   * - ``scan_in``, ``scan_out`` (chains 0 to 18)
+     - core_clk
+     - input 300 / 0, output 300 / 0
+   * - ``scan_in[19]``, ``scan_out[19]`` (fabric registers)
+     - fab_clk
+     - input 300 / 0, output 300 / 0
+   * - ``scan_en``
+     - none
+     - maximum delay 5,000 to every scan flop and clock gate, no hold
+   * - ``core_rst_n``
+     - none
+     - maximum delay 889 to its synchronizer, no removal
+   * - ``fab_rst_n``
+     - none
+     - maximum delay 1,666 to its synchronizer, no removal
+
+Every input is driven by a BUFx2 and every output loads 10 fF. The scan ports are given 300 ps of a
+tester's time in both modes. In mode func they are timed at the core or fabric period only because
+``scan_en`` is left free there, and 300 ps is what the slices' 550 ps budget assumes.
+
+``scan_en`` reaches registers of both clocks and changes only between shift and capture, so it is a
+static input bounded by a maximum delay. The resets are asynchronous and reach only the clear pins of
+their two-flop synchronizers. The synchronizer retimes the release, so only the arrival is bounded.
+
+The crossings between core_clk and fab_clk are all inside the register block. Two-flop synchronizers
+take the requests, acknowledges and each domain's reset into the other domain, and the CTRL copy, the
+read select and the read data are held while they cross. Each is bounded to one period of the
+capturing clock, and none has a hold check.
+
+Pin order
+---------
+
+Slice pins all lie on the inner edge (east for R0, west for MY), listed from north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the inner edge
+     - pins
+   * - upper
+     - ``out_a[0]`` to ``out_a[127]``, then ``out_b[0]`` to ``out_b[127]``
+   * - middle
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - lower
+     - ``rd_*`` and ``fill_pop``, ``fill_bank``, then ``fill_push``, ``fill_operand``, ``fill_addr``,
+       ``fill_chunk[0]`` to ``fill_chunk[127]``
+
+The upper part faces the crossbar for all four places, and the lower part faces the sequencer and
+the fill registers.
+
+Crossbar pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+   * - north (west to east)
+     - quadrant 0 (``arr_q0_a[0..255]``, ``arr_q0_b[0..255]``), quadrant 1, ``arr_valid``,
+       quadrant 2, quadrant 3
+   * - west (north to south)
+     - ``slice0_a[0..127]``, ``slice0_b[0..127]``
+   * - east (north to south)
+     - ``slice1_a[0..127]``, ``slice1_b[0..127]``
+   * - south (west to east)
+     - ``slice2_a``, ``slice2_b``, then ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``in_valid``, ``in_rot_a``, ``in_rot_b``, then ``slice3_a``, ``slice3_b``
+
+``arr_valid`` sits between quadrants 1 and 2, because every quadrant of the array reads it. The top's
+north pins must follow the same order.
