@@ -129,9 +129,10 @@ module osb_fill
   end
 
   // POP SCHEDULING
-  // A line may be popped in the edge after its push, so an empty buffer bypasses the pushed flag
+  // A line may be popped in the edge after its push, so an empty buffer bypasses the pushed flag.
+  // Pops wait until every reset credit is out; a pop credit owed behind them would cut the link rate for a whole pair.
   assign head_last = (occupancy == 4'd0) ? push_last : last_flags[head];
-  assign pop_next = ((occupancy != 4'd0) | push) & ~bank_full[fill_bank];
+  assign pop_next = ((occupancy != 4'd0) | push) & ~bank_full[fill_bank] & (unadvertised == 4'd0);
   assign set_full = pop_next & head_last;
   assign pop_request = pop_next;
 
@@ -160,7 +161,7 @@ module osb_fill
   end
 
   // CREDITS
-  // Free entries not yet advertised go out one a cycle, so reset credits and pop credits never collide
+  // Reset credits go out one a cycle; after them each pop returns its own credit
   assign credit_next = fill_ready & ((unadvertised != 4'd0) | pop_next);
 
   always_ff @(posedge clk) begin
