@@ -1,0 +1,28 @@
+source flow/load.tcl
+read_db $results/5_place.odb
+
+if {$::env(FLOW_VIEW) eq "lef"} {
+  # LAYOUT VIEW
+  # Every layer in use is blocked over the block, and its supply pins are the M6 straps alone.
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef
+} else {
+  # TIMING VIEW
+  # write_timing_model counts an input's driving cell into each arc, so the view is made from
+  # a copy of the constraints without set_driving_cell.
+  set view_sdc $results/6_abstract_$corner.sdc
+  set copy [open $view_sdc w]
+  foreach sdc $::env(FLOW_SDC) {
+    set source [open $sdc]
+    foreach line [split [read $source] "\n"] {
+      if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $copy $line
+      }
+    }
+    close $source
+  }
+  close $copy
+  read_sdc $view_sdc
+  source $setrc_tcl
+  estimate_parasitics -placement
+  write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
+}

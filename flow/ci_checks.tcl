@@ -1,0 +1,112 @@
+source flow/load.tcl
+read_db $results/5_place.odb
+set block [ord::get_db_block]
+set failures {}
+
+# CONSTRAINTS THAT MATCH NOTHING
+# Every message while the constraints are read names an object that is missing or a command left empty.
+utl::redirectStringBegin
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+set messages [utl::redirectStringEnd]
+puts -nonewline $messages
+foreach line [split $messages "\n"] {
+  if {[regexp -nocase {^\[?(warning|error)} $line]} {
+    lappend failures "constraints: $line"
+  }
+}
+source $setrc_tcl
+estimate_parasitics -placement
+
+# UNCONSTRAINED ENDPOINTS
+utl::redirectStringBegin
+check_setup -verbose
+set messages [utl::redirectStringEnd]
+puts -nonewline $messages
+foreach line [split $messages "\n"] {
+  if {[regexp -nocase {^warning: (.*)} $line -> text]} {
+    lappend failures "check_setup: $text"
+  }
+}
+utl::redirectStringBegin
+report_checks -unconstrained -path_group unconstrained -format short -group_path_count 1000000
+set messages [utl::redirectStringEnd]
+set unconstrained [regexp -all {Path Group: unconstrained} $messages]
+if {$unconstrained > 0} {
+  lappend failures "report_checks: $unconstrained unconstrained paths"
+}
+
+# MACROS
+# Each macro is placed, inside the core, on the manufacturing grid and clear of every other macro.
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    lappend failures "macro $name is not placed"
+    continue
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set next [$other getBBox]
+    if {[$other getName] > $name
+        && min([$box xMax], [$next xMax]) > max([$box xMin], [$next xMin])
+        && min([$box yMax], [$next yMax]) > max([$box yMin], [$next yMin])} {
+      lappend failures "macro $name overlaps [$other getName]"
+    }
+  }
+}
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "check_placement: $message"
+}
+
+# SUPPLIES
+# Every supply pin sits on a supply net, and each supply net is one connected grid.
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_pins
+      if {$open_pins <= 10} {
+        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is open"
+      }
+    }
+  }
+}
+if {$open_pins > 10} {
+  lappend failures "[expr {$open_pins - 10}] more supply pins are open"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "check_power_grid $net: $message"
+  }
+}
+
+# VERDICT
+if {[llength $failures] > 0} {
+  puts "CI checks failed:"
+  foreach failure $failures {
+    puts "  $failure"
+  }
+  error "[llength $failures] CI check failures"
+}
+puts "CI checks passed: constraints, endpoints, macros and supplies"

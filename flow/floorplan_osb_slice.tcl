@@ -1,0 +1,86 @@
+# SRAMS
+# The four SRAMs stand in one row, full core height. Ping and pong of one operand face each other
+# across a channel that holds the ping/pong select and the reuse registers. A pong and B ping stand
+# back to back, and the strip between B pong and the east edge holds the fill buffer and the ports.
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  if {![regexp {sram_([ab])_(ping|pong)} [$inst getName] -> operand bank]} {
+    error "SRAM [$inst getName] names no operand and bank"
+  }
+  dict set srams $operand$bank $inst
+}
+if {[dict size $srams] != 4} {
+  error "slice holds [dict size $srams] SRAMs, expected 4"
+}
+set sram_master [[dict get $srams aping] getMaster]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# SIZE
+set core_height [expr {ceil($sram_height / $row_height) * $row_height}]
+set free_area [expr {$cell_area / $utilization}]
+set core_width [expr {($free_area + 4 * $sram_width * $sram_height) / $core_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set margin [expr {4 * $row_height}]
+
+# CHANNELS
+# Each operand channel gets room for its reuse file at the slice's utilization beside the macro
+# halos, and the strip takes the rest.
+set channel_min 6.0
+set free_width [expr {$core_width - 4 * $sram_width}]
+foreach operand {a b} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match "u_reuse_${operand}.*" [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  set width [expr {max($channel_min, $area / $utilization / $core_height + 2 * $macro_halo)}]
+  set channel($operand) [expr {round($width / $site_width) * $site_width}]
+}
+set strip [expr {$free_width - $channel(a) - $channel(b)}]
+if {$strip < $channel_min} {
+  error [format "slice strip %.1f um is narrower than %.1f um" $strip $channel_min]
+}
+puts [format "floorplan: core %.2f x %.2f um, channels A %.2f B %.2f, strip %.2f um" \
+  $core_width $core_height $channel(a) $channel(b) $strip]
+
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $tracks_tcl
+
+# SRAM PLACES
+# MY turns the pins, which the macro has on its left edge, to the right.
+set x $margin
+set y $margin
+place_macro -macro_name [[dict get $srams aping] getName] -location [list $x $y] -orientation MY -exact
+set x [expr {$x + $sram_width + $channel(a)}]
+place_macro -macro_name [[dict get $srams apong] getName] -location [list $x $y] -orientation R0 -exact
+set x [expr {$x + $sram_width}]
+place_macro -macro_name [[dict get $srams bping] getName] -location [list $x $y] -orientation MY -exact
+set x [expr {$x + $sram_width + $channel(b)}]
+place_macro -macro_name [[dict get $srams bpong] getName] -location [list $x $y] -orientation R0 -exact
+foreach inst [dict values $srams] {
+  $inst setPlacementStatus FIRM
+}
+
+# PINS
+# Every pin is on the east edge: read data in the upper half, commands and fill in the lower half.
+set top_edge [expr {$die_height - $margin}]
+set middle [expr {$die_height / 2}]
+set quarter [expr {$die_height / 4}]
+set_io_pin_constraint -pin_names [lsort -dictionary [lmap port [get_ports out_a*] {get_name $port}]] \
+  -region right:[expr {$middle + $quarter}]-$top_edge -group -order
+set_io_pin_constraint -pin_names [lsort -dictionary [lmap port [get_ports out_b*] {get_name $port}]] \
+  -region right:$middle-[expr {$middle + $quarter}] -group -order
+set_io_pin_constraint -pin_names [concat [get_ports rd_*] [get_ports core_*] [get_ports scan_*]] \
+  -region right:[expr {$middle - $quarter}]-$middle
+set_io_pin_constraint -pin_names [get_ports fill_*] -region right:$margin-[expr {$middle - $quarter}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks

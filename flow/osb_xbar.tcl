@@ -1,0 +1,24 @@
+# SYNTHESIS
+set macro_count {}
+set slvt_share_max 0.28
+set slvt_leak_price 0.04
+
+# FLOORPLAN
+set utilization 0.50
+set signal_layers M2-M6
+set clock_layers M4-M6
+set macro_halo 2.0
+
+# POWER GRID
+set grid_pin_layer M6
+
+# SCAN
+set scan_chains 4
+set scan_first 0
+set scan_chain_limit 1500
+set scan_exclude {}
+set scan_partitions {}
+set scan_not_last {}
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,80 @@
+source flow/load.tcl
+read_db $results/4_scan.odb
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+source $setrc_tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST PLACEMENT
+# A spread without timing gives the flops the places that order the chains.
+global_placement -density $place_density
+
+source flow/scan_stitch.tcl
+
+# TIMED PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+# LVT port buffers keep the SLVT share for the late paths.
+buffer_ports -buffer_cell $port_buffer_cell
+repair_design
+repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
+repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
+
+# LEGAL PLACES
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORTS
+# Utilization counts standard cells over the core outside the macros; taps and fill are not cells.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set macro_area 0.0
+set cell_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+puts [format "utilization: %.1f%% (%.1f um2 of cells in %.1f um2 of core outside %.1f um2 of macros)" \
+  [expr {100 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}] $macro_area]
+puts [format "threshold: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 1 -format end > $results/5_place_timing.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {capacitance slew fanout} -digits 1 \
+  >> $results/5_place_timing.rpt
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 >> $results/5_place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/5_place_timing.rpt
+
+# STATIC DROP
+# Cell power from the Liberty at default activity, fed at the level's supply pins. The platform
+# gives M8 and M9 no resistance, which stops the analysis, so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net
+}
+
+write_db $results/5_place.odb
+write_def $results/5_place.def
+write_verilog $results/5_place.v
