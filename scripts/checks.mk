@@ -1,0 +1,35 @@
+# FLOORPLAN AND SCAN CHECKS
+# The placed DEF of each level is held to its rules in scripts/rules/ and to the flow's settings.
+# The slice must be present, since CI places it; the other levels are checked where placed.
+FLOORPLAN_DIR ?= $(BUILD)
+FLOORPLAN_LOGS ?= $(BUILD)/checks
+FLOORPLAN_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+FLOORPLAN_LEFS = $(FLOORPLAN_KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(FLOORPLAN_KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOORPLAN_KIT_LEF)/fakeram_256x128.lef
+FLOORPLAN_LEVELS = osb_slice $(foreach level,osb_xbar osb_top,$(if $(wildcard $(FLOORPLAN_DIR)/$(level)/5_place.def),$(level)))
+floorplan_box_lefs = $(if $(filter osb_top,$(1)),$(foreach partition,$(PARTITIONS),$(FLOORPLAN_DIR)/$(partition)/$(partition).lef))
+
+# Runs scripts/$(2).tcl on level $(1) and keeps its output
+floorplan_command = mkdir -p $(FLOORPLAN_LOGS) && CHECK_LEVEL=$(1) CHECK_DEF=$(FLOORPLAN_DIR)/$(1)/5_place.def CHECK_RULES=scripts/rules/$(1).tcl \
+  CHECK_SETTINGS=flow/$(1).tcl CHECK_LEFS="$(FLOORPLAN_LEFS) $(call floorplan_box_lefs,$(1))" \
+  openroad -no_init -no_splash -exit scripts/$(2).tcl 2>&1 | grep -v '^\[INFO' | tee $(FLOORPLAN_LOGS)/$(1)_$(2).log
+
+.PHONY: ci-floorplan ci-floorplan-selftest utilization
+
+$(BUILD)/osb_slice/5_place.def: $(BUILD)/osb_slice/5_place.odb
+
+ci-floorplan: $(FLOORPLAN_DIR)/osb_slice/5_place.def
+	@set -o pipefail; status=0; \
+	  $(foreach level,$(FLOORPLAN_LEVELS),$(call floorplan_command,$(level),check_floorplan) || status=1;) \
+	  exit $$status
+
+utilization: $(FLOORPLAN_DIR)/osb_slice/5_place.def
+	@set -o pipefail; status=0; \
+	  $(foreach level,$(FLOORPLAN_LEVELS),$(call floorplan_command,$(level),utilization) || status=1;) \
+	  exit $$status
+
+# SELF-TEST
+# Hand-written layouts with known faults; passes only when the checker reports exactly those.
+ci-floorplan-selftest:
+	@FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" scripts/floorplan_selftest.sh tests/cases/floorplan $(FLOORPLAN_LOGS)/selftest

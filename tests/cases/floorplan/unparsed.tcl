@@ -1,0 +1,1 @@
+set utilization_target half
