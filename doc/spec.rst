@@ -16,7 +16,8 @@ instance ``u_xbar``) realigns the rotated quarters and broadcasts each 256-bit h
 per cycle.
 
 Sizes that the hardened partitions depend on live in the package ``osb_pkg``, because a hardened block takes no
-parameter override. ``REUSE_DEPTH`` (reuse entries per operand) is 4 by default and may be 4 to 6.
+parameter override. ``REUSE_DEPTH`` (reuse entries per operand) may be 4 to 6 and is set to 6, as derived under
+Sizes.
 ``FILL_DEPTH`` (fill buffer entries, one per credit) is 8, derived below.
 
 The ports, registers and protocols seen from outside are specified in *Furud-OSB interface*. What chip
@@ -459,9 +460,10 @@ The static IR drop limit of 3% per rail is split between the levels, because the
 drop 1% and the top 2%. Every SRAM is taken as active at 2.5 mW on top of its Liberty power, which errs high. The
 sum of the partition's and the top's drops is to be measured and stated with the sign-off results.
 
-The top's drop must be computed with the partitions' load. The top's limits list no partition power, so the power
-of each partition below has to be added to the top's analysis. Until it is, sign-off's top-level drop figure is
-incomplete and does not show that the limit is met.
+The top's drop must be computed with the partitions' load. The top's limits list no partition power, and
+sign-off then adds each partition's own measured workload power to every copy of it at the top, because the
+partitions' timing models carry no internal power. The slice's figure already holds its four SRAMs at their
+Liberty power plus 2.5 mW each. The values are those of the partitions' sign-off runs and are to be measured.
 
 ================  ======  =========================================================  ==============
 partition         count   power added at the top                                     value
@@ -479,15 +481,17 @@ Sizes
 row          osb_slice (each)            osb_xbar                    osb_top own logic           whole design
 ===========  ==========================  ==========================  ==========================  ==========================
 estimate     18,000 cells, 4 SRAMs       22,000 cells                12,000 cells                106,000 cells, 16 SRAMs
-synthesized  pending first synthesis     pending first synthesis     pending first synthesis     pending first synthesis
+depth 4      4,466 cells, 4 SRAMs        10,300 cells                4,343 cells                 32,507 cells, 16 SRAMs
+depth 6      5,013 cells, 4 SRAMs        10,300 cells                4,523 cells                 34,875 cells, 16 SRAMs
 ===========  ==========================  ==========================  ==========================  ==========================
 
-The estimates were set before the RTL was written. The synthesized counts replace them once the first synthesis
-has run. ``REUSE_DEPTH`` and ``FILL_DEPTH`` move the slice most, the broadcast copies move the crossbar, and the
+The estimates were set before the RTL was written. The two lower rows are the first synthesis at each depth
+(runs/first-synthesis.rst and runs/reuse-depth-6.rst), and the planned sizes are now those of depth 6. ``REUSE_DEPTH`` and ``FILL_DEPTH`` move the slice most, the broadcast copies move the crossbar, and the
 fill rotation moves the top.
 
 ``REUSE_DEPTH`` is chosen after the first synthesis. We take the value from 4 to 6 that brings the whole design
 nearest 106,000 cells, correct the planned sizes to the synthesized count and add no logic to reach a size. A count
 of the listed contents gives about 11,000 cells a slice and 14,000 for the crossbar, so the first synthesis may
-come in well under 106,000, and one reuse entry moves the total by about 2,800 cells. With 6 entries the
-sequencer also offers the 3x3 order.
+come in well under 106,000. The first synthesis came to 32,507 cells at depth 4, and one reuse entry moves the
+total by about 1,200 cells, so 6 is the nearest depth and ``REUSE_DEPTH`` is 6. With 6 entries the sequencer also
+offers the 3x3 order.

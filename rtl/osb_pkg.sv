@@ -2,7 +2,7 @@
 package osb_pkg;
 
   // SIZING
-  localparam int REUSE_DEPTH = 4;                 // reuse entries per operand, 4 to 6
+  localparam int REUSE_DEPTH = 6;                 // reuse entries per operand, 4 to 6
   localparam int FILL_DEPTH = 8;                  // fill buffer entries, one per credit
   localparam int ENTRY_BITS = 3;                  // reuse entry index width
   localparam int FILL_PTR_BITS = $clog2(FILL_DEPTH);
