@@ -569,7 +569,7 @@ proc check_pin_order {} {
 # SCAN
 # Buffers and inverters (ASAP7 names) that a chain may pass through
 proc is_buffer {master} {
-  if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+  if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
     return 0
   }
   set inputs 0
