@@ -27,6 +27,7 @@ SDC_osb_top ?= $(call sdc_files,osb_top)
 BOX_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 BOX_LIBS_SS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_SS.lib)
 BOX_LIBS_FF := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_FF.lib)
+BOX_LIBS_TT := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_TT.lib)
 BOXES ?= views
 
 FLOW_COMMON := flow/platform.tcl flow/load.tcl
@@ -49,7 +50,8 @@ endef
 
 define level_rules
 $(1)_ENV := FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) FLOW_SDC="$$(SDC_$(1))" \
-  FLOW_BOX_LEFS="$$($(1)_BOX_LEFS)" FLOW_BOX_LIBS_SS="$$($(1)_BOX_LIBS_SS)" FLOW_BOX_LIBS_FF="$$($(1)_BOX_LIBS_FF)"
+  FLOW_BOX_LEFS="$$($(1)_BOX_LEFS)" FLOW_BOX_LIBS_SS="$$($(1)_BOX_LIBS_SS)" FLOW_BOX_LIBS_FF="$$($(1)_BOX_LIBS_FF)" \
+  FLOW_BOX_LIBS_TT="$$($(1)_BOX_LIBS_TT)"
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 place-$(1): $(BUILD)/$(1)/5_place.odb $(BUILD)/$(1)/5_place.png
@@ -105,6 +107,7 @@ osb_top_BOX_LEFS := $(BOX_LEFS)
 osb_top_BOX_NETLISTS := $(BUILD)/osb_slice/1_synth.v
 osb_top_BOX_LIBS_SS := $(BOX_LIBS_SS)
 osb_top_BOX_LIBS_FF := $(BOX_LIBS_FF)
+osb_top_BOX_LIBS_TT := $(BOX_LIBS_TT)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -112,7 +115,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # A LEF with supply pins on the M6 straps only, and a timing model at SS and at FF, each corner
 # in a session of its own.
 define abstract_rules
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_FF.lib
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_FF.lib $(BUILD)/$(1)/$(1)_TT.lib
 
 $(BUILD)/$(1)/6_abstract.sum: FORCE $(BUILD)/$(1)/5_place.odb
 	$$(call content_sum,$(BUILD)/$(1)/5_place.odb $$(SDC_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/abstract.tcl)

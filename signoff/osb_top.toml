@@ -1,0 +1,52 @@
+include = "signoff/osb_top.limits.toml"
+design = "designs/osb_top.json"
+
+[files]
+synth = "build/osb_top/1_synth.v"
+def = "build/osb_top/6_final.def"
+gds = "build/osb_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "osb_slice"
+lef = "build/osb_slice/osb_slice.lef"
+gds = "build/osb_slice/6_final.gds"
+lib = { slow = "build/osb_slice/osb_slice_SS.lib", typical = "build/osb_slice/osb_slice_TT.lib", fast = "build/osb_slice/osb_slice_FF.lib" }
+
+[[macro]]
+name = "osb_xbar"
+lef = "build/osb_xbar/osb_xbar.lef"
+gds = "build/osb_xbar/6_final.gds"
+lib = { slow = "build/osb_xbar/osb_xbar_SS.lib", typical = "build/osb_xbar/osb_xbar_TT.lib", fast = "build/osb_xbar/osb_xbar_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/osb_top.func.sdc", "constraints/osb_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/osb_top.shift.sdc", "constraints/osb_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+reason = "each reset pin reaches only its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_req", "u_regs.config_ack_core", "u_regs.read_req", "u_regs.read_ack_core", "u_core_rst_sync.rst_n_out", "u_fab_rst_sync.rst_n_out"]
+reason = "request and acknowledge of the two held-data handshakes, and each domain's reset into the other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_hold", "u_regs.read_select", "u_regs.read_data_core"]
+reason = "held data of the handshakes, sampled only while the synchronized request or acknowledge shows it stable"
