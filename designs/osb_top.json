@@ -58,8 +58,12 @@
       "+test=fab_reset",
       "+test=ahb",
       "+test=order3x3",
-      "+test=idle"
-    ]
+      "+test=idle",
+      "+test=ctrl_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/osb_ref_pkg.sv",

@@ -46,9 +46,13 @@
       "+test=fab_reset",
       "+test=ahb",
       "+test=order3x3",
-      "+test=idle"
+      "+test=idle",
+      "+test=ctrl_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
-    "instance": "dut.u_xbar"
+    "instance": "dut.u_xbar",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/osb_ref_pkg.sv",

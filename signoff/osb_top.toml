@@ -30,6 +30,40 @@ sdc = ["constraints/osb_top.func.sdc", "constraints/osb_top.sdc"]
 name = "shift"
 sdc = ["constraints/osb_top.shift.sdc", "constraints/osb_top.sdc"]
 
+# PORT BUDGETS
+# The functional budgets are the specification's; shift mode keeps them, and scan ports take 300 ps
+# of the shift clock (doc/budgets.rst).
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "arr_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

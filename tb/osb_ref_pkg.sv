@@ -1,0 +1,433 @@
+package osb_ref_pkg;
+
+  import osb_pkg::*;
+
+  typedef logic [LINE_BITS-1:0] row_t;
+  typedef logic [QUARTER_BITS-1:0] chunk_t;
+
+  // OPERAND PAIR AT THE ARRAY PORT
+  typedef struct packed {
+    logic [3:0][HALF_BITS-1:0] a;                 // index q is arr_q<q>_a
+    logic [3:0][HALF_BITS-1:0] b;                 // index q is arr_q<q>_b
+  } beat_t;
+
+  typedef struct {
+    int command;                                  // commands counted from the last core reset
+    int index;                                    // beat within the command
+    int beats;                                    // beats of that command
+    int a_row;
+    int b_row;
+    beat_t data;
+  } expect_t;
+
+  typedef struct {
+    int a_row;
+    int b_row;
+    bit a_fetch;
+    bit b_fetch;
+  } plan_t;
+
+  // FILL STYLES
+  typedef enum int {
+    STYLE_ROW_INTERLEAVED,                        // A row r, B row r, in row order
+    STYLE_ROW_SHUFFLED,                           // row-wise lines in random order
+    STYLE_MIXED_SHUFFLED,                         // row-wise and transposed groups, random order
+    STYLE_TRANSPOSED_INTERLEAVED                  // transposed groups, quarters permuted, A and B alternating
+  } style_t;
+
+  // RANDOM NUMBERS
+  // Own generator, so runs repeat exactly in every simulator whatever $urandom does.
+  class rng;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h1234_5678_9ABC_DEF1;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function longint unsigned next64();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int below(int limit);
+      longint unsigned value;
+      value = next64() >> 16;
+      return int'(value % longint'(limit));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function row_t vector();
+      row_t value;
+      for (int i = 0; i < LINE_BITS / 64; i++)
+        value[64*i +: 64] = next64();
+      return value;
+    endfunction
+  endclass
+
+  // ONE LINE OF THE FILL LINK
+  class fill_line;
+    row_t data;
+    bit operand;
+    bit layout;
+    bit [7:0] row;
+    bit [1:0] quarter;
+    bit last;
+  endclass
+
+  // PANEL PAIR AND ITS LINE ORDER
+  class panel_pair;
+    int id;
+    row_t rows[2][ROWS];
+    fill_line lines[$];
+
+    function new(int pair_id, rng random, style_t style);
+      id = pair_id;
+      for (int operand = 0; operand < 2; operand++)
+        for (int row = 0; row < ROWS; row++)
+          rows[operand][row] = random.vector();
+      build_lines(random, style);
+    endfunction
+
+    function fill_line row_line(rng random, int operand, int row);
+      fill_line line = new();
+      line.data = rows[operand][row];
+      line.operand = operand[0];
+      line.layout = LAYOUT_ROW;
+      line.row = row[7:0];
+      line.quarter = random.below(4);             // ignored by the design
+      line.last = 0;
+      return line;
+    endfunction
+
+    function fill_line transposed_line(rng random, int operand, int group, int quarter);
+      fill_line line = new();
+      for (int i = 0; i < 4; i++)
+        line.data[QUARTER_BITS*i +: QUARTER_BITS] = rows[operand][4*group + i][QUARTER_BITS*quarter +: QUARTER_BITS];
+      line.operand = operand[0];
+      line.layout = LAYOUT_TRANSPOSED;
+      line.row = {group[5:0], 2'(random.below(4))};   // low bits ignored by the design
+      line.quarter = quarter[1:0];
+      line.last = 0;
+      return line;
+    endfunction
+
+    function void shuffle(rng random, ref fill_line list[$]);
+      for (int i = list.size() - 1; i > 0; i--) begin
+        int j = random.below(i + 1);
+        fill_line swap = list[i];
+        list[i] = list[j];
+        list[j] = swap;
+      end
+    endfunction
+
+    function void build_lines(rng random, style_t style);
+      fill_line part[2][$];
+      int order[4];
+      lines.delete();
+
+      case (style)
+        STYLE_ROW_INTERLEAVED: begin
+          for (int row = 0; row < ROWS; row++)
+            for (int operand = 0; operand < 2; operand++)
+              lines.push_back(row_line(random, operand, row));
+        end
+
+        STYLE_ROW_SHUFFLED: begin
+          for (int row = 0; row < ROWS; row++)
+            for (int operand = 0; operand < 2; operand++)
+              lines.push_back(row_line(random, operand, row));
+          shuffle(random, lines);
+        end
+
+        STYLE_MIXED_SHUFFLED: begin
+          for (int operand = 0; operand < 2; operand++)
+            for (int group = 0; group < ROWS / 4; group++)
+              if (random.below(2) == 1)
+                for (int quarter = 0; quarter < 4; quarter++)
+                  lines.push_back(transposed_line(random, operand, group, quarter));
+              else
+                for (int i = 0; i < 4; i++)
+                  lines.push_back(row_line(random, operand, 4*group + i));
+          shuffle(random, lines);
+        end
+
+        STYLE_TRANSPOSED_INTERLEAVED: begin
+          // quarters of each group in a random order, operands alternating line by line
+          for (int operand = 0; operand < 2; operand++)
+            for (int group = 0; group < ROWS / 4; group++) begin
+              for (int i = 0; i < 4; i++)
+                order[i] = i;
+              for (int i = 3; i > 0; i--) begin
+                int j = random.below(i + 1);
+                int swap = order[i];
+                order[i] = order[j];
+                order[j] = swap;
+              end
+              for (int i = 0; i < 4; i++)
+                part[operand].push_back(transposed_line(random, operand, group, order[i]));
+            end
+          while (part[0].size() > 0 || part[1].size() > 0) begin
+            int operand = (part[0].size() == 0) ? 1 : (part[1].size() == 0) ? 0 : random.below(2);
+            lines.push_back(part[operand].pop_front());
+          end
+        end
+
+        default: ;
+      endcase
+
+      lines[lines.size() - 1].last = 1;
+    endfunction
+  endclass
+
+  // slice and quarter arithmetic, also for negative differences
+  function automatic int wrap4(int value);
+    return value & 3;
+  endfunction
+
+  // ARRAY PORT VIEW OF TWO VECTORS
+  function automatic beat_t broadcast(row_t a_vector, row_t b_vector);
+    beat_t beat;
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2; j++) begin
+        beat.a[2*i + j] = a_vector[HALF_BITS*i +: HALF_BITS];
+        beat.b[2*i + j] = b_vector[HALF_BITS*j +: HALF_BITS];
+      end
+    return beat;
+  endfunction
+
+  // TILE ORDERS
+  function automatic bit order_available(bit order);
+    return order == ORDER_3X3 && REUSE_DEPTH == 6;
+  endfunction
+
+  function automatic void tile_plan(bit order, ref plan_t plan[$]);
+    plan_t step;
+    plan.delete();
+    if (order_available(order)) begin
+      for (int k = 0; k < K_3X3; k++) begin
+        for (int i = 0; i < 3; i++) begin
+          step.a_row = K_3X3*i + k;
+          step.b_row = K_3X3*i + k;
+          step.a_fetch = 1;
+          step.b_fetch = 1;
+          plan.push_back(step);
+        end
+        for (int i = 0; i < 3; i++)
+          for (int j = 0; j < 3; j++)
+            if (i != j) begin
+              step.a_row = K_3X3*i + k;
+              step.b_row = K_3X3*j + k;
+              step.a_fetch = 0;
+              step.b_fetch = 0;
+              plan.push_back(step);
+            end
+      end
+    end
+    else begin
+      for (int k = 0; k < K_2X2; k++) begin
+        step.a_fetch = 1;
+        step.b_fetch = 1;
+        step.a_row = k;
+        step.b_row = k;
+        plan.push_back(step);
+        step.a_row = K_2X2 + k;
+        step.b_row = K_2X2 + k;
+        plan.push_back(step);
+        step.a_fetch = 0;
+        step.b_fetch = 0;
+        step.a_row = k;
+        step.b_row = K_2X2 + k;
+        plan.push_back(step);
+        step.a_row = K_2X2 + k;
+        step.b_row = k;
+        plan.push_back(step);
+      end
+    end
+  endfunction
+
+  // WHOLE-BLOCK MODEL
+  // Storage is kept as rows of both operands per bank. A line reaches it through the
+  // fill rotation (chunk and address per slice) and a read leaves through the slice
+  // outputs, the reuse entries, the crossbar realignment and the quadrant broadcast.
+  class osb_model;
+    row_t bank[2][2][ROWS];
+    bit [3:0] written[2][2][ROWS];
+    int bank_lines[2];
+    bit full[2];
+    int fill_bank;
+    int read_bank;
+    fill_line waiting[$];
+    bit commands[$];
+    expect_t expected[$];
+    int served;
+    row_t reuse_data[2][REUSE_DEPTH];
+    int reuse_row[2][REUSE_DEPTH];
+    int reuse_next[2];
+    string faults[$];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int b = 0; b < 2; b++) begin
+        full[b] = 0;
+        bank_lines[b] = 0;
+        for (int operand = 0; operand < 2; operand++)
+          for (int row = 0; row < ROWS; row++)
+            written[b][operand][row] = 4'b0000;
+      end
+      fill_bank = 0;
+      read_bank = 0;
+      waiting.delete();
+      commands.delete();
+      expected.delete();
+      served = 0;
+      for (int operand = 0; operand < 2; operand++) begin
+        reuse_next[operand] = 0;
+        for (int e = 0; e < REUSE_DEPTH; e++)
+          reuse_row[operand][e] = -1;
+      end
+    endfunction
+
+    // fill rotation: the chunk and address each slice takes from a line
+    static function void rotate(fill_line line, output chunk_t chunk[SLICES], output int address[SLICES]);
+      int r = line.row;
+      int q = line.quarter;
+      for (int s = 0; s < SLICES; s++) begin
+        if (line.layout == LAYOUT_ROW) begin
+          address[s] = r;
+          chunk[s] = line.data[QUARTER_BITS*wrap4(s - r) +: QUARTER_BITS];
+        end
+        else begin
+          int i = wrap4(s - q);
+          address[s] = 4*(r / 4) + i;
+          chunk[s] = line.data[QUARTER_BITS*i +: QUARTER_BITS];
+        end
+      end
+    endfunction
+
+    function void write_line(fill_line line);
+      chunk_t chunk[SLICES];
+      int address[SLICES];
+      rotate(line, chunk, address);
+      for (int s = 0; s < SLICES; s++) begin
+        int quarter = wrap4(s - address[s]);       // slice s holds quarter (s - r) mod 4 of row r
+        if (written[fill_bank][line.operand][address[s]][quarter])
+          faults.push_back($sformatf("bank %0d operand %0d row %0d quarter %0d written twice in one pair",
+                                     fill_bank, line.operand, address[s], quarter));
+        written[fill_bank][line.operand][address[s]][quarter] = 1'b1;
+        bank[fill_bank][line.operand][address[s]][QUARTER_BITS*quarter +: QUARTER_BITS] = chunk[s];
+      end
+      bank_lines[fill_bank]++;
+      if (line.last) begin
+        if (bank_lines[fill_bank] != 2*ROWS)
+          faults.push_back($sformatf("pair in bank %0d ended after %0d lines", fill_bank, bank_lines[fill_bank]));
+        for (int operand = 0; operand < 2; operand++)
+          for (int row = 0; row < ROWS; row++)
+            if (written[fill_bank][operand][row] != 4'b1111)
+              faults.push_back($sformatf("pair in bank %0d ended with operand %0d row %0d incomplete",
+                                         fill_bank, operand, row));
+        full[fill_bank] = 1;
+        fill_bank ^= 1;
+      end
+    endfunction
+
+    // slice outputs for one row: slice s returns quarter (s - r) mod 4
+    function row_t slice_read(int b, int operand, int row);
+      row_t sliced;
+      for (int s = 0; s < SLICES; s++)
+        sliced[QUARTER_BITS*s +: QUARTER_BITS] = bank[b][operand][row][QUARTER_BITS*wrap4(s - row) +: QUARTER_BITS];
+      return sliced;
+    endfunction
+
+    // crossbar: output quarter q comes from slice (q + r) mod 4
+    static function row_t realign(row_t sliced, int row);
+      row_t vector;
+      for (int q = 0; q < 4; q++)
+        vector[QUARTER_BITS*q +: QUARTER_BITS] = sliced[QUARTER_BITS*wrap4(q + row) +: QUARTER_BITS];
+      return vector;
+    endfunction
+
+    function row_t operand_beat(int b, int operand, int row, bit fetch);
+      int entry = -1;
+      if (fetch) begin
+        entry = reuse_next[operand];
+        reuse_next[operand] = (reuse_next[operand] + 1) % REUSE_DEPTH;
+        reuse_data[operand][entry] = slice_read(b, operand, row);
+        reuse_row[operand][entry] = row;
+      end
+      else begin
+        for (int e = 0; e < REUSE_DEPTH; e++)
+          if (reuse_row[operand][e] == row)
+            entry = e;
+        if (entry < 0) begin
+          faults.push_back($sformatf("operand %0d row %0d reused but not held", operand, row));
+          return slice_read(b, operand, row);
+        end
+      end
+      return realign(reuse_data[operand][entry], row);
+    endfunction
+
+    function void serve(bit order);
+      plan_t plan[$];
+      expect_t beat;
+      tile_plan(order, plan);
+      foreach (plan[n]) begin
+        beat.command = served;
+        beat.index = n;
+        beat.beats = plan.size();
+        beat.a_row = plan[n].a_row;
+        beat.b_row = plan[n].b_row;
+        beat.data = broadcast(operand_beat(read_bank, OPERAND_A, plan[n].a_row, plan[n].a_fetch),
+                              operand_beat(read_bank, OPERAND_B, plan[n].b_row, plan[n].b_fetch));
+        expected.push_back(beat);
+      end
+      served++;
+      full[read_bank] = 0;
+      bank_lines[read_bank] = 0;
+      for (int operand = 0; operand < 2; operand++)
+        for (int row = 0; row < ROWS; row++)
+          written[read_bank][operand][row] = 4'b0000;
+      read_bank ^= 1;
+    endfunction
+
+    // write waiting lines and serve commands until neither can move
+    function void advance();
+      bit moved = 1;
+      while (moved) begin
+        moved = 0;
+        while (waiting.size() > 0 && !full[fill_bank]) begin
+          write_line(waiting.pop_front());
+          moved = 1;
+        end
+        if (commands.size() > 0 && full[read_bank]) begin
+          serve(commands.pop_front());
+          moved = 1;
+        end
+      end
+    endfunction
+
+    function void push_line(fill_line line);
+      waiting.push_back(line);
+      advance();
+    endfunction
+
+    function void push_command(bit order);
+      commands.push_back(order);
+      advance();
+    endfunction
+
+    function int beats_of(bit order);
+      return order_available(order) ? 9*K_3X3 : 4*K_2X2;
+    endfunction
+  endclass
+
+endpackage
