@@ -7,7 +7,7 @@ holds and the test or run that covers it. A second review of the fixed plan rais
 requirement was eased.
 
 The bench runs named below are those of the top-level testbench (workload, cold_start, transposed, single_beat,
-core_reset, fab_reset, ahb, order3x3 and idle). The protocol models are the Murphi models run by ``make model``.
+core_reset, fab_reset, ahb, order3x3, idle, ctrl_reset and two random runs). The protocol models are the Murphi models run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +107,8 @@ core_reset, fab_reset, ahb, order3x3 and idle). The protocol models are the Murp
    * - R12
      - medium
      - A count of the planned contents gives about 11,000 cells a slice and 14,000 for the crossbar, 20 to 40%
-       under the estimates. One reuse entry moves the total by about 2,800 cells, so ``REUSE_DEPTH`` cannot bring
-       it to 106,000.
+       under the estimates. One reuse entry moves the total by about 1,200 cells (measured), so ``REUSE_DEPTH``
+       cannot bring it to 106,000.
      - ``REUSE_DEPTH`` is set nearest 106,000 within 4 to 6, the sizes are corrected to the synthesized count,
        and no logic is added to reach a size.
      - The first synthesis's cell counts, recorded in runs/ against the estimates and entered in the
@@ -124,9 +124,10 @@ core_reset, fab_reset, ahb, order3x3 and idle). The protocol models are the Murp
      - medium
      - The top's limits list no partition power, so the top's IR-drop check runs without the partitions' load and
        its figure is too low.
-     - The specification lists the power of each partition that must be added at the top. Until it is, the
-       top-level drop figure is incomplete and is not taken as met.
-     - Sign-off's IR-drop check at the top, with the partitions' power added.
+     - The case does not hold. Where a hardened block's Liberty states no internal power and no ``macro_mw``
+       names it, sign-off adds the block's own measured workload power to each copy at the top, and the slice's
+       figure already counts its SRAMs at 2.5 mW each. The top's limits are left as they are.
+     - Sign-off's IR-drop check at the top, after both partitions' own sign-off runs.
    * - S3
      - high
      - After a core reset the buffer cannot tell which pair the L2 restarts with, and prefetched pairs would meet
@@ -140,7 +141,7 @@ core_reset, fab_reset, ahb, order3x3 and idle). The protocol models are the Murp
      - After a core-only reset ``osb_regs`` sends the whole ``CTRL`` again, and ``cmd_ready`` stays low until it
        arrives. A fabric-only reset returns ``CTRL`` to its reset value and sends that to the core after the reset
        ends.
-     - core_reset, fab_reset and ahb.
+     - core_reset, fab_reset, ahb and ctrl_reset.
    * - S5
      - medium
      - If lines waiting for a bank held the slice clocks on, the idle state with a full buffer would keep every

@@ -181,6 +181,17 @@ The credit goes back at edge t+3 although the entry is freed only at t+5. This i
 uses the credit reaches the buffer at edge t+7 even if the L2 sends it in the cycle right after sampling the
 credit.
 
+Pops wait until all ``FILL_DEPTH`` reset credits have gone out, so ``fill_credit`` never owes a credit. The
+protocol model found the alternative unsafe: with an L2 that answers in one cycle, the first pops land while reset
+credits still go out, a counter of owed credits keeps one credit behind for as long as pops run at full rate, and
+an L2 that later slows to 4 cycles then loses a beat at the next swap. Holding the first pops costs a cold start
+``FILL_DEPTH`` - 3 - d cycles once, where d is the L2's answer time, and nothing when d is 4 or more.
+
+The L2 samples ``fill_ready`` and ``fill_credit`` on the same edge, zeroes its credits whenever it sees
+``fill_ready`` low, whatever ``fill_credit`` shows, and may answer a credit in 0 to 4 cycles, changing from line to
+line. The top keeps the ``fill_last`` flag of every buffered line, because the slice entries hold only the chunk,
+the operand and the address.
+
 The same depth restarts a stalled link without a gap. When both banks are full the buffer fills with 8 waiting
 lines, which keep their credits. Once a bank is released the 8 lines pop in 8 consecutive cycles, and the first
 credit returned by them brings a new line to the buffer by the ninth pop.
@@ -194,6 +205,8 @@ either full (all lines of a pair scheduled into it) or not. A fill pointer and a
 use. Both pointers are 0 after reset, and both banks are not full.
 
 - A buffered line is popped only into the fill bank, and only while that bank is not full and not being read.
+  A bank stops being read at its release, so the reuse beats that follow the last SRAM read do not hold it, and
+  the test in the RTL is simply that the fill bank is not full.
   Lines that cannot pop stay in the fill buffer and hold their credits.
 - Popping the line marked ``fill_last`` sets the fill bank full and moves the fill pointer to the other bank.
 - The sequencer starts a command only when the read bank is full. It releases the bank (clears full) in the cycle in
