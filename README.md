@@ -58,4 +58,5 @@ The project needs the `signoff` command of this machine (sign-off), OpenROAD, Ve
 - `doc/budgets.rst`: partition port budgets and pin orders
 - `doc/protocol.rst`: the protocol models and what they found
 - `doc/design_review.rst`: the review table
+- `doc/verification.rst`: the testbench, its runs, mutants and their survivors
 - `runs/`: the table of runs and a record of each run that decided something
