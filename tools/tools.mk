@@ -35,3 +35,10 @@ $(BUILD)/osb_slice/7_equiv.pass: $(BUILD)/osb_slice/7_equiv.sum
 	$(call run_stage,osb_slice,7_equiv,env -C $(EQUIV_WORK) eqcheck --config job.yaml)
 	@grep -h "Verdict" $(BUILD)/osb_slice/7_equiv.log | sed 's/.*Verdict/Verdict/' | cut -c1-160
 	@touch $@
+
+# SIMULATION
+# Four-state, from X, with the cells' timing blocks off. The scripts add -f FILES, the top and
+# plusargs.
+SIM_RUN = poppy sim
+SIM_FLAGS = -nospecify --threads $(THREADS) --build-threads $(THREADS)
+SIM_TOP = --top
