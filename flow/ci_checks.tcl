@@ -20,15 +20,54 @@ source $setrc_tcl
 estimate_parasitics -placement
 
 # UNCONSTRAINED ENDPOINTS
+# check_setup also lists endpoints and inputs that only a set_max_delay bounds (scan_en); a listed
+# object passes only when the timer finds a bounded path through it.
+proc bounded {kind name} {
+  if {$kind eq "port"} {
+    set paths [find_timing_paths -from [get_ports $name] -path_delay max]
+  } else {
+    set paths [find_timing_paths -to [get_pins $name] -path_delay max]
+  }
+  foreach path $paths {
+    if {[$path slack] < 1e29} {
+      return 1
+    }
+  }
+  return 0
+}
+
 utl::redirectStringBegin
 check_setup -verbose
 set messages [utl::redirectStringEnd]
-puts -nonewline $messages
+set section ""
+set listed [dict create]
 foreach line [split $messages "\n"] {
-  if {[regexp -nocase {^warning: (.*)} $line -> text]} {
-    lappend failures "check_setup: $text"
+  if {[regexp -nocase {^warning: (.*)} $line -> section]} {
+    dict set listed $section {}
+  } elseif {$section ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    dict lappend listed $section $name
   }
 }
+set bounded_count 0
+dict for {section names} $listed {
+  set kind [expr {[regexp -nocase {input port} $section] ? "port" : "pin"}]
+  set open {}
+  if {[regexp -nocase {unconstrained endpoint|input port missing} $section]} {
+    foreach name $names {
+      if {[bounded $kind $name]} {
+        incr bounded_count
+      } else {
+        lappend open $name
+      }
+    }
+  } else {
+    set open [list $section]
+  }
+  if {[llength $open] > 0} {
+    lappend failures "check_setup: $section; not bounded: [lrange $open 0 9]"
+  }
+}
+puts "check_setup: $bounded_count listed endpoints and inputs are bounded by set_max_delay"
 utl::redirectStringBegin
 report_checks -unconstrained -path_group unconstrained -format short -group_path_count 1000000
 set messages [utl::redirectStringEnd]
