@@ -10,6 +10,10 @@ module osb_sram (
 );
 
   logic macro_clk;
+  logic macro_ce;
+
+  // The macro clock runs during scan shift, so its enable is held off there to keep the contents
+  assign macro_ce = ce & ~scan_en;
 
   osb_clkgate u_clkgate (
     .clk(clk),
@@ -24,7 +28,7 @@ module osb_sram (
     .we_in(we),
     .wd_in(wdata),
     .clk(macro_clk),
-    .ce_in(ce)
+    .ce_in(macro_ce)
   );
 
 endmodule
