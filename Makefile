@@ -4,8 +4,9 @@ BUILD ?= build
 THREADS := 4
 SHELL := bash
 
-.PHONY: all place ci-place ci-early FORCE $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
-  $(addprefix abstract-,$(PARTITIONS))
+.PHONY: all place final handoff ci-place ci-early FORCE $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
+  $(addprefix cts-,$(LEVELS)) $(addprefix global-route-,$(LEVELS)) $(addprefix route-,$(LEVELS)) \
+  $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(LEVELS))
 .DELETE_ON_ERROR:
 
 all: place
@@ -32,6 +33,12 @@ BOXES ?= views
 
 FLOW_COMMON := flow/platform.tcl flow/load.tcl
 
+# Kit views that the GDS merge reads
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x128.lef
+KIT_GDS := $(foreach flavour,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
 # CONTENT STAMPS
 # A stage runs again only when the sum over its inputs' content changes, whatever their dates.
 define content_sum
@@ -55,6 +62,10 @@ $(1)_ENV := FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) F
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 place-$(1): $(BUILD)/$(1)/5_place.odb $(BUILD)/$(1)/5_place.png
+cts-$(1): $(BUILD)/$(1)/6_1_cts.odb
+global-route-$(1): $(BUILD)/$(1)/6_2_grt.odb
+route-$(1): $(BUILD)/$(1)/6_3_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.png
 
 # SYNTHESIS
 $(BUILD)/$(1)/1_synth.sum: FORCE $$($(1)_SYNTH_LIBS)
@@ -95,7 +106,74 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.sum
 $(BUILD)/$(1)/5_place_image.sum: FORCE $(BUILD)/$(1)/5_place.odb
 	$$(call content_sum,$(BUILD)/$(1)/5_place.def $$($(1)_BOX_LEFS) flow/platform.tcl flow/image.tcl)
 $(BUILD)/$(1)/5_place.png: $(BUILD)/$(1)/5_place_image.sum
-	$$(call run_stage,$(1),5_place_image,$$($(1)_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl)
+	$$(call run_stage,$(1),5_place_image,$$($(1)_ENV) FLOW_STAGE=5_place QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl)
+
+# CLOCK TREE AND ITS REPAIR
+$(BUILD)/$(1)/6_1_cts.sum: FORCE $(BUILD)/$(1)/5_place.odb $$($(1)_BOX_VIEWS)
+	$$(call content_sum,$(BUILD)/$(1)/5_place.odb $$(SDC_$(1)) $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
+	  flow/report.tcl flow/cts.tcl)
+$(BUILD)/$(1)/6_1_cts.odb: $(BUILD)/$(1)/6_1_cts.sum
+	$$(call run_stage,$(1),6_1_cts,$$($(1)_ENV) $$(PNR_RUN) flow/cts.tcl)
+	@grep "^slack: repaired\|^tree: repaired .* insertion" $(BUILD)/$(1)/6_1_cts.log
+
+# GLOBAL ROUTE, ANTENNAS AND REPAIR
+$(BUILD)/$(1)/6_2_grt.sum: FORCE $(BUILD)/$(1)/6_1_cts.odb $$($(1)_BOX_VIEWS)
+	$$(call content_sum,$(BUILD)/$(1)/6_1_cts.odb $$(SDC_$(1)) $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
+	  flow/report.tcl flow/global_route.tcl)
+$(BUILD)/$(1)/6_2_grt.odb: $(BUILD)/$(1)/6_2_grt.sum
+	$$(call run_stage,$(1),6_2_grt,$$($(1)_ENV) $$(PNR_RUN) flow/global_route.tcl)
+	@grep "^slack: \|^tree: repaired .* insertion\|^route: \|^antennas: " $(BUILD)/$(1)/6_2_grt.log
+
+# DETAILED ROUTE
+$(BUILD)/$(1)/6_3_route.sum: FORCE $(BUILD)/$(1)/6_2_grt.odb $$($(1)_BOX_VIEWS)
+	$$(call content_sum,$(BUILD)/$(1)/6_2_grt.odb $$(SDC_$(1)) $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
+	  flow/report.tcl flow/route.tcl)
+$(BUILD)/$(1)/6_3_route.odb: $(BUILD)/$(1)/6_3_route.sum
+	$$(call run_stage,$(1),6_3_route,$$($(1)_ENV) $$(PNR_RUN) flow/route.tcl)
+	@grep "^slack: \|^tree: .* insertion\|^route: " $(BUILD)/$(1)/6_3_route.log
+
+# ECO ON THE ROUTED DATABASE
+$(BUILD)/$(1)/6_4_eco.sum: FORCE $(BUILD)/$(1)/6_3_route.odb $$($(1)_BOX_VIEWS)
+	$$(call content_sum,$(BUILD)/$(1)/6_3_route.odb $(BUILD)/$(1)/6_3_route.spef $$(SDC_$(1)) $$($(1)_BOX_VIEWS) \
+	  $(FLOW_COMMON) flow/$(1).tcl flow/report.tcl flow/eco.tcl)
+$(BUILD)/$(1)/6_4_eco.odb: $(BUILD)/$(1)/6_4_eco.sum
+	$$(call run_stage,$(1),6_4_eco,$$($(1)_ENV) $$(PNR_RUN) flow/eco.tcl)
+	@grep "^slack: \|^eco: " $(BUILD)/$(1)/6_4_eco.log
+
+# FILL AND FINAL VIEWS
+$(BUILD)/$(1)/6_final.sum: FORCE $(BUILD)/$(1)/6_4_eco.odb $$($(1)_BOX_VIEWS)
+	$$(call content_sum,$(BUILD)/$(1)/6_4_eco.odb $$(SDC_$(1)) $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
+	  flow/report.tcl flow/final.tcl)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sum
+	$$(call run_stage,$(1),6_final,$$($(1)_ENV) $$(PNR_RUN) flow/final.tcl)
+	@grep "^slack: \|^tree: .* insertion\|^route: \|^cells: " $(BUILD)/$(1)/6_final.log
+$(BUILD)/$(1)/6_3_route.spef: $(BUILD)/$(1)/6_3_route.odb
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.sdc \
+  $(BUILD)/$(1)/6_final_open_ports.txt: $(BUILD)/$(1)/6_final.odb
+
+# GDS
+# KLayout streams the final DEF with the kit's cell GDS (and the partitions' own at the top) as
+# instances, through a copy of the platform's technology file that names the LEFs from the DEF's
+# folder. The SRAMs have no GDS. The pin shapes of the level must then lie on metal.
+$(BUILD)/$(1)/6_final_gds.sum: FORCE $(BUILD)/$(1)/6_final.odb $$($(1)_BOX_GDS)
+	$$(call content_sum,$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final_open_ports.txt $$($(1)_BOX_LEFS) \
+	  $$($(1)_BOX_GDS) flow/gds_pins.py)
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final_gds.sum
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/6_final.lyt --lef-files $(KIT_LEFS) $$($(1)_BOX_LEFS) --reference-dir $(BUILD)/$(1)
+	$$(call run_stage,$(1),6_final_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(KIT_GDS) $$($(1)_BOX_GDS)" -rd seal_file= \
+	  -rd out_file=$(BUILD)/$(1)/6_final.gds -rd tech_file=$(BUILD)/$(1)/6_final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	$$(call run_stage,$(1),6_final_pins,klayout -zz -rd gds=$(BUILD)/$(1)/6_final.gds -rd design_name=$(1) \
+	  -rd open_ports=$(BUILD)/$(1)/6_final_open_ports.txt -r flow/gds_pins.py)
+	@tail -1 $(BUILD)/$(1)/6_final_pins.log
+
+# FINAL PICTURE
+$(BUILD)/$(1)/6_final_image.sum: FORCE $(BUILD)/$(1)/6_final.odb
+	$$(call content_sum,$(BUILD)/$(1)/6_final.def $$($(1)_BOX_LEFS) flow/platform.tcl flow/image.tcl)
+$(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/6_final_image.sum
+	$$(call run_stage,$(1),6_final_image,$$($(1)_ENV) FLOW_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl)
 endef
 
 # LEVEL VIEWS
@@ -108,26 +186,45 @@ osb_top_BOX_NETLISTS := $(BUILD)/osb_slice/1_synth.v
 osb_top_BOX_LIBS_SS := $(BOX_LIBS_SS)
 osb_top_BOX_LIBS_FF := $(BOX_LIBS_FF)
 osb_top_BOX_LIBS_TT := $(BOX_LIBS_TT)
+osb_top_BOX_VIEWS := $(BOX_LEFS) $(BOX_LIBS_SS) $(BOX_LIBS_FF) $(BOX_LIBS_TT)
+osb_top_BOX_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# PARTITION ABSTRACTS
-# A LEF with supply pins on the M6 straps only, and a timing model at SS and at FF, each corner
-# in a session of its own.
+# ABSTRACTS
+# From the routed level: a LEF whose supply pins are the level's top straps (M6 in a partition),
+# and a timing model at SS, TT and FF, each corner in a session of its own.
 define abstract_rules
 abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_FF.lib $(BUILD)/$(1)/$(1)_TT.lib
 
-$(BUILD)/$(1)/6_abstract.sum: FORCE $(BUILD)/$(1)/5_place.odb
-	$$(call content_sum,$(BUILD)/$(1)/5_place.odb $$(SDC_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/abstract.tcl)
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/6_abstract.sum
-	$$(call run_stage,$(1),6_abstract_lef,$$($(1)_ENV) FLOW_VIEW=lef $$(PNR_RUN) flow/abstract.tcl)
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_abstract.sum
-	$$(call run_stage,$(1),6_abstract_$$*,$$($(1)_ENV) FLOW_VIEW=lib FLOW_CORNER=$$* $$(PNR_RUN) flow/abstract.tcl)
+$(BUILD)/$(1)/7_abstract.sum: FORCE $(BUILD)/$(1)/6_final.odb $$($(1)_BOX_VIEWS)
+	$$(call content_sum,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $$(SDC_$(1)) $$($(1)_BOX_VIEWS) \
+	  $(FLOW_COMMON) flow/$(1).tcl flow/abstract.tcl)
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/7_abstract.sum
+	$$(call run_stage,$(1),7_abstract_lef,$$($(1)_ENV) FLOW_VIEW=lef $$(PNR_RUN) flow/abstract.tcl)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/7_abstract.sum
+	$$(call run_stage,$(1),7_abstract_$$*,$$($(1)_ENV) FLOW_VIEW=lib FLOW_CORNER=$$* $$(PNR_RUN) flow/abstract.tcl)
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
 # WHOLE DESIGN
-place: $(addprefix place-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
+# The top is placed and routed against the views of the routed partitions.
+place: $(addprefix place-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(LEVELS))
+
+# HANDOFF
+# The routed top with its views, the netlists and extracted parasitics of every level, and the
+# constraints as the final timing read them.
+HANDOFF := $(BUILD)/handoff
+handoff: final
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/osb_top/6_final.gds $(HANDOFF)/osb_top.gds
+	cp $(BUILD)/osb_top/osb_top.lef $(BUILD)/osb_top/osb_top_SS.lib $(BUILD)/osb_top/osb_top_FF.lib $(HANDOFF)/
+	cp $(BUILD)/osb_top/6_final.sdc $(HANDOFF)/osb_top.sdc
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level).v && \
+	  cp $(BUILD)/$(level)/6_final.spef $(HANDOFF)/$(level).spef &&) true
+	@cd $(HANDOFF) && sha256sum * > SHA256SUMS && ls -l
 
 # CI PLACEMENT
 # The slice through placement, failing on unconstrained ends, constraints that match nothing,

@@ -57,9 +57,14 @@ initialize_floorplan -site $site \
 source $tracks_tcl
 
 # SRAM PLACES
-# MY turns the pins, which the macro has on its left edge, to the right.
+# MY turns the pins, which the macro has on its left edge, to the right. The M4 pins lie on the
+# track grid only where the macro stands on a multiple of the 0.048 um M4 pitch, so the row of
+# SRAMs starts at the first such height in the core; off it the router finds no way into them.
 set x $margin
-set y $margin
+set y [expr {ceil($margin / 0.048 - 1e-6) * 0.048}]
+if {$y + $sram_height > $margin + $core_height} {
+  error [format "SRAMs at %.3f um overrun the core top" $y]
+}
 place_macro -macro_name [[dict get $srams aping] getName] -location [list $x $y] -orientation MY -exact
 set x [expr {$x + $sram_width + $channel(a)}]
 place_macro -macro_name [[dict get $srams apong] getName] -location [list $x $y] -orientation R0 -exact
@@ -83,4 +88,7 @@ set_io_pin_constraint -pin_names [lsort -dictionary [lmap port [get_ports out_b*
 set_io_pin_constraint -pin_names [concat [get_ports rd_*] [get_ports core_*] [get_ports scan_*]] \
   -region right:[expr {$middle - $quarter}]-$middle
 set_io_pin_constraint -pin_names [get_ports fill_*] -region right:$margin-[expr {$middle - $quarter}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# The top's router lands a via on a pin or beside it. Pins two tracks apart and under 0.1 um long
+# left it shorts against the slice's obstruction, so they stand three tracks apart, 0.2 um long.
+set_pin_length -hor_length 0.2 -ver_length 0.2
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 3 -min_distance_in_tracks

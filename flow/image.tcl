@@ -9,8 +9,9 @@ read_lef $sram_lef
 foreach lef $::env(FLOW_BOX_LEFS) {
   read_lef $lef
 }
-read_def $results/5_place.def
+set stage $::env(FLOW_STAGE)
+read_def $results/$stage.def
 
 # Supply straps would hide the cells.
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $results/5_place.png
+  $results/$stage.png

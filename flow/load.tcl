@@ -6,11 +6,16 @@ source flow/$level.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # VIEWS
-# One corner a session: SS unless the stage asks for another.
+# One corner a session: SS unless the stage asks for another. A stage that repairs at SS and FF
+# together names both in corners before it sources this file.
 set corner SS
 if {[info exists ::env(FLOW_CORNER)]} {
   set corner $::env(FLOW_CORNER)
 }
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+set corner [lindex $corners 0]
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -19,10 +24,16 @@ read_lef $sram_lef
 foreach lef $::env(FLOW_BOX_LEFS) {
   read_lef $lef
 }
-foreach lib [cell_libs $corner] {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $sram_lib
-foreach lib $::env(FLOW_BOX_LIBS_$corner) {
-  read_liberty $lib
+foreach view_corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach lib [cell_libs $view_corner] {
+    read_liberty {*}$scene $lib
+  }
+  read_liberty {*}$scene $sram_lib
+  foreach lib $::env(FLOW_BOX_LIBS_$view_corner) {
+    read_liberty {*}$scene $lib
+  }
 }

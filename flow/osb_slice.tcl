@@ -24,3 +24,25 @@ set scan_not_last {}
 # Macro halos and end caps leave about three quarters of the area outside the SRAMs to the cells,
 # so the density the placer aims at stands above the utilization.
 set place_density 0.68
+
+# CLOCK TREE
+# Insertion delay of the register tree at each corner in ps, counted from the clock port's loads,
+# which the timing model carries to the top, and how far the mean may stray from it. A macro's
+# clock pin, with the tree inside a partition, may lie tree_offset from the registers' mean.
+set tree_latency {SS 175 FF 97}
+set tree_tolerance 15
+set tree_offset 30
+set tree_skew 30
+
+# ROUTING
+# Share of each signal layer's global routing capacity held back for the detailed router
+set route_adjustment 0.25
+# Setup miss in ps on global routes beyond which the flow stops before detailed routing (5% of the
+# core period)
+set route_stop 44
+
+# REPAIR
+# Hold keeps 10 ps in hand at every corner: flat timing reads hold inside a block a few ps worse
+# than the block alone does.
+set setup_margin 20
+set hold_margin 10

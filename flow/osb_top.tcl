@@ -9,7 +9,7 @@ set clock_layers M4-M7
 set channel_max 12.0
 set port_band 5.0
 set top_m7_pitch 10.8
-set macro_halo 2.0
+set macro_halo 1.0
 
 # POWER GRID
 set grid_pin_layer M9
@@ -24,3 +24,27 @@ set scan_not_last {*.meta*}
 
 # PLACEMENT
 set place_density 0.50
+# Ports whose buffers stand in the band under the north edge, each under its pin
+set band_ports arr_*
+
+# CLOCK TREE
+# The top's registers hang below the partitions' insertion delay, so the top states no aim of its
+# own. Each partition's clock pin, with the tree inside it, may lie tree_offset from the registers'
+# mean, the design target between the levels at SS.
+set tree_latency {}
+set tree_tolerance 15
+set tree_offset 30
+set tree_skew 30
+
+# ROUTING
+# Share of each signal layer's global routing capacity held back for the detailed router
+set route_adjustment 0.25
+# Setup miss in ps on global routes beyond which the flow stops before detailed routing (5% of the
+# core period)
+set route_stop 44
+
+# REPAIR
+# Hold keeps 10 ps in hand at every corner: flat timing reads hold inside a block a few ps worse
+# than the block alone does.
+set setup_margin 20
+set hold_margin 10

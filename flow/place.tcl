@@ -24,6 +24,66 @@ repair_design
 repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 
+# PORT BAND
+# Where a level names band ports, each of their buffers goes into the rows between the macro under
+# the pins and the core's north edge, right under its own pin, so that both of its wires run
+# straight up. West to east, each buffer takes the band row where it comes nearest its pin.
+if {[info exists band_ports]} {
+  set block [ord::get_db_block]
+  set site_dbu [ord::microns_to_dbu $site_width]
+  set band_bottom [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu $port_band]}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_bottom} {
+      lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]]
+    }
+  }
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $band_ports [$bterm getName]]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend buffers [list [$iterm getInst] $pin_x]
+      }
+    }
+  }
+  set next_free [lrepeat [llength $rows] -1]
+  set displacement 0
+  foreach buffer [lsort -integer -index 1 $buffers] {
+    lassign $buffer inst pin_x
+    set width [[$inst getMaster] getWidth]
+    set want [expr {$pin_x - $width / 2}]
+    set best ""
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      lassign [lindex $rows $index] row_left row_y row_right
+      set free [lindex $next_free $index]
+      set x [expr {max($want, $free, $row_left)}]
+      set x [expr {$row_left + (($x - $row_left + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+      if {$x + $width > $row_right} {
+        continue
+      }
+      if {$best eq "" || abs($x - $want) < abs([lindex $best 1] - $want)} {
+        set best [list $index $x]
+      }
+    }
+    if {$best eq ""} {
+      error "no band row has room for the buffer of [$inst getName]"
+    }
+    lassign $best index x
+    lassign [lindex $rows $index] row_left row_y row_right orient
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    lset next_free $index [expr {$x + $width}]
+    set displacement [expr {max($displacement, abs($x - $want))}]
+  }
+  puts [format "band: %d port buffers in %d rows, at most %.2f um from their pins" \
+    [llength $buffers] [llength [lsort -unique [lmap row $rows {lindex $row 1}]]] [ord::dbu_to_microns $displacement]]
+}
+
 # LEGAL PLACES
 detailed_placement
 optimize_mirroring

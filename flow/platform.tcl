@@ -39,6 +39,7 @@ set dont_use_cells {
   SDF* ICG*
 }
 set clock_gate_cell ICGx1_ASAP7_75t_R
+set hold_cells {HB*xp67_ASAP7_75t_L}
 
 set tap_cell TAPCELL_ASAP7_75t_L
 set port_buffer_cell BUFx3_ASAP7_75t_L
@@ -47,7 +48,13 @@ set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Gaps beside a cell are filled from its own threshold flavour, since the implants differ.
+set fill_cells {}
+foreach flavour {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 set setrc_tcl $platform_dir/setRC.tcl
 set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
