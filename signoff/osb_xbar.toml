@@ -6,6 +6,11 @@ synth = "build/osb_xbar/1_synth.v"
 def = "build/osb_xbar/6_final.def"
 gds = "build/osb_xbar/6_final.gds"
 
+# The testbench around the crossbar holds the slices and their SRAMs
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/osb_xbar.func.sdc", "constraints/osb_xbar.sdc"]
