@@ -249,3 +249,25 @@ FORCE:
 
 # Tool commands and the targets that name the tools
 include tools/tools.mk
+
+# OWN CHECKS AND SIGN-OFF
+# Gate-level scan flush and reset check, flat timing, skew, channels, idle power and latency on the
+# final views, then sign-off of every level, partitions first. Every step runs; the target fails if
+# any did.
+include scripts/sim.mk
+include scripts/signoff.mk
+
+OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio
+.PHONY: signoff own-checks
+own-checks: final
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) -s $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+signoff: final
+	@failed=""; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 12 || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) -s own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
