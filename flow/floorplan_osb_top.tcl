@@ -64,11 +64,17 @@ set west $core_left
 set east [expr {$core_right - $slice_width}]
 set south $core_bottom
 set north [expr {$core_top - $slice_height}]
+
+# The middle band between slices 0 and 2 holds the register block under the west pins. On the east
+# side nothing needs it, so slices 1 and 3 close up to a plain channel and the rest of the band goes
+# to their gaps at the die's north and south edges.
+set band [expr {$core_height - 2 * $slice_height}]
+set east_inset [expr {max(0.0, ($band - $channel_max) / 2)}]
 set places [list \
   [list [lindex $slices 0] $west $north R0] \
-  [list [lindex $slices 1] $east $north MY] \
+  [list [lindex $slices 1] $east [expr {$north - $east_inset}] MY] \
   [list [lindex $slices 2] $west $south R0] \
-  [list [lindex $slices 3] $east $south MY] \
+  [list [lindex $slices 3] $east [expr {$south + $east_inset}] MY] \
   [list $xbar [expr {$core_left + $slice_width + $channel}] [expr {$core_top - $port_band - $xbar_height}] R0]]
 foreach place $places {
   lassign $place inst x y orientation

@@ -20,6 +20,26 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 # LVT port buffers keep the SLVT share for the late paths.
 buffer_ports -buffer_cell $port_buffer_cell
+
+# Later repair can fold a port's buffer into the logic behind it (fill_valid lost its own at the top),
+# and every port that switches needs one, so the port buffers are kept as they are.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match $port_buffer_cell [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch [get_cells $port_buffers]
+}
+puts "place: [llength $port_buffers] port buffers kept"
 repair_design
 repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]

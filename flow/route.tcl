@@ -12,6 +12,13 @@ set_dont_use $dont_use_cells
 # DETAILED ROUTE
 detailed_route -output_drc $results/6_3_route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "route: [count_markers $results/6_3_route_drc.rpt] violations after detailed route"
+
+# A violation that the first call leaves at a pin or over a block can close in a further call,
+# which starts from the wires as they are.
+for {set call 2} {$call <= 3 && [count_markers $results/6_3_route_drc.rpt] > 0} {incr call} {
+  detailed_route -output_drc $results/6_3_route_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "route: [count_markers $results/6_3_route_drc.rpt] violations after detailed route call $call"
+}
 check_placement
 
 # The extraction below drops the router's patches, so the database is written first.
