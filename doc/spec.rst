@@ -450,10 +450,17 @@ pong and the inner edge holds the fill buffer and the port registers.
 The sequencer and the clock gates sit at the die centre, so the four command paths and the four partition clock
 branches are about equal. Plain channels between partitions are at most 12 um wide.
 
+The 3:2 outline leaves a middle band of about 35 um between the upper and lower slices. On the west side it holds
+``osb_regs`` under the command, register and scan pins. On the east side nothing needs it, so slices 1 and 3 close
+up to a 12 um channel and the rest of the band lies between them and the die's north and south edges (about
+12.8 um each, core margin included). Those gaps are edge gaps, not channels between partitions, and our channel
+script reports them without judging them.
+
 Utilization is standard-cell area over the core area outside the macros. It starts at 52% in the slice and 50% in
 the crossbar, and our own script measures it, because sign-off's figure counts the macros. The partition outlines
 follow from these and the synthesized counts, and the top is the smallest 3:2 rectangle that holds the
-partitions, the channels and the top's logic. The outlines are to be measured after the first synthesis.
+partitions, the channels and the top's logic. With the depth-6 counts the slice is 99.9 x 86.4 um, the crossbar
+88.3 x 54.9 um and the top 314.2 x 210.3 um (1.49:1).
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -508,3 +515,9 @@ of the listed contents gives about 11,000 cells a slice and 14,000 for the cross
 come in well under 106,000. The first synthesis came to 32,507 cells at depth 4, and one reuse entry moves the
 total by about 1,200 cells, so 6 is the nearest depth and ``REUSE_DEPTH`` is 6. With 6 entries the sequencer also
 offers the 3x3 order.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 97707d0, after the scan flush called for the last change (SRAM chip enables held off
+during shift). From then on an RTL change needs a reason from a sign-off report, a review row or a failing test.

@@ -228,11 +228,13 @@ proc edge_pins {gap} {
 
 # KINDS OF GAP
 # A gap is a channel when it is narrower than it is long; a wider one is an open region of the
-# top. A channel to the die edge whose edge carries top pins is a port band. A channel in which
-# logic cells (not buffers, inverters or ties) cover more than logic_share of the area holds top
-# logic by design. Every other channel is plain and must stay within the limit.
+# top. A channel to the die edge whose edge carries top pins is a port band, and one without pins
+# is an edge gap; the limit is on channels between partitions, so edge gaps are only reported. A
+# channel in which logic cells (not buffers, inverters or ties) cover more than logic_share of the
+# area holds top logic by design. Every other channel is plain and must stay within the limit.
 set logic_share 0.01
 set widest ""
+set widest_edge ""
 foreach gap $gaps {
   lassign $gap from to side a0 a1 edge near
   set width [expr {abs($near - $edge)}]
@@ -244,6 +246,11 @@ foreach gap $gaps {
     puts "open region: $where"
   } elseif {$pins > 0} {
     puts "port band: $where, $pins pins on the edge"
+  } elseif {$to eq "die edge"} {
+    puts "edge gap: $where"
+    if {$widest_edge eq "" || $width > $widest_edge} {
+      set widest_edge $width
+    }
   } elseif {$logic > $logic_share} {
     puts "logic channel: $where"
   } else {
@@ -257,5 +264,8 @@ if {$widest eq ""} {
   report 0 "channels: no plain channel found in $def_file"
 } else {
   puts [format "FIGURE channel_max_um %.2f" $widest]
+}
+if {$widest_edge ne ""} {
+  puts [format "FIGURE edge_gap_max_um %.2f" $widest_edge]
 }
 finish
