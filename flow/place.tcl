@@ -21,28 +21,46 @@ estimate_parasitics -placement
 # LVT port buffers keep the SLVT share for the late paths.
 buffer_ports -buffer_cell $port_buffer_cell
 
-# Later repair can fold a port's buffer into the logic behind it (fill_valid lost its own at the top),
-# and every port that switches needs one, so the port buffers are kept as they are.
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match $port_buffer_cell [[$inst getMaster] getName]]} {
-      lappend port_buffers [$inst getName]
-    }
-  }
-}
-if {[llength $port_buffers] > 0} {
-  set_dont_touch [get_cells $port_buffers]
-}
-puts "place: [llength $port_buffers] port buffers kept"
 repair_design
 repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
+
+# PORT BUFFERS
+# Every port that switches needs a buffer, and later repair can fold one into the logic behind it
+# (fill_valid lost its own at the top). Each signal port keeps the buffer that it has after repair,
+# and a port left with none gets one.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers {}
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set buffer ""
+  foreach iterm $iterms {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [[$iterm getInst] getName]
+    }
+  }
+  if {$buffer eq ""} {
+    incr added
+    set buffer [get_full_name [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$added -net_name port_net_$added]]
+  }
+  lappend port_buffers $buffer
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept, $added added where repair left none"
 
 # PORT BAND
 # Where a level names band ports, each of their buffers goes into the rows between the macro under

@@ -141,11 +141,22 @@ foreach chain_set $chain_sets {
     set flops [lreverse $flops]
   }
 
-  # A synchronizer's first stage never ends a chain, since the port would then sample it.
-  foreach pattern $scan_not_last {
-    if {[string match $pattern [[lindex $flops end] getName]]} {
-      set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+  # A synchronizer's first stage never ends a chain, since the port would then sample it. First
+  # stages often sit side by side, so the last flop that is none of them moves to the end.
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $flops $index] getName]
+    set first_stage 0
+    foreach pattern $scan_not_last {
+      if {[string match $pattern $name]} {
+        set first_stage 1
+      }
     }
+    if {!$first_stage} {
+      break
+    }
+  }
+  if {$index >= 0 && $index < [llength $flops] - 1} {
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
   }
 
   set previous $in_net
