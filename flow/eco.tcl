@@ -28,11 +28,16 @@ proc cell_places {} {
 # check already holds.
 set before [cell_places]
 global_route -start_incremental
-repair_design
+if {![info exists eco_repair_design] || $eco_repair_design} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 # Only ends that miss the margin are padded, which keeps the change small.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 40
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 40
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement
@@ -61,6 +66,11 @@ puts "eco: [dict size $touched] nets to route again"
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $results/6_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
   puts "route: [count_markers $results/6_4_eco_drc.rpt] violations after the ECO route"
+  # As in the main route, a further call from the wires as they are can close what the first left.
+  for {set call 2} {$call <= 3 && [count_markers $results/6_4_eco_drc.rpt] > 0} {incr call} {
+    detailed_route -output_drc $results/6_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "route: [count_markers $results/6_4_eco_drc.rpt] violations after ECO route call $call"
+  }
 }
 
 # The extraction below drops the router's patches, so the database is written first.

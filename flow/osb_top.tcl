@@ -48,3 +48,10 @@ set route_stop 44
 # than the block alone does.
 set setup_margin 20
 set hold_margin 10
+# The top's route is clean after the main stage. Buffers that the ECO added on nets into slice 0's
+# east edge (hold padding, and a slew buffer on fill_chunk[119]) left a short on M7, or a spacing
+# marker against the slice's VSS strap at its M6 pin, that further router calls did not close. So
+# the top's ECO pads only ends under 5 ps and leaves slew to the repair of the earlier stages; the
+# final stage reports any slew or load violation that remains.
+set eco_hold_margin 5
+set eco_repair_design 0
