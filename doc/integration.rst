@@ -107,6 +107,8 @@ the platform's, which ORs each write into the old word and so corrupts a refille
 Status
 ------
 
-No level has been signed off yet. The read latency, the idle ratio and the feed under the workload, the partition
-insertion delays and the skew across partitions, the static IR drop at each level, and the outlines and cell
-counts are still to be measured.
+All three levels give ``SIGNOFF PASS`` on the layouts recorded in runs/full-pass.rst, and the project's own checks
+pass on the routed hierarchy: flat timing in both modes at SS and FF, 23.6 ps of skew across partitions, a read
+latency of 8 cycles from command acceptance on the RTL and the final netlist, an idle ratio of 1.59%, plain
+channels of at most 11.99 um, and the scan flush and reset checks. The outlines are 99.9 x 86.4 um for the slice,
+88.3 x 54.9 um for the crossbar and 314.2 x 210.3 um for the top. The RTL is frozen at commit 97707d0.

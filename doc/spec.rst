@@ -299,7 +299,7 @@ every core-domain register of both levels sees about one latency. Port registers
 boundary paths need little hold padding. The design target is 30 ps between the top's registers and the
 partitions' at SS, and the requirement is 100 ps of skew across partitions. The slice's tree is built to 175 ps at
 SS and 97 ps at FF, the crossbar's to 195 ps and 111 ps, and the stage stops if a tree lands more than 15 ps off.
-Flat timing of the routed hierarchy puts the skew across partitions at 24.8 ps and every partition's mean arrival
+Flat timing of the routed hierarchy puts the skew across partitions at 23.6 ps and every partition's mean arrival
 within about 10 ps of the top's registers (runs/full-pass.rst).
 
 Configuration crosses from the fabric to the core by a request and acknowledge handshake with held data, and status
@@ -482,19 +482,20 @@ from the M8 strap grid. These straps take 11.5% of the M7 tracks over slices 0 a
 
 The static IR drop limit of 3% per rail is split between the levels, because their drops add. Each partition may
 drop 1% and the top 2%. Every SRAM is taken as active at 2.5 mW on top of its Liberty power, which errs high. The
-sum of the partition's and the top's drops is to be measured and stated with the sign-off results.
+sum of the partition's and the top's drops is 2.07% through a slice (0.19% + 1.88%) and 2.16% through the
+crossbar (0.28% + 1.88%), from the sign-off runs of runs/full-pass.rst.
 
 The top's drop must be computed with the partitions' load. The top's limits list no partition power, and
 sign-off then adds each partition's own measured workload power to every copy of it at the top, because the
 partitions' timing models carry no internal power. The slice's figure already holds its four SRAMs at their
-Liberty power plus 2.5 mW each. The values are those of the partitions' sign-off runs and are to be measured.
+Liberty power plus 2.5 mW each. The values are those of the partitions' sign-off runs.
 
 ================  ======  =========================================================  ==============
 partition         count   power added at the top                                     value
 ================  ======  =========================================================  ==============
-osb_slice         4       its own workload power, including four SRAMs at their      to be measured
+osb_slice         4       its own workload power, including four SRAMs at their      20.6 mW
                           Liberty power plus 2.5 mW each
-osb_xbar          1       its own workload power                                     to be measured
+osb_xbar          1       its own workload power                                     16.5 mW
 ================  ======  =========================================================  ==============
 
 

@@ -39,7 +39,9 @@ random and all-ones starting states in Verilator.
 
 Sign-off's function checks on that commit (``signoff run signoff/osb_top.toml --only lock,design,bench,mutants``)
 passed: the bench passed all 16 items, and the mutants check caught 27 of 30 mutants over all modules and 18 of
-20 in control logic, with one of each set aside by its rule. Coverage is not run yet; it joins CI at RTL freeze.
+20 in control logic, with one of each set aside by its rule. The whole runs of runs/full-pass.rst drew the same
+mutants at the top with the same result. The partitions' own draws, on the same bench, caught 90% and 90% in the
+slice and 93% and 70% in the crossbar.
 
 Survivors and known weaknesses
 ------------------------------
@@ -66,6 +68,27 @@ off                                             clocks on during reset changes n
                                                 meeting on one macro. No port shows it.
 ==============================================  =================================================================
 
+The partitions' draws left these survivors:
+
+==============================================  =================================================================
+mutant (partition draw)                         effect and why no run catches it
+==============================================  =================================================================
+slice 3: a reuse entry's gate clocked on the    The entry then captures half a cycle later. Its data is stable by
+falling edge                                    then in a zero-delay simulation, so only timing would show it.
+slice 10: output group enable stuck on          The slice outputs follow the reuse file between beats, but the
+                                                crossbar takes them only with its valid. No port shows it.
+slice 93: A ping write enable stuck on          Every read of that macro also writes the fill head into the row.
+                                                The model returns the old word on a write too, and each row is
+                                                read from SRAM once per pair, so the damage is never read. A
+                                                macro that returned the new word would show it.
+slice 5, 103, crossbar 25, 90, 97, 99, 100,     The forced enable of a group clock gate during reset. The groups
+103, 109: clock gates' reset terms              hold data only, so forcing them changes power, not values.
+crossbar 7: local reset register stuck high     The crossbar's valid pipeline is not cleared by a reset, but it
+                                                drains within the four cycles that the interface allows after the
+                                                reset pin falls. The four-state reset check was not run on this
+                                                mutant.
+==============================================  =================================================================
+
 The bench's own trial with random operator flips, in a scratch copy, left two more: the reset value of
 ``CLOCK_FORCE`` (visible only as power) and a line of the sequencer that ``REUSE_DEPTH`` of 6 switches off. Reads
 and fills meeting on one macro are covered only by the data checks, since the bench does not reach inside the
@@ -78,8 +101,25 @@ Protocol models
 checks: the reset credits against the first pops (cold_start, random), the full and release timing at full link
 rate (workload, order3x3) and a core reset with lines in flight (core_reset).
 
-Not yet run
------------
+Gate level and scan
+-------------------
 
-Gate-level simulation of the synthesized and final netlists, coverage, the scan flush through every chain and the
-four-state reset check of the netlist are not run at this commit.
+Sign-off's gate simulation passed every run on the synthesized and final netlists of both partitions and of the
+top, from three random starts and from all ones, in the runs of runs/full-pass.rst. Its coverage check counted
+100% of lines and branches of each partition's RTL, and 99.5% of lines and 99.4% of branches over the whole RTL
+(two lines of the 32-bit counters' upper halves, which no short run reaches). Coverage runs in CI from the RTL
+freeze on.
+
+Two gate-level checks of our own run on the final netlists of all three levels together:
+
+- ``make scan-flush`` shifts zeros, a walking one and a phased 0011 pattern through all 20 chains at the 10 ns shift
+  period and checks each output after exactly the chain's length, inverted where the chain has an odd number of
+  SDFH stages. All 20 chains and the three per-level flop totals passed (23 items).
+- ``make reset-xcheck`` starts the four-state simulator from X everywhere, holds both resets for 16 cycles of their
+  clocks and checks that ``cmd_ready``, ``fill_ready``, ``fill_credit``, ``arr_valid``, ``ahb_hreadyout`` and
+  ``ahb_hresp``, every partition's clock, reset and valid inputs, and every SRAM's chip enable and clock are known
+  after reset, on the RTL and on the netlist (122 items passed). The array data outputs and ``ahb_hrdata`` may stay
+  unknown until data is written, as the interface allows.
+
+Each was seen to fail on a damaged input: a crossbar chain cut at its first flop, and a reset removed from the
+command queue.

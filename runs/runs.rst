@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Slack is at SS with ideal clocks until the clock tree is
-built. Overflow and DRC columns stay empty until global and detailed routing run.
+built, then setup at SS and hold at FF with extracted parasitics; sign-off rows give the worst mode
+and corner. Overflow and DRC columns stay empty until global and detailed routing run.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +78,72 @@ built. Overflow and DRC columns stay empty until global and detailed routing run
      -
      - 4,528
      - 30,715
+   * - `first-route`_
+     - osb_slice
+     - detailed route
+     - +39.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 9,420
+     - 1,654
+   * - `first-route`_
+     - osb_xbar
+     - detailed route
+     - +100.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 16,036
+     - 2,428
+   * - `first-route`_
+     - osb_top
+     - detailed route
+     - +68.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 16,631
+     - 1,724
+   * - `full-pass`_
+     - osb_slice
+     - sign-off
+     - +79.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 9,759
+     - 1,686
+   * - `full-pass`_
+     - osb_xbar
+     - sign-off
+     - +154.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 17,671
+     - 2,606
+   * - `full-pass`_
+     - osb_top
+     - sign-off
+     - +117.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 13,849
+     - 1,552
 
-Cells and area are those of synthesis. At the top they include the five partition instances,
+Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
+routing on. At the top they include the five partition instances,
 whose area is their outline.
 
 .. _first-synthesis: first-synthesis.rst
 .. _reuse-depth-6: reuse-depth-6.rst
+.. _first-route: first-route.rst
+.. _full-pass: full-pass.rst

@@ -30,19 +30,19 @@ osb_top,bench_idle_start_ns,2013
 osb_top,bench_quiet_end_ns,1918
 osb_top,bench_quiet_start_ns,1028
 osb_top,bench_read_latency,8
-osb_top,cell_area_um2,1723.87
+osb_top,cell_area_um2,1552.45
 osb_top,core_area_um2,64951.5
 osb_top,die_area_um2,66087.4
 osb_top,excepted_endpoints,3108
 osb_top,exceptions,15
-osb_top,hold_slack_ns,0.010003
+osb_top,hold_slack_ns,0.009102
 osb_top,max_delays_ns,7.555
 osb_top,period_ns,0.889
-osb_top,power_mw,108.558
-osb_top,setup_slack_ns,0.06945
-osb_top,synth_cells,4516
+osb_top,power_mw,109.516
+osb_top,setup_slack_ns,0.117088
+osb_top,synth_cells,4517
 osb_top,timed_endpoints,14628
-osb_top,wire_length_um,206034
+osb_top,wire_length_um,199073
 osb_xbar,bench_busy_end_ns,4627
 osb_xbar,bench_busy_start_ns,1442
 osb_xbar,bench_cycles,5305
