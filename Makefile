@@ -239,8 +239,9 @@ include scripts/checks.mk
 include protocol/model.mk
 
 # CI EARLY SIGN-OFF
-# Constraints and taps of every level on its placed DEF.
-ci-early: place
+# Constraints and taps of every level on its placed DEF; the top reads the partitions' views at
+# every corner.
+ci-early: place $(addprefix abstract-,$(PARTITIONS))
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/5_place.def || exit 1; \
 	done
