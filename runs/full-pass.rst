@@ -111,3 +111,17 @@ Own checks on the routed hierarchy (``make own-checks``):
                  standard cells only, extracted parasitics)                              5 passed, 0 failed
 
 The SRAM paths rest on the macro's typical-only Liberty with a 10% derate, so slack through them is an estimate.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit a5de4ac rebuilt every level to GDS, ran sign-off on each and then the
+own checks, in 39 min 26 s on this machine, and exited 0. The record check, which compares each run's main figures
+with ``runs/signoff.csv``, passed at every level:
+
+.. code-block:: text
+
+   SIGNOFF PASS osb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS osb_xbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS osb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own checks passed
