@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000                      # twice the 18,000-cell estimate
+cells = 10100                      # twice the 5,013 cells planned from the first synthesis at REUSE_DEPTH 6
 
 [limits]
 ir_drop_pct = 1.0                  # 1% of the 3% per rail; the top takes 2%
@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"            # outline frozen with the RTL: 52% starting utilization beside four SRAMs
+max = 8632

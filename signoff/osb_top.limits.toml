@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000                      # twice the 12,000-cell estimate of the top's own logic
+cells = 9100                       # twice the 4,523 cells planned for the top's own logic from the first synthesis
 
 [limits]
 ir_drop_pct = 2.0                  # 2% of the 3% per rail; each partition takes 1%
@@ -70,3 +70,7 @@ min = 100
 [[goal]]
 figure = "bench_read_latency"      # cycles from a read issue to the operand at the array port
 max = 10
+
+[[goal]]
+figure = "die_area_um2"            # outline frozen with the RTL: partitions, 12 um channels, about 3:2
+max = 66088

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000                      # twice the 22,000-cell estimate
+cells = 20600                      # twice the 10,300 cells planned from the first synthesis
 
 [limits]
 ir_drop_pct = 1.0                  # 1% of the 3% per rail; the top takes 2%
@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"            # outline frozen with the RTL: 50% starting utilization
+max = 4848
