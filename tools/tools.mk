@@ -1,8 +1,8 @@
 # TOOL COMMANDS
 # Synthesis runs gatesyn on tools/synth.tcl; floorplan, grid, scan, placement and views run laypnr
-# on the OpenROAD scripts in flow/.
+# on the OpenROAD scripts in flow/, with the options of tools/pnr_hooks.tcl.
 SYNTH_RUN = gatesyn tools/synth.tcl
-PNR_RUN = laypnr -exit -no_splash
+PNR_RUN = FLOW_HOOKS=tools/pnr_hooks.tcl laypnr -exit -no_splash
 
 # The versions that tools/README.rst names
 tools-check:
