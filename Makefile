@@ -31,7 +31,7 @@ BOX_LIBS_FF := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_FF.lib)
 BOX_LIBS_TT := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_TT.lib)
 BOXES ?= views
 
-FLOW_COMMON := flow/platform.tcl flow/load.tcl
+FLOW_COMMON := flow/platform.tcl flow/load.tcl tools/pnr_hooks.tcl
 
 # Kit views that the GDS merge reads
 KIT := $(FLOW_HOME)/platforms/asap7

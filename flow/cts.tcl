@@ -25,7 +25,7 @@ foreach sdc $::env(FLOW_SDC) {
 }
 estimate_parasitics -placement
 report_corner_slack tree
-set failures [report_clock_tree tree]
+set failures [report_clock_tree tree $tree_offset_placed]
 if {[llength $failures] > 0} {
   error "clock tree: [join $failures {; }]"
 }
@@ -35,9 +35,10 @@ if {[llength $failures] > 0} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # The platform bars the delay cells with the other weak cells. Hold repair may use them, which
-# takes a third of the buffers that it would need otherwise.
+# takes a third of the buffers that it would need otherwise. The tool's hook may limit the padding
+# to the ends that miss the margin.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent 40
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement

@@ -28,16 +28,10 @@ proc cell_places {} {
 # check already holds.
 set before [cell_places]
 global_route -start_incremental
-if {![info exists eco_repair_design] || $eco_repair_design} {
-  repair_design
-}
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-# Only ends that miss the margin are padded, which keeps the change small.
-if {![info exists eco_hold_margin]} {
-  set eco_hold_margin $hold_margin
-}
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent 40
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement

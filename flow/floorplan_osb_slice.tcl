@@ -20,11 +20,18 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
 # SIZE
-set core_height [expr {ceil($sram_height / $row_height) * $row_height}]
-set free_area [expr {$cell_area / $utilization}]
-set core_width [expr {($free_area + 4 * $sram_width * $sram_height) / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+# The outline is frozen, so the cell area sets only the utilization that results. The SRAMs stand
+# full core height.
 set margin [expr {4 * $row_height}]
+lassign $outline die_width die_height
+set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {ceil($sram_height / $row_height) * $row_height}]
+if {$core_height + 2 * $margin > $die_height + 1e-6} {
+  error [format "SRAMs of %.2f um do not fit the %.2f um outline" $sram_height $die_height]
+}
+set free_area [expr {$core_width * $core_height - 4 * $sram_width * $sram_height}]
+puts [format "floorplan: outline %.2f x %.2f um, utilization %.1f%% outside the SRAMs" \
+  $die_width $die_height [expr {100.0 * $cell_area / $free_area}]]
 
 # CHANNELS
 # Each operand channel gets room for its reuse file at the slice's utilization beside the macro
@@ -49,8 +56,6 @@ if {$strip < $channel_min} {
 puts [format "floorplan: core %.2f x %.2f um, channels A %.2f B %.2f, strip %.2f um" \
   $core_width $core_height $channel(a) $channel(b) $strip]
 
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -78,17 +83,21 @@ foreach inst [dict values $srams] {
 
 # PINS
 # Every pin is on the east edge: read data in the upper half, commands and fill in the lower half.
+# The pins stand three M4 tracks apart and 0.2 um long, since pins two tracks apart and under 0.1 um
+# long left the top's router shorts against the slice's obstruction. They stay off M6, where the
+# top's supply straps end beside the edge and left spacing markers at pins next to them, and the
+# edge holds them all on M4 when the command group takes only the room that it needs.
 set top_edge [expr {$die_height - $margin}]
 set middle [expr {$die_height / 2}]
 set quarter [expr {$die_height / 4}]
+set pin_step [expr {3 * 0.048}]
+set control_pins [concat [get_ports rd_*] [get_ports core_*] [get_ports scan_*]]
+set control_low [expr {$middle - 1.25 * $pin_step * [llength $control_pins]}]
 set_io_pin_constraint -pin_names [lsort -dictionary [lmap port [get_ports out_a*] {get_name $port}]] \
   -region right:[expr {$middle + $quarter}]-$top_edge -group -order
 set_io_pin_constraint -pin_names [lsort -dictionary [lmap port [get_ports out_b*] {get_name $port}]] \
   -region right:$middle-[expr {$middle + $quarter}] -group -order
-set_io_pin_constraint -pin_names [concat [get_ports rd_*] [get_ports core_*] [get_ports scan_*]] \
-  -region right:[expr {$middle - $quarter}]-$middle
-set_io_pin_constraint -pin_names [get_ports fill_*] -region right:$margin-[expr {$middle - $quarter}]
-# The top's router lands a via on a pin or beside it. Pins two tracks apart and under 0.1 um long
-# left it shorts against the slice's obstruction, so they stand three tracks apart, 0.2 um long.
+set_io_pin_constraint -pin_names $control_pins -region right:$control_low-$middle
+set_io_pin_constraint -pin_names [get_ports fill_*] -region right:$margin-$control_low
 set_pin_length -hor_length 0.2 -ver_length 0.2
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 3 -min_distance_in_tracks
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 3 -min_distance_in_tracks

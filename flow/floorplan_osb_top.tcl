@@ -30,21 +30,21 @@ set xbar_height [ord::dbu_to_microns [[$xbar getMaster] getHeight]]
 
 # SIZE
 # Slices take the corners, the crossbar sits between the upper two under a band of port buffers,
-# and every channel between partitions is channel_max wide. The die is the smallest 3:2 rectangle
-# around that row; its height must also hold both slices and a middle band as wide as a channel.
+# and every channel between partitions is at most channel_max wide. The outline is frozen: the
+# smallest 3:2 rectangle around that row, whose height also holds both slices and a middle band as
+# wide as a channel.
 set margin [expr {4 * $row_height}]
-set core_width [expr {2 * $slice_width + 2 * $channel_max + $xbar_width}]
-set core_height [expr {max($core_width / 1.5, 2 * $slice_height + $channel_max, $xbar_height + $port_band + $slice_height)}]
-set core_width [expr {max($core_width, 1.5 * $core_height)}]
-set core_width [expr {floor($core_width / 0.144) * 0.144}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+lassign $outline die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set channel [expr {($core_width - 2 * $slice_width - $xbar_width) / 2}]
 puts [format "floorplan: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, channels %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $channel]
-if {$channel > $channel_max + 0.2} {
-  error [format "channel of %.2f um is over %.1f um" $channel $channel_max]
+if {$channel > $channel_max + 0.2 || $channel < 0} {
+  error [format "channel of %.2f um is outside 0 to %.1f um" $channel $channel_max]
+}
+if {2 * $slice_height > $core_height || $xbar_height + $port_band + $slice_height > $core_height} {
+  error "partitions do not fit the outline's height"
 }
 
 initialize_floorplan -site $site \

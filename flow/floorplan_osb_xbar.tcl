@@ -34,13 +34,16 @@ set slots [lrange [lsort -real -index 1 $slots] 0 [expr {[llength $array_pins] -
 set pin_span [expr {[lindex $slots end 1] + $corner_space}]
 
 # SIZE
+# The outline is frozen, so the cell area sets only the utilization that results.
 set margin [expr {4 * $row_height}]
-set core_area [expr {$cell_area / $utilization}]
-set die_width [expr {ceil($pin_span / 0.144) * 0.144}]
-set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_height [expr {ceil(($core_height + 2 * $margin) / 0.192) * 0.192}]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+lassign $outline die_width die_height
+if {$pin_span > $die_width + 1e-6} {
+  error [format "array pins need %.2f um of the %.2f um north edge" $pin_span $die_width]
+}
+set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -5,6 +5,13 @@ source flow/$level.tcl
 
 set_thread_count $::env(FLOW_THREADS)
 
+# TOOL OPTIONS
+# The tool's own options, where its hook file gives them
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
 # VIEWS
 # One corner a session: SS unless the stage asks for another. A stage that repairs at SS and FF
 # together names both in corners before it sources this file.

@@ -4,6 +4,8 @@ set slvt_share_max 0.28
 set slvt_leak_price 0.04
 
 # FLOORPLAN
+# Die outline in um, frozen with the RTL (doc/spec.rst)
+set outline {99.900 86.400}
 set utilization 0.52
 set signal_layers M2-M6
 set clock_layers M4-M6
@@ -29,9 +31,10 @@ set place_density 0.68
 # Insertion delay of the register tree at each corner in ps, counted from the clock port's loads,
 # which the timing model carries to the top, and how far the mean may stray from it. A macro's
 # clock pin, with the tree inside a partition, may lie tree_offset from the registers' mean.
-set tree_latency {SS 175 FF 97}
+set tree_latency {SS 200 FF 114}
 set tree_tolerance 15
 set tree_offset 30
+set tree_offset_placed 30
 set tree_skew 30
 
 # ROUTING

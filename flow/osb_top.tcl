@@ -4,6 +4,8 @@ set slvt_share_max 0.28
 set slvt_leak_price 0.04
 
 # FLOORPLAN
+# Die outline in um, frozen with the RTL (doc/spec.rst)
+set outline {314.208 210.330}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set channel_max 12.0
@@ -30,10 +32,13 @@ set band_ports arr_*
 # CLOCK TREE
 # The top's registers hang below the partitions' insertion delay, so the top states no aim of its
 # own. Each partition's clock pin, with the tree inside it, may lie tree_offset from the registers'
-# mean, the design target between the levels at SS.
+# mean at either corner, which the partitions' port budgets assume (doc/budgets.rst).
 set tree_latency {}
 set tree_tolerance 15
-set tree_offset 30
+set tree_offset 10
+# On placement estimates the partitions' pins read about 10 ps earlier against the top's registers
+# than on the routed top (runs/hold-classes.rst), so the tree stage allows twice the offset.
+set tree_offset_placed 20
 set tree_skew 30
 
 # ROUTING
@@ -48,10 +53,3 @@ set route_stop 44
 # than the block alone does.
 set setup_margin 20
 set hold_margin 10
-# The top's route is clean after the main stage. Buffers that the ECO added on nets into slice 0's
-# east edge (hold padding, and a slew buffer on fill_chunk[119]) left a short on M7, or a spacing
-# marker against the slice's VSS strap at its M6 pin, that further router calls did not close. So
-# the top's ECO pads only ends under 5 ps and leaves slew to the repair of the earlier stages; the
-# final stage reports any slew or load violation that remains.
-set eco_hold_margin 5
-set eco_repair_design 0

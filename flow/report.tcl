@@ -93,8 +93,12 @@ proc model_latency {model slew} {
 # Insertion delay of core_clk at each corner, counted from the loads of the clock port, which leaves
 # out the port's driver, with the spread of the registers and each macro's clock pin against their
 # mean. A partition's pin counts with the tree inside it, as its timing model gives at the pin's slew.
-proc report_clock_tree {stage} {
+# A stage on estimated wires may allow the pins a wider offset.
+proc report_clock_tree {stage {offset_allowed ""}} {
   global corners tree_latency tree_tolerance tree_offset
+  if {$offset_allowed eq ""} {
+    set offset_allowed $tree_offset
+  }
   set models [partition_models]
   set block [ord::get_db_block]
   set registers {}
@@ -140,7 +144,7 @@ proc report_clock_tree {stage} {
         set offset [expr {$arrival + $inside - $mean}]
         puts [format "tree: %s %s %s at %.1f ps, %.1f ps inside, %+.1f ps from the registers" \
           $stage $view_corner [get_full_name $pin] $arrival $inside $offset]
-        if {abs($offset) > $tree_offset} {
+        if {abs($offset) > $offset_allowed} {
           lappend failures [format "%s %s is %+.1f ps from the registers" $view_corner [get_full_name $pin] $offset]
         }
       }

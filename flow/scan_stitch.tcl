@@ -87,19 +87,29 @@ dict for {clock flops} $flops_by_clock {
   incr chains_left -$share
   incr clocks_left -1
 
-  # Bands of equal count from west to east, each run as a serpentine from south to north.
-  set by_x [lsort -real -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]}]]
-  set size [expr {int(ceil(double([llength $by_x]) / $share))}]
-  if {$size > $scan_chain_limit} {
-    error "clock $clock needs chains of $size flops, over the limit of $scan_chain_limit"
+  # Flops behind one clock gate share a branch of the tree, while branches reach the flops up to
+  # 25 ps apart. A chain that hops between branches at every flop needs hold padding on most of its
+  # links, so each gate's flops are stitched in a run of their own, a serpentine from south to
+  # north, and the runs follow each other from west to east. The chains then split that order.
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  for {set band 0} {$band < $share} {incr band} {
-    set members [lrange $by_x [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
-    set rows [dict create]
-    foreach member $members {
-      dict lappend rows [lindex $member 2] $member
+  set runs {}
+  dict for {net members} $groups {
+    set x_sum 0
+    foreach inst $members {
+      incr x_sum [lindex [$inst getLocation] 0]
     }
-    set ordered {}
+    lappend runs [list [expr {double($x_sum) / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach run [lsort -real -index 0 $runs] {
+    set rows [dict create]
+    foreach inst [lindex $run 1] {
+      lassign [$inst getLocation] x y
+      dict lappend rows $y [list $inst $x]
+    }
     set eastward 1
     foreach y [lsort -integer [dict keys $rows]] {
       set row [lsort -integer -index 1 [dict get $rows $y]]
@@ -111,8 +121,15 @@ dict for {clock flops} $flops_by_clock {
         lappend ordered [lindex $member 0]
       }
     }
-    lappend chain_sets [list $clock $ordered]
   }
+  set size [expr {int(ceil(double([llength $ordered]) / $share))}]
+  if {$size > $scan_chain_limit} {
+    error "clock $clock needs chains of $size flops, over the limit of $scan_chain_limit"
+  }
+  for {set band 0} {$band < $share} {incr band} {
+    lappend chain_sets [list $clock [lrange $ordered [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]]
+  }
+  puts "scan: clock $clock, [dict size $groups] clock groups in $share chains"
 }
 
 # STITCH

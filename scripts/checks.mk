@@ -33,3 +33,10 @@ utilization: $(FLOORPLAN_DIR)/osb_slice/5_place.def
 # Hand-written layouts with known faults; passes only when the checker reports exactly those.
 ci-floorplan-selftest:
 	@FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" scripts/floorplan_selftest.sh tests/cases/floorplan $(FLOORPLAN_LOGS)/selftest
+
+# HOLD-REPAIR CELLS
+# Hold buffers and delay cells of each routed level by the endpoint class that they serve
+.PHONY: hold-classes
+hold-classes: final
+	@set -o pipefail; $(foreach level,$(LEVELS),$($(level)_ENV) $(PNR_RUN) scripts/timing/hold_classes.tcl 2>&1 | \
+	  grep "^hold cells:\|rror" &&) true
