@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS := 4
 SHELL := bash
 
-.PHONY: all place final handoff ci-place ci-early FORCE $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
+.PHONY: all place final ci-place ci-early FORCE $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix cts-,$(LEVELS)) $(addprefix global-route-,$(LEVELS)) $(addprefix route-,$(LEVELS)) \
   $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(LEVELS))
 .DELETE_ON_ERROR:
@@ -213,18 +213,10 @@ place: $(addprefix place-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(LEVELS))
 
 # HANDOFF
-# The routed top with its views, the netlists and extracted parasitics of every level, and the
-# constraints as the final timing read them.
-HANDOFF := $(BUILD)/handoff
-handoff: final
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/osb_top/6_final.gds $(HANDOFF)/osb_top.gds
-	cp $(BUILD)/osb_top/osb_top.lef $(BUILD)/osb_top/osb_top_SS.lib $(BUILD)/osb_top/osb_top_FF.lib $(HANDOFF)/
-	cp $(BUILD)/osb_top/6_final.sdc $(HANDOFF)/osb_top.sdc
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level).v && \
-	  cp $(BUILD)/$(level)/6_final.spef $(HANDOFF)/$(level).spef &&) true
-	@cd $(HANDOFF) && sha256sum * > SHA256SUMS && ls -l
+# Every level's GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints and pin
+# table by mode, the measured read latency and idle ratio, with a manifest and checksums, checked
+# once collected
+include scripts/handoff.mk
 
 # CI PLACEMENT
 # The slice through placement, failing on unconstrained ends, constraints that match nothing,

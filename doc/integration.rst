@@ -83,19 +83,69 @@ positions are in the hand-off LEF.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout with the installed tools. Nothing it builds is kept in the
-repository.
+``make handoff`` builds every view from a clean checkout with the installed tools and collects them in
+``build/handoff/``, one folder for each level and one for the measured figures. Nothing it builds is kept in
+the repository. Each level's folder holds:
 
 ==============================  ======================================================================
-view                            levels
+file                            content
 ==============================  ======================================================================
-GDS                             osb_top (merged with the partitions), osb_slice, osb_xbar
-LEF abstract                    osb_top, osb_slice, osb_xbar
-Liberty timing model, SS, FF    osb_top, osb_slice, osb_xbar
-netlist                         osb_top, osb_slice, osb_xbar (scan stitched)
-SPEF                            osb_top, osb_slice, osb_xbar, at each corner
-SDC                             per level and mode (func, shift)
+LEVEL.gds                       routed layout. The top's is merged with the layouts of both
+                                partitions.
+LEVEL.lef                       abstract with every used layer blocked. Its supply pins are the top
+                                straps only (M6 in a partition, M9 at the top).
+LEVEL_SS.lib, LEVEL_FF.lib      timing models, carrying the insertion delay of the level's own clock
+                                tree as the clock pin's clock tree path
+LEVEL.v                         routed netlist with the scan chains stitched, without fill, decap
+                                and tap cells
+LEVEL.spef                      extracted parasitics of the level's own nets, for SS and FF
+LEVEL.MODE.sdc                  constraints of mode func or shift, as the final timing reads them
+LEVEL.MODE.pins.csv             pin order and port budgets of mode func or shift
 ==============================  ======================================================================
+
+The folder ``reports/`` holds the read latency and idle ratio checks with their simulation and power logs.
+``MANIFEST`` lists every file with its content, and ``SHA256SUMS`` holds a checksum for every other file.
+
+The timing models are written from the routed level with its extracted parasitics and propagated clocks,
+one corner a session, from a copy of the constraints without ``set_driving_cell``. A model that also
+counted the input driver would add the driver's delay to every arc.
+
+The PDK's extraction rules (``rcx_patterns.rules``) hold a single process corner, so one extraction serves
+both timing corners, as in sign-off. Extracting the slice again in a session that loads the FF libraries
+changed 50 of its capacitances by at most 0.4%, which the rules do not explain, so we ship one file. The
+top's SPEF holds the top's nets alone, and each partition's SPEF is read under its instances
+(``read_spef -path u_slice0`` and so on).
+
+Each SDC is written out after ``constraints/LEVEL.MODE.sdc`` and ``constraints/LEVEL.sdc`` have been read on
+the routed layout with its parasitics and propagated clocks, at SS and FF together. The port delays then
+refer to the register clock pin nearest the mean clock arrival, and the copy no longer sources the
+sign-off helper.
+
+``flow/pin_table.tcl`` writes the pin tables from the routed database and the written SDC. Rows run west to
+east on the north and south edges and north to south on the east and west edges.
+
+===========  =========================================================================================
+column       meaning
+===========  =========================================================================================
+pin          port name, one row for each bit
+direction    input, output, power or ground
+side         edge of the die that the pin shape touches, or inside for the supply straps
+layer        metal layer of the pin shape
+x_um, y_um   centre of the pin shape in the level's own coordinates
+clock        clock of the input or output delay, or the clock that the pin defines
+constraint   input_delay, output_delay, max_delay, clock with its period, or constant in mode shift
+max_ps       maximum delay, or the bound of a max_delay
+min_ps       minimum delay
+===========  =========================================================================================
+
+``make handoff`` ends with ``scripts/check_handoff.sh``, which fails unless every file above is present for
+every level, listed in ``MANIFEST`` and matched by ``SHA256SUMS``. It also reads every LEF and Liberty file
+in OpenROAD without an error, finds the level's top cell in each GDS (and both partitions in the top's),
+every LEF pin in the pin tables, and passing figures in the reports. ``make handoff-check`` runs it alone.
+``make handoff-selftest`` runs it on the complete folder and on a copy without ``osb_slice_FF.lib``, and
+passes only if the second run fails and names that file.
+
+The SRAM macro has no layout in the PDK, so its cells are empty in every GDS.
 
 Every figure that rests on the SRAM macro's typical-only Liberty is an estimate and carries a 10% derate on
 timing.

@@ -1,0 +1,171 @@
+#!/usr/bin/env bash
+set -u
+folder=$1
+levels="osb_top osb_slice osb_xbar"
+tech_lef=$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+pass() {
+  echo "PASS $*"
+  passed=$((passed + 1))
+}
+
+fail() {
+  echo "FAIL $*"
+  failed=$((failed + 1))
+}
+
+if [ ! -d "$folder" ]; then
+  fail "folder $folder: missing"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# EXPECTED VIEWS
+expected="MANIFEST SHA256SUMS reports/latency.txt reports/latency_rtl.log reports/latency_netlist.log
+  reports/idle_ratio.txt reports/power_busy.log reports/power_idle.log"
+for level in $levels; do
+  expected="$expected $level/$level.gds $level/$level.lef $level/${level}_SS.lib $level/${level}_FF.lib
+    $level/$level.v $level/$level.spef"
+  for mode in func shift; do
+    expected="$expected $level/$level.$mode.sdc $level/$level.$mode.pins.csv"
+  done
+done
+
+for file in $expected; do
+  if [ ! -s "$folder/$file" ]; then
+    fail "view $file: missing or empty"
+  elif [ "$file" != MANIFEST ] && [ "$file" != SHA256SUMS ] && ! grep -q "^$file " "$folder/MANIFEST" 2>/dev/null; then
+    fail "view $file: not listed in MANIFEST"
+  else
+    pass "view $file"
+  fi
+done
+
+# CHECKSUMS
+# Every file but the sum list itself is listed, and each sum matches.
+if [ -s "$folder/SHA256SUMS" ]; then
+  listed=$(sed 's/^[0-9a-f]*  //' "$folder/SHA256SUMS" | LC_ALL=C sort)
+  present=$(cd "$folder" && find . -type f ! -name SHA256SUMS | sed 's|^\./||' | LC_ALL=C sort)
+  if [ "$listed" != "$present" ]; then
+    fail "checksums: SHA256SUMS does not list exactly the files present"
+  elif ! (cd "$folder" && sha256sum --quiet -c SHA256SUMS > "$work/sums.log" 2>&1); then
+    fail "checksums: $(head -1 "$work/sums.log")"
+  else
+    pass "checksums: $(echo "$present" | wc -l) files match SHA256SUMS"
+  fi
+fi
+
+# Runs one OpenROAD session on a Tcl script and passes when it ends without an error
+read_cleanly() {
+  local name=$1 script=$2 log=$work/$(basename "$1").log
+  printf '%s\nputs "read: done"\n' "$script" > "$work/read.tcl"
+  openroad -no_init -no_splash -exit "$work/read.tcl" > "$log" 2>&1
+  local status=$?
+  local errors
+  errors=$(grep -c -i 'error' "$log")
+  if [ "$status" -eq 0 ] && [ "$errors" -eq 0 ] && grep -q "^read: done" "$log"; then
+    pass "reads cleanly: $name ($(grep -c '^\[WARNING' "$log") warnings)"
+  else
+    fail "reads cleanly: $name, exit $status, $errors errors: $(grep -i -m1 'error' "$log")"
+  fi
+}
+
+# LEF AND LIBERTY
+for level in $levels; do
+  lef=$folder/$level/$level.lef
+  if [ -s "$lef" ]; then
+    read_cleanly "$level/$level.lef" "read_lef $tech_lef
+read_lef $lef
+if {[[ord::get_db] findMaster $level] eq \"NULL\"} { error \"no macro $level\" }"
+  fi
+  for corner in SS FF; do
+    lib=$folder/$level/${level}_$corner.lib
+    if [ -s "$lib" ]; then
+      read_cleanly "$level/${level}_$corner.lib" "read_liberty $lib
+if {![llength [get_lib_cells -quiet */$level]]} { error \"no cell $level\" }"
+    fi
+  done
+done
+
+# LAYOUT, NETLIST, PARASITICS AND CONSTRAINTS
+# Each names its own level. The top's layout holds both partitions with shapes.
+for level in $levels; do
+  gds=$folder/$level/$level.gds
+  if [ -s "$gds" ]; then
+    cells=$level
+    [ "$level" = osb_top ] && cells="osb_top osb_slice osb_xbar"
+    if python3 - "$gds" "$level" $cells > "$work/gds.log" 2>&1 <<'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+tops = [layout.cell(index).name for index in layout.each_top_cell()]
+if tops != [sys.argv[2]]:
+    sys.exit(f"top cells {tops}")
+for name in sys.argv[3:]:
+    cell = layout.cell(name)
+    if cell is None or cell.bbox().empty():
+        sys.exit(f"cell {name} missing or empty")
+EOF
+    then
+      pass "layout $level/$level.gds: top cell $level, holds $cells"
+    else
+      fail "layout $level/$level.gds: $(tail -1 "$work/gds.log")"
+    fi
+  fi
+  netlist=$folder/$level/$level.v
+  if [ -s "$netlist" ]; then
+    if grep -q "^module $level\b" "$netlist"; then
+      pass "netlist $level/$level.v: module $level"
+    else
+      fail "netlist $level/$level.v: no module $level"
+    fi
+  fi
+  spef=$folder/$level/$level.spef
+  if [ -s "$spef" ]; then
+    if grep -q "^\*DESIGN \"$level\"" "$spef" && grep -q "^\*D_NET" "$spef"; then
+      pass "parasitics $level/$level.spef: design $level, $(grep -c '^\*D_NET' "$spef") nets"
+    else
+      fail "parasitics $level/$level.spef: not an extraction of $level"
+    fi
+  fi
+  for mode in func shift; do
+    sdc=$folder/$level/$level.$mode.sdc
+    if [ -s "$sdc" ]; then
+      if grep -q "^create_clock" "$sdc" && ! grep -q "^source" "$sdc"; then
+        pass "constraints $level/$level.$mode.sdc: clocks defined, no sourced file"
+      else
+        fail "constraints $level/$level.$mode.sdc: no clock, or it sources a file"
+      fi
+    fi
+    table=$folder/$level/$level.$mode.pins.csv
+    lef=$folder/$level/$level.lef
+    if [ -s "$table" ] && [ -s "$lef" ]; then
+      missing=$(comm -23 <(awk '$1 == "PIN" { print $2 }' "$lef" | LC_ALL=C sort) \
+        <(awk -F, 'NR > 1 { print $1 }' "$table" | LC_ALL=C sort) | wc -l)
+      if [ "$(head -1 "$table")" = "pin,direction,side,layer,x_um,y_um,clock,constraint,max_ps,min_ps" ] && [ "$missing" -eq 0 ]; then
+        pass "pin table $level/$level.$mode.pins.csv: $(($(wc -l < "$table") - 1)) pins, every LEF pin listed"
+      else
+        fail "pin table $level/$level.$mode.pins.csv: wrong header or $missing LEF pins not listed"
+      fi
+    fi
+  done
+done
+
+# MEASURED FIGURES
+for figure in "latency.txt read_latency_netlist" "latency.txt read_latency_rtl" "idle_ratio.txt idle_ratio_pct"; do
+  set -- $figure
+  report=$folder/reports/$1
+  if [ -s "$report" ] && grep -q "^FIGURE $2 " "$report" && grep -q "^[0-9]* passed, 0 failed" "$report"; then
+    pass "report reports/$1: $(grep "^FIGURE $2 " "$report" | cut -d' ' -f2-), check passed"
+  else
+    fail "report reports/$1: no $2, or its check did not pass"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

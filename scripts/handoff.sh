@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+build=$1
+reports=$2
+signoff_work=$3
+folder=$4
+levels="osb_top osb_slice osb_xbar"
+
+rm -rf "$folder"
+mkdir -p "$folder/reports"
+manifest=$folder/MANIFEST
+: > "$manifest"
+
+# Copies a file into the folder and lists it with its description
+add() {
+  local source=$1 target=$2 text=$3
+  mkdir -p "$(dirname "$folder/$target")"
+  cp "$source" "$folder/$target"
+  printf '%-36s %s\n' "$target" "$text" >> "$manifest"
+}
+
+# VIEWS OF EVERY LEVEL
+for level in $levels; do
+  if [ "$level" = osb_top ]; then
+    add "$build/$level/6_final.gds" "$level/$level.gds" "layout of the top, merged with the GDS of osb_slice and osb_xbar"
+  else
+    add "$build/$level/6_final.gds" "$level/$level.gds" "layout of the partition"
+  fi
+  add "$build/$level/$level.lef" "$level/$level.lef" "abstract, supply pins on the top straps only, every used layer blocked"
+  for corner in SS FF; do
+    add "$build/$level/${level}_$corner.lib" "$level/${level}_$corner.lib" \
+      "timing model at $corner, with the clock tree's insertion delay"
+  done
+  add "$build/$level/6_final.v" "$level/$level.v" "routed netlist, scan chains stitched, without fill, decap and taps"
+  add "$build/$level/6_final.spef" "$level/$level.spef" "extracted parasitics, serving SS and FF (see the notes)"
+  for mode in func shift; do
+    add "$build/$level/$level.$mode.sdc" "$level/$level.$mode.sdc" \
+      "constraints of mode $mode as the final timing reads them, written out"
+    add "$build/$level/$level.$mode.pins.csv" "$level/$level.$mode.pins.csv" \
+      "pin order and port budgets in mode $mode, from the routed layout"
+  done
+done
+
+# MEASURED FIGURES
+add "$reports/latency.txt" reports/latency.txt "read latency check on the RTL and the final netlists"
+add "$signoff_work/latency/latency_rtl.log" reports/latency_rtl.log "workload run on the RTL"
+add "$signoff_work/latency/latency_netlist.log" reports/latency_netlist.log "workload run on the final netlists"
+add "$reports/idle-ratio.txt" reports/idle_ratio.txt "idle ratio check on the final netlists"
+add "$signoff_work/idle_ratio/power_busy.log" reports/power_busy.log "power of the full-load window, TT"
+add "$signoff_work/idle_ratio/power_idle.log" reports/power_idle.log "power of the idle window, TT"
+
+# NOTES
+cat >> "$manifest" <<EOF
+
+The SRAM macro (fakeram_256x128) has no GDS in the PDK, so its cells in every layout are empty.
+The PDK's extraction rules (rcx_patterns.rules) hold a single process corner, and one extraction
+serves the SS and FF timing of each level. The partitions' SPEF is read under each instance
+(read_spef -path). The written constraints take their port references from the register clock pin
+nearest the mean clock arrival at SS and FF together. The pin tables list pin, direction, side,
+layer, pin centre in um, clock, constraint, and its maximum and minimum in ps.
+EOF
+
+# CHECKSUMS
+(cd "$folder" && find . -type f ! -name SHA256SUMS | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS)
+echo "hand-off: $(grep -c . "$folder/SHA256SUMS") files in $folder"
