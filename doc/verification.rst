@@ -11,7 +11,8 @@ the crossbar are tested where they stand, so all four slices carry traffic in ev
 Runs
 ----
 
-``tb/run.sh`` builds the bench once and runs all twelve. Sign-off runs the same list from ``designs/*.json``.
+``tb/run.sh`` builds the bench once and runs all twelve. Sign-off runs the same list from ``designs/*.json``,
+without the cell checks described below.
 
 ================  ==============================================================================================
 run               what it shows
@@ -23,76 +24,124 @@ transposed        transposed lines with quarters out of order, interleaved with 
 single_beat       isolated beats and stall bubbles, ``arr_valid`` in every cycle
 core_reset        ``core_rst_n`` alone in mid-traffic, a fill and a command in the first cycle after it
 fab_reset         ``fab_rst_n`` alone in mid-traffic, an AHB access in the first cycle after it
-ahb               every register, the ERROR cases and core-side accesses during a core reset
+ahb               every register, the ERROR cases and core-side accesses during a core reset, both banks full
+                  with the fill pointer on pong and lines waiting, then 128 pairs at full rate that take
+                  ``LINES`` and ``BEATS`` past 65,536 (the carry out of their low halves)
 order3x3          3x3 commands mixed with 2x2 ones (``REUSE_DEPTH`` is 6)
 idle              both banks and the fill buffer full, then a quiet window for the idle power
 ctrl_reset        a non-default ``CTRL`` across a core-only reset, ``cmd_ready`` until it arrives
 random            random line order, layouts, commands and link latency (seeds 1 and 2)
 ================  ==============================================================================================
 
+Two port checks follow the interface closely:
+
+- ``arr_valid`` must be low from the third ``core_clk`` edge after ``core_rst_n`` falls, the interface's limit.
+- A ``LINES`` read during traffic must return a value that the core held while the request crossed. The bench
+  keeps the edge at which each accepted line is counted, and the value must lie between the count at the edge
+  that took the address phase and the count two ``fab_clk`` edges before the transfer ended, the time the
+  acknowledge needs to cross back through its synchronizer. The reads of the long ``ahb`` run fall while lines
+  arrive in every cycle, so a held value that follows the counter shows.
+
+Cell checks
+-----------
+
+``tb/osb_checks.sv`` binds a checker into every clock gate cell (``ICGx1_ASAP7_75t_R``) and every SRAM macro
+(``fakeram_256x128``). These modules keep their names in the RTL, in a flattened design and in the netlists, so the
+same checks run on all of them. Each gate is told apart by its instance name, and a gate that matches no rule
+fails the run. The rules come from the specification's clock gating table and its read pipeline.
+
+==========================  ======================================================================================
+check                       rule
+==========================  ======================================================================================
+edge                        every gated clock rises only with ``core_clk``
+reset                       every gate but the SRAM's passes every edge from the fourth after ``core_rst_n``
+                            falls to the first after it rises
+slice output registers      clocked exactly at edge 4 of each beat
+crossbar groups             input, realign and broadcast registers clocked exactly at edges 5, 6 and 7 of each beat
+crossbar clock (top)        runs exactly at edges 5 to 8 of each beat, unless ``CLOCK_FORCE`` may be set
+fill input, rotation (top)  clocked exactly for a line on the link and for a line taken, unless ``CLOCK_FORCE``
+                            may be set
+fill buffer entry           clocked only at the edge of a push
+SRAM macro                  a fill writes each of the 256 rows of a macro exactly once, and the macro is read
+                            only after all 256 are written
+==========================  ======================================================================================
+
+Beats are placed by ``arr_valid``, whose edge 7 is known at the port, so each rule is judged up to three cycles
+late. The idle rules skip twelve cycles after every core reset. The bench treats ``CLOCK_FORCE`` as possibly set
+for the rest of a run once it has written a 1 to it. The SRAM gates are left out of the reset rule, because
+their enable is the chip enable alone, which stays low in reset, as the specification states.
+
+Sign-off's design check does not accept a bench that reaches inside the design, and it counts each ``bind`` as
+such a place. ``designs/*.json`` therefore leave ``tb/osb_checks.sv`` out, and the checks run in ``tb/run.sh``
+(and in the simulator runs of ``make latency`` and ``make idle-ratio``, which take the bench's file list) only.
+
 Results
 -------
 
-At commit a3d9d43 every run passes in Verilator (0.9 s for all twelve after a 41 s build) and in the four-state
-simulator. The workload prints ``FIGURE feed_pct 100`` and ``FIGURE read_latency 8``. The same runs pass from
-random and all-ones starting states in Verilator.
+On the RTL frozen at 97707d0 every run passes in Verilator (2.8 s for all twelve, 1.4 s of them for ``ahb``,
+after a build of about 70 s) and in the four-state simulator, with the cell checks. The workload prints
+``FIGURE feed_pct 100`` and ``FIGURE read_latency 8``. The workload on the final netlists of all three levels,
+as ``make latency`` runs it, also passes with the cell checks. Sign-off's gate simulation of the bench without
+them passed every run on the synthesized and final netlists of every level, from three random starts and from
+all ones.
 
-Sign-off's function checks on that commit (``signoff run signoff/osb_top.toml --only lock,design,bench,mutants``)
-passed: the bench passed all 16 items, and the mutants check caught 27 of 30 mutants over all modules and 18 of
-20 in control logic, with one of each set aside by its rule. The whole runs of runs/full-pass.rst drew the same
-mutants at the top with the same result. The partitions' own draws, on the same bench, caught 90% and 90% in the
-slice and 93% and 70% in the crossbar.
+Sign-off's function checks (``signoff run signoff/NAME.toml --only lock,design,bench,mutants``) passed on every
+level. Its coverage check counted 100% of lines and branches at every level, the counters' upper halves included.
+
+=========  ==================  ==================  ==========================================================
+level      all modules         control logic       survivors
+=========  ==================  ==================  ==========================================================
+osb_top    28 of 30            20 of 20            6, 17
+osb_slice  27 of 30            18 of 20            3, 5, 10, 93, 103
+osb_xbar   29 of 30            14 of 20            25, 90, 97, 99, 100, 103, 109
+=========  ==================  ==================  ==========================================================
+
+Mutants that sign-off set aside by its rules (top 13 and 108, slice 4 and 90) and those it proved equivalent
+(crossbar 9 and 18) were redrawn and are not counted. The port checks above caught top 28 (``ahb``, ``LINES``
+after its carry), top 91 (the ``LINES`` read window), top 105 (``ahb``, the pong pair read back after lines waited
+with the fill pointer on it) and crossbar 7 (``core_reset``, ``arr_valid`` after the third edge).
+
+With ``tb/osb_checks.sv`` added to the bench lists, the same draws caught every mutant at every level (30 of 30
+and 20 of 20), while the design check failed on the two ``bind`` lines. The cell checks caught each survivor in
+the table below, on the rule named there. The rules that no drawn mutant reached (crossbar clock, rotation, fill
+buffer entry, crossbar input registers, and a read of an SRAM before its fill is complete) were each seen to
+fail in a scratch copy of the RTL, on a gate enable tied to 1 or on an A pong read enable that ignores the bank.
 
 Survivors and known weaknesses
 ------------------------------
 
-Every surviving mutant was traced to its effect. None of them could be killed by a short run at the ports, so each
-stays listed here.
+Every survivor of sign-off's draws changes only a clock gate or an SRAM pin, and no run at the ports can see it.
 
-==============================================  =================================================================
-mutant (sign-off draw, commit a3d9d43)           effect and why no run catches it
-==============================================  =================================================================
-6: slice fill entry gate, reset force stuck     The fill entries hold data only and have no reset, so forcing their
-off                                             clocks on during reset changes no value that a port can see. It
-                                                changes only power.
-17: top fill input gate enable stuck on         The input register group is clocked in every cycle. Only power
-                                                changes.
-28: ``LINES`` counter low-half carry stuck      Shows only after 65,536 lines, 128 pairs, far beyond a short run.
-91: core read-data capture enable stuck on      The held value follows the counter until the fabric samples it. In
-                                                a zero-delay simulation the value read is still one that the
-                                                counter held during the access, so the bench accepts it. The fault
-                                                is a real crossing hazard that only a timing-aware check would show.
-105: slice 2 A fill write enable stuck on       A waiting head entry is written early to its own address in the
-                                                fill bank, or an old entry is written again into the fill bank,
-                                                which the next pair overwrites before any read. Reads win every
-                                                meeting on one macro. No port shows it.
-==============================================  =================================================================
-
-The partitions' draws left these survivors:
-
-==============================================  =================================================================
-mutant (partition draw)                         effect and why no run catches it
-==============================================  =================================================================
-slice 3: a reuse entry's gate clocked on the    The entry then captures half a cycle later. Its data is stable by
-falling edge                                    then in a zero-delay simulation, so only timing would show it.
-slice 10: output group enable stuck on          The slice outputs follow the reuse file between beats, but the
-                                                crossbar takes them only with its valid. No port shows it.
-slice 93: A ping write enable stuck on          Every read of that macro also writes the fill head into the row.
-                                                The model returns the old word on a write too, and each row is
-                                                read from SRAM once per pair, so the damage is never read. A
-                                                macro that returned the new word would show it.
-slice 5, 103, crossbar 25, 90, 97, 99, 100,     The forced enable of a group clock gate during reset. The groups
-103, 109: clock gates' reset terms              hold data only, so forcing them changes power, not values.
-crossbar 7: local reset register stuck high     The crossbar's valid pipeline is not cleared by a reset, but it
-                                                drains within the four cycles that the interface allows after the
-                                                reset pin falls. The four-state reset check was not run on this
-                                                mutant.
-==============================================  =================================================================
+===================================================  ===========================================================
+mutant                                               effect, and the cell check that catches it
+===================================================  ===========================================================
+top 6, slice 5: a fill buffer entry's gate no        The entries hold data only and have no reset, so no port
+longer forced on in reset                            value changes. Reset rule.
+slice 103, crossbar 25, 100: a reuse entry's, the    As above, for the reuse entry and the crossbar's realign
+realign and the input gate no longer forced on in    and input registers. Reset rule.
+reset
+crossbar 90, 97, 109: realign or broadcast gate      The gate stays open outside reset and shut in reset. The
+with its reset term inverted                         registers reload values they already hold. Reset rule.
+crossbar 99, 103: broadcast or realign gate stuck    The registers reload values they already hold, so the
+on                                                   outputs hold while ``arr_valid`` is low. Crossbar group
+                                                     rule.
+top 17: fill input gate stuck on                     The input registers load every cycle, and only the line
+                                                     valid decides what is used. Fill input rule.
+slice 10: output group gate stuck on                 The slice outputs follow the reuse file between beats,
+                                                     and the crossbar takes them only with its valid. Slice
+                                                     output rule.
+slice 3: a reuse entry's gate clocked on the         The entry captures half a cycle early. The data is stable
+falling edge                                         by then in a zero-delay simulation, and the allocation
+                                                     never reads an entry at the edge that rewrites it. Edge
+                                                     rule.
+slice 93: A ping write enable stuck on               Every read of that macro also writes the fill head into
+                                                     the row. The model returns the old word on a write, and
+                                                     each row is read from SRAM once per pair and rewritten
+                                                     by the next fill first. SRAM rule.
+===================================================  ===========================================================
 
 The bench's own trial with random operator flips, in a scratch copy, left two more: the reset value of
-``CLOCK_FORCE`` (visible only as power) and a line of the sequencer that ``REUSE_DEPTH`` of 6 switches off. Reads
-and fills meeting on one macro are covered only by the data checks, since the bench does not reach inside the
-design.
+``CLOCK_FORCE`` (visible only as power) and a line of the sequencer that ``REUSE_DEPTH`` of 6 switches off.
 
 Protocol models
 ---------------
@@ -105,10 +154,7 @@ Gate level and scan
 -------------------
 
 Sign-off's gate simulation passed every run on the synthesized and final netlists of both partitions and of the
-top, from three random starts and from all ones, in the runs of runs/full-pass.rst. Its coverage check counted
-100% of lines and branches of each partition's RTL, and 99.5% of lines and 99.4% of branches over the whole RTL
-(two lines of the 32-bit counters' upper halves, which no short run reaches). Coverage runs in CI from the RTL
-freeze on.
+top, from three random starts and from all ones (see Results). Coverage runs in CI from the RTL freeze on.
 
 Two gate-level checks of our own run on the final netlists of all three levels together:
 

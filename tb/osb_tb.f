@@ -18,3 +18,4 @@ models/fakeram_256x128.v
 tb/cells/ICGx1_ASAP7_75t_R.v
 tb/osb_ref_pkg.sv
 tb/osb_tb.sv
+tb/osb_checks.sv

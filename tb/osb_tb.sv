@@ -11,12 +11,14 @@ module osb_tb;
   localparam int FILL_TO_BEAT = 11;               // last line of a pair on the port to its first beat
   localparam int FILL_TO_BEAT_SLACK = 1;          // one cycle of flag delay allowed
   localparam int CONFIG_MIN = 6;                  // core cycles after the pin rises with cmd_ready surely low
-  localparam int FLUSH_GRACE = 4;                 // cycles in which beats may still leave after the core reset pin falls
+  localparam int FLUSH_GRACE = 4;                 // cycles after the core reset pin falls before the model is emptied
+  localparam int ARR_VALID_RESET_EDGE = 3;        // edge after the core reset pin falls from which arr_valid is low
   localparam int STARVE_LIMIT = 64;               // cycles with beats due and none delivered
   localparam int AHB_LIMIT = 200;                 // fabric cycles for one data phase
   localparam int CTRL_LIMIT = 80;                 // core cycles for a CTRL write to reach cmd_ready
   localparam int MESSAGE_LIMIT = 40;
   localparam int PAIR_LINES = 2 * ROWS;
+  localparam int CARRY_PAIRS = 128;               // pairs streamed past the carry of the counters' low halves
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
@@ -134,6 +136,7 @@ module osb_tb;
   int failures = 0;
   bit checks_on = 1'b0;
   bit finishing = 1'b0;
+  bit clock_force_possible = 1'b0;                // a CTRL write with CLOCK_FORCE set was issued
   rng data_random;
   rng link_random;
   rng plan_random;
@@ -214,6 +217,12 @@ module osb_tb;
   int fab_fall_cycle = -100;
   int fab_rise_cycle = -100;
   int beats_checked = 0;
+  int core_resets = 0;
+
+  // LINES AS THE CORE COUNTS THEM
+  real line_counted_ns[$];                        // times of the edges that add a line, since the pin rose
+  bit line_driven = 1'b0;                         // a line goes to the link for the next edge
+  bit line_sampled = 1'b0;
 
   // AHB STATE
   typedef struct {
@@ -242,6 +251,8 @@ module osb_tb;
   logic [31:0] ahb_rdata[int];
   bit ahb_error[int];
   bit ahb_touched[int];
+  real ahb_taken_ns[int];                         // edge that takes the address phase
+  real ahb_end_ns[int];                           // edge that ends the data phase
 
   // CLOCK START
   initial begin
@@ -348,6 +359,7 @@ module osb_tb;
         model.push_line(line);
         lines_accepted++;
         lines_since_ready++;
+        line_driven = 1'b1;
         if (line.last)
           pair_done_cycle[link_pairs[0].id] = cycle;
       end
@@ -369,6 +381,21 @@ module osb_tb;
       end
     end
   end
+
+  // A line sampled at edge n counts in LINES from edge n + 1
+  always @(posedge core_clk) begin : line_counter
+    if (line_sampled)
+      line_counted_ns.push_back($realtime);
+    line_sampled = line_driven;
+    line_driven = 1'b0;
+  end
+
+  function automatic int lines_counted_by(real time_ns);
+    int count = line_counted_ns.size();
+    while (count > 0 && line_counted_ns[count-1] > time_ns)
+      count--;
+    return count;
+  endfunction
 
   // COMMAND DRIVER
   always @(negedge core_clk) begin : command_port
@@ -512,8 +539,8 @@ module osb_tb;
     if (beat_now) begin
       if (!checks_on)
         ;
-      else if (!core_rst_n && cycle > core_fall_cycle + FLUSH_GRACE)
-        fail("arr_valid high during core reset");
+      else if (!core_rst_n && cycle >= core_fall_cycle + ARR_VALID_RESET_EDGE)
+        fail($sformatf("arr_valid high after edge %0d of the core reset", cycle - core_fall_cycle));
       else if (model.expected.size() == 0)
         fail("arr_valid high with no beat expected");
       else begin
@@ -575,6 +602,7 @@ module osb_tb;
   // The pins are driven only by these tasks, which also keep the bench's own record.
   function automatic void core_pin_fall();
     core_rst_n = 1'b0;
+    core_resets++;
     core_fall_cycle = cycle;
     flush_pending = 1'b1;
     flush_cycle = cycle + FLUSH_GRACE;
@@ -584,6 +612,7 @@ module osb_tb;
 
   function automatic void core_pin_rise();
     core_rst_n = 1'b1;
+    line_counted_ns.delete();
     core_rise_cycle = cycle;
   endfunction
 
@@ -682,6 +711,7 @@ module osb_tb;
         ahb_rdata[ahb_data.id] = ahb_hrdata;
         ahb_error[ahb_data.id] = (ahb_hresp === 1'b1);
         ahb_touched[ahb_data.id] = ahb_data.touched || !fab_rst_n;
+        ahb_end_ns[ahb_data.id] = $realtime + fab_period_ns / 2.0;
         ahb_done[ahb_data.id] = 1'b1;
         ahb_data_valid = 1'b0;
         ahb_error_first = 1'b0;
@@ -703,6 +733,7 @@ module osb_tb;
       ahb_hsize = ahb_address.size;
       if (ready_now) begin
         ahb_data = ahb_address;
+        ahb_taken_ns[ahb_data.id] = $realtime + fab_period_ns / 2.0;
         ahb_data_valid = 1'b1;
         ahb_data_cycles = 0;
         ahb_address_valid = 1'b0;
@@ -729,6 +760,8 @@ module osb_tb;
     request.waits = waits;
     request.not_before = not_before;
     request.touched = 1'b0;
+    if (ours && write && address == REG_CTRL && wdata[1])
+      clock_force_possible = 1'b1;
     ahb_queue.push_back(request);
     return request.id;
   endfunction
@@ -922,16 +955,29 @@ module osb_tb;
     logic [31:0] value;
     int low;
     int high;
+    int id;
+    int resets;
+    bit error;
+    bit touched;
     low = arr_beats;
     reg_read(REG_BEATS, value);
     high = arr_beats;
     if (!flush_pending && (int'(value) < low || int'(value) > high + READ_LATENCY))
       fail($sformatf("%s: BEATS %0d outside %0d..%0d", where, value, low, high + READ_LATENCY));
-    low = lines_accepted;
-    reg_read(REG_LINES, value);
-    high = lines_accepted;
-    if (!flush_pending && (int'(value) < low - 4 || int'(value) > high))
-      fail($sformatf("%s: LINES %0d outside %0d..%0d", where, value, low - 4, high));
+
+    // The value is the one the core held when the request arrived: not before the edge that took the
+    // address, and at least two fabric edges before the end, which the acknowledge needs to cross back.
+    resets = core_resets;
+    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_LINES, HSIZE_WORD, 32'h0);
+    ahb_wait(id, value, error, touched);
+    if (error)
+      fail($sformatf("%s: read of LINES answered ERROR", where));
+    else if (!flush_pending && !touched && core_rst_n && core_resets == resets) begin
+      low = lines_counted_by(ahb_taken_ns[id]);
+      high = lines_counted_by(ahb_end_ns[id] - 2.0 * fab_period_ns);
+      if (int'(value) < low || int'(value) > high)
+        fail($sformatf("%s: LINES %0d, the core held %0d..%0d while the request crossed", where, value, low, high));
+    end
   endtask
 
   // the core must end up with the last of several pipelined CTRL writes
@@ -1319,6 +1365,7 @@ module osb_tb;
   // register map, responses and bus handshakes
   task automatic test_ahb();
     panel_pair pairs[$];
+    panel_pair stream[$];
     logic [31:0] value;
     logic [31:0] beats;
     bit error;
@@ -1414,6 +1461,36 @@ module osb_tb;
     wait_completed(2);
     finish_traffic();
     check_quiet_registers("after three commands");
+
+    // Pair 3 waits in pong. The next pair fills ping, which leaves the fill pointer on pong, the bank
+    // still to be read, and the buffer then fills with lines of the pair after, A row 0 first.
+    cycle_limit = cycle + (CARRY_PAIRS + 12) * PAIR_LINES;
+    stream.push_back(new_pair(STYLE_TRANSPOSED_INTERLEAVED));
+    stream.push_back(new_pair(STYLE_ROW_INTERLEAVED));
+    stream.push_back(new_pair(STYLE_ROW_SHUFFLED));
+    stream.push_back(new_pair(STYLE_MIXED_SHUFFLED));
+    for (int i = 0; i < CARRY_PAIRS; i++)
+      send_pair(stream[i % 4]);
+    link_budget = PAIR_LINES + FILL_DEPTH;
+    wait_lines(lines_sent_total + PAIR_LINES + FILL_DEPTH);
+    wait_quiet();
+    if (model.fill_bank != 1 || model.read_bank != 1 || !model.full[0] || !model.full[1])
+      fail("bench: both banks full with the fill pointer on pong was not reached");
+    check_quiet_registers("both banks full, the fill pointer on pong and the buffer full");
+
+    // LINES and BEATS past the carry out of their low halves (2^16), at full rate, read on the way
+    link_budget = -1;
+    queue_command(pairs[3]);
+    for (int i = 0; i < CARRY_PAIRS - 1; i++)
+      queue_command(stream[i % 4]);
+    while (commands_completed < CARRY_PAIRS + 3) begin
+      wait_cycles(1500);
+      check_busy_counters("streaming past the counters' carry");
+    end
+    finish_traffic();
+    if (lines_accepted <= (1 << 16) || arr_beats <= (1 << 16))
+      fail($sformatf("only %0d lines and %0d beats streamed", lines_accepted, arr_beats));
+    check_quiet_registers("after the counters' carry");
 
     // during a core reset: core-side registers answer ERROR, ID and CTRL answer OKAY
     fork
