@@ -17,29 +17,29 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 
 # SLICE READ DATA
-# Inputs may arrive no earlier than 20 ps after the mean edge: 30 ps that each slice output and
-# each of the top's registers holds its value, less the 10 ps by which the levels' clocks may
+# Inputs may arrive no earlier than 15 ps after the mean edge: 30 ps that each slice output and
+# each of the top's registers holds its value, less the 15 ps by which the levels' clocks may
 # differ. The top's timing against this view and the flat timing check the real requirement.
 set slice_inputs [get_ports {slice*_a[*] slice*_b[*]}]
 set_input_delay {*}$core_reference -max 480 $slice_inputs
-set_input_delay {*}$core_reference -min 20 $slice_inputs
+set_input_delay {*}$core_reference -min 15 $slice_inputs
 
 # BEAT VALID AND ROTATION FROM THE TOP
 set beat_inputs [get_ports {in_valid in_rot_a[*] in_rot_b[*]}]
 set_input_delay {*}$core_reference -max 350 $beat_inputs
-set_input_delay {*}$core_reference -min 20 $beat_inputs
+set_input_delay {*}$core_reference -min 15 $beat_inputs
 
 # ARRAY OPERANDS
 # These outputs feed only the top's array ports, whose own hold check carries the uncertainty. An
-# output minimum of -10 ps keeps each output stable for the 10 ps by which the top's clock may
+# output minimum of -15 ps keeps each output stable for the 15 ps by which the top's clock may
 # follow the crossbar's.
 set array_outputs [get_ports {arr_q*_a[*] arr_q*_b[*] arr_valid}]
 set_output_delay {*}$core_reference -max 440 $array_outputs
-set_output_delay {*}$core_reference -min -10 $array_outputs
+set_output_delay {*}$core_reference -min -15 $array_outputs
 
 # SYNCHRONIZED RESET
 set_input_delay {*}$core_reference -max 550 [get_ports core_rst_n]
-set_input_delay {*}$core_reference -min 20 [get_ports core_rst_n]
+set_input_delay {*}$core_reference -min 15 [get_ports core_rst_n]
 
 # SCAN CHAINS
 set_input_delay {*}$core_reference -max 550 [get_ports {scan_in[*]}]

@@ -28,10 +28,10 @@ set scan_not_last {}
 set place_density 0.68
 
 # CLOCK TREE
-# Insertion delay of the register tree at each corner in ps, counted from the clock port's loads,
-# which the timing model carries to the top, and how far the mean may stray from it. A macro's
+# Insertion delay of the register tree at each corner in ps, the registers' mean arrival from the
+# clock port, which the timing model carries to the top, and how far it may stray from the aim. A macro's
 # clock pin, with the tree inside a partition, may lie tree_offset from the registers' mean.
-set tree_latency {SS 200 FF 114}
+set tree_latency {SS 200 FF 112}
 set tree_tolerance 15
 set tree_offset 30
 set tree_offset_placed 30

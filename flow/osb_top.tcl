@@ -35,10 +35,10 @@ set band_ports arr_*
 # mean at either corner, which the partitions' port budgets assume (doc/budgets.rst).
 set tree_latency {}
 set tree_tolerance 15
-set tree_offset 10
+set tree_offset 15
 # On placement estimates the partitions' pins read about 10 ps earlier against the top's registers
-# than on the routed top (runs/hold-classes.rst), so the tree stage allows twice the offset.
-set tree_offset_placed 20
+# than on the routed top (runs/hold-classes.rst), so the tree stage allows 10 ps more.
+set tree_offset_placed 25
 set tree_skew 30
 
 # ROUTING

@@ -90,9 +90,9 @@ proc model_latency {model slew} {
   return [expr {$sum / 2}]
 }
 
-# Insertion delay of core_clk at each corner, counted from the loads of the clock port, which leaves
-# out the port's driver, with the spread of the registers and each macro's clock pin against their
-# mean. A partition's pin counts with the tree inside it, as its timing model gives at the pin's slew.
+# Insertion delay of core_clk at each corner, the registers' mean arrival from the clock port, with
+# their spread and each macro's clock pin against their mean. The arrival at the port's first loads
+# is printed too: it moved by 25 ps between placements whose registers' mean moved by 5. A partition's pin counts with the tree inside it, as its timing model gives at the pin's slew.
 # A stage on estimated wires may allow the pins a wider offset.
 proc report_clock_tree {stage {offset_allowed ""}} {
   global corners tree_latency tree_tolerance tree_offset
@@ -116,7 +116,7 @@ proc report_clock_tree {stage {offset_allowed ""}} {
     set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
     set root_arrivals [lmap pin $roots {clock_arrival $pin $view_corner}]
     set root [expr {[tcl::mathop::+ {*}$root_arrivals] / [llength $root_arrivals]}]
-    set latency [expr {$mean - $root}]
+    set latency $mean
     set aim "no aim"
     if {[dict exists $tree_latency $view_corner]} {
       set aim [format "aim %.1f" [dict get $tree_latency $view_corner]]
@@ -125,8 +125,8 @@ proc report_clock_tree {stage {offset_allowed ""}} {
           $view_corner $latency $tree_tolerance]
       }
     }
-    puts [format "tree: %s %s insertion delay %.1f ps (%s), registers at %.1f ps from the port, %.1f to %.1f ps, spread %.1f ps" \
-      $stage $view_corner $latency $aim $mean [lindex $arrivals 0] [lindex $arrivals end] $spread]
+    puts [format "tree: %s %s insertion delay %.1f ps (%s), first loads at %.1f ps, registers %.1f to %.1f ps, spread %.1f ps" \
+      $stage $view_corner $latency $aim $root [lindex $arrivals 0] [lindex $arrivals end] $spread]
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if {![[$inst getMaster] isBlock]} {

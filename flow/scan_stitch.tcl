@@ -89,38 +89,42 @@ dict for {clock flops} $flops_by_clock {
 
   # Flops behind one clock gate share a branch of the tree, while branches reach the flops up to
   # 25 ps apart. A chain that hops between branches at every flop needs hold padding on most of its
-  # links, so each gate's flops are stitched in a run of their own, a serpentine from south to
-  # north, and the runs follow each other from west to east. The chains then split that order.
+  # links, so each gate's flops are stitched in a run of their own, and the runs follow each other
+  # from west to east. A run sweeps its flops in upright strips, up one and down the next. The strip
+  # width sqrt(3 A / n) for n flops over an area A keeps the sweep shortest.
   set groups [dict create]
   foreach inst $flops {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
   set runs {}
   dict for {net members} $groups {
-    set x_sum 0
-    foreach inst $members {
-      incr x_sum [lindex [$inst getLocation] 0]
+    set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - $x_low}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set strip [expr {max(1.0, sqrt(3.0 * $width * $height / [llength $members]))}]
+    set strips [dict create]
+    foreach inst $members x $xs y $ys {
+      dict lappend strips [expr {int(($x - $x_low) / $strip)}] [list $inst $y $x]
     }
-    lappend runs [list [expr {double($x_sum) / [llength $members]}] $members]
+    set ordered_run {}
+    set upward 1
+    foreach index [lsort -integer [dict keys $strips]] {
+      set column [lsort -integer -index 1 [lsort -integer -index 2 [dict get $strips $index]]]
+      if {!$upward} {
+        set column [lreverse $column]
+      }
+      set upward [expr {!$upward}]
+      foreach member $column {
+        lappend ordered_run [lindex $member 0]
+      }
+    }
+    lappend runs [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}] $ordered_run]
   }
   set ordered {}
   foreach run [lsort -real -index 0 $runs] {
-    set rows [dict create]
-    foreach inst [lindex $run 1] {
-      lassign [$inst getLocation] x y
-      dict lappend rows $y [list $inst $x]
-    }
-    set eastward 1
-    foreach y [lsort -integer [dict keys $rows]] {
-      set row [lsort -integer -index 1 [dict get $rows $y]]
-      if {!$eastward} {
-        set row [lreverse $row]
-      }
-      set eastward [expr {!$eastward}]
-      foreach member $row {
-        lappend ordered [lindex $member 0]
-      }
-    }
+    lappend ordered {*}[lindex $run 1]
   }
   set size [expr {int(ceil(double([llength $ordered]) / $share))}]
   if {$size > $scan_chain_limit} {
@@ -129,7 +133,7 @@ dict for {clock flops} $flops_by_clock {
   for {set band 0} {$band < $share} {incr band} {
     lappend chain_sets [list $clock [lrange $ordered [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]]
   }
-  puts "scan: clock $clock, [dict size $groups] clock groups in $share chains"
+  puts "scan: clock $clock, flops of [dict size $groups] clock gates in $share chains"
 }
 
 # STITCH

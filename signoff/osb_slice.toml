@@ -21,15 +21,15 @@ sdc = ["constraints/osb_slice.shift.sdc", "constraints/osb_slice.sdc"]
 # PORT BUDGETS (doc/budgets.rst)
 [[timing.port]]
 name = "rd_*"
-input_ns = [0.02, 0.35]
+input_ns = [0.015, 0.35]
 
 [[timing.port]]
 name = "fill_*"
-input_ns = [0.02, 0.35]
+input_ns = [0.015, 0.35]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.02, 0.55]
+input_ns = [0.015, 0.55]
 
 [[timing.port]]
 name = "scan_in*"

@@ -22,15 +22,15 @@ sdc = ["constraints/osb_xbar.shift.sdc", "constraints/osb_xbar.sdc"]
 # PORT BUDGETS (doc/budgets.rst)
 [[timing.port]]
 name = "slice*"
-input_ns = [0.02, 0.48]
+input_ns = [0.015, 0.48]
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.02, 0.35]
+input_ns = [0.015, 0.35]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.02, 0.55]
+input_ns = [0.015, 0.55]
 
 [[timing.port]]
 name = "scan_in*"
@@ -38,7 +38,7 @@ input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "arr_*"
-output_ns = [-0.01, 0.44]
+output_ns = [-0.015, 0.44]
 
 [[timing.port]]
 name = "scan_out*"

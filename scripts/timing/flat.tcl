@@ -169,6 +169,19 @@ if {$task eq "skew"} {
     incr count
   }
   puts "result registers $count"
+
+  # The fabric clock's registers, for the insertion delay from its pin
+  set fabric {}
+  foreach pin [all_registers -rise_clock fab_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_clock_gate] || ![clock_arrives $pin rise]} {
+      continue
+    }
+    lappend fabric [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  if {[llength $fabric] > 0} {
+    puts [format "result fabric_mean %.2f" [expr {[tcl::mathop::+ {*}$fabric] / [llength $fabric]}]]
+    puts [format "result fabric_spread %.2f" [expr {[tcl::mathfunc::max {*}$fabric] - [tcl::mathfunc::min {*}$fabric]}]]
+  }
 }
 
 # POWER

@@ -10,7 +10,7 @@ sta_run=${STA_RUN:-sta -no_init -no_splash -exit}
 threads=${THREADS:-4}
 corners="SS FF"
 skew_limit_ps=100
-level_target_ps=30
+level_target_ps=15
 passed=0
 failed=0
 mkdir -p "$work"
@@ -241,7 +241,21 @@ for session in "${sessions[@]}"; do
   grep -v "^summary" "$work/skew.$corner.txt"
   read -r _ skew offset mean_spread partition_registers < <(grep "^summary" "$work/skew.$corner.txt")
   echo "  partition means differ by $mean_spread ps; largest offset of a partition mean from the top's: $offset ps"
-  echo "INFO design target $corner: partition mean within $level_target_ps ps of the top's registers' mean, largest offset $offset ps$label"
+  if awk -v offset="$offset" -v limit="$level_target_ps" 'BEGIN { exit !(offset <= limit && -offset <= limit) }'; then
+    pass "partition means $corner: within $level_target_ps ps of the top's registers, largest offset $offset ps$label"
+  else
+    fail "partition means $corner: largest offset $offset ps from the top's registers, over $level_target_ps ps$label"
+  fi
+  fabric_mean=$(result "$session" fabric_mean)
+  fabric_spread=$(result "$session" fabric_spread)
+  core_mean=$(awk '$1 == "top" { print $3 }' "$work/skew.$corner.txt")
+  if [ -z "$fabric_mean" ] || [ -z "$core_mean" ]; then
+    fail "insertion delay $corner: report not parsed, see $log"
+  else
+    echo "FIGURE insertion_core_clk_ps_$corner $core_mean$label"
+    echo "FIGURE insertion_fab_clk_ps_$corner $fabric_mean$label"
+    echo "  insertion delay from the clock pins at $corner: core_clk $core_mean ps to the top's registers, fab_clk $fabric_mean ps (spread $fabric_spread ps)"
+  fi
   if awk -v skew="$skew" -v limit="$skew_limit_ps" 'BEGIN { exit !(skew <= limit) }'; then
     pass "skew across partitions $corner: $skew ps over $partition_registers core registers, limit $skew_limit_ps ps$label"
   else

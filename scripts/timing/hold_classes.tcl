@@ -1,15 +1,5 @@
-# Hold-repair cells of a level by the class of endpoint they serve. Reads the final database, so it
-# runs after the flow with FLOW_LEVEL and FLOW_RESULTS set as for a stage.
-source flow/platform.tcl
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $sram_lef
-foreach lef $::env(FLOW_BOX_LEFS) {
-  read_lef $lef
-}
-read_db $::env(FLOW_RESULTS)/6_final.odb
+source flow/load.tcl
+read_db $results/6_final.odb
 set block [ord::get_db_block]
 
 # Buffers and delay cells pass a signal on unchanged
@@ -118,3 +108,32 @@ puts [format "hold cells: %s %d in all" $::env(FLOW_LEVEL) $total]
 dict for {class count} $counts {
   puts [format "hold cells: %s %-8s %5d  %7.1f um2" $::env(FLOW_LEVEL) $class $count [dict get $areas $class]]
 }
+
+# PLACED CELLS BY ORIGIN
+# Fill, decap and tap cells are left out, as in the flow's own count. Repair and the clock tree name
+# their cells by a prefix; every other cell comes from synthesis, resized or not.
+set origins [dict create synthesis 0 hold 0 repair 0 ports 0 clock 0]
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match hold* $name]} {
+    set origin hold
+  } elseif {[regexp {^(rebuffer|load_slew|remap|max_cap|max_length|split|wire)} $name]} {
+    set origin repair
+  } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
+    set origin ports
+  } elseif {[regexp {^(clkbuf|clkinv|clkload|cts)} $name]} {
+    set origin clock
+  } else {
+    set origin synthesis
+  }
+  dict incr origins $origin
+  incr placed
+}
+puts [format "placed cells: %s %d in all, %d from synthesis, %d hold repair, %d setup and slew repair, %d port buffers, %d clock tree" \
+  $::env(FLOW_LEVEL) $placed [dict get $origins synthesis] [dict get $origins hold] [dict get $origins repair] \
+  [dict get $origins ports] [dict get $origins clock]]
