@@ -76,15 +76,34 @@ clock to QN is 46 ps, or 43 ps with the early derate.
 Clock latency
 ~~~~~~~~~~~~~
 
-All core-clock registers of the three levels hang below one common insertion delay, and the design
-target is that they lie within 30 ps of each other at SS (design review R5). Port delays are set
-against the mean clock arrival of the level's own registers, so every boundary path keeps 30 ps for
-this spread. For hold, the sending register covers the spread: its 43 ps from clock to output at FF
-exceeds 30 ps, so a partition output is held to a minimum of -30 ps at no cost, and a partition input
-may assume that nothing arrives before the mean edge (a minimum of 0 ps).
+All core-clock registers of the three levels hang below one common insertion delay. Port delays are set
+against the mean clock arrival of the level's own registers. The top's flow holds every partition's clock pin,
+with the tree inside the partition, within 15 ps of the top's registers at SS and FF once the top is routed, and
+every boundary path keeps those 15 ps for the difference between the levels.
+
+Hold at a boundary is shared between the sending and the receiving level:
+
+- A partition output that feeds another partition holds its value for 30 ps after its own mean edge (an
+  output minimum of -30 ps). Its register's clock to output at FF is 29 to 35 ps, so most outputs need little
+  padding for it.
+- A partition input driven by another partition or by one of the top's registers may then assume that nothing
+  arrives before 15 ps after its own mean edge: the sender's 30 ps less the 15 ps between the levels' clocks.
+  The top's own registers have at least 29 ps from clock to output at FF and drive the partitions over long
+  routes, so they keep the same 15 ps.
+- The crossbar's array outputs feed only the top's ``arr_*`` ports, whose own hold check carries the 8 ps
+  uncertainty. They hold their value for the 15 ps by which the top's registers may follow the crossbar's clock
+  (an output minimum of -15 ps).
+- Scan inputs come from the top's scan ports, whose minimum input delay is 0, and keep a minimum of 0.
+
+These minima only split the hold requirement between the levels. The top is timed against the partitions'
+views, which carry each input's real hold requirement, and the flat timing of the routed hierarchy checks every
+boundary path with all wires in place. Both are the proof that the split holds.
 
 Partition budgets
 -----------------
+
+The maximum delays were derived with 30 ps between the levels' clocks and keep that allowance, which is now
+setup margin. The minimum delays follow the section above.
 
 .. list-table::
    :header-rows: 1
@@ -100,13 +119,13 @@ Partition budgets
      - top register to slice input register
      - clock to output 95, 250 um 158, fan-out to four slices 30, spread 30: 313
      - 512
-     - input 350 / 0
+     - input 350 / 15
    * - slice
      - ``core_rst_n``
      - reset synchronizer to slice reset register
      - clock to output 95, fan-out tree (estimate) 250, 250 um 158, spread 30: 533
      - 312
-     - input 550 / 0
+     - input 550 / 15
    * - slice
      - ``out_a``, ``out_b``
      - slice output register to crossbar input register
@@ -118,25 +137,25 @@ Partition budgets
      - slice output register to crossbar input register
      - slice share 280, 250 um 158, spread 30, margin 12: 480
      - 382
-     - input 480 / 0
+     - input 480 / 15
    * - crossbar
      - ``in_valid``, ``in_rot_a``, ``in_rot_b``
      - top delay line to crossbar input register
      - clock to output 95, 100 um 63, spread 30: 188, held at 350 like the slice commands
      - 512
-     - input 350 / 0
+     - input 350 / 15
    * - crossbar
      - ``core_rst_n``
      - reset synchronizer to crossbar reset register
      - as for the slice
      - 312
-     - input 550 / 0
+     - input 550 / 15
    * - crossbar
      - ``arr_*``
      - broadcast register to the array
      - port buffer (BUFx4f into 10 fF) 37, 10 um 6, spread 30, margin 12, array 355: 440
      - 422
-     - output 440 / -30
+     - output 440 / -15
    * - both
      - ``scan_in``, ``scan_out``
      - top scan port to the chain and back
@@ -214,23 +233,27 @@ capturing clock, and none has a hold check.
 Pin order
 ---------
 
-Slice pins all lie on the inner edge (east for R0, west for MY), listed from north to south:
+The pin tables of the hand-off (``LEVEL.MODE.pins.csv``, written by ``flow/pin_table.tcl`` from the routed
+layout) give every pin's side, layer and position. The order along each edge is:
+
+Slice pins all lie on the inner edge (east for R0, west for MY), on M4, listed from north to south:
 
 .. list-table::
    :header-rows: 1
 
    * - part of the inner edge
      - pins
-   * - upper
-     - ``out_a[0]`` to ``out_a[127]``, then ``out_b[0]`` to ``out_b[127]``
-   * - middle
-     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - upper half
+     - ``out_a[127]`` down to ``out_a[0]``, then ``out_b[127]`` down to ``out_b[0]``
+   * - middle, just below the half
+     - ``core_clk``, ``core_rst_n``, ``rd_*``, ``scan_en``, ``scan_out``, ``scan_in``
    * - lower
-     - ``rd_*`` and ``fill_pop``, ``fill_bank``, then ``fill_push``, ``fill_operand``, ``fill_addr``,
-       ``fill_chunk[0]`` to ``fill_chunk[127]``
+     - ``fill_addr``, ``fill_bank``, ``fill_chunk`` (in the order that the pin placer chose), ``fill_operand``,
+       ``fill_pop``, ``fill_push``
 
-The upper part faces the crossbar for all four places, and the lower part faces the sequencer and
-the fill registers.
+The upper half faces the crossbar for all four places, and the lower part faces the sequencer and the fill
+registers. The command group takes only the room that it needs, so the whole edge fits on M4 three tracks
+apart, away from the M6 where the top's supply straps end beside the slice.
 
 Crossbar pins:
 
@@ -243,12 +266,13 @@ Crossbar pins:
      - quadrant 0 (``arr_q0_a[0..255]``, ``arr_q0_b[0..255]``), quadrant 1, ``arr_valid``,
        quadrant 2, quadrant 3
    * - west (north to south)
-     - ``slice0_a[0..127]``, ``slice0_b[0..127]``
+     - ``slice0_b[127..0]``, ``slice0_a[127..0]``
    * - east (north to south)
-     - ``slice1_a[0..127]``, ``slice1_b[0..127]``
+     - ``slice1_b[127..0]``, ``slice1_a[127..0]``
    * - south (west to east)
-     - ``slice2_a``, ``slice2_b``, then ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``,
-       ``scan_out``, ``in_valid``, ``in_rot_a``, ``in_rot_b``, then ``slice3_a``, ``slice3_b``
+     - ``slice2_a[0..127]``, ``slice2_b[0..127]``, then ``in_rot_a``, ``scan_in[0]``, ``scan_in[1]``, ``core_rst_n``,
+       ``in_valid``, ``core_clk``, ``scan_en``, ``scan_out``, ``in_rot_b``, ``scan_in[2]``, ``scan_in[3]``, then
+       ``slice3_a[0..127]``, ``slice3_b[0..127]``
 
-``arr_valid`` sits between quadrants 1 and 2, because every quadrant of the array reads it. The top's
-north pins must follow the same order.
+``arr_valid`` sits between quadrants 1 and 2, because every quadrant of the array reads it. The top's north pins
+must follow the same order.

@@ -56,7 +56,8 @@ core_reset, fab_reset, ahb, order3x3, idle, ctrl_reset and two random runs). The
        after it. Matching only the top's boundary registers leaves a step of 200 to 300 ps among the top's port
        registers, or else thousands of hold buffers.
      - The top's registers hang below a common trunk delay, so both levels see one latency. Target 30 ps between
-       top and partitions, requirement 100 ps across partitions.
+       top and partitions, since held to 15 ps by the top's flow (doc/budgets.rst), requirement 100 ps across
+       partitions.
      - Own skew script on the routed hierarchy. Own flat timing with extracted parasitics at SS and FF. Sign-off's
        clock checks at each level.
    * - R6

@@ -65,6 +65,68 @@ The input and output delays of every top port, and the budgets of the partition 
 doc/budgets.rst.
 
 
+Clock insertion delay
+---------------------
+
+Every port budget counts from the mean clock arrival at the level's own registers, so the chip's clock tree must
+deliver the clocks of the array, the L2 and the issue logic to their registers at the time at which ours see
+them. Measured from the clock pins of ``osb_top`` on the routed hierarchy with extracted parasitics
+(``make skew``, run of runs/hold-classes.rst):
+
+=========  ===================================================  ==========  ==========
+clock      registers                                            SS (ps)     FF (ps)
+=========  ===================================================  ==========  ==========
+core_clk   the top's registers (mean)                           332.6       199.7
+core_clk   each partition's registers (mean), against the top   +5 to +9    -4.5 to +1
+fab_clk    the register block (mean)                            62.9        36.3
+=========  ===================================================  ==========  ==========
+
+The spread of the core registers across the four slices and the crossbar is 21.9 ps at SS and 19.7 ps at FF. The
+top's timing model (``osb_top_SS.lib``, ``osb_top_FF.lib``) carries these delays as the clock pins' clock tree
+paths.
+
+
+Power connection
+----------------
+
+The top's supply pins are its M9 straps, which run north to south over the whole core (y = 1.07 to 209.26 um),
+1.6 um wide, at a pitch of 21.6 um: ``VSS`` from x = 2.28 um and ``VDD`` from x = 4.88 um, 15 of each. M8
+straps of the same width and pitch run east to west below them, and M7 straps carry the supply down over every
+partition to its M6 straps. The chip's grid must meet every M9 strap of both nets.
+
+The static drop limit of 3% per rail covers the block from its M9 pins inwards, with ideal supplies there. It is
+split as 2% for the top and 1% inside each partition, because the drops add. The measured drops are in the
+status below. The chip's own drop down to the M9 pins is not part of this budget.
+
+
+Scan chains
+-----------
+
+There are 20 chains of SDFH flops, each from ``scan_in[i]`` to ``scan_out[i]`` at the top's west edge. Each chain
+stays in one level and on one clock. ``scan_en`` high shifts every chain by one flop a clock edge, in the order of
+the stitched netlist from ``scan_in`` to ``scan_out``. The SDFH output is inverting, so a chain with an odd number
+of flops delivers its data inverted.
+
+=========  ========  ========  ======  ============================================================
+chains     level     clock     flops   order
+=========  ========  ========  ======  ============================================================
+0 to 2     u_slice0  core_clk  983,    the flops behind one clock gate in a run, runs west to east
+                               983,
+                               981
+3 to 5     u_slice1  core_clk  as 0-2  as chains 0 to 2
+6 to 8     u_slice2  core_clk  as 0-2  as chains 0 to 2
+9 to 11    u_slice3  core_clk  as 0-2  as chains 0 to 2
+12 to 15   u_xbar    core_clk  1,033   as chains 0 to 2
+16 to 18   top       core_clk  446,    as chains 0 to 2, the reset synchronizers left out
+                               446,
+                               444
+19         top       fab_clk   54      the register block's fabric-clock flops
+=========  ========  ========  ======  ============================================================
+
+Both clocks run at 10 ns in mode ``shift``. ``make scan-flush`` shifts patterns through all 20 chains of the final
+netlists and checks each output after exactly the chain's length.
+
+
 Pin sides
 ---------
 
@@ -157,8 +219,10 @@ the platform's, which ORs each write into the old word and so corrupts a refille
 Status
 ------
 
-All three levels give ``SIGNOFF PASS`` on the layouts recorded in runs/full-pass.rst, and the project's own checks
-pass on the routed hierarchy: flat timing in both modes at SS and FF, 23.6 ps of skew across partitions, a read
-latency of 8 cycles from command acceptance on the RTL and the final netlist, an idle ratio of 1.59%, plain
-channels of at most 11.99 um, and the scan flush and reset checks. The outlines are 99.9 x 86.4 um for the slice,
-88.3 x 54.9 um for the crossbar and 314.2 x 210.3 um for the top. The RTL is frozen at commit 97707d0.
+All three levels give ``SIGNOFF PASS`` on the layouts recorded in runs/hold-classes.rst, and the project's own
+checks pass on the routed hierarchy: flat timing in both modes at SS and FF, 21.9 ps of skew across partitions, a
+read latency of 8 cycles from command acceptance on the RTL and the final netlist, an idle ratio of 1.82%, plain
+channels of at most 11.99 um, and the scan flush and reset checks. The static drop on the worse rail is 1.81% at
+the top, 0.23% in a slice and 0.30% in the crossbar, so a path through a slice drops 2.04% and one through the
+crossbar 2.11% of the 3%. The outlines are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um for the crossbar and
+314.2 x 210.3 um for the top. The RTL is frozen at commit 97707d0. Release 1.0 is described in doc/release.rst.

@@ -296,11 +296,14 @@ The core clock reaches the four slices and the crossbar through one top-level cl
 ahead by the sequencer and the fill control. Each partition builds its clock tree to a stated insertion delay at
 SS and FF, which is carried in its timing model. The top's own registers all hang below a common trunk delay, so
 every core-domain register of both levels sees about one latency. Port registers then agree with each other and
-boundary paths need little hold padding. The design target is 30 ps between the top's registers and the
-partitions' at SS, and the requirement is 100 ps of skew across partitions. The slice's tree is built to 175 ps at
-SS and 97 ps at FF, the crossbar's to 195 ps and 111 ps, and the stage stops if a tree lands more than 15 ps off.
-Flat timing of the routed hierarchy puts the skew across partitions at 23.6 ps and every partition's mean arrival
-within about 10 ps of the top's registers (runs/full-pass.rst).
+boundary paths need little hold padding. The top's flow holds every partition's clock pin, with the tree inside
+the partition, within 15 ps of the top's registers at SS and FF on the routed top, and the partitions' port budgets
+rest on that (doc/budgets.rst). Placement estimates read the top's deeper tree about 10 ps late against the
+partitions, so the clock tree stage allows 25 ps. The requirement is 100 ps of skew across partitions. The slice's
+registers are built to sit 200 ps (SS) and 112 ps (FF) from its clock pin on average, the crossbar's 182 ps and
+102 ps, and the stage stops if a tree lands more than 15 ps off. Flat timing of the routed hierarchy puts the skew
+across partitions at 21.9 ps and every partition's mean arrival within 9 ps of the top's registers
+(runs/hold-classes.rst).
 
 Configuration crosses from the fabric to the core by a request and acknowledge handshake with held data, and status
 and counters cross back the same way. Every crossing uses two-flop synchronizers (``osb_sync``).
@@ -315,8 +318,8 @@ synchronizer's output, and datapath registers have no reset. Each partition take
 reset on its ``core_rst_n`` port and registers it once before fanning it out.
 
 Each domain's synchronized reset is also synchronized into the other domain, where it clears that side's half of
-every handshake. Every clock-gate enable is forced on while its domain is in reset, so the partitions and every
-register group see clock edges and every stage valid clears.
+every handshake. Every clock-gate enable but the SRAMs' is forced on while its domain is in reset, so the
+partitions and every register group see clock edges and every stage valid clears.
 
 A reset pin must be held low for at least 16 cycles of its own clock. With the synchronizer's release the reset
 then lasts at least 18 edges. That covers the partition's registered reset (one edge), the synchronous clear of
@@ -377,7 +380,8 @@ SRAM (slice)                     the macro's chip enable
 crossbar register groups         the crossbar's own valid pipeline (input, realign and broadcast registers)
 ===============================  ===================================================================================
 
-Every enable in the table is also forced on while its domain is in reset. Stage valid flops and ``arr_valid``
+Every enable in the table but the SRAM's is also forced on while its domain is in reset. An SRAM's gate follows its
+chip enable alone, which stays low in reset, so the macros see no clock then. Stage valid flops and ``arr_valid``
 are never behind a register-group gate, so a stage whose data clock is stopped still drops its valid.
 
 A slice clock runs for arriving lines and issued pops only. Lines that wait in the fill buffer for a bank do not
@@ -392,7 +396,10 @@ is 15%. The ratio comes from two windows of the sustained workload run (runs/ful
 Scan
 ----
 
-Flops are replaced by the scan flop SDFH after the floorplan and stitched by location after global placement. The
+Flops are replaced by the scan flop SDFH after the floorplan and stitched after global placement. Each chain
+runs through the flops behind one clock gate before it moves to the next gate's, so that a link rarely joins two
+branches of the clock tree. The groups follow each other from west to east, and each group is swept in upright
+strips, up one strip and down the next. The
 SDFH output is inverting, so each chain inverts its data along the way. The RTL declares the scan ports, ties
 ``scan_out`` low and wires ``scan_en`` to every clock gate's test enable. Reset synchronizer flops are not scanned.
 Chains stay inside one partition or the top, come out to top ports and hold at most 1,500 flops each.
@@ -441,8 +448,8 @@ north edge.
 
 The slices are placed at the corners, slices 0 and 2 in orientation R0 on the west and slices 1 and 3 mirrored
 (MY) on the east. Every slice has all its signal pins on its inner edge (east in R0), read data in the upper part
-and fill and commands in the lower part. A slice has 432 signal pins, which need about 24 um of that edge on M4
-and M6 at half of their tracks. Slices 0 and 1 feed the crossbar's west and east edges across a channel, and
+and fill and commands in the lower part. A slice has 432 signal pins, three M4 tracks apart on that edge, which
+takes 62 um of its 84 um. They stay off M6, where the top's supply straps end beside the slice's edge. Slices 0 and 1 feed the crossbar's west and east edges across a channel, and
 slices 2 and 3 feed its south edge through the top's centre region.
 
 Inside a slice the four macros stand in one row at full height, from the outer edge inwards A ping, A pong, B ping
@@ -460,10 +467,20 @@ up to a 12 um channel and the rest of the band lies between them and the die's n
 script reports them without judging them.
 
 Utilization is standard-cell area over the core area outside the macros. It starts at 52% in the slice and 50% in
-the crossbar, and our own script measures it, because sign-off's figure counts the macros. The partition outlines
-follow from these and the synthesized counts, and the top is the smallest 3:2 rectangle that holds the
-partitions, the channels and the top's logic. With the depth-6 counts the slice is 99.9 x 86.4 um, the crossbar
-88.3 x 54.9 um and the top 314.2 x 210.3 um (1.49:1).
+the crossbar, and our own script measures it, because sign-off's figure counts the macros. The outlines were
+derived once from these targets and the synthesized counts at ``REUSE_DEPTH`` 6, with the top as the smallest 3:2
+rectangle that holds the partitions, the channels and the top's logic, and were frozen with the RTL:
+
+=========  ====================  ==========
+level      outline (um)          area (um2)
+=========  ====================  ==========
+osb_slice  99.900 x 86.400       8,631
+osb_xbar   88.272 x 54.912       4,847
+osb_top    314.208 x 210.330     66,087
+=========  ====================  ==========
+
+The floorplan scripts hold them (``outline`` in each level's settings file), so later synthesis and repair
+changes move only the utilization that results.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -482,8 +499,8 @@ from the M8 strap grid. These straps take 11.5% of the M7 tracks over slices 0 a
 
 The static IR drop limit of 3% per rail is split between the levels, because their drops add. Each partition may
 drop 1% and the top 2%. Every SRAM is taken as active at 2.5 mW on top of its Liberty power, which errs high. The
-sum of the partition's and the top's drops is 2.07% through a slice (0.19% + 1.88%) and 2.16% through the
-crossbar (0.28% + 1.88%), from the sign-off runs of runs/full-pass.rst.
+sum of the partition's and the top's drops on the worse rail is 2.04% through a slice (0.23% + 1.81%) and 2.11%
+through the crossbar (0.30% + 1.81%), from the sign-off runs of runs/hold-classes.rst.
 
 The top's drop must be computed with the partitions' load. The top's limits list no partition power, and
 sign-off then adds each partition's own measured workload power to every copy of it at the top, because the
@@ -493,9 +510,9 @@ Liberty power plus 2.5 mW each. The values are those of the partitions' sign-off
 ================  ======  =========================================================  ==============
 partition         count   power added at the top                                     value
 ================  ======  =========================================================  ==============
-osb_slice         4       its own workload power, including four SRAMs at their      20.6 mW
+osb_slice         4       its own workload power, including four SRAMs at their      20.2 mW
                           Liberty power plus 2.5 mW each
-osb_xbar          1       its own workload power                                     16.5 mW
+osb_xbar          1       its own workload power                                     15.9 mW
 ================  ======  =========================================================  ==============
 
 
@@ -508,10 +525,14 @@ row          osb_slice (each)            osb_xbar                    osb_top own
 estimate     18,000 cells, 4 SRAMs       22,000 cells                12,000 cells                106,000 cells, 16 SRAMs
 depth 4      4,466 cells, 4 SRAMs        10,300 cells                4,343 cells                 32,507 cells, 16 SRAMs
 depth 6      5,013 cells, 4 SRAMs        10,300 cells                4,523 cells                 34,875 cells, 16 SRAMs
+placed       6,460 cells, 4 SRAMs        15,407 cells                13,096 cells                54,343 cells, 16 SRAMs
 ===========  ==========================  ==========================  ==========================  ==========================
 
 The estimates were set before the RTL was written. The two lower rows are the first synthesis at each depth
-(runs/first-synthesis.rst and runs/reuse-depth-6.rst), and the planned sizes are now those of depth 6. ``REUSE_DEPTH`` and ``FILL_DEPTH`` move the slice most, the broadcast copies move the crossbar, and the
+(runs/first-synthesis.rst and runs/reuse-depth-6.rst), and the planned sizes are now those of depth 6. The last
+row counts the routed levels without fill, decap and tap cells (runs/hold-classes.rst): repair, port buffers and
+the clock tree add to the synthesized logic, most at the top, whose port and slew buffers face 2,700 ports and the
+partitions' pins. ``REUSE_DEPTH`` and ``FILL_DEPTH`` move the slice most, the broadcast copies move the crossbar, and the
 fill rotation moves the top.
 
 ``REUSE_DEPTH`` is chosen after the first synthesis. We take the value from 4 to 6 that brings the whole design

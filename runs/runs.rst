@@ -138,6 +138,46 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      - 0
      - 13,849
      - 1,552
+   * - `hold-classes`_ (row sweeps)
+     - osb_top
+     - sign-off, ir failed (2.02%)
+     - +117.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 13,333
+     - 1,522
+   * - `hold-classes`_
+     - osb_slice
+     - sign-off
+     - +103.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,460
+     - 1,471
+   * - `hold-classes`_
+     - osb_xbar
+     - sign-off
+     - +151.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,407
+     - 2,430
+   * - `hold-classes`_
+     - osb_top
+     - sign-off
+     - +81.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 13,096
+     - 1,504
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on. At the top they include the five partition instances,
@@ -147,3 +187,4 @@ whose area is their outline.
 .. _reuse-depth-6: reuse-depth-6.rst
 .. _first-route: first-route.rst
 .. _full-pass: full-pass.rst
+.. _hold-classes: hold-classes.rst

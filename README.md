@@ -11,34 +11,52 @@ bank slice (`osb_slice`, placed four times, four 256x128 SRAMs each) and the cro
 *`osb_top` routed: four slices at the corners, the crossbar at the north edge under its port band, the register
 block in the west band and the top's logic in the centre. Written by `make final` (flow/image.tcl).*
 
-**Status:** all three levels give `SIGNOFF PASS` (`osb_slice`, `osb_xbar`, then `osb_top`) on the layouts of
-`runs/full-pass.rst`, and every own check of `make own-checks` passes. Figures that rest on the SRAM macro's
-typical-only Liberty carry a 10% derate and are estimates.
+**Status:** all three levels give `SIGNOFF PASS` (`osb_slice`, `osb_xbar`, then `osb_top`) with the locked limits
+and outline goals, on the layouts of `runs/hold-classes.rst`, and every own check of `make own-checks` passes.
+Nothing is open in `signoff/pending`. Figures that rest on the SRAM macro's typical-only Liberty carry a 10% derate
+and are estimates. Release 1.0 is described in `doc/release.rst`.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/full-pass.rst` (sign-off of every level and `make own-checks` on the
-routed hierarchy) unless the row says otherwise.
+Figures come from the runs recorded in `runs/hold-classes.rst` (sign-off of every level with `--record`, and
+`make own-checks` on the routed hierarchy) on the flow and RTL of commit eeeab15, unless the row says otherwise.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps, slack >= 0 | slice +79 ps, crossbar +155 ps, top +117 ps; flat hierarchy +88 ps | sign-off slack; `make flat-timing` |
-| hold at FF, both modes | slack >= 0 | slice +9.6 ps, crossbar +9.6 ps, top +9.1 ps; flat hierarchy +9 ps | sign-off slack; `make flat-timing` |
-| shift mode, 10 ns | slack >= 0 | flat setup +489 ps (SS), hold +9 ps (FF) | `make flat-timing` |
+| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps, slack >= 0 | slice +104 ps, crossbar +152 ps, top +82 ps; flat hierarchy +70 ps | sign-off slack; `make flat-timing` |
+| hold at FF, both modes | slack >= 0 | slice +7.6 ps, crossbar +9.8 ps, top +8.0 ps; flat hierarchy +6 ps | sign-off slack; `make flat-timing` |
+| shift mode, 10 ns | slack >= 0 | flat setup +538 ps (SS), hold +6 ps (FF) | `make flat-timing` |
 | fabric clock | 1.666 ns | met (top sign-off slack covers both clocks) | sign-off slack |
 | read latency, issue to array port | at most 10 cycles | 8 from command acceptance (7 from issue), RTL and final netlist | bench `workload`, `make latency` |
 | array feed over four swaps at full fill rate | 100% | 100% | bench `workload` (`FIGURE feed_pct`) |
-| core-domain skew across partitions | at most 100 ps | 23.6 ps; partitions within 10 ps of the top's registers | `make skew` |
-| idle standard-cell power | at most 15% of full load | 1.59% (0.89 mW idle with both banks and the fill buffer full, 56.2 mW busy, TT, SRAMs left out) | `make idle-ratio` |
-| static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.19%, crossbar 0.28%, top 1.88%; slice and top add to 2.07%, crossbar and top to 2.16% | sign-off ir |
-| SLVT share of cells | at most 28% | slice 0.9%, crossbar 0.2%, top 0.1% | `make utilization` |
-| starting utilization | slice 52%, crossbar 50% | 52.0% and 50.0% at the floorplan; 54.4% and 51.2% placed | `make utilization` |
+| core-domain skew across partitions | at most 100 ps | 21.9 ps; partition means within 9 ps of the top's registers | `make skew` |
+| idle standard-cell power | at most 15% of full load | 1.82% (0.96 mW idle with both banks and the fill buffer full, 52.8 mW busy, TT, SRAMs left out) | `make idle-ratio` |
+| static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.23%, crossbar 0.30%, top 1.81%; slice and top add to 2.04%, crossbar and top to 2.11% | sign-off ir |
+| SLVT share of cells | at most 28% | slice 0.5%, crossbar 0.2%, top 0.1% | `make utilization` |
+| starting utilization | slice 52%, crossbar 50% | 54.1% and 51.3% placed, at the frozen outlines | `make utilization` |
+| die area (outline goals) | slice 8,632, crossbar 4,848, top 66,088 um2 | 8,631 (99.9 x 86.4 um), 4,847 (88.3 x 54.9 um), 66,087 um2 (314.2 x 210.3 um, 1.49:1) | sign-off goals |
 | plain channels between partitions | at most 12 um | 11.99 um (gaps to the die edge up to 12.86 um, not channels) | `make channels` |
-| die aspect | about 3:2, long side north | 314.2 x 210.3 um (1.49:1) | floorplan log |
 | routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as set; sign-off routing check on each level | sign-off routing |
 | scan chains | at most 1,500 flops | 20 chains, longest 1,033; all flushed | `make scan-flush` |
 | no control output unknown after reset | all known | 122 of 122 items, RTL and netlist | `make reset-xcheck` |
-| cells | 106,000 estimated | 34,875 synthesized, 16 SRAMs (runs/reuse-depth-6.rst) | synthesis |
+| synthesized cells | at most 1.5 times the plan (10,100, 20,600, 9,100) | 4,983, 10,300, 4,523; 34,875 in the design | sign-off size |
+
+## Size
+
+The requirements estimate about 106,000 cells as placed. The design is smaller because its contents need fewer
+cells than the estimate assumed (doc/spec.rst, section Sizes), and nothing was added to reach a size. The routed
+levels hold, without fill, decap and tap cells (`make hold-classes`, runs/hold-classes.rst):
+
+| level | placed | from synthesis | hold repair | setup and slew repair | port buffers | clock tree |
+|---|---|---|---|---|---|---|
+| `osb_slice` (each of 4) | 6,460 | 4,961 | 526 | 390 | 400 | 183 |
+| `osb_xbar` | 15,407 | 10,284 | 1,228 | 658 | 3,088 | 149 |
+| `osb_top` own cells | 13,096 | 4,471 | 1,205 | 4,627 | 2,658 | 135 |
+| whole design | 54,343 | 34,599 | 4,537 | 6,845 | 7,346 | 1,016 |
+
+The first full pass placed 70,754 cells, 19,966 of them hold repair. `runs/hold-classes.rst` records how the large
+hold classes were fixed at their causes and why two classes (the L2 data inputs at the top, the slice inputs of
+the crossbar) stay.
 
 ## Using it
 
@@ -50,9 +68,10 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 | `tb/run.sh` | the test command: builds the testbench and runs its twelve runs, ending with `N passed, N failed` |
 | `make place` | synthesis, floorplan, power grid, scan, placement of every level (partitions through routing) |
 | `make final` | every level to GDS: clock tree, global and detailed route, ECO stage, fill and views |
-| `make handoff` | GDS, LEF, Liberty (SS, FF), netlists, SPEF and SDC into `build/handoff/` |
+| `make handoff` | every level's GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC and pin table by mode, and the latency and idle-ratio reports, into `build/handoff/` with a manifest, then checks the folder |
 | `make signoff` | everything above from a clean checkout, sign-off of each level, then `make own-checks` |
 | `make own-checks` | floorplan rules, utilization, scan flush, reset check, flat timing, skew, channels, latency, idle ratio |
+| `make hold-classes` | hold-repair cells by endpoint class and placed cells by origin, on the routed levels |
 | `make model` | the Murphi models of the fill link and the sequencer pipeline (needs the Debian package rumur) |
 | `.ci/run` | what CI runs on every landing |
 
@@ -64,7 +83,9 @@ The RTL is frozen at commit 97707d0.
 
 - `doc/spec.rst`: the specification, with the floorplan, clocking and derived sizes
 - `doc/interface.rst`: ports, registers and protocols, with the outcome wherever requests meet
-- `doc/integration.rst`: what chip integration must provide
+- `doc/integration.rst`: what chip integration must provide: clocks and their insertion delay, power connection,
+  scan chains, obligations of the L2 and the issue logic, and the hand-off views
+- `doc/release.rst`: release 1.0, its commit, verdicts and open items
 - `doc/budgets.rst`: partition port budgets and pin orders
 - `doc/protocol.rst`: the protocol models and what they found
 - `doc/design_review.rst`: the review table
