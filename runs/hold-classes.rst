@@ -125,6 +125,25 @@ The top's worst setup path is now ``fill_layout`` to ``u_fill.in_select[2]`` (+8
 budget is 445 ps late and 0 ps early. It carries 93 ps of hold padding for the early side, since the L2 inputs
 stay padded as described above. The full pass's worst top path was not kept, so the two were not compared.
 
+Sign-off
+--------
+
+Each level was signed off with ``--record``, which wrote runs/signoff.csv, and again with ``--release``, which
+compared every figure with it and allows nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS osb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     drop/VDD 0.226 % (at most 1), drop/VSS 0.15243 % (at most 1); setup +0.104 ns, hold +0.0076 ns
+   SIGNOFF PASS osb_xbar: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     drop/VDD 0.27914 % (at most 1), drop/VSS 0.30314 % (at most 1); setup +0.152 ns, hold +0.0098 ns
+   SIGNOFF PASS osb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     drop/VDD 1.7594 % (at most 2), drop/VSS 1.8067 % (at most 2), 12.6 mV at u_xbar
+     setup +0.0815 ns, hold +0.0080 ns, power 106.89 mW, die_area_um2 66087 (goal at most 66088)
+
+``make own-checks`` then passed every check on the routed hierarchy (flat timing 12 of 12, skew 6 of 6, channels,
+latency, idle ratio 1.82%, scan flush 23 of 23, reset check 122 of 122, floorplan rules and utilization).
+
 Not done
 --------
 

@@ -58,6 +58,13 @@ The first full pass placed 70,754 cells, 19,966 of them hold repair. `runs/hold-
 hold classes were fixed at their causes and why two classes (the L2 data inputs at the top, the slice inputs of
 the crossbar) stay.
 
+## Open
+
+Nothing is open in sign-off. The weaknesses and estimates that remain are listed in `runs/hold-classes.rst` and
+`doc/verification.rst`: the SRAM macro's typical-only Liberty (every figure through it is an estimate) and its
+missing layout, 14 mutants of sign-off's draws that only the bound cell checks of `tb/run.sh` kill, two hold-repair
+classes kept by their budgets, and edge gaps of 12.86 um that the channel script does not judge.
+
 ## Using it
 
 The project needs the `signoff` command of this machine (sign-off), OpenROAD, Verilator, KLayout and the four
