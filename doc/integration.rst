@@ -225,4 +225,5 @@ read latency of 8 cycles from command acceptance on the RTL and the final netlis
 channels of at most 11.99 um, and the scan flush and reset checks. The static drop on the worse rail is 1.81% at
 the top, 0.23% in a slice and 0.30% in the crossbar, so a path through a slice drops 2.04% and one through the
 crossbar 2.11% of the 3%. The outlines are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um for the crossbar and
-314.2 x 210.3 um for the top. The RTL is frozen at commit 97707d0.
+314.2 x 210.3 um for the top. The RTL is frozen at commit 97707d0, and release 1.0 is commit 5002b33
+(doc/release.rst).

@@ -1,0 +1,91 @@
+Release 1.0
+===========
+
+Release 1.0 of Furud-OSB is commit 5002b33 (tag ``v1.0``). The RTL is the one frozen at 97707d0, and the
+flow, constraints and sign-off configuration are those of the runs in runs/hold-classes.rst.
+
+Verdicts
+--------
+
+``signoff run signoff/NAME.toml --release`` gave these verdicts on the layouts of runs/hold-classes.rst, built
+from the content of the release commit, with the locked limits compared, nothing open and every figure compared
+with runs/signoff.csv:
+
+=========  ================================================================
+level      verdict
+=========  ================================================================
+osb_slice  SIGNOFF PASS (29 passed)
+osb_xbar   SIGNOFF PASS (28 passed)
+osb_top    SIGNOFF PASS (30 passed)
+=========  ================================================================
+
+``make signoff`` from a clean checkout of the release commit rebuilt every level to GDS, gave ``SIGNOFF PASS`` at
+all three levels (28, 27 and 29 checks passed; the checkout had no lock folder beside it, so the lock check was not
+applicable there), compared each level's figures with runs/signoff.csv, and passed every own check, in 35 minutes.
+Every figure it printed equals the one below and in the README.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - setup slack at SS, func
+     - slice +104 ps, crossbar +152 ps, top +82 ps
+     - sign-off
+   * - hold slack at FF
+     - slice +7.6 ps, crossbar +9.8 ps, top +8.0 ps
+     - sign-off
+   * - flat timing of the hierarchy
+     - setup +70 ps, hold +6 ps (func); +538 / +6 (shift)
+     - ``make flat-timing``
+   * - skew across partitions
+     - 21.9 ps (limit 100)
+     - ``make skew``
+   * - read latency
+     - 8 cycles (limit 10), RTL and final netlist
+     - ``make latency``
+   * - array feed
+     - 100% over four swaps
+     - bench ``workload``
+   * - idle ratio
+     - 1.82% (limit 15%)
+     - ``make idle-ratio``
+   * - IR drop, worse rail
+     - top 1.81%, slice 0.23%, crossbar 0.30%
+     - sign-off
+   * - workload power
+     - top 106.9 mW with the partitions
+     - sign-off
+   * - outlines
+     - 8,631, 4,847 and 66,087 um2, at the goals
+     - sign-off goals
+   * - placed cells
+     - 54,343 in the design, 16 SRAMs
+     - ``make hold-classes``
+
+Weaknesses and estimates
+------------------------
+
+- The SRAM macro has a typical-only Liberty. Timing through it carries a 10% derate, and the SRAM timing, the
+  power and the IR drop that rest on it are estimates. The macro has no layout in the PDK, so its cells are
+  empty in every GDS.
+- The PDK has no LVS deck and no antenna rules. Sign-off traced the GDS's metal and vias to the cells' pins
+  without extracting devices, and found no antenna rule to check.
+- One extraction corner serves SS and FF, as the PDK's rules hold one process corner.
+- Power comes from a zero-delay simulation of the workload, so glitch power is left out. The idle ratio is taken
+  at TT with the SRAMs left out.
+- Sign-off's mutant draws leave 14 survivors (top 6 and 17, slice 3, 5, 10, 93 and 103, crossbar 25, 90, 97, 99,
+  100, 103 and 109), all in clock gates and one SRAM write enable. The bound cell checks of ``tb/osb_checks.sv``
+  kill every one of them in ``tb/run.sh``, but sign-off's bench refuses checks that reach inside the design. The
+  crossbar's control figure stands at 14 of 20, exactly its 70% bar (doc/verification.rst).
+- Two hold-repair classes stay: the top's L2 data inputs (1,153 cells, set by the specification's 0 ps minimum
+  against a 200 ps tree) and the crossbar's slice inputs (1,006 cells), as runs/hold-classes.rst explains.
+- The gaps between slices 1 and 3 and the die's north and south edges are 12.86 um. They are edge gaps, not
+  channels between partitions, so the channel script reports them without judging them.
+- Flat hold inside the blocks is 6 ps at FF, a few ps under the blocks' own 7.6 to 9.8 ps.
+- The design holds 54,343 placed cells against the requirements' estimate of 106,000, because its contents need
+  fewer cells. Nothing was added to reach a size.

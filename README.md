@@ -13,8 +13,8 @@ block in the west band and the top's logic in the centre. Written by `make final
 
 **Status:** all three levels give `SIGNOFF PASS` (`osb_slice`, `osb_xbar`, then `osb_top`) with the locked limits
 and outline goals, on the layouts of `runs/hold-classes.rst`, and every own check of `make own-checks` passes.
-Nothing is open in `signoff/pending`. Figures that rest on the SRAM macro's typical-only Liberty carry a 10% derate
-and are estimates.
+No `signoff/pending` file exists, since nothing is open. Figures that rest on the SRAM macro's typical-only
+Liberty carry a 10% derate and are estimates. Release 1.0 is commit 5002b33 (`doc/release.rst`).
 
 ## Targets and results
 
@@ -92,6 +92,7 @@ The RTL is frozen at commit 97707d0.
 - `doc/interface.rst`: ports, registers and protocols, with the outcome wherever requests meet
 - `doc/integration.rst`: what chip integration must provide: clocks and their insertion delay, power connection,
   scan chains, obligations of the L2 and the issue logic, and the hand-off views
+- `doc/release.rst`: release 1.0, its commit, verdicts, figures and open items
 - `doc/budgets.rst`: partition port budgets and pin orders
 - `doc/protocol.rst`: the protocol models and what they found
 - `doc/design_review.rst`: the review table
