@@ -24,6 +24,16 @@ SDC_osb_slice ?= $(call sdc_files,osb_slice)
 SDC_osb_xbar ?= $(call sdc_files,osb_xbar)
 SDC_osb_top ?= $(call sdc_files,osb_top)
 
+# SPEED GRADES
+# Each grade's sign-off configuration gives the constraints their period and port budgets as
+# variables of the mode. The layout is built to the 1,250 MHz grade, whose budgets leave no
+# core-clock path more time than the 1,125 MHz grade's, and both grades sign off that one layout.
+GRADES := 1125 1250
+FLOW_GRADE := 1250
+grade_name = $(1)$(if $(filter 1250,$(2)),_1250)
+grade_config = signoff/$(call grade_name,$(1),$(2)).toml
+grade_vars = $(shell python3 scripts/sdc_vars.py $(call grade_config,$(1),$(2)) $(3))
+
 # Views of the partitions, read by the top. BOXES=stub synthesizes the top before they exist.
 BOX_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 BOX_LIBS_SS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_SS.lib)
@@ -56,11 +66,19 @@ define run_stage
 endef
 
 define level_rules
-$(1)_ENV := FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) FLOW_SDC="$$(SDC_$(1))" \
+$(1)_SDC_VARS := $$(call grade_vars,$(1),$(FLOW_GRADE),func)
+$(1)_ENV := $$($(1)_SDC_VARS) FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) FLOW_SDC="$$(SDC_$(1))" \
   FLOW_BOX_LEFS="$$($(1)_BOX_LEFS)" FLOW_BOX_LIBS_SS="$$($(1)_BOX_LIBS_SS)" FLOW_BOX_LIBS_FF="$$($(1)_BOX_LIBS_FF)" \
   FLOW_BOX_LIBS_TT="$$($(1)_BOX_LIBS_TT)"
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
+
+# Constraint variables of the grade the layout is built to
+$(BUILD)/$(1)/sdc_vars.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo "$$($(1)_SDC_VARS)" > $$@.new
+	@if [ ! -s $$@.new ] || [ "$$$$(wc -w < $$@.new)" -eq 0 ]; then echo "$(1): no constraint variables"; exit 1; fi
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 place-$(1): $(BUILD)/$(1)/5_place.odb $(BUILD)/$(1)/5_place.png
 cts-$(1): $(BUILD)/$(1)/6_1_cts.odb
 global-route-$(1): $(BUILD)/$(1)/6_2_grt.odb
@@ -68,8 +86,8 @@ route-$(1): $(BUILD)/$(1)/6_3_route.odb
 final-$(1): $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.png
 
 # SYNTHESIS
-$(BUILD)/$(1)/1_synth.sum: FORCE $$($(1)_SYNTH_LIBS)
-	$$(call content_sum,$$(RTL_$(1)) $$(SDC_$(1)) $$($(1)_SYNTH_LIBS) tools/synth.tcl flow/platform.tcl flow/$(1).tcl)
+$(BUILD)/$(1)/1_synth.sum: FORCE $(BUILD)/$(1)/sdc_vars.txt $$($(1)_SYNTH_LIBS)
+	$$(call content_sum,$$(RTL_$(1)) $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(1)_SYNTH_LIBS) tools/synth.tcl flow/platform.tcl flow/$(1).tcl)
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	@rm -f $(BUILD)/$(1)/times.txt
 	$$(call run_stage,$(1),1_synth,$$($(1)_ENV) FLOW_SOURCES="$$(RTL_$(1))" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" \
@@ -77,7 +95,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 
 # FLOORPLAN
 $(BUILD)/$(1)/2_floorplan.sum: FORCE $(BUILD)/$(1)/1_synth.v $$($(1)_BOX_LEFS) $$($(1)_BOX_LIBS_SS) $$($(1)_BOX_NETLISTS)
-	$$(call content_sum,$(BUILD)/$(1)/1_synth.v $$(SDC_$(1)) $$($(1)_BOX_LEFS) $$($(1)_BOX_LIBS_SS) $$($(1)_BOX_NETLISTS) \
+	$$(call content_sum,$(BUILD)/$(1)/1_synth.v $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(1)_BOX_LEFS) $$($(1)_BOX_LIBS_SS) $$($(1)_BOX_NETLISTS) \
 	  $(FLOW_COMMON) flow/$(1).tcl \
 	  flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan.tcl)
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sum
@@ -97,7 +115,7 @@ $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.sum
 
 # PLACEMENT, CHAINS AND PLACED TIMING
 $(BUILD)/$(1)/5_place.sum: FORCE $(BUILD)/$(1)/4_scan.odb
-	$$(call content_sum,$(BUILD)/$(1)/4_scan.odb $$(SDC_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/place.tcl flow/scan_stitch.tcl)
+	$$(call content_sum,$(BUILD)/$(1)/4_scan.odb $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $(FLOW_COMMON) flow/$(1).tcl flow/place.tcl flow/scan_stitch.tcl)
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.sum
 	$$(call run_stage,$(1),5_place,$$($(1)_ENV) $$(PNR_RUN) flow/place.tcl)
 	@grep "^worst slack\|^tns" $(BUILD)/$(1)/5_place.log
@@ -110,7 +128,7 @@ $(BUILD)/$(1)/5_place.png: $(BUILD)/$(1)/5_place_image.sum
 
 # CLOCK TREE AND ITS REPAIR
 $(BUILD)/$(1)/6_1_cts.sum: FORCE $(BUILD)/$(1)/5_place.odb $$($(1)_BOX_VIEWS)
-	$$(call content_sum,$(BUILD)/$(1)/5_place.odb $$(SDC_$(1)) $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
+	$$(call content_sum,$(BUILD)/$(1)/5_place.odb $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
 	  flow/report.tcl flow/cts.tcl)
 $(BUILD)/$(1)/6_1_cts.odb: $(BUILD)/$(1)/6_1_cts.sum
 	$$(call run_stage,$(1),6_1_cts,$$($(1)_ENV) $$(PNR_RUN) flow/cts.tcl)
@@ -118,7 +136,7 @@ $(BUILD)/$(1)/6_1_cts.odb: $(BUILD)/$(1)/6_1_cts.sum
 
 # GLOBAL ROUTE, ANTENNAS AND REPAIR
 $(BUILD)/$(1)/6_2_grt.sum: FORCE $(BUILD)/$(1)/6_1_cts.odb $$($(1)_BOX_VIEWS)
-	$$(call content_sum,$(BUILD)/$(1)/6_1_cts.odb $$(SDC_$(1)) $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
+	$$(call content_sum,$(BUILD)/$(1)/6_1_cts.odb $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
 	  flow/report.tcl flow/global_route.tcl)
 $(BUILD)/$(1)/6_2_grt.odb: $(BUILD)/$(1)/6_2_grt.sum
 	$$(call run_stage,$(1),6_2_grt,$$($(1)_ENV) $$(PNR_RUN) flow/global_route.tcl)
@@ -126,7 +144,7 @@ $(BUILD)/$(1)/6_2_grt.odb: $(BUILD)/$(1)/6_2_grt.sum
 
 # DETAILED ROUTE
 $(BUILD)/$(1)/6_3_route.sum: FORCE $(BUILD)/$(1)/6_2_grt.odb $$($(1)_BOX_VIEWS)
-	$$(call content_sum,$(BUILD)/$(1)/6_2_grt.odb $$(SDC_$(1)) $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
+	$$(call content_sum,$(BUILD)/$(1)/6_2_grt.odb $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
 	  flow/report.tcl flow/route.tcl)
 $(BUILD)/$(1)/6_3_route.odb: $(BUILD)/$(1)/6_3_route.sum
 	$$(call run_stage,$(1),6_3_route,$$($(1)_ENV) $$(PNR_RUN) flow/route.tcl)
@@ -134,7 +152,7 @@ $(BUILD)/$(1)/6_3_route.odb: $(BUILD)/$(1)/6_3_route.sum
 
 # ECO ON THE ROUTED DATABASE
 $(BUILD)/$(1)/6_4_eco.sum: FORCE $(BUILD)/$(1)/6_3_route.odb $$($(1)_BOX_VIEWS)
-	$$(call content_sum,$(BUILD)/$(1)/6_3_route.odb $(BUILD)/$(1)/6_3_route.spef $$(SDC_$(1)) $$($(1)_BOX_VIEWS) \
+	$$(call content_sum,$(BUILD)/$(1)/6_3_route.odb $(BUILD)/$(1)/6_3_route.spef $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(1)_BOX_VIEWS) \
 	  $(FLOW_COMMON) flow/$(1).tcl flow/report.tcl flow/eco.tcl)
 $(BUILD)/$(1)/6_4_eco.odb: $(BUILD)/$(1)/6_4_eco.sum
 	$$(call run_stage,$(1),6_4_eco,$$($(1)_ENV) $$(PNR_RUN) flow/eco.tcl)
@@ -142,7 +160,7 @@ $(BUILD)/$(1)/6_4_eco.odb: $(BUILD)/$(1)/6_4_eco.sum
 
 # FILL AND FINAL VIEWS
 $(BUILD)/$(1)/6_final.sum: FORCE $(BUILD)/$(1)/6_4_eco.odb $$($(1)_BOX_VIEWS)
-	$$(call content_sum,$(BUILD)/$(1)/6_4_eco.odb $$(SDC_$(1)) $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
+	$$(call content_sum,$(BUILD)/$(1)/6_4_eco.odb $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
 	  flow/report.tcl flow/final.tcl)
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sum
 	$$(call run_stage,$(1),6_final,$$($(1)_ENV) $$(PNR_RUN) flow/final.tcl)
@@ -198,7 +216,7 @@ define abstract_rules
 abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_FF.lib $(BUILD)/$(1)/$(1)_TT.lib
 
 $(BUILD)/$(1)/7_abstract.sum: FORCE $(BUILD)/$(1)/6_final.odb $$($(1)_BOX_VIEWS)
-	$$(call content_sum,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $$(SDC_$(1)) $$($(1)_BOX_VIEWS) \
+	$$(call content_sum,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(1)_BOX_VIEWS) \
 	  $(FLOW_COMMON) flow/$(1).tcl flow/abstract.tcl)
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/7_abstract.sum
 	$$(call run_stage,$(1),7_abstract_lef,$$($(1)_ENV) FLOW_VIEW=lef $$(PNR_RUN) flow/abstract.tcl)
@@ -258,9 +276,25 @@ own-checks: final
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
+# The four partition runs go side by side, then the two tops, which take each partition's power from
+# its run at the same grade. Each run's output stays in its log under $(BUILD)/signoff.
+SIGNOFF_PARTITIONS := $(foreach grade,$(GRADES),$(foreach level,$(PARTITIONS),$(call grade_name,$(level),$(grade))))
+SIGNOFF_TOPS := $(foreach grade,$(GRADES),$(call grade_name,osb_top,$(grade)))
+
 signoff: final
-	@failed=""; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 12 || failed="$$failed $$level"; \
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
+	  jobs=$$(( 12 / $$(echo $$group | wc -w) )); \
+	  for config in $$group; do \
+	    signoff run signoff/$$config.toml -j $$jobs > $(BUILD)/signoff/$$config.log 2>&1 & \
+	  done; \
+	  for config in $$group; do \
+	    wait -n || true; \
+	  done; \
+	  for config in $$group; do \
+	    tail -1 $(BUILD)/signoff/$$config.log; \
+	    tail -1 $(BUILD)/signoff/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$config"; \
+	  done; \
 	done; \
 	$(MAKE) -s own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

@@ -25,29 +25,29 @@ set core_reference [at_mean_arrival core_clk]
 # each sending register holds its output, less the 15 ps by which the levels' clocks may differ.
 # The top's timing against this slice's view and the flat timing check the real requirement.
 set read_inputs [get_ports {rd_valid rd_bank rd_a_fetch rd_b_fetch rd_a_addr[*] rd_b_addr[*] rd_a_entry[*] rd_b_entry[*]}]
-set_input_delay {*}$core_reference -max 350 $read_inputs
+set_input_delay {*}$core_reference -max $::env(READ_INPUT_MAX) $read_inputs
 set_input_delay {*}$core_reference -min 15 $read_inputs
 
 # FILL WRITES FROM THE ROTATION REGISTERS
 set fill_inputs [get_ports {fill_push fill_chunk[*] fill_operand fill_addr[*] fill_pop fill_bank}]
-set_input_delay {*}$core_reference -max 350 $fill_inputs
+set_input_delay {*}$core_reference -max $::env(FILL_INPUT_MAX) $fill_inputs
 set_input_delay {*}$core_reference -min 15 $fill_inputs
 
 # READ DATA TO THE CROSSBAR
 # An output minimum of -30 ps keeps each output stable for 30 ps after the mean edge, so the
 # crossbar input registers still hold if they see the clock up to 30 ps later than the slice's.
 set read_outputs [get_ports {out_a[*] out_b[*]}]
-set_output_delay {*}$core_reference -max 582 $read_outputs
+set_output_delay {*}$core_reference -max $::env(READ_OUTPUT_MAX) $read_outputs
 set_output_delay {*}$core_reference -min -30 $read_outputs
 
 # SYNCHRONIZED RESET
-set_input_delay {*}$core_reference -max 550 [get_ports core_rst_n]
+set_input_delay {*}$core_reference -max $::env(RESET_INPUT_MAX) [get_ports core_rst_n]
 set_input_delay {*}$core_reference -min 15 [get_ports core_rst_n]
 
 # SCAN CHAINS
-set_input_delay {*}$core_reference -max 550 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_reference -max $::env(SCAN_INPUT_MAX) [get_ports {scan_in[*]}]
 set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_reference -max 550 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -max $::env(SCAN_OUTPUT_MAX) [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min -30 [get_ports {scan_out[*]}]
 
 # SCAN ENABLE

@@ -1,5 +1,6 @@
 # CORE CLOCK
-create_clock -name core_clk -period 889 [get_ports core_clk]
+# The period in ps is the speed grade's, a variable of the mode in each grade's configuration.
+create_clock -name core_clk -period $::env(CORE_PERIOD) [get_ports core_clk]
 
 # FABRIC CLOCK
 create_clock -name fab_clk -period 1666 [get_ports fab_clk]

@@ -27,25 +27,25 @@ set fabric_reference [at_mean_arrival fab_clk]
 
 # ARRAY OPERANDS (core_clk)
 set array_outputs [get_ports {arr_q*_a[*] arr_q*_b[*] arr_valid}]
-set_output_delay {*}$core_reference -max 355 $array_outputs
+set_output_delay {*}$core_reference -max $::env(ARRAY_OUTPUT_MAX) $array_outputs
 set_output_delay {*}$core_reference -min 0 $array_outputs
 
 # L2 FILL LINK (core_clk)
 set fill_inputs [get_ports {fill_valid fill_data[*] fill_operand fill_layout fill_row[*] fill_quarter[*] fill_last}]
-set_input_delay {*}$core_reference -max 445 $fill_inputs
+set_input_delay {*}$core_reference -max $::env(FILL_INPUT_MAX) $fill_inputs
 set_input_delay {*}$core_reference -min 0 $fill_inputs
 
 set fill_outputs [get_ports {fill_credit fill_ready}]
-set_output_delay {*}$core_reference -max 445 $fill_outputs
+set_output_delay {*}$core_reference -max $::env(FILL_OUTPUT_MAX) $fill_outputs
 set_output_delay {*}$core_reference -min 0 $fill_outputs
 
 # COMMAND PORT (core_clk)
 set command_inputs [get_ports {cmd_valid cmd_order}]
-set_input_delay {*}$core_reference -max 400 $command_inputs
+set_input_delay {*}$core_reference -max $::env(COMMAND_INPUT_MAX) $command_inputs
 set_input_delay {*}$core_reference -min 0 $command_inputs
 
 set command_outputs [get_ports cmd_ready]
-set_output_delay {*}$core_reference -max 400 $command_outputs
+set_output_delay {*}$core_reference -max $::env(COMMAND_OUTPUT_MAX) $command_outputs
 set_output_delay {*}$core_reference -min 0 $command_outputs
 
 # AHB-LITE SLAVE (fab_clk)
@@ -86,7 +86,7 @@ set_false_path -hold -from [get_ports scan_en]
 # RESETS
 # core_rst_n asserts asynchronously and reaches only the clear pins of its synchronizer, which
 # releases on the second core edge. Bound the pin to one core period.
-set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizer retimes the release, so removal at its clear pins is not checked.
 set_false_path -hold -from [get_ports core_rst_n]
 # fab_rst_n reaches only the clear pins of its synchronizer on fab_clk. Bound it to one fabric period.
@@ -101,7 +101,7 @@ set fabric_held [get_pins {u_regs.read_data_fab*/D}]
 
 # Fabric levels (configuration and read requests, fabric reset) enter two-flop synchronizers on
 # core_clk. Bound them to one core period, so a change is seen by the third core edge.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fab_clk] -to $synchronizers
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks fab_clk] -to $synchronizers
 # A synchronizer's first stage has no hold requirement against the other clock.
 set_false_path -hold -from [get_clocks fab_clk] -to $synchronizers
 # Core levels (acknowledges, core reset) enter two-flop synchronizers on fab_clk. Bound them to one
@@ -113,7 +113,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $synchronizers
 # The held CTRL copy and the read select do not change from the fabric edge that raises the request
 # until the acknowledge returns. The core captures them at the earliest two core edges after the
 # request reaches its synchronizer, so one core period bounds them with a period to spare.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fab_clk] -to $core_held
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks fab_clk] -to $core_held
 # Held data does not change around the capturing edge, so there is no hold requirement.
 set_false_path -hold -from [get_clocks fab_clk] -to $core_held
 # The held read data does not change from its core capture until the next request. The fabric

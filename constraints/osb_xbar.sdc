@@ -21,12 +21,12 @@ set core_reference [at_mean_arrival core_clk]
 # each of the top's registers holds its value, less the 15 ps by which the levels' clocks may
 # differ. The top's timing against this view and the flat timing check the real requirement.
 set slice_inputs [get_ports {slice*_a[*] slice*_b[*]}]
-set_input_delay {*}$core_reference -max 480 $slice_inputs
+set_input_delay {*}$core_reference -max $::env(SLICE_INPUT_MAX) $slice_inputs
 set_input_delay {*}$core_reference -min 15 $slice_inputs
 
 # BEAT VALID AND ROTATION FROM THE TOP
 set beat_inputs [get_ports {in_valid in_rot_a[*] in_rot_b[*]}]
-set_input_delay {*}$core_reference -max 350 $beat_inputs
+set_input_delay {*}$core_reference -max $::env(BEAT_INPUT_MAX) $beat_inputs
 set_input_delay {*}$core_reference -min 15 $beat_inputs
 
 # ARRAY OPERANDS
@@ -34,17 +34,17 @@ set_input_delay {*}$core_reference -min 15 $beat_inputs
 # output minimum of -15 ps keeps each output stable for the 15 ps by which the top's clock may
 # follow the crossbar's.
 set array_outputs [get_ports {arr_q*_a[*] arr_q*_b[*] arr_valid}]
-set_output_delay {*}$core_reference -max 440 $array_outputs
+set_output_delay {*}$core_reference -max $::env(ARRAY_OUTPUT_MAX) $array_outputs
 set_output_delay {*}$core_reference -min -15 $array_outputs
 
 # SYNCHRONIZED RESET
-set_input_delay {*}$core_reference -max 550 [get_ports core_rst_n]
+set_input_delay {*}$core_reference -max $::env(RESET_INPUT_MAX) [get_ports core_rst_n]
 set_input_delay {*}$core_reference -min 15 [get_ports core_rst_n]
 
 # SCAN CHAINS
-set_input_delay {*}$core_reference -max 550 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_reference -max $::env(SCAN_INPUT_MAX) [get_ports {scan_in[*]}]
 set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_reference -max 550 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -max $::env(SCAN_OUTPUT_MAX) [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min -30 [get_ports {scan_out[*]}]
 
 # SCAN ENABLE

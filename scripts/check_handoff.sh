@@ -25,13 +25,19 @@ if [ ! -d "$folder" ]; then
 fi
 
 # EXPECTED VIEWS
-expected="MANIFEST SHA256SUMS reports/latency.txt reports/latency_rtl.log reports/latency_netlist.log
-  reports/idle_ratio.txt reports/power_busy.log reports/power_idle.log"
+# Files of the 1,250 MHz grade carry its number.
+expected="MANIFEST SHA256SUMS reports/latency.txt reports/idle_ratio.txt"
+for suffix in "" _1250; do
+  expected="$expected reports/latency_rtl$suffix.log reports/latency_netlist$suffix.log reports/power_busy$suffix.log
+    reports/power_idle$suffix.log"
+done
 for level in $levels; do
   expected="$expected $level/$level.gds $level/$level.lef $level/${level}_SS.lib $level/${level}_FF.lib
     $level/$level.v $level/$level.spef"
-  for mode in func shift; do
-    expected="$expected $level/$level.$mode.sdc $level/$level.$mode.pins.csv"
+  for name in $level ${level}_1250; do
+    for mode in func shift; do
+      expected="$expected $level/$name.$mode.sdc $level/$name.$mode.pins.csv"
+    done
   done
 done
 
@@ -133,34 +139,39 @@ EOF
       fail "parasitics $level/$level.spef: not an extraction of $level"
     fi
   fi
-  for mode in func shift; do
-    sdc=$folder/$level/$level.$mode.sdc
-    if [ -s "$sdc" ]; then
-      if grep -q "^create_clock" "$sdc" && ! grep -q "^source" "$sdc"; then
-        pass "constraints $level/$level.$mode.sdc: clocks defined, no sourced file"
-      else
-        fail "constraints $level/$level.$mode.sdc: no clock, or it sources a file"
+  for name in $level ${level}_1250; do
+    for mode in func shift; do
+      sdc=$folder/$level/$name.$mode.sdc
+      if [ -s "$sdc" ]; then
+        if grep -q "^create_clock" "$sdc" && ! grep -q "^source" "$sdc"; then
+          pass "constraints $level/$name.$mode.sdc: clocks defined, no sourced file"
+        else
+          fail "constraints $level/$name.$mode.sdc: no clock, or it sources a file"
+        fi
       fi
-    fi
-    table=$folder/$level/$level.$mode.pins.csv
-    lef=$folder/$level/$level.lef
-    if [ -s "$table" ] && [ -s "$lef" ]; then
-      missing=$(comm -23 <(awk '$1 == "PIN" { print $2 }' "$lef" | LC_ALL=C sort) \
-        <(awk -F, 'NR > 1 { print $1 }' "$table" | LC_ALL=C sort) | wc -l)
-      if [ "$(head -1 "$table")" = "pin,direction,side,layer,x_um,y_um,clock,constraint,max_ps,min_ps" ] && [ "$missing" -eq 0 ]; then
-        pass "pin table $level/$level.$mode.pins.csv: $(($(wc -l < "$table") - 1)) pins, every LEF pin listed"
-      else
-        fail "pin table $level/$level.$mode.pins.csv: wrong header or $missing LEF pins not listed"
+      table=$folder/$level/$name.$mode.pins.csv
+      lef=$folder/$level/$level.lef
+      if [ -s "$table" ] && [ -s "$lef" ]; then
+        missing=$(comm -23 <(awk '$1 == "PIN" { print $2 }' "$lef" | LC_ALL=C sort) \
+          <(awk -F, 'NR > 1 { print $1 }' "$table" | LC_ALL=C sort) | wc -l)
+        if [ "$(head -1 "$table")" = "pin,direction,side,layer,x_um,y_um,clock,constraint,max_ps,min_ps" ] && [ "$missing" -eq 0 ]; then
+          pass "pin table $level/$name.$mode.pins.csv: $(($(wc -l < "$table") - 1)) pins, every LEF pin listed"
+        else
+          fail "pin table $level/$name.$mode.pins.csv: wrong header or $missing LEF pins not listed"
+        fi
       fi
-    fi
+    done
   done
 done
 
 # MEASURED FIGURES
-for figure in "latency.txt read_latency_netlist" "latency.txt read_latency_rtl" "idle_ratio.txt idle_ratio_pct"; do
+# Each report holds one run a grade, and every run must have passed.
+for figure in "latency.txt read_latency_netlist" "latency.txt read_latency_rtl" "idle_ratio.txt idle_ratio_pct" \
+  "latency.txt read_latency_netlist_1250" "latency.txt read_latency_rtl_1250" "idle_ratio.txt idle_ratio_pct_1250"; do
   set -- $figure
   report=$folder/reports/$1
-  if [ -s "$report" ] && grep -q "^FIGURE $2 " "$report" && grep -q "^[0-9]* passed, 0 failed" "$report"; then
+  if [ -s "$report" ] && grep -q "^FIGURE $2 " "$report" && [ "$(grep -c "^[0-9]* passed, 0 failed" "$report")" -eq 2 ] &&
+    ! grep -q "^[0-9]* passed, [1-9][0-9]* failed\|^failed at grade" "$report"; then
     pass "report reports/$1: $(grep "^FIGURE $2 " "$report" | cut -d' ' -f2-), check passed"
   else
     fail "report reports/$1: no $2, or its check did not pass"

@@ -34,21 +34,32 @@ for level in $levels; do
   done
   add "$build/$level/6_final.v" "$level/$level.v" "routed netlist, scan chains stitched, without fill, decap and taps"
   add "$build/$level/6_final.spef" "$level/$level.spef" "extracted parasitics, serving SS and FF (see the notes)"
-  for mode in func shift; do
-    add "$build/$level/$level.$mode.sdc" "$level/$level.$mode.sdc" \
-      "constraints of mode $mode as the final timing reads them, written out"
-    add "$build/$level/$level.$mode.pins.csv" "$level/$level.$mode.pins.csv" \
-      "pin order and port budgets in mode $mode, from the routed layout"
+  for grade in 1125 1250; do
+    name=$level
+    [ "$grade" = 1250 ] && name=${level}_1250
+    for mode in func shift; do
+      add "$build/$level/$name.$mode.sdc" "$level/$name.$mode.sdc" \
+        "constraints of mode $mode at $grade MHz as the final timing reads them, written out"
+      add "$build/$level/$name.$mode.pins.csv" "$level/$name.$mode.pins.csv" \
+        "pin order and port budgets in mode $mode at $grade MHz, from the routed layout"
+    done
   done
 done
 
 # MEASURED FIGURES
-add "$reports/latency.txt" reports/latency.txt "read latency check on the RTL and the final netlists"
-add "$signoff_work/latency/latency_rtl.log" reports/latency_rtl.log "workload run on the RTL"
-add "$signoff_work/latency/latency_netlist.log" reports/latency_netlist.log "workload run on the final netlists"
-add "$reports/idle-ratio.txt" reports/idle_ratio.txt "idle ratio check on the final netlists"
-add "$signoff_work/idle_ratio/power_busy.log" reports/power_busy.log "power of the full-load window, TT"
-add "$signoff_work/idle_ratio/power_idle.log" reports/power_idle.log "power of the idle window, TT"
+add "$reports/latency.txt" reports/latency.txt "read latency check on the RTL and the final netlists, both grades"
+add "$reports/idle-ratio.txt" reports/idle_ratio.txt "idle ratio check on the final netlists, both grades"
+for grade in 1125 1250; do
+  suffix=""
+  [ "$grade" = 1250 ] && suffix=_1250
+  add "$signoff_work/latency$suffix/latency_rtl.log" reports/latency_rtl$suffix.log "workload run on the RTL at $grade MHz"
+  add "$signoff_work/latency$suffix/latency_netlist.log" reports/latency_netlist$suffix.log \
+    "workload run on the final netlists at $grade MHz"
+  add "$signoff_work/idle_ratio$suffix/power_busy.log" reports/power_busy$suffix.log \
+    "power of the full-load window at $grade MHz, TT"
+  add "$signoff_work/idle_ratio$suffix/power_idle.log" reports/power_idle$suffix.log \
+    "power of the idle window at $grade MHz, TT"
+done
 
 # NOTES
 cat >> "$manifest" <<EOF

@@ -10,13 +10,23 @@ SIGNOFF_SIM_ENV = SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" SIM_TOP="$(SIM_T
 
 .PHONY: flat-timing skew channels idle-ratio latency
 
+# Runs a check script once for each grade in GRADES, and fails if any run did. The 1,125 MHz
+# grade keeps the plain work folder.
+define each_grade
+	@failed=""; for grade in $(GRADES); do \
+	  work=$(SIGNOFF_WORK)/$(2)$$([ $$grade = 1250 ] && echo _1250); \
+	  $(SIGNOFF_ENV) $(3) GRADE=$$grade $(1) $$work || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed at grade:$$failed"; exit 1; fi
+endef
+
 # Flat setup and hold of the whole hierarchy in every mode at SS and FF
 flat-timing:
-	@$(SIGNOFF_ENV) scripts/timing/flat_timing.sh timing $(SIGNOFF_WORK)/flat_timing
+	$(call each_grade,scripts/timing/flat_timing.sh timing,flat_timing)
 
 # Core clock arrival at every register of the top and the partitions
 skew:
-	@$(SIGNOFF_ENV) scripts/timing/flat_timing.sh skew $(SIGNOFF_WORK)/skew
+	$(call each_grade,scripts/timing/flat_timing.sh skew,skew)
 
 # Plain channels between the partitions of the top
 channels:
@@ -27,8 +37,8 @@ channels:
 
 # Idle over full-load standard-cell power from two windows of the testbench on the netlist
 idle-ratio:
-	@$(SIGNOFF_ENV) $(SIGNOFF_SIM_ENV) scripts/workload.sh idle-ratio $(SIGNOFF_WORK)/idle_ratio
+	$(call each_grade,scripts/workload.sh idle-ratio,idle_ratio,$(SIGNOFF_SIM_ENV))
 
 # Read latency of the workload run on the RTL and the netlist
 latency:
-	@$(SIGNOFF_ENV) $(SIGNOFF_SIM_ENV) scripts/workload.sh latency $(SIGNOFF_WORK)/latency
+	$(call each_grade,scripts/workload.sh latency,latency,$(SIGNOFF_SIM_ENV))

@@ -8,7 +8,7 @@ stage=${SIGNOFF_STAGE:-6_final}
 parasitics=${FLAT_PARASITICS:-extracted}
 sta_run=${STA_RUN:-sta -no_init -no_splash -exit}
 threads=${THREADS:-4}
-period_ns=0.889
+grade=${GRADE:-}
 latency_limit=10
 idle_limit_pct=15
 passed=0
@@ -42,6 +42,34 @@ if [ -z "${SIM_RUN:-}" ]; then
   fail "simulator: SIM_RUN is not set"
   finish
 fi
+
+# SPEED GRADE
+# The bench runs at the grade's core period, and the power session reads the grade's functional
+# constraints. Figures of the 1,250 MHz grade carry its number.
+case $grade in
+  1125)
+    config=signoff/osb_top.toml
+    suffix=""
+    ;;
+  1250)
+    config=signoff/osb_top_1250.toml
+    suffix=_1250
+    ;;
+  *)
+    echo "GRADE is 1125 or 1250, not '$grade'"
+    exit 2
+    ;;
+esac
+if ! variables=$(scripts/sdc_vars.py "$config" func); then
+  fail "constraint variables: none for mode func in $config"
+  finish
+fi
+period_ns=$(echo "$variables" | tr ' ' '\n' | awk -F= '$1 == "CORE_PERIOD" { printf "%g", $2 / 1000 }')
+if [ -z "$period_ns" ]; then
+  fail "core period: no CORE_PERIOD in $config"
+  finish
+fi
+echo "grade: $grade MHz, core period $period_ns ns, constraint variables from $config"
 
 # Value of 'FIGURE NAME' in a log; empty when absent
 figure() {
@@ -117,7 +145,7 @@ if [ "$task" = latency ]; then
       fail "read latency $design: the workload run did not pass (it printed $latency), see $log"
       continue
     fi
-    echo "FIGURE read_latency_$design $latency"
+    echo "FIGURE read_latency_$design$suffix $latency"
     if [ "$latency" -le "$latency_limit" ]; then
       pass "read latency $design: $latency cycles, limit $latency_limit"
     else
@@ -209,7 +237,7 @@ done
 # Flat netlist at the typical corner with the functional constraints, one session a window.
 start=$(date +%s)
 for window in busy idle; do
-  FLAT_TASK=power FLAT_MODE=func FLAT_CORNER=TT FLAT_NETLISTS="$netlists" FLAT_TOP_SPEF=$top_spef \
+  env $variables FLAT_TASK=power FLAT_MODE=func FLAT_CORNER=TT FLAT_NETLISTS="$netlists" FLAT_TOP_SPEF=$top_spef \
     FLAT_PARTITION_SPEFS="$partition_spefs" FLAT_SDC="constraints/osb_top.func.sdc constraints/osb_top.sdc" \
     FLAT_VCD=$work/$window.vcd FLAT_VCD_SCOPE=activity_tb/bench/dut FLAT_REPORT=$work/power_$window.rpt \
     $sta_run -threads 1 scripts/timing/flat.tcl > "$work/power_$window.log" 2>&1 &
@@ -247,7 +275,7 @@ if [ -z "$ratio" ]; then
   fail "idle ratio: no full-load power"
   finish
 fi
-echo "FIGURE idle_ratio_pct $ratio$label"
+echo "FIGURE idle_ratio_pct$suffix $ratio$label"
 if awk -v ratio="$ratio" -v limit="$idle_limit_pct" 'BEGIN { exit !(ratio <= limit) }'; then
   pass "idle ratio: $ratio% of full-load standard-cell power, limit $idle_limit_pct%$label"
 else

@@ -1,24 +1,19 @@
-include = "signoff/osb_slice.limits.toml"
+include = ["signoff/osb_slice.limits.toml", "signoff/osb_slice.layout.toml"]
 design = "designs/osb_slice.json"
 
-[files]
-synth = "build/osb_slice/1_synth.v"
-def = "build/osb_slice/6_final.def"
-gds = "build/osb_slice/6_final.gds"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
+# SPEED GRADE 1,125 MHZ
+# Period and port budgets in ps, read by the constraints (doc/budgets.rst)
 [[mode]]
 name = "func"
 sdc = ["constraints/osb_slice.func.sdc", "constraints/osb_slice.sdc"]
+vars = { CORE_PERIOD = "889", READ_INPUT_MAX = "350", FILL_INPUT_MAX = "350", READ_OUTPUT_MAX = "582", RESET_INPUT_MAX = "550", SCAN_INPUT_MAX = "550", SCAN_OUTPUT_MAX = "550" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/osb_slice.shift.sdc", "constraints/osb_slice.sdc"]
+vars = { CORE_PERIOD = "889", READ_INPUT_MAX = "350", FILL_INPUT_MAX = "350", READ_OUTPUT_MAX = "582", RESET_INPUT_MAX = "550", SCAN_INPUT_MAX = "550", SCAN_OUTPUT_MAX = "550" }
 
-# PORT BUDGETS (doc/budgets.rst)
+# PORT BUDGETS
 [[timing.port]]
 name = "rd_*"
 input_ns = [0.015, 0.35]
@@ -47,9 +42,3 @@ output_ns = [-0.03, 0.55]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

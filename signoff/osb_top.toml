@@ -1,38 +1,37 @@
-include = "signoff/osb_top.limits.toml"
+include = ["signoff/osb_top.limits.toml", "signoff/osb_top.layout.toml"]
 design = "designs/osb_top.json"
 
-[files]
-synth = "build/osb_top/1_synth.v"
-def = "build/osb_top/6_final.def"
-gds = "build/osb_top/6_final.gds"
+# SPEED GRADE 1,125 MHZ
+# Period and port budgets in ps, read by the constraints. The functional budgets are the
+# specification's. Shift mode keeps the 1,125 MHz budgets at both grades, and scan ports take 300 ps
+# of the shift clock (doc/budgets.rst).
+[[mode]]
+name = "func"
+sdc = ["constraints/osb_top.func.sdc", "constraints/osb_top.sdc"]
+vars = { CORE_PERIOD = "889", ARRAY_OUTPUT_MAX = "355", FILL_INPUT_MAX = "445", FILL_OUTPUT_MAX = "445", COMMAND_INPUT_MAX = "400", COMMAND_OUTPUT_MAX = "400" }
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/osb_top.shift.sdc", "constraints/osb_top.sdc"]
+vars = { CORE_PERIOD = "889", ARRAY_OUTPUT_MAX = "355", FILL_INPUT_MAX = "445", FILL_OUTPUT_MAX = "445", COMMAND_INPUT_MAX = "400", COMMAND_OUTPUT_MAX = "400" }
 
+# PARTITIONS
+# Each partition's power at the top is that of its own sign-off run at the same grade.
 [[macro]]
 name = "osb_slice"
 lef = "build/osb_slice/osb_slice.lef"
 gds = "build/osb_slice/6_final.gds"
 lib = { slow = "build/osb_slice/osb_slice_SS.lib", typical = "build/osb_slice/osb_slice_TT.lib", fast = "build/osb_slice/osb_slice_FF.lib" }
+report = "build/signoff/osb_slice/report.json"
 
 [[macro]]
 name = "osb_xbar"
 lef = "build/osb_xbar/osb_xbar.lef"
 gds = "build/osb_xbar/6_final.gds"
 lib = { slow = "build/osb_xbar/osb_xbar_SS.lib", typical = "build/osb_xbar/osb_xbar_TT.lib", fast = "build/osb_xbar/osb_xbar_FF.lib" }
+report = "build/signoff/osb_xbar/report.json"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/osb_top.func.sdc", "constraints/osb_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/osb_top.shift.sdc", "constraints/osb_top.sdc"]
-
-# PORT BUDGETS
-# The functional budgets are the specification's; shift mode keeps them, and scan ports take 300 ps
-# of the shift clock (doc/budgets.rst).
+# PORT BUDGETS IN SHIFT
 [[timing.port]]
 name = "scan_in*"
 input_ns = [0.0, 0.3]
@@ -63,29 +62,3 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 0.750]
 output_ns = [0.0, 0.750]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the slave tells a transfer by HTRANS[1] alone (NONSEQ or SEQ against IDLE or BUSY), and the only writable register, CTRL, has two bits; the other write-data bits are reserved"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fab_rst_n"]
-reason = "each reset pin reaches only its own reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.config_req", "u_regs.config_ack_core", "u_regs.read_req", "u_regs.read_ack_core", "u_core_rst_sync.rst_n_out", "u_fab_rst_sync.rst_n_out"]
-reason = "request and acknowledge of the two held-data handshakes, and each domain's reset into the other"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.config_hold", "u_regs.read_select", "u_regs.read_data_core"]
-reason = "held data of the handshakes, sampled only while the synchronized request or acknowledge shows it stable"

@@ -1,25 +1,19 @@
-include = "signoff/osb_xbar.limits.toml"
+include = ["signoff/osb_xbar.limits.toml", "signoff/osb_xbar.layout.toml"]
 design = "designs/osb_xbar.json"
 
-[files]
-synth = "build/osb_xbar/1_synth.v"
-def = "build/osb_xbar/6_final.def"
-gds = "build/osb_xbar/6_final.gds"
-
-# The testbench around the crossbar holds the slices and their SRAMs
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
+# SPEED GRADE 1,125 MHZ
+# Period and port budgets in ps, read by the constraints (doc/budgets.rst)
 [[mode]]
 name = "func"
 sdc = ["constraints/osb_xbar.func.sdc", "constraints/osb_xbar.sdc"]
+vars = { CORE_PERIOD = "889", SLICE_INPUT_MAX = "480", BEAT_INPUT_MAX = "350", ARRAY_OUTPUT_MAX = "440", RESET_INPUT_MAX = "550", SCAN_INPUT_MAX = "550", SCAN_OUTPUT_MAX = "550" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/osb_xbar.shift.sdc", "constraints/osb_xbar.sdc"]
+vars = { CORE_PERIOD = "889", SLICE_INPUT_MAX = "480", BEAT_INPUT_MAX = "350", ARRAY_OUTPUT_MAX = "440", RESET_INPUT_MAX = "550", SCAN_INPUT_MAX = "550", SCAN_OUTPUT_MAX = "550" }
 
-# PORT BUDGETS (doc/budgets.rst)
+# PORT BUDGETS
 [[timing.port]]
 name = "slice*"
 input_ns = [0.015, 0.48]
@@ -48,9 +42,3 @@ output_ns = [-0.03, 0.55]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -149,6 +149,46 @@ if {$task eq "timing"} {
   }
 }
 
+# PATH CLASSES
+# The worst setup path of every endpoint within class_margin of failing, sorted into the classes of
+# the read and fill pipelines by where it starts and ends. The first rule that matches wins.
+if {$task eq "classes"} {
+  set class_rules {
+    sram_read        {u_sram_}                           {}
+    sram_inputs      {}                                  {u_sram_}
+    slice_to_xbar    {^u_slice}                          {^u_xbar/}
+    xbar_realign     {^u_xbar/[ab]_slice_s5}             {^u_xbar/[ab]_aligned_s6}
+    xbar_broadcast   {^u_xbar/[ab]_aligned_s6}           {^u_xbar/arr_q}
+    array_outputs    {^u_xbar/}                          {^arr_}
+    fill_inputs      {^fill_}                            {}
+    fill_to_slices   {^u_fill}                           {^u_slice}
+    fill_rotation    {^u_fill}                           {}
+    read_commands    {^u_(seq|swap|cmd)}                 {^u_slice|^u_xbar}
+    sequencer_swap   {^u_(seq|swap|cmd)|^cmd_}           {}
+    slice_internal   {^u_slice}                          {^u_slice}
+    xbar_internal    {^u_xbar/}                          {^u_xbar/}
+    registers_ahb    {^u_regs|^ahb_}                     {}
+  }
+  set margin $::env(FLAT_CLASS_MARGIN)
+  set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  puts "result class_paths [llength $ends]"
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set from [get_full_name [get_property $end startpoint]]
+    set to [get_full_name [get_property $end endpoint]]
+    set class other
+    foreach {name from_rule to_rule} $class_rules {
+      if {($from_rule eq "" || [regexp $from_rule $from]) && ($to_rule eq "" || [regexp $to_rule $to])} {
+        set class $name
+        break
+      }
+    }
+    set edge [expr {[level_of $from] ne [level_of $to] ? "edge" : "inside"}]
+    puts [format "path %s %s %.1f %s %s" $class $edge $slack $from $to]
+  }
+}
+
 # CLOCK ARRIVALS
 # Each core register's clock pin, midway between early and late rising arrival. Clock gates and
 # SRAMs are no registers of the tree.

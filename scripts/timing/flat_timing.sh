@@ -9,6 +9,7 @@ parasitics=${FLAT_PARASITICS:-extracted}
 sta_run=${STA_RUN:-sta -no_init -no_splash -exit}
 threads=${THREADS:-4}
 corners="SS FF"
+grade=${GRADE:-}
 skew_limit_ps=100
 level_target_ps=15
 passed=0
@@ -31,6 +32,25 @@ finish() {
   exit 1
 }
 
+# SPEED GRADE
+# The grade's configuration gives each mode's constraint variables. Figures of the 1,250 MHz grade
+# carry its number.
+case $grade in
+  1125)
+    config=signoff/osb_top.toml
+    suffix=""
+    ;;
+  1250)
+    config=signoff/osb_top_1250.toml
+    suffix=_1250
+    ;;
+  *)
+    echo "GRADE is 1125 or 1250, not '$grade'"
+    exit 2
+    ;;
+esac
+echo "grade: $grade MHz, constraint variables from $config"
+
 # MODES
 # Each mode is its own clocks file read ahead of the common constraints.
 case $task in
@@ -40,8 +60,12 @@ case $task in
   skew)
     modes=func
     ;;
+  classes)
+    modes=func
+    corners=SS
+    ;;
   *)
-    echo "usage: $0 timing|skew WORK"
+    echo "usage: $0 timing|skew|classes WORK"
     exit 2
     ;;
 esac
@@ -123,8 +147,12 @@ running=0
 for session in "${sessions[@]}"; do
   mode=${session%.*}
   corner=${session#*.}
-  rm -f "$work/$task.$session.rpt"
-  FLAT_TASK=$task FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_NETLISTS="$netlists" \
+  rm -f "$work/$task.$session.rpt" "$work/$task.$session.log"
+  if ! variables=$(scripts/sdc_vars.py "$config" "$mode"); then
+    echo "flat: no constraint variables for mode $mode in $config" > "$work/$task.$session.log"
+    continue
+  fi
+  env $variables FLAT_CLASS_MARGIN=${CLASS_MARGIN_PS:-100} FLAT_TASK=$task FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_NETLISTS="$netlists" \
     FLAT_TOP_SPEF=${spef[osb_top]} FLAT_PARTITION_SPEFS="$partition_spefs" \
     FLAT_SDC="constraints/osb_top.$mode.sdc constraints/osb_top.sdc" FLAT_REPORT=$work/$task.$session.rpt \
     $sta_run -threads 1 scripts/timing/flat.tcl > "$work/$task.$session.log" 2>&1 &
@@ -172,7 +200,7 @@ if [ "$task" = timing ]; then
       fi
       wns_ns=$(awk -v ps="$wns" 'BEGIN { printf "%.3f", ps / 1000 }')
       tns_ns=$(awk -v ps="$tns" 'BEGIN { printf "%.3f", ps / 1000 }')
-      echo "FIGURE flat_${check}_ns_${mode}_${corner} $wns_ns$label"
+      echo "FIGURE flat_${check}_ns_${mode}_${corner}$suffix $wns_ns$label"
       if awk -v ps="$wns" 'BEGIN { exit !(ps >= 0) }'; then
         pass "flat $check $mode $corner: WNS $wns_ns ns, TNS $tns_ns ns$label"
       else
@@ -183,6 +211,39 @@ if [ "$task" = timing ]; then
     done
   done
   echo "paths across partition edges in full: $work/timing.<mode>.<corner>.rpt"
+  finish
+fi
+
+# PATH CLASSES
+# Setup at SS in func: for each class, the endpoints within the margin, those failing, and the worst
+# path. Partition edges are every path that starts and ends at different levels.
+if [ "$task" = classes ]; then
+  log=$work/classes.func.SS.log
+  count=$(result func.SS class_paths)
+  if ! grep -q "^flat: done" "$log" || [ -z "$count" ]; then
+    fail "path classes: session did not finish, see $log"
+    finish
+  fi
+  echo "endpoints within ${CLASS_MARGIN_PS:-100} ps of failing, setup, func, SS: $count"
+  printf '%-16s %7s %7s %9s  %s\n' class ends failing worst_ps "worst path"
+  awk '$1 == "path" {
+         class = $2; slack = $4
+         ends[class]++
+         if (slack < 0) failing[class]++
+         if (!(class in worst) || slack < worst[class]) { worst[class] = slack; path[class] = $5 " -> " $6 }
+         if ($3 == "edge") {
+           ends["partition_edges"]++
+           if (slack < 0) failing["partition_edges"]++
+           if (!("partition_edges" in worst) || slack < worst["partition_edges"]) {
+             worst["partition_edges"] = slack; path["partition_edges"] = $5 " -> " $6
+           }
+         }
+       }
+       END {
+         for (class in ends)
+           printf "%-16s %7d %7d %9.1f  %s\n", class, ends[class], failing[class] + 0, worst[class], path[class]
+       }' "$log" | sort -k4 -n
+  pass "path classes: $count endpoints sorted"
   finish
 fi
 
@@ -252,8 +313,8 @@ for session in "${sessions[@]}"; do
   if [ -z "$fabric_mean" ] || [ -z "$core_mean" ]; then
     fail "insertion delay $corner: report not parsed, see $log"
   else
-    echo "FIGURE insertion_core_clk_ps_$corner $core_mean$label"
-    echo "FIGURE insertion_fab_clk_ps_$corner $fabric_mean$label"
+    echo "FIGURE insertion_core_clk_ps_$corner$suffix $core_mean$label"
+    echo "FIGURE insertion_fab_clk_ps_$corner$suffix $fabric_mean$label"
     echo "  insertion delay from the clock pins at $corner: core_clk $core_mean ps to the top's registers, fab_clk $fabric_mean ps (spread $fabric_spread ps)"
   fi
   if awk -v skew="$skew" -v limit="$skew_limit_ps" 'BEGIN { exit !(skew <= limit) }'; then
@@ -266,6 +327,6 @@ for session in "${sessions[@]}"; do
   fi
 done
 if [ -n "$worst_skew" ]; then
-  echo "FIGURE skew_partitions_ps $worst_skew$label"
+  echo "FIGURE skew_partitions_ps$suffix $worst_skew$label"
 fi
 finish

@@ -1,0 +1,91 @@
+{
+  "top": "osb_top",
+  "files": [
+    "rtl/osb_pkg.sv",
+    "rtl/osb_clkgate.sv",
+    "rtl/osb_sync.sv",
+    "rtl/osb_rst_sync.sv",
+    "rtl/osb_sram.sv",
+    "rtl/osb_slice_fill.sv",
+    "rtl/osb_slice_reuse.sv",
+    "rtl/osb_slice.sv",
+    "rtl/osb_xbar.sv",
+    "rtl/osb_counter.sv",
+    "rtl/osb_cmd.sv",
+    "rtl/osb_seq.sv",
+    "rtl/osb_swap.sv",
+    "rtl/osb_fill.sv",
+    "rtl/osb_regs.sv",
+    "rtl/osb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.666,
+      "target_ns": 1.666
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "osb_tb",
+    "files": [
+      "tb/osb_ref_pkg.sv",
+      "tb/osb_tb.sv"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=cold_start",
+      "+test=transposed",
+      "+test=single_beat",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=ahb",
+      "+test=order3x3",
+      "+test=idle",
+      "+test=ctrl_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/osb_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "osb_slice",
+    "osb_xbar"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/osb_top.tcl",
+    "sdc": [
+      "constraints/osb_top.func.sdc",
+      "constraints/osb_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "feed_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
