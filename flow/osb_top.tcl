@@ -15,6 +15,9 @@ set macro_halo 1.0
 
 # POWER GRID
 set grid_pin_layer M9
+# M8 and M9 mesh pitch in um. At 21.6 um the drop reached 1.81% of the 2% share at 1,125 MHz, and the
+# 1,250 MHz grade draws about a tenth more, so the mesh runs at half that pitch.
+set top_mesh_pitch 10.8
 
 # SCAN
 set scan_chains 4

@@ -26,11 +26,11 @@ if {$grid_pin_layer eq "M6"} {
   # M6 and M7 carry the rows' supply up to the M8 and M9 mesh. M6 and M8 both run horizontally,
   # so the M7 straps run on over the partitions and meet their M6 pins by vias. That takes about
   # 11% of the M7 tracks over each partition (reported below), and leaves the partitions free of
-  # the 21.6 um M8 pitch, on which they would otherwise have to be placed.
+  # the M8 pitch, on which they would otherwise have to be placed.
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $top_m7_pitch -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $top_mesh_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $top_mesh_pitch -offset 2.0
   add_pdn_connect -grid core -layers {M5 M6}
   # V6 and V7 cuts 78 nm apart meet the deck's spacing, V8 cuts 114 nm apart its wire rules.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
