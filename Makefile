@@ -249,11 +249,14 @@ include scripts/checks.mk
 include protocol/model.mk
 
 # CI EARLY SIGN-OFF
-# Constraints and taps of every level on its placed DEF; the top reads the partitions' views at
-# every corner.
+# Constraints and taps of every level on its placed DEF at both grades; the top reads the
+# partitions' views at every corner.
 ci-early: place $(addprefix abstract-,$(PARTITIONS))
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/5_place.def || exit 1; \
+	  for grade in $(GRADES); do \
+	    config=$$level$$([ $$grade = 1250 ] && echo _1250); \
+	    signoff run signoff/$$config.toml --early $(BUILD)/$$level/5_place.def --out $(BUILD)/early/$$config || exit 1; \
+	  done; \
 	done
 
 FORCE:
@@ -278,6 +281,8 @@ own-checks: final
 
 # The four partition runs go side by side, then the two tops, which take each partition's power from
 # its run at the same grade. Each run's output stays in its log under $(BUILD)/signoff.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := $(foreach grade,$(GRADES),$(foreach level,$(PARTITIONS),$(call grade_name,$(level),$(grade))))
 SIGNOFF_TOPS := $(foreach grade,$(GRADES),$(call grade_name,osb_top,$(grade)))
 
@@ -286,7 +291,7 @@ signoff: final
 	@failed=""; for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
 	  jobs=$$(( 12 / $$(echo $$group | wc -w) )); \
 	  for config in $$group; do \
-	    signoff run signoff/$$config.toml -j $$jobs > $(BUILD)/signoff/$$config.log 2>&1 & \
+	    signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 & \
 	  done; \
 	  for config in $$group; do \
 	    wait -n || true; \

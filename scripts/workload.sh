@@ -46,20 +46,7 @@ fi
 # SPEED GRADE
 # The bench runs at the grade's core period, and the power session reads the grade's functional
 # constraints. Figures of the 1,250 MHz grade carry its number.
-case $grade in
-  1125)
-    config=signoff/osb_top.toml
-    suffix=""
-    ;;
-  1250)
-    config=signoff/osb_top_1250.toml
-    suffix=_1250
-    ;;
-  *)
-    echo "GRADE is 1125 or 1250, not '$grade'"
-    exit 2
-    ;;
-esac
+source scripts/grade.sh
 if ! variables=$(scripts/sdc_vars.py "$config" func); then
   fail "constraint variables: none for mode func in $config"
   finish

@@ -35,20 +35,7 @@ finish() {
 # SPEED GRADE
 # The grade's configuration gives each mode's constraint variables. Figures of the 1,250 MHz grade
 # carry its number.
-case $grade in
-  1125)
-    config=signoff/osb_top.toml
-    suffix=""
-    ;;
-  1250)
-    config=signoff/osb_top_1250.toml
-    suffix=_1250
-    ;;
-  *)
-    echo "GRADE is 1125 or 1250, not '$grade'"
-    exit 2
-    ;;
-esac
+source scripts/grade.sh
 echo "grade: $grade MHz, constraint variables from $config"
 
 # MODES
