@@ -177,11 +177,94 @@ need the repeater spacing above.
 
 The same budgets hold in mode shift, where the period is 10 ns. Minimum delays are what count there.
 
+Budgets at 1,250 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+The 1,250 MHz grade signs off the same layout at 800 ps. Each partition keeps its own share of every
+path, so every maximum delay above is 89 ps lower and every minimum stays. The 89 ps come out of the top's
+share, which the 1,125 MHz budgets left with margin: before any change, no path across a partition edge of
+the released layout had less than 61 ps of setup slack in the flat timing at 800 ps (runs/grade-1250.rst).
+The partitions' timing views do not change with the period, so the top is timed against the same views at
+both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - 1,125 MHz (max / min)
+     - 1,250 MHz (max / min)
+   * - slice
+     - ``rd_*``, ``fill_*``
+     - input 350 / 15
+     - input 261 / 15
+   * - slice
+     - ``out_a``, ``out_b``
+     - output 582 / -30
+     - output 493 / -30
+   * - crossbar
+     - ``slice0_*`` to ``slice3_*``
+     - input 480 / 15
+     - input 391 / 15
+   * - crossbar
+     - ``in_valid``, ``in_rot_a``, ``in_rot_b``
+     - input 350 / 15
+     - input 261 / 15
+   * - crossbar
+     - ``arr_*``
+     - output 440 / -15
+     - output 351 / -15
+   * - both
+     - ``core_rst_n``
+     - input 550 / 15
+     - input 461 / 15
+   * - both
+     - ``scan_in``, ``scan_out``
+     - input 550 / 0, output 550 / -30
+     - input 461 / 0, output 461 / -30
+
+The top's share of each hop is the period less the uncertainty and the two partitions' shares (or the
+partition's share and the specification's port budget). It shrinks by the full 89 ps, so the wire estimates
+above no longer fit in it, and the flat timing of the routed hierarchy is what shows each hop met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - top's share at 889 ps
+     - top's share at 800 ps
+     - flat setup slack at 800 ps
+   * - slice output to crossbar input
+     - 200
+     - 111
+     - +312.9
+   * - sequencer to slice command inputs
+     - 350
+     - 261
+     - +192.8
+   * - fill registers to slice fill inputs
+     - 350
+     - 261
+     - +165.9
+   * - crossbar broadcast to the array ports
+     - 85
+     - 31
+     - +203.8
+
+The slacks are those of the final layout in the path-class report of runs/grade-1250.rst.
+
+Each grade's configuration (``signoff/LEVEL.toml`` and ``signoff/LEVEL_1250.toml``) gives the constraints
+these figures as variables of the mode (``CORE_PERIOD``, ``READ_INPUT_MAX`` and so on, in ps). The flow builds
+the layout to the 1,250 MHz figures, which leave no path more time than the 1,125 MHz figures do.
+
 Top budgets
 -----------
 
 The top's port budgets are set by the array, the L2 and the issue logic. They count from the mean
-arrival of the top's own registers:
+arrival of the top's own registers. At 1,250 MHz each core-clock budget keeps its share of the period,
+rounded up (array outputs 320, L2 fill 401, command port 360 ps); the rest of the table holds at both
+grades. Mode shift keeps the 1,125 MHz figures at both grades.
+
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +295,7 @@ arrival of the top's own registers:
      - maximum delay 5,000 to every scan flop and clock gate, no hold
    * - ``core_rst_n``
      - none
-     - maximum delay 889 to its synchronizer, no removal
+     - maximum delay of one core period to its synchronizer, no removal
    * - ``fab_rst_n``
      - none
      - maximum delay 1,666 to its synchronizer, no removal

@@ -12,8 +12,8 @@ Clocks and resets
 =============  =====================================================================================
 signal         requirement
 =============  =====================================================================================
-core_clk       889 ps (1.125 GHz) in functional mode, 10 ns in scan shift. Same clock as the array
-               and the fill link.
+core_clk       889 ps (1.125 GHz) or 800 ps (1.25 GHz grade) in functional mode, 10 ns in scan
+               shift. Same clock as the array and the fill link.
 fab_clk        1.666 ns (600 MHz) in functional mode, 10 ns in scan shift. Asynchronous to core_clk.
 core_rst_n     active low, may be asserted asynchronously. Held low for at least 16 core_clk cycles.
 fab_rst_n      active low, may be asserted asynchronously. Held low for at least 16 fab_clk cycles.
@@ -61,8 +61,22 @@ pair is full in time.
 Port budgets
 ------------
 
-The input and output delays of every top port, and the budgets of the partition ports, are given in
+The top's core-clock port budgets depend on the speed grade. Each is the same share of the period at both
+grades, and every other budget is the same at both. The full tables, with the partitions' budgets, are in
 doc/budgets.rst.
+
+=============================================  ================  ================
+ports                                          1,125 MHz (max)   1,250 MHz (max)
+=============================================  ================  ================
+``arr_*`` outputs                              355 ps            320 ps
+``fill_*`` inputs, ``fill_credit``,            445 ps            401 ps
+``fill_ready``
+``cmd_valid``, ``cmd_order``, ``cmd_ready``    400 ps            360 ps
+``ahb_*`` (fab_clk)                            750 ps            750 ps
+=============================================  ================  ================
+
+Every minimum is 0. The constraints of each grade and mode are in the hand-off, written out
+(``osb_top.MODE.sdc`` at 1,125 MHz and ``osb_top_1250.MODE.sdc`` at 1,250 MHz).
 
 
 Clock insertion delay
@@ -71,17 +85,18 @@ Clock insertion delay
 Every port budget counts from the mean clock arrival at the level's own registers, so the chip's clock tree must
 deliver the clocks of the array, the L2 and the issue logic to their registers at the time at which ours see
 them. Measured from the clock pins of ``osb_top`` on the routed hierarchy with extracted parasitics
-(``make skew``, run of runs/hold-classes.rst):
+(``make skew``, run of runs/grade-1250.rst). The layout and its tree are the same at both grades, and so are
+these delays:
 
-=========  ===================================================  ==========  ==========
-clock      registers                                            SS (ps)     FF (ps)
-=========  ===================================================  ==========  ==========
-core_clk   the top's registers (mean)                           332.6       199.7
-core_clk   each partition's registers (mean), against the top   +5 to +9    -4.5 to +1
-fab_clk    the register block (mean)                            62.9        36.3
-=========  ===================================================  ==========  ==========
+=========  ===================================================  ============  ============
+clock      registers                                            SS (ps)       FF (ps)
+=========  ===================================================  ============  ============
+core_clk   the top's registers (mean)                           378.2         221.0
+core_clk   each partition's registers (mean), against the top   -6.7 to -2.2  -6.1 to -3.7
+fab_clk    the register block (mean)                            62.0          35.8
+=========  ===================================================  ============  ============
 
-The spread of the core registers across the four slices and the crossbar is 21.9 ps at SS and 19.7 ps at FF. The
+The spread of the core registers across the four slices and the crossbar is 29.3 ps at SS and 21.6 ps at FF. The
 top's timing model (``osb_top_SS.lib``, ``osb_top_FF.lib``) carries these delays as the clock pins' clock tree
 paths.
 
@@ -90,13 +105,14 @@ Power connection
 ----------------
 
 The top's supply pins are its M9 straps, which run north to south over the whole core (y = 1.07 to 209.26 um),
-1.6 um wide, at a pitch of 21.6 um: ``VSS`` from x = 2.28 um and ``VDD`` from x = 4.88 um, 15 of each. M8
+1.6 um wide, at a pitch of 10.8 um: ``VSS`` from x = 2.28 um and ``VDD`` from x = 4.88 um, 29 of each. M8
 straps of the same width and pitch run east to west below them, and M7 straps carry the supply down over every
 partition to its M6 straps. The chip's grid must meet every M9 strap of both nets.
 
 The static drop limit of 3% per rail covers the block from its M9 pins inwards, with ideal supplies there. It is
 split as 2% for the top and 1% inside each partition, because the drops add. The measured drops are in the
-status below. The chip's own drop down to the M9 pins is not part of this budget.
+status below. The chip's own drop down to the M9 pins is not part of this budget. The 1.25 GHz grade draws about
+11% more power than the 1.125 GHz grade for the same workload, which the chip's grid must also carry.
 
 
 Scan chains
@@ -161,11 +177,15 @@ LEVEL_SS.lib, LEVEL_FF.lib      timing models, carrying the insertion delay of t
 LEVEL.v                         routed netlist with the scan chains stitched, without fill, decap
                                 and tap cells
 LEVEL.spef                      extracted parasitics of the level's own nets, for SS and FF
-LEVEL.MODE.sdc                  constraints of mode func or shift, as the final timing reads them
-LEVEL.MODE.pins.csv             pin order and port budgets of mode func or shift
+LEVEL.MODE.sdc                  constraints of mode func or shift at 1,125 MHz, as the final timing
+                                reads them
+LEVEL_1250.MODE.sdc             the same at 1,250 MHz
+LEVEL.MODE.pins.csv,            pin order and port budgets of mode func or shift at each grade
+LEVEL_1250.MODE.pins.csv
 ==============================  ======================================================================
 
-The folder ``reports/`` holds the read latency and idle ratio checks with their simulation and power logs.
+The folder ``reports/`` holds the read latency and idle ratio checks of both grades with their simulation and
+power logs.
 ``MANIFEST`` lists every file with its content, and ``SHA256SUMS`` holds a checksum for every other file.
 
 The timing models are written from the routed level with its extracted parasitics and propagated clocks,
@@ -219,11 +239,12 @@ the platform's, which ORs each write into the old word and so corrupts a refille
 Status
 ------
 
-All three levels give ``SIGNOFF PASS`` on the layouts recorded in runs/hold-classes.rst, and the project's own
-checks pass on the routed hierarchy: flat timing in both modes at SS and FF, 21.9 ps of skew across partitions, a
-read latency of 8 cycles from command acceptance on the RTL and the final netlist, an idle ratio of 1.82%, plain
-channels of at most 11.99 um, and the scan flush and reset checks. The static drop on the worse rail is 1.81% at
-the top, 0.23% in a slice and 0.30% in the crossbar, so a path through a slice drops 2.04% and one through the
-crossbar 2.11% of the 3%. The outlines are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um for the crossbar and
-314.2 x 210.3 um for the top. The RTL is frozen at commit 97707d0, and release 1.0 is commit 5002b33
-(doc/release.rst).
+All six configurations (each level at 1,125 and at 1,250 MHz) give ``SIGNOFF PASS`` on the layouts recorded in
+runs/grade-1250.rst, and the project's own checks pass on the routed hierarchy at both grades: flat timing in both
+modes at SS and FF, 29.3 ps of skew across partitions, a read latency of 8 cycles from command acceptance on the
+RTL and the final netlist, an idle ratio of 1.79% at 1,125 MHz and 1.75% at 1,250 MHz, plain channels of
+at most 11.99 um, and the scan flush and reset checks. The static drop on the worse rail is 1.38% at the top,
+0.26% in a slice and 0.30% in the crossbar at 1,125 MHz, and 1.53%, 0.29% and 0.33% at 1,250 MHz, so a path
+through the crossbar drops at most 1.86% of the 3%. The outlines are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um
+for the crossbar and 314.2 x 210.3 um for the top. The RTL is frozen at commit 97707d0. Release 1.0 is commit
+5002b33, and release 1.1 is described in doc/release.rst.

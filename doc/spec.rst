@@ -4,7 +4,8 @@ Furud-OSB specification
 Furud-OSB is the operand staging buffer of the matrix unit. In every cycle it delivers one 512-bit A vector and
 one 512-bit B vector to the outer-product array, realigned and broadcast to the four array quadrants. At the same
 time the other half of its storage fills from the cluster L2 at one 64-byte line per cycle. The block is built in
-ASAP7 for 1.125 GHz (889 ps at SS, 0.63 V, 100 C).
+ASAP7 for 1.125 GHz (889 ps at SS, 0.63 V, 100 C). The same layout is also signed off as a faster speed grade at
+1.25 GHz (800 ps at the same corner). Function, latency and feed are the same at both grades.
 
 The design has three levels. The top (``osb_top``) holds the command port and queue (``osb_cmd``), the read
 sequencer (``osb_seq``), bank ownership (``osb_swap``), the fill input registers, rotation and credits
@@ -266,7 +267,8 @@ The macro's Liberty is characterized at the typical corner only (0.7 V, 25 C). T
 carries a 10% derate, and every figure that rests on it is an estimate. It gives 218 ps from clock to read data
 (240 ps with the derate) and 50 ps of setup and of hold on the inputs. After the access time, the uncertainty of
 27 ps leaves about 620 ps of the 889 ps period for the wire, the 2:1 ping/pong select and the reuse register's
-setup. The Liberty charges about 3 mW to a macro clocked at 1.125 GHz, also an estimate.
+setup, and about 530 ps of the 800 ps period. The Liberty charges about 3 mW to a macro clocked at 1.125 GHz,
+also an estimate.
 
 Read data are valid in the cycle after an edge that captured a read (chip enable high, write enable low). After an
 edge with the chip enable low they are unknown, and nothing samples them in that cycle.
@@ -286,7 +288,7 @@ The block has two clocks that are asynchronous to each other.
 =========  =============  =============  ==================================================
 clock      func           shift          drives
 =========  =============  =============  ==================================================
-core_clk   889 ps         10 ns          the top and, through its clock gates, every partition
+core_clk   889 or 800 ps  10 ns          the top and, through its clock gates, every partition
 fab_clk    1.666 ns       10 ns          ``osb_regs`` only
 =========  =============  =============  ==================================================
 
@@ -355,8 +357,10 @@ The per-port detail is in *Furud-OSB interface*, section Conflicts and resets.
 Modes
 ~~~~~
 
-Mode ``func`` times ``core_clk`` at 889 ps and ``fab_clk`` at 1.666 ns. Mode ``shift`` holds ``scan_en`` at 1
-and times both clocks at 10 ns (100 MHz scan shift).
+Mode ``func`` times ``core_clk`` at the grade's period (889 ps at 1,125 MHz, 800 ps at 1,250 MHz) and
+``fab_clk`` at 1.666 ns. Mode ``shift`` holds ``scan_en`` at 1 and times both clocks at 10 ns (100 MHz scan
+shift) at both grades. The constraints take the core period and the core-clock port budgets from each grade's
+sign-off configuration (doc/budgets.rst).
 
 
 Clock gating and the idle state
@@ -497,23 +501,29 @@ exactly over them. We join them through M7 straps over every partition, which fr
 from the M8 strap grid. These straps take 11.5% of the M7 tracks over slices 0 and 2, and 10.4% over slices 1 and
 3 and over the crossbar.
 
+The top's M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um, M7 straps run over every partition at the
+same pitch, and M6 straps at 10.8 um carry the supply down to the rows between the partitions.
+
 The static IR drop limit of 3% per rail is split between the levels, because their drops add. Each partition may
-drop 1% and the top 2%. Every SRAM is taken as active at 2.5 mW on top of its Liberty power, which errs high. The
-sum of the partition's and the top's drops on the worse rail is 2.04% through a slice (0.23% + 1.81%) and 2.11%
-through the crossbar (0.30% + 1.81%), from the sign-off runs of runs/hold-classes.rst.
+drop 1% and the top 2%. Every SRAM is taken as active on top of its Liberty power, at 2.5 mW at 1,125 MHz and
+2.78 mW at 1,250 MHz, which errs high. The sum of the partition's and the top's drops on the worse rail is 1.64%
+through a slice (0.26% + 1.38%) and 1.68% through the crossbar (0.30% + 1.38%) at 1,125 MHz, and 1.82% and 1.86%
+(0.29% or 0.33% + 1.53%) at 1,250 MHz, from the sign-off runs of runs/grade-1250.rst. The mesh ran at 21.6 um
+until the 1,250 MHz grade, which would have taken the top to about 2.0% (runs/grade-1250.rst).
 
 The top's drop must be computed with the partitions' load. The top's limits list no partition power, and
 sign-off then adds each partition's own measured workload power to every copy of it at the top, because the
 partitions' timing models carry no internal power. The slice's figure already holds its four SRAMs at their
-Liberty power plus 2.5 mW each. The values are those of the partitions' sign-off runs.
+Liberty power plus the grade's figure for each. Each grade's top configuration names the partitions' sign-off
+reports of the same grade, and the values are those of these runs.
 
-================  ======  =========================================================  ==============
-partition         count   power added at the top                                     value
-================  ======  =========================================================  ==============
-osb_slice         4       its own workload power, including four SRAMs at their      20.2 mW
-                          Liberty power plus 2.5 mW each
-osb_xbar          1       its own workload power                                     15.9 mW
-================  ======  =========================================================  ==============
+================  ======  =========================================================  ==========  ==========
+partition         count   power added at the top                                     1,125 MHz   1,250 MHz
+================  ======  =========================================================  ==========  ==========
+osb_slice         4       its own workload power, including four SRAMs at their      20.2 mW     22.4 mW
+                          Liberty power plus 2.5 or 2.78 mW each
+osb_xbar          1       its own workload power                                     15.9 mW     17.7 mW
+================  ======  =========================================================  ==========  ==========
 
 
 Sizes

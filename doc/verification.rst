@@ -12,7 +12,9 @@ Runs
 ----
 
 ``tb/run.sh`` builds the bench once and runs all twelve. Sign-off runs the same list from ``designs/*.json``,
-without the cell checks described below.
+without the cell checks described below. The 1,250 MHz configurations read ``designs/*_1250.json``, which
+differ only in the core period, so sign-off runs the bench there at 0.8 ns. The bench itself is the one
+released with 1.0 and is locked, so function, latency and feed are shown unchanged at the faster clock.
 
 ================  ==============================================================================================
 run               what it shows

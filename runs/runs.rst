@@ -178,6 +178,96 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      - 0
      - 13,096
      - 1,504
+   * - `grade-1250`_ (released layout at 800 ps)
+     - osb_slice_1250
+     - timing only
+     - +77.9
+     - 0
+     - +7.6
+     -
+     -
+     - 6,460
+     - 1,471
+   * - `grade-1250`_ (released layout at 800 ps)
+     - osb_xbar_1250
+     - timing only
+     - +151.9
+     - 0
+     - +9.8
+     -
+     -
+     - 15,407
+     - 2,430
+   * - `grade-1250`_ (released layout at 800 ps)
+     - osb_top_1250
+     - timing only
+     - +36.5
+     - 0
+     - +8.0
+     -
+     -
+     - 13,096
+     - 1,504
+   * - `grade-1250`_
+     - osb_slice
+     - sign-off
+     - +98.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 6,484
+     - 1,472
+   * - `grade-1250`_
+     - osb_xbar
+     - sign-off
+     - +154.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 15,491
+     - 2,438
+   * - `grade-1250`_
+     - osb_top
+     - sign-off
+     - +128.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 13,002
+     - 1,515
+   * - `grade-1250`_
+     - osb_slice_1250
+     - sign-off
+     - +98.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 6,484
+     - 1,472
+   * - `grade-1250`_
+     - osb_xbar_1250
+     - sign-off
+     - +154.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 15,491
+     - 2,438
+   * - `grade-1250`_
+     - osb_top_1250
+     - sign-off
+     - +83.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 13,002
+     - 1,515
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on. At the top they include the five partition instances,
@@ -188,3 +278,4 @@ whose area is their outline.
 .. _first-route: first-route.rst
 .. _full-pass: full-pass.rst
 .. _hold-classes: hold-classes.rst
+.. _grade-1250: grade-1250.rst
