@@ -224,8 +224,9 @@ both grades.
      - input 461 / 0, output 461 / -30
 
 The top's share of each hop is the period less the uncertainty and the two partitions' shares (or the
-partition's share and the specification's port budget). It shrinks by the full 89 ps, so the wire estimates
-above no longer fit in it, and the flat timing of the routed hierarchy is what shows each hop met:
+partition's share and the specification's port budget). It shrinks by the full 89 ps on the hops into and between
+partitions, and by 54 ps at the array ports, whose own budget falls by 35 ps. The wire estimates above then no
+longer fit in it, and the flat timing of the routed hierarchy is what shows each hop met:
 
 .. list-table::
    :header-rows: 1

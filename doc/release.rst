@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Furud-OSB is commit REL_COMMIT (tag ``v1.1``). It adds a 1,250 MHz speed grade: the same layout is
+Release 1.1 of Furud-OSB is commit a2c8dc8 (tag ``v1.1``). It adds a 1,250 MHz speed grade: the same layout is
 signed off at 1,125 MHz (889 ps) and at 1,250 MHz (800 ps), both at SS (0.63 V, 100 C). The RTL is the one
 frozen at 97707d0, and the locked bench is the one released with 1.0, so no cycle moved. The runs are recorded in
 runs/grade-1250.rst.
@@ -14,15 +14,21 @@ Verdicts
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit rebuilt every level to GDS
 and ran ``signoff run --release`` on all six configurations, with the locked limits compared, nothing open and
-every figure compared with runs/signoff.csv, then every own check at both grades, in REL_MINUTES minutes:
+every figure compared with runs/signoff.csv, then every own check at both grades, in 68 minutes:
 
 ==============  ================================================================
 configuration   verdict
 ==============  ================================================================
-VERDICT_TABLE
+osb_slice       SIGNOFF PASS (29 passed)
+osb_slice_1250  SIGNOFF PASS (29 passed)
+osb_xbar        SIGNOFF PASS (28 passed)
+osb_xbar_1250   SIGNOFF PASS (28 passed)
+osb_top         SIGNOFF PASS (30 passed)
+osb_top_1250    SIGNOFF PASS (30 passed)
 ==============  ================================================================
 
-Every figure that it printed equals the one below and in the README.
+The lock check ran and passed in each of them. Every figure that the run printed equals the one below and in the
+README, and sign-off's main figures equal those of the ``--record`` runs.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

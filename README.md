@@ -16,13 +16,14 @@ block in the west band and the top's logic in the centre. Written by `make final
 1,250 MHz, `signoff/LEVEL_1250.toml`) with the locked limits and outline goals, on the layouts of
 `runs/grade-1250.rst`, and every own check of `make own-checks` passes at both grades. No `signoff/pending` or
 `tb/pending` file exists, since nothing is open. Figures that rest on the SRAM macro's typical-only Liberty carry
-a 10% derate and are estimates. Release 1.0 is commit 5002b33 and release 1.1 is described in `doc/release.rst`.
+a 10% derate and are estimates. Release 1.0 is commit 5002b33 and release 1.1 is commit a2c8dc8 (`doc/release.rst`).
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/grade-1250.rst` (sign-off of all six configurations with
-`--record`, and `make own-checks` on the routed hierarchy) on the flow and RTL of commit 37fe734. Where a row
-gives two figures, the first is at 1,125 MHz and the second at 1,250 MHz.
+`--record`, and `make own-checks` on the routed hierarchy) on the flow and RTL of commit 37fe734. The clean-checkout
+`make signoff` of release 1.1 (commit a2c8dc8) printed the same figures. Where a row gives two figures, the first
+is at 1,125 MHz and the second at 1,250 MHz.
 
 | target | limit | measured | from |
 |---|---|---|---|
