@@ -150,3 +150,72 @@ core_reset, fab_reset, ahb, order3x3, idle, ctrl_reset and two random runs). The
      - Slice clocks are enabled for arriving lines and issued pops only. The idle ratio is measured with both
        banks and the fill buffers full.
      - idle. Own idle-ratio script on two windows of the workload.
+
+
+Release 1.2: link checks
+------------------------
+
+The link checks of release 1.2 change the top's function, so the change went through the same kind of review
+before its RTL: concrete cases worked through the specification and the released layout, each with the fix now in
+the specification or the ECO and what covers it. Cases E5 to E7 were found on the first layout runs of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - A count that adds each credit in the cycle in which ``fill_credit`` is high lets a line sent in that same
+       cycle pass, although the L2 samples the credit only at the end of the cycle. An L2 that uses credits one
+       cycle early is never reported.
+     - The block counts a credit from the cycle after ``fill_credit`` is high, through a copy of the credit one
+       edge old. The interface states the outcome for a line in the credit's own cycle.
+     - Bench case of an overrun in the cycle that returns the only credit, with the line one cycle later as the
+       legal boundary.
+   * - E2
+     - high
+     - A count that stops at 0 after an overrun agrees with an L2 whose count has run one too high, because the
+       block still returns a credit for the extra line. Every later overrun of that L2 is then missed.
+     - The count goes below 0 with each line beyond the credits and comes back only with credits (5 bits, held
+       at -16).
+     - Bench cases of overruns at several occupancies, and of a second overrun after a clear.
+   * - E3
+     - medium
+     - A pair that runs long would be flagged again at every further 512 lines, and a pair after an early
+       ``fill_last`` would be counted from the wrong line and flagged although it is good.
+     - The count restarts after every ``fill_last`` and holds at the pair's last place once passed, so a long
+       pair is reported once and the next pair is judged on its own.
+     - Bench cases of ``fill_last`` early and late, each followed by a good pair.
+   * - E4
+     - medium
+     - The checks' clock gate, opened only by a line or a credit, misses the edge at which the copy of a credit
+       must fall back to 0, and the next line is judged against a stale count.
+     - The gate also opens while the copy is 1, while ``CTRL.ERROR_CLEAR`` is 1 and while the clock is forced or
+       the core is in reset.
+     - The bench's clock-gate rule for the new gate. Idle-ratio script (the gate stays shut while the unit
+       idles).
+   * - E5
+     - high
+     - The core's copy of ERROR_CLEAR is held data of the ``CTRL`` handshake like ENABLE, but the released
+       constraints name only the released held bits. The new path from the fabric's held copy timed as a plain
+       hold path and missed by 255 ps on the first ECO route.
+     - ``constraints/osb_top.eco.sdc`` gives it the held-data bound and no hold check, with its reason, and the
+       crossing check names the held copy's bus already.
+     - Sign-off crossings and slack at the top, both grades.
+   * - E6
+     - medium
+     - The layout update hung the new clock gate on a leaf net of the top's tree and drove its 18 flops from the
+       gate's own output, 120 ps after the top's other registers. Hold into them then failed at every corner.
+     - The ECO moves the gate two levels up the tree, to the middle of its flops, at a size that drives them as
+       a leaf buffer does. The top's registers then span 13.5 ps at SS, against 9.2 ps before.
+     - ECO stage report, own skew script, sign-off clocks check.
+   * - E7
+     - medium
+     - ``ahb_hwdata[2]``, unread in release 1.1, has no port buffer, and now feeds ``CTRL.ERROR_CLEAR``.
+     - The ECO gives every port that reaches logic without a buffer one of its own at its pin.
+     - Sign-off electrical check at the top.

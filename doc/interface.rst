@@ -129,6 +129,22 @@ L2 and the issue logic agree on that pair between themselves.
 
 The register ``LINES`` counts every line sampled with ``fill_valid`` and ``fill_ready`` both high.
 
+Two protocol errors of the L2 are detected and reported as sticky flags in ``STATUS`` (release 1.2, ``ID_VERSION``
+0x0102). What happens to the lines themselves is not changed by them (see Conflicts and resets).
+
+- ``CREDIT_OVERRUN`` is set by a line sampled with ``fill_valid`` and ``fill_ready`` high while the L2 holds no
+  credit as the block counts it: the cycles with ``fill_credit`` high since ``fill_ready`` rose, up to the cycle
+  before the line's, less the lines sampled before it in that time. A line in the cycle in which ``fill_credit``
+  is high therefore cannot use that credit. The count goes below 0 with every overrun and comes back only with
+  credits, so every later line beyond the credits is reported as well. It stops at -16.
+- ``PAIR_LENGTH`` is set by ``fill_last`` on a line that is not the 512th of its pair, or by a 512th line without
+  ``fill_last``. Lines are counted from the first line after ``fill_ready`` rises and from the line after each
+  ``fill_last``. A pair that runs long is reported at its 512th line only, and each pair after a bad one is
+  counted afresh.
+
+A flag is set at the ``core_clk`` edge after the edge that samples the line, so a ``STATUS`` read whose request
+reaches the core at any later edge returns it.
+
 
 Registers
 ---------
@@ -140,17 +156,20 @@ The registers are 32 bits wide and are reached by word accesses only. Bits not l
 ======  =======  ======  ==========  ===================  ==============================================
 addr    name     access  held in     reset value          fields
 ======  =======  ======  ==========  ===================  ==============================================
-0x000   ID       RO      fabric      0x0100_0408          [31:16] ID_VERSION 0x0100, [15:8] REUSE_DEPTH,
-                                     (REUSE_DEPTH 4)      [7:0] FILL_DEPTH
+0x000   ID       RO      fabric      0x0102_0608          [31:16] ID_VERSION 0x0102, [15:8] REUSE_DEPTH,
+                                                          [7:0] FILL_DEPTH
 0x004   CTRL     RW      fabric,     0x0000_0001          [0] ENABLE, commands are accepted while 1,
                          copied to                        [1] CLOCK_FORCE, every top clock gate is
-                         the core                         enabled while 1
+                         the core                         enabled while 1, [2] ERROR_CLEAR, both error
+                                                          flags of STATUS are held at 0 while 1
 0x008   STATUS   RO      core        0x0000_0000          [0] bank 0 full, [1] bank 1 full, [2] read
                                                           bank, [3] fill bank, [7:4] fill buffer
                                                           occupancy (lines not yet written, 0 to 8),
                                                           [9:8] command queue occupancy (0 to 2),
                                                           [10] read pipeline busy (a command running
-                                                          or a beat in stages 0 to 7)
+                                                          or a beat in stages 0 to 7), [11]
+                                                          CREDIT_OVERRUN, [12] PAIR_LENGTH (sticky,
+                                                          see Fill link)
 0x00C   BEATS    RO      core        0                    beats issued since the last core reset
 0x010   LINES    RO      core        0                    lines accepted from the link since the last
                                                           core reset
@@ -159,12 +178,18 @@ addr    name     access  held in     reset value          fields
 ======  =======  ======  ==========  ===================  ==============================================
 
 The counters wrap modulo 2^32. The core reset sets ``STATUS`` and the counters to their reset values, and the
-fabric reset does not touch them. The fabric reset sets ``CTRL`` to 0x0000_0001, and the core reset leaves the
+fabric reset does not touch them. The error flags are cleared by the core reset, and without a reset by
+``CTRL.ERROR_CLEAR``: every ``core_clk`` edge at which the core's copy of ERROR_CLEAR is 1 clears both flags, and
+an error that would set a flag at such an edge is lost. Software clears them
+by writing ``CTRL`` with ERROR_CLEAR = 1, reading ``STATUS`` (the read waits for the core, so the value has
+arrived by then) and writing ``CTRL`` with ERROR_CLEAR = 0. The core's copy of ERROR_CLEAR is 0 from the core
+reset until the ``CTRL`` transfer after it arrives. The fabric reset sets ``CTRL`` to 0x0000_0001, and the core reset leaves the
 fabric's ``CTRL`` as it is. A command accepted into an idle block whose bank is full is issued at the next edge
 and adds nothing to ``STALLS``.
 
 ``CTRL`` is written only from the AHB side. ``STATUS`` and the counters are written only by the core. No register
-has two writers, so an AHB write and a core update never meet on one register.
+has two writers, so an AHB write and a core update never meet on one register. An error flag has one set and two
+clears (ERROR_CLEAR and the core reset), all in the core domain, and a clear wins over a set at the same edge.
 
 
 AHB-Lite behaviour
@@ -227,11 +252,23 @@ order is free.
        a beat counts in ``STALLS``. The command starts at the edge after its pair's last line is popped.
    * - ``fill_valid`` without a credit
      - A protocol error of the L2. The line may be lost or may overwrite a waiting line, and the data of its pair
-       are then not defined. The block does not detect it.
+       are then not defined. ``STATUS.CREDIT_OVERRUN`` is set, whatever the fill buffer holds at the time.
+   * - ``fill_valid`` in the cycle in which ``fill_credit`` returns the L2's only credit
+     - An overrun: the L2 samples that credit at the end of the cycle, so the line had none.
+       ``STATUS.CREDIT_OVERRUN`` is set. The credit counts for the next line.
    * - ``fill_last`` early or late
      - A protocol error of the L2. The pair boundary follows ``fill_last`` and nothing else. If it comes early,
        the bank is marked full with the rows not yet sent holding older data. If it comes late, the extra lines
-       overwrite rows of the same pair. The alternation of banks is kept either way.
+       overwrite rows of the same pair. The alternation of banks is kept either way. ``STATUS.PAIR_LENGTH`` is
+       set once for the bad pair, and the next pair is counted from the line after ``fill_last``.
+   * - an overrun and a wrong pair length on one line
+     - Both flags are set at the same edge.
+   * - an error and ``CTRL.ERROR_CLEAR`` at the same edge
+     - The clear wins and the flag stays 0. An error that sets the flag at the first edge at which the core's
+       copy of ERROR_CLEAR is 0 again is recorded.
+   * - an error during a ``STATUS`` read
+     - The read returns the flags as the core held them when the request arrived. A flag set later shows in the
+       next read.
    * - lines of one pair, and the layouts and operands within it
      - The order is free, as long as each quarter of each row is sent exactly once.
    * - commands of the two tile orders
@@ -259,7 +296,8 @@ A reset of one domain stops every port whose logic is in that reset, and the oth
      - ``fill_ready`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls at the latest. Lines on the port are
        ignored, lines in the input and rotation registers and in the fill buffer are dropped, and both banks are
        emptied. After ``fill_ready`` rises the 8 credits follow. A line sent before the first credit is a protocol
-       error.
+       error and sets ``STATUS.CREDIT_OVERRUN``. Both error flags, the credit count and the pair count are
+       cleared, and the first line after ``fill_ready`` rises starts a pair.
    * - core reset, array port
      - ``arr_valid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls at the latest, and stays low until the
        first beat of a command accepted after the reset.
@@ -279,7 +317,9 @@ A reset of one domain stops every port whose logic is in that reset, and the oth
      - Both halves of the handshake are cleared. The core keeps running with its last ``CTRL`` value until the
        reset value, sent after the fabric reset ends, has arrived.
    * - fabric reset, core ports
-     - No effect. Commands, lines and beats go on, and ``STATUS`` and the counters keep counting.
+     - No effect. Commands, lines and beats go on, and ``STATUS`` and the counters keep counting. The error flags
+       keep their values, and the core keeps its copy of ERROR_CLEAR until the ``CTRL`` reset value (ERROR_CLEAR
+       = 0) arrives.
 
 A reset pin must be held low for at least 16 cycles of its own clock (see the specification, section Resets).
 

@@ -47,11 +47,20 @@ not have. The model checks:
 - no line sent before a reset is accepted after it, and no credit reaches the L2 while it sees ``fill_ready`` low
 - progress: from every state a read is reachable (a rumur liveness property). A ghost switch may stop further
   resets, so that a stuck state cannot escape through a reset. Deadlock detection is on as well.
+- link checks (release 1.2): the core keeps the L2's credit count as the link checks do, adding each credit it
+  sends and taking one for each line it takes, and counts the lines of each pair. Outside reset that count always
+  equals the credits at the L2 plus those and the lines in flight, and no line of an L2 that keeps the protocol
+  finds it at 0 or ends a pair at the wrong place. So neither flag is ever set by a correct L2, in any
+  interleaving and across resets.
 
 It leaves out cycle timing, the command port (a command is always waiting), the data, rows and layouts of the
 lines (a pair is read only when complete, so their order inside a pair does not matter) and the fabric domain.
 In scratch runs at 2 lines and 2 entries, 4 lines and 3 entries, and 6 lines and 4 entries, it also found no error
-(up to 32,768 states).
+(up to 32,768 states). Two scratch copies show that the link checks of the model can fail: an L2 that may send
+without a credit breaks the count invariant, and an L2 that marks the second line of a pair as its last breaks the
+pair-length assertion. The model counts a credit when the core sends it, which is earlier than the RTL counts it
+(a cycle after ``fill_credit``), so it shows that a correct L2 is never reported, and the testbench shows that an
+L2 one cycle early is.
 
 
 Sequencer pipeline model

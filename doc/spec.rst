@@ -197,6 +197,35 @@ The same depth restarts a stalled link without a gap. When both banks are full t
 lines, which keep their credits. Once a bank is released the 8 lines pop in 8 consecutive cycles, and the first
 credit returned by them brings a new line to the buffer by the ninth pop.
 
+Link checks
+~~~~~~~~~~~
+
+Release 1.2 adds two sticky flags that report an L2 breaking the link protocol. They only observe the link. A bad
+line is still taken, lost or written over a waiting line as before, and no other behaviour moves by a cycle. The
+checks (``osb_link_check`` in the top) work one edge behind the fill input register, from registered signals only:
+the captured line's valid and ``fill_last``, and ``fill_credit`` with a copy one edge old.
+
+- Credit overrun. The block keeps the L2's credit count as the L2 must keep it: credits returned since
+  ``fill_ready`` rose, less lines taken. The L2 samples a credit at the edge that ends the cycle in which
+  ``fill_credit`` is high, so a credit counts from the next cycle, and a line sent in the credit's own cycle
+  cannot use it. A line taken while the count is 0 or below sets ``CREDIT_OVERRUN``. The
+  count then goes below 0 and comes back as the block returns credits for the lines it holds, so an L2 whose own
+  count ran one too high is reported again at its next overrun. A 5-bit count covers 8 credits above and 16 lines
+  below 0, and stops at -16.
+- Pair length. The block counts the lines of each pair from 0 to 511. ``fill_last`` on any line but the 512th, or a
+  512th line without it, sets ``PAIR_LENGTH``. The count restarts after every line with ``fill_last``, which is
+  the pair boundary that the banks follow. A pair that runs long is reported at its 512th line and not again, and
+  the pair after any bad one is judged on its own.
+
+Both flags live in the core domain and read through ``STATUS``. The core reset clears them, together with both
+counts. ``CTRL.ERROR_CLEAR`` reaches the core as ``ENABLE`` and ``CLOCK_FORCE`` do, and holds both flags at 0 for
+as long as the core's copy is 1. Software writes it to 1 and back to 0, and an error in between is not recorded.
+The counts go on through a clear. The checks have a clock gate of their own, opened only by a taken line, a
+returned credit, a clear or a forced clock, so they draw almost nothing while the unit idles. ``ID_VERSION`` is
+0x0102 from this release on.
+
+
+
 
 Banks and swap
 --------------
@@ -304,8 +333,8 @@ rest on that (doc/budgets.rst). Placement estimates read the top's deeper tree a
 partitions, so the clock tree stage allows 25 ps. The requirement is 100 ps of skew across partitions. The slice's
 registers are built to sit 200 ps (SS) and 112 ps (FF) from its clock pin on average, the crossbar's 182 ps and
 102 ps, and the stage stops if a tree lands more than 15 ps off. Flat timing of the routed hierarchy puts the skew
-across partitions at 21.9 ps and every partition's mean arrival within 9 ps of the top's registers
-(runs/hold-classes.rst).
+across partitions at 21.9 ps in release 1.0 (runs/hold-classes.rst) and at 29.3 ps in release 1.1, with every
+partition's mean arrival within 6.7 ps of the top's registers (runs/grade-1250.rst).
 
 Configuration crosses from the fabric to the core by a request and acknowledge handshake with held data, and status
 and counters cross back the same way. Every crossing uses two-flop synchronizers (``osb_sync``).
@@ -421,7 +450,9 @@ chains     level     flops, counted from the listed registers
 
 The counts come from the registers listed in this document and leave headroom below the limit. After synthesis
 and stitching the chains hold 983, 983 and 981 flops in each slice, 1,033 in each crossbar chain, and 446, 446,
-444 and 54 in the top (chain 19 holds the fabric-clock flops).
+444 and 54 in the top (chain 19 holds the fabric-clock flops). Release 1.2 adds 21 flops to the top: the 19
+core-clock flops of the link checks and ``CTRL.ERROR_CLEAR``'s core copy head chain 18 (463 flops), and the two
+fabric-clock flops of ERROR_CLEAR head chain 19 (56 flops). Every scan output keeps its driver.
 
 
 Floorplan
@@ -557,3 +588,9 @@ RTL freeze
 
 The RTL was frozen at commit 97707d0, after the scan flush called for the last change (SRAM chip enables held off
 during shift). From then on an RTL change needs a reason from a sign-off report, a review row or a failing test.
+
+Release 1.2 is the first change after the freeze, and its reason is that release: the link checks (section Link
+checks). It is carried as an ECO. ``rtl/`` and ``tb/`` stay as frozen, so that make rebuilds the released layout
+from them, and ``eco/link_errors.patch`` adds ``osb_link_check`` and the register bits to a copy of the RTL and the
+new cases to a copy of the testbench (``make eco-sources``, in ``build/eco/src``). The partitions' RTL is
+unchanged. The ECO itself, from the new top netlist to the updated layout, is recorded in runs/eco-1.2.rst.

@@ -12,6 +12,7 @@ type
   index_t: 0..LINES-1;
   beat_t: 0..BEATS;
   credit_t: 0..FILL_DEPTH;
+  held_t: -FILL_DEPTH..FILL_DEPTH;
   line_slot_t: 0..FILL_DEPTH-1;
   l2_slot_t: 0..TO_L2_SLOTS-1;
 
@@ -56,6 +57,10 @@ var
   read_bank: bank_t;
   reading: boolean;
   beats_left: beat_t;
+
+  -- link checks of the core
+  held: held_t;                   -- credits the L2 holds, as the core counts them
+  position: index_t;              -- place of the next line in its pair
 
   -- ghost state
   core_epoch: boolean;
@@ -120,6 +125,8 @@ end;
 procedure clear_core();
 begin
   initial_credits := 0;
+  held := 0;
+  position := 0;
   undefine buffer;
   buffer_count := 0;
   full[0] := false;
@@ -207,6 +214,14 @@ begin
   if !in_reset then
     assert to_core[0].epoch = core_epoch "line sent before the reset accepted after it";
     assert buffer_count < FILL_DEPTH "line without a free entry";
+    assert held > 0 "a line within its credits reported as an overrun";
+    assert to_core[0].last = (position = LINES - 1) "a pair of the right length reported";
+    held := held - 1;
+    if to_core[0].last then
+      position := 0;
+    else
+      position := position + 1;
+    end;
     buffer[buffer_count] := to_core[0];
     buffer_count := buffer_count + 1;
   end;
@@ -218,6 +233,7 @@ rule "advertise a credit"
 ==>
 begin
   initial_credits := initial_credits - 1;
+  held := held + 1;
   send_to_l2(CREDIT);
 end;
 
@@ -239,6 +255,7 @@ begin
   end;
   buffer_count := buffer_count - 1;
   undefine buffer[buffer_count];
+  held := held + 1;
   send_to_l2(CREDIT);
 
   if head.last then
@@ -315,6 +332,9 @@ end;
 invariant "credits conserved"
   !in_reset ->
     l2_credits + credits_in_flight() + to_core_count + buffer_count + initial_credits = FILL_DEPTH;
+
+invariant "core's credit count equals the L2's credits and what is in flight"
+  !in_reset -> held = l2_credits + credits_in_flight() + to_core_count;
 
 invariant "read bank held while read"
   reading -> full[read_bank];
