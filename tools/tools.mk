@@ -42,3 +42,9 @@ $(BUILD)/osb_slice/7_equiv.pass: $(BUILD)/osb_slice/7_equiv.sum
 SIM_RUN = poppy sim
 SIM_FLAGS = -nospecify --threads $(THREADS) --build-threads $(THREADS)
 SIM_TOP = --top
+
+# Proofs of the ECO'd top against the RTL of both releases
+include tools/equiv.mk
+
+# The top's ECO stage takes the router's own ECO commands from a second hook file.
+ECO_PNR_RUN = ECO_HOOKS=tools/eco_hooks.tcl $(PNR_RUN)
