@@ -157,15 +157,20 @@ $(BUILD)/$(1)/6_4_eco.sum: FORCE $(BUILD)/$(1)/6_3_route.odb $$($(1)_BOX_VIEWS)
 $(BUILD)/$(1)/6_4_eco.odb: $(BUILD)/$(1)/6_4_eco.sum
 	$$(call run_stage,$(1),6_4_eco,$$($(1)_ENV) $$(PNR_RUN) flow/eco.tcl)
 	@grep "^slack: \|^eco: " $(BUILD)/$(1)/6_4_eco.log
+$(BUILD)/$(1)/6_3_route.spef: $(BUILD)/$(1)/6_3_route.odb
 
+endef
+
+# Fill, final views, GDS and picture of a level's routed database in $(BUILD)/$(1), for the level
+# $(2). The ECO of the top uses them too.
+define final_rules
 # FILL AND FINAL VIEWS
-$(BUILD)/$(1)/6_final.sum: FORCE $(BUILD)/$(1)/6_4_eco.odb $$($(1)_BOX_VIEWS)
-	$$(call content_sum,$(BUILD)/$(1)/6_4_eco.odb $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(1)_BOX_VIEWS) $(FLOW_COMMON) flow/$(1).tcl \
+$(BUILD)/$(1)/6_final.sum: FORCE $(BUILD)/$(1)/6_4_eco.odb $$($(2)_BOX_VIEWS)
+	$$(call content_sum,$(BUILD)/$(1)/6_4_eco.odb $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $$($(2)_BOX_VIEWS) $(FLOW_COMMON) flow/$(2).tcl \
 	  flow/report.tcl flow/final.tcl)
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sum
 	$$(call run_stage,$(1),6_final,$$($(1)_ENV) $$(PNR_RUN) flow/final.tcl)
 	@grep "^slack: \|^tree: .* insertion\|^route: \|^cells: " $(BUILD)/$(1)/6_final.log
-$(BUILD)/$(1)/6_3_route.spef: $(BUILD)/$(1)/6_3_route.odb
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.sdc \
   $(BUILD)/$(1)/6_final_open_ports.txt: $(BUILD)/$(1)/6_final.odb
 
@@ -173,23 +178,23 @@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(B
 # KLayout streams the final DEF with the kit's cell GDS (and the partitions' own at the top) as
 # instances, through a copy of the platform's technology file that names the LEFs from the DEF's
 # folder. The SRAMs have no GDS. The pin shapes of the level must then lie on metal.
-$(BUILD)/$(1)/6_final_gds.sum: FORCE $(BUILD)/$(1)/6_final.odb $$($(1)_BOX_GDS)
-	$$(call content_sum,$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final_open_ports.txt $$($(1)_BOX_LEFS) \
-	  $$($(1)_BOX_GDS) flow/gds_pins.py)
+$(BUILD)/$(1)/6_final_gds.sum: FORCE $(BUILD)/$(1)/6_final.odb $$($(2)_BOX_GDS)
+	$$(call content_sum,$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final_open_ports.txt $$($(2)_BOX_LEFS) \
+	  $$($(2)_BOX_GDS) flow/gds_pins.py)
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final_gds.sum
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $(BUILD)/$(1)/6_final.lyt --lef-files $(KIT_LEFS) $$($(1)_BOX_LEFS) --reference-dir $(BUILD)/$(1)
-	$$(call run_stage,$(1),6_final_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
-	  -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(KIT_GDS) $$($(1)_BOX_GDS)" -rd seal_file= \
+	  --output $(BUILD)/$(1)/6_final.lyt --lef-files $(KIT_LEFS) $$($(2)_BOX_LEFS) --reference-dir $(BUILD)/$(1)
+	$$(call run_stage,$(1),6_final_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) \
+	  -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(KIT_GDS) $$($(2)_BOX_GDS)" -rd seal_file= \
 	  -rd out_file=$(BUILD)/$(1)/6_final.gds -rd tech_file=$(BUILD)/$(1)/6_final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
-	$$(call run_stage,$(1),6_final_pins,klayout -zz -rd gds=$(BUILD)/$(1)/6_final.gds -rd design_name=$(1) \
+	$$(call run_stage,$(1),6_final_pins,klayout -zz -rd gds=$(BUILD)/$(1)/6_final.gds -rd design_name=$(2) \
 	  -rd open_ports=$(BUILD)/$(1)/6_final_open_ports.txt -r flow/gds_pins.py)
 	@tail -1 $(BUILD)/$(1)/6_final_pins.log
 
 # FINAL PICTURE
 $(BUILD)/$(1)/6_final_image.sum: FORCE $(BUILD)/$(1)/6_final.odb
-	$$(call content_sum,$(BUILD)/$(1)/6_final.def $$($(1)_BOX_LEFS) flow/platform.tcl flow/image.tcl)
+	$$(call content_sum,$(BUILD)/$(1)/6_final.def $$($(2)_BOX_LEFS) flow/platform.tcl flow/image.tcl)
 $(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/6_final_image.sum
 	$$(call run_stage,$(1),6_final_image,$$($(1)_ENV) FLOW_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl)
 endef
@@ -208,6 +213,10 @@ osb_top_BOX_VIEWS := $(BOX_LEFS) $(BOX_LIBS_SS) $(BOX_LIBS_FF) $(BOX_LIBS_TT)
 osb_top_BOX_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level),$(level))))
+
+# The ECO of release 1.2 on the released top
+include eco/eco.mk
 
 # ABSTRACTS
 # From the routed level: a LEF whose supply pins are the level's top straps (M6 in a partition),
@@ -249,13 +258,18 @@ include scripts/checks.mk
 include protocol/model.mk
 
 # CI EARLY SIGN-OFF
-# Constraints and taps of every level on its placed DEF at both grades; the top reads the
-# partitions' views at every corner.
-ci-early: place $(addprefix abstract-,$(PARTITIONS))
+# Constraints and taps of every level at both grades, on the partitions' placed DEF and on the
+# top's ECO'd DEF, which the top's configurations sign off; the top reads the partitions' views at
+# every corner.
+EARLY_DEF_osb_slice := $(BUILD)/osb_slice/5_place.def
+EARLY_DEF_osb_xbar := $(BUILD)/osb_xbar/5_place.def
+EARLY_DEF_osb_top := $(BUILD)/osb_top_eco/6_final.def
+ci-early: place $(addprefix abstract-,$(PARTITIONS)) $(EARLY_DEF_osb_top)
 	@for level in $(LEVELS); do \
 	  for grade in $(GRADES); do \
 	    config=$$level$$([ $$grade = 1250 ] && echo _1250); \
-	    signoff run signoff/$$config.toml --early $(BUILD)/$$level/5_place.def --out $(BUILD)/early/$$config || exit 1; \
+	    def=$$(case $$level in osb_slice) echo $(EARLY_DEF_osb_slice);; osb_xbar) echo $(EARLY_DEF_osb_xbar);; *) echo $(EARLY_DEF_osb_top);; esac); \
+	    signoff run signoff/$$config.toml --early $$def --out $(BUILD)/early/$$config || exit 1; \
 	  done; \
 	done
 
@@ -271,22 +285,23 @@ include tools/tools.mk
 include scripts/sim.mk
 include scripts/signoff.mk
 
-OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio
+OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio \
+  equiv-top equiv-contain
 .PHONY: signoff own-checks
-own-checks: final
+own-checks: final eco release-views
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) -s $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# The four partition runs go side by side, then the two tops, which take each partition's power from
-# its run at the same grade. Each run's output stays in its log under $(BUILD)/signoff.
+# The four partition runs go side by side, then the two tops, which sign off the ECO'd top and take
+# each partition's power from its run at the same grade. Each run's output stays in its log under $(BUILD)/signoff.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := $(foreach grade,$(GRADES),$(foreach level,$(PARTITIONS),$(call grade_name,$(level),$(grade))))
 SIGNOFF_TOPS := $(foreach grade,$(GRADES),$(call grade_name,osb_top,$(grade)))
 
-signoff: final
+signoff: final eco release-views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
 	  jobs=$$(( 12 / $$(echo $$group | wc -w) )); \

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 work=$1
 drop=${2:-}
 build=${BUILD:-build}
+src=${SOURCES:-.}
 passed=0
 failed=0
 mkdir -p "$work"
@@ -33,25 +34,25 @@ run_bench() {
 # RTL
 # With --drop-reset the RTL is a copy in which the command queue's occupancy has lost its reset,
 # which must fail.
-rtl=rtl
+rtl=$src/rtl
 if [ "$drop" = "--drop-reset" ]; then
   rtl=$work/rtl
   rm -rf "$rtl"
-  cp -r rtl "$rtl"
+  cp -r "$src/rtl" "$rtl"
   line="      occupancy <= 2'd0;"
   if [ "$(grep -cxF "$line" "$rtl/osb_cmd.sv")" -ne 1 ]; then
     echo "FAIL drop-reset: osb_cmd.sv has no single occupancy reset to remove"
     echo "0 passed, 1 failed"
     exit 1
   fi
-  grep -vxF "$line" rtl/osb_cmd.sv > "$rtl/osb_cmd.sv"
+  grep -vxF "$line" "$src/rtl/osb_cmd.sv" > "$rtl/osb_cmd.sv"
   echo "drop-reset: occupancy reset removed in $rtl/osb_cmd.sv"
 fi
 {
-  echo tests/cases/reset_xcheck_tb.sv
+  echo "$src/tests/cases/reset_xcheck_tb.sv"
   echo "$rtl/osb_pkg.sv"
   ls "$rtl"/*.sv | grep -v '/osb_pkg\.sv$'
-  echo models/fakeram_256x128.v
+  echo "$src/models/fakeram_256x128.v"
   echo "-f $SIM_CELLS"
 } > "$work/rtl.f"
 run_bench rtl "$work/rtl.f"
@@ -67,11 +68,11 @@ if [ -z "$drop" ]; then
   done
   if [ "$missing" -eq 0 ]; then
     cat > "$work/netlist.f" <<EOF
-tests/cases/reset_xcheck_tb.sv
+$src/tests/cases/reset_xcheck_tb.sv
 $build/osb_top/${SIM_STAGE:-6_final}.v
 $build/osb_slice/${SIM_STAGE:-6_final}.v
 $build/osb_xbar/${SIM_STAGE:-6_final}.v
-models/fakeram_256x128.v
+$src/models/fakeram_256x128.v
 -f $SIM_CELLS
 EOF
     run_bench netlist "$work/netlist.f"

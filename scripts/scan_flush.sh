@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 work=$1
 cut=${2:-}
 build=${BUILD:-build}
+src=${SOURCES:-.}
 levels="osb_top osb_slice osb_xbar"
 passed=0
 failed=0
@@ -32,12 +33,17 @@ if [ "$cut" = "--cut" ]; then
 fi
 
 # EXPECTED CHAIN LENGTHS
-# Taken from the stitch lines of each level's placement log. A partition's chain i comes out on
-# the top's port first + i, as the top's settings list.
+# Taken from the stitch lines of each level's placement log, or of its ECO's netlist log where the
+# ECO changed the chains. A partition's chain i comes out on the top's port first + i, as the top's
+# settings list.
 declare -A length owner
 partitions=$(sed -n 's/^set scan_partitions {\(.*\)}/\1/p' flow/osb_top.tcl)
 chain_lines() {
-  sed -n 's/^scan: chain \([0-9]*\) on [^,]*, \([0-9]*\) flops$/\1 \2/p' "$build/$1/5_place.log"
+  local log=$build/$1/5_place.log
+  if [ -f "$build/$1/8_eco_netlist.log" ]; then
+    log=$build/$1/8_eco_netlist.log
+  fi
+  sed -n 's/^scan: chain \([0-9]*\) on [^,]*, \([0-9]*\) flops$/\1 \2/p' "$log"
 }
 while read -r chain flops; do
   length[$chain]=$flops
@@ -75,11 +81,11 @@ for chain in "${!length[@]}"; do
   plusargs+=("+length$chain=${length[$chain]}" "+owner$chain=${owner[$chain]}")
 done
 cat > "$work/files.f" <<EOF
-tests/cases/scan_flush_tb.sv
+$src/tests/cases/scan_flush_tb.sv
 ${netlist[osb_top]}
 ${netlist[osb_slice]}
 ${netlist[osb_xbar]}
-models/fakeram_256x128.v
+$src/models/fakeram_256x128.v
 -f $SIM_CELLS
 EOF
 start=$(date +%s)

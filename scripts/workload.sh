@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 task=$1
 work=$2
 build=${BUILD:-build}
+src=${SOURCES:-.}
 stage=${SIGNOFF_STAGE:-6_final}
 parasitics=${FLAT_PARASITICS:-extracted}
 sta_run=${STA_RUN:-sta -no_init -no_splash -exit}
@@ -74,7 +75,9 @@ run_bench() {
   [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | grep . | tail -1)" = "BENCH PASS" ]
 }
 
-rtl_list=tb/osb_tb.f
+# The bench's file list names its files from the root of the sources, which may be a patched copy
+rtl_list=$work/rtl.f
+sed -E "s#^(rtl|tb|models)/#$src/&#" "$src/tb/osb_tb.f" > "$rtl_list"
 
 # NETLIST
 # The bench's package and reference model, the harness that dumps values, each level's netlist, the
@@ -100,11 +103,11 @@ if [ ! -s "$cells" ]; then
 fi
 netlist_list=$work/netlist.f
 {
-  grep -x 'rtl/osb_pkg.sv' tb/osb_tb.f
-  grep '^tb/.*\.sv$' tb/osb_tb.f
-  echo tests/cases/activity_tb.sv
+  grep -x "$src/rtl/osb_pkg.sv" "$rtl_list"
+  grep "^$src/tb/.*\.sv$" "$rtl_list"
+  echo "$src/tests/cases/activity_tb.sv"
   echo "$netlists" | tr ' ' '\n'
-  grep '^models/' tb/osb_tb.f
+  grep "^$src/models/" "$rtl_list"
   echo "-f $cells"
 } > "$netlist_list"
 echo "netlist: $netlists"
@@ -225,7 +228,7 @@ done
 start=$(date +%s)
 for window in busy idle; do
   env $variables FLAT_TASK=power FLAT_MODE=func FLAT_CORNER=TT FLAT_NETLISTS="$netlists" FLAT_TOP_SPEF=$top_spef \
-    FLAT_PARTITION_SPEFS="$partition_spefs" FLAT_SDC="constraints/osb_top.func.sdc constraints/osb_top.sdc" \
+    FLAT_PARTITION_SPEFS="$partition_spefs" FLAT_SDC="constraints/osb_top.func.sdc constraints/osb_top.sdc ${TOP_SDC:-}" \
     FLAT_VCD=$work/$window.vcd FLAT_VCD_SCOPE=activity_tb/bench/dut FLAT_REPORT=$work/power_$window.rpt \
     $sta_run -threads 1 scripts/timing/flat.tcl > "$work/power_$window.log" 2>&1 &
 done

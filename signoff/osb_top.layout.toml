@@ -1,8 +1,14 @@
-# The layout and views that both speed grades sign off
+# The layout and views that both speed grades sign off: the ECO of release 1.2 on the released top
 [files]
-synth = "build/osb_top/1_synth.v"
-def = "build/osb_top/6_final.def"
-gds = "build/osb_top/6_final.gds"
+synth = "build/osb_top_eco/1_synth.v"
+def = "build/osb_top_eco/6_final.def"
+gds = "build/osb_top_eco/6_final.gds"
+
+# The ECO keeps the ports, their pin shapes and order, and the outline of release 1.1.
+[frozen]
+start = "build/osb_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 adds the link checks to the routed top of release 1.1 by an ECO"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -16,8 +22,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the slave tells a transfer by HTRANS[1] alone (NONSEQ or SEQ against IDLE or BUSY), and the only writable register, CTRL, has two bits; the other write-data bits are reserved"
+names = ["ahb_htrans[0]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave tells a transfer by HTRANS[1] alone (NONSEQ or SEQ against IDLE or BUSY), and the only writable register, CTRL, has three bits; the other write-data bits are reserved"
 
 [[crossing]]
 scheme = "reset"

@@ -9,6 +9,7 @@ parasitics=${FLAT_PARASITICS:-extracted}
 sta_run=${STA_RUN:-sta -no_init -no_splash -exit}
 threads=${THREADS:-4}
 corners="SS FF"
+top_sdc=${TOP_SDC:-}
 grade=${GRADE:-}
 skew_limit_ps=100
 level_target_ps=15
@@ -42,7 +43,7 @@ echo "grade: $grade MHz, constraint variables from $config"
 # Each mode is its own clocks file read ahead of the common constraints.
 case $task in
   timing)
-    modes=$(ls constraints/osb_top.*.sdc | sed 's/.*osb_top\.\(.*\)\.sdc/\1/')
+    modes="func shift"
     ;;
   skew)
     modes=func
@@ -141,7 +142,7 @@ for session in "${sessions[@]}"; do
   fi
   env $variables FLAT_CLASS_MARGIN=${CLASS_MARGIN_PS:-100} FLAT_TASK=$task FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_NETLISTS="$netlists" \
     FLAT_TOP_SPEF=${spef[osb_top]} FLAT_PARTITION_SPEFS="$partition_spefs" \
-    FLAT_SDC="constraints/osb_top.$mode.sdc constraints/osb_top.sdc" FLAT_REPORT=$work/$task.$session.rpt \
+    FLAT_SDC="constraints/osb_top.$mode.sdc constraints/osb_top.sdc $top_sdc" FLAT_REPORT=$work/$task.$session.rpt \
     $sta_run -threads 1 scripts/timing/flat.tcl > "$work/$task.$session.log" 2>&1 &
   running=$((running + 1))
   if [ "$running" -ge "$threads" ]; then
