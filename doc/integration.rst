@@ -133,15 +133,29 @@ chains     level     clock     flops   order
 6 to 8     u_slice2  core_clk  as 0-2  as chains 0 to 2
 9 to 11    u_slice3  core_clk  as 0-2  as chains 0 to 2
 12 to 15   u_xbar    core_clk  1,033   as chains 0 to 2
-16 to 18   top       core_clk  446,    as chains 0 to 2, the reset synchronizers left out
-                               446,
-                               444
-19         top       fab_clk   54      the register block's fabric-clock flops
+16 to 18   top       core_clk  446,    as chains 0 to 2, the reset synchronizers left out. Chain 18
+                               446,    starts with the 19 flops that release 1.2 adds.
+                               463
+19         top       fab_clk   56      the register block's fabric-clock flops, starting with the two
+                                       that release 1.2 adds
 =========  ========  ========  ======  ============================================================
 
 Both clocks run at 10 ns in mode ``shift``. ``make scan-flush`` shifts patterns through all 20 chains of the final
 netlists and checks each output after exactly the chain's length.
 
+
+Link errors and the register map
+--------------------------------
+
+Release 1.2 reports two protocol errors of the L2 in ``STATUS`` (``CREDIT_OVERRUN``, bit 11, and
+``PAIR_LENGTH``, bit 12) and adds ``CTRL.ERROR_CLEAR`` (bit 2). ``ID`` reads 0x0102_0608, and software tells a
+block that has the flags by ``ID_VERSION`` 0x0102. The register map and the exact rules are in *Furud-OSB
+interface*, sections Fill link and Registers. The driver of the matrix unit should read ``STATUS`` after the
+operands of a command have been used, and treat a set flag as operands that were not the ones it sent. To clear
+the flags without a core reset it writes ``CTRL`` with ERROR_CLEAR = 1, reads ``STATUS`` once, and writes
+``CTRL`` with ERROR_CLEAR = 0, keeping ENABLE and CLOCK_FORCE as they were. Errors in between are not recorded.
+Nothing else at the ports changes: no port was added or moved, and the timing of every other behaviour, the
+read latency and the feed are those of release 1.1.
 
 Pin sides
 ---------
@@ -186,6 +200,14 @@ LEVEL_1250.MODE.pins.csv
 
 The folder ``reports/`` holds the read latency and idle ratio checks of both grades with their simulation and
 power logs.
+
+The hand-off of release 1.2 holds the same files as that of release 1.1. The top's views are rebuilt from the top
+after its ECO, which adds the link checks, and its constraints also read ``constraints/osb_top.eco.sdc`` in both
+modes. The folders ``osb_slice/`` and ``osb_xbar/`` hold the files of release 1.1 unchanged. The read latency and
+idle ratio in ``reports/`` are measured on the netlists of release 1.2, with the testbench and RTL of the patched
+sources. The top's LEF and pin tables equal those of release 1.1, because the ECO moves no pin and changes no
+port budget. The first lines of ``MANIFEST`` name the release, the folders rebuilt for it and those carried over
+from 1.1.
 ``MANIFEST`` lists every file with its content, and ``SHA256SUMS`` holds a checksum for every other file.
 
 The timing models are written from the routed level with its extracted parasitics and propagated clocks,

@@ -51,6 +51,25 @@ for file in $expected; do
   fi
 done
 
+# RELEASE
+# The manifest opens with the release and puts every level either among the rebuilt folders or
+# among those of the release before.
+if [ -s "$folder/MANIFEST" ]; then
+  release=$(sed -n '1s/^Release \([0-9.]*\)$/\1/p' "$folder/MANIFEST")
+  changed=$(sed -n "2s/^Rebuilt for $release: //p" "$folder/MANIFEST")
+  kept=$(sed -n '3s/^Files of [0-9.]*, unchanged: //p' "$folder/MANIFEST")
+  unplaced=""
+  for level in $levels; do
+    count=$(echo "$changed $kept" | tr ' ' '\n' | grep -c -x "$level/")
+    [ "$count" -eq 1 ] || unplaced="$unplaced $level"
+  done
+  if [ -n "$release" ] && [ -n "$changed" ] && [ -z "$unplaced" ]; then
+    pass "manifest: release $release, rebuilt $changed, unchanged $kept"
+  else
+    fail "manifest: no release line, or levels not placed once as rebuilt or unchanged:$unplaced"
+  fi
+fi
+
 # CHECKSUMS
 # Every file but the sum list itself is listed, and each sum matches.
 if [ -s "$folder/SHA256SUMS" ]; then

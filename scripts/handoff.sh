@@ -5,12 +5,32 @@ build=$1
 reports=$2
 signoff_work=$3
 folder=$4
+release=$5
+base=$6
+changed=$7
 levels="osb_top osb_slice osb_xbar"
 
 rm -rf "$folder"
 mkdir -p "$folder/reports"
 manifest=$folder/MANIFEST
-: > "$manifest"
+
+# RELEASE
+# Levels rebuilt for this release, then those carried over from the one before
+new=""
+kept=""
+for level in $levels; do
+  if [[ " $changed " == *" $level "* ]]; then
+    new="$new $level/"
+  else
+    kept="$kept $level/"
+  fi
+done
+{
+  echo "Release $release"
+  echo "Rebuilt for $release:$new reports/"
+  echo "Files of $base, unchanged:${kept:- none}"
+  echo
+} > "$manifest"
 
 # Copies a file into the folder and lists it with its description
 add() {
@@ -47,14 +67,14 @@ for level in $levels; do
 done
 
 # MEASURED FIGURES
-add "$reports/latency.txt" reports/latency.txt "read latency check on the RTL and the final netlists, both grades"
-add "$reports/idle-ratio.txt" reports/idle_ratio.txt "idle ratio check on the final netlists, both grades"
+add "$reports/latency.txt" reports/latency.txt "read latency check on the RTL and the netlists of the release, both grades"
+add "$reports/idle-ratio.txt" reports/idle_ratio.txt "idle ratio check on the netlists of the release, both grades"
 for grade in 1125 1250; do
   suffix=""
   [ "$grade" = 1250 ] && suffix=_1250
   add "$signoff_work/latency$suffix/latency_rtl.log" reports/latency_rtl$suffix.log "workload run on the RTL at $grade MHz"
   add "$signoff_work/latency$suffix/latency_netlist.log" reports/latency_netlist$suffix.log \
-    "workload run on the final netlists at $grade MHz"
+    "workload run on the netlists of the release at $grade MHz"
   add "$signoff_work/idle_ratio$suffix/power_busy.log" reports/power_busy$suffix.log \
     "power of the full-load window at $grade MHz, TT"
   add "$signoff_work/idle_ratio$suffix/power_idle.log" reports/power_idle$suffix.log \
@@ -68,8 +88,9 @@ The SRAM macro (fakeram_256x128) has no GDS in the PDK, so its cells in every la
 The PDK's extraction rules (rcx_patterns.rules) hold a single process corner, and one extraction
 serves the SS and FF timing of each level. The partitions' SPEF is read under each instance
 (read_spef -path). The written constraints take their port references from the register clock pin
-nearest the mean clock arrival at SS and FF together. The pin tables list pin, direction, side,
-layer, pin centre in um, clock, constraint, and its maximum and minimum in ps.
+nearest the mean clock arrival at SS and FF together. The top's constraints also hold those of
+its ECO (osb_top.eco.sdc) in both modes. The pin tables list pin, direction, side, layer, pin
+centre in um, clock, constraint, and its maximum and minimum in ps.
 EOF
 
 # CHECKSUMS
