@@ -210,7 +210,8 @@ the specification or the ECO and what covers it. Cases E5 to E7 were found on th
    * - E6
      - medium
      - The layout update hung the new clock gate on a leaf net of the top's tree and drove its 18 flops from the
-       gate's own output, 120 ps after the top's other registers. Hold into them then failed at every corner.
+       gate's own output, about 100 ps after the top's other registers. Hold into them then failed by up to
+       158 ps.
      - The ECO moves the gate two levels up the tree, to the middle of its flops, at a size that drives them as
        a leaf buffer does. The top's registers then span 13.5 ps at SS, against 9.2 ps before.
      - ECO stage report, own skew script, sign-off clocks check.

@@ -99,6 +99,8 @@ edge at which the sequencer issues its last beat, so the queue holds the running
 - The CTRL register has arrived in the core since the last core reset.
 - ``CTRL.ENABLE`` is 1 in the core.
 
+``cmd_ready`` is registered, so it follows a change of these at the next ``core_clk`` edge.
+
 A command starts once its pair is full in the read bank and the previous command has issued its last beat. It
 then issues 512 beats (2x2) or 765 beats (3x3), one per cycle. A 3x3 command with ``REUSE_DEPTH`` below 6 runs as
 2x2.
@@ -252,7 +254,9 @@ order is free.
        a beat counts in ``STALLS``. The command starts at the edge after its pair's last line is popped.
    * - ``fill_valid`` without a credit
      - A protocol error of the L2. The line may be lost or may overwrite a waiting line, and the data of its pair
-       are then not defined. ``STATUS.CREDIT_OVERRUN`` is set, whatever the fill buffer holds at the time.
+       are then not defined. ``STATUS.CREDIT_OVERRUN`` is set, whatever the fill buffer holds at the time. An
+       overrun into a full buffer also leaves the buffer's occupancy (``STATUS[7:4]``) above 8, and it wraps
+       past 15, so waiting lines can be lost and the link can stall. Only a core reset recovers from that.
    * - ``fill_valid`` in the cycle in which ``fill_credit`` returns the L2's only credit
      - An overrun: the L2 samples that credit at the end of the cycle, so the line had none.
        ``STATUS.CREDIT_OVERRUN`` is set. The credit counts for the next line.

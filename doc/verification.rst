@@ -8,13 +8,17 @@ each operand pair from the fill lines, the rotation, the swap, the tile order, t
 broadcast. ``arr_valid`` is checked in every cycle, and the array outputs must hold while it is low. Each slice and
 the crossbar are tested where they stand, so all four slices carry traffic in every run.
 
+Release 1.2 adds the link error flags. The bench of release 1.2 is the frozen bench with
+``eco/link_errors.patch``, which also patches the RTL, in the copy that ``make eco-sources`` writes to
+``build/eco/src``, and ``make bench`` runs it. Every released run and check stays, and the new cases ride in
+the released runs (section Link errors).
+
 Runs
 ----
 
 ``tb/run.sh`` builds the bench once and runs all twelve. Sign-off runs the same list from ``designs/*.json``,
-without the cell checks described below. The 1,250 MHz configurations read ``designs/*_1250.json``, which
-differ only in the core period, so sign-off runs the bench there at 0.8 ns. The bench itself is the one
-released with 1.0 and is locked, so function, latency and feed are shown unchanged at the faster clock.
+which name the patched copy, without the cell checks described below. The 1,250 MHz configurations read
+``designs/*_1250.json``, which differ only in the core period, so sign-off runs the bench there at 0.8 ns.
 
 ================  ==============================================================================================
 run               what it shows
@@ -44,6 +48,54 @@ Two port checks follow the interface closely:
   acknowledge needs to cross back through its synchronizer. The reads of the long ``ahb`` run fall while lines
   arrive in every cycle, so a held value that follows the counter shows.
 
+Link errors
+-----------
+
+The L2 model can send a line without a credit at a chosen cycle, in the cycle that returns a credit or as a
+burst, put ``fill_last`` on such a line, and send a pair that ends early or runs long. The reference model
+predicts both flags from the traffic that the bench drives, and every ``STATUS`` read is checked against it over
+the same window of edges as the ``LINES`` check below. A run fails if the model sees a protocol error that the
+run did not plan. ``ID`` is checked against the literal 0x0102_0608.
+
+After a deliberate error the data of the damaged pair are undefined, so the bench stops checking the data of the
+beats from the bank that took a bad line (their count, timing and hold are still checked), and the SRAM cell
+rule rests until the next clean fill. Overruns are placed inside a pair with no ``fill_last`` waiting, so the pair
+boundaries hold. After an overrun into a full buffer a core reset comes before any further data check, because
+the occupancy leaves its range there (see Survivors and known weaknesses). Each clear of the flags also writes
+``ENABLE`` to 0, so that ``cmd_ready``, which follows the core's copy of ``CTRL`` at the next edge, shows the edge
+at which the copy of ERROR_CLEAR changes.
+
+==========  =========================================================  ========================================
+run         case                                                       checked
+==========  =========================================================  ========================================
+all         the released traffic                                       the last ``STATUS`` read shows both flags
+                                                                       0 (the model's value in ``idle``)
+cold_start  first line one cycle after the first opening credit, and   legal, both flags 0
+            stray lines while ``fill_ready`` is low
+core_reset  a line in the cycle of the first opening credit            ``CREDIT_OVERRUN`` 1, the core reset
+            (occupancy 0), then a core reset                           clears it, the next pair is clean
+transposed  a one-line pair at the head of a full buffer, its line     no overrun, ``PAIR_LENGTH`` 1
+            one cycle after an isolated credit
+transposed  ``fill_last`` on line 300, then a good pair                ``PAIR_LENGTH`` 1, cleared by
+                                                                       ERROR_CLEAR, the next pair 0 and its data
+                                                                       checked
+transposed  a pair of 532 lines                                        flag at the 512th line, cleared, the rest
+                                                                       and its ``fill_last`` leave it 0
+idle        both banks and the buffer full, the L2 without credits     a line one cycle after the only credit
+                                                                       leaves 0, a line in the credit's own
+                                                                       cycle (7 waiting) sets ``CREDIT_OVERRUN``
+ahb         ``ID``, ``CTRL[2]`` read back, ERROR_CLEAR with no error   0x0102_0608, ``CTRL`` 0x4, flags 0
+ctrl_reset  an overrun at occupancy 8                                  ``CREDIT_OVERRUN`` 1, cleared with
+                                                                       CLOCK_FORCE set
+ctrl_reset  an overrun and an early ``fill_last`` on one line          both flags from that line
+ctrl_reset  20 more lines without credit, a clear, one more line       the count held at -16 through the clear,
+                                                                       the overrun recorded again
+ctrl_reset  errors around a held ERROR_CLEAR, 12 placements            a set at the last clearing edge is lost,
+                                                                       a set at the first edge after it is
+                                                                       recorded
+ctrl_reset  both flags, then a core reset                              both 0 after the reset
+==========  =========================================================  ========================================
+
 Cell checks
 -----------
 
@@ -64,6 +116,8 @@ crossbar clock (top)        runs exactly at edges 5 to 8 of each beat, unless ``
 fill input, rotation (top)  clocked exactly for a line on the link and for a line taken, unless ``CLOCK_FORCE``
                             may be set
 fill buffer entry           clocked only at the edge of a push
+link checks (top)           clocked exactly at the edges after a taken line, a credit in that cycle or the one
+                            before, or an ERROR_CLEAR edge, unless ``CLOCK_FORCE`` may be set
 SRAM macro                  a fill writes each of the 256 rows of a macro exactly once, and the macro is read
                             only after all 256 are written
 ==========================  ======================================================================================

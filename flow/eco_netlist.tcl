@@ -77,7 +77,8 @@ proc source_net {source} {
   return $net
 }
 
-# Drives an output port from a net, removing the tie and buffers that held it low
+# Drives an output port from a net, removing the tie and buffers that held it low. The scan stitch
+# of the frozen flow has the same procedure, but its file runs the stitch when sourced.
 proc drive_scan_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]

@@ -37,7 +37,7 @@ set_dont_use $dont_use_cells
 
 # CLOCK OF THE LINK CHECKS
 # The update hangs the new clock gate on a leaf net of the top's tree and drives its 18 flops
-# straight from the gate, which reached them 120 ps after the top's other registers. The gate takes
+# straight from the gate, which reached them about 100 ps after the top's other registers. The gate takes
 # the place of a leaf buffer instead: it moves up to the net ahead of that leaf, to the middle of its
 # flops, and to a size that drives them as a leaf buffer does.
 set eco_clock_gate ICGx4_ASAP7_75t_R
