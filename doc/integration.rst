@@ -261,12 +261,13 @@ the platform's, which ORs each write into the old word and so corrupts a refille
 Status
 ------
 
-All six configurations (each level at 1,125 and at 1,250 MHz) give ``SIGNOFF PASS`` on the layouts recorded in
-runs/grade-1250.rst, and the project's own checks pass on the routed hierarchy at both grades: flat timing in both
-modes at SS and FF, 29.3 ps of skew across partitions, a read latency of 8 cycles from command acceptance on the
-RTL and the final netlist, an idle ratio of 1.79% at 1,125 MHz and 1.75% at 1,250 MHz, plain channels of
-at most 11.99 um, and the scan flush and reset checks. The static drop on the worse rail is 1.38% at the top,
-0.26% in a slice and 0.30% in the crossbar at 1,125 MHz, and 1.53%, 0.29% and 0.33% at 1,250 MHz, so a path
-through the crossbar drops at most 1.86% of the 3%. The outlines are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um
-for the crossbar and 314.2 x 210.3 um for the top. The RTL is frozen at commit 97707d0. Release 1.0 is commit
-5002b33, and release 1.1 is commit a2c8dc8 (doc/release.rst).
+All six configurations (each level at 1,125 and at 1,250 MHz) give ``SIGNOFF PASS`` on the partitions of release
+1.1 and the ECO'd top of release 1.2 (runs/eco-1.2.rst), and the project's own checks pass on the routed hierarchy
+at both grades: flat timing in both modes at SS and FF, 29.3 ps of skew across partitions, a read latency of 8
+cycles from command acceptance on the RTL and the final netlist, an idle ratio of 1.80% at 1,125 MHz and 1.76% at
+1,250 MHz, plain channels of at most 11.99 um, the scan flush and reset checks, and both proofs of the top. The
+static drop on the worse rail is 1.38% at the top, 0.26% in a slice and 0.30% in the crossbar at 1,125 MHz, and
+1.53%, 0.29% and 0.33% at 1,250 MHz, so a path through the crossbar drops at most 1.86% of the 3%. The outlines
+are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um for the crossbar and 314.2 x 210.3 um for the top. The RTL is
+frozen at commit 97707d0, and release 1.2's change is ``eco/link_errors.patch``. Release 1.0 is commit 5002b33,
+release 1.1 is commit a2c8dc8, and release 1.2 is described in doc/release.rst.

@@ -1,6 +1,148 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Furud-OSB is the commit that adds this section (tag ``v1.2``). It adds the link checks: two sticky flags in ``STATUS`` that
+report a credit overrun and a wrong pair length from the L2, cleared by a core reset or by the new
+``CTRL.ERROR_CLEAR``, with ``ID_VERSION`` 0x0102 (doc/interface.rst). The change is an ECO on the routed top of
+release 1.1: the partitions are not rebuilt, no pin moves, and the top's routed database takes the new netlist in
+place. The ECO is recorded in runs/eco-1.2.rst.
+
+Verdicts
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` on the development build rebuilt what had changed, ran the ECO and
+``signoff run --record`` on all six configurations, then every own check at both grades and both top proofs, in
+71 minutes:
+
+==============  ================================================================
+configuration   verdict
+==============  ================================================================
+osb_slice       SIGNOFF PASS (28 passed)
+osb_slice_1250  SIGNOFF PASS (28 passed)
+osb_xbar        SIGNOFF PASS (27 passed)
+osb_xbar_1250   SIGNOFF PASS (27 passed)
+osb_top         SIGNOFF PASS (30 passed, frozen among them)
+osb_top_1250    SIGNOFF PASS (30 passed, frozen among them)
+==============  ================================================================
+
+The lock check ran and passed in each. The record check does not apply while recording, and runs/signoff.csv
+holds the figures of these runs. The testbench gained two port checks after this run (doc/verification.rst),
+which sign-off's bench and gate simulation then passed at the top and in the slice.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The matrix unit's driver had no way to know that the operands it computed on were not the ones it sent when the
+  L2 broke the link protocol. ``osb_link_check`` in the top now counts the L2's credits as the L2 must and the
+  lines of each pair, from registered signals one edge behind the fill input register, behind a clock gate of its
+  own. What the datapath does with a bad line is unchanged, and no other behaviour moves by a cycle.
+- The RTL stays frozen at 97707d0 in ``rtl/``, and the change and its tests are ``eco/link_errors.patch``, which
+  make applies to a copy. The released top is rebuilt from the frozen sources and is the layout of 1.1 (same
+  cells, places and wires), and the partitions' files are those of 1.1.
+- The top is synthesized from the patched RTL by the released script. The new netlist takes the scan chains of
+  the released layout, with its 21 new flops at the heads of chains 18 and 19, and the router's layout update
+  applies it to the routed top: 149 cells added, 9 removed, 7 resized, 207 nets rerouted, +1,115 um of wire.
+  The ECO stage also moves the new clock gate up the tree so its flops see the top's latency, gives
+  ``ahb_hwdata[2]`` a port buffer, and ``constraints/osb_top.eco.sdc`` bounds the new held bit of the ``CTRL``
+  handshake as the others are.
+- The testbench is the project's again: the new cases ride in the twelve released runs, and every run ends with
+  both flags checked. The fill link model shows that a correct L2 never sets a flag. The proofs show the ECO'd
+  netlist equal to the new RTL, and equal to the RTL of 1.1 but for the new bits.
+- Both top configurations sign off the ECO'd layout, with a ``[frozen]`` table that holds its ports, pin shapes,
+  pin order and outline to those of 1.1. The own checks read the release's views and sources.
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,125 MHz
+     - 1,250 MHz
+     - run
+   * - setup slack at SS, func
+     - slice +98.5, crossbar +154.6, top +127.9 ps
+     - slice +98.5, crossbar +154.6, top +82.9 ps
+     - sign-off
+   * - hold slack at FF
+     - slice +6.7, crossbar +9.5, top +9.9 ps
+     - the same
+     - sign-off
+   * - flat timing of the hierarchy, func
+     - setup +129 ps, hold +5 ps
+     - setup +84 ps, hold +5 ps
+     - ``make flat-timing``
+   * - flat timing of the hierarchy, shift
+     - setup +492 ps, hold +5 ps
+     - setup +403 ps, hold +5 ps
+     - ``make flat-timing``
+   * - skew across partitions
+     - 29.3 ps (limit 100); the top's own registers 13.1 ps
+     - the same
+     - ``make skew``, sign-off clocks
+   * - read latency
+     - 8 cycles (limit 10), RTL and final netlist
+     - the same
+     - ``make latency``
+   * - array feed
+     - 100% over four swaps
+     - the same
+     - bench ``workload``
+   * - idle ratio
+     - 1.80% (0.958 mW idle), limit 15%
+     - 1.76% (1.041 mW idle), limit 15%
+     - ``make idle-ratio``
+   * - IR drop, worse rail
+     - top 1.38%, slice 0.26%, crossbar 0.30%
+     - top 1.53%, slice 0.29%, crossbar 0.33%
+     - sign-off
+   * - workload power
+     - top 107.3 mW with the partitions
+     - top 119.0 mW with the partitions
+     - sign-off
+   * - ECO footprint
+     - 149 cells added, 9 removed, 7 resized, 2 moved, 207 nets rerouted
+     - the same layout
+     - sign-off frozen
+   * - placed cells
+     - 54,569 in the design (13,142 in the top), 16 SRAMs
+     - the same
+     - ``make hold-classes``
+   * - reset check, scan flush
+     - 124 items, 23 items
+     - the same
+     - ``make reset-xcheck``, ``make scan-flush``
+   * - top proofs
+     - equal to the patched RTL, and to the RTL of 1.1 but for the new bits
+     - the same netlist
+     - ``make equiv-top``, ``make equiv-contain``
+
+Weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every weakness of releases 1.0 and 1.1 below still stands, with these additions:
+
+- An overrun into a full fill buffer takes the buffer's occupancy above 8, and past 15 it wraps, so waiting lines
+  can be lost and the link can stall until a core reset. The flag reports the overrun, and the interface states
+  the outcome, but the block does not protect itself against it.
+- The layout has no spare cells, so the ECO changed base layers. runs/eco-1.2.rst says what spare cells a
+  metal-only change of this size would need.
+- The top's registers span 13.5 ps at SS, against 9.2 ps in 1.1, because the new clock gate stands where a
+  leaf buffer would. Skew across partitions is unchanged at 29.3 ps.
+- The proof against the RTL of 1.1 runs against a stand-in: eqcheck has no cut points, so the reference is the 1.1
+  RTL with exactly the new bits made unknown (tools/README.rst). Both top proofs run with ``control_rule`` off, so
+  they leave glitches and crossings to sign-off's crossing check.
+- Sign-off's default draws leave the survivors of 1.1 (top 7 and 18, as numbered now, slice 3, 5, 10, 93 and
+  103, crossbar 25, 90, 97, 99, 100, 103 and 109), all in clock gates and one SRAM write enable. A second draw at
+  the top leaves 11 (crossbar clock enable stuck on, power only) and 94 (a slice's bypass operand register, never
+  used by legal traffic). The crossbar's control figure stays at 14 of 20 (doc/verification.rst).
+- The link checks' idle cost is 7 uW at TT (0.951 to 0.958 mW at 1,125 MHz), and the top's workload power rose by
+  0.05 mW.
+
 Release 1.1
 -----------
 

@@ -396,7 +396,8 @@ Clock gating and the idle state
 -------------------------------
 
 Every clock gate is an ``osb_clkgate``, which wraps the ASAP7 cell ``ICGx1_ASAP7_75t_R``. Its test enable is
-``scan_en`` everywhere.
+``scan_en`` everywhere. The ECO of release 1.2 sizes the link checks' gate up to ``ICGx4_ASAP7_75t_R``, because it
+drives its 18 flops directly, as a leaf buffer of the tree would.
 
 ===============================  ===================================================================================
 gate                             enabled by
@@ -406,6 +407,8 @@ slice k (top)                    a read beat in stages 0 to 3, a fill push at th
 crossbar (top)                   a valid beat in stages 4 to 7 (which covers the edge that drops ``arr_valid``),
                                  or ``CTRL.CLOCK_FORCE``
 fill input, rotation (top)       a line entering that register group, or ``CTRL.CLOCK_FORCE``
+link checks (top, release 1.2)   a taken line, ``fill_credit`` or its copy one edge old, ``CTRL.ERROR_CLEAR``, or
+                                 ``CTRL.CLOCK_FORCE``
 fill buffer entry (slice)        a push into that entry
 reuse entry (slice)              a fetch that writes that entry
 output registers (slice)         a beat at edge 4
@@ -423,7 +426,8 @@ hold it on, so a buffer full of waiting lines costs no slice clock power.
 The block is idle through most scalar code. Its clocks then run while no command is queued and the link is
 stalled. We measure the idle ratio (idle standard-cell power over full-load standard-cell power) with both
 banks full and the fill buffers full of waiting lines, which is the most the buffer can hold while idle. The limit
-is 15%. The ratio comes from two windows of the sustained workload run (runs/full-pass.rst).
+is 15%. The ratio comes from two windows of the sustained workload run (runs/full-pass.rst). The link checks
+of release 1.2 stay shut while the link is stalled, and added 7 uW to the idle power at TT (0.951 to 0.958 mW).
 
 
 Scan

@@ -40,9 +40,9 @@ numbered gates (``_N_``)           3,122   1,301                                
 
 Every register keeps its name, because synthesis keeps the RTL's register names and polarity. Combinational gates
 carry numbers in the order in which synthesis builds them, so the new logic shifts the numbers of most gates
-built after it, and a number then names a different gate. The cell counts moved by 494 (151 more ``INVx1``,
-38 fewer ``NAND2x1`` and ``AND3x1``, and so on) against 236 cells of new logic, so synthesis also built some
-unchanged logic differently. Names are not what the layout update pairs by: it pairs the new netlist with the
+built after it, and a number then names a different gate. The new netlist holds 236 cells more than the old
+one, but the counts by cell type moved by 494 in all (151 more ``INVx1``, 38 fewer ``NAND2x1`` and ``AND3x1``,
+and so on), so synthesis also built some unchanged logic differently. Names are not what the layout update pairs by: it pairs the new netlist with the
 routed one by function at the inputs of registers, blocks and ports, and found that only 56 gates and 2 small
 repairs were needed (tools/README.rst has its report). The routed top kept 16,592 of its 16,603 cells in place.
 
@@ -198,12 +198,18 @@ block and the fill control:
 - about 35 spare buffers (BUFx2 to BUFx5) and hold buffers (HB1, HB2)
 
 A spare group of 4 scan flops, one clock gate, 4 inverters, 2 NAND2, 2 NOR2, 2 AO21, one each of AO221, OA211,
-XOR2 and FA, 2 BUFx2, one BUFx4 and 2 hold buffers is 24 cells and 3.5 um2. Six such groups in the west channel
-and the centre, about 21 um2 and 1% of the top's cells, would have covered this change, with the extra logic
-built from their gates. We note this for the next base revision and build nothing for it here.
+XOR2 and FA, 2 BUFx2, one BUFx4 and 2 hold buffers is 24 cells and 3.5 um2. Eight such groups in the west
+channel and the centre (192 cells, about 28 um2, 1.5% of the top's cells) give 32 flops, 120 gates and 40
+buffers, against this change's 21 flops, 94 gates and 33 buffers, which leaves some margin for mapping the logic
+onto fewer kinds of cell. We note this for the next base revision and build nothing for it here.
 
 What was not done
 -----------------
 
-- The ECO changes no partition, so the partitions' own sign-off runs judge the layouts of 1.1 again, with the
-  new testbench and RTL.
+- No partition was rebuilt, so the partitions' sign-off runs judge the layouts of 1.1 again, with the testbench
+  and RTL of 1.2.
+- The ECO's repair works at the 1,250 MHz constraints, as the released flow does, and the 1,125 MHz grade is
+  judged by sign-off on the same layout.
+- In the ECO'd netlist the link checks' clock gate is an ICGx4, which the bench's bound cell checks do not reach,
+  so that gate's rule runs on the RTL only.
+- No spare cells were added.

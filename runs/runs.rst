@@ -268,6 +268,46 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      - 0
      - 13,002
      - 1,515
+   * - `eco-1.2`_ (clock gate on a leaf net, no ECO constraint)
+     - osb_top_1250
+     - ECO route
+     - +80.1
+     - 0
+     - -161.4
+     - 0
+     - 0
+     -
+     -
+   * - `eco-1.2`_ (clock gate two levels up, ahb_hwdata[2] unbuffered)
+     - osb_top_1250
+     - sign-off, electrical failed
+     - +82.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 13,142
+     - 1,534
+   * - `eco-1.2`_
+     - osb_top
+     - sign-off
+     - +127.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 13,142
+     - 1,534
+   * - `eco-1.2`_
+     - osb_top_1250
+     - sign-off
+     - +82.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 13,142
+     - 1,534
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on. At the top they include the five partition instances,
@@ -279,3 +319,4 @@ whose area is their outline.
 .. _full-pass: full-pass.rst
 .. _hold-classes: hold-classes.rst
 .. _grade-1250: grade-1250.rst
+.. _eco-1.2: eco-1.2.rst

@@ -52,19 +52,19 @@ osb_top,bench_idle_start_ns,2013
 osb_top,bench_quiet_end_ns,1918
 osb_top,bench_quiet_start_ns,1028
 osb_top,bench_read_latency,8
-osb_top,cell_area_um2,1514.96
+osb_top,cell_area_um2,1533.57
 osb_top,core_area_um2,64951.5
 osb_top,die_area_um2,66087.4
-osb_top,excepted_endpoints,3108
-osb_top,exceptions,15
+osb_top,excepted_endpoints,3156
+osb_top,exceptions,17
 osb_top,hold_slack_ns,0.009871
 osb_top,max_delays_ns,7.555
 osb_top,period_ns,0.889
-osb_top,power_mw,107.242
-osb_top,setup_slack_ns,0.128148
-osb_top,synth_cells,4523
-osb_top,timed_endpoints,14628
-osb_top,wire_length_um,198041
+osb_top,power_mw,107.287
+osb_top,setup_slack_ns,0.127858
+osb_top,synth_cells,4759
+osb_top,timed_endpoints,14736
+osb_top,wire_length_um,199156
 osb_top_1250,bench_busy_end_ns,4165
 osb_top_1250,bench_busy_start_ns,1298
 osb_top_1250,bench_cycles,5313
@@ -74,19 +74,19 @@ osb_top_1250,bench_idle_start_ns,1820
 osb_top_1250,bench_quiet_end_ns,1731
 osb_top_1250,bench_quiet_start_ns,932
 osb_top_1250,bench_read_latency,8
-osb_top_1250,cell_area_um2,1514.96
+osb_top_1250,cell_area_um2,1533.57
 osb_top_1250,core_area_um2,64951.5
 osb_top_1250,die_area_um2,66087.4
-osb_top_1250,excepted_endpoints,3108
-osb_top_1250,exceptions,15
+osb_top_1250,excepted_endpoints,3156
+osb_top_1250,exceptions,17
 osb_top_1250,hold_slack_ns,0.009871
 osb_top_1250,max_delays_ns,7.466
 osb_top_1250,period_ns,0.8
-osb_top_1250,power_mw,118.941
-osb_top_1250,setup_slack_ns,0.083148
-osb_top_1250,synth_cells,4523
-osb_top_1250,timed_endpoints,14628
-osb_top_1250,wire_length_um,198041
+osb_top_1250,power_mw,118.991
+osb_top_1250,setup_slack_ns,0.082858
+osb_top_1250,synth_cells,4759
+osb_top_1250,timed_endpoints,14736
+osb_top_1250,wire_length_um,199156
 osb_xbar,bench_busy_end_ns,4627
 osb_xbar,bench_busy_start_ns,1442
 osb_xbar,bench_cycles,5305
