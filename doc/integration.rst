@@ -270,4 +270,4 @@ static drop on the worse rail is 1.38% at the top, 0.26% in a slice and 0.30% in
 1.53%, 0.29% and 0.33% at 1,250 MHz, so a path through the crossbar drops at most 1.86% of the 3%. The outlines
 are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um for the crossbar and 314.2 x 210.3 um for the top. The RTL is
 frozen at commit 97707d0, and release 1.2's change is ``eco/link_errors.patch``. Release 1.0 is commit 5002b33,
-release 1.1 is commit a2c8dc8, and release 1.2 is described in doc/release.rst.
+release 1.1 is commit a2c8dc8, and release 1.2 is commit 253da41 (doc/release.rst).

@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of Furud-OSB is the commit that adds this section (tag ``v1.2``). It adds the link checks: two sticky flags in ``STATUS`` that
+Release 1.2 of Furud-OSB is commit 253da41 (tag ``v1.2``). It adds the link checks: two sticky flags in ``STATUS`` that
 report a credit overrun and a wrong pair length from the L2, cleared by a core reset or by the new
 ``CTRL.ERROR_CLEAR``, with ``ID_VERSION`` 0x0102 (doc/interface.rst). The change is an ECO on the routed top of
 release 1.1: the partitions are not rebuilt, no pin moves, and the top's routed database takes the new netlist in
@@ -13,7 +13,29 @@ place. The ECO is recorded in runs/eco-1.2.rst.
 Verdicts
 ~~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--record`` on the development build rebuilt what had changed, ran the ECO and
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit rebuilt every level of
+release 1.1 to GDS, ran the ECO of the top, and ran ``signoff run --release`` on all six configurations, with the
+locked limits compared, nothing open and every figure compared with runs/signoff.csv, then every own check at
+both grades and both top proofs, in 71 minutes:
+
+==============  ================================================================
+configuration   verdict
+==============  ================================================================
+osb_slice       SIGNOFF PASS (29 passed)
+osb_slice_1250  SIGNOFF PASS (29 passed)
+osb_xbar        SIGNOFF PASS (28 passed)
+osb_xbar_1250   SIGNOFF PASS (28 passed)
+osb_top         SIGNOFF PASS (31 passed, frozen among them)
+osb_top_1250    SIGNOFF PASS (31 passed, frozen among them)
+==============  ================================================================
+
+The lock check ran and passed in each. Every figure that the run printed equals the one below and in the README,
+the own checks' figures are those of the record run to the last digit, and the ECO'd top's DEF equals the
+development build's. The rebuilt levels of 1.1 equal a clean build of release 1.1 (runs/eco-1.2.rst, section
+Partitions). At their own commits, ``make final`` still rebuilds release 1.1 (a2c8dc8) and release 1.0 (5002b33)
+with the DEFs of all three levels equal to those of their clean release builds.
+
+Before it, ``make signoff SIGNOFF_FLAGS=--record`` on the development build rebuilt what had changed, ran the ECO and
 ``signoff run --record`` on all six configurations, then every own check at both grades and both top proofs, in
 71 minutes:
 
@@ -31,6 +53,10 @@ osb_top_1250    SIGNOFF PASS (30 passed, frozen among them)
 The lock check ran and passed in each. The record check does not apply while recording, and runs/signoff.csv
 holds the figures of these runs. The testbench gained two port checks after this run (doc/verification.rst),
 which sign-off's bench and gate simulation then passed at the top and in the slice.
+
+``make handoff`` on the development build collected the ECO'd top's views and the partitions' files of 1.1 and
+passed all 104 items of its check, and ``make handoff-selftest`` saw the check fail on a copy without one view.
+CI (``.ci/run``) passed on a clean clone of the release commit, with an empty home folder, in 13.5 minutes.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

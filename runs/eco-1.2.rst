@@ -157,10 +157,10 @@ Partitions
 ----------
 
 The partitions are not rebuilt. Their views in release 1.2 are the files of release 1.1. The table is the
-output of ``scripts/partition_files.sh`` with a clean build of release 1.1 (old) and the build of release 1.2
-(new), with the first 16 hex digits of each sha256. The GDS files hold the time they were written, so the layouts
-are compared by KLayout's ``strmcmp``, which found no difference. The top's pin table is that of 1.1: the hand-off
-check found its LEF and pin tables byte-identical.
+output of ``scripts/partition_files.sh`` with a clean build of release 1.1 (old, commit a2c8dc8) and the
+clean-checkout build of release 1.2 (new, commit 253da41), with the first 16 hex digits of each sha256. The GDS
+files hold the time they were written, so the layouts are compared by KLayout's ``strmcmp``, which found no
+difference. The top's pin table is that of 1.1: the hand-off check found its LEF and pin tables byte-identical.
 
 .. code-block:: text
 
@@ -172,7 +172,7 @@ check found its LEF and pin tables byte-identical.
    osb_slice/6_final.v              35582a471c8c0a27 35582a471c8c0a27 same
    osb_slice/6_final.spef           f5a17af2d1a78ea4 f5a17af2d1a78ea4 same
    osb_slice/6_final.def            1d7703ca5cf94f6d 1d7703ca5cf94f6d same
-   osb_slice/6_final.gds            c790c2f9fadb074f 88a796923dbad686 same layout
+   osb_slice/6_final.gds            c790c2f9fadb074f bc4350b045d78f9e same layout
    osb_xbar/osb_xbar.lef            21cc78c8877b64ae 21cc78c8877b64ae same
    osb_xbar/osb_xbar_SS.lib         7d36048c37e9d60f 7d36048c37e9d60f same
    osb_xbar/osb_xbar_FF.lib         8dbce0363a729757 8dbce0363a729757 same
@@ -180,7 +180,7 @@ check found its LEF and pin tables byte-identical.
    osb_xbar/6_final.v               59a6b935a0a25a1a 59a6b935a0a25a1a same
    osb_xbar/6_final.spef            6d1164586eb3e8ac 6d1164586eb3e8ac same
    osb_xbar/6_final.def             38862eb9bb19b28a 38862eb9bb19b28a same
-   osb_xbar/6_final.gds             e367cd1082f8f098 4866e59da19220aa same layout
+   osb_xbar/6_final.gds             e367cd1082f8f098 047229e8433100c2 same layout
    osb_top/6_final.def              ad0c903598f3b3b0 ad0c903598f3b3b0 same
 
 Spare cells

@@ -19,14 +19,14 @@ the register block in the west band and the top's logic in the centre. Written b
 the partitions of release 1.1 and the ECO'd top of `runs/eco-1.2.rst`, and every own check of `make own-checks`
 passes at both grades. No `signoff/pending` or `tb/pending` file exists, since nothing is open. Figures that rest
 on the SRAM macro's typical-only Liberty carry a 10% derate and are estimates. Release 1.0 is commit 5002b33,
-release 1.1 is commit a2c8dc8, and release 1.2 is described in `doc/release.rst`.
+release 1.1 is commit a2c8dc8 and release 1.2 is commit 253da41 (`doc/release.rst`).
 
 ## Targets and results
 
 Figures come from the runs of release 1.2 (`runs/eco-1.2.rst`): sign-off of all six configurations with
 `--record` and `make own-checks` on the release's views, the partitions of release 1.1 with the ECO'd top. The
-clean-checkout `make signoff` of release 1.2 printed the same figures. Where a row gives two figures, the first is
-at 1,125 MHz and the second at 1,250 MHz.
+clean-checkout `make signoff SIGNOFF_FLAGS=--release` of release 1.2 (commit 253da41) printed the same figures.
+Where a row gives two figures, the first is at 1,125 MHz and the second at 1,250 MHz.
 
 | target | limit | measured | from |
 |---|---|---|---|
