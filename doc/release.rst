@@ -159,9 +159,9 @@ Every weakness of releases 1.0 and 1.1 below still stands, with these additions:
   metal-only change of this size would need.
 - The top's registers span 13.5 ps at SS, against 9.2 ps in 1.1, because the new clock gate stands where a
   leaf buffer would. Skew across partitions is unchanged at 29.3 ps.
-- The proof against the RTL of 1.1 runs against a stand-in: eqcheck has no cut points, so the reference is the 1.1
-  RTL with exactly the new bits made unknown (tools/README.rst). Both top proofs run with ``control_rule`` off, so
-  they leave glitches and crossings to sign-off's crossing check.
+- The proof against the RTL of 1.1 runs against a stand-in: the equivalence checker has no cut points, so the
+  reference is the 1.1 RTL with exactly the new bits made unknown (tools/README.rst). With two clocks, both top
+  proofs leave glitches and crossings unchecked, to sign-off's crossing check.
 - Sign-off's default draws leave the survivors of 1.1 (top 7 and 18, as numbered now, slice 3, 5, 10, 93 and
   103, crossbar 25, 90, 97, 99, 100, 103 and 109), all in clock gates and one SRAM write enable. A second draw at
   the top leaves 11 (crossbar clock enable stuck on, power only) and 94 (a slice's bypass operand register, never
