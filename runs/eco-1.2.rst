@@ -153,6 +153,25 @@ every check they ran (DRC and LVS included at 1,250 MHz). The flow's own reports
 SS and hold +10.2 ps at FF both before and after. The change costs 0.2 ps of setup: the new logic only reads
 registered signals, and the worst path is still the L2 valid into its clock gate's enable.
 
+Lines of ``build/signoff/osb_top_1250.log`` from the clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of
+commit 253da41 (the 1,125 MHz run reads the same, with 31 passed):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 60 s
+   PASS  crossings    5 of 5 items passed, 62 s
+   PASS  electrical   13 of 13 items passed, 66 s
+   PASS  slack        42 of 42 items passed, 67 s
+   PASS  equiv        6 of 6 items passed, 74 s
+   PASS  rtl          6 of 6 items passed, 167 s
+   PASS  clocks       16 of 16 items passed, 364 s
+   PASS  lvs          7 of 7 items passed, 462 s
+   PASS  ir           2 of 2 items passed, 848 s
+   PASS  drc          3 of 3 items passed, 1545 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS osb_top_1250: 31 passed; not applicable: antenna, rebuilt, faults
+
 Partitions
 ----------
 
