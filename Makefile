@@ -215,7 +215,7 @@ osb_top_BOX_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call final_rules,$(level),$(level))))
 
-# The ECO of release 1.2 on the released top
+# ECO stages for a change to a released top
 include eco/eco.mk
 
 # ABSTRACTS
@@ -258,20 +258,21 @@ include scripts/checks.mk
 include protocol/model.mk
 
 # CI EARLY SIGN-OFF
-# Constraints and taps of every level at both grades, on the partitions' placed DEF and on the
-# top's ECO'd DEF, which the top's configurations sign off; the top reads the partitions' views at
-# every corner.
-EARLY_DEF_osb_slice := $(BUILD)/osb_slice/5_place.def
-EARLY_DEF_osb_xbar := $(BUILD)/osb_xbar/5_place.def
-EARLY_DEF_osb_top := $(BUILD)/osb_top_eco/6_final.def
-ci-early: place $(addprefix abstract-,$(PARTITIONS)) $(EARLY_DEF_osb_top)
+# Constraints and taps of every level on its placed DEF at both grades; the top reads the
+# partitions' views at every corner.
+ci-early: place $(addprefix abstract-,$(PARTITIONS))
 	@for level in $(LEVELS); do \
 	  for grade in $(GRADES); do \
 	    config=$$level$$([ $$grade = 1250 ] && echo _1250); \
-	    def=$$(case $$level in osb_slice) echo $(EARLY_DEF_osb_slice);; osb_xbar) echo $(EARLY_DEF_osb_xbar);; *) echo $(EARLY_DEF_osb_top);; esac); \
-	    signoff run signoff/$$config.toml --early $$def --out $(BUILD)/early/$$config || exit 1; \
+	    signoff run signoff/$$config.toml --early $(BUILD)/$$level/5_place.def --out $(BUILD)/early/$$config || exit 1; \
 	  done; \
 	done
+
+# TESTBENCH
+# The self-checking testbench on the RTL, all runs
+.PHONY: bench
+bench:
+	@tb/run.sh
 
 FORCE:
 
@@ -285,23 +286,22 @@ include tools/tools.mk
 include scripts/sim.mk
 include scripts/signoff.mk
 
-OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio \
-  equiv-top equiv-contain
+OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio
 .PHONY: signoff own-checks
-own-checks: final eco release-views
+own-checks: final
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) -s $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# The four partition runs go side by side, then the two tops, which sign off the ECO'd top and take
-# each partition's power from its run at the same grade. Each run's output stays in its log under $(BUILD)/signoff.
+# The four partition runs go side by side, then the two tops, which take each partition's power from
+# its run at the same grade. Each run's output stays in its log under $(BUILD)/signoff.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := $(foreach grade,$(GRADES),$(foreach level,$(PARTITIONS),$(call grade_name,$(level),$(grade))))
 SIGNOFF_TOPS := $(foreach grade,$(GRADES),$(call grade_name,osb_top,$(grade)))
 
-signoff: final eco release-views
+signoff: final
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
 	  jobs=$$(( 12 / $$(echo $$group | wc -w) )); \

@@ -96,7 +96,7 @@ set_false_path -hold -from [get_ports fab_rst_n]
 
 # CORE AND FABRIC CROSSINGS
 set synchronizers [get_pins {u_regs.u_sync_*.meta*/D}]
-set core_held [get_pins {u_regs.ctrl_enable*/D u_regs.clock_force*/D u_regs.read_data_core*/D}]
+set core_held [get_pins {u_regs.ctrl_enable*/D u_regs.clock_force*/D u_regs.error_clear*/D u_regs.read_data_core*/D}]
 set fabric_held [get_pins {u_regs.read_data_fab*/D}]
 
 # Fabric levels (configuration and read requests, fabric reset) enter two-flop synchronizers on
@@ -110,8 +110,8 @@ set_max_delay 1666 -ignore_clock_latency -from [get_clocks core_clk] -to $synchr
 # A synchronizer's first stage has no hold requirement against the other clock.
 set_false_path -hold -from [get_clocks core_clk] -to $synchronizers
 
-# The held CTRL copy and the read select do not change from the fabric edge that raises the request
-# until the acknowledge returns. The core captures them at the earliest two core edges after the
+# The held CTRL copy (ENABLE, CLOCK_FORCE, ERROR_CLEAR) and the read select do not change from the
+# fabric edge that raises the request until the acknowledge returns. The core captures them at the earliest two core edges after the
 # request reaches its synchronizer, so one core period bounds them with a period to spare.
 set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks fab_clk] -to $core_held
 # Held data does not change around the capturing edge, so there is no hold requirement.

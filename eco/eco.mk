@@ -1,19 +1,23 @@
-# RELEASE 1.2 ECO
-# The link checks of release 1.2 reach the routed top of release 1.1 as an ECO. The frozen RTL and
-# bench stay as they are, so that make rebuilds the released layout from them. The patch below
-# goes onto a copy of the sources, the top is synthesized again from that copy, and the new netlist
-# is applied to the released routed database. The partitions are not rebuilt.
-ECO_PATCH := eco/link_errors.patch
+# ECO ON A RELEASED TOP
+# A change to a released top reaches its routed database as an ECO, so that the base's layout and
+# scan chains stay. The change to the RTL and tests is a patch (ECO_PATCH) that goes onto a copy of
+# the sources, the top is synthesized again from that copy with the released script, the new netlist
+# takes the base's scan chains, and the router applies it to the base's routed database. ECO_BASE
+# names the folder of the released top's build. Nothing here runs unless a patch is named:
+# make eco ECO_PATCH=eco/NAME.patch
+ECO_PATCH ?=
+ECO_BASE ?= $(BUILD)/osb_top
 ECO_SRC := $(BUILD)/eco/src
 ECO := $(BUILD)/osb_top_eco
 
-.PHONY: eco-sources eco eco-abstract bench release-views
+.PHONY: eco-sources eco eco-abstract eco-bench
 
 # PATCHED SOURCES
 ECO_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.sh tb/cells/* tests/cases/*.sv tests/cases/*.sh models/*))
 $(BUILD)/eco/src.sum: FORCE
 	$(call content_sum,$(ECO_PATCH) $(ECO_INPUTS))
 $(ECO_SRC)/.applied: $(BUILD)/eco/src.sum
+	@test -n "$(ECO_PATCH)" || { echo "eco: name the change, make eco ECO_PATCH=eco/NAME.patch"; exit 1; }
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	@cp -r rtl tb tests models $(ECO_SRC)/
@@ -22,14 +26,16 @@ $(ECO_SRC)/.applied: $(BUILD)/eco/src.sum
 	@echo "eco: $(ECO_PATCH) applied to a copy in $(ECO_SRC)"
 eco-sources: $(ECO_SRC)/.applied
 
-# The testbench of release 1.2
-bench: $(ECO_SRC)/.applied
+# The testbench of the patched sources
+eco-bench: $(ECO_SRC)/.applied
 	@$(ECO_SRC)/tb/run.sh
 
 # RTL OF THE NEW TOP
 ECO_RTL_FILES := $(sort $(notdir $(wildcard rtl/*.sv)) $(notdir $(shell sed -n 's|^+++ b/\(rtl/[^ ]*\.sv\)$$|\1|p' $(ECO_PATCH))))
 RTL_osb_top_eco := $(ECO_SRC)/rtl/osb_pkg.sv $(addprefix $(ECO_SRC)/rtl/,$(filter-out osb_pkg.sv,$(ECO_RTL_FILES)))
-SDC_osb_top_eco := $(SDC_osb_top) constraints/osb_top.eco.sdc
+# Constraints that the change adds, read after the top's own
+ECO_SDC ?=
+SDC_osb_top_eco := $(SDC_osb_top) $(ECO_SDC)
 osb_top_eco_ENV = $(osb_top_SDC_VARS) FLOW_LEVEL=osb_top FLOW_RESULTS=$(ECO) FLOW_THREADS=$(THREADS) \
   FLOW_SDC="$(SDC_osb_top_eco)" FLOW_BOX_LEFS="$(osb_top_BOX_LEFS)" FLOW_BOX_LIBS_SS="$(osb_top_BOX_LIBS_SS)" \
   FLOW_BOX_LIBS_FF="$(osb_top_BOX_LIBS_FF)" FLOW_BOX_LIBS_TT="$(osb_top_BOX_LIBS_TT)"
@@ -50,11 +56,11 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.sum
 	  FLOW_SOURCES="$(RTL_osb_top_eco)" FLOW_BLACKBOXES="$(PARTITIONS)" FLOW_BOX_LIBS="$(osb_top_SYNTH_LIBS)" $(SYNTH_RUN))
 
 # SCAN MAP OF THE RELEASED LAYOUT
-$(ECO)/8_scan_map.sum: FORCE $(BUILD)/osb_top/6_4_eco.odb $(ECO)/sdc_vars.txt
-	$(call content_sum,$(BUILD)/osb_top/6_4_eco.odb $(SDC_osb_top) $(ECO)/sdc_vars.txt $(FLOW_COMMON) flow/osb_top.tcl \
+$(ECO)/8_scan_map.sum: FORCE $(ECO_BASE)/6_4_eco.odb $(ECO)/sdc_vars.txt
+	$(call content_sum,$(ECO_BASE)/6_4_eco.odb $(SDC_osb_top) $(ECO)/sdc_vars.txt $(FLOW_COMMON) flow/osb_top.tcl \
 	  flow/eco_scan_map.tcl)
 $(ECO)/8_scan_map.txt: $(ECO)/8_scan_map.sum
-	$(call run_stage,osb_top_eco,8_scan_map,$(osb_top_eco_ENV) ECO_BASE=$(BUILD)/osb_top $(PNR_RUN) flow/eco_scan_map.tcl)
+	$(call run_stage,osb_top_eco,8_scan_map,$(osb_top_eco_ENV) ECO_BASE=$(ECO_BASE) $(PNR_RUN) flow/eco_scan_map.tcl)
 	@grep "^scan map: " $(ECO)/8_scan_map.log
 
 # NEW NETLIST WITH THE RELEASED SCAN CHAINS
@@ -66,11 +72,11 @@ $(ECO)/8_eco_scan.v: $(ECO)/8_eco_scan.sum
 	@grep "^eco scan: \|^scan: " $(ECO)/8_eco_netlist.log
 
 # LAYOUT UPDATE, ROUTE AND REPAIR
-$(ECO)/6_4_eco.sum: FORCE $(BUILD)/osb_top/6_4_eco.odb $(BUILD)/osb_top/6_3_route.spef $(ECO)/8_eco_scan.v $(osb_top_BOX_VIEWS)
-	$(call content_sum,$(BUILD)/osb_top/6_4_eco.odb $(BUILD)/osb_top/6_3_route.spef $(ECO)/8_eco_scan.v $(SDC_osb_top_eco) \
+$(ECO)/6_4_eco.sum: FORCE $(ECO_BASE)/6_4_eco.odb $(ECO_BASE)/6_3_route.spef $(ECO)/8_eco_scan.v $(osb_top_BOX_VIEWS)
+	$(call content_sum,$(ECO_BASE)/6_4_eco.odb $(ECO_BASE)/6_3_route.spef $(ECO)/8_eco_scan.v $(SDC_osb_top_eco) \
 	  $(ECO)/sdc_vars.txt $(osb_top_BOX_VIEWS) $(FLOW_COMMON) flow/osb_top.tcl flow/report.tcl flow/eco_update.tcl tools/eco_hooks.tcl)
 $(ECO)/6_4_eco.odb: $(ECO)/6_4_eco.sum
-	$(call run_stage,osb_top_eco,6_4_eco,$(osb_top_eco_ENV) ECO_BASE=$(BUILD)/osb_top $(ECO_PNR_RUN) flow/eco_update.tcl)
+	$(call run_stage,osb_top_eco,6_4_eco,$(osb_top_eco_ENV) ECO_BASE=$(ECO_BASE) $(ECO_PNR_RUN) flow/eco_update.tcl)
 	@grep "^slack: \|^eco: \|^route: \|^tree: .* insertion" $(ECO)/6_4_eco.log
 
 $(eval $(call final_rules,osb_top_eco,osb_top))
@@ -88,25 +94,13 @@ $(ECO)/osb_top_%.lib: $(ECO)/7_abstract.sum
 	$(call run_stage,osb_top_eco,7_abstract_$*,$(osb_top_eco_ENV) FLOW_VIEW=lib FLOW_CORNER=$* $(PNR_RUN) flow/abstract.tcl)
 eco-abstract: $(ECO)/osb_top.lef $(ECO)/osb_top_SS.lib $(ECO)/osb_top_FF.lib $(ECO)/osb_top_TT.lib
 
-# VIEWS OF THE RELEASE
-# The own checks and the hand-off read the levels of release 1.2 under one folder: the ECO'd top
-# and the partitions of release 1.1.
-RELEASE_VIEWS := $(BUILD)/release
-$(RELEASE_VIEWS)/.links:
-	@mkdir -p $(@D)
-	@ln -sfn ../osb_slice $(@D)/osb_slice
-	@ln -sfn ../osb_xbar $(@D)/osb_xbar
-	@ln -sfn ../osb_top_eco $(@D)/osb_top
-	@touch $@
-release-views: $(RELEASE_VIEWS)/.links $(ECO_SRC)/.applied
-
 # FOOTPRINT AND PICTURE
-# The ECO'd top against the released one: cells added, removed, resized and moved, nets rerouted and
+# The ECO'd top against its base: cells added, removed, resized and moved, nets rerouted and
 # wirelength, and a picture of the top with the added cells marked
-$(ECO)/8_footprint.sum: FORCE $(BUILD)/osb_top/6_final.odb $(ECO)/6_final.odb
-	$(call content_sum,$(BUILD)/osb_top/6_final.def $(ECO)/6_final.def scripts/eco_footprint.py)
+$(ECO)/8_footprint.sum: FORCE $(ECO_BASE)/6_final.odb $(ECO)/6_final.odb
+	$(call content_sum,$(ECO_BASE)/6_final.def $(ECO)/6_final.def scripts/eco_footprint.py)
 $(ECO)/8_footprint.txt: $(ECO)/8_footprint.sum
-	@python3 scripts/eco_footprint.py $(BUILD)/osb_top/6_final.def $(ECO)/6_final.def \
+	@python3 scripts/eco_footprint.py $(ECO_BASE)/6_final.def $(ECO)/6_final.def \
 	  --added $(ECO)/8_added_cells.txt --removed $(ECO)/8_removed_cells.txt > $@.new
 	@mv $@.new $@
 	@cat $@

@@ -13,14 +13,18 @@ read_spef $::env(ECO_BASE)/6_3_route.spef
 report_corner_slack base
 
 # NEW NETLIST
-# The port buffers are held by dont_touch, which the update refuses to touch. Two of them drive
-# nets that the change gives a new source, so the hold is lifted for the update and set again after.
+# The port buffers are held by dont_touch, which the update refuses to touch. A change can give a
+# net that one of them drives a new source, so the hold is lifted for the update and set again after.
 set block [ord::get_db_block]
 set port_buffers {}
+set base_gates {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     lappend port_buffers [$inst getName]
     $inst setDoNotTouch 0
+  }
+  if {[[$inst getMaster] getName] eq $clock_gate_cell || [string match ICG* [[$inst getMaster] getName]]} {
+    dict set base_gates [$inst getName] 1
   }
 }
 eco_apply_netlist $::env(FLOW_RESULTS)/8_eco_scan.v $level [list -ext_model_file $rcx_rules] $setup_margin
@@ -35,50 +39,60 @@ foreach sdc $::env(FLOW_SDC) {
 }
 set_dont_use $dont_use_cells
 
-# CLOCK OF THE LINK CHECKS
-# The update hangs the new clock gate on a leaf net of the top's tree and drives its 18 flops
-# straight from the gate, which reached them about 100 ps after the top's other registers. The gate takes
-# the place of a leaf buffer instead: it moves up to the net ahead of that leaf, to the middle of its
-# flops, and to a size that drives them as a leaf buffer does.
+# NEW CLOCK GATES
+# The update hangs a new clock gate on a leaf net of the top's tree and drives its flops straight
+# from the gate, which reached them about 100 ps after the top's other registers in release 1.2. Each
+# new gate takes the place of a leaf buffer instead: it moves up to the net two levels ahead of its
+# leaf, to the middle of its flops, and to a size that drives them as a leaf buffer does.
 set eco_clock_gate ICGx4_ASAP7_75t_R
 set eco_gate_levels 2
 eco_edits_begin
-set gate [$block findInst u_link_check.u_check_clkgate.u_icg]
-set leaf_net [[$gate findITerm CLK] getNet]
-set leaf_buffer "NULL"
-foreach iterm [$leaf_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set leaf_buffer [$iterm getInst]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [dict exists $base_gates [$gate getName]]} {
+    continue
   }
-}
-set trunk_net [[$leaf_buffer findITerm A] getNet]
-for {set level 1} {$level < $eco_gate_levels} {incr level} {
-  foreach iterm [$trunk_net getITerms] {
+  set leaf_net [[$gate findITerm CLK] getNet]
+  set leaf_buffer "NULL"
+  foreach iterm [$leaf_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set trunk_net [[[$iterm getInst] findITerm A] getNet]
+      set leaf_buffer [$iterm getInst]
     }
   }
-}
-[$gate findITerm CLK] disconnect
-[$gate findITerm CLK] connect $trunk_net
-$gate swapMaster [[ord::get_db] findMaster $eco_clock_gate]
-set x 0
-set y 0
-set sinks 0
-foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-    incr sinks
+  if {$leaf_buffer eq "NULL"} {
+    puts "eco: new clock gate [$gate getName] left on [$leaf_net getName], which no buffer drives"
+    continue
   }
+  set trunk_net [[$leaf_buffer findITerm A] getNet]
+  for {set level 1} {$level < $eco_gate_levels} {incr level} {
+    foreach iterm [$trunk_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set trunk_net [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $trunk_net
+  $gate swapMaster [[ord::get_db] findMaster $eco_clock_gate]
+  set x 0
+  set y 0
+  set sinks 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    $gate setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+  }
+  puts "eco: clock gate [$gate getName] on [$trunk_net getName] ahead of [$leaf_net getName], $eco_clock_gate for $sinks flops"
 }
-$gate setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
-puts "eco: clock gate on [$trunk_net getName] ahead of [$leaf_net getName], $eco_clock_gate for $sinks flops"
 
 # PORT BUFFERS
-# A port that the released netlist left unread (ahb_hwdata[2], now CTRL.ERROR_CLEAR) gets a buffer of
-# its own, as every other port has, placed at its pin.
+# A port that the released netlist left unread and the change reads (ahb_hwdata[2] in release 1.2)
+# gets a buffer of its own, as every other port has, placed at its pin.
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

@@ -19,6 +19,7 @@ module osb_fill
   input  logic                                fill_bank,
   output logic                                set_full,
   output logic                                line_captured,  // push to the slices on the next edge
+  output logic                                line_last,      // fill_last of the captured line
   output logic                                pop_request,    // pop register set on the next edge
   output logic                                push,
   output logic                                push_operand,
@@ -86,6 +87,7 @@ module osb_fill
   end
 
   assign line_captured = in_valid;
+  assign line_last = in_last;
 
   // ROTATION
   osb_clkgate u_rotate_clkgate (

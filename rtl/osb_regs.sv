@@ -8,7 +8,7 @@ module osb_regs
   input  logic        core_rst_n,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
-  // NONSEQ and SEQ are treated alike, and CTRL has two bits
+  // NONSEQ and SEQ are treated alike, and CTRL has three bits
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  ahb_htrans,
   input  logic        ahb_hwrite,
@@ -28,8 +28,11 @@ module osb_regs
   input  logic [31:0] beat_count,
   input  logic [31:0] line_count,
   input  logic [31:0] stall_count,
+  input  logic        credit_overrun,
+  input  logic        pair_length,
   output logic        ctrl_enable,
   output logic        clock_force,
+  output logic        error_clear,
   output logic        config_valid
 );
 
@@ -51,12 +54,12 @@ module osb_regs
   logic        read_ctrl;
   logic        read_core;
   logic        write_ctrl;
-  logic [1:0]  ctrl_fab;
+  logic [2:0]  ctrl_fab;
 
   logic        config_pending;
   logic        config_start;
   logic        config_req;
-  logic [1:0]  config_hold;
+  logic [2:0]  config_hold;
   logic        config_req_core;
   logic        config_ack_core;
   logic        config_ack_fab;
@@ -141,14 +144,14 @@ module osb_regs
 
   assign ahb_hreadyout = ~(error_first | wait_core);
   assign ahb_hresp = error_first | error_second;
-  assign ahb_hrdata = ({32{read_id}} & ID_VALUE) | ({32{read_ctrl}} & {30'd0, ctrl_fab}) | ({32{read_core}} & read_data_fab);
+  assign ahb_hrdata = ({32{read_id}} & ID_VALUE) | ({32{read_ctrl}} & {29'd0, ctrl_fab}) | ({32{read_core}} & read_data_fab);
 
   // CONTROL REGISTER
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      ctrl_fab <= 2'b01;
+      ctrl_fab <= 3'b001;
     end else if (write_ctrl) begin
-      ctrl_fab <= ahb_hwdata[1:0];
+      ctrl_fab <= ahb_hwdata[2:0];
     end
   end
 
@@ -193,10 +196,12 @@ module osb_regs
     if (!core_rst_n) begin
       ctrl_enable <= 1'b0;
       clock_force <= 1'b0;
+      error_clear <= 1'b0;
       config_valid <= 1'b0;
     end else if (config_req_core & ~config_ack_core) begin
       ctrl_enable <= config_hold[0];
       clock_force <= config_hold[1];
+      error_clear <= config_hold[2];
       config_valid <= 1'b1;
     end
   end
@@ -226,7 +231,7 @@ module osb_regs
     .q   (read_req_core)
   );
 
-  assign status = {21'd0, pipe_busy, cmd_occupancy, fill_occupancy, fill_bank, read_bank, bank_full};
+  assign status = {19'd0, pair_length, credit_overrun, pipe_busy, cmd_occupancy, fill_occupancy, fill_bank, read_bank, bank_full};
 
   always_comb begin
     case (read_select)

@@ -53,6 +53,7 @@ module osb_top
 
   logic                                ctrl_enable;
   logic                                clock_force;
+  logic                                error_clear;
   logic                                config_valid;
   logic                                gate_force;
 
@@ -80,6 +81,9 @@ module osb_top
   logic [31:0]                         stall_count;
 
   logic                                line_captured;
+  logic                                line_last;
+  logic                                credit_overrun;
+  logic                                pair_length;
   logic                                pop_request;
   logic                                push;
   logic                                push_operand;
@@ -155,8 +159,11 @@ module osb_top
     .beat_count     (beat_count),
     .line_count     (line_count),
     .stall_count    (stall_count),
+    .credit_overrun (credit_overrun),
+    .pair_length    (pair_length),
     .ctrl_enable    (ctrl_enable),
     .clock_force    (clock_force),
+    .error_clear    (error_clear),
     .config_valid   (config_valid)
   );
 
@@ -229,6 +236,7 @@ module osb_top
     .fill_bank     (fill_bank),
     .set_full      (set_full),
     .line_captured (line_captured),
+    .line_last     (line_last),
     .pop_request   (pop_request),
     .push          (push),
     .push_operand  (push_operand),
@@ -238,6 +246,20 @@ module osb_top
     .pop_bank      (pop_bank),
     .occupancy     (fill_occupancy),
     .line_count    (line_count)
+  );
+
+  // LINK CHECKS
+  osb_link_check u_link_check (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
+    .gate_force     (gate_force),
+    .line           (line_captured),
+    .line_last      (line_last),
+    .credit         (fill_credit),
+    .error_clear    (error_clear),
+    .credit_overrun (credit_overrun),
+    .pair_length    (pair_length)
   );
 
   // BEAT DELAY TO THE CROSSBAR

@@ -35,9 +35,9 @@ ci-floorplan-selftest:
 	@FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" scripts/floorplan_selftest.sh tests/cases/floorplan $(FLOORPLAN_LOGS)/selftest
 
 # HOLD-REPAIR CELLS
-# Hold buffers and delay cells of each routed level of the release (the ECO'd top) by the endpoint
-# class that they serve, and the placed cells by origin
+# Hold buffers and delay cells of each routed level by the endpoint class that they serve, and the
+# placed cells by origin
 .PHONY: hold-classes
-hold-classes: final eco
-	@set -o pipefail; $(foreach env,$(foreach level,$(PARTITIONS),$(level)_ENV) osb_top_eco_ENV,$($(env)) $(PNR_RUN) \
-	  scripts/timing/hold_classes.tcl 2>&1 | grep "^hold cells:\|^placed cells:\|rror" &&) true
+hold-classes: final
+	@set -o pipefail; $(foreach level,$(LEVELS),$($(level)_ENV) $(PNR_RUN) scripts/timing/hold_classes.tcl 2>&1 | \
+	  grep "^hold cells:\|^placed cells:\|rror" &&) true

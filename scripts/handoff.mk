@@ -5,15 +5,11 @@ HANDOFF_REPORTS := $(BUILD)/handoff_reports
 .PHONY: handoff handoff-check handoff-selftest
 
 # RELEASE
-# Build folder of each level's views and the constraints read after the level's own. The top of
-# release 1.2 is the ECO of the routed top, and the partitions are those of release 1.1.
-HANDOFF_RELEASE := 1.2
-HANDOFF_BASE := 1.1
-HANDOFF_FOLDER_osb_slice := osb_slice
-HANDOFF_FOLDER_osb_xbar := osb_xbar
-HANDOFF_FOLDER_osb_top := $(notdir $(ECO))
-HANDOFF_SDC_osb_top := constraints/osb_top.eco.sdc
-HANDOFF_CHANGED := $(strip $(foreach level,$(LEVELS),$(if $(filter-out $(level),$(HANDOFF_FOLDER_$(level))),$(level))))
+# Every level is rebuilt for release 1.3 from the RTL of release 1.2.
+HANDOFF_RELEASE := 1.3
+HANDOFF_BASE := 1.2
+$(foreach level,$(LEVELS),$(eval HANDOFF_FOLDER_$(level) := $(level)))
+HANDOFF_CHANGED := $(LEVELS)
 
 # PIN TABLES AND WRITTEN CONSTRAINTS
 # One session a level, mode and grade on the routed database in $(BUILD)/$(4) with its parasitics,
@@ -43,22 +39,19 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRAD
   $(eval $(call handoff_pin_rules,$(level),$(mode),$(grade),$(HANDOFF_FOLDER_$(level)),$(HANDOFF_SDC_$(level)))))))
 
 # MEASURED FIGURES
-# The read latency and idle ratio checks on the release views and the patched sources, run again
-# only when their inputs change. The source list is expanded when the sum is taken, after the
-# patch has been applied. A failing check stops the hand-off.
+# The read latency and idle ratio checks on the final views, run again only when their inputs
+# change. A failing check stops the hand-off.
 HANDOFF_FIGURE_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.v \
   $(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.spef) \
-  $(ECO_PATCH) $(RTL_osb_top_eco) $(sort $(wildcard $(ECO_SRC)/tb/*.sv $(ECO_SRC)/tb/*.f $(ECO_SRC)/tb/cells/*)) \
-  $(ECO_SRC)/models/fakeram_256x128.v $(ECO_SRC)/tests/cases/activity_tb.sv \
-  constraints/osb_top.func.sdc constraints/osb_top.sdc $(HANDOFF_SDC_osb_top) signoff/osb_top.toml \
+  $(RTL_osb_top) $(sort $(wildcard tb/*.sv tb/*.f tb/cells/*)) models/fakeram_256x128.v tests/cases/activity_tb.sv \
+  constraints/osb_top.func.sdc constraints/osb_top.sdc signoff/osb_top.toml \
   signoff/osb_top_1250.toml scripts/sdc_vars.py scripts/grade.sh scripts/workload.sh scripts/timing/flat.tcl
 
 define handoff_figure_rules
-$(HANDOFF_REPORTS)/$(1).sum: FORCE $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.odb) \
-  $(RELEASE_VIEWS)/.links $(ECO_SRC)/.applied
+$(HANDOFF_REPORTS)/$(1).sum: FORCE $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.odb)
 	$$(call content_sum,$$(HANDOFF_FIGURE_INPUTS))
 $(HANDOFF_REPORTS)/$(1).txt: $(HANDOFF_REPORTS)/$(1).sum
-	@echo "$(1) on the release views"
+	@echo "$(1) on the final views"
 	@set -o pipefail; $$(MAKE) -s $(1) SIGNOFF_STAGE=6_final > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@grep "^FIGURE" $$@
@@ -66,13 +59,13 @@ endef
 $(foreach check,latency idle-ratio,$(eval $(call handoff_figure_rules,$(check))))
 
 # COLLECTION
-# The folder is built afresh each time from the release views, then checked.
+# The folder is built afresh each time from the final views, then checked.
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(HANDOFF_FOLDER_$(level))/,6_final.gds 6_final.v \
   6_final.spef $(level).lef $(level)_SS.lib $(level)_FF.lib $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),\
   $($(level)_$(mode)_$(grade)_NAME).$(mode).pins.csv $($(level)_$(mode)_$(grade)_NAME).$(mode).sdc))))
 
-handoff: $(HANDOFF_VIEWS) release-views $(HANDOFF_REPORTS)/latency.txt $(HANDOFF_REPORTS)/idle-ratio.txt
-	@scripts/handoff.sh $(RELEASE_VIEWS) $(HANDOFF_REPORTS) $(SIGNOFF_WORK) $(HANDOFF) $(HANDOFF_RELEASE) $(HANDOFF_BASE) \
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/latency.txt $(HANDOFF_REPORTS)/idle-ratio.txt
+	@scripts/handoff.sh $(BUILD) $(HANDOFF_REPORTS) $(SIGNOFF_WORK) $(HANDOFF) $(HANDOFF_RELEASE) $(HANDOFF_BASE) \
 	  "$(HANDOFF_CHANGED)"
 	@scripts/check_handoff.sh $(HANDOFF)
 

@@ -88,9 +88,8 @@ The SRAM macro (fakeram_256x128) has no GDS in the PDK, so its cells in every la
 The PDK's extraction rules (rcx_patterns.rules) hold a single process corner, and one extraction
 serves the SS and FF timing of each level. The partitions' SPEF is read under each instance
 (read_spef -path). The written constraints take their port references from the register clock pin
-nearest the mean clock arrival at SS and FF together. The top's constraints also hold those of
-its ECO (osb_top.eco.sdc) in both modes. The pin tables list pin, direction, side, layer, pin
-centre in um, clock, constraint, and its maximum and minimum in ps.
+nearest the mean clock arrival at SS and FF together. The pin tables list pin, direction, side,
+layer, pin centre in um, clock, constraint, and its maximum and minimum in ps.
 EOF
 
 # CHECKSUMS

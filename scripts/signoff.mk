@@ -1,12 +1,11 @@
 # OWN SIGN-OFF SCRIPTS
-# Targets that the sign-off command does not measure, on the final views of every level of the
-# release (the ECO'd top and the partitions) and its patched sources. The
+# Targets that the sign-off command does not measure, on the final views of every level. The
 # scripts fail on a missing view and build nothing. For a trial on placed data:
 # make flat-timing SIGNOFF_STAGE=5_place FLAT_PARASITICS=estimate
 SIGNOFF_WORK ?= $(BUILD)/scripts
 SIGNOFF_STAGE ?= 6_final
 FLAT_PARASITICS ?= extracted
-SIGNOFF_ENV = BUILD=$(RELEASE_VIEWS) SOURCES=$(ECO_SRC) TOP_SDC=constraints/osb_top.eco.sdc SIGNOFF_STAGE=$(SIGNOFF_STAGE) FLAT_PARASITICS=$(FLAT_PARASITICS) THREADS=$(THREADS)
+SIGNOFF_ENV = BUILD=$(BUILD) SIGNOFF_STAGE=$(SIGNOFF_STAGE) FLAT_PARASITICS=$(FLAT_PARASITICS) THREADS=$(THREADS)
 SIGNOFF_SIM_ENV = SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" SIM_TOP="$(SIM_TOP)"
 
 .PHONY: flat-timing skew channels idle-ratio latency
@@ -22,24 +21,24 @@ define each_grade
 endef
 
 # Flat setup and hold of the whole hierarchy in every mode at SS and FF
-flat-timing: release-views
+flat-timing:
 	$(call each_grade,scripts/timing/flat_timing.sh timing,flat_timing)
 
 # Core clock arrival at every register of the top and the partitions
-skew: release-views
+skew:
 	$(call each_grade,scripts/timing/flat_timing.sh skew,skew)
 
 # Plain channels between the partitions of the top
-channels: release-views
+channels:
 	@mkdir -p $(SIGNOFF_WORK)
-	@set -o pipefail; CHANNEL_DEF=$(RELEASE_VIEWS)/osb_top/$(SIGNOFF_STAGE).def CHANNEL_BOX_LEFS="$(BOX_LEFS)" \
+	@set -o pipefail; CHANNEL_DEF=$(BUILD)/osb_top/$(SIGNOFF_STAGE).def CHANNEL_BOX_LEFS="$(BOX_LEFS)" \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/channel_widths.tcl 2>&1 | \
 	  grep -v '^\[INFO\|^\[WARNING STA-1212' | tee $(SIGNOFF_WORK)/channels.log
 
 # Idle over full-load standard-cell power from two windows of the testbench on the netlist
-idle-ratio: release-views
+idle-ratio:
 	$(call each_grade,scripts/workload.sh idle-ratio,idle_ratio,$(SIGNOFF_SIM_ENV))
 
 # Read latency of the workload run on the RTL and the netlist
-latency: release-views
+latency:
 	$(call each_grade,scripts/workload.sh latency,latency,$(SIGNOFF_SIM_ENV))

@@ -1,14 +1,8 @@
-# The layout and views that both speed grades sign off: the ECO of release 1.2 on the released top
+# The layout and views that both speed grades sign off
 [files]
-synth = "build/osb_top_eco/1_synth.v"
-def = "build/osb_top_eco/6_final.def"
-gds = "build/osb_top_eco/6_final.gds"
-
-# The ECO keeps the ports, their pin shapes and order, and the outline of release 1.1.
-[frozen]
-start = "build/osb_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 adds the link checks to the routed top of release 1.1 by an ECO"
+synth = "build/osb_top/1_synth.v"
+def = "build/osb_top/6_final.def"
+gds = "build/osb_top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

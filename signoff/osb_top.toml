@@ -7,12 +7,12 @@ design = "designs/osb_top.json"
 # of the shift clock (doc/budgets.rst).
 [[mode]]
 name = "func"
-sdc = ["constraints/osb_top.func.sdc", "constraints/osb_top.sdc", "constraints/osb_top.eco.sdc"]
+sdc = ["constraints/osb_top.func.sdc", "constraints/osb_top.sdc"]
 vars = { CORE_PERIOD = "889", ARRAY_OUTPUT_MAX = "355", FILL_INPUT_MAX = "445", FILL_OUTPUT_MAX = "445", COMMAND_INPUT_MAX = "400", COMMAND_OUTPUT_MAX = "400" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/osb_top.shift.sdc", "constraints/osb_top.sdc", "constraints/osb_top.eco.sdc"]
+sdc = ["constraints/osb_top.shift.sdc", "constraints/osb_top.sdc"]
 vars = { CORE_PERIOD = "889", ARRAY_OUTPUT_MAX = "355", FILL_INPUT_MAX = "445", FILL_OUTPUT_MAX = "445", COMMAND_INPUT_MAX = "400", COMMAND_OUTPUT_MAX = "400" }
 
 # PARTITIONS

@@ -7,12 +7,12 @@ design = "designs/osb_top_1250.json"
 # of the shift clock (doc/budgets.rst).
 [[mode]]
 name = "func"
-sdc = ["constraints/osb_top.func.sdc", "constraints/osb_top.sdc", "constraints/osb_top.eco.sdc"]
+sdc = ["constraints/osb_top.func.sdc", "constraints/osb_top.sdc"]
 vars = { CORE_PERIOD = "800", ARRAY_OUTPUT_MAX = "320", FILL_INPUT_MAX = "401", FILL_OUTPUT_MAX = "401", COMMAND_INPUT_MAX = "360", COMMAND_OUTPUT_MAX = "360" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/osb_top.shift.sdc", "constraints/osb_top.sdc", "constraints/osb_top.eco.sdc"]
+sdc = ["constraints/osb_top.shift.sdc", "constraints/osb_top.sdc"]
 vars = { CORE_PERIOD = "800", ARRAY_OUTPUT_MAX = "355", FILL_INPUT_MAX = "445", FILL_OUTPUT_MAX = "445", COMMAND_INPUT_MAX = "400", COMMAND_OUTPUT_MAX = "400" }
 
 # PARTITIONS

@@ -17,6 +17,7 @@ module osb_gate_check (
     GATE_XBAR_INPUT,                              // crossbar: input registers
     GATE_REALIGN,                                 // crossbar: realigned quarters
     GATE_BROADCAST,                               // crossbar: broadcast registers
+    GATE_LINK_CHECK,                              // top: link protocol checks
     GATE_UNKNOWN
   } group_t;
 
@@ -33,8 +34,10 @@ module osb_gate_check (
   bit [7:0] ticks = '0;                           // bit k: the gate passed edge (cycle - k)
   bit [7:0] beats = '0;                           // bit k: arr_valid in cycle (cycle - k)
   bit line_at_edge = 1'b0;                        // fill_valid at the last edge
-  bit [2:0] accepted = '0;                        // bit k: a line taken at edge (cycle - k)
+  bit [2:0] lines_on_link = '0;                   // bit k: fill_valid at edge (cycle - k)
+  bit [4:0] accepted = '0;                        // bit k: a line taken at edge (cycle - k)
   bit ready_before_edge = 1'b0;
+  bit [4:0] credits = '0;                         // bit k: fill_credit in the cycle ending at edge (cycle + 1 - k)
 
   function automatic bit has(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -49,6 +52,8 @@ module osb_gate_check (
       return GATE_SLICE_CLOCK;
     if (has(path, "_xbar_clkgate"))
       return GATE_XBAR_CLOCK;
+    if (has(path, "_check_clkgate"))
+      return GATE_LINK_CHECK;
     if (has(path, "_sram_"))
       return GATE_SRAM;
     if (has(path, "_reuse_"))
@@ -87,7 +92,8 @@ module osb_gate_check (
 
   always @(posedge osb_tb.core_clk) begin
     line_at_edge = (osb_tb.fill_valid === 1'b1);
-    accepted = {accepted[1:0], line_at_edge && ready_before_edge};
+    accepted = {accepted[3:0], line_at_edge && ready_before_edge};
+    lines_on_link = {lines_on_link[1:0], line_at_edge};
   end
 
   // RULES
@@ -97,6 +103,8 @@ module osb_gate_check (
     bit forced;
     bit settled;
     bit force_off;
+    bit opened;
+    bit force_copy;
 
     cycle = osb_tb.cycle;
     if (rises - rises_seen > 1 && osb_tb.checks_on)
@@ -104,6 +112,7 @@ module osb_gate_check (
     ticks = {ticks[6:0], rises != rises_seen};
     rises_seen = rises;
     beats = {beats[6:0], osb_tb.arr_valid === 1'b1};
+    credits = {credits[3:0], osb_tb.fill_credit === 1'b1};
 
     forced = (osb_tb.core_rst_n !== 1'b1) ? cycle >= osb_tb.core_fall_cycle + FORCED_FROM
                                            : cycle <= osb_tb.core_rise_cycle + FORCED_UNTIL;
@@ -141,14 +150,29 @@ module osb_gate_check (
             if (force_off && ticks[2] != (|beats[3:0]))
               fail(ticks[2] ? "crossbar clocked with no beat in edges 5 to 8"
                             : "crossbar not clocked in edges 5 to 8 of a beat");
-          GATE_FILL_INPUT:
+          GATE_FILL_INPUT: begin
             if (force_off && ticks[0] != line_at_edge)
               fail(ticks[0] ? "fill input registers clocked with no line on the link"
                             : "fill input registers not clocked for a line");
+            // Around a tracked clear that also sets CLOCK_FORCE the gate shows the edges at which the
+            // core's copy of CTRL changes, which the bench reads off cmd_ready.
+            if (osb_tb.force_known(cycle - 2, force_copy) && ticks[2] != (lines_on_link[2] || force_copy))
+              fail($sformatf("fill input registers clocked %0d at edge %0d, but cmd_ready puts CLOCK_FORCE at %0d there",
+                             ticks[2], cycle - 2, force_copy));
+          end
           GATE_ROTATION:
             if (force_off && ticks[0] != accepted[1])
               fail(ticks[0] ? "rotation registers clocked with no line taken"
                             : "rotation registers not clocked for a line taken");
+          // Judged two edges late, once cmd_ready has shown where ERROR_CLEAR changed. The checks move on
+          // a line taken at the edge before, a credit in this cycle or the one before, and a clear.
+          GATE_LINK_CHECK: begin
+            opened = accepted[3] || credits[3] || credits[4] || osb_tb.clear_before(cycle - 2);
+            if (opened && !ticks[2])
+              fail("link checks not clocked for a line, a credit or ERROR_CLEAR");
+            if (force_off && !opened && ticks[2])
+              fail("link checks clocked with no line, credit or ERROR_CLEAR");
+          end
           GATE_FILL_ENTRY:
             if (ticks[0] && !accepted[2])
               fail("fill buffer entry clocked with no push");
@@ -178,6 +202,7 @@ module osb_sram_check (
   bit [ROWS-1:0] written = '0;
   int rows_written = 0;
   bit filling = 1'b1;
+  bit known = 1'b1;                               // the fill in progress began while the rule applied
   int fall_seen = -1000;
 
   initial
@@ -194,9 +219,24 @@ module osb_sram_check (
       written = '0;
       rows_written = 0;
       filling = 1'b1;
+      known = 1'b1;
     end
 
-    if (osb_tb.checks_on && osb_tb.core_rst_n === 1'b1 && ce === 1'b1) begin
+    // pairs with link errors fill and read rows as they come, so the rule waits for a fresh fill
+    if (osb_tb.fill_rule_off)
+      known = 1'b0;
+
+    if (!known) begin
+      if (ce === 1'b1 && we === 1'b1 && !filling && !osb_tb.fill_rule_off) begin
+        known = 1'b1;
+        written = '0;
+        rows_written = 0;
+      end
+      else if (ce === 1'b1 && we === 1'b0)
+        filling = 1'b0;
+    end
+
+    if (known && osb_tb.checks_on && osb_tb.core_rst_n === 1'b1 && ce === 1'b1) begin
       if ($isunknown(we) || $isunknown(addr))
         fail("access with an unknown write enable or address");
       else if (we) begin

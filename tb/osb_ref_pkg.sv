@@ -18,6 +18,7 @@ package osb_ref_pkg;
     int a_row;
     int b_row;
     beat_t data;
+    bit undefined;                                // the pair broke the link protocol
   } expect_t;
 
   typedef struct {
@@ -84,6 +85,7 @@ package osb_ref_pkg;
   // PANEL PAIR AND ITS LINE ORDER
   class panel_pair;
     int id;
+    bit bad;                                      // sent with a wrong pair length
     row_t rows[2][ROWS];
     fill_line lines[$];
 
@@ -184,6 +186,25 @@ package osb_ref_pkg;
 
       lines[lines.size() - 1].last = 1;
     endfunction
+
+    // fill_last on line count, the rest of the pair never sent
+    function void cut(int count);
+      lines = lines[0:count-1];
+      lines[count-1].last = 1;
+      bad = 1;
+    endfunction
+
+    // extra lines that rewrite rows of the pair with new data, fill_last on the last of them
+    function void extend(rng random, int extra);
+      lines[lines.size() - 1].last = 0;
+      for (int i = 0; i < extra; i++) begin
+        fill_line line = row_line(random, random.below(2), random.below(ROWS));
+        line.data = random.vector();
+        lines.push_back(line);
+      end
+      lines[lines.size() - 1].last = 1;
+      bad = 1;
+    endfunction
   endclass
 
   // slice and quarter arithmetic, also for negative differences
@@ -252,6 +273,46 @@ package osb_ref_pkg;
     end
   endfunction
 
+  // LINK PROTOCOL CHECKS
+  // The L2's credit count as the interface defines it, and the line count of each pair. Each call
+  // gives what one core_clk edge samples, and returns the errors that set the flags one edge later.
+  class link_check_model;
+    int held;                                     // credits the L2 holds for a line at the next edge
+    int pair_lines;                               // lines of the pair so far
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      held = 0;
+      pair_lines = 0;
+    endfunction
+
+    // credit: fill_credit in the cycle that this edge ends, usable from the next line on
+    function void sample(bit ready, bit valid, bit last, bit credit, output bit overrun, output bit length);
+      overrun = 0;
+      length = 0;
+      if (!ready) begin
+        reset();
+        return;
+      end
+      if (valid) begin
+        overrun = held <= 0;
+        pair_lines++;
+        if (last)
+          length = pair_lines < 2*ROWS;
+        else
+          length = pair_lines == 2*ROWS;
+        if (last)
+          pair_lines = 0;
+      end
+      held = held + int'(credit) - int'(valid);
+      if (held < -16)
+        held = -16;
+    endfunction
+  endclass
+
   // WHOLE-BLOCK MODEL
   // Storage is kept as rows of both operands per bank. A line reaches it through the
   // fill rotation (chunk and address per slice) and a read leaves through the slice
@@ -261,9 +322,11 @@ package osb_ref_pkg;
     bit [3:0] written[2][2][ROWS];
     int bank_lines[2];
     bit full[2];
+    bit spoiled[2];                               // a line of a bad pair went into the bank
     int fill_bank;
     int read_bank;
     fill_line waiting[$];
+    bit waiting_spoiled[$];
     bit commands[$];
     expect_t expected[$];
     int served;
@@ -279,6 +342,7 @@ package osb_ref_pkg;
     function void reset();
       for (int b = 0; b < 2; b++) begin
         full[b] = 0;
+        spoiled[b] = 0;
         bank_lines[b] = 0;
         for (int operand = 0; operand < 2; operand++)
           for (int row = 0; row < ROWS; row++)
@@ -287,6 +351,7 @@ package osb_ref_pkg;
       fill_bank = 0;
       read_bank = 0;
       waiting.delete();
+      waiting_spoiled.delete();
       commands.delete();
       expected.delete();
       served = 0;
@@ -314,20 +379,25 @@ package osb_ref_pkg;
       end
     endfunction
 
-    function void write_line(fill_line line);
+    function void write_line(fill_line line, bit bad);
       chunk_t chunk[SLICES];
       int address[SLICES];
       rotate(line, chunk, address);
+      spoiled[fill_bank] |= bad;
       for (int s = 0; s < SLICES; s++) begin
         int quarter = wrap4(s - address[s]);       // slice s holds quarter (s - r) mod 4 of row r
-        if (written[fill_bank][line.operand][address[s]][quarter])
+        if (written[fill_bank][line.operand][address[s]][quarter] && !spoiled[fill_bank])
           faults.push_back($sformatf("bank %0d operand %0d row %0d quarter %0d written twice in one pair",
                                      fill_bank, line.operand, address[s], quarter));
         written[fill_bank][line.operand][address[s]][quarter] = 1'b1;
         bank[fill_bank][line.operand][address[s]][QUARTER_BITS*quarter +: QUARTER_BITS] = chunk[s];
       end
       bank_lines[fill_bank]++;
-      if (line.last) begin
+      if (line.last && spoiled[fill_bank]) begin
+        full[fill_bank] = 1;
+        fill_bank ^= 1;
+      end
+      else if (line.last) begin
         if (bank_lines[fill_bank] != 2*ROWS)
           faults.push_back($sformatf("pair in bank %0d ended after %0d lines", fill_bank, bank_lines[fill_bank]));
         for (int operand = 0; operand < 2; operand++)
@@ -386,12 +456,14 @@ package osb_ref_pkg;
         beat.beats = plan.size();
         beat.a_row = plan[n].a_row;
         beat.b_row = plan[n].b_row;
+        beat.undefined = spoiled[read_bank];
         beat.data = broadcast(operand_beat(read_bank, OPERAND_A, plan[n].a_row, plan[n].a_fetch),
                               operand_beat(read_bank, OPERAND_B, plan[n].b_row, plan[n].b_fetch));
         expected.push_back(beat);
       end
       served++;
       full[read_bank] = 0;
+      spoiled[read_bank] = 0;
       bank_lines[read_bank] = 0;
       for (int operand = 0; operand < 2; operand++)
         for (int row = 0; row < ROWS; row++)
@@ -405,7 +477,7 @@ package osb_ref_pkg;
       while (moved) begin
         moved = 0;
         while (waiting.size() > 0 && !full[fill_bank]) begin
-          write_line(waiting.pop_front());
+          write_line(waiting.pop_front(), waiting_spoiled.pop_front());
           moved = 1;
         end
         if (commands.size() > 0 && full[read_bank]) begin
@@ -415,8 +487,9 @@ package osb_ref_pkg;
       end
     endfunction
 
-    function void push_line(fill_line line);
+    function void push_line(fill_line line, bit bad = 0);
       waiting.push_back(line);
+      waiting_spoiled.push_back(bad);
       advance();
     endfunction
 

@@ -3,6 +3,7 @@ rtl/osb_clkgate.sv
 rtl/osb_cmd.sv
 rtl/osb_counter.sv
 rtl/osb_fill.sv
+rtl/osb_link_check.sv
 rtl/osb_regs.sv
 rtl/osb_rst_sync.sv
 rtl/osb_seq.sv

@@ -12,7 +12,8 @@ module osb_tb;
   localparam int FILL_TO_BEAT_SLACK = 1;          // one cycle of flag delay allowed
   localparam int CONFIG_MIN = 6;                  // core cycles after the pin rises with cmd_ready surely low
   localparam int FLUSH_GRACE = 4;                 // cycles after the core reset pin falls before the model is emptied
-  localparam int ARR_VALID_RESET_EDGE = 3;        // edge after the core reset pin falls from which arr_valid is low
+  localparam int READY_RESET_EDGE = 2;            // edge after the core reset pin falls from which cmd_ready and fill_ready are low
+  localparam int ARR_VALID_RESET_EDGE = 3;        // the same for arr_valid
   localparam int STARVE_LIMIT = 64;               // cycles with beats due and none delivered
   localparam int AHB_LIMIT = 200;                 // fabric cycles for one data phase
   localparam int CTRL_LIMIT = 80;                 // core cycles for a CTRL write to reach cmd_ready
@@ -28,6 +29,14 @@ module osb_tb;
   localparam logic [2:0] HSIZE_WORD = 3'b010;
   localparam logic [2:0] HSIZE_DOUBLE = 3'b011;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+  localparam logic [31:0] ID_RELEASE = 32'h0102_0608;  // the ID of this release, as the register table gives it
+  localparam logic [15:0] ID_VERSION_RELEASE = 16'h0102;
+  localparam int CTRL_ERROR_CLEAR = 2;
+  localparam int STATUS_CREDIT_OVERRUN = 11;
+  localparam int STATUS_PAIR_LENGTH = 12;
+  localparam int CMD_READY_LAG = 1;               // cmd_ready follows the core's copy of CTRL one edge later
+  localparam int CLEAR_LIMIT = 3000;              // core cycles for cmd_ready to rise before a clear
+  localparam int NEVER = 32'h7FFF_FFFF;
 
   // CLOCKS
   real core_period_ns = 0.889;
@@ -37,8 +46,12 @@ module osb_tb;
   int cycle = 0;
   int fab_cycle = 0;
 
-  always @(posedge core_clk)
+  real edge_ns[$] = '{0.0};                        // time of each core_clk edge, indexed by cycle
+
+  always @(posedge core_clk) begin
     cycle = cycle + 1;
+    edge_ns.push_back($realtime);
+  end
 
   always @(posedge fab_clk)
     fab_cycle = fab_cycle + 1;
@@ -196,6 +209,40 @@ module osb_tb;
   int lines_accepted = 0;                         // since the last flush
   int lines_sent_total = 0;
   int credits_seen_total = 0;
+  int first_credit_cycle = -1;                    // first credit and first line after fill_ready rose
+  int first_line_cycle = -1;
+
+  // DELIBERATE PROTOCOL ERRORS OF THE L2
+  // A rogue line is the next line of the stream, sent whatever the L2's credit count. Its pair, and
+  // every pair with fill_last early or late, has undefined data, so beats read from its bank are not
+  // compared, and the SRAM rule of the cell checks rests until the test calls resume_fill_rule().
+  int rogue_cycle = -1;                           // a rogue line at this cycle
+  bit rogue_on_credit = 1'b0;                     // a rogue line in the next cycle with fill_credit high
+  int rogue_count = 0;                            // rogue lines back to back
+  bit rogue_last = 1'b0;                          // the next rogue line carries fill_last and ends its pair
+  int rogue_sent_cycle = -1;
+  int rogue_lines = 0;
+  int lines_at_risk = 0;                          // rogue lines since fill_ready rose, which may be lost
+  bit link_log_on = 1'b0;
+  int credit_log[$];                              // cycles with a credit, and with a line taken, while logging
+  int line_log[$];
+  bit fill_rule_off = 1'b0;
+
+  // LINK CHECKS AS THE REFERENCE MODEL SEES THEM
+  // Errors are kept as the edges that set a flag, and clears as windows of the core's copy of
+  // ERROR_CLEAR (1 after edge clear_on, 0 again after edge clear_off), both read off cmd_ready.
+  link_check_model link_check;
+  int overrun_edges[$];
+  int length_edges[$];
+  int flags_reset_edge = 0;                       // errors up to this edge were discarded by a core reset
+  int clear_on[$];
+  int clear_off[$];
+  bit clear_force[$];                             // the window also set CLOCK_FORCE
+  bit clear_sequence = 1'b0;
+  int clear_expect = 0;                           // 1 waits for cmd_ready to fall, 2 for it to rise
+  int clear_issue_cycle = 0;
+  int beats_unchecked = 0;
+  bit bad_pairs_sent = 1'b0;
 
   // SCOREBOARD STATE
   int arr_beats = 0;                              // since the last flush
@@ -277,6 +324,10 @@ module osb_tb;
     bit credit_now;
     bit ready_view;
     bit credit_view;
+    bit rogue;
+    bit bad;
+    bit overrun;
+    bit length;
     fill_line line;
 
     ready_now = (fill_ready === 1'b1);
@@ -298,12 +349,19 @@ module osb_tb;
         burst_started = 1'b0;
         credits_since_ready = 0;
         lines_since_ready = 0;
+        lines_at_risk = 0;
+        first_credit_cycle = -1;
+        first_line_cycle = -1;
       end
       if (ready_now && credit_now) begin
         if (cycle == ready_rise_cycle)
           fail("credit returned in the cycle in which fill_ready rises");
         credits_since_ready++;
         credits_seen_total++;
+        if (first_credit_cycle < 0)
+          first_credit_cycle = cycle;
+        if (link_log_on)
+          credit_log.push_back(cycle);
         if (credits_since_ready > lines_since_ready + FILL_DEPTH)
           fail($sformatf("more credits than free entries: %0d credits after %0d lines", credits_since_ready, lines_since_ready));
       end
@@ -329,6 +387,8 @@ module osb_tb;
     else if (credit_view)
       link_credits++;
 
+    rogue = ready_now && link_pairs.size() > 0
+            && (cycle == rogue_cycle || (rogue_on_credit && credit_now) || rogue_count > 0);
     if (cycle == stray_cycle || (link_stray && !ready_now && !ready_view)) begin
       // a line without a credit, which the design must ignore
       if (ready_now)
@@ -341,33 +401,55 @@ module osb_tb;
       fill_quarter = 2'(link_random.below(4));
       fill_last = 1'(link_random.below(2));
     end
-    else if (ready_view && link_credits > 0 && link_pairs.size() > 0 && link_budget != 0
-             && !(link_gap_percent > 0 && link_random.below(100) < link_gap_percent)) begin
+    else if (rogue || (ready_view && link_credits > 0 && link_pairs.size() > 0 && link_budget != 0
+             && !(link_gap_percent > 0 && link_random.below(100) < link_gap_percent))) begin
       line = link_pairs[0].lines[link_position];
+      bad = rogue || link_pairs[0].bad;
       fill_valid = 1'b1;
       fill_data = line.data;
       fill_operand = line.operand;
       fill_layout = line.layout;
       fill_row = line.row;
       fill_quarter = line.quarter;
-      fill_last = line.last;
+      fill_last = line.last || (rogue && rogue_last);
       link_credits--;
       lines_sent_total++;
-      if (link_budget > 0)
+      if (rogue) begin
+        rogue_sent_cycle = cycle;
+        rogue_lines++;
+        rogue_on_credit = 1'b0;
+        if (rogue_count > 0)
+          rogue_count--;
+      end
+      else if (link_budget > 0)
         link_budget--;
+      if (bad)
+        fill_rule_off = 1'b1;
       if (ready_now) begin
-        model.push_line(line);
+        if (fill_last != line.last) begin
+          line = new line;
+          line.last = 1'b1;
+        end
+        model.push_line(line, bad);
         lines_accepted++;
         lines_since_ready++;
         line_driven = 1'b1;
+        if (first_line_cycle < 0)
+          first_line_cycle = cycle;
+        if (link_log_on)
+          line_log.push_back(cycle);
+        if (rogue)
+          lines_at_risk++;
         if (line.last)
           pair_done_cycle[link_pairs[0].id] = cycle;
       end
       link_position++;
-      if (link_position == link_pairs[0].lines.size()) begin
+      if (link_position == link_pairs[0].lines.size() || fill_last) begin
         void'(link_pairs.pop_front());
         link_position = 0;
       end
+      if (rogue)
+        rogue_last = 1'b0;
     end
     else begin
       fill_valid = 1'b0;
@@ -380,6 +462,13 @@ module osb_tb;
         fill_last = 1'(link_random.below(2));
       end
     end
+
+    // what the next edge samples, and the flags it sets one edge later
+    link_check.sample(ready_now && core_rst_n, fill_valid, fill_last, credit_now, overrun, length);
+    if (overrun)
+      overrun_edges.push_back(cycle + 2);
+    if (length)
+      length_edges.push_back(cycle + 2);
   end
 
   // A line sampled at edge n counts in LINES from edge n + 1
@@ -396,6 +485,86 @@ module osb_tb;
       count--;
     return count;
   endfunction
+
+  // FLAGS OF THE REFERENCE MODEL
+  // last core_clk edge at or before a time
+  function automatic int edge_at(real time_ns);
+    int low = 0;
+    int high = edge_ns.size() - 1;
+    while (low < high) begin
+      int middle = (low + high + 1) / 2;
+      if (edge_ns[middle] <= time_ns)
+        low = middle;
+      else
+        high = middle - 1;
+    end
+    return low;
+  endfunction
+
+  // the core's copy of ERROR_CLEAR before an edge, which is what that edge acts on
+  function automatic bit clear_before(int edge_number);
+    foreach (clear_on[i])
+      if (edge_number > clear_on[i] && edge_number <= clear_off[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a window of known CLOCK_FORCE copy around each tracked clear that set it
+  function automatic bit force_known(int edge_number, output bit value);
+    value = 1'b0;
+    foreach (clear_on[i])
+      if (clear_force[i] && edge_number > clear_on[i] - 4 && (clear_off[i] == NEVER || edge_number <= clear_off[i] + 4)) begin
+        value = edge_number > clear_on[i] && edge_number <= clear_off[i];
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // A flag is 1 after an edge if an error set it at an edge since the last core reset and no clear
+  // acted at that edge or later. A clear and a set at one edge leave the flag 0.
+  function automatic bit flag_after(int edge_number, bit pair_length);
+    int sets[$];
+    sets = pair_length ? length_edges : overrun_edges;
+    foreach (sets[k]) begin
+      bit cleared = 1'b0;
+      if (sets[k] <= flags_reset_edge || sets[k] > edge_number)
+        continue;
+      foreach (clear_on[i])
+        if ((clear_on[i] + 1 > sets[k] ? clear_on[i] + 1 : sets[k]) <= (clear_off[i] < edge_number ? clear_off[i] : edge_number))
+          cleared = 1'b1;
+      if (!cleared)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // STATUS flags read in a transfer: any value the core held between the edge that took the
+  // address and two fabric edges before the end
+  function automatic void check_flags(logic [31:0] value, int low, int high, string where);
+    for (int f = 0; f < 2; f++) begin
+      bit possible[2] = '{1'b0, 1'b0};
+      logic bit_read = value[f == 0 ? STATUS_CREDIT_OVERRUN : STATUS_PAIR_LENGTH];
+      for (int e = low; e <= high; e++)
+        possible[flag_after(e, f[0])] = 1'b1;
+      if (bit_read === 1'b1 ? !possible[1] : !possible[0])
+        fail($sformatf("%s: STATUS.%s read %b, the reference model holds %0d", where,
+                       f == 0 ? "CREDIT_OVERRUN" : "PAIR_LENGTH", bit_read, flag_after(high, f[0])));
+    end
+  endfunction
+
+  // ERROR_CLEAR TRACKING
+  // A clear sets ENABLE to 0 with it, so cmd_ready shows where the copy changes.
+  always @(negedge core_clk) begin : clear_tracker
+    if (clear_expect == 1 && cmd_ready === 1'b0) begin
+      clear_on.push_back(cycle - CMD_READY_LAG);
+      clear_off.push_back(NEVER);
+      clear_expect = 0;
+    end
+    else if (clear_expect == 2 && cmd_ready === 1'b1) begin
+      clear_off[clear_off.size() - 1] = cycle - CMD_READY_LAG;
+      clear_expect = 0;
+    end
+  end
 
   // COMMAND DRIVER
   always @(negedge core_clk) begin : command_port
@@ -445,6 +614,10 @@ module osb_tb;
     beat_t golden;
     string where;
     where = $sformatf("command %0d beat %0d (A row %0d, B row %0d)", beat.command, beat.index, beat.a_row, beat.b_row);
+    if (beat.undefined) begin
+      beats_unchecked++;
+      return;
+    end
     if (pair != null) begin
       golden = broadcast(pair.rows[OPERAND_A][beat.a_row], pair.rows[OPERAND_B][beat.b_row]);
       if (golden !== beat.data)
@@ -539,8 +712,8 @@ module osb_tb;
     if (beat_now) begin
       if (!checks_on)
         ;
-      else if (!core_rst_n && cycle >= core_fall_cycle + ARR_VALID_RESET_EDGE)
-        fail($sformatf("arr_valid high after edge %0d of the core reset", cycle - core_fall_cycle));
+      else if (core_reset_edge_reached(ARR_VALID_RESET_EDGE))
+        fail($sformatf("arr_valid high at edge %0d after the core reset pin fell", cycle + 1 - core_fall_cycle));
       else if (model.expected.size() == 0)
         fail("arr_valid high with no beat expected");
       else begin
@@ -602,6 +775,13 @@ module osb_tb;
   // The pins are driven only by these tasks, which also keep the bench's own record.
   function automatic void core_pin_fall();
     core_rst_n = 1'b0;
+    if (clear_expect != 0 || (clear_off.size() > 0 && clear_off[clear_off.size() - 1] == NEVER))
+      fail("bench: core reset with ERROR_CLEAR set");
+    link_check.reset();
+    flags_reset_edge = NEVER;
+    fill_rule_off = 1'b0;
+    rogue_count = 0;
+    rogue_on_credit = 1'b0;
     core_resets++;
     core_fall_cycle = cycle;
     flush_pending = 1'b1;
@@ -612,6 +792,7 @@ module osb_tb;
 
   function automatic void core_pin_rise();
     core_rst_n = 1'b1;
+    flags_reset_edge = cycle;
     line_counted_ns.delete();
     core_rise_cycle = cycle;
   endfunction
@@ -632,13 +813,19 @@ module osb_tb;
       #0.01;
   endtask
 
+  // The bounds count edges after the pin falls. An output seen at a falling edge is the value that the
+  // next rising edge samples, so edge n is judged one falling edge ahead of it.
+  function automatic bit core_reset_edge_reached(int edge_number);
+    return !core_rst_n && cycle + 1 >= core_fall_cycle + edge_number;
+  endfunction
+
   always @(negedge core_clk) begin : core_reset_checks
     if (checks_on) begin
-      if (!core_rst_n && cycle >= core_fall_cycle + 2) begin
+      if (core_reset_edge_reached(READY_RESET_EDGE)) begin
         if (fill_ready !== 1'b0)
-          fail("fill_ready not low during core reset");
+          fail($sformatf("fill_ready not low at edge %0d after the core reset pin fell", cycle + 1 - core_fall_cycle));
         if (cmd_ready !== 1'b0)
-          fail("cmd_ready not low during core reset");
+          fail($sformatf("cmd_ready not low at edge %0d after the core reset pin fell", cycle + 1 - core_fall_cycle));
       end
       if (core_rst_n && cycle > core_rise_cycle && cycle <= core_rise_cycle + 1 && fill_ready !== 1'b0)
         fail("fill_ready high before the reset synchronizer can release");
@@ -762,6 +949,9 @@ module osb_tb;
     request.touched = 1'b0;
     if (ours && write && address == REG_CTRL && wdata[1])
       clock_force_possible = 1'b1;
+    if (ours && write && trans == HTRANS_NONSEQ && size == HSIZE_WORD && address == REG_CTRL
+        && wdata[CTRL_ERROR_CLEAR] && !clear_sequence)
+      fail("bench: CTRL.ERROR_CLEAR written outside a tracked clear");
     ahb_queue.push_back(request);
     return request.id;
   endfunction
@@ -811,6 +1001,98 @@ module osb_tb;
     if (!error)
       fail($sformatf("%s: OKAY where ERROR is due", what));
   endtask
+
+  // STATUS read with the edges between which the core may have taken its value
+  task automatic status_read(output logic [31:0] value, output int low, output int high, input string where);
+    int id;
+    bit error;
+    bit touched;
+    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, 32'h0);
+    ahb_wait(id, value, error, touched);
+    if (error)
+      fail($sformatf("%s: read of STATUS answered ERROR", where));
+    low = edge_at(ahb_taken_ns[id]);
+    high = edge_at(ahb_end_ns[id] - 2.0 * fab_period_ns);
+    if (high < low)
+      high = low;
+  endtask
+
+  task automatic status_expect(logic [10:0] expected, string where);
+    logic [31:0] value;
+    int low;
+    int high;
+    status_read(value, low, high, where);
+    if (value[10:0] !== expected || value[31:13] !== '0)
+      fail($sformatf("%s: read 0x%08h, expected 0x%03h with the flags as the model holds them", where, value, expected));
+    check_flags(value, low, high, where);
+  endtask
+
+  // both flags as the test meant them, which the model must agree with, then as the design reads them
+  task automatic expect_flags(bit overrun, bit length, string where);
+    logic [31:0] value;
+    int low;
+    int high;
+    wait_cycles(3);
+    if (flag_after(cycle, 1'b0) != overrun || flag_after(cycle, 1'b1) != length)
+      fail($sformatf("bench: %s: the reference model holds CREDIT_OVERRUN %0d and PAIR_LENGTH %0d, the case needs %0d and %0d",
+                     where, flag_after(cycle, 1'b0), flag_after(cycle, 1'b1), overrun, length));
+    status_read(value, low, high, where);
+    check_flags(value, low, high, where);
+  endtask
+
+  // ERROR_CLEAR set with ENABLE low, so that cmd_ready shows when the core's copy changes
+  task automatic clear_begin(bit with_force);
+    int start = cycle;
+    while ((cmd_ready !== 1'b1 || command_queue.size() > 0) && cycle < start + CLEAR_LIMIT)
+      @(negedge core_clk);
+    if (cmd_ready !== 1'b1 || command_queue.size() > 0)
+      fail("bench: cmd_ready low or commands waiting before a clear");
+    clear_sequence = 1'b1;
+    clear_expect = 1;
+    clear_force.push_back(with_force);
+    reg_write(REG_CTRL, with_force ? 32'h6 : 32'h4);
+    reg_expect(REG_CTRL, with_force ? 32'h6 : 32'h4, "CTRL with ERROR_CLEAR");
+    start = cycle;
+    while (clear_expect != 0 && cycle < start + CTRL_LIMIT)
+      @(negedge core_clk);
+    if (clear_expect != 0)
+      fail("cmd_ready did not fall after CTRL ENABLE=0 with ERROR_CLEAR");
+  endtask
+
+  task automatic clear_end();
+    int start;
+    clear_expect = 2;
+    clear_issue_cycle = cycle;
+    reg_write(REG_CTRL, CTRL_RESET);
+    clear_sequence = 1'b0;
+    start = cycle;
+    while (clear_expect != 0 && cycle < start + CTRL_LIMIT)
+      @(negedge core_clk);
+    if (clear_expect != 0)
+      fail("cmd_ready did not rise after CTRL ENABLE=1 without ERROR_CLEAR");
+  endtask
+
+  task automatic error_clear(string where, bit with_force = 1'b0);
+    clear_begin(with_force);
+    expect_flags(1'b0, 1'b0, {where, ", ERROR_CLEAR held"});
+    clear_end();
+    expect_flags(1'b0, 1'b0, {where, ", after ERROR_CLEAR"});
+  endtask
+
+  // one line without a credit two cycles from now
+  task automatic rogue_line(bit last = 1'b0);
+    @(negedge core_clk);
+    rogue_last = last;
+    rogue_cycle = cycle + 2;
+    wait_cycles(3);
+    if (rogue_sent_cycle != rogue_cycle)
+      fail("bench: the rogue line was not sent");
+  endtask
+
+  // the SRAM rule of the cell checks starts again with the next fill of each macro
+  function automatic void resume_fill_rule();
+    fill_rule_off = 1'b0;
+  endfunction
 
   // WAITING
   task automatic wait_cycles(int count);
@@ -873,6 +1155,8 @@ module osb_tb;
   endfunction
 
   function automatic void send_pair(panel_pair pair);
+    if (pair.bad)
+      bad_pairs_sent = 1'b1;
     link_pairs.push_back(pair);
   endfunction
 
@@ -924,8 +1208,8 @@ module osb_tb;
   endtask
 
   // REGISTER EXPECTATIONS
-  function automatic logic [31:0] status_expected();
-    logic [31:0] value = '0;
+  function automatic logic [10:0] status_expected();
+    logic [10:0] value = '0;
     value[0] = model.full[0];
     value[1] = model.full[1];
     value[2] = model.read_bank[0];
@@ -938,16 +1222,23 @@ module osb_tb;
 
   task automatic check_quiet_registers(string where);
     logic [31:0] value;
+    int low;
+    int high;
     int starts = commands_started;
-    reg_expect(REG_STATUS, status_expected(), {where, ": STATUS"});
+    status_read(value, low, high, {where, ": STATUS"});
+    if (value[10:0] !== status_expected() || value[31:13] !== '0)
+      fail($sformatf("%s: STATUS read 0x%08h, expected 0x%03h with the flags as the model holds them", where, value,
+                     status_expected()));
+    check_flags(value, low, high, {where, ": STATUS"});
     reg_expect(REG_BEATS, 32'(arr_beats), {where, ": BEATS"});
     reg_expect(REG_LINES, 32'(lines_accepted), {where, ": LINES"});
     reg_read(REG_STALLS, value);
     if (int'(value) < stall_estimate - starts - 1 || int'(value) > stall_estimate + starts + 1)
       fail($sformatf("%s: STALLS %0d, expected %0d within %0d", where, value, stall_estimate, starts + 1));
-    if (credits_since_ready != lines_since_ready - model.waiting.size() + FILL_DEPTH)
-      fail($sformatf("%s: %0d credits returned for %0d lines with %0d waiting", where, credits_since_ready,
-                     lines_since_ready, model.waiting.size()));
+    if (credits_since_ready > lines_since_ready - model.waiting.size() + FILL_DEPTH
+        || credits_since_ready < lines_since_ready - model.waiting.size() + FILL_DEPTH - lines_at_risk)
+      fail($sformatf("%s: %0d credits returned for %0d lines with %0d waiting and %0d sent without a credit", where,
+                     credits_since_ready, lines_since_ready, model.waiting.size(), lines_at_risk));
   endtask
 
   // counters read in traffic, bounded by what the bench saw before and after
@@ -998,8 +1289,10 @@ module osb_tb;
   task automatic check_id();
     logic [31:0] value;
     reg_read(REG_ID, value);
-    if (value[31:16] !== ID_VERSION)
-      fail($sformatf("ID version 0x%04h, expected 0x%04h", value[31:16], ID_VERSION));
+    if (value[31:16] !== ID_VERSION_RELEASE)
+      fail($sformatf("ID version 0x%04h, expected 0x%04h", value[31:16], ID_VERSION_RELEASE));
+    if (value !== ID_RELEASE)
+      fail($sformatf("ID 0x%08h, expected 0x%08h", value, ID_RELEASE));
     if (value[15:8] !== 8'(REUSE_DEPTH))
       fail($sformatf("ID reuse depth %0d, package says %0d", value[15:8], REUSE_DEPTH));
     if (value[7:0] !== 8'(FILL_DEPTH))
@@ -1016,6 +1309,11 @@ module osb_tb;
     finishing = 1'b1;
     foreach (model.faults[i])
       fail({"reference model: ", model.faults[i]});
+    if (rogue_lines == 0 && !bad_pairs_sent && (overrun_edges.size() > 0 || length_edges.size() > 0))
+      fail($sformatf("bench: the L2 broke the link protocol (%0d overruns, %0d pair lengths) in a run without planned errors",
+                     overrun_edges.size(), length_edges.size()));
+    if (beats_unchecked > 0)
+      note($sformatf("%0d beats of pairs with link errors not compared", beats_unchecked));
     note($sformatf("%0d commands accepted, %0d lines sent, %0d beats checked", commands_total, lines_sent_total, beats_checked));
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
@@ -1078,6 +1376,8 @@ module osb_tb;
   task automatic test_cold_start();
     panel_pair pairs[$];
     logic [31:0] value;
+    int low;
+    int high;
     int last_line;
     int first;
     int opening_wait;
@@ -1101,14 +1401,18 @@ module osb_tb;
     wait_cycles(120);
     if (command_accept.size() != 2)
       fail($sformatf("%0d commands accepted while no pair is full, queue holds 2", command_accept.size()));
-    reg_read(REG_STATUS, value);
+    status_read(value, low, high, "STATUS with two commands waiting");
     if (value[9:8] !== 2'd2 || value[0] !== 1'b0 || value[10] !== 1'b0)
       fail($sformatf("STATUS 0x%03h while two commands wait for the first pair", value));
+    check_flags(value, low, high, "STATUS with two commands waiting");
 
     // A pop returns its credit at the same edge, so no line is written while the opening
     // credits still hold fill_credit. Lines that arrive then wait, and the first pair ends
     // FILL_DEPTH - 3 - link_latency cycles later than a pair filled in steady state.
     wait_started(0, 2000);
+    if (first_credit_cycle < 0 || first_line_cycle != first_credit_cycle + 1)
+      fail($sformatf("bench: first line at cycle %0d, not one cycle after the first credit at %0d", first_line_cycle,
+                     first_credit_cycle));
     last_line = pair_done_cycle.exists(pairs[0].id) ? pair_done_cycle[pairs[0].id] : -1;
     first = command_first[0];
     opening_wait = (FILL_DEPTH - 3 - link_latency > 0) ? FILL_DEPTH - 3 - link_latency : 0;
@@ -1125,6 +1429,13 @@ module osb_tb;
   // transposed groups with quarters out of order and operands interleaved
   task automatic test_transposed();
     panel_pair pairs[$];
+    panel_pair filler;
+    panel_pair single;
+    panel_pair early;
+    panel_pair good;
+    panel_pair long_pair;
+    panel_pair after;
+    int sent;
     link_latency = plan_random.range(1, 4);
     note($sformatf("link latency %0d", link_latency));
     power_on();
@@ -1137,6 +1448,74 @@ module osb_tb;
     wait_completed(5, 8000);
     finish_traffic();
     check_quiet_registers("after transposed fills");
+
+    // A pair of one line at the head of a full buffer: its pop fills the bank and returns a single
+    // credit, which the L2 uses one cycle later. No overrun, and the pair length is reported.
+    filler = new_pair(STYLE_ROW_INTERLEAVED);
+    single = new_pair(STYLE_ROW_INTERLEAVED);
+    single.cut(1);
+    early = new_pair(STYLE_ROW_SHUFFLED);
+    early.cut(300);
+    good = new_pair(STYLE_TRANSPOSED_INTERLEAVED);
+    long_pair = new_pair(STYLE_MIXED_SHUFFLED);
+    long_pair.extend(plan_random, 20);
+    after = new_pair(STYLE_ROW_SHUFFLED);
+    link_latency = 1;
+    sent = lines_sent_total;
+    link_budget = PAIR_LINES + FILL_DEPTH;
+    send_pair(filler);
+    send_pair(single);
+    send_pair(early);
+    wait_lines(sent + PAIR_LINES + FILL_DEPTH);
+    wait_quiet();
+    if (link_credits != 0 || model.waiting.size() != FILL_DEPTH || !model.full[0] || !model.full[1])
+      fail("bench: both banks and the buffer not full before the one-line pair");
+    credit_log.delete();
+    line_log.delete();
+    link_log_on = 1'b1;
+    link_budget = 1;
+    queue_command(pairs[6]);
+    wait_lines(sent + PAIR_LINES + FILL_DEPTH + 1);
+    wait_cycles(20);
+    link_log_on = 1'b0;
+    if (credit_log.size() != 1 || line_log.size() != 1 || line_log[0] != credit_log[0] + 1)
+      fail("bench: the one-line pair did not return a single credit used one cycle later");
+    expect_flags(1'b0, 1'b1, "a one-line pair and a line one cycle after its single credit");
+    error_clear("after a one-line pair");
+
+    // fill_last on line 300, then a good pair counted from the line after it
+    queue_command(filler);
+    queue_command(single);
+    link_budget = 300 - FILL_DEPTH;
+    wait_lines(sent + PAIR_LINES + 1 + 300);
+    expect_flags(1'b0, 1'b1, "fill_last on line 300");
+    error_clear("after an early fill_last");
+    sent = lines_sent_total;
+    link_budget = PAIR_LINES;
+    send_pair(good);
+    wait_lines(sent + PAIR_LINES, 6000);
+    expect_flags(1'b0, 1'b0, "the pair after an early fill_last");
+    queue_command(early);
+    queue_command(good);
+
+    // a long pair is reported at its 512th line, and not again after a clear
+    link_budget = PAIR_LINES + 5;
+    send_pair(long_pair);
+    wait_lines(sent + 2 * PAIR_LINES + 5, 6000);
+    expect_flags(1'b0, 1'b1, "512th line without fill_last");
+    error_clear("in a long pair");
+    link_budget = 15;
+    wait_lines(sent + 2 * PAIR_LINES + 20);
+    expect_flags(1'b0, 1'b0, "lines 518 to 532 of a long pair and its fill_last");
+    link_budget = -1;
+    send_pair(after);
+    queue_command(long_pair);
+    queue_command(after);
+    wait_completed(11, 6000);
+    resume_fill_rule();
+    wait_completed(12, 3000);
+    finish_traffic();
+    check_quiet_registers("after pairs of wrong length");
   endtask
 
   // an isolated command, bubbles of set lengths, and a stall on a slow fill
@@ -1266,6 +1645,41 @@ module osb_tb;
     wait_completed(1, 3000);
     finish_traffic();
     check_quiet_registers("after the second core reset");
+
+    // an empty buffer: a line in the cycle of the first opening credit, which the L2 cannot yet use
+    fork
+      core_reset(24);
+      begin
+        wait_cycles(10);
+        after_pairs.delete();
+        for (int i = 0; i < 3; i++)
+          after_pairs.push_back(new_pair(STYLE_ROW_SHUFFLED));
+        rogue_on_credit = 1'b1;
+        queue_command(after_pairs[0], ORDER_2X2, core_rise_plan);
+        queue_command(after_pairs[1], ORDER_2X2, core_rise_plan);
+        send_pair(after_pairs[0]);
+        send_pair(after_pairs[1]);
+      end
+    join
+    wait_cycles(40);
+    if (rogue_on_credit || rogue_sent_cycle != first_credit_cycle)
+      fail("bench: no line in the cycle of the first opening credit");
+    expect_flags(1'b1, 1'b0, "a line in the cycle of the first opening credit");
+    wait_completed(0, 3000);
+    resume_fill_rule();
+    wait_completed(1, 3000);
+    finish_traffic();
+    check_quiet_registers("after an overrun into an empty buffer");
+
+    // the core reset clears the flag
+    core_reset(24);
+    wait_cmd_ready(1'b1, 2 * CTRL_LIMIT, "cmd_ready after the core reset");
+    expect_flags(1'b0, 1'b0, "after a core reset");
+    queue_command(after_pairs[2]);
+    send_pair(after_pairs[2]);
+    wait_completed(0, 3000);
+    finish_traffic();
+    check_quiet_registers("after the flag was cleared by a core reset");
   endtask
 
   // fabric reset alone during core traffic and in a core-side read
@@ -1279,6 +1693,10 @@ module osb_tb;
     int read;
     int rise;
     int accepted;
+    int reset_error;
+    int late_error;
+    int rise_edge;
+    int start;
 
     link_latency = 3;
     power_on();
@@ -1360,6 +1778,67 @@ module osb_tb;
     wait_completed(5, 8000);
     finish_traffic();
     check_quiet_registers("after fabric resets");
+
+    // ERROR FLAGS OVER A FABRIC RESET
+    // Each error is a one-line pair, a line with fill_last sent while the L2 holds credits, so it
+    // sets PAIR_LENGTH alone. The pairs fill both banks and wait in the buffer until read.
+    for (int i = 0; i < 5; i++)
+      pairs.push_back(new_pair(STYLE_ROW_SHUFFLED));
+    link_budget = 0;
+    for (int i = 7; i < 11; i++)
+      send_pair(pairs[i]);
+    rogue_line(1'b1);
+    expect_flags(1'b0, 1'b1, "a one-line pair before a fabric reset");
+    fab_reset_fall();
+    wait_fab_cycles(20);
+    @(negedge fab_clk);
+    fab_pin_rise();
+    wait_fab_cycles(3);
+    expect_flags(1'b0, 1'b1, "first STATUS read after a fabric reset");
+    wait_cycles(3 * CTRL_LIMIT);
+    expect_flags(1'b0, 1'b1, "after the CTRL reset value has reached the core");
+    error_clear("after a fabric reset");
+
+    // The core keeps ERROR_CLEAR = 1 through the reset and until the CTRL reset value arrives,
+    // which also sets ENABLE, so the rise of cmd_ready ends the clear.
+    clear_begin(1'b0);
+    fab_reset_fall();
+    wait_fab_cycles(6);
+    rogue_line(1'b1);
+    reset_error = length_edges[length_edges.size() - 1];
+    wait_fab_cycles(10);
+    @(negedge fab_clk);
+    fab_pin_rise();
+    rise_edge = cycle;
+    clear_sequence = 1'b0;
+    clear_expect = 2;
+    rogue_line(1'b1);
+    late_error = length_edges[length_edges.size() - 1];
+    start = cycle;
+    while (clear_expect != 0 && cycle < start + 3 * CTRL_LIMIT)
+      @(negedge core_clk);
+    if (clear_expect != 0)
+      fail("cmd_ready did not rise after the CTRL reset value with ENABLE");
+    note($sformatf("errors at edges %0d and %0d, ERROR_CLEAR held in the core from edge %0d to %0d", reset_error,
+                   late_error, clear_on[clear_on.size() - 1], clear_off[clear_off.size() - 1]));
+    if (reset_error <= clear_on[clear_on.size() - 1] || late_error > clear_off[clear_off.size() - 1]
+        || late_error <= rise_edge)
+      fail("bench: the errors did not fall in the fabric reset and before the CTRL reset value arrived");
+    reg_expect(REG_CTRL, CTRL_RESET, "CTRL after a fabric reset with ERROR_CLEAR");
+    expect_flags(1'b0, 1'b0, "errors while the core kept ERROR_CLEAR over a fabric reset");
+    rogue_line(1'b1);
+    expect_flags(1'b0, 1'b1, "an error after the CTRL reset value arrived");
+
+    // the spoiled pairs are read, then a good one
+    link_budget = -1;
+    send_pair(pairs[11]);
+    for (int i = 6; i < 12; i++)
+      queue_command(pairs[i]);
+    wait_completed(10, 8000);
+    resume_fill_rule();
+    wait_completed(11, 3000);
+    finish_traffic();
+    check_quiet_registers("after errors over fabric resets");
   endtask
 
   // register map, responses and bus handshakes
@@ -1371,12 +1850,14 @@ module osb_tb;
     bit error;
     bit touched;
     int id;
+    int low;
+    int high;
 
     link_latency = 2;
     power_on();
     check_id();
     reg_expect(REG_CTRL, CTRL_RESET, "CTRL reset value");
-    reg_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    status_expect(11'h0, "STATUS after reset");
     reg_expect(REG_BEATS, 32'h0, "BEATS after reset");
     reg_expect(REG_LINES, 32'h0, "LINES after reset");
     reg_expect(REG_STALLS, 32'h0, "STALLS after reset");
@@ -1384,12 +1865,15 @@ module osb_tb;
     // CTRL fields, reserved bits read as zero
     reg_write(REG_CTRL, 32'h3);
     reg_expect(REG_CTRL, 32'h3, "CTRL after writing 3");
-    reg_write(REG_CTRL, 32'hFFFF_FFFC);
+    reg_write(REG_CTRL, 32'hFFFF_FFF8);
     reg_expect(REG_CTRL, 32'h0, "CTRL after writing reserved bits only");
     wait_cmd_ready(1'b0, CTRL_LIMIT, "CTRL.ENABLE=0");
-    reg_write(REG_CTRL, 32'hFFFF_FFFD);
+    reg_write(REG_CTRL, 32'hFFFF_FFF9);
     reg_expect(REG_CTRL, 32'h1, "CTRL after writing ENABLE with reserved bits");
     wait_cmd_ready(1'b1, CTRL_LIMIT, "CTRL.ENABLE=1");
+
+    // ERROR_CLEAR reads back, and clears flags that are 0 without effect
+    error_clear("ERROR_CLEAR with no error");
 
     // back-to-back CTRL writes while earlier values are still crossing
     ctrl_burst('{32'h0, 32'h1, 32'h0, 32'h1, 32'h0});
@@ -1431,7 +1915,7 @@ module osb_tb;
     ahb_wait(id, value, error, touched);
     if (ahb_rdata[id - 1] !== 32'h3)
       fail($sformatf("CTRL read right behind a write returned 0x%08h", ahb_rdata[id - 1]));
-    if (value[31:16] !== ID_VERSION)
+    if (value[31:16] !== ID_VERSION_RELEASE)
       fail("ID read in a back-to-back sequence");
     reg_write(REG_CTRL, CTRL_RESET);
 
@@ -1451,9 +1935,10 @@ module osb_tb;
     link_budget = -1;
     queue_command(pairs[0]);
     wait_started(0);
-    reg_read(REG_STATUS, value);
+    status_read(value, low, high, "STATUS during a command");
     if (value[10] !== 1'b1)
       fail($sformatf("STATUS 0x%03h: read pipeline busy bit low during a command", value));
+    check_flags(value, low, high, "STATUS during a command");
     check_busy_counters("during a command");
     queue_command(pairs[1]);
     queue_command(pairs[2]);
@@ -1510,7 +1995,7 @@ module osb_tb;
     wait_cycles(10);
     reg_expect(REG_BEATS, 32'h0, "BEATS after core reset");
     reg_expect(REG_LINES, 32'h0, "LINES after core reset");
-    reg_expect(REG_STATUS, 32'h0, "STATUS after core reset");
+    status_expect(11'h0, "STATUS after core reset");
   endtask
 
   // 3x3 order, or its absence
@@ -1541,6 +2026,34 @@ module osb_tb;
         fail($sformatf("command %0d expected with %0d beats", i, command_beats[i]));
     finish_traffic();
     check_quiet_registers("after mixed orders");
+
+    // the queue takes a command at the edge at which the running one leaves it, both ways round
+    for (int i = 0; i < 3; i++) begin
+      pairs.push_back(new_pair(STYLE_MIXED_SHUFFLED));
+      send_pair(pairs[pairs.size() - 1]);
+    end
+    queue_command(pairs[orders.size()], ORDER_2X2);
+    command_at_last_issue(pairs[orders.size() + 1], ORDER_3X3);
+    command_at_last_issue(pairs[orders.size() + 2], ORDER_2X2);
+    finish_traffic();
+    check_quiet_registers("after commands taken at the last issue");
+  endtask
+
+  // A command leaves the queue at the edge that issues its last beat, READ_LATENCY - 1 edges before that
+  // beat is on arr_valid. The next command is offered for exactly that edge while the queue holds only
+  // the running command, so one edge both drops a command and takes the next.
+  task automatic command_at_last_issue(panel_pair pair, bit order);
+    int index = command_accept.size() + command_queue.size() - 1;
+    int last_issue;
+    if (command_queue.size() > 1 || commands_completed != index)
+      fail("bench: a command at the last issue needs the command before it to run alone");
+    wait_started(index, 3000);
+    last_issue = command_first[index] - (READ_LATENCY - 1) + command_beats[index] - 1;
+    queue_command(pair, order, last_issue - 1);
+    wait_completed(index, 3000);
+    if (command_accept.size() <= index + 1 || command_accept[index + 1] != last_issue)
+      fail($sformatf("bench: command %0d not accepted at edge %0d, which issues the last beat of command %0d",
+                     index + 1, last_issue, index));
   endtask
 
   // quiet windows for power: both banks full, first with an empty buffer, then a full one
@@ -1577,17 +2090,67 @@ module osb_tb;
     if (credits_seen_total != start)
       fail("credit returned while both banks are full");
 
+    // The L2 has used every credit. A command frees a bank, and the pop returns the only credit.
+    // A line one cycle after that credit is legal.
+    if (link_credits != 0 || model.waiting.size() != FILL_DEPTH)
+      fail("bench: the L2 holds credits with both banks and the buffer full");
+    link_latency = 1;
+    link_budget = PAIR_LINES;
+    link_log_on = 1'b1;
+    queue_command(pairs[0]);
+    wait_lines(lines_sent_total + 2);
+    link_log_on = 1'b0;
+    if (credit_log.size() == 0 || line_log.size() == 0 || line_log[0] != credit_log[0] + 1)
+      fail("bench: the first line after the pop did not follow the only credit by one cycle");
+    expect_flags(1'b0, 1'b0, "a line one cycle after the only credit");
+
+    // the same state again, and a line in the credit's own cycle with seven lines waiting
+    wait_lines(2 * PAIR_LINES + FILL_DEPTH + PAIR_LINES);
+    wait_quiet();
+    if (link_credits != 0 || model.waiting.size() != FILL_DEPTH || !model.full[0] || !model.full[1])
+      fail("bench: both banks and the buffer not full again");
+    credit_log.delete();
+    link_log_on = 1'b1;
+    rogue_on_credit = 1'b1;
+    queue_command(pairs[1]);
+    start = cycle;
+    while (rogue_on_credit && cycle < start + 2000)
+      @(negedge core_clk);
+    link_log_on = 1'b0;
+    if (rogue_on_credit || credit_log.size() == 0 || rogue_sent_cycle != credit_log[0])
+      fail("bench: no line in the cycle of the first credit after the pop");
+    expect_flags(1'b1, 1'b0, "a line in the cycle in which the only credit returns");
+
     link_budget = -1;
-    for (int i = 0; i < 3; i++)
+    pairs.push_back(new_pair(STYLE_ROW_INTERLEAVED));
+    send_pair(pairs[4]);
+    for (int i = 2; i < 5; i++)
       queue_command(pairs[i]);
-    wait_completed(2, 4000);
+    wait_completed(3, 4000);
+    resume_fill_rule();
+    wait_completed(4, 3000);
     finish_traffic();
-    check_quiet_registers("after the idle windows");
+    check_quiet_registers("after the idle windows and an overrun");
   endtask
 
   // CTRL as the core uses it across core-only resets
   task automatic test_ctrl_reset();
     panel_pair pairs[$];
+    int sent;
+    int delay;
+    int target;
+    int offset;
+    bit hit[2];
+    int id;
+    logic [31:0] value;
+    bit error;
+    bit touched;
+    int low;
+    int high;
+    int ended;
+    int set;
+    int within_window;
+    int after_window;
 
     link_latency = 2;
     link_stray = 1'b1;
@@ -1642,6 +2205,118 @@ module osb_tb;
     wait_completed(0, 3000);
     finish_traffic();
     check_quiet_registers("after CTRL resets");
+
+    // both banks and the buffer full, so no credit comes back, then lines without credits
+    for (int i = 0; i < 4; i++)
+      pairs.push_back(new_pair(STYLE_ROW_SHUFFLED));
+    link_budget = (2 - model.full[0] - model.full[1]) * PAIR_LINES + FILL_DEPTH;
+    sent = lines_sent_total;
+    send_pair(pairs[8]);
+    send_pair(pairs[9]);
+    send_pair(pairs[10]);
+    wait_lines(sent + link_budget);
+    wait_quiet();
+    if (model.waiting.size() != FILL_DEPTH || !model.full[0] || !model.full[1])
+      fail("bench: both banks and the buffer not full");
+    check_quiet_registers("both banks and the buffer full");
+    rogue_line();
+    expect_flags(1'b1, 1'b0, "a line without a credit into a full buffer");
+    error_clear("after an overrun into a full buffer", 1'b1);
+    rogue_line(1'b1);
+    expect_flags(1'b1, 1'b1, "an overrun and an early fill_last on one line");
+
+    // 20 more take the count to its floor, where it stays through a clear
+    rogue_count = 20;
+    wait_cycles(24);
+    expect_flags(1'b1, 1'b1, "20 lines without credits");
+    clear_begin(1'b1);
+    expect_flags(1'b0, 1'b0, "ERROR_CLEAR held");
+    rogue_line();
+    if (overrun_edges[overrun_edges.size() - 1] <= clear_on[clear_on.size() - 1])
+      fail("bench: the overrun did not fall in the clear");
+    clear_end();
+    expect_flags(1'b0, 1'b0, "an overrun while ERROR_CLEAR is held");
+    rogue_line();
+    expect_flags(1'b1, 1'b0, "an overrun after the clear, the count at its floor");
+
+    // An error set at the last edge of a clear is lost, and one at the first edge after it is
+    // recorded. The clear ends a few cycles after the write, so the line is placed from the delay
+    // of the clear before and the try is repeated until both edges have been hit.
+    delay = clear_off[clear_off.size() - 1] - clear_issue_cycle;
+    hit = '{1'b0, 1'b0};
+    for (int attempt = 0; attempt < 12 && !(hit[0] && hit[1]); attempt++) begin
+      clear_begin(1'b1);
+      @(negedge core_clk);
+      target = cycle + delay + (hit[0] ? 1 : 0);
+      rogue_cycle = target - 2;
+      clear_end();
+      while (cycle <= target + 1)
+        @(negedge core_clk);
+      if (rogue_sent_cycle != target - 2)
+        fail("bench: the rogue line was not sent");
+      offset = target - clear_off[clear_off.size() - 1];
+      delay = clear_off[clear_off.size() - 1] - clear_issue_cycle;
+      note($sformatf("overrun set at edge %0d, the last edge of the clear is %0d", target, clear_off[clear_off.size() - 1]));
+      if (offset == 0 || offset == 1) begin
+        hit[offset] = 1'b1;
+        expect_flags(offset[0], 1'b0, offset == 0 ? "an overrun at the last edge of a clear"
+                                                  : "an overrun at the first edge after a clear");
+      end
+    end
+    if (!(hit[0] && hit[1]))
+      fail("bench: the last edge of a clear and the edge after it were not both hit in 12 tries");
+
+    // An overrun during a STATUS read, moved by one cycle per try across the whole transfer. The
+    // core takes the value at an edge between the one that took the address and two fabric edges
+    // before the end, so a flag set inside that window may read either way, and one set after it
+    // must read 0 though the read is still waiting. The next read must return it.
+    within_window = 0;
+    after_window = 0;
+    for (int step = 0; step < 14; step++) begin
+      if (flag_after(cycle, 1'b0) || flag_after(cycle, 1'b1)) begin
+        clear_begin(1'b0);
+        clear_end();
+      end
+      id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, 32'h0);
+      while (!ahb_taken_ns.exists(id))
+        @(negedge core_clk);
+      rogue_cycle = cycle + 1 + step;
+      ahb_wait(id, value, error, touched);
+      while (cycle <= rogue_cycle + 2)
+        @(negedge core_clk);
+      if (error)
+        fail("read of STATUS during an overrun answered ERROR");
+      set = rogue_cycle + 2;
+      if (rogue_sent_cycle != rogue_cycle || overrun_edges[overrun_edges.size() - 1] != set)
+        fail("bench: the overrun during the STATUS read was not sent");
+      low = edge_at(ahb_taken_ns[id]);
+      high = edge_at(ahb_end_ns[id] - 2.0 * fab_period_ns);
+      ended = edge_at(ahb_end_ns[id]);
+      note($sformatf("overrun set at edge %0d, read took the address at edge %0d, value due by edge %0d, ended at edge %0d, read %b",
+                     set, low, high, ended, value[STATUS_CREDIT_OVERRUN]));
+      if (set > low && set <= high)
+        within_window++;
+      else if (set > high && set <= ended)
+        after_window++;
+      check_flags(value, low, high, "STATUS read with an overrun in flight");
+      expect_flags(1'b1, 1'b0, "the read after an overrun during a STATUS read");
+    end
+    if (within_window == 0 || after_window == 0)
+      fail($sformatf("bench: %0d overruns inside the window of a STATUS read and %0d after it, at least one of each needed",
+                     within_window, after_window));
+
+    // both flags, then a core reset
+    rogue_line(1'b1);
+    expect_flags(1'b1, 1'b1, "both flags before a core reset");
+    core_reset(20);
+    wait_cmd_ready(1'b1, 2 * CTRL_LIMIT, "cmd_ready after the core reset");
+    expect_flags(1'b0, 1'b0, "after a core reset");
+    link_budget = -1;
+    queue_command(pairs[11]);
+    send_pair(pairs[11]);
+    wait_completed(0, 3000);
+    finish_traffic();
+    check_quiet_registers("after link errors and a core reset");
   endtask
 
   // random traffic: link latency, throttling, layouts, command gaps, orders, CLOCK_FORCE, register reads
@@ -1691,6 +2366,7 @@ module osb_tb;
     link_random = new(longint'(seed) * 5 + 2);
     plan_random = new(longint'(seed) * 7 + 3);
     model = new();
+    link_check = new();
     for (int i = 0; i < 8; i++) begin
       ready_seen[i] = 1'b0;
       credit_seen[i] = 1'b0;

@@ -103,6 +103,13 @@ module reset_xcheck_tb;
   logic [31:0]  ahb_hrdata;
   logic [19:0]  scan_out;
 
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = 'x;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'bx;
+  logic [2:0]   ahb_hsize = 'x;
+  logic [31:0]  status;
+
   // Control inputs idle, data inputs and scan inputs unknown
   osb_top dut (
     .core_clk      (core_clk),
@@ -133,11 +140,11 @@ module reset_xcheck_tb;
     .arr_q2_b      (arr_q2_b),
     .arr_q3_b      (arr_q3_b),
     .arr_valid     (arr_valid),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     ('x),
-    .ahb_htrans    (2'b00),
-    .ahb_hwrite    (1'bx),
-    .ahb_hsize     ('x),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    ('x),
     .ahb_hready    (1'b1),
     .ahb_hrdata    (ahb_hrdata),
@@ -183,6 +190,29 @@ module reset_xcheck_tb;
   reset_probe #("u_xbar.core_rst_n") u_xbar_rst (core_clk, core_armed, dut.u_xbar.core_rst_n);
   reset_probe #("u_xbar.in_valid") u_xbar_valid (core_clk, core_armed, dut.u_xbar.in_valid);
 
+  // STATUS READ
+  // One word read of STATUS through the AHB port. The data phase ends at the first fabric edge with
+  // ahb_hreadyout high, and the read data are taken in that cycle.
+  task automatic read_status(output logic [31:0] value, output logic error);
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h008;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    @(negedge fab_clk);
+    ahb_hsel = 1'b0;
+    ahb_haddr = 'x;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'bx;
+    ahb_hsize = 'x;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge fab_clk);
+    end
+    value = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
   // RESET
   // Each pin is held low for 16 cycles of its own clock and released at a falling edge. A probe
   // samples from the first rising edge after the release.
@@ -209,6 +239,19 @@ module reset_xcheck_tb;
     wait (core_armed);
     repeat (RUN_CYCLES) @(posedge core_clk);
     #0.5;
+
+    // Both link error flags of STATUS are known, and clear, after the reset
+    begin
+      logic error;
+      read_status(status, error);
+      if (error === 1'b0 && status[12:11] === 2'b00) begin
+        reset_xcheck_pkg::passed++;
+        $display("PASS STATUS error flags: %b after reset", status[12:11]);
+      end else begin
+        reset_xcheck_pkg::failed++;
+        $display("FAIL STATUS error flags: %b after reset, response %b", status[12:11], error);
+      end
+    end
 
     -> reset_xcheck_pkg::report;
     #0.1;

@@ -83,14 +83,13 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 
 | command | what it does |
 |---|---|
-| `make bench` | the test command: applies `eco/link_errors.patch` to a copy of `rtl/`, `tb/` and `tests/` in `build/eco/src`, builds the testbench of release 1.2 and runs its twelve runs, ending with `N passed, N failed` (`tb/run.sh` alone runs the frozen bench on the frozen RTL of 1.1) |
+| `make bench` | the test command: builds the testbench on `rtl/` and runs its twelve runs, ending with `N passed, N failed` |
 | `make place` | synthesis, floorplan, power grid, scan, placement of every level (partitions through routing) |
-| `make final` | every level of release 1.1 to GDS: clock tree, global and detailed route, ECO stage, fill and views |
-| `make eco` | release 1.2's top: synthesis of the patched RTL, the released scan chains on the new netlist, the layout update of the released routed top, route, repair, fill, GDS, the footprint against 1.1 and the pictures, in `build/osb_top_eco` |
-| `make equiv-top`, `make equiv-contain` | proofs of the ECO'd top netlist against the patched RTL, and against the RTL of 1.1 but for the new bits (also run by `make own-checks`) |
+| `make final` | every level to GDS: clock tree, global and detailed route, ECO stage, fill and views |
+| `make eco ECO_PATCH=eco/NAME.patch` | a change to the released top as an ECO: synthesis of the patched RTL, the base's scan chains on the new netlist, the layout update of the base's routed top (`ECO_BASE`, by default `build/osb_top`), route, repair, fill, GDS, the footprint against the base and the pictures, in `build/osb_top_eco`; `make equiv-top` then proves its netlist against the patched RTL |
 | `make handoff` | every level's GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC and pin table by mode and grade, and the latency and idle-ratio reports of both grades, into `build/handoff/` with a manifest, then checks the folder |
-| `make signoff` | everything above from a clean checkout, the released levels, the ECO and sign-off of all six configurations, then `make own-checks`; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make own-checks` | floorplan rules, utilization, scan flush, reset check, channels, both top proofs, and at both grades flat timing, skew, latency and idle ratio, on the release's views |
+| `make signoff` | everything above from a clean checkout, every level and sign-off of all six configurations, then `make own-checks`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make own-checks` | floorplan rules, utilization, scan flush, reset check, channels, and at both grades flat timing, skew, latency and idle ratio, on the final views |
 | `make hold-classes` | hold-repair cells by endpoint class and placed cells by origin, on the routed levels |
 | `make model` | the Murphi models of the fill link and the sequencer pipeline (needs the Debian package rumur) |
 | `.ci/run` | what CI runs on every landing |
@@ -99,8 +98,7 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 `signoff run signoff/NAME.toml` for `osb_slice`, `osb_xbar` and then `osb_top`, and for the same names with
 `_1250` at 1,250 MHz; only `SIGNOFF PASS` is signed off. Each grade's configuration gives the constraints their
 core period and port budgets (doc/budgets.rst), and the flow builds the layout to the 1,250 MHz figures.
-The RTL is frozen at commit 97707d0, and release 1.2's change is the patch in `eco/`. Both top configurations
-sign off the ECO'd top (`build/osb_top_eco`), with a `[frozen]` table on the released one.
+`rtl/` and `tb/` hold the RTL and testbench of release 1.2, from which release 1.3 rebuilds every level.
 
 ## Documents
 
