@@ -43,7 +43,7 @@ SIM_RUN = poppy sim
 SIM_FLAGS = -nospecify --threads $(THREADS) --build-threads $(THREADS)
 SIM_TOP = --top
 
-# Proofs of the ECO'd top against the RTL of both releases
+# Proof of an ECO'd top against its RTL
 include tools/equiv.mk
 
 # The top's ECO stage takes the router's own ECO commands from a second hook file.
