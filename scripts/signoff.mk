@@ -8,7 +8,7 @@ FLAT_PARASITICS ?= extracted
 SIGNOFF_ENV = BUILD=$(BUILD) SIGNOFF_STAGE=$(SIGNOFF_STAGE) FLAT_PARASITICS=$(FLAT_PARASITICS) THREADS=$(THREADS)
 SIGNOFF_SIM_ENV = SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" SIM_TOP="$(SIM_TOP)"
 
-.PHONY: flat-timing skew channels idle-ratio latency
+.PHONY: flat-timing skew channels idle-ratio latency power-groups
 
 # Runs a check script once for each grade in GRADES, and fails if any run did. The 1,125 MHz
 # grade keeps the plain work folder.
@@ -42,3 +42,12 @@ idle-ratio:
 # Read latency of the workload run on the RTL and the netlist
 latency:
 	$(call each_grade,scripts/workload.sh latency,latency,$(SIGNOFF_SIM_ENV))
+
+# Standard-cell power and placed cells by cell group, which the idle-ratio runs write. The tables
+# are shown even where the ratio fails.
+power-groups:
+	@status=0; $(MAKE) -s idle-ratio || status=1; \
+	for grade in $(GRADES); do \
+	  echo; cat $(SIGNOFF_WORK)/idle_ratio$$([ $$grade = 1250 ] && echo _1250)/groups.txt || status=1; \
+	done; \
+	exit $$status

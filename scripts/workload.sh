@@ -225,6 +225,8 @@ done
 
 # POWER
 # Flat netlist at the typical corner with the functional constraints, one session a window.
+groups=$work/groups.txt
+rm -f "$groups" "$work"/placed_*.log
 start=$(date +%s)
 for window in busy idle; do
   env $variables FLAT_TASK=power FLAT_MODE=func FLAT_CORNER=TT FLAT_NETLISTS="$netlists" FLAT_TOP_SPEF=$top_spef \
@@ -271,4 +273,159 @@ if awk -v ratio="$ratio" -v limit="$idle_limit_pct" 'BEGIN { exit !(ratio <= lim
 else
   fail "idle ratio: $ratio% of full-load standard-cell power, limit $idle_limit_pct%$label"
 fi
+
+# POWER BY GROUP
+# The cell groups of scripts/timing/cell_groups.tcl, summed over each window's session. They must
+# add up to the session's standard-cell and SRAM power within rounding.
+echo "grade $grade MHz, $stage views of $(readlink -f "$build/osb_top") and its partitions, corner TT, parasitics $parasitics$label" > "$groups.new"
+for window in busy idle; do
+  log=$work/power_$window.log
+  error=$(awk '$1 == "result" && $2 == "groups_error" { sub(/^result groups_error /, ": "); print; exit }' "$log")
+  sums=$(awk '$1 == "result" { value[$2] = $3 }
+    $1 == "group" { lines++; if ($3 == "macro") macro += $8; else cells += $8 }
+    END { if (lines) printf "%.6e %.6e %.6e %.6e\n", cells,
+            value["power_sequential_w"] + value["power_combinational_w"] + value["power_clock_w"], macro, value["power_macro_w"] }' "$log")
+  if [ -n "$error" ] || [ -z "$sums" ]; then
+    fail "power groups $window: no group sums in $log$error"
+    continue
+  fi
+  read -r group_cells total_cells group_macro total_macro <<< "$sums"
+  if ! awk -v a="$group_cells" -v b="$total_cells" -v c="$group_macro" -v d="$total_macro" \
+    'function off(x, y) { return (x > y ? x - y : y - x) > 1e-4 * y + 1e-9 } BEGIN { exit off(a, b) || off(c, d) }'; then
+    fail "power groups $window: groups add up to $group_cells W of standard cells and $group_macro W of SRAMs, the session to $total_cells W and $total_macro W"
+    continue
+  fi
+  pass "power groups $window: groups add up to the session's $(awk -v w="$group_cells" 'BEGIN { printf "%.3f", w * 1000 }') mW of standard cells"
+
+  # Rows by group, columns by level, in mW
+  echo >> "$groups.new"
+  awk -v title="Standard-cell power, $window window (mW)" '
+    $1 == "label" { order[++rows] = $2; text = $0; sub(/^label [^ ]+ /, "", text); name[$2] = text }
+    $1 == "group" { power[$3, $2] += $8 * 1000; leakage[$3] += $7 * 1000 }
+    END {
+      split("top u_slice0 u_slice1 u_slice2 u_slice3 slices u_xbar all", columns, " ")
+      for (r = 1; r <= rows; r++) {
+        g = order[r]
+        power[g, "slices"] = power[g, "u_slice0"] + power[g, "u_slice1"] + power[g, "u_slice2"] + power[g, "u_slice3"]
+        power[g, "all"] = power[g, "top"] + power[g, "slices"] + power[g, "u_xbar"]
+        if (g != "macro") {
+          for (c = 1; c <= 8; c++) power["cells", columns[c]] += power[g, columns[c]]
+          leakage["cells"] += leakage[g]
+        }
+      }
+      print title
+      printf "%-24s", "group"
+      for (c = 1; c <= 8; c++) printf " %9s", columns[c]
+      printf " %7s %9s\n", "share", "leakage"
+      for (r = 1; r <= rows + 1; r++) {
+        g = r <= rows ? order[r] : "cells"
+        if (g == "macro") continue
+        printf "%-24s", g == "cells" ? "standard cells" : name[g]
+        for (c = 1; c <= 8; c++) printf " %9.3f", power[g, columns[c]]
+        printf " %6.1f%% %9.3f\n", (power["cells", "all"] > 0 ? 100 * power[g, "all"] / power["cells", "all"] : 0), leakage[g]
+      }
+      printf "%-24s", "SRAMs (left out)"
+      for (c = 1; c <= 8; c++) printf " %9.3f", power["macro", columns[c]]
+      printf " %7s %9.3f\n", "", leakage["macro"]
+    }' "$log" >> "$groups.new"
+
+  # Inserted cells by name prefix
+  echo >> "$groups.new"
+  awk -v title="Inserted cells by prefix, $window window (mW)" '
+    $1 == "prefix" { order[++rows] = $2; group[$2] = $3 }
+    $1 == "inserted" { level = $2 ~ /^u_slice/ ? "slices" : $2; power[$3, level] += $5 * 1000; cells[$3] += $4 }
+    END {
+      print title
+      printf "%-24s %-12s %9s %9s %9s %9s %8s\n", "prefix", "group", "top", "slices", "u_xbar", "all", "cells"
+      for (r = 1; r <= rows; r++) {
+        p = order[r]
+        printf "%-24s %-12s %9.3f %9.3f %9.3f %9.3f %8d\n", p, group[p], power[p, "top"], power[p, "slices"], power[p, "u_xbar"],
+          power[p, "top"] + power[p, "slices"] + power[p, "u_xbar"], cells[p]
+      }
+    }' "$log" >> "$groups.new"
+done
+
+# PLACED CELLS
+# Each level's final DEF, by the same groups. Every group but fill and tap must hold exactly the
+# cells of that level in the flat netlist of the power session.
+declare -A instances=([osb_top]=top [osb_slice]="u_slice0 u_slice1 u_slice2 u_slice3" [osb_xbar]=u_xbar)
+for level in osb_top osb_slice osb_xbar; do
+  log=$work/placed_$level.log
+  if [ ! -s "$build/$level/$stage.def" ]; then
+    fail "placed cells $level: no DEF $build/$level/$stage.def"
+    continue
+  fi
+  box_lefs=""
+  if [ "$level" = osb_top ]; then
+    box_lefs="$build/osb_slice/osb_slice.lef $build/osb_xbar/osb_xbar.lef"
+  fi
+  PLACED_DEF=$build/$level/$stage.def PLACED_BOX_LEFS="$box_lefs" \
+    openroad -no_init -no_splash -exit -threads 1 scripts/timing/placed_cells.tcl > "$log" 2>&1
+  if ! grep -q "^placed: done" "$log"; then
+    fail "placed cells $level: count failed, see $log"
+    continue
+  fi
+  differ=$(awk -v instances="${instances[$level]}" '
+    FNR == NR { if ($1 == "placed" && $2 != "fill_tap") placed[$2] = $3; if ($1 == "result" && $2 == "unplaced") unplaced = $3; next }
+    $1 == "group" && index(" " instances " ", " " $2 " ") { netlist[$2, $3] = $4; seen[$3] = 1 }
+    END {
+      count = split(instances, names, " ")
+      for (g in seen) placed[g] += 0
+      for (g in placed) for (i = 1; i <= count; i++)
+        if (placed[g] != netlist[names[i], g] + 0) printf " %s %d placed, %d in %s;", g, placed[g], netlist[names[i], g], names[i]
+      if (unplaced) printf " %d cells not placed;", unplaced
+    }' "$log" "$work/power_busy.log")
+  if [ -n "$differ" ]; then
+    fail "placed cells $level: DEF and netlist differ:$differ"
+  else
+    pass "placed cells $level: $(awk '$1 == "placed" && $2 != "fill_tap" { n += $3 } END { print n + 0 }' "$log") cells, each group as in the netlist"
+  fi
+done
+
+# Rows by group, columns by level; the slice is placed once and used four times
+if ls "$work"/placed_osb_{top,slice,xbar}.log > /dev/null 2>&1; then
+  echo >> "$groups.new"
+  awk -v sorted="sort -k1,1 -k2,2V" '
+    FILENAME ~ /osb_top/ { level = "top" } FILENAME ~ /osb_slice/ { level = "slice" } FILENAME ~ /osb_xbar/ { level = "xbar" }
+    $1 == "label" && !($2 in name) { order[++rows] = $2; text = $0; sub(/^label [^ ]+ /, "", text); name[$2] = text }
+    $1 == "prefix" && !($2 in prefix_group) { prefixes[++prefix_count] = $2; prefix_group[$2] = $3 }
+    $1 == "placed" { add($2, level, $3, $4) }
+    $1 == "inserted" { add("prefix " $2, level, $3, $4) }
+    $1 == "master" { key = $2 " " $3; if (!(key in master_seen)) { master_seen[key] = 1; masters[++master_count] = key }
+      add(key, level, $4, $5) }
+    $1 == "placed" && $2 != "fill_tap" && $2 != "macro" { add("cells", level, $3, $4) }
+    $1 == "result" && $2 == "unplaced" { unplaced += $3 }
+    END {
+      print "Placed cells by group (count; slices = 4 x slice)"
+      header("group")
+      for (r = 1; r <= rows; r++) if (order[r] != "fill_tap" && order[r] != "macro") row(order[r], name[order[r]])
+      row("cells", "standard cells")
+      row("fill_tap", name["fill_tap"])
+      row("macro", name["macro"])
+      if (unplaced) print "not placed: " unplaced
+      print ""
+      print "Inserted cells by prefix (count; slices = 4 x slice)"
+      header("prefix")
+      for (p = 1; p <= prefix_count; p++) row("prefix " prefixes[p], prefixes[p])
+      print ""
+      print "Hold and repair cells by prefix and master (count; slices = 4 x slice)"
+      header("prefix and master")
+      for (m = 1; m <= master_count; m++) row(masters[m], masters[m], sorted)
+      close(sorted)
+    }
+    function add(key, level, cells, um2) { count[key, level] += cells; area[key, level] += um2 }
+    function header(title) {
+      printf "%-24s %8s %8s %8s %8s %8s %12s\n", title, "top", "slice", "slices", "xbar", "all", "area (um2)"
+      fflush()
+    }
+    function row(key, label, to) {
+      line = sprintf("%-24s %8d %8d %8d %8d %8d %12.1f", label, count[key, "top"], count[key, "slice"], 4 * count[key, "slice"],
+        count[key, "xbar"], count[key, "top"] + 4 * count[key, "slice"] + count[key, "xbar"],
+        area[key, "top"] + 4 * area[key, "slice"] + area[key, "xbar"])
+      if (to) print line | to
+      else print line
+    }' "$work"/placed_osb_{top,slice,xbar}.log >> "$groups.new"
+fi
+mv "$groups.new" "$groups"
+echo "cell groups: tables in $groups"
 finish

@@ -241,5 +241,46 @@ if {$task eq "power"} {
       puts "result power_[string tolower $group]_w $watts"
     }
   }
+
+  # POWER BY GROUP
+  # Each leaf cell's power, summed by level and cell group, and for inserted cells by level and name
+  # prefix. The caller checks the sums against the groups above. A failure here is reported, not
+  # raised, so that the figures above still stand.
+  set failed [catch {
+    source scripts/timing/cell_groups.tcl
+    set scene [sta::cmd_scene]
+    set groups [dict create]
+    set prefixes [dict create]
+    foreach inst [get_cells -hierarchical *] {
+      if {[get_property $inst is_hierarchical]} {
+        continue
+      }
+      set name [get_full_name $inst]
+      set level [level_of $name]
+      set power [sta::instance_power $inst $scene]
+      add_sums groups [list $level [cell_group $name [get_property $inst ref_name]]] [list 1 {*}$power]
+      set inserted [inserted_cell $name]
+      if {[llength $inserted]} {
+        add_sums prefixes [list $level [lindex $inserted 0]] [list 1 [lindex $power 3]]
+      }
+    }
+    foreach group $cell_groups {
+      puts "label $group [dict get $cell_group_labels $group]"
+    }
+    foreach {prefix pattern group} $inserted_cells {
+      puts "prefix $prefix $group"
+    }
+    foreach key [lsort [dict keys $groups]] {
+      lassign [dict get $groups $key] count internal switching leakage total
+      puts [format "group %s %s %d %.6e %.6e %.6e %.6e" {*}$key $count $internal $switching $leakage $total]
+    }
+    foreach key [lsort [dict keys $prefixes]] {
+      lassign [dict get $prefixes $key] count total
+      puts [format "inserted %s %s %d %.6e" {*}$key $count $total]
+    }
+  } message]
+  if {$failed} {
+    puts "result groups_error [string map {\n " "} $message]"
+  }
 }
 puts "flat: done"
