@@ -115,7 +115,7 @@ $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.sum
 
 # PLACEMENT, CHAINS AND PLACED TIMING
 $(BUILD)/$(1)/5_place.sum: FORCE $(BUILD)/$(1)/4_scan.odb
-	$$(call content_sum,$(BUILD)/$(1)/4_scan.odb $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $(FLOW_COMMON) flow/$(1).tcl flow/place.tcl flow/scan_stitch.tcl)
+	$$(call content_sum,$(BUILD)/$(1)/4_scan.odb $$(SDC_$(1)) $(BUILD)/$(1)/sdc_vars.txt $(FLOW_COMMON) flow/$(1).tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl)
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.sum
 	$$(call run_stage,$(1),5_place,$$($(1)_ENV) $$(PNR_RUN) flow/place.tcl)
 	@grep "^worst slack\|^tns" $(BUILD)/$(1)/5_place.log

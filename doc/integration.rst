@@ -126,22 +126,103 @@ of flops delivers its data inverted.
 =========  ========  ========  ======  ============================================================
 chains     level     clock     flops   order
 =========  ========  ========  ======  ============================================================
-0 to 2     u_slice0  core_clk  983,    the flops behind one clock gate in a run, runs west to east
-                               983,
-                               981
+0 to 2     u_slice0  core_clk  988,    the flops behind one clock gate in a run, runs west to east
+                               988,
+                               987
 3 to 5     u_slice1  core_clk  as 0-2  as chains 0 to 2
 6 to 8     u_slice2  core_clk  as 0-2  as chains 0 to 2
 9 to 11    u_slice3  core_clk  as 0-2  as chains 0 to 2
-12 to 15   u_xbar    core_clk  1,033   as chains 0 to 2
-16 to 18   top       core_clk  446,    as chains 0 to 2, the reset synchronizers left out. Chain 18
-                               446,    starts with the 19 flops that release 1.2 adds.
-                               463
+12 to 15   u_xbar    core_clk  1,043   as chains 0 to 2
+16 to 18   top       core_clk  463,    as chains 0 to 2, the reset synchronizers left out. Chain 18
+                               463,    starts with the 19 flops that release 1.2 adds.
+                               461
 19         top       fab_clk   56      the register block's fabric-clock flops, starting with the two
                                        that release 1.2 adds
 =========  ========  ========  ======  ============================================================
 
 Both clocks run at 10 ns in mode ``shift``. ``make scan-flush`` shifts patterns through all 20 chains of the final
 netlists and checks each output after exactly the chain's length.
+
+
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a later logic change can be made in the metal layers alone.
+We place one group for every 1,600 placed cells that the level had in release 1.2, rounded, and at least two in
+each level. The groups stand next to the logic that a change would most likely touch, which is the control of
+each level and not its wide datapath.
+
+=========  ================  ======  ==================================================================
+level      placed cells 1.2  groups  placed near
+=========  ================  ======  ==================================================================
+osb_top    13,142            8       the register block in the west channel (3), the fill control (3,
+                                     two in the west channel and one by the fill data in the south), and
+                                     the sequencer (2, west channel and centre)
+osb_slice  6,484             4       the fill buffer control (1), the read select (2, one in the east
+                                     region and one in the channel between the B SRAMs) and the reuse
+                                     files' write control (1). Every slice instance holds all four.
+osb_xbar   15,491            10      the valid pipeline and its clock gates (4) and the rotation select
+                                     (6, three at each end of it), all in the south quarter
+=========  ================  ======  ==================================================================
+
+The group count and the logic that each level's groups go near are set in the level's settings
+(``flow/LEVEL.tcl``, section SPARE CELLS). One group holds 25 cells, about 3.5 um2:
+
+=====  ======================  =====  ==================================================================
+kind   cell                    count  connection as built
+=====  ======================  =====  ==================================================================
+flop   SDFHx1_ASAP7_75t_L      4      D tied low, SE on ``scan_en``, CLK on the group's clock gate, SI and
+                                      QN on a scan chain
+gate   ICGx4_ASAP7_75t_R       1      CLK on the level's ``core_clk`` tree, ENA tied low, SE on
+                                      ``scan_en``, GCLK to the group's flops
+inv    INVx1_ASAP7_75t_L       4      input tied low, output open
+nand2  NAND2x1_ASAP7_75t_L     2      inputs tied low, output open
+nor2   NOR2x1_ASAP7_75t_L      2      as above
+ao21   AO21x1_ASAP7_75t_L      2      as above
+ao221  AO221x1_ASAP7_75t_L     1      as above
+oa211  OA211x2_ASAP7_75t_L     1      as above
+xor2   XOR2x1_ASAP7_75t_L      1      as above
+fa     FAx1_ASAP7_75t_L        1      as above
+buf2   BUFx2_ASAP7_75t_L       2      as above
+buf4   BUFx4_ASAP7_75t_L       1      as above
+hold1  HB1xp67_ASAP7_75t_L     1      as above
+hold2  HB2xp67_ASAP7_75t_L     1      as above
+tie    TIELOx1_ASAP7_75t_L     1      drives every tied input of the group
+=====  ======================  =====  ==================================================================
+
+Every spare instance is named ``spare_gN_KIND`` with an index (``spare_g3_flop0``, ``spare_g3_nand2_1``), and its
+own nets start with ``spare_`` too (``spare_g3_low``, ``spare_g3_clk``), so that cell counts, power groups and
+the hold-cell classes state them apart. The flow makes the groups after the first global placement, puts each
+group on free legal sites around its chosen logic and fixes it there. Every spare is ``dont_touch``, the flops
+from the clock tree on and the others from the start, so no repair removes, resizes or reuses one. The spare
+clock gate hangs on the register tree like every clock gate of the RTL, and the tree builder balances it, so the
+spare flops see the clock within the spread of the level's other registers. The final stage fails if a group has
+lost or changed a cell, and the spare list fails if any stage from placement on has moved, resized or lost one.
+
+The spare flops are stitched into the level's chains like any other flop, so the chain lengths above include
+them (16 in a slice, 40 in the crossbar and 32 in the top's core-clock chains). In shift mode their gate passes
+the clock through its test enable, and ``make scan-flush`` checks them with the rest of each chain. In functional
+mode the gate never opens, because its enable is tied low.
+
+The hand-off lists every spare cell of each level (``LEVEL/LEVEL.spares.csv``) with its group, cell,
+instance, lower left corner in um and orientation, in the level's own coordinates. ``make spare-images`` draws
+each level's final layout with its groups marked (``build/LEVEL/6_final_spares.png``).
+
+A metal-only change uses a spare cell by moving its inputs from the group's tie net to the new signals and by
+wiring its output to the loads, all in the routing layers. A new register takes a spare flop. Its D pin moves
+from the tie to the new logic, its QN drives the loads, and the group's clock gate needs its enable (ENA)
+driven, since a tie-low enable never passes a functional clock. Its scan connections stay as they are. The flops
+of one group share that gate, so flops with different enables need gates from different groups. A spare hold
+buffer can be added in series with a net that misses hold.
+
+Some changes cannot be made this way:
+
+- a change that needs more flops than the groups within reach hold, or a new flop far from every group
+- a cell kind that no group holds (a mux, a wider gate, a flop with a reset or on ``fab_clk``), unless the
+  logic can be mapped onto the kinds that the groups do hold
+- a change inside one slice only, because the four slices are one layout, so a slice change reaches all four
+  instances and their timing models
+- any change that needs a cell moved, resized or added, which touches the base layers
 
 
 Link errors and the register map
@@ -223,7 +304,7 @@ top's SPEF holds the top's nets alone, and each partition's SPEF is read under i
 Each SDC is written out after ``constraints/LEVEL.MODE.sdc`` and ``constraints/LEVEL.sdc`` have been read on
 the routed layout with its parasitics and propagated clocks, at SS and FF together. The port delays then
 refer to the register clock pin nearest the mean clock arrival, and the copy no longer sources the
-sign-off helper.
+sign-off command's SDC procedures.
 
 ``flow/pin_table.tcl`` writes the pin tables from the routed database and the written SDC. Rows run west to
 east on the north and south edges and north to south on the east and west edges.

@@ -16,6 +16,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # branches of the register tree rather than on a macro tree of their own (checked below).
 clock_tree_synthesis -max_skew $tree_skew
 report_cts
+# The spare flops join the other spares' protection now that the tree stands.
+set_dont_touch [get_cells spare_*_flop*]
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the mean register arrival at each corner.

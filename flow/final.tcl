@@ -56,18 +56,52 @@ foreach view_corner $corners {
 }
 
 # CELLS
+# Spare cells are counted apart. Every group must still hold the same cells as the first.
 set cells 0
 set cell_area 0.0
+set spares 0
+set spare_area 0.0
+set spare_contents [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getName] in [concat $fill_cells $tap_cell]} {
     continue
   }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[regexp {^spare_g([0-9]+)_(\w+)$} [$inst getName] -> group kind]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend spare_contents $group "$kind [$master getName] [$inst getPlacementStatus] [$inst isDoNotTouch]"
+    continue
+  }
   incr cells
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
 }
-puts [format "cells: %d standard cells, %.1f um2, without fill, decap and taps" $cells $cell_area]
+puts [format "cells: %d standard cells, %.1f um2, without fill, decap, taps and spares" $cells $cell_area]
+puts [format "cells: %d spare cells, %.1f um2, in %d groups" $spares $spare_area [dict size $spare_contents]]
+
+set spare_failures {}
+if {[dict size $spare_contents] != $spare_groups} {
+  lappend spare_failures "[dict size $spare_contents] spare groups, $spare_groups set"
+}
+if {[dict exists $spare_contents 0]} {
+  set first [lsort [dict get $spare_contents 0]]
+  dict for {group contents} $spare_contents {
+    if {[lsort $contents] ne $first} {
+      lappend spare_failures "spare group $group differs from group 0: [lsort $contents]"
+    }
+  }
+  foreach entry $first {
+    lassign $entry kind master status held
+    if {$status ne "FIRM" || !$held} {
+      lappend spare_failures "spare $kind $master is $status, dont_touch $held"
+    }
+  }
+}
 
 if {[llength $failures] > 0} {
   error "clock tree: [join $failures {; }]"
+}
+if {[llength $spare_failures] > 0} {
+  error "spare cells: [join $spare_failures {; }]"
 }

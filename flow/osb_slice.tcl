@@ -27,6 +27,17 @@ set scan_not_last {}
 # so the density the placer aims at stands above the utilization.
 set place_density 0.68
 
+# SPARE CELLS
+# One group per 1,600 placed cells of release 1.2 (6,484), rounded, and at least two a level.
+# Each entry lists the cells that its groups go near: the fill buffer control, the read select and
+# the reuse files' write control. The four slices share these cells.
+set spare_groups 4
+set spare_places {
+  {u_fill.tail* u_fill.head* u_fill.g_entry*.u_clkgate.u_icg} 1
+  {valid_s* bank_s* *_fetch_s1* *_entry_s* *_select_s3* *_write_s2* pop_*} 2
+  {u_reuse_*.g_entry*.u_clkgate.u_icg} 1
+}
+
 # CLOCK TREE
 # Insertion delay of the register tree at each corner in ps, the registers' mean arrival from the
 # clock port, which the timing model carries to the top, and how far it may stray from the aim. A macro's

@@ -32,6 +32,18 @@ set place_density 0.50
 # Ports whose buffers stand in the band under the north edge, each under its pin
 set band_ports arr_*
 
+# SPARE CELLS
+# One group per 1,600 placed cells of release 1.2 (13,142), rounded, and at least two a level.
+# Each entry lists the cells that its groups go near: the register block in the west channel, the
+# fill control and the sequencer.
+set spare_groups 8
+set spare_places {
+  {u_regs.*} 3
+  {u_fill.tail* u_fill.head* u_fill.occupancy* u_fill.unadvertised* u_fill.in_select* u_fill.in_shift*
+    u_fill.in_row* u_fill.last_flags* u_fill.u_line_counter.* u_fill.*clkgate*} 3
+  {u_seq.*} 2
+}
+
 # CLOCK TREE
 # The top's registers hang below the partitions' insertion delay, so the top states no aim of its
 # own. Each partition's clock pin, with the tree inside it, may lie tree_offset from the registers'

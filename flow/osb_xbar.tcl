@@ -25,6 +25,16 @@ set scan_not_last {}
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# One group per 1,600 placed cells of release 1.2 (15,491), rounded, and at least two a level.
+# Each entry lists the cells that its groups go near: the valid pipeline with its clock gates, and
+# the rotation select.
+set spare_groups 10
+set spare_places {
+  {valid_s* arr_valid* rst_n_q* u_*_clkgate.u_icg} 4
+  {a_select_s5* b_select_s5*} 6
+}
+
 # CLOCK TREE
 # Insertion delay of the register tree at each corner in ps, the registers' mean arrival from the
 # clock port, which the timing model carries to the top, and how far it may stray from the aim. A macro's

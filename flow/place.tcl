@@ -11,6 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # A spread without timing gives the flops the places that order the chains.
 global_placement -density $place_density
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # TIMED PLACEMENT
@@ -136,6 +137,10 @@ set macro_area 0.0
 set cell_area 0.0
 set cells 0
 set slvt 0
+set spares 0
+set spare_area 0.0
+set spare_flops 0
+set spare_flops_chained 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -148,10 +153,22 @@ foreach inst [$block getInsts] {
       incr slvt
     }
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    if {[$inst findITerm SI] ne "NULL"} {
+      incr spare_flops
+      if {[[$inst findITerm SI] getNet] ne "NULL" && [[$inst findITerm QN] getNet] ne "NULL"} {
+        incr spare_flops_chained
+      }
+    }
+  }
 }
 puts [format "utilization: %.1f%% (%.1f um2 of cells in %.1f um2 of core outside %.1f um2 of macros)" \
   [expr {100 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}] $macro_area]
 puts [format "threshold: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+puts [format "spares: %d of the %d cells and %.1f um2 of the cells in %d groups, %d of %d spare flops on scan chains" \
+  $spares $cells $spare_area $spare_groups $spare_flops_chained $spare_flops]
 
 estimate_parasitics -placement
 report_design_area

@@ -33,7 +33,7 @@ for suffix in "" _1250; do
 done
 for level in $levels; do
   expected="$expected $level/$level.gds $level/$level.lef $level/${level}_SS.lib $level/${level}_FF.lib
-    $level/$level.v $level/$level.spef"
+    $level/$level.v $level/$level.spef $level/$level.spares.csv"
   for name in $level ${level}_1250; do
     for mode in func shift; do
       expected="$expected $level/$name.$mode.sdc $level/$name.$mode.pins.csv"
@@ -181,6 +181,46 @@ EOF
       fi
     done
   done
+done
+
+# SPARE CELLS
+# Each level's list holds at least two groups of the same cells, every one of them in the level's
+# netlist.
+for level in $levels; do
+  list=$folder/$level/$level.spares.csv
+  netlist=$folder/$level/$level.v
+  if [ -s "$list" ] && [ -s "$netlist" ]; then
+    if python3 - "$list" "$level" "$netlist" > "$work/spares.log" 2>&1 <<'EOF'
+import csv
+import re
+import sys
+from collections import Counter
+path, level, netlist = sys.argv[1:]
+with open(path) as source:
+    rows = list(csv.reader(source))
+if rows[0] != ["level", "group", "cell", "instance", "x_um", "y_um", "orientation"]:
+    sys.exit(f"header {rows[0]}")
+groups = {}
+for row in rows[1:]:
+    if row[0] != level or not row[3].startswith(f"spare_g{row[1]}_"):
+        sys.exit(f"row {row}")
+    float(row[4]), float(row[5])
+    groups.setdefault(row[1], Counter())[(row[3].split("_", 2)[2], row[2])] += 1
+if len(groups) < 2 or len({tuple(sorted(cells.items())) for cells in groups.values()}) != 1:
+    sys.exit(f"{len(groups)} groups, not all alike")
+with open(netlist) as source:
+    placed = set(re.findall(r"^\s*\w+\s+(spare_\w+)\s*\(", source.read(), re.M))
+missing = {row[3] for row in rows[1:]} - placed
+if missing:
+    sys.exit(f"{len(missing)} listed cells not in the netlist, such as {sorted(missing)[0]}")
+print(f"{len(groups)} groups of {sum(next(iter(groups.values())).values())} cells")
+EOF
+    then
+      pass "spare list $level/$level.spares.csv: $(tail -1 "$work/spares.log"), all in $level/$level.v"
+    else
+      fail "spare list $level/$level.spares.csv: $(tail -1 "$work/spares.log")"
+    fi
+  fi
 done
 
 # MEASURED FIGURES

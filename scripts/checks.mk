@@ -41,3 +41,18 @@ ci-floorplan-selftest:
 hold-classes: final
 	@set -o pipefail; $(foreach level,$(LEVELS),$($(level)_ENV) $(PNR_RUN) scripts/timing/hold_classes.tcl 2>&1 | \
 	  grep "^hold cells:\|^placed cells:\|rror" &&) true
+
+# SPARE CELL PICTURES
+# Each level's final layout with its spare cells highlighted and each group numbered, in the
+# level's build folder
+.PHONY: spare-images
+define spare_image_rules
+$(BUILD)/$(1)/6_final_spares.sum: FORCE $(BUILD)/$(1)/6_final.odb
+	$$(call content_sum,$(BUILD)/$(1)/6_final.def $$($(1)_BOX_LEFS) flow/platform.tcl flow/spare_image.tcl)
+$(BUILD)/$(1)/6_final_spares.png: $(BUILD)/$(1)/6_final_spares.sum
+	$$(call run_stage,$(1),6_final_spares_image,$$($(1)_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash \
+	  flow/spare_image.tcl)
+	@tail -1 $(BUILD)/$(1)/6_final_spares_image.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_image_rules,$(level))))
+spare-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final_spares.png)

@@ -58,13 +58,29 @@ $(HANDOFF_REPORTS)/$(1).txt: $(HANDOFF_REPORTS)/$(1).sum
 endef
 $(foreach check,latency idle-ratio,$(eval $(call handoff_figure_rules,$(check))))
 
+# SPARE CELLS
+# Each level's spare cells from its final layout, once every stage from placement on is found to
+# hold all of them in their places. The whole design's build makes them too.
+define handoff_spare_rules
+$(BUILD)/$(1)/7_spares.sum: FORCE $(BUILD)/$(1)/6_final.odb
+	$$(call content_sum,$(foreach stage,5_place 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_final,$(BUILD)/$(1)/$(stage).def) \
+	  flow/$(1).tcl flow/spare_list.py)
+$(BUILD)/$(1)/$(1).spares.csv: $(BUILD)/$(1)/7_spares.sum
+	$$(call run_stage,$(1),7_spares,python3 flow/spare_list.py $(BUILD)/$(1) $(1) \
+	  --groups $$$$(sed -n 's/^set spare_groups //p' flow/$(1).tcl) --csv $$@)
+	@tail -1 $(BUILD)/$(1)/7_spares.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_spare_rules,$(level))))
+HANDOFF_SPARES := $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/$(level).spares.csv)
+final: $(HANDOFF_SPARES)
+
 # COLLECTION
 # The folder is built afresh each time from the final views, then checked.
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(HANDOFF_FOLDER_$(level))/,6_final.gds 6_final.v \
   6_final.spef $(level).lef $(level)_SS.lib $(level)_FF.lib $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),\
   $($(level)_$(mode)_$(grade)_NAME).$(mode).pins.csv $($(level)_$(mode)_$(grade)_NAME).$(mode).sdc))))
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/latency.txt $(HANDOFF_REPORTS)/idle-ratio.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SPARES) $(HANDOFF_REPORTS)/latency.txt $(HANDOFF_REPORTS)/idle-ratio.txt
 	@scripts/handoff.sh $(BUILD) $(HANDOFF_REPORTS) $(SIGNOFF_WORK) $(HANDOFF) $(HANDOFF_RELEASE) $(HANDOFF_BASE) \
 	  "$(HANDOFF_CHANGED)"
 	@scripts/check_handoff.sh $(HANDOFF)

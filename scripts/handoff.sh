@@ -54,6 +54,8 @@ for level in $levels; do
   done
   add "$build/$level/6_final.v" "$level/$level.v" "routed netlist, scan chains stitched, without fill, decap and taps"
   add "$build/$level/6_final.spef" "$level/$level.spef" "extracted parasitics, serving SS and FF (see the notes)"
+  add "$build/$level/$level.spares.csv" "$level/$level.spares.csv" \
+    "spare cells for metal-only changes: group, cell, instance, lower left corner in um, orientation"
   for grade in 1125 1250; do
     name=$level
     [ "$grade" = 1250 ] && name=${level}_1250
@@ -89,7 +91,8 @@ The PDK's extraction rules (rcx_patterns.rules) hold a single process corner, an
 serves the SS and FF timing of each level. The partitions' SPEF is read under each instance
 (read_spef -path). The written constraints take their port references from the register clock pin
 nearest the mean clock arrival at SS and FF together. The pin tables list pin, direction, side,
-layer, pin centre in um, clock, constraint, and its maximum and minimum in ps.
+layer, pin centre in um, clock, constraint, and its maximum and minimum in ps. The spare lists give
+each spare cell in the level's own coordinates, so the slice's list holds in every slice instance.
 EOF
 
 # CHECKSUMS

@@ -76,6 +76,7 @@ proc net_source {net} {
 }
 
 # CLASSES
+# Only repair's own hold cells count. The spare hold buffers (spare_*) belong to no class.
 set counts [dict create sram 0 input 0 scan 0 output 0 internal 0]
 set areas [dict create sram 0.0 input 0.0 scan 0.0 output 0.0 internal 0.0]
 set total 0
@@ -110,9 +111,9 @@ dict for {class count} $counts {
 }
 
 # PLACED CELLS BY ORIGIN
-# Fill, decap and tap cells are left out, as in the flow's own count. Repair and the clock tree name
-# their cells by a prefix; every other cell comes from synthesis, resized or not.
-set origins [dict create synthesis 0 hold 0 repair 0 ports 0 clock 0]
+# Fill, decap and tap cells are left out, as in the flow's own count. Spare cells, repair and the
+# clock tree name their cells by a prefix; every other cell comes from synthesis, resized or not.
+set origins [dict create synthesis 0 hold 0 repair 0 ports 0 clock 0 spare 0]
 set placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -120,7 +121,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[string match hold* $name]} {
+  if {[string match spare_* $name]} {
+    set origin spare
+  } elseif {[string match hold* $name]} {
     set origin hold
   } elseif {[regexp {^(rebuffer|load_slew|remap|max_cap|max_length|split|wire)} $name]} {
     set origin repair
@@ -134,6 +137,6 @@ foreach inst [$block getInsts] {
   dict incr origins $origin
   incr placed
 }
-puts [format "placed cells: %s %d in all, %d from synthesis, %d hold repair, %d setup and slew repair, %d port buffers, %d clock tree" \
+puts [format "placed cells: %s %d in all, %d from synthesis, %d hold repair, %d setup and slew repair, %d port buffers, %d clock tree, %d spare" \
   $::env(FLOW_LEVEL) $placed [dict get $origins synthesis] [dict get $origins hold] [dict get $origins repair] \
-  [dict get $origins ports] [dict get $origins clock]]
+  [dict get $origins ports] [dict get $origins clock] [dict get $origins spare]]
