@@ -17,17 +17,18 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 
 # SLICE READ DATA
-# Inputs may arrive no earlier than 15 ps after the mean edge: 30 ps that each slice output and
-# each of the top's registers holds its value, less the 15 ps by which the levels' clocks may
-# differ. The top's timing against this view and the flat timing check the real requirement.
+# Inputs may arrive no earlier than 20 ps after the mean edge. Each slice output holds its value for
+# 25 ps and its own check adds the 8 ps uncertainty, and the top may clock the crossbar up to 10 ps
+# later than a slice, which leaves 3 ps in hand. The top's timing against this view and the flat
+# timing check the real requirement.
 set slice_inputs [get_ports {slice*_a[*] slice*_b[*]}]
 set_input_delay {*}$core_reference -max $::env(SLICE_INPUT_MAX) $slice_inputs
-set_input_delay {*}$core_reference -min 15 $slice_inputs
+set_input_delay {*}$core_reference -min 20 $slice_inputs
 
 # BEAT VALID AND ROTATION FROM THE TOP
 set beat_inputs [get_ports {in_valid in_rot_a[*] in_rot_b[*]}]
 set_input_delay {*}$core_reference -max $::env(BEAT_INPUT_MAX) $beat_inputs
-set_input_delay {*}$core_reference -min 15 $beat_inputs
+set_input_delay {*}$core_reference -min 20 $beat_inputs
 
 # ARRAY OPERANDS
 # These outputs feed only the top's array ports, whose own hold check carries the uncertainty. An
@@ -39,7 +40,7 @@ set_output_delay {*}$core_reference -min -15 $array_outputs
 
 # SYNCHRONIZED RESET
 set_input_delay {*}$core_reference -max $::env(RESET_INPUT_MAX) [get_ports core_rst_n]
-set_input_delay {*}$core_reference -min 15 [get_ports core_rst_n]
+set_input_delay {*}$core_reference -min 20 [get_ports core_rst_n]
 
 # SCAN CHAINS
 set_input_delay {*}$core_reference -max $::env(SCAN_INPUT_MAX) [get_ports {scan_in[*]}]

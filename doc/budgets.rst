@@ -78,18 +78,26 @@ Clock latency
 
 All core-clock registers of the three levels hang below one common insertion delay. Port delays are set
 against the mean clock arrival of the level's own registers. The top's flow holds every partition's clock pin,
-with the tree inside the partition, within 15 ps of the top's registers at SS and FF once the top is routed, and
-every boundary path keeps those 15 ps for the difference between the levels.
+with the tree inside the partition, within 15 ps of the top's registers at SS and FF once the top is routed.
+
+The hold minima rest on the order in which the routed top actually clocks the levels. Release 1.2's top clocked
+every partition 1.6 to 5.4 ps before its own registers at FF, and the crossbar within 3.6 ps of the slices, so the
+15 ps that earlier minima kept for the difference between the levels padded paths that had 30 ps or more of hold
+slack in the flat timing. The top's flow now checks on the routed top that at FF every partition sees the clock at
+most 5 ps after the top's registers and the crossbar at most 10 ps after any slice, and that at SS, where every
+sender needs twice as long from clock to output, no receiver lags by more than 30 ps. The final stage fails
+otherwise.
 
 Hold at a boundary is shared between the sending and the receiving level:
 
-- A partition output that feeds another partition holds its value for 30 ps after its own mean edge (an
-  output minimum of -30 ps). Its register's clock to output at FF is 29 to 35 ps, so most outputs need little
-  padding for it.
-- A partition input driven by another partition or by one of the top's registers may then assume that nothing
-  arrives before 15 ps after its own mean edge: the sender's 30 ps less the 15 ps between the levels' clocks.
-  The top's own registers have at least 29 ps from clock to output at FF and drive the partitions over long
-  routes, so they keep the same 15 ps.
+- A partition output that feeds another partition holds its value for 25 ps after its own mean edge (an
+  output minimum of -25 ps). Its own hold check adds the 8 ps uncertainty to that, so the value holds for 33 ps.
+  Its register's clock to output at FF is 29 to 35 ps, so most outputs need little padding for it.
+- A partition input driven by another partition may then assume that nothing arrives before 20 ps after its own
+  mean edge: the sender's 33 ps less the 10 ps by which the crossbar may see the clock after a slice, with 3 ps
+  in hand. The flat timing counts the uncertainty once, at the receiving register, as this split does.
+- The top's own registers have at least 29 ps from clock to output at FF and a partition sees the clock at most
+  5 ps after them, so inputs that they drive keep the same 20 ps, with 4 ps in hand.
 - The crossbar's array outputs feed only the top's ``arr_*`` ports, whose own hold check carries the 8 ps
   uncertainty. They hold their value for the 15 ps by which the top's registers may follow the crossbar's clock
   (an output minimum of -15 ps).
@@ -119,37 +127,37 @@ setup margin. The minimum delays follow the section above.
      - top register to slice input register
      - clock to output 95, 250 um 158, fan-out to four slices 30, spread 30: 313
      - 512
-     - input 350 / 15
+     - input 350 / 20
    * - slice
      - ``core_rst_n``
      - reset synchronizer to slice reset register
      - clock to output 95, fan-out tree (estimate) 250, 250 um 158, spread 30: 533
      - 312
-     - input 550 / 15
+     - input 550 / 20
    * - slice
      - ``out_a``, ``out_b``
      - slice output register to crossbar input register
      - 250 um 158, spread 30, margin 12, crossbar share 382: 582
      - 280
-     - output 582 / -30
+     - output 582 / -25
    * - crossbar
      - ``slice0_*`` to ``slice3_*``
      - slice output register to crossbar input register
      - slice share 280, 250 um 158, spread 30, margin 12: 480
      - 382
-     - input 480 / 15
+     - input 480 / 20
    * - crossbar
      - ``in_valid``, ``in_rot_a``, ``in_rot_b``
      - top delay line to crossbar input register
      - clock to output 95, 100 um 63, spread 30: 188, held at 350 like the slice commands
      - 512
-     - input 350 / 15
+     - input 350 / 20
    * - crossbar
      - ``core_rst_n``
      - reset synchronizer to crossbar reset register
      - as for the slice
      - 312
-     - input 550 / 15
+     - input 550 / 20
    * - crossbar
      - ``arr_*``
      - broadcast register to the array
@@ -196,28 +204,28 @@ both grades.
      - 1,250 MHz (max / min)
    * - slice
      - ``rd_*``, ``fill_*``
-     - input 350 / 15
-     - input 261 / 15
+     - input 350 / 20
+     - input 261 / 20
    * - slice
      - ``out_a``, ``out_b``
-     - output 582 / -30
-     - output 493 / -30
+     - output 582 / -25
+     - output 493 / -25
    * - crossbar
      - ``slice0_*`` to ``slice3_*``
-     - input 480 / 15
-     - input 391 / 15
+     - input 480 / 20
+     - input 391 / 20
    * - crossbar
      - ``in_valid``, ``in_rot_a``, ``in_rot_b``
-     - input 350 / 15
-     - input 261 / 15
+     - input 350 / 20
+     - input 261 / 20
    * - crossbar
      - ``arr_*``
      - output 440 / -15
      - output 351 / -15
    * - both
      - ``core_rst_n``
-     - input 550 / 15
-     - input 461 / 15
+     - input 550 / 20
+     - input 461 / 20
    * - both
      - ``scan_in``, ``scan_out``
      - input 550 / 0, output 550 / -30

@@ -14,7 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # CLOCK TREE
 # The SRAM clock pins sit behind the ICGs of their wrappers, so the builder balances them as gated
 # branches of the register tree rather than on a macro tree of their own (checked below).
-clock_tree_synthesis -max_skew $tree_skew
+set options {}
+if {[info exists tree_options]} {
+  set options $tree_options
+}
+clock_tree_synthesis -max_skew $tree_skew {*}$options
 report_cts
 # The spare flops join the other spares' protection now that the tree stands.
 set_dont_touch [get_cells spare_*_flop*]
@@ -39,9 +43,11 @@ repair_timing -setup -setup_margin $setup_margin
 # The platform bars the delay cells with the other weak cells. Hold repair may use them, which
 # takes a third of the buffers that it would need otherwise. The tool's hook may limit the padding
 # to the ends that miss the margin.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent 40
-set_dont_use $dont_use_cells
+if {![info exists tree_hold_repair] || $tree_hold_repair} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent 40
+  set_dont_use $dont_use_cells
+}
 detailed_placement
 check_placement
 

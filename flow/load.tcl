@@ -8,6 +8,7 @@ set_thread_count $::env(FLOW_THREADS)
 # TOOL OPTIONS
 # The tool's own options, where its hook file gives them
 set hold_repair_options {}
+proc tool_layout_options {} {}
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }

@@ -26,6 +26,8 @@ set scan_not_last {}
 # Macro halos and end caps leave about three quarters of the area outside the SRAMs to the cells,
 # so the density the placer aims at stands above the utilization.
 set place_density 0.68
+# Timed placement keeps the buffers and sizes of its repair passes.
+set place_keep_resize 1
 
 # SPARE CELLS
 # One group per 1,600 placed cells of release 1.2 (6,484), rounded, and at least two a level.

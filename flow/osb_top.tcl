@@ -29,8 +29,20 @@ set scan_not_last {*.meta*}
 
 # PLACEMENT
 set place_density 0.50
+# Timed placement keeps none of its repair passes. On the top they buffered the long nets between
+# the partitions while the cells were still moving, 1,717 buffers in release 1.2 that later repair
+# did not take back (runs/power-recovery.rst). The repair after placement buffers the settled nets.
+set place_keep_resize 0
+# Nets into and over the partitions are not buffered against noise beyond their slew limits, which
+# the constraints set (runs/power-recovery.rst).
+set block_net_cures 0
 # Ports whose buffers stand in the band under the north edge, each under its pin
 set band_ports arr_*
+# The fill inputs need about 50 ps of hold delay at FF against the registers' mean clock arrival
+# (runs/hold-classes.rst). Their port buffers are the largest delay cell, so that repair adds at most
+# one hold buffer behind each.
+set delay_ports fill_*
+set delay_port_cell HB4xp67_ASAP7_75t_L
 
 # SPARE CELLS
 # One group per 1,600 placed cells of release 1.2 (13,142), rounded, and at least two a level.
@@ -55,6 +67,13 @@ set tree_offset 15
 # than on the routed top (runs/hold-classes.rst), so the tree stage allows 10 ps more.
 set tree_offset_placed 25
 set tree_skew 30
+# On the routed top a partition may see the clock only so much later than the registers that send to
+# it, which the partitions' hold budgets assume (doc/budgets.rst): receivers, senders and the credit
+# at each corner in ps. At SS every sender needs twice its FF time from clock to output.
+set tree_order {
+  {u_slice0 u_slice1 u_slice2 u_slice3 u_xbar} registers {SS 30 FF 5}
+  u_xbar {u_slice0 u_slice1 u_slice2 u_slice3} {SS 30 FF 10}
+}
 
 # ROUTING
 # Share of each signal layer's global routing capacity held back for the detailed router
@@ -68,3 +87,6 @@ set route_stop 44
 # than the block alone does.
 set setup_margin 20
 set hold_margin 10
+# Hold is repaired on global routes, not behind the tree on placement estimates, which padded the
+# fill inputs 14 ps past the margin.
+set tree_hold_repair 0

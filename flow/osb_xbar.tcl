@@ -24,6 +24,12 @@ set scan_not_last {}
 
 # PLACEMENT
 set place_density 0.60
+# Timed placement keeps the buffers and sizes of its repair passes.
+set place_keep_resize 1
+# The slice inputs need about 15 ps of hold delay at FF against the registers' mean clock arrival,
+# so their port buffers are delay cells, which take the place of the hold buffers behind them.
+set delay_ports {slice*_a[*] slice*_b[*]}
+set delay_port_cell HB3xp67_ASAP7_75t_L
 
 # SPARE CELLS
 # One group per 1,600 placed cells of release 1.2 (15,491), rounded, and at least two a level.
@@ -44,6 +50,9 @@ set tree_tolerance 15
 set tree_offset 30
 set tree_offset_placed 30
 set tree_skew 30
+# The builder's own leaf clusters gave the tree six levels on one placement and seven on another
+# (183 and 205 ps at SS). Leaves of up to 40 registers within 60 um keep it at six.
+set tree_options {-sink_clustering_size 40 -sink_clustering_max_diameter 60}
 
 # ROUTING
 # Share of each signal layer's global routing capacity held back for the detailed router

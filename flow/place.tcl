@@ -1,5 +1,6 @@
 source flow/load.tcl
 read_db $results/4_scan.odb
+tool_layout_options
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
@@ -15,12 +16,32 @@ source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # TIMED PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 # REPAIR
 estimate_parasitics -placement
 # LVT port buffers keep the SLVT share for the late paths.
 buffer_ports -buffer_cell $port_buffer_cell
+
+# DELAY CELLS AS PORT BUFFERS
+# Where a level names delay ports, the buffer of each such input is a delay cell, which gives the
+# hold delay that repair would otherwise add behind it.
+if {[info exists delay_ports]} {
+  set delay_master [[ord::get_db] findMaster $delay_port_cell]
+  set swapped 0
+  foreach port [get_ports -quiet $delay_ports] {
+    if {[get_property $port direction] ne "input"} {
+      continue
+    }
+    foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] swapMaster $delay_master
+        incr swapped
+      }
+    }
+  }
+  puts "place: $swapped input buffers are $delay_port_cell"
+}
 
 repair_design
 repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]

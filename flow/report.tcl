@@ -95,7 +95,7 @@ proc model_latency {model slew} {
 # is printed too: it moved by 25 ps between placements whose registers' mean moved by 5. A partition's pin counts with the tree inside it, as its timing model gives at the pin's slew.
 # A stage on estimated wires may allow the pins a wider offset.
 proc report_clock_tree {stage {offset_allowed ""}} {
-  global corners tree_latency tree_tolerance tree_offset
+  global corners tree_latency tree_tolerance tree_offset tree_order
   if {$offset_allowed eq ""} {
     set offset_allowed $tree_offset
   }
@@ -110,6 +110,7 @@ proc report_clock_tree {stage {offset_allowed ""}} {
   set roots [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
   set failures {}
   foreach view_corner $corners {
+    set offsets [dict create]
     set arrivals [lmap pin $registers {clock_arrival $pin $view_corner}]
     set arrivals [lsort -real [lsearch -all -inline -not -exact $arrivals ""]]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -147,6 +148,33 @@ proc report_clock_tree {stage {offset_allowed ""}} {
         if {abs($offset) > $offset_allowed} {
           lappend failures [format "%s %s is %+.1f ps from the registers" $view_corner [get_full_name $pin] $offset]
         }
+        dict set offsets [$inst getName] $offset
+      }
+    }
+
+    # ORDER AT THE BOUNDARIES
+    # The partitions' hold budgets allow a receiver to see the clock at most a stated credit later than
+    # its sender (the top's registers at offset 0), once the top is routed.
+    if {[info exists tree_order] && $offset_allowed == $tree_offset} {
+      dict set offsets registers 0.0
+      foreach {receivers senders credits} $tree_order {
+        set credit [dict get $credits $view_corner]
+        set worst_lag -1e9
+        foreach receiver $receivers {
+          foreach sender $senders {
+            if {![dict exists $offsets $receiver] || ![dict exists $offsets $sender]} {
+              lappend failures "$view_corner no clock arrival for $receiver or $sender"
+              continue
+            }
+            set lag [expr {[dict get $offsets $receiver] - [dict get $offsets $sender]}]
+            set worst_lag [expr {max($worst_lag, $lag)}]
+            if {$lag > $credit} {
+              lappend failures [format "%s %s sees the clock %.1f ps after %s" $view_corner $receiver $lag $sender]
+            }
+          }
+        }
+        puts [format "tree: %s %s %s see the clock at most %+.1f ps after %s (credit %.1f ps)" \
+          $stage $view_corner [join $receivers ,] $worst_lag [join $senders ,] $credit]
       }
     }
   }

@@ -16,15 +16,15 @@ vars = { CORE_PERIOD = "889", READ_INPUT_MAX = "350", FILL_INPUT_MAX = "350", RE
 # PORT BUDGETS
 [[timing.port]]
 name = "rd_*"
-input_ns = [0.015, 0.35]
+input_ns = [0.02, 0.35]
 
 [[timing.port]]
 name = "fill_*"
-input_ns = [0.015, 0.35]
+input_ns = [0.02, 0.35]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.015, 0.55]
+input_ns = [0.02, 0.55]
 
 [[timing.port]]
 name = "scan_in*"
@@ -32,7 +32,7 @@ input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [-0.03, 0.582]
+output_ns = [-0.025, 0.582]
 
 [[timing.port]]
 name = "scan_out*"

@@ -16,15 +16,15 @@ vars = { CORE_PERIOD = "800", READ_INPUT_MAX = "261", FILL_INPUT_MAX = "261", RE
 # PORT BUDGETS
 [[timing.port]]
 name = "rd_*"
-input_ns = [0.015, 0.261]
+input_ns = [0.02, 0.261]
 
 [[timing.port]]
 name = "fill_*"
-input_ns = [0.015, 0.261]
+input_ns = [0.02, 0.261]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.015, 0.461]
+input_ns = [0.02, 0.461]
 
 [[timing.port]]
 name = "scan_in*"
@@ -32,7 +32,7 @@ input_ns = [0.0, 0.461]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [-0.03, 0.493]
+output_ns = [-0.025, 0.493]
 
 [[timing.port]]
 name = "scan_out*"

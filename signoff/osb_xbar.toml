@@ -16,15 +16,15 @@ vars = { CORE_PERIOD = "889", SLICE_INPUT_MAX = "480", BEAT_INPUT_MAX = "350", A
 # PORT BUDGETS
 [[timing.port]]
 name = "slice*"
-input_ns = [0.015, 0.48]
+input_ns = [0.02, 0.48]
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.015, 0.35]
+input_ns = [0.02, 0.35]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.015, 0.55]
+input_ns = [0.02, 0.55]
 
 [[timing.port]]
 name = "scan_in*"

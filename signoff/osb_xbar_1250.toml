@@ -16,15 +16,15 @@ vars = { CORE_PERIOD = "800", SLICE_INPUT_MAX = "391", BEAT_INPUT_MAX = "261", A
 # PORT BUDGETS
 [[timing.port]]
 name = "slice*"
-input_ns = [0.015, 0.391]
+input_ns = [0.02, 0.391]
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.015, 0.261]
+input_ns = [0.02, 0.261]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.015, 0.461]
+input_ns = [0.02, 0.461]
 
 [[timing.port]]
 name = "scan_in*"
