@@ -50,6 +50,8 @@ module osb_xbar
   logic [LINE_BITS-1:0]    b_aligned;
   logic [LINE_BITS-1:0]    a_aligned_s6;
   logic [LINE_BITS-1:0]    b_aligned_s6;
+  logic [HALF_BITS-1:0]    a_half_s7 [2];
+  logic [HALF_BITS-1:0]    b_half_s7 [2];
 
   assign scan_out = '0;
 
@@ -127,7 +129,8 @@ module osb_xbar
   end
 
   // BROADCAST REGISTERS (EDGE 7)
-  // Quadrant 2i + j takes A half i and B half j
+  // Quadrant 2i + j takes A half i and B half j. Each half is held once and drives the ports of
+  // both its quadrants, since two copies drew a quarter of the crossbar's power.
   osb_clkgate u_broadcast_clkgate (
     .clk(core_clk),
     .enable(valid_s6 || !rst_n_q),
@@ -136,14 +139,19 @@ module osb_xbar
   );
 
   always_ff @(posedge broadcast_clk) begin
-    arr_q0_a <= a_aligned_s6[0 +: HALF_BITS];
-    arr_q1_a <= a_aligned_s6[0 +: HALF_BITS];
-    arr_q2_a <= a_aligned_s6[HALF_BITS +: HALF_BITS];
-    arr_q3_a <= a_aligned_s6[HALF_BITS +: HALF_BITS];
-    arr_q0_b <= b_aligned_s6[0 +: HALF_BITS];
-    arr_q1_b <= b_aligned_s6[HALF_BITS +: HALF_BITS];
-    arr_q2_b <= b_aligned_s6[0 +: HALF_BITS];
-    arr_q3_b <= b_aligned_s6[HALF_BITS +: HALF_BITS];
+    a_half_s7[0] <= a_aligned_s6[0 +: HALF_BITS];
+    a_half_s7[1] <= a_aligned_s6[HALF_BITS +: HALF_BITS];
+    b_half_s7[0] <= b_aligned_s6[0 +: HALF_BITS];
+    b_half_s7[1] <= b_aligned_s6[HALF_BITS +: HALF_BITS];
   end
+
+  assign arr_q0_a = a_half_s7[0];
+  assign arr_q1_a = a_half_s7[0];
+  assign arr_q2_a = a_half_s7[1];
+  assign arr_q3_a = a_half_s7[1];
+  assign arr_q0_b = b_half_s7[0];
+  assign arr_q1_b = b_half_s7[1];
+  assign arr_q2_b = b_half_s7[0];
+  assign arr_q3_b = b_half_s7[1];
 
 endmodule

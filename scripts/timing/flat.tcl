@@ -158,7 +158,7 @@ if {$task eq "classes"} {
     sram_inputs      {}                                  {u_sram_}
     slice_to_xbar    {^u_slice}                          {^u_xbar/}
     xbar_realign     {^u_xbar/[ab]_slice_s5}             {^u_xbar/[ab]_aligned_s6}
-    xbar_broadcast   {^u_xbar/[ab]_aligned_s6}           {^u_xbar/arr_q}
+    xbar_broadcast   {^u_xbar/[ab]_aligned_s6}           {^u_xbar/[ab]_half_s7}
     array_outputs    {^u_xbar/}                          {^arr_}
     fill_inputs      {^fill_}                            {}
     fill_to_slices   {^u_fill}                           {^u_slice}
