@@ -14,27 +14,38 @@ tools-check:
 
 # EQUIVALENCE
 # eqcheck proves the placed, stitched slice equal to its RTL, with scan_en held at 0 and the scan
-# outputs taken off both sides. It refuses paths through links and inputs in its working folder,
-# so it runs in the real build folder with its inputs one folder below.
-.PHONY: equivalence ci-equiv tools-check
+# outputs taken off both sides, and each partition's final netlist, spare cells included, the same
+# way. It refuses paths through links and inputs in its working folder, so it runs in the real build
+# folder with its inputs one folder below.
+.PHONY: equivalence ci-equiv tools-check equiv-final
 equivalence: $(BUILD)/osb_slice/7_equiv.pass
 ci-equiv: equivalence
 
-EQUIV_WORK = $(realpath $(BUILD))/osb_slice/7_equiv
+# A level $(1), its stage $(2) and the name of the proof $(3)
+define equiv_rules
+$(BUILD)/$(1)/$(3).sum: FORCE $(BUILD)/$(1)/$(2).odb
+	$$(call content_sum,$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/1_synth.v $$(RTL_$(1)) \
+	  tools/equiv.tcl flow/equiv_netlist.tcl flow/platform.tcl flow/$(1).tcl)
+$(BUILD)/$(1)/$(3).pass: $(BUILD)/$(1)/$(3).sum
+	@rm -rf $(BUILD)/$(1)/$(3) $$@
+	@mkdir -p $(BUILD)/$(1)/$(3)/in
+	$$(call run_stage,$(1),$(3)_reference,$$($(1)_ENV) EQUIV_WORK=$$(realpath $(BUILD))/$(1)/$(3) \
+	  FLOW_SOURCES="$$(RTL_$(1))" gatesyn tools/equiv.tcl)
+	$$(call run_stage,$(1),$(3)_netlist,$$($(1)_ENV) EQUIV_STAGE=$(2) \
+	  EQUIV_NETLIST=$$(realpath $(BUILD))/$(1)/$(3)/in/net.v $$(PNR_RUN) flow/equiv_netlist.tcl)
+	@cp -r $(BUILD)/$(1)/1_synth_stages $(BUILD)/$(1)/$(3)/in/stages
+	$$(call run_stage,$(1),$(3),env -C $$(realpath $(BUILD))/$(1)/$(3) eqcheck --config job.yaml)
+	@grep -h "Verdict" $(BUILD)/$(1)/$(3).log | sed 's/.*Verdict/Verdict/' | cut -c1-160
+	@touch $$@
+endef
+$(eval $(call equiv_rules,osb_slice,5_place,7_equiv))
+$(foreach level,$(PARTITIONS),$(eval $(call equiv_rules,$(level),6_final,7_equiv_final)))
 
-$(BUILD)/osb_slice/7_equiv.sum: FORCE $(BUILD)/osb_slice/5_place.odb
-	$(call content_sum,$(BUILD)/osb_slice/5_place.odb $(BUILD)/osb_slice/1_synth.v $(RTL_osb_slice) \
-	  tools/equiv.tcl flow/equiv_netlist.tcl flow/platform.tcl flow/osb_slice.tcl)
-$(BUILD)/osb_slice/7_equiv.pass: $(BUILD)/osb_slice/7_equiv.sum
-	@rm -rf $(EQUIV_WORK) $@
-	@mkdir -p $(EQUIV_WORK)/in
-	$(call run_stage,osb_slice,7_equiv_reference,$(osb_slice_ENV) EQUIV_WORK=$(EQUIV_WORK) \
-	  FLOW_SOURCES="$(RTL_osb_slice)" gatesyn tools/equiv.tcl)
-	$(call run_stage,osb_slice,7_equiv_netlist,$(osb_slice_ENV) EQUIV_NETLIST=$(EQUIV_WORK)/in/net.v $(PNR_RUN) flow/equiv_netlist.tcl)
-	@cp -r $(BUILD)/osb_slice/1_synth_stages $(EQUIV_WORK)/in/stages
-	$(call run_stage,osb_slice,7_equiv,env -C $(EQUIV_WORK) eqcheck --config job.yaml)
-	@grep -h "Verdict" $(BUILD)/osb_slice/7_equiv.log | sed 's/.*Verdict/Verdict/' | cut -c1-160
-	@touch $@
+# Sign-off's own proof leaves the next state of a few spare flops undecided (signoff/pending), so
+# these proofs of the final netlists stand in for it: the partitions here, the top through equiv-top
+# with its partitions as boxes.
+equiv-final: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/7_equiv_final.pass)
+	@$(MAKE) -s equiv-top NETLIST=$(BUILD)/osb_top/6_final.v EQUIV_SOURCES="$(RTL_osb_top)" EQUIV_NAME=final
 
 # SIMULATION
 # Four-state, from X, with the cells' timing blocks off. The scripts add -f FILES, the top and
