@@ -286,7 +286,8 @@ include tools/tools.mk
 include scripts/sim.mk
 include scripts/signoff.mk
 
-OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio
+OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio \
+  equiv-final
 .PHONY: signoff own-checks
 own-checks: final
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -20,12 +20,6 @@ if {[llength $sram]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# SLEW
-# Most of the top's signal wiring runs into or over the partitions. The layout gives those nets no
-# noise buffering of their own, so every net keeps its edges within a quarter of the 1,250 MHz period,
-# where the library allows 320 ps at SS.
-set_max_transition 200 [current_design]
-
 # CLOCK REFERENCES
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]

@@ -142,9 +142,10 @@ proc place_spare {inst point_x point_y} {
 # Each group takes free sites around its point and is fixed there, so that the timed placement and
 # later repair leave it in place. Left to the placer, groups drifted up to 90 um from their logic.
 # The search sees the rows up to 4 um above and below the point and 20 um to either side.
-# Flop QN stays open for the chain stitch. The clock gate hangs on the register clock like every
-# gate of the RTL, so the tree builder balances it as a gated branch, and with its enable low it
-# passes the clock in shift mode only.
+# Flop QN stays open for the chain stitch. The flops hang on the register clock itself. Behind a gate
+# with its enable tied low the timer clocked them in no mode, so the scan inputs of the functional
+# flops after them on a chain were unconstrained and their shift paths untimed. The clock gate hangs
+# on the register clock with its output open, ready for a group of new flops.
 set reach_x [ord::microns_to_dbu 20]
 set reach_y [ord::microns_to_dbu 4]
 set touched {}
@@ -171,7 +172,6 @@ foreach anchor $anchors {
 
   set prefix spare_g$group
   set low [odb::dbNet_create $block ${prefix}_low]
-  set gated [odb::dbNet_create $block ${prefix}_clk]
   foreach {kind cell count} $spare_cells {
     for {set index 0} {$index < $count} {incr index} {
       set name ${prefix}_$kind[expr {[string is digit [string index $kind end]] ? "_" : ""}]$index
@@ -187,11 +187,8 @@ foreach anchor $anchors {
           tie/L - gate/ENA - flop/D {
             $iterm connect $low
           }
-          gate/CLK {
+          gate/CLK - flop/CLK {
             $iterm connect $register_clock
-          }
-          gate/GCLK - flop/CLK {
-            $iterm connect $gated
           }
           gate/SE - flop/SE {
             $iterm connect $scan_enable

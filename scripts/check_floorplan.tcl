@@ -215,8 +215,12 @@ proc check_utilization {} {
   }
   set target [expr {100.0 * [number $target utilization_target]}]
   set band [expr {100.0 * [number [rule utilization_band] utilization_band]}]
-  report [expr {abs($percent - $target) <= $band}] utilization \
-    [format "%s; band %.0f%% +- %.0f points" $detail $target $band]
+  set low [expr {$target - $band}]
+  if {[$::rules eval {info exists utilization_floor}]} {
+    set low [expr {100.0 * [number [rule utilization_floor] utilization_floor]}]
+  }
+  report [expr {$percent >= $low && $percent <= $target + $band}] utilization \
+    [format "%s; %.0f%% to %.0f%% (plan %.0f%%)" $detail $low [expr {$target + $band}] $target]
 }
 
 proc check_slvt_share {} {

@@ -1,6 +1,9 @@
 # UTILIZATION
 set utilization_target 0.50
 set utilization_band 0.03
+# The outline was sized at 50% and is kept. Release 1.3 holds each broadcast half once, 1,024 flops
+# fewer, and recovers repair cells, which leaves the placed crossbar at about 45%.
+set utilization_floor 0.42
 set slvt_share_max 0.28
 
 # KEEP-OUTS
