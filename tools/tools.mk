@@ -41,9 +41,8 @@ endef
 $(eval $(call equiv_rules,osb_slice,5_place,7_equiv))
 $(foreach level,$(PARTITIONS),$(eval $(call equiv_rules,$(level),6_final,7_equiv_final)))
 
-# Sign-off's own proof leaves the next state of a few spare flops undecided (signoff/pending), so
-# these proofs of the final netlists stand in for it: the partitions here, the top through equiv-top
-# with its partitions as boxes.
+# The final netlists beside sign-off's own proof, with the spare cells in: the partitions here, the
+# top through equiv-top with its partitions as boxes.
 equiv-final: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/7_equiv_final.pass)
 	@$(MAKE) -s equiv-top NETLIST=$(BUILD)/osb_top/6_final.v EQUIV_SOURCES="$(RTL_osb_top)" EQUIV_NAME=final
 
