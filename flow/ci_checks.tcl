@@ -68,12 +68,40 @@ dict for {section names} $listed {
   }
 }
 puts "check_setup: $bounded_count listed endpoints and inputs are bounded by set_max_delay"
+# Every unconstrained end fails, but the open clock output of a spare clock gate, which drives nothing
+# (doc/integration.rst, section Spare cells).
 utl::redirectStringBegin
-report_checks -unconstrained -path_group unconstrained -format short -group_path_count 1000000
+report_checks -unconstrained -path_group unconstrained -format end -group_path_count 1000000
 set messages [utl::redirectStringEnd]
-set unconstrained [regexp -all {Path Group: unconstrained} $messages]
-if {$unconstrained > 0} {
-  lappend failures "report_checks: $unconstrained unconstrained paths"
+set unconstrained {}
+set spare_ends 0
+foreach line [split $messages "\n"] {
+  if {![regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+\S+ \((MET|VIOLATED)\)} $line -> end]} {
+    continue
+  }
+  set open_spare_output 0
+  if {[regexp {^(spare_g[0-9]+_[a-z0-9_]+)/([A-Za-z0-9]+)$} $end -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        set open_spare_output 1
+      }
+    }
+  }
+  if {$open_spare_output} {
+    incr spare_ends
+  } else {
+    lappend unconstrained $end
+  }
+}
+puts "report_checks: $spare_ends open outputs of spare clock gates left out"
+if {[regexp {group unconstrained|Path Group: unconstrained} $messages] && $spare_ends == 0 && \
+    [llength $unconstrained] == 0} {
+  lappend failures "report_checks: unconstrained paths in a form this check does not read"
+}
+if {[llength $unconstrained] > 0} {
+  lappend failures "report_checks: [llength $unconstrained] unconstrained ends: [lrange $unconstrained 0 9]"
 }
 
 # MACROS
