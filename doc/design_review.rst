@@ -204,8 +204,8 @@ the specification or the ECO and what covers it. Cases E5 to E7 were found on th
      - The core's copy of ERROR_CLEAR is held data of the ``CTRL`` handshake like ENABLE, but the released
        constraints name only the released held bits. The new path from the fabric's held copy timed as a plain
        hold path and missed by 255 ps on the first ECO route.
-     - ``constraints/osb_top.eco.sdc`` gives it the held-data bound and no hold check, with its reason, and the
-       crossing check names the held copy's bus already.
+     - The top's constraints give it the held-data bound and no hold check, with its reason (``osb_top.eco.sdc``
+       in release 1.2, ``osb_top.sdc`` since 1.3), and the crossing check names the held copy's bus already.
      - Sign-off crossings and slack at the top, both grades.
    * - E6
      - medium
@@ -220,3 +220,55 @@ the specification or the ECO and what covers it. Cases E5 to E7 were found on th
      - ``ahb_hwdata[2]``, unread in release 1.1, has no port buffer, and now feeds ``CTRL.ERROR_CLEAR``.
      - The ECO gives every port that reaches logic without a buffer one of its own at its pin.
      - Sign-off electrical check at the top.
+
+
+Release 1.3: base revision
+--------------------------
+
+Release 1.3 moves no cycle of the function, but it changes the crossbar's broadcast stage, the hold budgets
+between the levels, the repair that the flow does and the spare cells that every level carries. Concrete
+cases were worked through each change against the specification and the layouts. Cases F2 and F4 were found on the
+layout and sign-off runs (runs/power-recovery.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - With each broadcast half held once, one flop drives the ports of two quadrants 22 to 44 um apart, through
+       an inverting scan flop, so the split net can miss the array output budget or the slew limit.
+     - The crossbar's repair buffers the split nets (about 830 cells more, mostly inverters behind QN), and its output
+       budgets stand as before.
+     - Crossbar sign-off slack and electrical checks, the top's array port checks, flat timing.
+   * - F2
+     - high
+     - The partitions' hold minima assume the routed top's clock order. A top placed without the fill inputs'
+       delay cells clocked the crossbar 6.3 ps after slice 3 at FF, past a 5 ps credit, and nothing in the
+       crossbar would then pad its inputs.
+     - The top's final stage fails when a partition sees the clock more than 5 ps after the top's registers or
+       the crossbar more than 10 ps after a slice at FF (30 ps at SS). The crossbar's minimum counts the 8 ps
+       uncertainty that the slices' own output check adds.
+     - Top final stage, flat timing at SS and FF in both modes.
+   * - F3
+     - medium
+     - Without the router's noise cures, nets into and over the partitions keep their slow edges, and no check
+       looks at crosstalk.
+     - The library's slew limit (320 ps at SS) bounds them; the worst on the layout was 172 ps. A 200 ps limit
+       in the constraints bound no net and cost 762 buffers, so it was dropped. Crosstalk stays unanalysed and
+       is listed as a weakness.
+     - Sign-off electrical check at the top.
+   * - F4
+     - high
+     - Spare flops behind a clock gate with its enable tied low are clocked in no mode of the timer, so the scan
+       input of the functional flop after each spare run is unconstrained, its shift path untimed and unrepaired
+       for hold, and sign-off's equivalence leaves the spare flops' next state undecided. Both checks failed at
+       every level on the first build with spares.
+     - The spare flops hang on the register clock itself, as sinks of the tree, and the spare gate stays on the
+       tree with its output open.
+     - Sign-off constrained and equiv checks at every level, scan flush of every chain, spare flops included.

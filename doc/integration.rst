@@ -132,12 +132,11 @@ chains     level     clock     flops   order
 3 to 5     u_slice1  core_clk  as 0-2  as chains 0 to 2
 6 to 8     u_slice2  core_clk  as 0-2  as chains 0 to 2
 9 to 11    u_slice3  core_clk  as 0-2  as chains 0 to 2
-12 to 15   u_xbar    core_clk  1,043   as chains 0 to 2
-16 to 18   top       core_clk  463,    as chains 0 to 2, the reset synchronizers left out. Chain 18
-                               463,    starts with the 19 flops that release 1.2 adds.
+12 to 15   u_xbar    core_clk  787     as chains 0 to 2
+16 to 18   top       core_clk  463,    as chains 0 to 2, the reset synchronizers left out
+                               463,
                                461
-19         top       fab_clk   56      the register block's fabric-clock flops, starting with the two
-                                       that release 1.2 adds
+19         top       fab_clk   56      the register block's fabric-clock flops
 =========  ========  ========  ======  ============================================================
 
 Both clocks run at 10 ns in mode ``shift``. ``make scan-flush`` shifts patterns through all 20 chains of the final
@@ -171,10 +170,10 @@ The group count and the logic that each level's groups go near are set in the le
 =====  ======================  =====  ==================================================================
 kind   cell                    count  connection as built
 =====  ======================  =====  ==================================================================
-flop   SDFHx1_ASAP7_75t_L      4      D tied low, SE on ``scan_en``, CLK on the group's clock gate, SI and
+flop   SDFHx1_ASAP7_75t_L      4      D tied low, SE on ``scan_en``, CLK on the level's ``core_clk`` tree, SI and
                                       QN on a scan chain
 gate   ICGx4_ASAP7_75t_R       1      CLK on the level's ``core_clk`` tree, ENA tied low, SE on
-                                      ``scan_en``, GCLK to the group's flops
+                                      ``scan_en``, GCLK open
 inv    INVx1_ASAP7_75t_L       4      input tied low, output open
 nand2  NAND2x1_ASAP7_75t_L     2      inputs tied low, output open
 nor2   NOR2x1_ASAP7_75t_L      2      as above
@@ -191,18 +190,20 @@ tie    TIELOx1_ASAP7_75t_L     1      drives every tied input of the group
 =====  ======================  =====  ==================================================================
 
 Every spare instance is named ``spare_gN_KIND`` with an index (``spare_g3_flop0``, ``spare_g3_nand2_1``), and its
-own nets start with ``spare_`` too (``spare_g3_low``, ``spare_g3_clk``), so that cell counts, power groups and
+own nets start with ``spare_`` too (``spare_g3_low``), so that cell counts, power groups and
 the hold-cell classes state them apart. The flow makes the groups after the first global placement, puts each
 group on free legal sites around its chosen logic and fixes it there. Every spare is ``dont_touch``, the flops
 from the clock tree on and the others from the start, so no repair removes, resizes or reuses one. The spare
-clock gate hangs on the register tree like every clock gate of the RTL, and the tree builder balances it, so the
-spare flops see the clock within the spread of the level's other registers. The final stage fails if a group has
-lost or changed a cell, and the spare list fails if any stage from placement on has moved, resized or lost one.
+flops and the spare clock gate hang on the register tree as sinks, so the flops see the clock within the spread
+of the level's other registers. The final stage fails if a group has lost or changed a cell, and the spare list
+fails if any stage from placement on has moved, resized or lost one.
 
 The spare flops are stitched into the level's chains like any other flop, so the chain lengths above include
-them (16 in a slice, 40 in the crossbar and 32 in the top's core-clock chains). In shift mode their gate passes
-the clock through its test enable, and ``make scan-flush`` checks them with the rest of each chain. In functional
-mode the gate never opens, because its enable is tied low.
+them (16 in a slice, 40 in the crossbar and 32 in the top's core-clock chains), and ``make scan-flush``
+checks them with the rest of each chain. They are clocked in both modes, so the timer times their shift paths
+and hold repair covers them. In functional mode they load their tied-low D and hold it, which costs the clock
+power of their pins. Behind a gate with a tied-low enable they were clocked in no mode of the timer, and sign-off
+found the functional flops after them on a chain with unconstrained scan inputs.
 
 The hand-off lists every spare cell of each level (``LEVEL/LEVEL.spares.csv``) with its group, cell,
 instance, lower left corner in um and orientation, in the level's own coordinates. ``make spare-images`` draws
@@ -210,10 +211,10 @@ each level's final layout with its groups marked (``build/LEVEL/6_final_spares.p
 
 A metal-only change uses a spare cell by moving its inputs from the group's tie net to the new signals and by
 wiring its output to the loads, all in the routing layers. A new register takes a spare flop. Its D pin moves
-from the tie to the new logic, its QN drives the loads, and the group's clock gate needs its enable (ENA)
-driven, since a tie-low enable never passes a functional clock. Its scan connections stay as they are. The flops
-of one group share that gate, so flops with different enables need gates from different groups. A spare hold
-buffer can be added in series with a net that misses hold.
+from the tie to the new logic and its QN drives the loads, and it is clocked every cycle as it stands. A new
+register with an enable either takes the enable into its D logic (a spare AO21 or the like), or moves its CLK
+pin from the tree to the group's clock gate, whose enable (ENA) then moves from the tie to the new enable. Its
+scan connections stay as they are. A spare hold buffer can be added in series with a net that misses hold.
 
 Some changes cannot be made this way:
 
@@ -282,13 +283,11 @@ LEVEL_1250.MODE.pins.csv
 The folder ``reports/`` holds the read latency and idle ratio checks of both grades with their simulation and
 power logs.
 
-The hand-off of release 1.2 holds the same files as that of release 1.1. The top's views are rebuilt from the top
-after its ECO, which adds the link checks, and its constraints also read ``constraints/osb_top.eco.sdc`` in both
-modes. The folders ``osb_slice/`` and ``osb_xbar/`` hold the files of release 1.1 unchanged. The read latency and
-idle ratio in ``reports/`` are measured on the netlists of release 1.2, with the testbench and RTL of the patched
-sources. The top's LEF and pin tables equal those of release 1.1, because the ECO moves no pin and changes no
-port budget. The first lines of ``MANIFEST`` name the release, the folders rebuilt for it and those carried over
-from 1.1.
+Every file of every level is new in release 1.3, since every level is rebuilt from the RTL of release 1.2
+(doc/release.rst, section What changed in each level's views). No port was added, removed or renamed, and the
+outlines and pin orders are those of release 1.2. Each level's folder also holds ``LEVEL.spares.csv``, the list of
+its spare cells (section Spare cells). The read latency and idle ratio in ``reports/`` are measured on the final
+netlists of release 1.3, with the testbench and RTL of ``tb/`` and ``rtl/``.
 ``MANIFEST`` lists every file with its content, and ``SHA256SUMS`` holds a checksum for every other file.
 
 The timing models are written from the routed level with its extracted parasitics and propagated clocks,
@@ -342,13 +341,13 @@ the platform's, which ORs each write into the old word and so corrupts a refille
 Status
 ------
 
-All six configurations (each level at 1,125 and at 1,250 MHz) give ``SIGNOFF PASS`` on the partitions of release
-1.1 and the ECO'd top of release 1.2 (runs/eco-1.2.rst), and the project's own checks pass on the routed hierarchy
-at both grades: flat timing in both modes at SS and FF, 29.3 ps of skew across partitions, a read latency of 8
-cycles from command acceptance on the RTL and the final netlist, an idle ratio of 1.80% at 1,125 MHz and 1.76% at
-1,250 MHz, plain channels of at most 11.99 um, the scan flush and reset checks, and both proofs of the top. The
-static drop on the worse rail is 1.38% at the top, 0.26% in a slice and 0.30% in the crossbar at 1,125 MHz, and
-1.53%, 0.29% and 0.33% at 1,250 MHz, so a path through the crossbar drops at most 1.86% of the 3%. The outlines
-are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um for the crossbar and 314.2 x 210.3 um for the top. The RTL is
-frozen at commit 97707d0, and release 1.2's change is ``eco/link_errors.patch``. Release 1.0 is commit 5002b33,
-release 1.1 is commit a2c8dc8, and release 1.2 is commit 253da41 (doc/release.rst).
+All six configurations (each level at 1,125 and at 1,250 MHz) give ``SIGNOFF PASS`` on the layouts of release 1.3,
+and the project's own checks pass on the routed hierarchy at both grades: flat timing in both modes at SS and FF,
+26.9 ps of skew across partitions, a read latency of 8 cycles from command acceptance on the RTL and the final
+netlist, an idle ratio of 2.02% at 1,125 MHz and 1.98% at 1,250 MHz, plain channels of at most 11.99 um, the scan
+flush and reset checks, and the proofs of every final netlist. The static drop on the worse rail is 1.23% at the
+top, 0.19% in a slice and 0.30% in the crossbar at 1,125 MHz, and 1.37%, 0.21% and 0.33% at 1,250 MHz, so a path
+through the crossbar drops at most 1.68% of the 3%. The outlines are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um
+for the crossbar and 314.2 x 210.3 um for the top. ``rtl/`` and ``tb/`` hold the RTL and testbench of release
+1.2, from which release 1.3 is built. Releases 1.0 to 1.2 are commits 5002b33, a2c8dc8 and 253da41
+(doc/release.rst).

@@ -1,6 +1,261 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Furud-OSB is the commit that records this section (its hash follows with the clean-checkout run). It is a base revision for the next tape-out: every level is rebuilt
+from the RTL of release 1.2 with the function unchanged, the repair and buffer cells that the flow set rather
+than the design are recovered, and every level carries spare cells for later metal-only changes. ``rtl/`` and
+``tb/`` hold the block's RTL and testbench again, and the testbench of release 1.2 is in the lock.
+``ID_VERSION`` stays 0x0102, since software sees no change.
+
+Verdicts
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit adfa137 (the design of this release; the
+commits after it change documents, CI and the CI placement check only) rebuilt every level to GDS, ran
+``signoff run --record`` on all six configurations with the new lock and the locked limits, then every own check
+at both grades and the final-netlist proofs:
+
+==============  ================================================================
+configuration   verdict
+==============  ================================================================
+osb_slice       SIGNOFF PASS (28 passed)
+osb_slice_1250  SIGNOFF PASS (28 passed)
+osb_xbar        SIGNOFF PASS (27 passed)
+osb_xbar_1250   SIGNOFF PASS (27 passed)
+osb_top         SIGNOFF PASS (29 passed)
+osb_top_1250    SIGNOFF PASS (29 passed)
+==============  ================================================================
+
+The lock check ran and passed in each, with ``tb/osb_tb.sv`` and ``tb/osb_ref_pkg.sv`` in the lock. The record
+check does not apply while recording, and runs/signoff.csv holds the figures of these runs. Sign-off's gate
+simulation passed every run on the synthesized and final netlists of every level, spares in. The frozen check no
+longer applies: every level is rebuilt, and the top's configurations freeze nothing.
+
+The clean-checkout run with ``--release`` on the release commit follows in the next record.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The link checks of release 1.2 are folded into ``rtl/``, ``tb/`` and ``tests/``, and the two locked bench
+  files are the patch's result byte for byte. The patch and its copy under ``build/eco/src`` are retired, and
+  the constraint of the held ``ERROR_CLEAR`` bit joins the others in ``constraints/osb_top.sdc``.
+- The ECO stages of 1.2 stay in ``eco/eco.mk`` for the next change: they take a named patch (``ECO_PATCH``) and a
+  released base (``ECO_BASE``), and move every clock gate that the change adds up the tree. At its commit,
+  ``make eco`` in a clean checkout rebuilt release 1.2 with the DEFs of all four layouts (both partitions, the
+  released top of 1.1 and the ECO'd top) equal to those of its clean release build.
+- The crossbar holds each broadcast half once and drives the ports of both its quadrants from it. The two copies
+  held the same bits, and its flops drew 10.4 of release 1.2's 53.3 mW. No cycle moves, and the bench passes.
+- The top's timed placement keeps none of its own buffering, and the router's noise cures are off for the top's
+  nets into and over the partitions. Together they had placed 4,648 setup and slew repair cells at the top.
+- The partitions' hold minima rest on the clock order that the routed top gives them, which the top's final
+  stage now checks (doc/budgets.rst). The crossbar's slice inputs and the top's fill inputs take delay cells
+  as their port buffers, and the top repairs hold on global routes only.
+- Every level carries spare groups, one per 1,600 placed cells of release 1.2 (doc/integration.rst, section
+  Spare cells), on the scan chains and in the hand-off (``LEVEL/LEVEL.spares.csv``).
+- ``make power-groups`` gives standard-cell power and placed cells by cell group, and ``make equiv-final`` proves
+  every level's final netlist, spares included, against its RTL.
+
+The classes, their causes and the runs are in runs/power-recovery.rst, against the baseline of
+runs/power-baseline.rst.
+
+Cells and power against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both targets are met at both grades. Placed standard cells, spares aside, fell from 54,569 to 48,880 (10.4%), and
+full-load standard-cell power at TT from 53.3 to 50.2 mW at 1,125 MHz (5.8%) and from 59.2 to 55.8 mW at
+1,250 MHz (5.8%), spares included (``make power-groups``, busy window of the workload). Whole design, 1,125 MHz:
+
+=====================  ==========  ==========  ===========  ===========
+group                  cells 1.2   cells 1.3   mW 1.2       mW 1.3
+=====================  ==========  ==========  ===========  ===========
+clock tree             981         1,012       6.21         5.77
+registers              17,335      16,311      21.13        19.21
+clock gates            111         111         0.12         0.11
+logic                  17,266      17,337      10.52        11.16
+hold cells             4,875       2,998       1.20         0.99
+setup and slew repair  6,652       3,730       6.23         4.70
+port buffers           7,349       7,381       7.91         8.10
+all, spares aside      54,569      48,880      53.31        50.03
+spare cells            0           850         0            0.21
+=====================  ==========  ==========  ===========  ===========
+
+The classes, one by one:
+
+- Setup and slew repair at the top, 4,648 to 701 cells: fixed at its cause, the timed placement's own buffering
+  and the router's noise cures on nets into the partitions.
+- Crossbar registers, 4,132 to 3,108 flops and 10.41 to 7.76 mW: one broadcast register per half. The split nets
+  took about 830 more repair cells in the crossbar (672 to 1,505), which draw 0.70 mW more.
+- Hold cells at the partition edges: the crossbar's slice inputs from 1,147 to 6, the slices' inputs from 181
+  to 42 each, fixed by the budgets' clock order and delay-cell port buffers. The slices' SRAM and output classes
+  grew (33 to 115, 204 to 218 each) with a clock tree whose spread rose when the spare flops joined it.
+- The top's fill inputs, 1,093 to about 530 hold cells: kept in part. The specification's minimum input delay of
+  0 against the derated tree needs about 50 ps at FF, now one HB4 port buffer and one hold buffer a bit.
+- The doubled buffering of the array outputs, 4,098 cells and 4.9 mW: kept. Sign-off wants a buffer at every port
+  of both levels, and counts the crossbar's pin as logic (seen with eight of the top's buffers removed).
+- Cell sizes and threshold voltage: not changed. At TT leakage is 0.10 mW of the 50.2, and no recovery pass was
+  run, since setup slack at the top is 40 ps at 1,250 MHz.
+
+Power moved between groups where a buffer went: the top's fill registers and rotation logic now drive their own
+wires, which took the top's registers from 2.89 to 3.57 mW and its logic from 0.76 to 1.03 mW, while the buffers
+they replaced drew more. Sign-off's workload power with the partitions and SRAMs:
+
+==============  ======================  ======================
+level           1.2 (1,125 / 1,250)     1.3 (1,125 / 1,250)
+==============  ======================  ======================
+osb_slice       20.22 / 22.42 mW        20.34 / 22.54 mW
+osb_xbar        15.91 / 17.68 mW        13.96 / 15.51 mW
+osb_top         107.29 / 118.99 mW      104.56 / 115.96 mW
+==============  ======================  ======================
+
+The slice's workload power rose by 0.12 mW: it holds about 140 cells more than in release 1.2, spares, tree and
+hold cells, and its hold minima moved. The crossbar's fell by 1.95 mW and the top's, with the partitions, by
+2.73 mW (sign-off's power check, runs/signoff.csv).
+
+The outlines are kept. Placed, the slice fills 54.3% of its core outside the SRAMs (53.9% in release 1.2) and
+the crossbar 45.3% (51.3%), against the specification's starting utilization of 52% and 50% (``make
+utilization``, whose rule for the crossbar now allows 42% to 53%). The crossbar's outline was sized for its two
+broadcast copies, and keeping it keeps the top's floorplan and every pin of the release.
+
+Spare cells
+~~~~~~~~~~~
+
+=========  ======  ======  =====  ============  ===========================================================
+level      groups  cells   flops  area (um2)    placed near
+=========  ======  ======  =====  ============  ===========================================================
+osb_top    8       200     32     28.2          register block (3), fill control (3), sequencer (2)
+osb_slice  4       100     16     14.1          fill control (1), read select (2), reuse control (1)
+osb_xbar   10      250     40     35.3          valid pipeline and its gates (4), rotation select (6)
+=========  ======  ======  =====  ============  ===========================================================
+
+With four slices that is 550 cells in 30 groups. Each group holds 4 scan flops on the register tree, a clock
+gate on the tree with its enable tied low, 18 gates and buffers with their inputs tied low, and a tie cell.
+Every spare is ``dont_touch`` and fixed, and the final stage fails if one is lost, resized or moved.
+``doc/images/osb_LEVEL_spares.png`` marks them.
+
+What changed in each level's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every file of every level is new in this release. No port was added, removed or renamed, and the outlines and
+pin orders are those of release 1.2.
+
+- ``osb_slice``: the hold minima of its ports moved (inputs 20 ps, outputs hold 25 ps, doc/budgets.rst), so its
+  timing models and written SDC differ, and it holds four spare groups. Its netlist and GDS are rebuilt.
+- ``osb_xbar``: one broadcast register per half, delay cells as the slice inputs' port buffers, the new hold
+  minima, ten spare groups. Its netlist has 1,024 flops fewer.
+- ``osb_top``: synthesized from the RTL of 1.2 (the link checks' clock gate is now the wrapper's ICGx1, like every
+  other gate, where the ECO had an ICGx4), with delay cells at the fill inputs, the repair described above and
+  eight spare groups. Its scan chains hold 463, 463, 461 and 56 flops.
+
+Main figures
+~~~~~~~~~~~~
+
+From the record run of release 1.3 (runs/signoff.csv and ``make own-checks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,125 MHz
+     - 1,250 MHz
+     - run
+   * - setup slack at SS, func
+     - slice +99.9, crossbar +145.3, top +105.6 ps
+     - slice +99.9, crossbar +145.3, top +60.6 ps
+     - sign-off
+   * - hold slack at FF
+     - slice +4.7, crossbar +9.0, top +10.0 ps
+     - the same
+     - sign-off
+   * - flat timing of the hierarchy, func
+     - setup +102 ps, hold +8 ps
+     - setup +57 ps, hold +8 ps
+     - ``make flat-timing``
+   * - flat timing of the hierarchy, shift
+     - setup +545 ps, hold +8 ps
+     - setup +456 ps, hold +8 ps
+     - ``make flat-timing``
+   * - skew across partitions
+     - 26.9 ps (limit 100); the top's own registers 6.6 ps
+     - the same
+     - ``make skew``
+   * - read latency
+     - 8 cycles (limit 10), RTL and final netlist
+     - the same
+     - ``make latency``
+   * - array feed
+     - 100% over four swaps
+     - the same
+     - bench ``workload``
+   * - full-load standard-cell power, TT
+     - 50.2 mW (53.3 in 1.2)
+     - 55.8 mW (59.2 in 1.2)
+     - ``make power-groups``
+   * - idle ratio
+     - 2.02% (1.015 mW idle), limit 15%
+     - 1.98% (1.106 mW idle), limit 15%
+     - ``make idle-ratio``
+   * - IR drop, worse rail
+     - top 1.23%, slice 0.19%, crossbar 0.30%
+     - top 1.37%, slice 0.21%, crossbar 0.33%
+     - sign-off
+   * - workload power
+     - top 104.6 mW with the partitions
+     - top 116.0 mW with the partitions
+     - sign-off
+   * - placed cells, spares aside
+     - 48,880 in the design (8,660 in the top), 16 SRAMs, and 850 spare cells
+     - the same
+     - ``make power-groups``, ``make hold-classes``
+   * - utilization, SLVT share
+     - slice 54.3%, crossbar 45.3%; SLVT 4.6%, 0.4%, top 3.8%
+     - the same
+     - ``make utilization``
+   * - reset check, scan flush
+     - 124 items, 23 items (spare flops on the chains)
+     - the same
+     - ``make reset-xcheck``, ``make scan-flush``
+   * - final-netlist proofs
+     - every level equal to its RTL, spares included
+     - the same netlists
+     - ``make equiv-final``
+
+Weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every weakness of releases 1.0 to 1.2 below still stands unless this list says otherwise, with these changes
+and additions:
+
+- An overrun into a full fill buffer can still stall the link until a core reset (release 1.2): the flag reports
+  it, and the block does not protect itself against it.
+- The proof of release 1.2 against the RTL of 1.1, which ran against a stand-in, is retired, since the top of
+  release 1.3 is synthesized from its own RTL. ``make equiv-final`` proves every level's final netlist, spares
+  included, against the RTL of 1.3, beside sign-off's own proofs. With two clocks, the top's proof leaves
+  glitches and crossings unchecked, to sign-off's crossing check.
+- The link checks' clock gate, an ICGx4 in the ECO'd top that the bench's bound cell checks did not reach, is the
+  wrapper's ICGx1 in the new top, so its rule now runs on the final netlist as well. The spare clock gates are
+  ICGx4 cells outside the RTL, which no cell check reaches.
+- The router's noise cures are off for the top's nets into and over the partitions, and no crosstalk analysis was
+  run. The library's slew limit bounds those nets (worst 172 ps at SS on the development layout, against 320).
+- The doubled buffering of the array outputs stays (4,098 cells, 4.9 mW), since sign-off needs a buffer at the
+  ports of both levels.
+- The top's fill inputs keep about 530 hold cells behind their HB4 port buffers, for the specification's minimum
+  input delay of 0 against the derated tree.
+- Cell sizes and threshold voltage were not recovered: no power recovery pass was run. Leakage is 0.10 mW at TT.
+- The full-load power target is met with little margin: 50.2 mW against 50.6 mW at 1,125 MHz, 55.8 against
+  56.2 at 1,250 MHz.
+- The crossbar's clock tree came out on six or seven levels from one placement to the next, 183 or 205 ps at SS
+  against its aim of 182 ± 15 ps. A fixed leaf setting holds it at six on the layouts built here, not in general.
+- The slices' SRAM and output hold classes grew (33 to 115 and 204 to 218 cells each), with a tree whose spread
+  rose when the spare flops joined it.
+- The spare flops are clocked every cycle and draw 0.21 mW at full load with the rest of the spares. A spare flop
+  that a change needs behind an enable takes its group's clock gate, so one group serves one new enable.
+- Sign-off's draws leave the survivors of release 1.2 (top 7 and 18, slice 3, 5, 10, 93 and 103, crossbar 25, 90,
+  97, 99, 100, 103 and 109), all in clock gates and one SRAM write enable, which the bench's cell checks catch
+  (the crossbar's again in this release). The second draw at the top was not run again.
+
 Release 1.2
 -----------
 

@@ -88,7 +88,8 @@ edge  register                                                                  
 5     crossbar input registers (slice data, with valid and rotation from a four-stage    crossbar
       delay line in the top)
 6     realigned quarters, A quarter q from slice (q + ``rot_a``) mod 4, B likewise        crossbar
-7     broadcast copies, one register per quadrant output, and ``arr_valid``               crossbar
+7     broadcast registers, one per half, each driving the ports of its two quadrants,     crossbar
+      and ``arr_valid``
 ====  =================================================================================  =========
 
 ``arr_valid`` falls at edge 8 after the last beat, so the crossbar clock still runs at that edge.
@@ -448,15 +449,15 @@ chains     level     flops, counted from the listed registers
 3 to 5     u_slice1  as slice 0
 6 to 8     u_slice2  as slice 0
 9 to 11    u_slice3  as slice 0
-12 to 15   u_xbar    about 4,100, 1,030 a chain
+12 to 15   u_xbar    about 3,100, 780 a chain
 16 to 19   top       about 1,400, 350 a chain
 =========  ========  ==========================================================
 
 The counts come from the registers listed in this document and leave headroom below the limit. After synthesis
-and stitching the chains hold 983, 983 and 981 flops in each slice, 1,033 in each crossbar chain, and 446, 446,
-444 and 54 in the top (chain 19 holds the fabric-clock flops). Release 1.2 adds 21 flops to the top: the 19
-core-clock flops of the link checks and ``CTRL.ERROR_CLEAR``'s core copy head chain 18 (463 flops), and the two
-fabric-clock flops of ERROR_CLEAR head chain 19 (56 flops). Every scan output keeps its driver.
+and stitching the chains of release 1.3 hold 988, 988 and 987 flops in each slice, 787 in each crossbar chain,
+and 463, 463, 461 and 56 in the top (chain 19 holds the fabric-clock flops). These counts include the spare
+flops (16 in each slice, 40 in the crossbar and 32 at the top, all on the core clock's register tree), which the
+stitch takes like any other flop. Every scan output keeps its driver.
 
 
 Floorplan
@@ -519,7 +520,8 @@ osb_top    314.208 x 210.330     66,087
 =========  ====================  ==========
 
 The floorplan scripts hold them (``outline`` in each level's settings file), so later synthesis and repair
-changes move only the utilization that results.
+changes move only the utilization that results. Release 1.3 keeps them: the slice then places at 54.3% and the
+crossbar, with one broadcast register per half, at 45.3%.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -571,13 +573,15 @@ estimate     18,000 cells, 4 SRAMs       22,000 cells                12,000 cell
 depth 4      4,466 cells, 4 SRAMs        10,300 cells                4,343 cells                 32,507 cells, 16 SRAMs
 depth 6      5,013 cells, 4 SRAMs        10,300 cells                4,523 cells                 34,875 cells, 16 SRAMs
 placed       6,460 cells, 4 SRAMs        15,407 cells                13,096 cells                54,343 cells, 16 SRAMs
+placed 1.3   6,524 cells, 4 SRAMs        14,124 cells                8,660 cells                 48,880 cells, 16 SRAMs
 ===========  ==========================  ==========================  ==========================  ==========================
 
 The estimates were set before the RTL was written. The two lower rows are the first synthesis at each depth
 (runs/first-synthesis.rst and runs/reuse-depth-6.rst), and the planned sizes are now those of depth 6. The last
 row counts the routed levels without fill, decap and tap cells (runs/hold-classes.rst): repair, port buffers and
 the clock tree add to the synthesized logic, most at the top, whose port and slew buffers face 2,700 ports and the
-partitions' pins. ``REUSE_DEPTH`` and ``FILL_DEPTH`` move the slice most, the broadcast copies move the crossbar, and the
+partitions' pins. Release 1.3 recovered a tenth of them (runs/power-recovery.rst), holds one crossbar register per
+broadcast half, and leaves out the spare cells (100 a slice, 250 in the crossbar, 200 at the top). ``REUSE_DEPTH`` and ``FILL_DEPTH`` move the slice most, the broadcast registers move the crossbar, and the
 fill rotation moves the top.
 
 ``REUSE_DEPTH`` is chosen after the first synthesis. We take the value from 4 to 6 that brings the whole design
@@ -593,8 +597,9 @@ RTL freeze
 The RTL was frozen at commit 97707d0, after the scan flush called for the last change (SRAM chip enables held off
 during shift). From then on an RTL change needs a reason from a sign-off report, a review row or a failing test.
 
-Release 1.2 is the first change after the freeze, and its reason is that release: the link checks (section Link
-checks). It is carried as an ECO. ``rtl/`` and ``tb/`` stay as frozen, so that make rebuilds the released layout
-from them, and ``eco/link_errors.patch`` adds ``osb_link_check`` and the register bits to a copy of the RTL and the
-new cases to a copy of the testbench (``make eco-sources``, in ``build/eco/src``). The partitions' RTL is
-unchanged. The ECO itself, from the new top netlist to the updated layout, is recorded in runs/eco-1.2.rst.
+Release 1.2 was the first change after the freeze, and its reason was that release: the link checks (section
+Link checks). It was carried as an ECO on the routed top of release 1.1, with ``rtl/`` and ``tb/`` kept as frozen
+and the change as a patch on a copy (runs/eco-1.2.rst). Release 1.3 folds that patch into ``rtl/`` and ``tb/``,
+so they hold the RTL and testbench of release 1.2, and rebuilds every level from them. Its one RTL change, for a
+reason that the baseline power report gave, holds each broadcast half of the crossbar once (edge 7 in the
+pipeline table); no cycle of the function moves.

@@ -8,16 +8,17 @@ each operand pair from the fill lines, the rotation, the swap, the tile order, t
 broadcast. ``arr_valid`` is checked in every cycle, and the array outputs must hold while it is low. Each slice and
 the crossbar are tested where they stand, so all four slices carry traffic in every run.
 
-Release 1.2 adds the link error flags. The bench of release 1.2 is the frozen bench with
-``eco/link_errors.patch``, which also patches the RTL, in the copy that ``make eco-sources`` writes to
-``build/eco/src``, and ``make bench`` runs it. Every released run and check stays, and the new cases ride in
-the released runs (section Link errors).
+Release 1.2 added the link error flags, first as a patch on the RTL and bench of release 1.1. Release 1.3
+folds that patch into ``rtl/``, ``tb/`` and ``tests/``: ``tb/osb_tb.sv`` and ``tb/osb_ref_pkg.sv`` are the
+sign-off bench of release 1.2 byte for byte and stand in the lock, and ``make bench`` runs ``tb/run.sh`` on
+``rtl/``. Every released run and check stays, and the link error cases ride in the released runs (section Link
+errors).
 
 Runs
 ----
 
 ``tb/run.sh`` builds the bench once and runs all twelve. Sign-off runs the same list from ``designs/*.json``,
-which name the patched copy, without the cell checks described below. The 1,250 MHz configurations read
+which name ``rtl/`` and ``tb/``, without the cell checks described below. The 1,250 MHz configurations read
 ``designs/*_1250.json``, which differ only in the core period, so sign-off runs the bench there at 0.8 ns.
 
 ================  ==============================================================================================
@@ -135,8 +136,11 @@ SRAM macro                  a fill writes each of the 256 rows of a macro exactl
 ==========================  ======================================================================================
 
 Beats are placed by ``arr_valid``, whose edge 7 is known at the port, so each rule is judged up to three cycles
-late. In the ECO'd top's netlist the link checks' gate is an ``ICGx4_ASAP7_75t_R``, which the bind does not reach,
-so its rule runs on the RTL only. The idle rules skip twelve cycles after every core reset. The bench treats ``CLOCK_FORCE`` as possibly set
+late. In release 1.2's ECO'd top the link checks' gate was an ``ICGx4_ASAP7_75t_R``, which the bind did not
+reach. The top of release 1.3 is synthesized from its RTL, and the gate is the wrapper's ``ICGx1_ASAP7_75t_R``
+(``u_link_check.u_check_clkgate.u_icg``) in the final netlist, so its rule runs there too. The spare clock
+gates are ``ICGx4_ASAP7_75t_R`` cells outside the RTL, which the bind does not reach. The idle rules skip twelve
+cycles after every core reset. The bench treats ``CLOCK_FORCE`` as possibly set
 for the rest of a run once it has written a 1 to it. The SRAM gates are left out of the reset rule, because
 their enable is the chip enable alone, which stays low in reset, as the specification states.
 
@@ -147,17 +151,14 @@ such a place. ``designs/*.json`` therefore leave ``tb/osb_checks.sv`` out, and t
 Results
 -------
 
-On the patched RTL of release 1.2 every run passes in Verilator (3.1 s for all twelve, after a build of about
-100 s), with the cell checks. The workload prints ``FIGURE feed_pct 100`` and ``FIGURE read_latency 8`` as
-before. Each new case was seen to fail on a planted fault: ten faults of ``osb_link_check`` (among them a set
-that wins over the clear, a credit counted in its own cycle, no floor at -16, a long pair reported twice, a
-credit missing from the clock gate's enable and counts that keep their value over a reset), flags or the core's
-copy of ERROR_CLEAR cleared by a fabric reset, and flags taken in the fabric domain when the acknowledge returns.
-The released RTL of 1.1 still passes the frozen bench (``tb/run.sh``).
+On the RTL of release 1.3 every run passes in Verilator with the cell checks (``make bench``, 8.2 s for all
+twelve after a build of about seven minutes on a loaded machine), and the workload prints ``FIGURE feed_pct 100``
+and ``FIGURE read_latency 8``. The locked files ``tb/osb_tb.sv`` and ``tb/osb_ref_pkg.sv`` are those of release
+1.2, which sign-off's lock check confirms.
 
-Sign-off's function checks (``signoff run signoff/NAME.toml --only bench,coverage,mutants``, release 1.2's
-sources) passed on every level. Its coverage check counted 100% of lines and branches at every level (427 lines
-and 193 branches at the top).
+Sign-off's function checks ran in the record run of release 1.3 (``make signoff SIGNOFF_FLAGS=--record``,
+runs/signoff.csv), on every level at both grades, and passed. Its coverage check counted 100% of lines and
+branches at every level.
 
 =========  ==================  ==================  ==========================================================
 level      all modules         control logic       survivors
@@ -167,21 +168,27 @@ osb_slice  27 of 30            18 of 20            3, 5, 10, 93, 103
 osb_xbar   29 of 30            14 of 20            25, 90, 97, 99, 100, 103, 109
 =========  ==================  ==================  ==========================================================
 
-The survivors are those of release 1.1. At the top the draw now numbers them 7 and 18 (6 and 17 before),
-because the new module adds to the list, and no mutant of the new logic survives. The crossbar's RTL is
-untouched, and its control figure stays at 14 of 20. Mutants that sign-off set aside by its rules (top 14 and
-108, slice 4 and 90) and those it proved equivalent (crossbar, two) were redrawn and are not counted. In
-release 1.1's draws the port checks above caught top 28 (``ahb``, ``LINES`` after its carry), top 91 (the
-``LINES`` read window), top 105 (``ahb``, the pong pair read back after lines waited with the fill pointer on
-it) and crossbar 7 (``core_reset``, ``arr_valid`` after the third edge).
+The survivors are those of release 1.2, at the same numbers, lines and operators. The crossbar's RTL changed in
+this release (one broadcast register per half), so its draw was run again: it drew the same gate enables and
+left the same seven, and no mutant of the new broadcast registers survives. Mutants that sign-off set aside by
+its rules (top 14 and 108, slice 4 and 90) were redrawn and are not counted. In release 1.1's draws the port
+checks above caught top 28 (``ahb``, ``LINES`` after its carry), top 91 (the ``LINES`` read window), top 105
+(``ahb``, the pong pair read back after lines waited with the fill pointer on it) and crossbar 7
+(``core_reset``, ``arr_valid`` after the third edge).
 
-A second draw at the top (``--only mutants --seed 2``), which sign-off does not run by itself, caught every
-mutant of the new logic and first left four survivors in released logic. Two of them got better tests. The bench
-now holds ``cmd_ready`` and ``fill_ready`` low from the second edge after ``core_rst_n`` falls and ``arr_valid``
-from the third, as the interface states, which catches a core reset synchronizer without its asynchronous clear
-(seed 2 mutant 14, one edge late). The order3x3 run offers a command of the other order at exactly the edge that
-issues the running command's last beat, which catches a queue that takes it as the running one leaves (mutant
-102). The draw then gave 29 of 30 and 19 of 20, with survivors 11 and 94, listed below.
+Each crossbar survivor of the 1.3 draw was written into a scratch copy of ``rtl/osb_xbar.sv`` and run through
+``tb/run.sh`` with the cell checks: all six distinct mutants (90 and 97 give the same enable) failed all twelve
+runs, on the reset rule (25, 90, 100, 109) or the crossbar group rule (99, 103). The slice's and the top's
+survivors are the mutants of release 1.1, whose RTL lines are unchanged, and were not run again with the cell
+checks in this release.
+
+A second draw at the top (``--only mutants --seed 2``), which sign-off does not run by itself, was run in release
+1.2 and not in 1.3. It first left four survivors in released logic. Two of them got better tests. The bench holds
+``cmd_ready`` and ``fill_ready`` low from the second edge after ``core_rst_n`` falls and ``arr_valid`` from the
+third, as the interface states, which catches a core reset synchronizer without its asynchronous clear (seed 2
+mutant 14, one edge late). The order3x3 run offers a command of the other order at exactly the edge that issues
+the running command's last beat, which catches a queue that takes it as the running one leaves (mutant 102). The
+draw then gave 29 of 30 and 19 of 20, with survivors 11 and 94, listed below.
 
 With ``tb/osb_checks.sv`` added to the bench lists, release 1.1's draws caught every mutant at every level
 (30 of 30 and 20 of 20), while the design check failed on the two ``bind`` lines. The cell checks caught each
@@ -189,109 +196,6 @@ survivor in the table below, on the rule named there. The rules that no drawn mu
 rotation, fill buffer entry, crossbar input registers, and a read of an SRAM before its fill is complete) were
 each seen to fail in a scratch copy of the RTL, on a gate enable tied to 1 or on an A pong read enable that
 ignores the bank.
-
-Survivors and known weaknesses). Each clear of the flags also writes
-``ENABLE`` to 0, so that ``cmd_ready``, which follows the core's copy of ``CTRL`` at the next edge, shows the edge
-at which the copy of ERROR_CLEAR changes.
-
-==========  =========================================================  ========================================
-run         case                                                       checked
-==========  =========================================================  ========================================
-all         the released traffic                                       the last ``STATUS`` read shows both flags
-                                                                       0 (the model's value in ``idle``)
-cold_start  first line one cycle after the first opening credit, and   legal, both flags 0
-            stray lines while ``fill_ready`` is low
-core_reset  a line in the cycle of the first opening credit            ``CREDIT_OVERRUN`` 1, the core reset
-            (occupancy 0), then a core reset                           clears it, the next pair is clean
-transposed  a one-line pair at the head of a full buffer, its line     no overrun, ``PAIR_LENGTH`` 1
-            one cycle after an isolated credit
-transposed  ``fill_last`` on line 300, then a good pair                ``PAIR_LENGTH`` 1, cleared by
-                                                                       ERROR_CLEAR, the next pair 0 and its data
-                                                                       checked
-transposed  a pair of 532 lines                                        flag at the 512th line, cleared, the rest
-                                                                       and its ``fill_last`` leave it 0
-idle        both banks and the buffer full, the L2 without credits     a line one cycle after the only credit
-                                                                       leaves 0, a line in the credit's own
-                                                                       cycle (7 waiting) sets ``CREDIT_OVERRUN``
-ahb         ``ID``, ``CTRL[2]`` read back, ERROR_CLEAR with no error   0x0102_0608, ``CTRL`` 0x4, flags 0
-ctrl_reset  an overrun at occupancy 8                                  ``CREDIT_OVERRUN`` 1, cleared with
-                                                                       CLOCK_FORCE set
-ctrl_reset  an overrun and an early ``fill_last`` on one line          both flags from that line
-ctrl_reset  20 more lines without credit, a clear, one more line       the count held at -16 through the clear,
-                                                                       the overrun recorded again
-ctrl_reset  errors around a held ERROR_CLEAR, 12 placements            a set at the last clearing edge is lost,
-                                                                       a set at the first edge after it is
-                                                                       recorded
-ctrl_reset  both flags, then a core reset                              both 0 after the reset
-==========  =========================================================  ========================================
-
-Cell checks
------------
-
-``tb/osb_checks.sv`` binds a checker into every clock gate cell (``ICGx1_ASAP7_75t_R``) and every SRAM macro
-(``fakeram_256x128``). These modules keep their names in the RTL, in a flattened design and in the netlists, so the
-same checks run on all of them. Each gate is told apart by its instance name, and a gate that matches no rule
-fails the run. The rules come from the specification's clock gating table and its read pipeline.
-
-==========================  ======================================================================================
-check                       rule
-==========================  ======================================================================================
-edge                        every gated clock rises only with ``core_clk``
-reset                       every gate but the SRAM's passes every edge from the fourth after ``core_rst_n``
-                            falls to the first after it rises
-slice output registers      clocked exactly at edge 4 of each beat
-crossbar groups             input, realign and broadcast registers clocked exactly at edges 5, 6 and 7 of each beat
-crossbar clock (top)        runs exactly at edges 5 to 8 of each beat, unless ``CLOCK_FORCE`` may be set
-fill input, rotation (top)  clocked exactly for a line on the link and for a line taken, unless ``CLOCK_FORCE``
-                            may be set
-fill buffer entry           clocked only at the edge of a push
-link checks (top)           clocked exactly at the edges after a taken line, a credit in that cycle or the one
-                            before, or an ERROR_CLEAR edge, unless ``CLOCK_FORCE`` may be set
-SRAM macro                  a fill writes each of the 256 rows of a macro exactly once, and the macro is read
-                            only after all 256 are written
-==========================  ======================================================================================
-
-Beats are placed by ``arr_valid``, whose edge 7 is known at the port, so each rule is judged up to three cycles
-late. In the ECO'd top's netlist the link checks' gate is an ``ICGx4_ASAP7_75t_R``, which the bind does not reach,
-so its rule runs on the RTL only. The idle rules skip twelve cycles after every core reset. The bench treats ``CLOCK_FORCE`` as possibly set
-for the rest of a run once it has written a 1 to it. The SRAM gates are left out of the reset rule, because
-their enable is the chip enable alone, which stays low in reset, as the specification states.
-
-Sign-off's design check does not accept a bench that reaches inside the design, and it counts each ``bind`` as
-such a place. ``designs/*.json`` therefore leave ``tb/osb_checks.sv`` out, and the checks run in ``tb/run.sh``
-(and in the simulator runs of ``make latency`` and ``make idle-ratio``, which take the bench's file list) only.
-
-Results
--------
-
-On the RTL frozen at 97707d0 every run passes in Verilator (2.8 s for all twelve, 1.4 s of them for ``ahb``,
-after a build of about 70 s) and in the four-state simulator, with the cell checks. The workload prints
-``FIGURE feed_pct 100`` and ``FIGURE read_latency 8``. The workload on the final netlists of all three levels,
-as ``make latency`` runs it, also passes with the cell checks. Sign-off's gate simulation of the bench without
-them passed every run on the synthesized and final netlists of every level, from three random starts and from
-all ones.
-
-Sign-off's function checks (``signoff run signoff/NAME.toml --only lock,design,bench,mutants``) passed on every
-level. Its coverage check counted 100% of lines and branches at every level, the counters' upper halves included.
-
-=========  ==================  ==================  ==========================================================
-level      all modules         control logic       survivors
-=========  ==================  ==================  ==========================================================
-osb_top    28 of 30            20 of 20            6, 17
-osb_slice  27 of 30            18 of 20            3, 5, 10, 93, 103
-osb_xbar   29 of 30            14 of 20            25, 90, 97, 99, 100, 103, 109
-=========  ==================  ==================  ==========================================================
-
-Mutants that sign-off set aside by its rules (top 13 and 108, slice 4 and 90) and those it proved equivalent
-(crossbar 9 and 18) were redrawn and are not counted. The port checks above caught top 28 (``ahb``, ``LINES``
-after its carry), top 91 (the ``LINES`` read window), top 105 (``ahb``, the pong pair read back after lines waited
-with the fill pointer on it) and crossbar 7 (``core_reset``, ``arr_valid`` after the third edge).
-
-With ``tb/osb_checks.sv`` added to the bench lists, the same draws caught every mutant at every level (30 of 30
-and 20 of 20), while the design check failed on the two ``bind`` lines. The cell checks caught each survivor in
-the table below, on the rule named there. The rules that no drawn mutant reached (crossbar clock, rotation, fill
-buffer entry, crossbar input registers, and a read of an SRAM before its fill is complete) were each seen to
-fail in a scratch copy of the RTL, on a gate enable tied to 1 or on an A pong read enable that ignores the bank.
 
 Survivors and known weaknesses
 ------------------------------
@@ -348,32 +252,35 @@ Gate level and scan
 -------------------
 
 Sign-off's gate simulation runs the bench on the synthesized and final netlists of both partitions and of the
-top (the ECO'd top in release 1.2), from three random starts and from all ones, in every configuration's
-sign-off run. Coverage runs in CI from the RTL freeze on.
+top, from three random starts and from all ones, in every configuration's
+sign-off run, with the spare cells in. Coverage runs in CI from the RTL freeze on.
 
-Two gate-level checks of our own run on the final netlists of all three levels together:
+Two gate-level checks of the project run on the final netlists of all three levels together:
 
 - ``make scan-flush`` shifts zeros, a walking one and a phased 0011 pattern through all 20 chains at the 10 ns shift
   period and checks each output after exactly the chain's length, inverted where the chain has an odd number of
-  SDFH stages. All 20 chains and the three per-level flop totals passed (23 items), on the ECO'd top with the
-  21 new flops at the heads of chains 18 (463 flops) and 19 (56).
+  SDFH stages. In release 1.3 the chains hold the spare flops too (16 in each slice, 40 in the crossbar, 32 at
+  the top), and all 20 chains and the three per-level flop totals passed (23 items; chains of 988, 988 and 987
+  in each slice, 787 in the crossbar, 463, 463, 461 and 56 at the top).
 - ``make reset-xcheck`` starts the four-state simulator from X everywhere, holds both resets for 16 cycles of their
   clocks and checks that ``cmd_ready``, ``fill_ready``, ``fill_credit``, ``arr_valid``, ``ahb_hreadyout`` and
   ``ahb_hresp``, every partition's clock, reset and valid inputs, and every SRAM's chip enable and clock are known
   after reset, on the RTL and on the netlist. It then reads ``STATUS`` through the AHB port, and both link error
-  flags must read 0 (124 items passed in release 1.2). The array data outputs and ``ahb_hrdata`` may otherwise
+  flags must read 0 (124 items passed in release 1.2 and again in 1.3). The array data outputs and ``ahb_hrdata`` may otherwise
   stay unknown until data is written, as the interface allows.
 
 Each was seen to fail on a damaged input: a crossbar chain cut at its first flop, a reset removed from the
 command queue, and (for the ``STATUS`` read) RTL whose link flags have lost their reset, where the read returned
 unknown flags.
 
-Proofs of the top
------------------
+Proofs of the final netlists
+----------------------------
 
-``make equiv-top`` proves the ECO'd top's final netlist equal to the patched RTL, and ``make equiv-contain``
-proves it equal to the RTL of release 1.1 but for the new bits: the changed ``ID_VERSION`` bit, ``CTRL[2]`` and
-``STATUS[12:11]``, whose reads are left unknown in a stand-in of the 1.1 RTL, since the checker has no cut points
-(tools/README.rst). The new registers then reach no port but through those bits, so the proof shows that the
-change touches nothing else. Both passed on the final netlist in ``make own-checks``. The stand-in was seen to be
-needed bit by bit (each edit left out fails), and a netlist in which a ``BEATS`` read carries a flag fails.
+``make equiv-final`` proves each partition's final netlist, spare cells included, equal to its RTL, and the top's
+final netlist equal to its RTL with both partitions as boxes (tools/README.rst). It runs in ``make own-checks``,
+beside sign-off's own equivalence check, and passed on every level in the record run of release 1.3. A copy of
+the slice's final netlist with one AND2 changed to an OR2 failed it.
+
+Release 1.2's proofs of the ECO'd top, against the patched RTL and against the RTL of 1.1 with a stand-in for
+the new bits, are retired with the patch: the top of release 1.3 is synthesized from its own RTL. ``make
+equiv-top`` stays for the next ECO.

@@ -232,3 +232,22 @@ What was not done
 - In the ECO'd netlist the link checks' clock gate is an ICGx4, which the bench's bound cell checks do not reach,
   so that gate's rule runs on the RTL only.
 - No spare cells were added.
+
+Rebuild at its commit
+---------------------
+
+Release 1.3 keeps the ECO stages for the next change, with the patch and the released base named on the
+command line (``ECO_PATCH``, ``ECO_BASE``), and retires ``eco/link_errors.patch`` from the tree. Release 1.2 stays
+buildable at its commit: on 2026-12-21, ``make eco`` in a clean worktree of commit 253da41 (its own patch and
+flow, four threads) rebuilt both partitions, the routed top of release 1.1 and the ECO'd top. The DEFs of all
+four layouts had the sha256 of the clean release build of release 1.2 (first eight hex digits):
+
+.. code-block:: text
+
+   layout                    sha256
+   osb_slice/6_final.def     1d7703ca
+   osb_xbar/6_final.def      38862eb9
+   osb_top/6_final.def       ad0c9035   (the routed top of release 1.1, the ECO's base)
+   osb_top_eco/6_final.def   fbe0628a
+
+Releases 1.0 and 1.1 were shown to rebuild in the same way for release 1.2 and were not run again.

@@ -2,7 +2,7 @@ Standard-cell power by cell group, release 1.2
 ==============================================
 
 Release 1.2 draws 53.3 mW of standard-cell power at full load at 1,125 MHz and 59.2 mW at 1,250 MHz, with the
-SRAMs left out. We split that figure by cell group and level, and counted the placed cells by the same groups,
+SRAMs left out. This record splits that figure by cell group and level and counts the placed cells by the same groups,
 so that recovery on the next build can start where the power is and be measured with the same command.
 
 How it was measured

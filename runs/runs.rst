@@ -308,9 +308,80 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      - 0
      - 13,142
      - 1,534
+   * - `power-baseline`_ (release 1.2 by cell group)
+     - whole design
+     - final
+     -
+     -
+     -
+     -
+     -
+     - 54,569
+     -
+   * - `power-recovery`_ (release 1.3, record run)
+     - osb_slice
+     - sign-off
+     - +99.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 6,524
+     - 1,498
+   * - `power-recovery`_ (release 1.3, record run)
+     - osb_xbar
+     - sign-off
+     - +145.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 14,124
+     - 2,085
+   * - `power-recovery`_ (release 1.3, record run)
+     - osb_top
+     - sign-off
+     - +105.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 8,660
+     - 1,251
+   * - `power-recovery`_ (release 1.3, record run)
+     - osb_slice_1250
+     - sign-off
+     - +99.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 6,524
+     - 1,498
+   * - `power-recovery`_ (release 1.3, record run)
+     - osb_xbar_1250
+     - sign-off
+     - +145.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 14,124
+     - 2,085
+   * - `power-recovery`_ (release 1.3, record run)
+     - osb_top_1250
+     - sign-off
+     - +60.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 8,660
+     - 1,251
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
-routing on. At the top they include the five partition instances,
+routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
+includes them. At the top they include the five partition instances,
 whose area is their outline.
 
 .. _first-synthesis: first-synthesis.rst
@@ -320,3 +391,5 @@ whose area is their outline.
 .. _hold-classes: hold-classes.rst
 .. _grade-1250: grade-1250.rst
 .. _eco-1.2: eco-1.2.rst
+.. _power-baseline: power-baseline.rst
+.. _power-recovery: power-recovery.rst

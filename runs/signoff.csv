@@ -8,19 +8,19 @@ osb_slice,bench_idle_start_ns,2013
 osb_slice,bench_quiet_end_ns,1918
 osb_slice,bench_quiet_start_ns,1028
 osb_slice,bench_read_latency,8
-osb_slice,cell_area_um2,1472.04
+osb_slice,cell_area_um2,1498.02
 osb_slice,core_area_um2,6737.01
 osb_slice,die_area_um2,8631.36
-osb_slice,excepted_endpoints,5952
+osb_slice,excepted_endpoints,5992
 osb_slice,exceptions,3
-osb_slice,hold_slack_ns,0.006738
+osb_slice,hold_slack_ns,0.004748
 osb_slice,max_delays_ns,4
 osb_slice,period_ns,0.889
-osb_slice,power_mw,20.2202
-osb_slice,setup_slack_ns,0.098506
+osb_slice,power_mw,20.3361
+osb_slice,setup_slack_ns,0.09993
 osb_slice,synth_cells,4983
-osb_slice,timed_endpoints,16428
-osb_slice,wire_length_um,96231.8
+osb_slice,timed_endpoints,16480
+osb_slice,wire_length_um,99421
 osb_slice_1250,bench_busy_end_ns,4165
 osb_slice_1250,bench_busy_start_ns,1298
 osb_slice_1250,bench_cycles,5313
@@ -30,19 +30,19 @@ osb_slice_1250,bench_idle_start_ns,1820
 osb_slice_1250,bench_quiet_end_ns,1731
 osb_slice_1250,bench_quiet_start_ns,932
 osb_slice_1250,bench_read_latency,8
-osb_slice_1250,cell_area_um2,1472.04
+osb_slice_1250,cell_area_um2,1498.02
 osb_slice_1250,core_area_um2,6737.01
 osb_slice_1250,die_area_um2,8631.36
-osb_slice_1250,excepted_endpoints,5952
+osb_slice_1250,excepted_endpoints,5992
 osb_slice_1250,exceptions,3
-osb_slice_1250,hold_slack_ns,0.006738
+osb_slice_1250,hold_slack_ns,0.004748
 osb_slice_1250,max_delays_ns,4
 osb_slice_1250,period_ns,0.8
-osb_slice_1250,power_mw,22.4159
-osb_slice_1250,setup_slack_ns,0.098506
+osb_slice_1250,power_mw,22.5447
+osb_slice_1250,setup_slack_ns,0.09993
 osb_slice_1250,synth_cells,4983
-osb_slice_1250,timed_endpoints,16428
-osb_slice_1250,wire_length_um,96231.8
+osb_slice_1250,timed_endpoints,16480
+osb_slice_1250,wire_length_um,99421
 osb_top,bench_busy_end_ns,4627
 osb_top,bench_busy_start_ns,1442
 osb_top,bench_cycles,5305
@@ -52,19 +52,19 @@ osb_top,bench_idle_start_ns,2013
 osb_top,bench_quiet_end_ns,1918
 osb_top,bench_quiet_start_ns,1028
 osb_top,bench_read_latency,8
-osb_top,cell_area_um2,1533.57
+osb_top,cell_area_um2,1251.11
 osb_top,core_area_um2,64951.5
 osb_top,die_area_um2,66087.4
-osb_top,excepted_endpoints,3156
-osb_top,exceptions,17
-osb_top,hold_slack_ns,0.009871
+osb_top,excepted_endpoints,3236
+osb_top,exceptions,15
+osb_top,hold_slack_ns,0.009988
 osb_top,max_delays_ns,7.555
 osb_top,period_ns,0.889
-osb_top,power_mw,107.287
-osb_top,setup_slack_ns,0.127858
-osb_top,synth_cells,4759
-osb_top,timed_endpoints,14736
-osb_top,wire_length_um,199156
+osb_top,power_mw,104.558
+osb_top,setup_slack_ns,0.105567
+osb_top,synth_cells,4640
+osb_top,timed_endpoints,14840
+osb_top,wire_length_um,199688
 osb_top_1250,bench_busy_end_ns,4165
 osb_top_1250,bench_busy_start_ns,1298
 osb_top_1250,bench_cycles,5313
@@ -74,19 +74,19 @@ osb_top_1250,bench_idle_start_ns,1820
 osb_top_1250,bench_quiet_end_ns,1731
 osb_top_1250,bench_quiet_start_ns,932
 osb_top_1250,bench_read_latency,8
-osb_top_1250,cell_area_um2,1533.57
+osb_top_1250,cell_area_um2,1251.11
 osb_top_1250,core_area_um2,64951.5
 osb_top_1250,die_area_um2,66087.4
-osb_top_1250,excepted_endpoints,3156
-osb_top_1250,exceptions,17
-osb_top_1250,hold_slack_ns,0.009871
+osb_top_1250,excepted_endpoints,3236
+osb_top_1250,exceptions,15
+osb_top_1250,hold_slack_ns,0.009988
 osb_top_1250,max_delays_ns,7.466
 osb_top_1250,period_ns,0.8
-osb_top_1250,power_mw,118.991
-osb_top_1250,setup_slack_ns,0.082858
-osb_top_1250,synth_cells,4759
-osb_top_1250,timed_endpoints,14736
-osb_top_1250,wire_length_um,199156
+osb_top_1250,power_mw,115.96
+osb_top_1250,setup_slack_ns,0.060567
+osb_top_1250,synth_cells,4640
+osb_top_1250,timed_endpoints,14840
+osb_top_1250,wire_length_um,199688
 osb_xbar,bench_busy_end_ns,4627
 osb_xbar,bench_busy_start_ns,1442
 osb_xbar,bench_cycles,5305
@@ -96,19 +96,19 @@ osb_xbar,bench_idle_start_ns,2013
 osb_xbar,bench_quiet_end_ns,1918
 osb_xbar,bench_quiet_start_ns,1028
 osb_xbar,bench_read_latency,8
-osb_xbar,cell_area_um2,2438.01
+osb_xbar,cell_area_um2,2084.91
 osb_xbar,core_area_um2,4531.9
 osb_xbar,die_area_um2,4847.19
-osb_xbar,excepted_endpoints,8270
+osb_xbar,excepted_endpoints,6322
 osb_xbar,exceptions,3
-osb_xbar,hold_slack_ns,0.009473
+osb_xbar,hold_slack_ns,0.009022
 osb_xbar,max_delays_ns,4
 osb_xbar,period_ns,0.889
-osb_xbar,power_mw,15.9133
-osb_xbar,setup_slack_ns,0.154606
-osb_xbar,synth_cells,10300
-osb_xbar,timed_endpoints,24775
-osb_xbar,wire_length_um,157846
+osb_xbar,power_mw,13.9632
+osb_xbar,setup_slack_ns,0.145271
+osb_xbar,synth_cells,9276
+osb_xbar,timed_endpoints,19785
+osb_xbar,wire_length_um,163819
 osb_xbar_1250,bench_busy_end_ns,4165
 osb_xbar_1250,bench_busy_start_ns,1298
 osb_xbar_1250,bench_cycles,5313
@@ -118,16 +118,16 @@ osb_xbar_1250,bench_idle_start_ns,1820
 osb_xbar_1250,bench_quiet_end_ns,1731
 osb_xbar_1250,bench_quiet_start_ns,932
 osb_xbar_1250,bench_read_latency,8
-osb_xbar_1250,cell_area_um2,2438.01
+osb_xbar_1250,cell_area_um2,2084.91
 osb_xbar_1250,core_area_um2,4531.9
 osb_xbar_1250,die_area_um2,4847.19
-osb_xbar_1250,excepted_endpoints,8270
+osb_xbar_1250,excepted_endpoints,6322
 osb_xbar_1250,exceptions,3
-osb_xbar_1250,hold_slack_ns,0.009473
+osb_xbar_1250,hold_slack_ns,0.009022
 osb_xbar_1250,max_delays_ns,4
 osb_xbar_1250,period_ns,0.8
-osb_xbar_1250,power_mw,17.6784
-osb_xbar_1250,setup_slack_ns,0.154606
-osb_xbar_1250,synth_cells,10300
-osb_xbar_1250,timed_endpoints,24775
-osb_xbar_1250,wire_length_um,157846
+osb_xbar_1250,power_mw,15.5118
+osb_xbar_1250,setup_slack_ns,0.145271
+osb_xbar_1250,synth_cells,9276
+osb_xbar_1250,timed_endpoints,19785
+osb_xbar_1250,wire_length_um,163819

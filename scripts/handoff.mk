@@ -45,7 +45,8 @@ HANDOFF_FIGURE_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(le
   $(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.spef) \
   $(RTL_osb_top) $(sort $(wildcard tb/*.sv tb/*.f tb/cells/*)) models/fakeram_256x128.v tests/cases/activity_tb.sv \
   constraints/osb_top.func.sdc constraints/osb_top.sdc signoff/osb_top.toml \
-  signoff/osb_top_1250.toml scripts/sdc_vars.py scripts/grade.sh scripts/workload.sh scripts/timing/flat.tcl
+  signoff/osb_top_1250.toml scripts/sdc_vars.py scripts/grade.sh scripts/workload.sh scripts/timing/flat.tcl \
+  scripts/timing/cell_groups.tcl scripts/timing/placed_cells.tcl scripts/timing/estimate_spef.tcl
 
 define handoff_figure_rules
 $(HANDOFF_REPORTS)/$(1).sum: FORCE $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.odb)

@@ -5,76 +5,79 @@ Furud-OSB is the operand staging buffer of a matrix unit. Every cycle it feeds t
 the other half of its 64 KiB of SRAM fills from the cluster L2 at one 64-byte line per cycle. It is built in
 ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C) as a top level (`osb_top`) with two hardened partitions: the
 bank slice (`osb_slice`, placed four times, four 256x128 SRAMs each) and the crossbar (`osb_xbar`). The same
-layout is also signed off as a 1.25 GHz speed grade (800 ps at the same corner). Release 1.2 reports credit
-overruns and wrong pair lengths of the L2 in `STATUS`, added to the routed top of release 1.1 by an ECO.
+layout is also signed off as a 1.25 GHz speed grade (800 ps at the same corner). It reports credit overruns and
+wrong pair lengths of the L2 in `STATUS`. Release 1.3 is a base revision: every level rebuilt from the RTL of
+release 1.2, with a tenth of the cells and a twentieth of the full-load power recovered and spare cells laid in.
 
 <img src="doc/images/osb_top_final.png" width="520" alt="osb_top routed">
 
-*`osb_top` of release 1.2 routed: four slices at the corners, the crossbar at the north edge under its port band,
-the register block in the west band and the top's logic in the centre. Written by `make eco` (flow/image.tcl);
-`doc/images/osb_top_eco.png` marks the cells that the ECO added.*
+*`osb_top` of release 1.3 routed: four slices at the corners, the crossbar at the north edge under its port band,
+the register block in the west band and the top's logic in the centre. Written by `make final` (flow/image.tcl);
+`doc/images/osb_top_spares.png`, `osb_slice_spares.png` and `osb_xbar_spares.png` mark each level's spare cells.*
 
-**Status:** all six configurations give `SIGNOFF PASS` with `--release` (each level at 1,125 MHz,
-`signoff/LEVEL.toml`, and at 1,250 MHz, `signoff/LEVEL_1250.toml`) with the locked limits and outline goals, on
-the partitions of release 1.1 and the ECO'd top of `runs/eco-1.2.rst`, and every own check of `make own-checks`
-passes at both grades. No `signoff/pending` or `tb/pending` file exists, since nothing is open. Figures that rest
-on the SRAM macro's typical-only Liberty carry a 10% derate and are estimates. Release 1.0 is commit 5002b33,
-release 1.1 is commit a2c8dc8 and release 1.2 is commit 253da41 (`doc/release.rst`).
+**Status:** release 1.3. All six configurations give `SIGNOFF PASS` (each level at 1,125 MHz, `signoff/LEVEL.toml`,
+and at 1,250 MHz, `signoff/LEVEL_1250.toml`) with the locked limits, the locked bench and the outline goals, and
+every own check of `make own-checks` passes at both grades, in the record run of release 1.3
+(`make signoff SIGNOFF_FLAGS=--record`, runs/signoff.csv). Both recovery targets are met at both grades. No
+`signoff/pending` or `tb/pending` file exists, since nothing is open. Figures that rest on the SRAM macro's
+typical-only Liberty carry a 10% derate and are estimates. Releases 1.0 to 1.2 are commits 5002b33, a2c8dc8 and
+253da41 (`doc/release.rst`).
 
 ## Targets and results
 
-Figures come from the runs of release 1.2 (`runs/eco-1.2.rst`): sign-off of all six configurations with
-`--record` and `make own-checks` on the release's views, the partitions of release 1.1 with the ECO'd top. The
-clean-checkout `make signoff SIGNOFF_FLAGS=--release` of release 1.2 (commit 253da41) printed the same figures.
-Where a row gives two figures, the first is at 1,125 MHz and the second at 1,250 MHz.
+Figures come from the record run of release 1.3: sign-off of all six configurations with `--record` and
+`make own-checks` on the release's views (`doc/release.rst`, section Release 1.3). Where a row gives two figures,
+the first is at 1,125 MHz and the second at 1,250 MHz.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps and 800 ps, slack >= 0 | slice +98.5 / +98.5 ps, crossbar +154.6 / +154.6 ps, top +127.9 / +82.9 ps; flat hierarchy +129 / +84 ps | sign-off slack; `make flat-timing` |
-| hold at FF, both modes | slack >= 0 | slice +6.7 ps, crossbar +9.5 ps, top +9.9 ps; flat hierarchy +5 ps (both grades) | sign-off slack; `make flat-timing` |
-| shift mode, 10 ns | slack >= 0 | flat setup +492 / +403 ps (SS), hold +5 ps (FF) | `make flat-timing` |
+| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps and 800 ps, slack >= 0 | slice +99.9 / +99.9 ps, crossbar +145.3 / +145.3 ps, top +105.6 / +60.6 ps; flat hierarchy +102 / +57 ps | sign-off slack; `make flat-timing` |
+| hold at FF, both modes | slack >= 0 | slice +4.7 ps, crossbar +9.0 ps, top +10.0 ps; flat hierarchy +8 ps (both grades) | sign-off slack; `make flat-timing` |
+| shift mode, 10 ns | slack >= 0 | flat setup +545 / +456 ps (SS), hold +8 ps (FF) | `make flat-timing` |
 | fabric clock | 1.666 ns | met (top sign-off slack covers both clocks) | sign-off slack |
 | read latency, issue to array port | at most 10 cycles | 8 from command acceptance (7 from issue) at both grades, RTL and final netlist | bench `workload`, `make latency` |
 | array feed over four swaps at full fill rate | 100% | 100% at both grades | bench `workload` (`FIGURE feed_pct`) |
-| core-domain skew across partitions | at most 100 ps | 29.3 ps; partition means within 6.9 ps of the top's registers | `make skew` |
-| idle standard-cell power | at most 15% of full load | 1.80% (0.958 mW idle, 53.3 mW busy) / 1.76% (1.041 and 59.2 mW), TT, SRAMs left out; the link checks add 7 uW idle | `make idle-ratio` |
-| static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.26 / 0.29%, crossbar 0.30 / 0.33%, top 1.38 / 1.53%; at most 1.86% with a partition's own drop added | sign-off ir |
-| SLVT share of cells | at most 28% | slice 4.7%, crossbar 0.2%, top 0.6% placed; the ECO'd top 2.3% routed | `make utilization` |
-| starting utilization | slice 52%, crossbar 50% | 53.9% and 51.3% placed, at the frozen outlines | `make utilization` |
+| core-domain skew across partitions | at most 100 ps | 26.9 ps; partition means within 7.6 ps of the top's registers | `make skew` |
+| idle standard-cell power | at most 15% of full load | 2.02% (1.015 mW idle, 50.2 mW busy) / 1.98% (1.106 mW idle, 55.8 mW busy), TT, SRAMs left out | `make idle-ratio` |
+| full-load standard-cell power, release 1.3 target | at most 50.6 / 56.2 mW (5% below release 1.2) | 50.2 / 55.8 mW (53.3 / 59.2 in 1.2) | `make power-groups` |
+| placed standard cells, release 1.3 target | at most 49,100, spares aside (10% below release 1.2) | 48,880 (54,569 in 1.2), and 850 spare cells | `make power-groups` |
+| static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.19 / 0.21%, crossbar 0.30 / 0.33%, top 1.23 / 1.37%; at most 1.68% with a partition's own drop added | sign-off ir |
+| SLVT share of cells | at most 28% | slice 4.6%, crossbar 0.4%, top 3.8% | `make utilization` |
+| starting utilization | slice 52%, crossbar 50% | 54.3% and 45.3% placed, at the outlines of release 1.2 | `make utilization` |
 | die area (outline goals) | slice 8,632, crossbar 4,848, top 66,088 um2 | 8,631 (99.9 x 86.4 um), 4,847 (88.3 x 54.9 um), 66,087 um2 (314.2 x 210.3 um, 1.49:1) | sign-off goals |
 | plain channels between partitions | at most 12 um | 11.99 um (gaps to the die edge up to 12.86 um, not channels) | `make channels` |
 | routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as set; sign-off routing check on each level | sign-off routing |
-| scan chains | at most 1,500 flops | 20 chains, longest 1,033 (top 446, 446, 463 and 56); all flushed | `make scan-flush` |
+| scan chains | at most 1,500 flops | 20 chains, longest 988 (top 463, 463, 461 and 56), spare flops included; all flushed | `make scan-flush` |
 | no control output unknown after reset | all known | 124 of 124 items, RTL and netlist, the link error flags included | `make reset-xcheck` |
-| synthesized cells | at most 1.5 times the plan (10,100, 20,600, 9,100) | 4,983, 10,300, 4,759; 34,948 in the design | sign-off size |
-| ECO footprint (release 1.2) | partitions and pins unchanged | 149 cells added, 9 removed, 7 resized, 207 nets rerouted; partitions' files and the top's pins those of 1.1 | sign-off frozen; `runs/eco-1.2.rst` |
+| synthesized cells | at most 1.5 times the plan (10,100, 20,600, 9,100) | 4,983, 9,276, 4,640; 33,848 in the design | sign-off size |
+| spare cells | on every level, on the chains, in the hand-off | slice 100 (4 groups), crossbar 250 (10), top 200 (8) | `make hold-classes`, `make handoff` |
 
 ## Size
 
 The requirements estimate about 106,000 cells as placed. The design is smaller because its contents need fewer
 cells than the estimate assumed (doc/spec.rst, section Sizes), and nothing was added to reach a size. The routed
-levels of release 1.2 hold, without fill, decap and tap cells (`make hold-classes`):
+levels of release 1.3 hold, without fill, decap and tap cells (`make power-groups`; release 1.2 in brackets):
 
-| level | placed | from synthesis | hold repair | setup and slew repair | port buffers | clock tree |
-|---|---|---|---|---|---|---|
-| `osb_slice` (each of 4) | 6,484 | 4,958 | 609 | 333 | 401 | 183 |
-| `osb_xbar` | 15,491 | 10,285 | 1,302 | 672 | 3,088 | 144 |
-| `osb_top` own cells | 13,142 | 4,595 | 1,137 | 4,648 | 2,657 | 105 |
-| whole design | 54,569 | 34,712 | 4,875 | 6,652 | 7,349 | 981 |
+| level | placed, spares aside | registers and logic | hold repair | setup and slew repair | port buffers | clock tree and gates | spare cells |
+|---|---|---|---|---|---|---|---|
+| `osb_slice` (each of 4) | 6,524 (6,484) | 4,943 | 580 (609) | 381 (333) | 404 (401) | 216 (208) | 100 |
+| `osb_xbar` | 14,124 (15,491) | 9,261 | 129 (1,302) | 1,505 (672) | 3,087 (3,088) | 142 (147) | 250 |
+| `osb_top` own cells | 8,660 (13,142) | 4,615 | 549 (1,137) | 701 (4,648) | 2,678 (2,657) | 117 (113) | 200 |
+| whole design | 48,880 (54,569) | 33,648 | 2,998 (4,875) | 3,730 (6,652) | 7,381 (7,349) | 1,123 (1,092) | 850 |
 
-The first full pass placed 70,754 cells, 19,966 of them hold repair. `runs/hold-classes.rst` records how the large
-hold classes were fixed at their causes and why two classes (the L2 data inputs at the top, the slice inputs of
-the crossbar) stay.
+runs/power-baseline.rst holds release 1.2's figures by group and runs/power-recovery.rst how each class was
+fixed or why it was kept.
 
 ## Open
 
 Nothing is open in sign-off at either grade. The weaknesses and estimates that remain are listed in
-`doc/release.rst`, `runs/eco-1.2.rst`, `runs/grade-1250.rst` and `doc/verification.rst`: the SRAM macro's
-typical-only Liberty (every figure through it is an estimate) and its missing layout, 14 mutants of sign-off's
-draws that only the bound cell checks of `tb/run.sh` kill, two hold-repair classes kept by their budgets, edge
-gaps of 12.86 um that the channel script does not judge, an overrun into a full fill buffer that can stall the
-link until a core reset (reported, not prevented), a layout without spare cells, and a proof against the RTL of
-1.1 that runs against a stand-in.
+`doc/release.rst`, `runs/power-recovery.rst` and `doc/verification.rst`: the SRAM macro's typical-only Liberty
+(every figure through it is an estimate) and its missing layout, 14 mutants of sign-off's draws that only the
+bound cell checks of `tb/run.sh` kill, the top's nets into the partitions left without the router's noise cures
+and with no crosstalk analysis, the doubled buffering of the array outputs and part of the fill inputs' hold
+cells kept, no cell-size or threshold-voltage recovery, a power target met by 0.4 mW, a crossbar clock tree whose
+depth the placement can tip, edge gaps of 12.86 um that the channel script does not judge, and an overrun into
+a full fill buffer that can stall the link until a core reset (reported, not prevented).
 
 ## Using it
 
@@ -87,10 +90,13 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 | `make place` | synthesis, floorplan, power grid, scan, placement of every level (partitions through routing) |
 | `make final` | every level to GDS: clock tree, global and detailed route, ECO stage, fill and views |
 | `make eco ECO_PATCH=eco/NAME.patch` | a change to the released top as an ECO: synthesis of the patched RTL, the base's scan chains on the new netlist, the layout update of the base's routed top (`ECO_BASE`, by default `build/osb_top`), route, repair, fill, GDS, the footprint against the base and the pictures, in `build/osb_top_eco`; `make equiv-top` then proves its netlist against the patched RTL |
-| `make handoff` | every level's GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC and pin table by mode and grade, and the latency and idle-ratio reports of both grades, into `build/handoff/` with a manifest, then checks the folder |
+| `make handoff` | every level's GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC, pin table by mode and grade and spare-cell list, and the latency and idle-ratio reports of both grades, into `build/handoff/` with a manifest, then checks the folder |
 | `make signoff` | everything above from a clean checkout, every level and sign-off of all six configurations, then `make own-checks`; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make own-checks` | floorplan rules, utilization, scan flush, reset check, channels, and at both grades flat timing, skew, latency and idle ratio, on the final views |
-| `make hold-classes` | hold-repair cells by endpoint class and placed cells by origin, on the routed levels |
+| `make own-checks` | floorplan rules, utilization, scan flush, reset check, channels, final-netlist proofs, and at both grades flat timing, skew, latency and idle ratio, on the final views |
+| `make hold-classes` | hold-repair cells by endpoint class and placed cells by origin, spare cells apart, on the routed levels |
+| `make power-groups` | full-load and idle standard-cell power at TT and placed cells by cell group (clock tree, registers, clock gates, logic, hold cells, setup and slew repair, port buffers, spares), at both grades |
+| `make spare-images` | each level's final layout with its spare groups marked, in `build/LEVEL/6_final_spares.png` |
+| `make equiv-final` | proves each level's final netlist, spare cells included, against its RTL (part of `make own-checks`) |
 | `make model` | the Murphi models of the fill link and the sequencer pipeline (needs the Debian package rumur) |
 | `.ci/run` | what CI runs on every landing |
 
@@ -106,7 +112,7 @@ core period and port budgets (doc/budgets.rst), and the flow builds the layout t
 - `doc/interface.rst`: ports, registers and protocols, with the outcome wherever requests meet
 - `doc/integration.rst`: what chip integration must provide: clocks and their insertion delay, power connection,
   scan chains, obligations of the L2 and the issue logic, and the hand-off views
-- `doc/release.rst`: releases 1.0, 1.1 and 1.2, their commits, verdicts, figures and open items
+- `doc/release.rst`: releases 1.0 to 1.3, their commits, verdicts, figures and open items
 - `doc/budgets.rst`: port budgets at both grades and pin orders
 - `doc/protocol.rst`: the protocol models and what they found
 - `doc/design_review.rst`: the review table
