@@ -4,11 +4,11 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 of Furud-OSB is the commit that records this section (its hash follows with the clean-checkout run). It is a base revision for the next tape-out: every level is rebuilt
-from the RTL of release 1.2 with the function unchanged, the repair and buffer cells that the flow set rather
-than the design are recovered, and every level carries spare cells for later metal-only changes. ``rtl/`` and
-``tb/`` hold the block's RTL and testbench again, and the testbench of release 1.2 is in the lock.
-``ID_VERSION`` stays 0x0102, since software sees no change.
+Release 1.3 of Furud-OSB is commit d0efccd (tag ``v1.3``). It is a base revision for the next tape-out: every
+level is rebuilt from the RTL of release 1.2 with the function unchanged, the repair and buffer cells that the
+flow set rather than the design are recovered, and every level carries spare cells for later metal-only
+changes. ``rtl/`` and ``tb/`` hold the block's RTL and testbench again, and the testbench of release 1.2 is in
+the lock. ``ID_VERSION`` stays 0x0102, since software sees no change.
 
 Verdicts
 ~~~~~~~~
@@ -34,7 +34,32 @@ check does not apply while recording, and runs/signoff.csv holds the figures of 
 simulation passed every run on the synthesized and final netlists of every level, spares in. The frozen check no
 longer applies: every level is rebuilt, and the top's configurations freeze nothing.
 
-The clean-checkout run with ``--release`` on the release commit follows in the next record.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit d0efccd rebuilt every level
+to GDS and ran ``signoff run --release`` on all six configurations, with the locked limits and the new lock
+compared, nothing open and every figure compared with runs/signoff.csv, then every own check at both grades and
+the final-netlist proofs, in 160 minutes:
+
+==============  ================================================================
+configuration   verdict
+==============  ================================================================
+osb_slice       SIGNOFF PASS (29 passed)
+osb_slice_1250  SIGNOFF PASS (29 passed)
+osb_xbar        SIGNOFF PASS (28 passed)
+osb_xbar_1250   SIGNOFF PASS (28 passed)
+osb_top         SIGNOFF PASS (30 passed)
+osb_top_1250    SIGNOFF PASS (30 passed)
+==============  ================================================================
+
+The lock and record checks ran and passed in each (the record check compared 24 figures). The DEFs of all three
+levels equal those of the record run's build (sha256), and every figure that sign-off printed equals the record
+run's, so the README and runs/signoff.csv hold the release's figures. Every own check passed at both grades with the record run's figures to
+the last digit, and ``make equiv-final`` found all three final netlists equivalent. The run took longer than
+release 1.2's 71 minutes, mostly in the top's design-rule check (about 58 minutes a grade).
+
+``make handoff`` on the record run's build collected every level's views and spare list and passed all 110 items
+of its check, and ``make handoff-selftest`` saw the check fail on a copy without one view. CI (``.ci/run``) passed
+on a clean clone of the release commit, under ``env -i`` with an empty home folder, in 33.8 minutes while the
+release run shared the machine.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -88,15 +113,16 @@ The classes, one by one:
   and the router's noise cures on nets into the partitions.
 - Crossbar registers, 4,132 to 3,108 flops and 10.41 to 7.76 mW: one broadcast register per half. The split nets
   took about 830 more repair cells in the crossbar (672 to 1,505), which draw 0.70 mW more.
-- Hold cells at the partition edges: the crossbar's slice inputs from 1,147 to 6, the slices' inputs from 181
+- Hold cells at the partition edges: the crossbar's slice inputs from 1,147 to 5, the slices' inputs from 181
   to 42 each, fixed by the budgets' clock order and delay-cell port buffers. The slices' SRAM and output classes
   grew (33 to 115, 204 to 218 each) with a clock tree whose spread rose when the spare flops joined it.
 - The top's fill inputs, 1,093 to about 530 hold cells: kept in part. The specification's minimum input delay of
   0 against the derated tree needs about 50 ps at FF, now one HB4 port buffer and one hold buffer a bit.
 - The doubled buffering of the array outputs, 4,098 cells and 4.9 mW: kept. Sign-off wants a buffer at every port
   of both levels, and counts the crossbar's pin as logic (seen with eight of the top's buffers removed).
-- Cell sizes and threshold voltage: not changed. At TT leakage is 0.10 mW of the 50.2, and no recovery pass was
-  run, since setup slack at the top is 40 ps at 1,250 MHz.
+- Cell sizes and threshold voltage: not changed, and no recovery pass was run. At TT leakage is 0.10 mW of the
+  50.2, so a threshold swap could save at most that, and downsizing would trade the top's setup slack at
+  1,250 MHz (+60.6 ps) for part of the 8.1 mW of port buffers and repair, which was not tried.
 
 Power moved between groups where a buffer went: the top's fill registers and rotation logic now drive their own
 wires, which took the top's registers from 2.89 to 3.57 mW and its logic from 0.76 to 1.03 mW, while the buffers
@@ -130,8 +156,9 @@ osb_slice  4       100     16     14.1          fill control (1), read select (2
 osb_xbar   10      250     40     35.3          valid pipeline and its gates (4), rotation select (6)
 =========  ======  ======  =====  ============  ===========================================================
 
-With four slices that is 550 cells in 30 groups. Each group holds 4 scan flops on the register tree, a clock
-gate on the tree with its enable tied low, 18 gates and buffers with their inputs tied low, and a tie cell.
+With four slices that is 850 cells in 34 groups. Each group holds 4 scan flops on the register tree, a clock
+gate on the tree with its enable tied low, 19 gates, buffers and hold buffers with their inputs tied low, and a
+tie cell: 25 cells, about 3.5 um2.
 Every spare is ``dont_touch`` and fixed, and the final stage fails if one is lost, resized or moved.
 ``doc/images/osb_LEVEL_spares.png`` marks them.
 
@@ -144,7 +171,7 @@ pin orders are those of release 1.2.
 - ``osb_slice``: the hold minima of its ports moved (inputs 20 ps, outputs hold 25 ps, doc/budgets.rst), so its
   timing models and written SDC differ, and it holds four spare groups. Its netlist and GDS are rebuilt.
 - ``osb_xbar``: one broadcast register per half, delay cells as the slice inputs' port buffers, the new hold
-  minima, ten spare groups. Its netlist has 1,024 flops fewer.
+  minima, ten spare groups. Its netlist has 1,024 functional flops fewer and 40 spare flops.
 - ``osb_top``: synthesized from the RTL of 1.2 (the link checks' clock gate is now the wrapper's ICGx1, like every
   other gate, where the ECO had an ICGx4), with delay cells at the fill inputs, the repair described above and
   eight spare groups. Its scan chains hold 463, 463, 461 and 56 flops.

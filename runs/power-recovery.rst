@@ -72,7 +72,7 @@ its quadrants from it (``rtl/osb_xbar.sv``), with every cycle of the function un
 from its synthesis and 2.6 mW from its registers. The split nets to the two quadrants' port buffers took about
 830 more repair cells (672 to 1,505 in the record run, mostly INVx1 behind the flops' QN), which drew 0.7 mW.
 
-**Spare cells.** Every level now carries spare groups (doc/integration.rst), 550 cells in all, counted apart.
+**Spare cells.** Every level now carries spare groups (doc/integration.rst), 850 cells in all with four slices, counted apart.
 Their flops first hung behind the group's clock gate with its enable tied low. The timer then clocked them in no
 mode, and sign-off failed two checks at every level: ``fail endpoints/func: 2 endpoints are unconstrained:
 u_fill.g_entry[7].chunk[19]$_DFF_P_/SI, u_reuse_a.g_entry[2].data[24]$_DFF_P_/SI`` and ``error registers: 2 of

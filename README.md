@@ -15,18 +15,19 @@ release 1.2, with a tenth of the cells and a twentieth of the full-load power re
 the register block in the west band and the top's logic in the centre. Written by `make final` (flow/image.tcl);
 `doc/images/osb_top_spares.png`, `osb_slice_spares.png` and `osb_xbar_spares.png` mark each level's spare cells.*
 
-**Status:** release 1.3. All six configurations give `SIGNOFF PASS` (each level at 1,125 MHz, `signoff/LEVEL.toml`,
-and at 1,250 MHz, `signoff/LEVEL_1250.toml`) with the locked limits, the locked bench and the outline goals, and
-every own check of `make own-checks` passes at both grades, in the record run of release 1.3
-(`make signoff SIGNOFF_FLAGS=--record`, runs/signoff.csv). Both recovery targets are met at both grades. No
-`signoff/pending` or `tb/pending` file exists, since nothing is open. Figures that rest on the SRAM macro's
-typical-only Liberty carry a 10% derate and are estimates. Releases 1.0 to 1.2 are commits 5002b33, a2c8dc8 and
-253da41 (`doc/release.rst`).
+**Status:** release 1.3 is commit d0efccd. All six configurations give `SIGNOFF PASS` with `--release` (each level
+at 1,125 MHz, `signoff/LEVEL.toml`, and at 1,250 MHz, `signoff/LEVEL_1250.toml`) with the locked limits, the
+locked bench and the outline goals, in a clean-checkout `make signoff SIGNOFF_FLAGS=--release` of that commit,
+whose figures equal those of the record run in runs/signoff.csv; every own check of `make own-checks` passes at
+both grades. Both recovery targets are met at both grades. No `signoff/pending` or `tb/pending` file exists,
+since nothing is open. Figures that rest on the SRAM macro's typical-only Liberty carry a 10% derate and are
+estimates. Releases 1.0 to 1.2 are commits 5002b33, a2c8dc8 and 253da41 (`doc/release.rst`).
 
 ## Targets and results
 
 Figures come from the record run of release 1.3: sign-off of all six configurations with `--record` and
-`make own-checks` on the release's views (`doc/release.rst`, section Release 1.3). Where a row gives two figures,
+`make own-checks` on the release's views (`doc/release.rst`, section Release 1.3). The clean-checkout release run
+of d0efccd printed the same figures. Where a row gives two figures,
 the first is at 1,125 MHz and the second at 1,250 MHz.
 
 | target | limit | measured | from |
