@@ -1,16 +1,22 @@
 # ECO ON A RELEASED TOP
 # A change to a released top reaches its routed database as an ECO, so that the base's layout and
 # scan chains stay. The change to the RTL and tests is a patch (ECO_PATCH) that goes onto a copy of
-# the sources, the top is synthesized again from that copy with the released script, the new netlist
-# takes the base's scan chains, and the router applies it to the base's routed database. ECO_BASE
-# names the folder of the released top's build. Nothing here runs unless a patch is named:
-# make eco ECO_PATCH=eco/NAME.patch
-ECO_PATCH ?=
+# the sources, and the top is synthesized again from that copy with the released script. ECO_BASE
+# names the folder of the released top's build.
+# - A metal-only change (ECO_CHANGE, a list of connections) rewires the base's final layout and its
+#   spare cells, and the new synthesis serves only the proofs.
+# - Otherwise the new netlist takes the base's scan chains, and the router applies it to the base's
+#   routed database, placing new cells.
+# Release 1.4 is the metal-only change below, on the routed top of release 1.3, whose final DEF must
+# have the sum ECO_BASE_SUM. make eco ECO_PATCH=eco/NAME.patch ECO_CHANGE= names another change.
+ECO_PATCH ?= eco/overrun_drop.patch
+ECO_CHANGE ?= eco/overrun_drop.tcl
 ECO_BASE ?= $(BUILD)/osb_top
+ECO_BASE_SUM ?= c5c507b08056ae1ae76a30a8c600f1875362e937212e34b1db522120a341b33e
 ECO_SRC := $(BUILD)/eco/src
 ECO := $(BUILD)/osb_top_eco
 
-.PHONY: eco-sources eco eco-abstract eco-bench
+.PHONY: eco-sources eco eco-abstract release-views
 
 # PATCHED SOURCES
 ECO_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.sh tb/cells/* tests/cases/*.sv tests/cases/*.sh models/*))
@@ -25,10 +31,6 @@ $(ECO_SRC)/.applied: $(BUILD)/eco/src.sum
 	@touch $@
 	@echo "eco: $(ECO_PATCH) applied to a copy in $(ECO_SRC)"
 eco-sources: $(ECO_SRC)/.applied
-
-# The testbench of the patched sources
-eco-bench: $(ECO_SRC)/.applied
-	@$(ECO_SRC)/tb/run.sh
 
 # RTL OF THE NEW TOP
 ECO_RTL_FILES := $(sort $(notdir $(wildcard rtl/*.sv)) $(notdir $(shell sed -n 's|^+++ b/\(rtl/[^ ]*\.sv\)$$|\1|p' $(ECO_PATCH))))
@@ -71,6 +73,26 @@ $(ECO)/8_eco_scan.v: $(ECO)/8_eco_scan.sum
 	$(call run_stage,osb_top_eco,8_eco_netlist,$(osb_top_eco_ENV) $(PNR_RUN) flow/eco_netlist.tcl)
 	@grep "^eco scan: \|^scan: " $(ECO)/8_eco_netlist.log
 
+ifneq ($(ECO_CHANGE),)
+# BASE CHECK
+# The base is the released layout when its final DEF has the released sum.
+$(ECO)/8_base.txt: $(ECO_BASE)/6_final.odb
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $(ECO_BASE)/6_final.def | cut -d' ' -f1); \
+	  if [ "$$sum" != "$(ECO_BASE_SUM)" ]; then \
+	    echo "eco: base $(ECO_BASE)/6_final.def has sum $$sum, not the released $(ECO_BASE_SUM)"; exit 1; fi; \
+	  echo "$$sum  $(ECO_BASE)/6_final.def" > $@
+	@echo "eco: base DEF $$(cat $@)"
+
+# METAL-ONLY CHANGE AND ROUTE
+$(ECO)/6_4_eco.sum: FORCE $(ECO)/8_base.txt $(ECO_BASE)/6_final.odb $(osb_top_BOX_VIEWS) $(ECO)/sdc_vars.txt
+	$(call content_sum,$(ECO_BASE)/6_final.odb $(ECO_CHANGE) $(SDC_osb_top_eco) $(ECO)/sdc_vars.txt $(osb_top_BOX_VIEWS) \
+	  $(FLOW_COMMON) flow/osb_top.tcl flow/report.tcl flow/eco_metal.tcl)
+$(ECO)/6_4_eco.odb: $(ECO)/6_4_eco.sum
+	$(call run_stage,osb_top_eco,6_4_eco,$(osb_top_eco_ENV) ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(ECO_CHANGE) $(PNR_RUN) \
+	  flow/eco_metal.tcl)
+	@grep "^slack: \|^eco: [0-9]\|^route: \|^tree: .* insertion" $(ECO)/6_4_eco.log
+else
 # LAYOUT UPDATE, ROUTE AND REPAIR
 $(ECO)/6_4_eco.sum: FORCE $(ECO_BASE)/6_4_eco.odb $(ECO_BASE)/6_3_route.spef $(ECO)/8_eco_scan.v $(osb_top_BOX_VIEWS)
 	$(call content_sum,$(ECO_BASE)/6_4_eco.odb $(ECO_BASE)/6_3_route.spef $(ECO)/8_eco_scan.v $(SDC_osb_top_eco) \
@@ -78,10 +100,23 @@ $(ECO)/6_4_eco.sum: FORCE $(ECO_BASE)/6_4_eco.odb $(ECO_BASE)/6_3_route.spef $(E
 $(ECO)/6_4_eco.odb: $(ECO)/6_4_eco.sum
 	$(call run_stage,osb_top_eco,6_4_eco,$(osb_top_eco_ENV) ECO_BASE=$(ECO_BASE) $(ECO_PNR_RUN) flow/eco_update.tcl)
 	@grep "^slack: \|^eco: \|^route: \|^tree: .* insertion" $(ECO)/6_4_eco.log
+endif
 
 $(eval $(call final_rules,osb_top_eco,osb_top))
 
 eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/8_footprint.txt $(ECO)/6_final_eco.png
+
+# VIEWS OF THE RELEASE
+# The own checks, sign-off and the hand-off read the levels of the release under one folder: the
+# ECO'd top and the partitions of the base, with the patched sources.
+RELEASE_VIEWS := $(BUILD)/release
+$(RELEASE_VIEWS)/.links:
+	@mkdir -p $(@D)
+	@ln -sfn ../osb_slice $(@D)/osb_slice
+	@ln -sfn ../osb_xbar $(@D)/osb_xbar
+	@ln -sfn ../osb_top_eco $(@D)/osb_top
+	@touch $@
+release-views: $(RELEASE_VIEWS)/.links $(ECO_SRC)/.applied
 
 # TOP ABSTRACT
 # The ECO'd top's LEF and timing views, as the released top's, each corner in a session of its own

@@ -38,9 +38,9 @@ ci-floorplan-selftest:
 # Hold buffers and delay cells of each routed level by the endpoint class that they serve, and the
 # placed cells by origin
 .PHONY: hold-classes
-hold-classes: final
-	@set -o pipefail; $(foreach level,$(LEVELS),$($(level)_ENV) $(PNR_RUN) scripts/timing/hold_classes.tcl 2>&1 | \
-	  grep "^hold cells:\|^placed cells:\|rror" &&) true
+hold-classes: final eco
+	@set -o pipefail; $(foreach env,$(foreach level,$(PARTITIONS),$(level)_ENV) osb_top_eco_ENV,$($(env)) $(PNR_RUN) \
+	  scripts/timing/hold_classes.tcl 2>&1 | grep "^hold cells:\|^placed cells:\|rror" &&) true
 
 # SPARE CELL PICTURES
 # Each level's final layout with its spare cells highlighted and each group numbered, in the

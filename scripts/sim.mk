@@ -1,13 +1,13 @@
 # GATE-LEVEL SIMULATION
 # A scan shift through every chain of the final design, and a four-state reset run on
-# the RTL and on the same netlist.
+# the RTL and on the same netlist, both of the release: the ECO'd top and its patched sources.
 SIM_WORK ?= $(BUILD)/dft
 SIM_STAGE ?= 6_final
-SIM_NETLISTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(SIM_STAGE).v) $(BUILD)/osb_top/$(SIM_STAGE).v
+SIM_NETLISTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(SIM_STAGE).v) $(ECO)/$(SIM_STAGE).v
 SIM_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 SIM_CELLS = $(SIM_WORK)/cells/cells.f
-SIM_ENV = BUILD=$(BUILD) SIM_STAGE=$(SIM_STAGE) SIM_CELLS=$(SIM_CELLS) SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" SIM_TOP="$(SIM_TOP)"
+SIM_ENV = BUILD=$(RELEASE_VIEWS) SOURCES=$(ECO_SRC) SIM_STAGE=$(SIM_STAGE) SIM_CELLS=$(SIM_CELLS) SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" SIM_TOP="$(SIM_TOP)"
 
 .PHONY: scan-flush reset-xcheck
 
@@ -28,8 +28,8 @@ $(SIM_CELLS): $(SIM_KIT_MODELS)
 	done
 	@mv $@.new $@
 
-scan-flush: $(SIM_CELLS) $(SIM_NETLISTS)
+scan-flush: $(SIM_CELLS) $(SIM_NETLISTS) release-views
 	@$(SIM_ENV) scripts/scan_flush.sh $(SIM_WORK)/scan_flush
 
-reset-xcheck: $(SIM_CELLS) $(SIM_NETLISTS)
+reset-xcheck: $(SIM_CELLS) $(SIM_NETLISTS) release-views
 	@$(SIM_ENV) scripts/reset_xcheck.sh $(SIM_WORK)/reset_xcheck
