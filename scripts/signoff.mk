@@ -51,3 +51,6 @@ power-groups:
 	  echo; cat $(SIGNOFF_WORK)/idle_ratio$$([ $$grade = 1250 ] && echo _1250)/groups.txt || status=1; \
 	done; \
 	exit $$status
+
+# Crosstalk delay bound of every level and the flat hierarchy
+include scripts/crosstalk.mk
