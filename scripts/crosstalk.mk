@@ -5,8 +5,13 @@
 # make crosstalk BUILD=FOLDER SIGNOFF_WORK=build/scripts
 CROSSTALK_ENV = CROSSTALK_TIMER="$(PNR_RUN)"
 
-.PHONY: crosstalk
+.PHONY: crosstalk crosstalk-selftest
 
 crosstalk:
 	$(call each_grade,scripts/timing/crosstalk.sh,crosstalk,$(CROSSTALK_ENV))
 
+# SELF-TEST
+# The slice's views with its coupling capacitors cut, then with a SPEF cut short, and the full set
+# with the crossbar's netlist missing; passes only when each fails and names its cause.
+crosstalk-selftest:
+	@$(SIGNOFF_ENV) $(CROSSTALK_ENV) tests/cases/crosstalk_bad_views.sh $(BUILD) $(SIGNOFF_WORK)/crosstalk_selftest
