@@ -5,13 +5,18 @@
 # make crosstalk BUILD=FOLDER SIGNOFF_WORK=build/scripts
 CROSSTALK_ENV = CROSSTALK_TIMER="$(PNR_RUN)"
 
-.PHONY: crosstalk crosstalk-selftest
+.PHONY: crosstalk crosstalk-data crosstalk-selftest
 
 crosstalk:
 	$(call each_grade,scripts/timing/crosstalk.sh,crosstalk,$(CROSSTALK_ENV))
 
+# The same bound on the data nets alone, the clock nets as extracted, to show how much of the shift
+# comes from the clock tree
+crosstalk-data:
+	$(call each_grade,scripts/timing/crosstalk.sh,crosstalk_data,$(CROSSTALK_ENV) CROSSTALK_CLOCKS=extracted)
+
 # SELF-TEST
-# The slice's views with its coupling capacitors cut, then with a SPEF cut short, and the full set
-# with the crossbar's netlist missing; passes only when each fails and names its cause.
+# The slice with its coupling capacitors cut, the slice with its SPEF cut short, and the slice and
+# crossbar without the crossbar's netlist. Passes only when each run fails and names its cause.
 crosstalk-selftest:
 	@$(SIGNOFF_ENV) $(CROSSTALK_ENV) tests/cases/crosstalk_bad_views.sh $(BUILD) $(SIGNOFF_WORK)/crosstalk_selftest

@@ -8,7 +8,14 @@ parser.add_argument("spef")
 parser.add_argument("--top", type=int, default=20)
 parser.add_argument("--least-ff", type=float, default=1.0, help="nets below this total are not ranked")
 parser.add_argument("--partitions", default="osb_slice osb_xbar", help="cell names of partition models")
+parser.add_argument("--clock-ports", default="core_clk fab_clk")
+parser.add_argument("--clock-spef", help="writes the clock nets alone to this SPEF")
 args = parser.parse_args()
+clock_ports = set(args.clock_ports.split())
+
+# Clock nets are driven by a clock port, a clock gate or a cell of the tree builder.
+clock_cells = re.compile(r"^(clkbuf|clkinv|clkload|cts)")
+clock_masters = re.compile(r"^ICG")
 partition_cells = set(args.partitions.split())
 
 
@@ -22,6 +29,7 @@ units = {"PF": 1e3, "FF": 1.0, "NF": 1e6, "UF": 1e9}
 scale = None
 names = {}
 nets = []
+header = []
 section = None
 try:
     source = open(args.spef)
@@ -34,6 +42,10 @@ except OSError as error:
 net = None
 with source:
     for number, line in enumerate(source, 1):
+        if net is not None:
+            net["text"].append(line)
+        elif not nets and not line.startswith("*D_NET"):
+            header.append(line)
         words = line.split()
         if not words:
             continue
@@ -50,7 +62,8 @@ with source:
             if len(words) != 3:
                 fail(f"line {number}: unparsed '{line.strip()}'")
             net = {"name": names.get(words[1], words[1]), "total": float(words[2]) * scale,
-                   "ground": 0.0, "coupling": 0.0, "partition": False, "driver": "", "line": number}
+                   "ground": 0.0, "coupling": 0.0, "partition": False, "driver": "", "clock": False,
+                   "line": number, "text": [line]}
             nets.append(net)
             section = "conn"
         elif head == "*CAP":
@@ -70,6 +83,12 @@ with source:
             # A port that drives the net is an input, shown by its own name.
             if words[2] == ("O" if head == "*I" else "I"):
                 net["driver"] = name
+                if head == "*P":
+                    net["clock"] = name in clock_ports
+                else:
+                    master = words[-1] if words[-2] == "*D" else ""
+                    net["clock"] = bool(clock_cells.match(name.rpartition("/")[0].rpartition("/")[2])
+                                        or clock_masters.match(master))
         elif section == "cap":
             if len(words) == 3:
                 net["ground"] += float(words[2]) * scale
@@ -106,6 +125,18 @@ if at_partitions:
     print(f"coupling: {len(at_partitions)} nets at partition pins, {shared:.1f} of "
           f"{sum(each['total'] for each in at_partitions):.1f} fF coupled "
           f"({100 * shared / sum(each['total'] for each in at_partitions):.1f}%)")
+clocks = [each for each in nets if each["clock"]]
+if clocks:
+    shared = sum(each["coupling"] for each in clocks)
+    print(f"coupling: {len(clocks)} clock nets, {shared:.1f} of {sum(each['total'] for each in clocks):.1f} fF "
+          f"coupled ({100 * shared / sum(each['total'] for each in clocks):.1f}%)")
+if args.clock_spef:
+    if not clocks:
+        fail("no clock net to write")
+    with open(args.clock_spef, "w") as target:
+        target.writelines(header)
+        for each in clocks:
+            target.writelines(each["text"])
 print(f"{'share':>6} {'coupling_fF':>11} {'total_fF':>9}  {'net':<16} driver")
 for each in ranked[:args.top]:
     mark = ", partition pin" if each["partition"] else ""

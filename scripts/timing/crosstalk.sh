@@ -8,6 +8,7 @@ timer=${CROSSTALK_TIMER:-}
 threads=${THREADS:-4}
 late_factor=${CROSSTALK_LATE:-2}
 early_factor=${CROSSTALK_EARLY:-0}
+clocks=${CROSSTALK_CLOCKS:-bound}
 top_nets=${CROSSTALK_TOP_NETS:-20}
 grade=${GRADE:-}
 views=${CROSSTALK_VIEWS:-osb_slice osb_xbar osb_top flat}
@@ -36,6 +37,17 @@ main() {
   source scripts/grade.sh
   echo "grade: $grade MHz, build: $build, stage: $stage"
   echo "bound: coupling capacitance x$late_factor on late paths and x$early_factor on early paths, grounded, against x1 as extracted"
+  case $clocks in
+    bound)
+      ;;
+    extracted)
+      echo "NOTE the clock nets keep their coupling as extracted: the bound covers the data nets alone"
+      ;;
+    *)
+      echo "CROSSTALK_CLOCKS is bound or extracted, not $clocks"
+      exit 2
+      ;;
+  esac
   echo "NOTE the bound covers delay only: glitches (noise) on quiet nets are not analysed"
   echo "NOTE the SRAMs are timed by their typical-only Liberty, with the 10% derate that the constraints set"
   if [ -z "$timer" ]; then
@@ -92,7 +104,10 @@ main() {
       continue
     fi
     echo "$level: ${spef[$level]}"
-    if python3 scripts/timing/coupling_share.py "${spef[$level]}" --top "$top_nets" > "$work/coupling.$level.txt" 2>&1; then
+    clock_spef=()
+    [ "$clocks" = extracted ] && clock_spef=(--clock-spef "$work/$level.clock.spef")
+    if python3 scripts/timing/coupling_share.py "${spef[$level]}" --top "$top_nets" "${clock_spef[@]}" \
+      > "$work/coupling.$level.txt" 2>&1; then
       sed 's/^/  /' "$work/coupling.$level.txt"
       pass "coupling $level: $(head -1 "$work/coupling.$level.txt" | sed 's/^coupling: //')"
     else
@@ -126,14 +141,23 @@ main() {
       box_libs="$build/osb_slice/osb_slice_$corner.lib $build/osb_xbar/osb_xbar_$corner.lib"
     fi
     factors="1 1"
-    [ "$bound" = bound ] && factors="$late_factor $early_factor"
+    clock_spefs=()
+    if [ "$bound" = bound ]; then
+      factors="$late_factor $early_factor"
+      if [ "$clocks" = extracted ]; then
+        clock_spefs=(CROSSTALK_CLOCK_SPEF="$work/${design[$view]}.clock.spef" CROSSTALK_PARTITION_CLOCK_SPEFS="$(
+          echo "${partition_spefs[$view]}" | while read -r instance file; do
+            [ -n "$instance" ] && echo "$instance $work/$(basename "$(dirname "$file")").clock.spef"
+          done)")
+      fi
+    fi
     if ! variables=$(python3 scripts/sdc_vars.py "${config[$view]}" "$mode" 2>&1); then
       echo "crosstalk: no constraint variables for mode $mode in ${config[$view]}: $variables" > "$log"
       continue
     fi
     level=${design[$view]}
     (
-      env $variables CROSSTALK_VIEW=$view CROSSTALK_MODE=$mode CROSSTALK_CORNER=$corner \
+      env $variables "${clock_spefs[@]}" CROSSTALK_VIEW=$view CROSSTALK_MODE=$mode CROSSTALK_CORNER=$corner \
         CROSSTALK_FACTORS="$factors" CROSSTALK_DESIGN=$level CROSSTALK_NETLISTS="${netlists[$view]}" \
         CROSSTALK_BOX_LIBS="$box_libs" CROSSTALK_SPEF=${spef[$view]} CROSSTALK_PARTITION_SPEFS="${partition_spefs[$view]}" \
         CROSSTALK_SDC="constraints/$level.$mode.sdc constraints/$level.sdc" CROSSTALK_REPORT=$work/$session.rpt \

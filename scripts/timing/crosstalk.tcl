@@ -32,6 +32,14 @@ proc read_parasitics {} {
       read_spef $bound -coupling_reduction_factor $factor -path $instance $spef
     }
   }
+
+  # Clock nets as extracted, where only the data nets take the bound
+  if {[info exists ::env(CROSSTALK_CLOCK_SPEF)]} {
+    read_spef $::env(CROSSTALK_CLOCK_SPEF)
+    foreach {instance spef} $::env(CROSSTALK_PARTITION_CLOCK_SPEFS) {
+      read_spef -path $instance $spef
+    }
+  }
 }
 read_parasitics
 
