@@ -6,6 +6,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("spef")
 parser.add_argument("--top", type=int, default=20)
+parser.add_argument("--top-clocks", type=int, default=5, help="clock nets listed by coupling capacitance")
 parser.add_argument("--least-ff", type=float, default=1.0, help="nets below this total are not ranked")
 parser.add_argument("--partitions", default="osb_slice osb_xbar", help="cell names of partition models")
 parser.add_argument("--clock-ports", default="core_clk fab_clk")
@@ -130,6 +131,9 @@ if clocks:
     shared = sum(each["coupling"] for each in clocks)
     print(f"coupling: {len(clocks)} clock nets, {shared:.1f} of {sum(each['total'] for each in clocks):.1f} fF "
           f"coupled ({100 * shared / sum(each['total'] for each in clocks):.1f}%)")
+for each in sorted(clocks, key=lambda each: (-each["coupling"], each["name"]))[:args.top_clocks]:
+    print(f"  clock net {each['name']} ({each['driver']}): {each['coupling']:.2f} of {each['total']:.2f} fF "
+          f"({100 * each['coupling'] / each['total']:.1f}%)")
 if args.clock_spef:
     if not clocks:
         fail("no clock net to write")
