@@ -260,9 +260,11 @@ layout and sign-off runs (runs/power-recovery.rst).
      - Without the router's noise cures, nets into and over the partitions keep their slow edges, and no check
        looks at crosstalk.
      - The library's slew limit (320 ps at SS) bounds them; the worst on the layout was 172 ps. A 200 ps limit
-       in the constraints bound no net and cost 762 buffers, so it was dropped. Crosstalk stays unanalysed and
-       is listed as a weakness.
-     - Sign-off electrical check at the top.
+       in the constraints bound no net and cost 762 buffers, so it was dropped. A crosstalk delay bound (coupling
+       doubled late, removed early) leaves every path into, out of and between the partitions positive on
+       release 1.3. It misses inside the slice and at the inputs, mostly through the slice's clock nets
+       (runs/crosstalk-1.4.rst). Glitches stay unanalysed and are listed as a weakness.
+     - Sign-off electrical check at the top; ``make crosstalk``.
    * - F4
      - high
      - Spare flops behind a clock gate with its enable tied low are clocked in no mode of the timer, so the scan

@@ -378,6 +378,26 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      - 0
      - 8,660
      - 1,251
+   * - `crosstalk-1.4`_ (release 1.3 views, coupling x2 late and x0 early)
+     - flat hierarchy
+     - crosstalk bound
+     - +70.9
+     - 0
+     - -11.9
+     -
+     -
+     -
+     -
+   * - `crosstalk-1.4`_ (release 1.3 views, coupling x2 late and x0 early)
+     - flat hierarchy, 1,250 MHz
+     - crosstalk bound
+     - -9.1
+     - -36.4
+     - -11.9
+     -
+     -
+     -
+     -
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -393,3 +413,4 @@ whose area is their outline.
 .. _eco-1.2: eco-1.2.rst
 .. _power-baseline: power-baseline.rst
 .. _power-recovery: power-recovery.rst
+.. _crosstalk-1.4: crosstalk-1.4.rst

@@ -75,7 +75,9 @@ Nothing is open in sign-off at either grade. The weaknesses and estimates that r
 `doc/release.rst`, `runs/power-recovery.rst` and `doc/verification.rst`: the SRAM macro's typical-only Liberty
 (every figure through it is an estimate) and its missing layout, 14 mutants of sign-off's draws that only the
 bound cell checks of `tb/run.sh` kill, the top's nets into the partitions left without the router's noise cures
-and with no crosstalk analysis, the doubled buffering of the array outputs and part of the fill inputs' hold
+and with no glitch analysis, a crosstalk delay bound that misses hold by up to 11.9 ps at the inputs and inside
+the slice and setup by 9.1 ps in the slice at 1,250 MHz, mostly through the slice's clock nets
+(runs/crosstalk-1.4.rst), the doubled buffering of the array outputs and part of the fill inputs' hold
 cells kept, no cell-size or threshold-voltage recovery, a power target met by 0.4 mW, a crossbar clock tree whose
 depth the placement can tip, edge gaps of 12.86 um that the channel script does not judge, and an overrun into
 a full fill buffer that can stall the link until a core reset (reported, not prevented).
@@ -97,6 +99,7 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 | `make hold-classes` | hold-repair cells by endpoint class and placed cells by origin, spare cells apart, on the routed levels |
 | `make power-groups` | full-load and idle standard-cell power at TT and placed cells by cell group (clock tree, registers, clock gates, logic, hold cells, setup and slew repair, port buffers, spares), at both grades |
 | `make spare-images` | each level's final layout with its spare groups marked, in `build/LEVEL/6_final_spares.png` |
+| `make crosstalk` | every level and the flat hierarchy at both grades with the coupling capacitance doubled on late paths and removed on early ones, beside the timing as extracted: worst slack by path class and the nets with the most coupling (delay only, no glitches); `make crosstalk-data` keeps the clock nets as extracted, `make crosstalk-selftest` checks that bad views fail |
 | `make equiv-final` | proves each level's final netlist, spare cells included, against its RTL (part of `make own-checks`) |
 | `make model` | the Murphi models of the fill link and the sequencer pipeline (needs the Debian package rumur) |
 | `.ci/run` | what CI runs on every landing |
