@@ -49,7 +49,7 @@ index 0811836..72d749c 100644
      end
    end
 diff --git a/rtl/osb_link_check.sv b/rtl/osb_link_check.sv
-index 544f0e8..14820c1 100644
+index 544f0e8..5f0c10e 100644
 --- a/rtl/osb_link_check.sv
 +++ b/rtl/osb_link_check.sv
 @@ -8,6 +8,7 @@ module osb_link_check
@@ -77,23 +77,26 @@ index 544f0e8..14820c1 100644
      .test_enable (scan_en),
      .gated_clk   (check_clk)
    );
-@@ -39,6 +41,15 @@ module osb_link_check
+@@ -39,6 +41,18 @@ module osb_link_check
    // CREDITS
    // The L2 samples a credit at the end of its cycle, so a line sent in that cycle cannot use it.
    // The count stops at HELD_MIN, which only a stream of lines without credits reaches.
 +  // A dropped line was counted when it was taken, so it is counted back in through credit_seen
 +  // two edges after the drop. No credit can take that slot: it would come from a pop at the edge
 +  // of the drop, which a drop excludes, or from the reset credits, which are all out before the
-+  // buffer can fill. The register needs no reset, since a drop needs a pushed line and the reset
-+  // clears the push stage at its first edge.
++  // buffer can fill.
 +  always_ff @(posedge clk) begin
-+    drop_seen <= drop;
++    if (!rst_n) begin
++      drop_seen <= 1'b0;
++    end else begin
++      drop_seen <= drop;
++    end
 +  end
 +
    assign overrun = line & (held <= 5'sd0);
  
    always_ff @(posedge check_clk) begin
-@@ -46,7 +57,7 @@ module osb_link_check
+@@ -46,7 +60,7 @@ module osb_link_check
        credit_seen <= 1'b0;
        held <= 5'sd0;
      end else begin

@@ -23,12 +23,15 @@ foreach {gate pin} {_08752_ C _08756_ C _08760_ C _08764_ B _08768_ B _08670_ C 
   eco_connect $gate $pin spare_g4_ao21_1 Y
 }
 
-# A dropped line, push & ~push_kept, is registered in a spare flop, whose output is the line's
-# credit back into the link check: into credit_seen under the core reset, and into the check's
-# clock enable.
+# A dropped line, push & ~push_kept, is registered under the core reset in a spare flop, whose
+# output is the line's credit back into the link check: into credit_seen under the core reset, and
+# into the check's clock enable. The flop's output is its complement, so it takes ~(drop & reset_n).
 eco_connect spare_g4_nand2_0 A _05728_ Y
 eco_connect spare_g4_nand2_0 B spare_g4_ao21_1 Y
-eco_connect spare_g4_flop0 D spare_g4_nand2_0 Y
+eco_connect spare_g4_nor2_0 A spare_g4_nand2_0 Y
+eco_connect spare_g4_nor2_0 B {u_core_rst_sync.rst_n_out$_DFF_PN0_} QN
+eco_connect spare_g4_inv1 A spare_g4_nor2_0 Y
+eco_connect spare_g4_flop0 D spare_g4_inv1 Y
 eco_connect spare_g4_ao21_0 A1 spare_g4_flop0 QN
 eco_connect spare_g4_ao21_0 A2 load_slew6400 Y
 eco_connect spare_g4_ao21_0 B _08808_ Y
