@@ -147,6 +147,27 @@ if {$task eq "timing"} {
     report_checks -through $boundary -path_delay $side -group_path_count 3 -endpoint_path_count 1 \
       -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 >> $report
   }
+
+  # PATHS THROUGH NAMED PINS
+  # The worst path each way through each pin of FLAT_THROUGH, such as the outputs of an ECO's gates
+  foreach name [expr {[info exists ::env(FLAT_THROUGH)] ? $::env(FLAT_THROUGH) : {}}] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "through missing $name"
+      continue
+    }
+    foreach side {max min} check {setup hold} {
+      set path [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+      if {[llength $path] == 0} {
+        puts "through untimed $check $name"
+        continue
+      }
+      puts [format "through %s %.1f %s %s %s" $check [get_property $path slack] $name \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      report_checks -through $pin -path_delay $side -format full_clock_expanded -fields {capacitance slew fanout} \
+        -digits 1 >> $report
+    }
+  }
 }
 
 # PATH CLASSES

@@ -196,6 +196,14 @@ if [ "$task" = timing ]; then
       fi
       echo "  worst paths across a partition edge (slack ps, from, to):"
       awk -v check="$check" '$1 == "boundary" && $2 == check { printf "  %9.1f %-8s %-8s %s -> %s\n", $3, $4, $5, $6, $7 }' "$log" | head -5
+      for pin in ${FLAT_THROUGH:-}; do
+        line=$(awk -v check="$check" -v pin="$pin" '$1 == "through" && $2 == check && $4 == pin' "$log")
+        if [ -z "$line" ]; then
+          fail "flat $check $mode $corner through $pin: no timed path, see $log"
+        else
+          echo "$line" | awk '{ printf "  through %s: %.1f ps, %s -> %s\n", $4, $3, $5, $6 }'
+        fi
+      done
     done
   done
   echo "paths across partition edges in full: $work/timing.<mode>.<corner>.rpt"
