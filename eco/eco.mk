@@ -130,15 +130,20 @@ $(ECO)/osb_top_%.lib: $(ECO)/7_abstract.sum
 eco-abstract: $(ECO)/osb_top.lef $(ECO)/osb_top_SS.lib $(ECO)/osb_top_FF.lib $(ECO)/osb_top_TT.lib
 
 # FOOTPRINT AND PICTURE
-# The ECO'd top against its base: cells added, removed, resized and moved, nets rerouted and
-# wirelength, and a picture of the top with the added cells marked
+# The ECO'd top against its base: cells added, removed, resized and moved, nets changed with their
+# wirelength, the spare cells used and what each now drives, and a picture of the top with the
+# added cells, used spares and changed nets marked
+FOOTPRINT_LEFS := $(KIT_LEFS) $(osb_top_BOX_LEFS)
 $(ECO)/8_footprint.sum: FORCE $(ECO_BASE)/6_final.odb $(ECO)/6_final.odb
-	$(call content_sum,$(ECO_BASE)/6_final.def $(ECO)/6_final.def scripts/eco_footprint.py)
+	$(call content_sum,$(ECO_BASE)/6_final.def $(ECO)/6_final.def $(FOOTPRINT_LEFS) $(ECO_CHANGE) scripts/eco_footprint.py)
 $(ECO)/8_footprint.txt: $(ECO)/8_footprint.sum
 	@python3 scripts/eco_footprint.py $(ECO_BASE)/6_final.def $(ECO)/6_final.def \
-	  --added $(ECO)/8_added_cells.txt --removed $(ECO)/8_removed_cells.txt > $@.new
+	  --added $(ECO)/8_added_cells.txt --removed $(ECO)/8_removed_cells.txt --spares $(ECO)/8_used_spares.txt \
+	  --nets $(ECO)/8_changed_nets.txt --lef $(FOOTPRINT_LEFS) $(if $(ECO_CHANGE),--change $(ECO_CHANGE)) > $@.new
 	@mv $@.new $@
 	@cat $@
+$(ECO)/8_added_cells.txt $(ECO)/8_removed_cells.txt $(ECO)/8_used_spares.txt $(ECO)/8_changed_nets.txt: \
+  $(ECO)/8_footprint.txt
 $(ECO)/6_final_eco.sum: FORCE $(ECO)/8_footprint.txt
 	$(call content_sum,$(ECO)/6_final.def $(ECO)/8_added_cells.txt $(osb_top_BOX_LEFS) flow/platform.tcl flow/eco_image.tcl)
 $(ECO)/6_final_eco.png: $(ECO)/6_final_eco.sum

@@ -3,6 +3,7 @@ import argparse
 import math
 import re
 import sys
+from collections import Counter
 
 FILL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -10,6 +11,7 @@ WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 NET_KEYWORDS = {"USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "NONDEFAULTRULE", "XTALK",
                 "FREQUENCY", "PROPERTY", "SHIELDNET", "VPIN", "SUBNET", "FIXEDBUMP", "SHIELD"}
 VIA = re.compile(r"[A-Za-z_][\w.\[\]$/-]*")
+SPARE = re.compile(r"spare_g(\d+)_")
 
 
 class DefError(Exception):
@@ -128,6 +130,7 @@ def read_nets(path, lines):
         pins = parts[0].strip()
         if pins and not re.fullmatch(r"((MUSTJOIN )?\( \S+ \S+ \) ?)*", pins):
             raise DefError(f"{path}:{line}: cannot parse connections of {name}")
+        pins_found = re.findall(r"\( (\S+) (\S+) \)", pins)
         routing, length = [], 0
         for part in parts[1:]:
             words = part.split()
@@ -138,7 +141,7 @@ def read_nets(path, lines):
                 length += wire_length(path, line, words[1:], name)
             elif words[0] not in NET_KEYWORDS:
                 raise DefError(f"{path}:{line}: unknown keyword '{words[0]}' in {name}")
-        nets[name] = (" + ".join(routing), length)
+        nets[name] = (" + ".join(routing), length, frozenset(pins_found))
     return nets
 
 
@@ -158,19 +161,193 @@ def is_fill(master):
     return FILL.match(master) is not None
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+# PIN DIRECTIONS
+def read_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        try:
+            with open(path) as handle:
+                for line in handle:
+                    words = line.split()
+                    if words[:1] == ["MACRO"] and len(words) > 1:
+                        macro, pin = words[1], None
+                    elif words[:1] == ["PIN"] and len(words) > 1 and macro:
+                        pin = words[1]
+                    elif words[:1] == ["DIRECTION"] and len(words) > 1 and macro and pin:
+                        directions[(macro, pin)] = words[1]
+        except OSError as error:
+            raise DefError(f"{path}: {error.strerror}") from None
+    if not directions:
+        raise DefError(f"no pin directions in {' '.join(paths)}")
+    return directions
+
+
+# FUNCTION TEXT OF THE CHANGE
+# Each spare takes the comment block above the first line of the change file that names it: the
+# heading, where the block opens with one, and the first sentence after it.
+def change_comments(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise DefError(f"{path}: {error.strerror}") from None
+    found, block, in_block = {}, [], False
+    for line in lines:
+        text = line.strip()
+        if text.startswith("#"):
+            block = block if in_block else []
+            block.append(text.lstrip("#").strip())
+            in_block = True
+            continue
+        in_block = False
+        for name in re.findall(r"\bspare_g\d+_\w+", text):
+            found.setdefault(name, summary(block))
+    return found
+
+
+def summary(block):
+    if not block:
+        return ""
+    heading = ""
+    if block[0] and block[0] == block[0].upper() and any(character.isalpha() for character in block[0]):
+        heading = block[0].capitalize() + "."
+        block = block[1:]
+    sentence = re.split(r"(?<=[.:;])\s", " ".join(block).strip(), maxsplit=1)[0].rstrip(":;")
+    if sentence and not sentence.endswith("."):
+        sentence += "."
+    return " ".join(part for part in (heading, sentence) if part)
+
+
+# SPARE CELLS USED
+# A spare is used when its output drives loads that it did not drive in the base. A spare flop's
+# output already drives the next scan input, and a group's tie cell drives its unused inputs, so
+# neither counts by those alone.
+def used_spares(base_cells, base_nets, eco_cells, eco_nets, directions, units):
+    def net_of(nets):
+        found = {}
+        for name, net in nets.items():
+            for pin in net[2]:
+                found[pin] = name
+        return found
+
+    base_pins, eco_pins = net_of(base_nets), net_of(eco_nets)
+    spares = sorted((int(SPARE.match(name).group(1)), name) for name in eco_cells if SPARE.match(name))
+    used, rewired = [], []
+    for group, name in spares:
+        master, place = eco_cells[name]
+        pins = [pin for (macro, pin), direction in directions.items() if macro == master]
+        if not pins:
+            raise DefError(f"no LEF pins for {master} of {name}")
+        outputs = [pin for pin in pins if directions[(master, pin)] == "OUTPUT"]
+        inputs = [pin for pin in pins if directions[(master, pin)] == "INPUT"]
+        new_inputs = [pin for pin in inputs if base_pins.get((name, pin)) != eco_pins.get((name, pin))]
+        drives = []
+        for pin in outputs:
+            net = eco_pins.get((name, pin))
+            if not net:
+                continue
+            loads = eco_nets[net][2] - {(name, pin)}
+            old = base_pins.get((name, pin))
+            kept = base_nets[old][2] - {(name, pin)} if old else frozenset()
+            if loads - kept:
+                drives.append((pin, net, sorted(loads - kept), sorted(loads & kept)))
+        row = (group, name, master, place[0] / units, place[1] / units, place[2],
+               [(pin, eco_pins.get((name, pin), "no net")) for pin in inputs], drives)
+        if drives:
+            used.append(row)
+        elif new_inputs:
+            rewired.append(name)
+    return used, rewired
+
+
+# Drivers whose net had loads in the base and has none in the ECO'd layout
+def orphaned_drivers(base_nets, eco_nets, eco_cells, directions):
+    def direction(pin):
+        cell, name = pin
+        return "PORT" if cell == "PIN" else directions.get((eco_cells[cell][0], name), "") if cell in eco_cells else ""
+
+    found = []
+    for name in sorted(set(base_nets) & set(eco_nets)):
+        pins = eco_nets[name][2]
+        if pins and all(direction(pin) == "OUTPUT" for pin in pins) and base_nets[name][2] - pins:
+            found += [f"{plain(cell)}/{pin} ({plain(name)})" for cell, pin in sorted(pins)]
+    return found
+
+
+def spare_report(used, rewired, eco_cells, comments, change):
+    groups = Counter(int(SPARE.match(name).group(1)) for name in eco_cells if SPARE.match(name))
+    used_by_group = Counter(row[0] for row in used)
+    parts = ", ".join(f"group {group}: {count} of {groups[group]}" for group, count in sorted(used_by_group.items()))
+    print()
+    print(f"spare cells used: {len(used)} of {sum(groups.values())} in {len(groups)} groups"
+          + (f" ({parts})" if parts else ""))
+    if used:
+        print(f"  {'group':<5} {'instance':<18} {'cell':<20} {'x_um':>8} {'y_um':>8} {'orient':<6} {'drives':<26} "
+              f"{'inputs':<60} feeds")
+    for group, name, master, x, y, orient, inputs, drives in used:
+        wired = " ".join(f"{pin}={plain(net)}" for pin, net in inputs)
+        for pin, net, loads, kept in drives:
+            feeds = " ".join(f"{plain(cell)}/{load}" for cell, load in loads)
+            if kept:
+                feeds += " (and, from the base, " + " ".join(f"{plain(cell)}/{load}" for cell, load in kept) + ")"
+            print(f"  {group:<5} {name:<18} {master:<20} {x:>8.3f} {y:>8.3f} {orient:<6} {pin + ' ' + plain(net):<26} "
+                  f"{wired:<60} {feeds}")
+    print(f"spare cells with new inputs and no new loads: {' '.join(rewired) if rewired else 'none'}")
+    if comments is not None:
+        blocks = {}
+        for row in used:
+            blocks.setdefault(comments.get(row[1]) or "no comment names it", []).append(row[1])
+        print(f"function, from the comments of {change}:")
+        for text, names in blocks.items():
+            print(f"  {' '.join(names)}: {text}")
+
+
+def net_report(base_nets, eco_nets, base_units, eco_units, path):
+    names = sorted(set(eco_nets) - set(base_nets)) + sorted(
+        name for name in set(base_nets) & set(eco_nets)
+        if base_nets[name][0] != eco_nets[name][0] or base_nets[name][2] != eco_nets[name][2])
+    removed = sorted(set(base_nets) - set(eco_nets))
+    print()
+    print(f"changed nets: {len(names)} in the ECO'd layout, {len(removed)} gone")
+    print(f"  {'net':<32} {'base um':>10} {'eco um':>10} {'change um':>10} {'pins':>5} {'gained':>6} {'lost':>5}")
+    for name in names + removed:
+        base = base_nets.get(name)
+        eco = eco_nets.get(name)
+        before = f"{base[1] / base_units:.3f}" if base else "-"
+        after = f"{eco[1] / eco_units:.3f}" if eco else "-"
+        change = (f"{eco[1] / eco_units - base[1] / base_units:+.3f}" if base and eco else "new" if eco else "gone")
+        pins = eco[2] if eco else frozenset()
+        gained = len(pins - base[2]) if base else len(pins)
+        lost = len(base[2] - pins) if base else 0
+        print(f"  {plain(name):<32} {before:>10} {after:>10} {change:>10} {len(pins):>5} {gained:>6} {lost:>5}")
+    if path:
+        with open(path, "w") as handle:
+            handle.writelines(f"{name}\n" for name in names)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base_def")
     parser.add_argument("eco_def")
     parser.add_argument("--added")
     parser.add_argument("--removed")
+    parser.add_argument("--lef", nargs="+", default=[], help="cell LEFs, for the pin directions of the spare cells")
+    parser.add_argument("--change", help="the change file, whose comments describe each spare cell")
+    parser.add_argument("--spares", help="list of the used spare cells, one instance a line")
+    parser.add_argument("--nets", help="list of the changed nets of the ECO'd layout, one a line")
     args = parser.parse_args()
     try:
         base_units, base_cells, base_nets = read_def(args.base_def)
         eco_units, eco_cells, eco_nets = read_def(args.eco_def)
+        directions = read_directions(args.lef) if args.lef else None
+        comments = change_comments(args.change) if args.change else None
     except DefError as error:
         sys.exit(f"eco_footprint: {error}")
-
     # CELL CHANGES
     added = sorted(set(eco_cells) - set(base_cells))
     removed = sorted(set(base_cells) - set(eco_cells))
@@ -202,8 +379,8 @@ def main():
     nets_added = set(eco_nets) - set(base_nets)
     nets_removed = set(base_nets) - set(eco_nets)
     rerouted = [name for name in set(base_nets) & set(eco_nets) if base_nets[name][0] != eco_nets[name][0]]
-    base_length = sum(length for _, length in base_nets.values()) / base_units
-    eco_length = sum(length for _, length in eco_nets.values()) / eco_units
+    base_length = sum(net[1] for net in base_nets.values()) / base_units
+    eco_length = sum(net[1] for net in eco_nets.values()) / eco_units
 
     # TABLE
     rows = [
@@ -228,6 +405,26 @@ def main():
         if path:
             with open(path, "w") as handle:
                 handle.writelines(f"{name}\n" for name in logic(names, cells))
+
+    net_report(base_nets, eco_nets, base_units, eco_units, args.nets)
+
+    # SPARES
+    if directions is None:
+        print()
+        print("spare cells used: not listed, no cell LEF given")
+        if args.spares:
+            sys.exit("eco_footprint: --spares needs --lef")
+        return
+    try:
+        used, rewired = used_spares(base_cells, base_nets, eco_cells, eco_nets, directions, eco_units)
+    except DefError as error:
+        sys.exit(f"eco_footprint: {error}")
+    spare_report(used, rewired, eco_cells, comments, args.change)
+    orphaned = orphaned_drivers(base_nets, eco_nets, eco_cells, directions)
+    print(f"outputs that lost every load: {' '.join(orphaned) if orphaned else 'none'}")
+    if args.spares:
+        with open(args.spares, "w") as handle:
+            handle.writelines(f"{row[1]}\n" for row in used)
 
 
 if __name__ == "__main__":
