@@ -145,7 +145,10 @@ $(ECO)/8_footprint.txt: $(ECO)/8_footprint.sum
 $(ECO)/8_added_cells.txt $(ECO)/8_removed_cells.txt $(ECO)/8_used_spares.txt $(ECO)/8_changed_nets.txt: \
   $(ECO)/8_footprint.txt
 $(ECO)/6_final_eco.sum: FORCE $(ECO)/8_footprint.txt
-	$(call content_sum,$(ECO)/6_final.def $(ECO)/8_added_cells.txt $(osb_top_BOX_LEFS) flow/platform.tcl flow/eco_image.tcl)
+	$(call content_sum,$(ECO)/6_final.def $(ECO)/8_added_cells.txt $(ECO)/8_used_spares.txt $(ECO)/8_changed_nets.txt \
+	  $(osb_top_BOX_LEFS) flow/platform.tcl flow/eco_image.tcl)
 $(ECO)/6_final_eco.png: $(ECO)/6_final_eco.sum
 	$(call run_stage,osb_top_eco,6_final_eco_image,$(osb_top_eco_ENV) FLOW_STAGE=6_final ECO_CELLS=$(ECO)/8_added_cells.txt \
+	  ECO_SPARES=$(ECO)/8_used_spares.txt ECO_NETS=$(ECO)/8_changed_nets.txt \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/eco_image.tcl)
+	@grep "^eco image: " $(ECO)/6_final_eco_image.log

@@ -327,7 +327,7 @@ def net_report(base_nets, eco_nets, base_units, eco_units, path):
         print(f"  {plain(name):<32} {before:>10} {after:>10} {change:>10} {len(pins):>5} {gained:>6} {lost:>5}")
     if path:
         with open(path, "w") as handle:
-            handle.writelines(f"{name}\n" for name in names)
+            handle.writelines(f"{name} {'rerouted' if name in base_nets else 'new'}\n" for name in names)
 
 
 def main():
@@ -339,7 +339,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[], help="cell LEFs, for the pin directions of the spare cells")
     parser.add_argument("--change", help="the change file, whose comments describe each spare cell")
     parser.add_argument("--spares", help="list of the used spare cells, one instance a line")
-    parser.add_argument("--nets", help="list of the changed nets of the ECO'd layout, one a line")
+    parser.add_argument("--nets", help="list of the changed nets of the ECO'd layout, each with 'new' or 'rerouted'")
     args = parser.parse_args()
     try:
         base_units, base_cells, base_nets = read_def(args.base_def)
