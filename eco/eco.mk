@@ -16,7 +16,7 @@ ECO_BASE_SUM ?= c5c507b08056ae1ae76a30a8c600f1875362e937212e34b1db522120a341b33e
 ECO_SRC := $(BUILD)/eco/src
 ECO := $(BUILD)/osb_top_eco
 
-.PHONY: eco-sources eco eco-abstract release-views
+.PHONY: eco-sources eco eco-abstract release-views eco-masks-selftest
 
 # PATCHED SOURCES
 ECO_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.sh tb/cells/* tests/cases/*.sv tests/cases/*.sh models/*))
@@ -104,7 +104,7 @@ endif
 
 $(eval $(call final_rules,osb_top_eco,osb_top))
 
-eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/8_footprint.txt $(ECO)/6_final_eco.png
+eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/8_footprint.txt $(ECO)/6_final_eco.png $(ECO)/8_masks.txt
 
 # VIEWS OF THE RELEASE
 # The own checks, sign-off and the hand-off read the levels of the release under one folder: the
@@ -152,3 +152,23 @@ $(ECO)/6_final_eco.png: $(ECO)/6_final_eco.sum
 	  ECO_SPARES=$(ECO)/8_used_spares.txt ECO_NETS=$(ECO)/8_changed_nets.txt \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/eco_image.tcl)
 	@grep "^eco image: " $(ECO)/6_final_eco_image.log
+
+# MASKS
+# The GDS of the ECO'd top against the base's, layer by layer, with the kit's layer names: the
+# layers that differ are the masks to make again.
+ECO_LAYER_NAMES := $(KIT)/KLayout/asap7.lyp $(KIT)/KLayout/asap7.lyt
+$(ECO)/8_masks.sum: FORCE $(ECO_BASE)/6_final.gds $(ECO)/6_final.gds
+	$(call content_sum,$(ECO_BASE)/6_final.gds $(ECO)/6_final.gds $(ECO_LAYER_NAMES) scripts/eco_masks.py)
+$(ECO)/8_masks.txt: $(ECO)/8_masks.sum
+	@set -o pipefail; python3 scripts/eco_masks.py $(ECO_BASE)/6_final.gds $(ECO)/6_final.gds \
+	  --layers $(ECO_LAYER_NAMES) | tee $@.new
+	@mv $@.new $@
+
+# The comparison must fail on a cut copy of the ECO'd GDS.
+eco-masks-selftest: $(ECO)/6_final.gds
+	@mkdir -p $(BUILD)/eco
+	@head -c 1000000 $(ECO)/6_final.gds > $(BUILD)/eco/cut.gds
+	@if python3 scripts/eco_masks.py $(ECO_BASE)/6_final.gds $(BUILD)/eco/cut.gds --layers $(ECO_LAYER_NAMES); then \
+	  echo "masks: a cut GDS passed"; exit 1; fi
+	@rm $(BUILD)/eco/cut.gds
+	@echo "masks: failed on a cut GDS, as it must"
