@@ -129,6 +129,21 @@ $(ECO)/osb_top_%.lib: $(ECO)/7_abstract.sum
 	$(call run_stage,osb_top_eco,7_abstract_$*,$(osb_top_eco_ENV) FLOW_VIEW=lib FLOW_CORNER=$* $(PNR_RUN) flow/abstract.tcl)
 eco-abstract: $(ECO)/osb_top.lef $(ECO)/osb_top_SS.lib $(ECO)/osb_top_FF.lib $(ECO)/osb_top_TT.lib
 
+# SPARE LIST
+# The ECO'd top's spare cells that are left for the next change. Every stage of the base and of the
+# ECO must hold all spares in their places, and the cells that the change used, from the footprint,
+# are left out. A second file gives each group's cells built, used and left.
+ECO_SPARE_DEFS := $(foreach stage,5_place 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_final,$(ECO_BASE)/$(stage).def) \
+  $(ECO)/6_4_eco.def $(ECO)/6_final.def
+$(ECO)/7_spares.sum: FORCE $(ECO)/6_final.odb $(ECO)/8_footprint.txt
+	$(call content_sum,$(ECO_SPARE_DEFS) $(ECO)/8_used_spares.txt flow/osb_top.tcl flow/spare_list.py)
+$(ECO)/osb_top.spares.csv: $(ECO)/7_spares.sum
+	$(call run_stage,osb_top_eco,7_spares,python3 flow/spare_list.py $(ECO) osb_top \
+	  --groups $$(sed -n 's/^set spare_groups //p' flow/osb_top.tcl) --defs $(ECO_SPARE_DEFS) \
+	  --used $(ECO)/8_used_spares.txt --csv $@ --summary $(ECO)/osb_top.spare_groups.csv)
+	@tail -1 $(ECO)/7_spares.log
+$(ECO)/osb_top.spare_groups.csv: $(ECO)/osb_top.spares.csv
+
 # FOOTPRINT AND PICTURE
 # The ECO'd top against its base: cells added, removed, resized and moved, nets changed with their
 # wirelength, the spare cells used and what each now drives, and a picture of the top with the
