@@ -34,6 +34,9 @@ done
 for level in $levels; do
   expected="$expected $level/$level.gds $level/$level.lef $level/${level}_SS.lib $level/${level}_FF.lib
     $level/$level.v $level/$level.spef $level/$level.spares.csv"
+  if [ -e "$folder/$level/$level.spare_groups.csv" ]; then
+    expected="$expected $level/$level.spare_groups.csv"
+  fi
   for name in $level ${level}_1250; do
     for mode in func shift; do
       expected="$expected $level/$name.$mode.sdc $level/$name.$mode.pins.csv"
@@ -184,36 +187,64 @@ EOF
 done
 
 # SPARE CELLS
-# Each level's list holds at least two groups of the same cells, every one of them in the level's
-# netlist.
+# Each level's list holds at least two groups, every cell of them in the level's netlist. The groups
+# hold the same cells, unless a group summary says which cells a change used: then every group was
+# built alike, and the summary's cells left are those of the list, group by group and kind by kind.
 for level in $levels; do
   list=$folder/$level/$level.spares.csv
   netlist=$folder/$level/$level.v
+  summary=$folder/$level/$level.spare_groups.csv
   if [ -s "$list" ] && [ -s "$netlist" ]; then
-    if python3 - "$list" "$level" "$netlist" > "$work/spares.log" 2>&1 <<'EOF'
+    if python3 - "$list" "$level" "$netlist" "$summary" > "$work/spares.log" 2>&1 <<'EOF'
 import csv
+import os
 import re
 import sys
 from collections import Counter
-path, level, netlist = sys.argv[1:]
+path, level, netlist, summary = sys.argv[1:]
 with open(path) as source:
     rows = list(csv.reader(source))
 if rows[0] != ["level", "group", "cell", "instance", "x_um", "y_um", "orientation"]:
     sys.exit(f"header {rows[0]}")
+kind = re.compile(r"spare_g\d+_([a-z]+(?:\d+(?=_))?)_?\d+$")
 groups = {}
 for row in rows[1:]:
-    if row[0] != level or not row[3].startswith(f"spare_g{row[1]}_"):
+    if row[0] != level or not row[3].startswith(f"spare_g{row[1]}_") or not kind.match(row[3]):
         sys.exit(f"row {row}")
     float(row[4]), float(row[5])
-    groups.setdefault(row[1], Counter())[(row[3].split("_", 2)[2], row[2])] += 1
-if len(groups) < 2 or len({tuple(sorted(cells.items())) for cells in groups.values()}) != 1:
-    sys.exit(f"{len(groups)} groups, not all alike")
+    groups.setdefault(row[1], Counter())[(kind.match(row[3]).group(1), row[2])] += 1
+if len(groups) < 2:
+    sys.exit(f"{len(groups)} groups")
 with open(netlist) as source:
     placed = set(re.findall(r"^\s*\w+\s+(spare_\w+)\s*\(", source.read(), re.M))
 missing = {row[3] for row in rows[1:]} - placed
 if missing:
     sys.exit(f"{len(missing)} listed cells not in the netlist, such as {sorted(missing)[0]}")
-print(f"{len(groups)} groups of {sum(next(iter(groups.values())).values())} cells")
+if not os.path.exists(summary):
+    if len({tuple(sorted(cells.items())) for cells in groups.values()}) != 1:
+        sys.exit(f"{len(groups)} groups, not all alike, and no group summary")
+    print(f"{len(groups)} groups of {sum(next(iter(groups.values())).values())} cells")
+    sys.exit(0)
+with open(summary) as source:
+    table = list(csv.reader(source))
+head = table[0]
+if head[:5] != ["level", "group", "built", "used", "left"] or set(groups) - {line[1] for line in table[1:]}:
+    sys.exit(f"summary header {head[:5]}, or listed groups missing from the summary")
+built = set()
+for line in table[1:]:
+    numbers = dict(zip(head, line))
+    counts = [int(value) for value in line[2:5]]
+    left = Counter()
+    for (name, _), count in groups.get(numbers["group"], Counter()).items():
+        left[name] += count
+    if (numbers["level"] != level or counts[0] != counts[1] + counts[2] or counts[2] != sum(left.values())
+            or any(left[name] != int(numbers[name]) for name in head[5:]) or set(left) - set(head[5:])):
+        sys.exit(f"summary of group {numbers['group']} does not match the list")
+    built.add(counts[0])
+if len(built) != 1:
+    sys.exit(f"groups built with {sorted(built)} cells")
+used = sum(int(line[3]) for line in table[1:])
+print(f"{len(groups)} groups of {built.pop()} cells, {used} used, {len(rows) - 1} left as the summary says")
 EOF
     then
       pass "spare list $level/$level.spares.csv: $(tail -1 "$work/spares.log"), all in $level/$level.v"

@@ -5,11 +5,16 @@ HANDOFF_REPORTS := $(BUILD)/handoff_reports
 .PHONY: handoff handoff-check handoff-selftest
 
 # RELEASE
-# Every level is rebuilt for release 1.3 from the RTL of release 1.2.
-HANDOFF_RELEASE := 1.3
-HANDOFF_BASE := 1.2
-$(foreach level,$(LEVELS),$(eval HANDOFF_FOLDER_$(level) := $(level)))
-HANDOFF_CHANGED := $(LEVELS)
+# Build folder of each level's views and the constraints read after the level's own. The top of
+# release 1.4 is the metal-only ECO of the routed top of release 1.3, and the partitions are those
+# of release 1.3.
+HANDOFF_RELEASE := 1.4
+HANDOFF_BASE := 1.3
+HANDOFF_FOLDER_osb_slice := osb_slice
+HANDOFF_FOLDER_osb_xbar := osb_xbar
+HANDOFF_FOLDER_osb_top := $(notdir $(ECO))
+HANDOFF_SDC_osb_top := $(ECO_SDC)
+HANDOFF_CHANGED := $(strip $(foreach level,$(LEVELS),$(if $(filter-out $(level),$(HANDOFF_FOLDER_$(level))),$(level))))
 
 # PIN TABLES AND WRITTEN CONSTRAINTS
 # One session a level, mode and grade on the routed database in $(BUILD)/$(4) with its parasitics,
@@ -39,20 +44,23 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRAD
   $(eval $(call handoff_pin_rules,$(level),$(mode),$(grade),$(HANDOFF_FOLDER_$(level)),$(HANDOFF_SDC_$(level)))))))
 
 # MEASURED FIGURES
-# The read latency and idle ratio checks on the final views, run again only when their inputs
-# change. A failing check stops the hand-off.
+# The read latency and idle ratio checks on the release views and the patched sources, run again
+# only when their inputs change. The source list is expanded when the sum is taken, after the
+# patch has been applied. A failing check stops the hand-off.
 HANDOFF_FIGURE_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.v \
   $(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.spef) \
-  $(RTL_osb_top) $(sort $(wildcard tb/*.sv tb/*.f tb/cells/*)) models/fakeram_256x128.v tests/cases/activity_tb.sv \
-  constraints/osb_top.func.sdc constraints/osb_top.sdc signoff/osb_top.toml \
+  $(ECO_PATCH) $(RTL_osb_top_eco) $(sort $(wildcard $(ECO_SRC)/tb/*.sv $(ECO_SRC)/tb/*.f $(ECO_SRC)/tb/cells/*)) \
+  $(ECO_SRC)/models/fakeram_256x128.v $(ECO_SRC)/tests/cases/activity_tb.sv \
+  constraints/osb_top.func.sdc constraints/osb_top.sdc $(HANDOFF_SDC_osb_top) signoff/osb_top.toml \
   signoff/osb_top_1250.toml scripts/sdc_vars.py scripts/grade.sh scripts/workload.sh scripts/timing/flat.tcl \
   scripts/timing/cell_groups.tcl scripts/timing/placed_cells.tcl scripts/timing/estimate_spef.tcl
 
 define handoff_figure_rules
-$(HANDOFF_REPORTS)/$(1).sum: FORCE $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.odb)
+$(HANDOFF_REPORTS)/$(1).sum: FORCE $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.odb) \
+  $(RELEASE_VIEWS)/.links $(ECO_SRC)/.applied
 	$$(call content_sum,$$(HANDOFF_FIGURE_INPUTS))
 $(HANDOFF_REPORTS)/$(1).txt: $(HANDOFF_REPORTS)/$(1).sum
-	@echo "$(1) on the final views"
+	@echo "$(1) on the release views"
 	@set -o pipefail; $$(MAKE) -s $(1) SIGNOFF_STAGE=6_final > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@grep "^FIGURE" $$@
@@ -61,7 +69,8 @@ $(foreach check,latency idle-ratio,$(eval $(call handoff_figure_rules,$(check)))
 
 # SPARE CELLS
 # Each level's spare cells from its final layout, once every stage from placement on is found to
-# hold all of them in their places. The whole design's build makes them too.
+# hold all of them in their places. The whole design's build makes them too. The ECO'd top's list,
+# without the cells its change used, and its group summary come from eco/eco.mk.
 define handoff_spare_rules
 $(BUILD)/$(1)/7_spares.sum: FORCE $(BUILD)/$(1)/6_final.odb
 	$$(call content_sum,$(foreach stage,5_place 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_final,$(BUILD)/$(1)/$(stage).def) \
@@ -72,17 +81,18 @@ $(BUILD)/$(1)/$(1).spares.csv: $(BUILD)/$(1)/7_spares.sum
 	@tail -1 $(BUILD)/$(1)/7_spares.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_spare_rules,$(level))))
-HANDOFF_SPARES := $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/$(level).spares.csv)
-final: $(HANDOFF_SPARES)
+HANDOFF_SPARES := $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/$(level).spares.csv) \
+  $(ECO)/osb_top.spare_groups.csv
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).spares.csv)
 
 # COLLECTION
-# The folder is built afresh each time from the final views, then checked.
+# The folder is built afresh each time from the release views, then checked.
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(HANDOFF_FOLDER_$(level))/,6_final.gds 6_final.v \
   6_final.spef $(level).lef $(level)_SS.lib $(level)_FF.lib $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),\
   $($(level)_$(mode)_$(grade)_NAME).$(mode).pins.csv $($(level)_$(mode)_$(grade)_NAME).$(mode).sdc))))
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SPARES) $(HANDOFF_REPORTS)/latency.txt $(HANDOFF_REPORTS)/idle-ratio.txt
-	@scripts/handoff.sh $(BUILD) $(HANDOFF_REPORTS) $(SIGNOFF_WORK) $(HANDOFF) $(HANDOFF_RELEASE) $(HANDOFF_BASE) \
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SPARES) release-views $(HANDOFF_REPORTS)/latency.txt $(HANDOFF_REPORTS)/idle-ratio.txt
+	@scripts/handoff.sh $(RELEASE_VIEWS) $(HANDOFF_REPORTS) $(SIGNOFF_WORK) $(HANDOFF) $(HANDOFF_RELEASE) $(HANDOFF_BASE) \
 	  "$(HANDOFF_CHANGED)"
 	@scripts/check_handoff.sh $(HANDOFF)
 

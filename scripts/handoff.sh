@@ -54,8 +54,15 @@ for level in $levels; do
   done
   add "$build/$level/6_final.v" "$level/$level.v" "routed netlist, scan chains stitched, without fill, decap and taps"
   add "$build/$level/6_final.spef" "$level/$level.spef" "extracted parasitics, serving SS and FF (see the notes)"
-  add "$build/$level/$level.spares.csv" "$level/$level.spares.csv" \
-    "spare cells for metal-only changes: group, cell, instance, lower left corner in um, orientation"
+  if [ -f "$build/$level/$level.spare_groups.csv" ]; then
+    add "$build/$level/$level.spares.csv" "$level/$level.spares.csv" \
+      "spare cells not yet used, for metal-only changes: group, cell, instance, lower left corner in um, orientation"
+    add "$build/$level/$level.spare_groups.csv" "$level/$level.spare_groups.csv" \
+      "spare cells of each group: built, used and left, and the cells left by kind"
+  else
+    add "$build/$level/$level.spares.csv" "$level/$level.spares.csv" \
+      "spare cells for metal-only changes: group, cell, instance, lower left corner in um, orientation"
+  fi
   for grade in 1125 1250; do
     name=$level
     [ "$grade" = 1250 ] && name=${level}_1250
