@@ -206,8 +206,10 @@ power of their pins. Behind a gate with a tied-low enable they were clocked in n
 found the functional flops after them on a chain with unconstrained scan inputs.
 
 The hand-off lists every spare cell of each level (``LEVEL/LEVEL.spares.csv``) with its group, cell,
-instance, lower left corner in um and orientation, in the level's own coordinates. ``make spare-images`` draws
-each level's final layout with its groups marked (``build/LEVEL/6_final_spares.png``).
+instance, lower left corner in um and orientation, in the level's own coordinates. Where a metal-only change has
+used spares, the list leaves them out and ``LEVEL/LEVEL.spare_groups.csv`` gives the cells each group was built
+with, used and has left, with the cells left by kind. ``make spare-images`` draws each level's final layout with
+its groups marked (``build/LEVEL/6_final_spares.png``).
 
 A metal-only change uses a spare cell by moving its inputs from the group's tie net to the new signals and by
 wiring its output to the loads, all in the routing layers. A new register takes a spare flop. Its D pin moves

@@ -1,0 +1,260 @@
+Release 1.4: the overrun drop by metal-only ECO
+===============================================
+
+Release 1.4 drops an overrun into a full fill buffer, counts it back in at the link check and sets
+``ID_VERSION`` to 0x0103 (``eco/overrun_drop.patch``). The change is made on the routed top of release 1.3 by
+connecting spare cells of group 4 (fill control) and group 0 (register block) in the routing layers only
+(``eco/overrun_drop.tcl``, applied by ``flow/eco_metal.tcl``). The partitions are those of release 1.3.
+Everything below was run on the build of release 1.4 (the levels of release 1.3 and the ECO'd top), with four
+threads.
+
+Footprint
+---------
+
+``make build/osb_top_eco/8_footprint.txt`` runs ``scripts/eco_footprint.py`` on the final DEF of release 1.3
+(``build/osb_top``) and of the ECO'd top, in 22 s:
+
+=========================  ==================================
+figure                     release 1.3 to 1.4
+=========================  ==================================
+cells added                0
+cells removed              0
+cells resized              0
+cells moved                0 (fill, decap and taps included)
+nets added                 8, one for each used spare's output
+nets removed               0
+nets rerouted              15
+routed wirelength          199,687.8 to 199,791.2 um (+103.4)
+=========================  ==================================
+
+The wirelength is the sum of the DEF wire paths, 113 um less than the router's summary of the same layout in
+the ECO stage's log (199,904 um). Every changed net, from the same report:
+
+.. code-block:: text
+
+     net                                 base um     eco um  change um  pins gained  lost
+     eco_spare_g0_ao21_0_Y                     -      1.915        new     2      2     0
+     eco_spare_g4_ao21_0_Y                     -      4.529        new     2      2     0
+     eco_spare_g4_ao21_1_Y                     -     43.372        new    10     10     0
+     eco_spare_g4_ao221_0_Y                    -      5.598        new     2      2     0
+     eco_spare_g4_inv0_Y                       -      1.440        new     2      2     0
+     eco_spare_g4_nand2_0_Y                    -      0.486        new     2      2     0
+     eco_spare_g4_nand2_1_Y                    -      2.142        new     3      3     0
+     eco_spare_g4_oa211_0_Y                    -     38.736        new     2      2     0
+     _00073_                               5.667     10.041     +4.374     7      2     0
+     _01372_                               3.078      5.433     +2.355     4      2     0
+     _02473_                               3.006      5.922     +2.916     8      1     0
+     _02516_                               7.722     13.581     +5.859     5      2     0
+     _03073_                               5.328     11.322     +5.994     2      1     1
+     _03227_                               0.497      4.871     +4.374     3      1     0
+     _03228_                              11.609     14.741     +3.132     7      1     0
+     _05611_                               1.548      5.418     +3.870     2      1     1
+     net4238                               2.340      2.322     -0.018     3      2     1
+     net6380                              38.742     39.246     +0.504    50      1     0
+     net7040                               9.846      7.797     -2.049     3      0     7
+     net7041                              25.830      0.000    -25.830     1      0     2
+     spare_g0_low                         10.188     10.206     +0.018    40      0     3
+     spare_g4_flop0_scan                   2.088      3.240     +1.152     5      3     0
+     spare_g4_low                          9.198      7.722     -1.476    24      0    19
+
+The report counts a spare as used when its output drives loads that it did not drive in release 1.3. A spare
+flop's output already feeds the next scan input, and a tie cell feeds its group's unused inputs, so neither
+counts for that alone. Nine of the 200 spares of the top are used:
+
+=====  ================  ===================  =================  ==========================================
+group  instance          cell                 lower left (um)    new loads of its output
+=====  ================  ===================  =================  ==========================================
+0      spare_g0_ao21_0   AO21x1_ASAP7_75t_L   2.376, 93.960 N    ``output4238/A``, a port buffer
+4      spare_g4_nand2_1  NAND2x1_ASAP7_75t_L  23.544, 94.230 FS  ``spare_g4_oa211_0/B`` and ``/C``
+4      spare_g4_oa211_0  OA211x2_ASAP7_75t_L  22.518, 95.310 FS  ``rebuffer7066/A``, into the slices' push
+                                                                 tree
+4      spare_g4_inv0     INVx1_ASAP7_75t_L    21.870, 94.230 FS  ``spare_g4_ao21_1/A1``
+4      spare_g4_ao21_1   AO21x1_ASAP7_75t_L   22.788, 95.040 N   ``rebuffer7065/A``, seven gates of the fill
+                                                                 control, ``spare_g4_nand2_0/B``
+4      spare_g4_nand2_0  NAND2x1_ASAP7_75t_L  21.546, 94.230 FS  ``spare_g4_flop0/D``
+4      spare_g4_flop0    SDFHx1_ASAP7_75t_L   22.032, 94.230 FS  ``spare_g4_ao21_0/A1``,
+                                                                 ``spare_g4_ao221_0/A1`` and ``/A2``
+4      spare_g4_ao21_0   AO21x1_ASAP7_75t_L   22.788, 93.420 N   ``u_link_check.credit_seen$_SDFF_PP0_/D``
+4      spare_g4_ao221_0  AO221x1_ASAP7_75t_L  22.464, 93.150 FS  ``u_link_check.u_check_clkgate.u_icg/ENA``
+=====  ================  ===================  =================  ==========================================
+
+The report also takes each cell's function from the comment of the change file above its first connection:
+the complement of the push that finds room (nand2_1, oa211_0, inv0 and ao21_1), the dropped line registered
+and credited back into the link check (nand2_0, flop0, ao21_0 and ao221_0), and bit 16 of the ID word
+(group 0). No spare had its inputs moved without also driving a new load.
+
+One cell of release 1.3 is left driving nothing. ``rebuffer7062`` (INVx1) drove ``rebuffer7065`` and
+``rebuffer7066`` on ``net7041``, and the change moved both inputs onto spare outputs. The inverter stays placed
+and its input still loads ``_02516_``, and its output net has no wire left. The report lists it as an output
+that lost every load. Nothing else was found this way.
+
+``make build/osb_top_eco/6_final_eco.png`` draws the top with the used spares (yellow), the new nets (cyan)
+and the nets of release 1.3 that were routed again (magenta). On the whole top the change is a few micrometres
+in the west band between ``u_slice0`` and ``u_slice2``, so the same run writes a zoom on every changed net
+(``6_final_eco_zoom.png``) and one picture for each used group with the cell names (``6_final_eco_g4.png``,
+``6_final_eco_g0.png``). Copies are in ``doc/images``:
+
+.. image:: ../doc/images/osb_top_eco_1_4.png
+   :width: 520
+
+.. image:: ../doc/images/osb_top_eco_1_4_zoom.png
+   :width: 520
+
+.. image:: ../doc/images/osb_top_eco_1_4_g4.png
+   :width: 520
+
+The zoom shows group 0 at the west edge and group 4 about 20 um east of it. The two long new wires run from
+group 4 to ``rebuffer7065`` and ``rebuffer7066`` near x = 60 um. The magenta nets around both groups include
+their tie nets, which lost the inputs that the change moved.
+
+Masks
+-----
+
+``make build/osb_top_eco/8_masks.txt`` runs ``scripts/eco_masks.py`` on ``build/osb_top/6_final.gds`` and
+``build/osb_top_eco/6_final.gds``. Layer names come from the platform's ``asap7.lyp``, and from the LEF/DEF
+layer map of ``asap7.lyt`` for the die area. The ten layers that differ:
+
+==========  ======  ============  ==============
+layer       GDS     XOR polygons  XOR area (um2)
+==========  ======  ============  ==============
+M2          20/0    87            0.4719
+V1          21/0    61            0.0198
+V2          25/0    125           0.0405
+M3          30/0    57            0.7397
+V3          35/0    22            0.0095
+M4          40/0    11            0.4194
+V4          45/0    4             0.0023
+M5          50/0    4             0.0590
+V5          55/0    4             0.0031
+M6          60/0    2             1.4222
+==========  ======  ============  ==============
+
+The other 36 layer and datatype pairs are the same: every base layer from well to V0 with the threshold-voltage
+and boundary layers, M1, M7 to M9 with V6 to V8, the die area, and the pin and label shapes of every metal. No
+text differs. A fab would make ten masks again, V1 to V5 and M2 to M6, counted per GDS layer, because the GDS
+carries no split of a layer into several exposures.
+
+A flat XOR of whole layers took 29 to 57 s for each of the three layers we timed, and 2,042 s for all 46
+(``--flat``). The default method is exact and faster. It compares the cells below the top as written (KLayout's
+layout diff), finds that none differs, and XORs only the top's own shapes with the top instances that differ.
+These are 75 of 285,430 instances in release 1.3 and 141 of 285,496 in 1.4, all of them vias of V1 to V5. The
+result is then taken again from every flattened shape of both layouts in the boxes around it. It took 16.6 s
+(30 s with make's content sums), and the ``--flat`` run printed the same polygon count and area on every
+layer.
+
+The script fails with a message and exit code 1 on a bad input. We saw it on a missing file, on the ECO'd GDS
+cut to 3 MB and on a text file:
+
+.. code-block:: text
+
+   masks: FAIL build/eco/none.gds: missing
+   masks: FAIL build/eco/cut.gds: cannot read: Unexpected end-of-file (position=2999998, record number=238011,
+     cell=VIA_via1_2_211032_18_1_5862_36_36), in file: build/eco/cut.gds in Layout.read
+   masks: FAIL build/eco/text.gds: cannot read: Stream has unknown format: build/eco/text.gds in Layout.read
+
+``make eco-masks-selftest`` repeats the second case on a copy of the ECO'd GDS cut to 1 MB, and passes when the
+script fails.
+
+Spare cells
+-----------
+
+``make build/osb_top_eco/osb_top.spares.csv`` runs ``flow/spare_list.py`` over the six placed stages of release
+1.3 and the two stages of the ECO. All 200 spares are present, fixed and in place in each stage. It writes the
+list without the nine used cells (191 cells) and ``osb_top.spare_groups.csv``, the cells each group has left:
+
+=====  =====  ====  ====  ======================================================
+group  built  used  left  cells left
+=====  =====  ====  ====  ======================================================
+0      25     1     24    as built less one AO21
+1-3    25     0     25    as built (table in doc/integration.rst)
+4      25     8     17    4 kinds gone: AO21, AO221, NAND2 and OA211. 3 flops
+                          and 3 inverters left
+5-7    25     0     25    as built
+=====  =====  ====  ====  ======================================================
+
+A later change at the fill control must take these four kinds from another group. Group 4's tie cell, which
+the list still offers, also holds the unused inputs B1 and B2 of the used ``spare_g4_ao221_0``.
+The partitions' lists and the list of release 1.3's top come out byte-identical to those of release 1.3.
+
+Hand-off
+--------
+
+``make handoff`` collected release 1.4 (base 1.3) in ``build/handoff`` in 36 minutes, nearly all of it the
+idle-ratio runs of both grades on the release views. Its check passed 111 items, against 110 in release 1.3.
+The new item is the view ``osb_top/osb_top.spare_groups.csv``, which the check expects wherever a level carries
+one. The spare-list item now checks such a summary against the list, group by group and kind by kind, instead of
+requiring every group to be alike. The manifest names ``osb_top/`` and ``reports/`` as rebuilt and ``osb_slice/``
+and ``osb_xbar/`` as files of 1.3. The measured figures are the same as those of release 1.3: read latency 8
+cycles at both grades on RTL and netlist, and idle ratio 2.02% and 1.98%.
+
+``scripts/partition_files.sh OLD build build/handoff``, with OLD a clean build of release 1.3, compares the
+partitions' files with those of release 1.3 (first 16 hex digits of sha256). Every file is the same, in the
+build and in the hand-off folder:
+
+.. code-block:: text
+
+   file                                     old              new              result
+   osb_slice/osb_slice.lef                  50a4adaf7edd4653 50a4adaf7edd4653 same
+   osb_slice/osb_slice_SS.lib               15f0ee87588e48a0 15f0ee87588e48a0 same
+   osb_slice/osb_slice_FF.lib               a2fcc14b93a8f1ee a2fcc14b93a8f1ee same
+   osb_slice/osb_slice_TT.lib               f45f69cdd04ce509 f45f69cdd04ce509 same
+   osb_slice/6_final.v                      e99ec0642fb6da74 e99ec0642fb6da74 same
+   osb_slice/6_final.spef                   f430913956142d5b f430913956142d5b same
+   osb_slice/6_final.def                    78a64a16c309076d 78a64a16c309076d same
+   osb_slice/6_final.gds                    c19665400551d216 c19665400551d216 same
+   osb_xbar/osb_xbar.lef                    758434d58370c028 758434d58370c028 same
+   osb_xbar/osb_xbar_SS.lib                 5a873b31fc4014aa 5a873b31fc4014aa same
+   osb_xbar/osb_xbar_FF.lib                 57e9f3c77638e6a4 57e9f3c77638e6a4 same
+   osb_xbar/osb_xbar_TT.lib                 cd4d8a740c179ba1 cd4d8a740c179ba1 same
+   osb_xbar/6_final.v                       fbaecd01c73f45cb fbaecd01c73f45cb same
+   osb_xbar/6_final.spef                    71badbf5ee3a853a 71badbf5ee3a853a same
+   osb_xbar/6_final.def                     0cc9154915d1dc9e 0cc9154915d1dc9e same
+   osb_xbar/6_final.gds                     ed593ad8f25d8af5 ed593ad8f25d8af5 same
+   osb_top/6_final.def                      c5c507b08056ae1a c5c507b08056ae1a same
+   handoff osb_slice/osb_slice.lef          50a4adaf7edd4653 50a4adaf7edd4653 same
+   handoff osb_slice/osb_slice_SS.lib       15f0ee87588e48a0 15f0ee87588e48a0 same
+   handoff osb_slice/osb_slice_FF.lib       a2fcc14b93a8f1ee a2fcc14b93a8f1ee same
+   handoff osb_slice/osb_slice.v            e99ec0642fb6da74 e99ec0642fb6da74 same
+   handoff osb_slice/osb_slice.spef         f430913956142d5b f430913956142d5b same
+   handoff osb_slice/osb_slice.gds          c19665400551d216 c19665400551d216 same
+   handoff osb_slice/osb_slice.spares.csv   b868e4d0bf27b3ff b868e4d0bf27b3ff same
+   handoff osb_xbar/osb_xbar.lef            758434d58370c028 758434d58370c028 same
+   handoff osb_xbar/osb_xbar_SS.lib         5a873b31fc4014aa 5a873b31fc4014aa same
+   handoff osb_xbar/osb_xbar_FF.lib         57e9f3c77638e6a4 57e9f3c77638e6a4 same
+   handoff osb_xbar/osb_xbar.v              fbaecd01c73f45cb fbaecd01c73f45cb same
+   handoff osb_xbar/osb_xbar.spef           71badbf5ee3a853a 71badbf5ee3a853a same
+   handoff osb_xbar/osb_xbar.gds            ed593ad8f25d8af5 ed593ad8f25d8af5 same
+   handoff osb_xbar/osb_xbar.spares.csv     3f2ef420be96eefc 3f2ef420be96eefc same
+
+The top's files of release 1.3 and 1.4, by the same digits:
+
+==========================================  ================  ================  ========
+top view                                    1.3               1.4               result
+==========================================  ================  ================  ========
+osb_top.lef                                 74e9c9af97d7e9f5  74e9c9af97d7e9f5  same
+osb_top.func.pins.csv                       1e1700203b952f33  1e1700203b952f33  same
+osb_top.shift.pins.csv                      10b05b7880f8907d  10b05b7880f8907d  same
+osb_top_1250.func.pins.csv                  723fbd3817066c1e  723fbd3817066c1e  same
+osb_top_1250.shift.pins.csv                 4474d99345325235  4474d99345325235  same
+osb_top.func.sdc                            03d060a80a84bf79  03d060a80a84bf79  same
+osb_top.shift.sdc                           03725074266933f6  03725074266933f6  same
+osb_top_1250.func.sdc                       ae986605ccf51569  ae986605ccf51569  same
+osb_top_1250.shift.sdc                      4dc0f69d2b8368f7  4dc0f69d2b8368f7  same
+osb_top_SS.lib                              93b7ec8d6fc6b081  cc466b0346696d3f  differs
+osb_top_FF.lib                              219298b4f165c918  31d681e4d5b891b7  differs
+6_final.v (osb_top.v)                       33538716785d47a5  3f728c0730d5f77e  differs
+6_final.spef (osb_top.spef)                 ede09b97e90c42e5  f4f7cb6c89566fb3  differs
+6_final.gds (osb_top.gds)                   58a170440f361888  ff3edf933d67c11e  differs
+6_final.def                                 c5c507b08056ae1a  7c4083df51dfbf8f  differs
+osb_top.spares.csv                          200 cells         191 cells         differs
+==========================================  ================  ================  ========
+
+The top's abstract, pin tables and written constraints are unchanged, so an integrator's floorplan and
+budgets of release 1.3 hold. Its timing models, netlist, parasitics and layout are new. Release 1.3 left
+no hand-off folder on disk, so its top pin tables and constraints in this table were written from the routed
+top of release 1.3 in this build, with the same rules, for the comparison.
+
+``make handoff-selftest`` still sees the check fail on a copy without one view (108 passed, 2 failed). On a
+copy without ``osb_top.spare_groups.csv`` the check failed on the spare list (8 groups, not all alike, and no
+group summary) and on the checksums. The ECO'd top's TT timing model was not built, since the hand-off does
+not carry it.
