@@ -90,7 +90,7 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 | `make bench` | the test command: builds the testbench on `rtl/` and runs its twelve runs, ending with `N passed, N failed` |
 | `make place` | synthesis, floorplan, power grid, scan, placement of every level (partitions through routing) |
 | `make final` | every level to GDS: clock tree, global and detailed route, ECO stage, fill and views |
-| `make eco ECO_PATCH=eco/NAME.patch` | a change to the released top as an ECO: synthesis of the patched RTL, the base's scan chains on the new netlist, the layout update of the base's routed top (`ECO_BASE`, by default `build/osb_top`), route, repair, fill, GDS, the footprint against the base and the pictures, in `build/osb_top_eco`; `make equiv-top` then proves its netlist against the patched RTL |
+| `make eco ECO_PATCH=eco/NAME.patch` | a change to the released top as an ECO: synthesis of the patched RTL, the base's scan chains on the new netlist, the layout update of the base's routed top (`ECO_BASE`, by default `build/osb_top`), route, repair, fill, GDS, the footprint against the base (spare cells used and nets changed), the layers whose masks differ and the pictures, in `build/osb_top_eco`; `make equiv-top` then proves its netlist against the patched RTL |
 | `make handoff` | every level's GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC, pin table by mode and grade and spare-cell list, and the latency and idle-ratio reports of both grades, into `build/handoff/` with a manifest, then checks the folder |
 | `make signoff` | everything above from a clean checkout, every level and sign-off of all six configurations, then `make own-checks`; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | floorplan rules, utilization, scan flush, reset check, channels, final-netlist proofs, and at both grades flat timing, skew, latency and idle ratio, on the final views |
