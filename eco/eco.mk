@@ -19,7 +19,7 @@ ECO_THROUGH ?= spare_g4_oa211_0/Y spare_g4_ao21_1/Y spare_g4_ao21_0/Y spare_g4_a
 ECO_SRC := $(BUILD)/eco/src
 ECO := $(BUILD)/osb_top_eco
 
-.PHONY: eco-sources eco eco-abstract release-views
+.PHONY: eco-sources eco eco-abstract release-views eco-masks-selftest
 
 # PATCHED SOURCES
 ECO_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.sh tb/cells/* tests/cases/*.sv tests/cases/*.sh models/*))
@@ -107,7 +107,7 @@ endif
 
 $(eval $(call final_rules,osb_top_eco,osb_top))
 
-eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/8_footprint.txt $(ECO)/6_final_eco.png
+eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/8_footprint.txt $(ECO)/6_final_eco.png $(ECO)/8_masks.txt
 
 # VIEWS OF THE RELEASE
 # The own checks, sign-off and the hand-off read the levels of the release under one folder: the
@@ -132,18 +132,61 @@ $(ECO)/osb_top_%.lib: $(ECO)/7_abstract.sum
 	$(call run_stage,osb_top_eco,7_abstract_$*,$(osb_top_eco_ENV) FLOW_VIEW=lib FLOW_CORNER=$* $(PNR_RUN) flow/abstract.tcl)
 eco-abstract: $(ECO)/osb_top.lef $(ECO)/osb_top_SS.lib $(ECO)/osb_top_FF.lib $(ECO)/osb_top_TT.lib
 
+# SPARE LIST
+# The ECO'd top's spare cells that are left for the next change. Every stage of the base and of the
+# ECO must hold all spares in their places, and the cells that the change used, from the footprint,
+# are left out. A second file gives each group's cells built, used and left.
+ECO_SPARE_DEFS := $(foreach stage,5_place 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_final,$(ECO_BASE)/$(stage).def) \
+  $(ECO)/6_4_eco.def $(ECO)/6_final.def
+$(ECO)/7_spares.sum: FORCE $(ECO)/6_final.odb $(ECO)/8_footprint.txt
+	$(call content_sum,$(ECO_SPARE_DEFS) $(ECO)/8_used_spares.txt flow/osb_top.tcl flow/spare_list.py)
+$(ECO)/osb_top.spares.csv: $(ECO)/7_spares.sum
+	$(call run_stage,osb_top_eco,7_spares,python3 flow/spare_list.py $(ECO) osb_top \
+	  --groups $$(sed -n 's/^set spare_groups //p' flow/osb_top.tcl) --defs $(ECO_SPARE_DEFS) \
+	  --used $(ECO)/8_used_spares.txt --csv $@ --summary $(ECO)/osb_top.spare_groups.csv)
+	@tail -1 $(ECO)/7_spares.log
+$(ECO)/osb_top.spare_groups.csv: $(ECO)/osb_top.spares.csv
+
 # FOOTPRINT AND PICTURE
-# The ECO'd top against its base: cells added, removed, resized and moved, nets rerouted and
-# wirelength, and a picture of the top with the added cells marked
+# The ECO'd top against its base: cells added, removed, resized and moved, nets changed with their
+# wirelength, the spare cells used and what each now drives, and a picture of the top with the
+# added cells, used spares and changed nets marked
+FOOTPRINT_LEFS := $(KIT_LEFS) $(osb_top_BOX_LEFS)
 $(ECO)/8_footprint.sum: FORCE $(ECO_BASE)/6_final.odb $(ECO)/6_final.odb
-	$(call content_sum,$(ECO_BASE)/6_final.def $(ECO)/6_final.def scripts/eco_footprint.py)
+	$(call content_sum,$(ECO_BASE)/6_final.def $(ECO)/6_final.def $(FOOTPRINT_LEFS) $(ECO_CHANGE) scripts/eco_footprint.py)
 $(ECO)/8_footprint.txt: $(ECO)/8_footprint.sum
 	@python3 scripts/eco_footprint.py $(ECO_BASE)/6_final.def $(ECO)/6_final.def \
-	  --added $(ECO)/8_added_cells.txt --removed $(ECO)/8_removed_cells.txt > $@.new
+	  --added $(ECO)/8_added_cells.txt --removed $(ECO)/8_removed_cells.txt --spares $(ECO)/8_used_spares.txt \
+	  --nets $(ECO)/8_changed_nets.txt --lef $(FOOTPRINT_LEFS) $(if $(ECO_CHANGE),--change $(ECO_CHANGE)) > $@.new
 	@mv $@.new $@
 	@cat $@
+$(ECO)/8_added_cells.txt $(ECO)/8_removed_cells.txt $(ECO)/8_used_spares.txt $(ECO)/8_changed_nets.txt: \
+  $(ECO)/8_footprint.txt
 $(ECO)/6_final_eco.sum: FORCE $(ECO)/8_footprint.txt
-	$(call content_sum,$(ECO)/6_final.def $(ECO)/8_added_cells.txt $(osb_top_BOX_LEFS) flow/platform.tcl flow/eco_image.tcl)
+	$(call content_sum,$(ECO)/6_final.def $(ECO)/8_added_cells.txt $(ECO)/8_used_spares.txt $(ECO)/8_changed_nets.txt \
+	  $(osb_top_BOX_LEFS) flow/platform.tcl flow/eco_image.tcl)
 $(ECO)/6_final_eco.png: $(ECO)/6_final_eco.sum
 	$(call run_stage,osb_top_eco,6_final_eco_image,$(osb_top_eco_ENV) FLOW_STAGE=6_final ECO_CELLS=$(ECO)/8_added_cells.txt \
+	  ECO_SPARES=$(ECO)/8_used_spares.txt ECO_NETS=$(ECO)/8_changed_nets.txt \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/eco_image.tcl)
+	@grep "^eco image: " $(ECO)/6_final_eco_image.log
+
+# MASKS
+# The GDS of the ECO'd top against the base's, layer by layer, with the kit's layer names: the
+# layers that differ are the masks to make again.
+ECO_LAYER_NAMES := $(KIT)/KLayout/asap7.lyp $(KIT)/KLayout/asap7.lyt
+$(ECO)/8_masks.sum: FORCE $(ECO_BASE)/6_final.gds $(ECO)/6_final.gds
+	$(call content_sum,$(ECO_BASE)/6_final.gds $(ECO)/6_final.gds $(ECO_LAYER_NAMES) scripts/eco_masks.py)
+$(ECO)/8_masks.txt: $(ECO)/8_masks.sum
+	@set -o pipefail; python3 scripts/eco_masks.py $(ECO_BASE)/6_final.gds $(ECO)/6_final.gds \
+	  --layers $(ECO_LAYER_NAMES) | tee $@.new
+	@mv $@.new $@
+
+# The comparison must fail on a cut copy of the ECO'd GDS.
+eco-masks-selftest: $(ECO)/6_final.gds
+	@mkdir -p $(BUILD)/eco
+	@head -c 1000000 $(ECO)/6_final.gds > $(BUILD)/eco/cut.gds
+	@if python3 scripts/eco_masks.py $(ECO_BASE)/6_final.gds $(BUILD)/eco/cut.gds --layers $(ECO_LAYER_NAMES); then \
+	  echo "masks: a cut GDS passed"; exit 1; fi
+	@rm $(BUILD)/eco/cut.gds
+	@echo "masks: failed on a cut GDS, as it must"
