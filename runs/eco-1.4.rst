@@ -21,30 +21,32 @@ cells added                0
 cells removed              0
 cells resized              0
 cells moved                0 (fill, decap and taps included)
-nets added                 8, one for each used spare's output
+nets added                 10, one for each used spare's output but the flop's
 nets removed               0
-nets rerouted              15
-routed wirelength          199,687.8 to 199,791.2 um (+103.4)
+nets rerouted              16
+routed wirelength          199,687.8 to 199,799.4 um (+111.6)
 =========================  ==================================
 
-The wirelength is the sum of the DEF wire paths, 113 um less than the router's summary of the same layout in
-the ECO stage's log (199,904 um). Every changed net, from the same report:
+The wirelength is the sum of the DEF wire paths. Every changed net, from the same report:
 
 .. code-block:: text
 
      net                                 base um     eco um  change um  pins gained  lost
      eco_spare_g0_ao21_0_Y                     -      1.915        new     2      2     0
      eco_spare_g4_ao21_0_Y                     -      4.529        new     2      2     0
-     eco_spare_g4_ao21_1_Y                     -     43.372        new    10     10     0
-     eco_spare_g4_ao221_0_Y                    -      5.598        new     2      2     0
+     eco_spare_g4_ao21_1_Y                     -     43.336        new    10     10     0
+     eco_spare_g4_ao221_0_Y                    -      5.562        new     2      2     0
      eco_spare_g4_inv0_Y                       -      1.440        new     2      2     0
-     eco_spare_g4_nand2_0_Y                    -      0.486        new     2      2     0
+     eco_spare_g4_inv1_Y                       -      1.296        new     2      2     0
+     eco_spare_g4_nand2_0_Y                    -      1.224        new     2      2     0
      eco_spare_g4_nand2_1_Y                    -      2.142        new     3      3     0
+     eco_spare_g4_nor2_0_Y                     -      1.620        new     2      2     0
      eco_spare_g4_oa211_0_Y                    -     38.736        new     2      2     0
      _00073_                               5.667     10.041     +4.374     7      2     0
+     _01362_                               0.432      5.040     +4.608     4      1     0
      _01372_                               3.078      5.433     +2.355     4      2     0
      _02473_                               3.006      5.922     +2.916     8      1     0
-     _02516_                               7.722     13.581     +5.859     5      2     0
+     _02516_                               7.722     13.599     +5.877     5      2     0
      _03073_                               5.328     11.322     +5.994     2      1     1
      _03227_                               0.497      4.871     +4.374     3      1     0
      _03228_                              11.609     14.741     +3.132     7      1     0
@@ -54,12 +56,12 @@ the ECO stage's log (199,904 um). Every changed net, from the same report:
      net7040                               9.846      7.797     -2.049     3      0     7
      net7041                              25.830      0.000    -25.830     1      0     2
      spare_g0_low                         10.188     10.206     +0.018    40      0     3
-     spare_g4_flop0_scan                   2.088      3.240     +1.152     5      3     0
-     spare_g4_low                          9.198      7.722     -1.476    24      0    19
+     spare_g4_flop0_scan                   2.088      3.222     +1.134     5      3     0
+     spare_g4_low                          9.198      7.758     -1.440    21      0    22
 
 The report counts a spare as used when its output drives loads that it did not drive in release 1.3. A spare
 flop's output already feeds the next scan input, and a tie cell feeds its group's unused inputs, so neither
-counts for that alone. Nine of the 200 spares of the top are used:
+counts for that alone. Eleven of the 200 spares of the top are used:
 
 =====  ================  ===================  =================  ==========================================
 group  instance          cell                 lower left (um)    new loads of its output
@@ -71,7 +73,9 @@ group  instance          cell                 lower left (um)    new loads of it
 4      spare_g4_inv0     INVx1_ASAP7_75t_L    21.870, 94.230 FS  ``spare_g4_ao21_1/A1``
 4      spare_g4_ao21_1   AO21x1_ASAP7_75t_L   22.788, 95.040 N   ``rebuffer7065/A``, seven gates of the fill
                                                                  control, ``spare_g4_nand2_0/B``
-4      spare_g4_nand2_0  NAND2x1_ASAP7_75t_L  21.546, 94.230 FS  ``spare_g4_flop0/D``
+4      spare_g4_nand2_0  NAND2x1_ASAP7_75t_L  21.546, 94.230 FS  ``spare_g4_nor2_0/A``
+4      spare_g4_nor2_0   NOR2x1_ASAP7_75t_L   22.302, 93.420 N   ``spare_g4_inv1/A``
+4      spare_g4_inv1     INVx1_ASAP7_75t_L    23.382, 94.230 FS  ``spare_g4_flop0/D``
 4      spare_g4_flop0    SDFHx1_ASAP7_75t_L   22.032, 94.230 FS  ``spare_g4_ao21_0/A1``,
                                                                  ``spare_g4_ao221_0/A1`` and ``/A2``
 4      spare_g4_ao21_0   AO21x1_ASAP7_75t_L   22.788, 93.420 N   ``u_link_check.credit_seen$_SDFF_PP0_/D``
@@ -80,8 +84,8 @@ group  instance          cell                 lower left (um)    new loads of it
 
 The report also takes each cell's function from the comment of the change file above its first connection:
 the complement of the push that finds room (nand2_1, oa211_0, inv0 and ao21_1), the dropped line registered
-and credited back into the link check (nand2_0, flop0, ao21_0 and ao221_0), and bit 16 of the ID word
-(group 0). No spare had its inputs moved without also driving a new load.
+under the core reset and credited back into the link check (nand2_0, nor2_0, inv1, flop0, ao21_0 and
+ao221_0), and bit 16 of the ID word (group 0). No spare had its inputs moved without also driving a new load.
 
 One cell of release 1.3 is left driving nothing. ``rebuffer7062`` (INVx1) drove ``rebuffer7065`` and
 ``rebuffer7066`` on ``net7041``, and the change moved both inputs onto spare outputs. The inverter stays placed
@@ -117,12 +121,12 @@ layer map of ``asap7.lyt`` for the die area. The ten layers that differ:
 ==========  ======  ============  ==============
 layer       GDS     XOR polygons  XOR area (um2)
 ==========  ======  ============  ==============
-M2          20/0    87            0.4719
-V1          21/0    61            0.0198
-V2          25/0    125           0.0405
-M3          30/0    57            0.7397
-V3          35/0    22            0.0095
-M4          40/0    11            0.4194
+M2          20/0    94            0.4982
+V1          21/0    67            0.0217
+V2          25/0    134           0.0434
+M3          30/0    65            0.8046
+V3          35/0    24            0.0104
+M4          40/0    12            0.4955
 V4          45/0    4             0.0023
 M5          50/0    4             0.0590
 V5          55/0    4             0.0031
@@ -137,7 +141,7 @@ carries no split of a layer into several exposures.
 A flat XOR of whole layers took 29 to 57 s for each of the three layers we timed, and 2,042 s for all 46
 (``--flat``). The default method is exact and faster. It compares the cells below the top as written (KLayout's
 layout diff), finds that none differs, and XORs only the top's own shapes with the top instances that differ.
-These are 75 of 285,430 instances in release 1.3 and 141 of 285,496 in 1.4, all of them vias of V1 to V5. The
+These are 76 of 285,430 instances in release 1.3 and 157 of 285,511 in 1.4, all of them vias of V1 to V5. The
 result is then taken again from every flattened shape of both layouts in the boxes around it. It took 16.6 s
 (30 s with make's content sums), and the ``--flat`` run printed the same polygon count and area on every
 layer.
@@ -160,15 +164,15 @@ Spare cells
 
 ``make build/osb_top_eco/osb_top.spares.csv`` runs ``flow/spare_list.py`` over the six placed stages of release
 1.3 and the two stages of the ECO. All 200 spares are present, fixed and in place in each stage. It writes the
-list without the nine used cells (191 cells) and ``osb_top.spare_groups.csv``, the cells each group has left:
+list without the eleven used cells (189 cells) and ``osb_top.spare_groups.csv``, the cells each group has left:
 
 =====  =====  ====  ====  ======================================================
 group  built  used  left  cells left
 =====  =====  ====  ====  ======================================================
 0      25     1     24    as built less one AO21
 1-3    25     0     25    as built (table in doc/integration.rst)
-4      25     8     17    4 kinds gone: AO21, AO221, NAND2 and OA211. 3 flops
-                          and 3 inverters left
+4      25     10    15    4 kinds gone: AO21, AO221, NAND2 and OA211. 3 flops,
+                          2 inverters and 1 NOR2 left
 5-7    25     0     25    as built
 =====  =====  ====  ====  ======================================================
 
