@@ -228,6 +228,32 @@ Some changes cannot be made this way:
 - any change that needs a cell moved, resized or added, which touches the base layers
 
 
+Overrun into a full fill buffer
+-------------------------------
+
+From release 1.4 (``ID`` reads 0x0103_0608) a line that the L2 sends without a credit into a full fill buffer
+is dropped: no slice writes it, and the buffer, its write pointers and the rest of the link go on as if it had
+not been sent. ``STATUS.CREDIT_OVERRUN`` is set as before, and the pair that the dropped line belonged to holds
+undefined data, as after any overrun. The link check counts the dropped line back in, so its credit count stays
+that of the protocol and a later overrun is reported again. An overrun into a buffer with room is not dropped
+and behaves as in release 1.2. The driver can tell the two behaviours apart by ``ID_VERSION``:
+
+- 0x0103: after a ``CREDIT_OVERRUN`` the driver discards the operands of the pair in flight, clears the flag
+  as below and goes on. No core reset is needed.
+- 0x0102: the link can stall after an overrun into a full buffer, so the driver must reset the core.
+
+No port was added or moved, and the read latency, the feed and the timing of every other behaviour are those
+of release 1.3. The exact rules are in *Furud-OSB interface*, section Conflicts and resets.
+
+Views of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes only the metal of the top, through spare cells of release 1.3 (runs/eco-1.4.rst). The
+partitions' files are those of release 1.3, byte for byte, and so are the top's LEF, pin tables and written
+constraints. The top's netlist, SPEF, Liberty, DEF and GDS are new, and its spare list leaves out the eleven
+spares that the change used (``osb_top/osb_top.spare_groups.csv`` gives what each group has left). The GDS
+differs from release 1.3 in the layers M2 to M6 and V1 to V5 only.
+
 Link errors and the register map
 --------------------------------
 
