@@ -78,7 +78,8 @@ $(ECO)/8_eco_scan.v: $(ECO)/8_eco_scan.sum
 
 ifneq ($(ECO_CHANGE),)
 # BASE CHECK
-# The base is the released layout when its final DEF has the released sum.
+# The base is the released layout when its final DEF has the released sum. Its scan chains, which a
+# metal-only change keeps, are copied for the scan flush.
 $(ECO)/8_base.txt: $(ECO_BASE)/6_final.odb
 	@mkdir -p $(@D)
 	@sum=$$(sha256sum $(ECO_BASE)/6_final.def | cut -d' ' -f1); \
@@ -86,6 +87,7 @@ $(ECO)/8_base.txt: $(ECO_BASE)/6_final.odb
 	    echo "eco: base $(ECO_BASE)/6_final.def has sum $$sum, not the released $(ECO_BASE_SUM)"; exit 1; fi; \
 	  echo "$$sum  $(ECO_BASE)/6_final.def" > $@
 	@echo "eco: base DEF $$(cat $@)"
+	@grep "^scan: chain " $(ECO_BASE)/5_place.log > $(ECO)/8_base_chains.log
 
 # METAL-ONLY CHANGE AND ROUTE
 $(ECO)/6_4_eco.sum: FORCE $(ECO)/8_base.txt $(ECO_BASE)/6_final.odb $(osb_top_BOX_VIEWS) $(ECO)/sdc_vars.txt

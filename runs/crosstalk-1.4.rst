@@ -141,6 +141,40 @@ At x1 the flat hierarchy agrees with ``make flat-timing`` (setup +99.0 and +54.0
 since the two timers pick and time the reference register of the port budgets differently. Only the shift
 between the two runs of this check is judged here.
 
+On the ECO'd top
+----------------
+
+The same bound on the release's views (the ECO'd top of release 1.4 with the partitions of 1.3), run with
+``make crosstalk SIGNOFF_WORK=build/xt-eco`` beside ``make crosstalk CROSSTALK_BUILD=build
+SIGNOFF_WORK=build/xt-base`` on the base in the same build. The base's run printed the figures of the tables
+above. The partitions alone do not change. The top and the flat hierarchy, func mode, where they moved:
+
+==================================  =========  ==========================  ==========================
+view and class                      grade      setup x1 / bound (ps)       hold x1 / bound (ps)
+==================================  =========  ==========================  ==========================
+``osb_top``, inputs                 both       (as the base)               +10.5 / -6.2 (22 ends)
+``osb_top``, into the partitions    1,125 MHz  +107.7 / +50.7              +18.3 / +11.0
+``osb_top``, into the partitions    1,250 MHz  +18.7 / **-38.3** (2 ends)  +18.3 / +11.0
+flat, into the partitions           1,125 MHz  +117.0 / **-2.9** (2 ends)  +18.4 / +1.9
+flat, into the partitions           1,250 MHz  +28.0 / **-91.9** (4 ends)  +18.4 / +1.9
+flat, clock gating                  1,125 MHz  +107.6 / +12.6              +80.4 / +71.0
+flat, clock gating                  1,250 MHz  +18.6 / **-76.4** (16 ends) +80.4 / +71.0
+==================================  =========  ==========================  ==========================
+
+Every new miss is the ECO's push path into the slices: from the fill bank or reset-credit registers through
+``spare_g4_oa211_0`` and the push tree (``rebuffer7066``, ``rebuffer7086``) to ``u_slice3``'s fill buffer
+entries and their clock gates. It crosses the top in long wires, 38.7 um from group 4 to ``rebuffer7066`` and
+150 um on to the east slices, of which 41% and 32% is coupling, and the bound then shifts the path by 120 ps
+in the flat hierarchy. The top's input hold miss grew from 6 to 22 ends and from -5.3 to -6.2 ps, on scan and
+fill inputs whose neighbours the change rerouted.
+
+These misses are listed, not fixed. Spacing or shielding the push tree's nets (``eco_spare_g4_oa211_0_Y``,
+``net7045``, ``net7063``) is a metal-only fix that could join the ECO, but it was not tried. By reasoning alone
+it would not close the 1,250 MHz misses: the bound shifts the path by 120 ps against 28 ps of extracted slack,
+and spacing takes away only part of the coupling. The next base revision should
+place a spare group with a strong AO or OA cell at the root of the slices' push tree, or register the drop
+decision ahead of the push stage, so that a later change to the push does not stretch this path.
+
 Nets with the most coupling
 ---------------------------
 

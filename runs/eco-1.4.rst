@@ -8,6 +8,87 @@ connecting spare cells of group 4 (fill control) and group 0 (register block) in
 Everything below was run on the build of release 1.4 (the levels of release 1.3 and the ECO'd top), with four
 threads.
 
+Base
+----
+
+``make eco`` starts from the routed top that make rebuilds from the committed sources of release 1.3
+(``build/osb_top/6_final.odb``, with fill). Its first step, ``$(ECO)/8_base.txt``, stops unless the base's final
+DEF has the sha256 of release 1.3's (``ECO_BASE_SUM`` in eco/eco.mk, the DEF of the clean-checkout release run of
+d0efccd). On this build it printed::
+
+   eco: base DEF c5c507b08056ae1ae76a30a8c600f1875362e937212e34b1db522120a341b33e  build/osb_top/6_final.def
+
+Change
+------
+
+The drop needs three signals that the top of release 1.3 does not have as nets: the push that finds room, the
+dropped line a cycle later, and bit 16 of the ``ID`` word. The patched RTL (``eco/overrun_drop.patch``) was
+written so that each is a function of nets that exist, and the change list maps it onto them:
+
+- ``push_kept = push & ~(occupancy[3] & ~pop_next)`` replaces the raw push at the slices, the tail, the
+  occupancy and the last-line flags. The pop's bypass keeps the raw push, which also avoids a loop through
+  ``pop_next``. The occupancy never passes 8, so its top bit marks a full buffer.
+- ``drop_seen``, the dropped line registered under the core reset, enters the link check through
+  ``credit_seen`` and the check's clock enable, two edges after the drop.
+- bit 16 of the ``ID`` read data joins ``read_id`` ahead of its port buffer.
+
+We traced each net in the routed database by its drivers and loads (the push register's inverter tree, the
+pop's cone, the check's clock gate) before writing the connections. The push tree of release 1.3 runs from
+the push register through ``_05728_`` to two inverters: ``rebuffer7061`` feeds the raw push's complement to
+the fill control's own gates and the pop's bypass, and ``rebuffer7062`` feeds ``rebuffer7065`` (the
+occupancy, tail and flag gates) and ``rebuffer7066`` (the four slices, two of them through ``rebuffer7086``).
+
+Timing of the gate into the slices
+----------------------------------
+
+The gate on the push path sets the block's worst path at 1,250 MHz, so its form was chosen on the stage's own
+timing (SS, setup, the flow's 1,250 MHz budgets). Each try is one run of ``make eco`` on the same base:
+
+====================================================================  =============  ==========
+gate into the slices' push tree                                       setup (ps)     route DRC
+====================================================================  =============  ==========
+base, release 1.3                                                     +58.1          0
+OA211 on ``pop_next``, into ``rebuffer7062``                          -154.5         0
+AO21 on the pop's blocked term, into ``rebuffer7065`` and ``7066``    -5.4           0
+the same, one AO21 for the slices and one for the fill control       +2.2           0
+OA211x2 on the blocked term and a NAND2, slices alone (kept)          +18.7          0
+====================================================================  =============  ==========
+
+The first form put ``pop_next`` (fill bank register, 661 ps at SS) and three more stages ahead of the slices.
+With eight lines held, ``pop_next`` is the complement of its last term (``_06439_``, bank full or reset credits
+out), which arrives 110 ps earlier, and ``(~push | blocked) & (~push | occupancy[3])`` puts the late input on
+the OA211x2 of group 4, the strongest drive among the spares. The fill control's own gates take the slower
+``~pop_next`` from a second gate, which has 138 ps to spare. ``rebuffer7062`` is left driving nothing.
+
+``make flat-timing`` times the whole hierarchy and reports the worst path through each used spare's output
+(``ECO_THROUGH``). The push gate into the slices:
+
+=====================  ================  ================  ==============
+grade                  setup at SS       hold at FF        whole design
+=====================  ================  ================  ==============
+1,125 MHz              +107.9 ps         +117.8 ps         +102 / +8 ps
+1,250 MHz              +18.9 ps          +117.8 ps         +19 / +8 ps
+=====================  ================  ================  ==============
+
+Against the slices' timing models, which hold each slice's input budget, sign-off gives the top +105.6 ps at
+1,125 MHz and +16.6 ps at 1,250 MHz, where the push gate into ``u_slice3`` is the worst path (release 1.3:
++105.6 and +60.6 ps). Hold is unchanged at +10.0 ps. The shortest new path, ``spare_g4_flop0`` to the next scan
+input, has +17.3 ps of hold at FF.
+
+Proofs and sign-off
+-------------------
+
+- Sign-off's ``[frozen]`` check on both top configurations keeps ``base_layers``, ``placement``,
+  ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against ``build/osb_top/6_final.def``, and
+  passed with 0 cells added, removed, resized or moved and 26 nets rerouted.
+- Sign-off's ``equiv`` (the ECO'd netlist against the synthesis of the patched RTL) and ``rtl`` (against the
+  patched RTL) passed.
+- ``make equiv-final`` proves the ECO'd netlist equivalent to the patched RTL (16 s). With the patched
+  synthesis's stages as hints the checker found no relation between the registers and gave INCONCLUSIVE,
+  with or without a named reset, so the top's proof runs without hints. A first version of ``drop_seen``
+  without a reset gave the same verdict with hints, and it now takes the core reset like the check's other
+  registers, through a NOR2 and an inverter of group 4.
+
 Footprint
 ---------
 

@@ -34,14 +34,16 @@ fi
 
 # EXPECTED CHAIN LENGTHS
 # Taken from the stitch lines of each level's placement log, or of its ECO's netlist log where the
-# ECO changed the chains. A partition's chain i comes out on the top's port first + i, as the top's
-# settings list.
+# ECO changed the chains, or of the base's that a metal-only ECO copied. A partition's chain i comes
+# out on the top's port first + i, as the top's settings list.
 declare -A length owner
 partitions=$(sed -n 's/^set scan_partitions {\(.*\)}/\1/p' flow/osb_top.tcl)
 chain_lines() {
   local log=$build/$1/5_place.log
   if [ -f "$build/$1/8_eco_netlist.log" ]; then
     log=$build/$1/8_eco_netlist.log
+  elif [ -f "$build/$1/8_base_chains.log" ]; then
+    log=$build/$1/8_base_chains.log
   fi
   sed -n 's/^scan: chain \([0-9]*\) on [^,]*, \([0-9]*\) flops$/\1 \2/p' "$log"
 }
