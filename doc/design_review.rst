@@ -274,3 +274,57 @@ layout and sign-off runs (runs/power-recovery.rst).
      - The spare flops hang on the register clock itself, as sinks of the tree, and the spare gate stays on the
        tree with its output open.
      - Sign-off constrained and equiv checks at every level, scan flush of every chain, spare flops included.
+
+
+Release 1.4: overrun into a full fill buffer
+--------------------------------------------
+
+The reason for the change is release 1.4: an L2 that overruns a full fill buffer must no longer be able to stall
+the link. The change moves the top's fill control and link checks, so concrete cases were worked through it
+against the specification, the interface and the bench. Case G3 was found while the bench's cases were written,
+and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - Both banks are full and 8 lines wait. The L2 sends a line without a credit, which is pushed like any
+       other: the occupancy goes to 9, the write pointer wraps onto the first waiting line, and further such
+       lines take the 4-bit occupancy past 15. Waiting lines are lost and the link can stall until a core reset.
+       ``CREDIT_OVERRUN`` reports it, and nothing prevents it (release 1.3).
+     - A line that would enter the buffer while it holds 8 lines, at an edge at which none leaves, is dropped.
+       No slice writes it, and the write pointers and the occupancy do not move. ``ID_VERSION`` becomes 0x0103.
+     - idle: one line, then five in a row, into a full buffer, the pair read word for word with older data in
+       the dropped rows, then six pairs at full rate with no reset (feed 100%). ctrl_reset: 22 in a row. Every
+       ``STATUS`` read: occupancy at most 8 and as the bench's fill buffer held it. The cell check of the fill
+       buffer entries: no entry clocked at a drop.
+   * - G2
+     - high
+     - A dropped line is counted by the link checks when it is taken, and no pop returns its credit. The count
+       then stays one below the L2's for good, and an L2 that sends with its credits after the drop is reported:
+       a line one cycle after the only credit sets ``CREDIT_OVERRUN``.
+     - ``drop_seen`` takes the drop and enters it into the credit copy at the next edge, so the count takes the
+       line back two edges after the drop, in a slot that no credit can take. The checks' gate also opens for
+       it.
+     - idle: after six drops, a line one cycle after the only credit is legal, and a line at the edge of the
+       first pop is an overrun. The count check of ``tb/osb_checks.sv`` on the RTL: ``fill_credit`` and
+       ``drop_seen`` never 1 in one cycle, ``drop_seen`` at every drop of the bench's fill buffer and at no other
+       edge, the count never below -3. The cell check of the link checks' gate.
+   * - G3
+     - medium
+     - A line with ``fill_last`` reaches a full buffer at an edge at which none leaves, and is dropped with its
+       ``fill_last``. The bank is not marked full there, the next pair's lines are written into the same bank
+       behind the waiting lines, and from then on each command reads the pair after the one that it names. A
+       driver that trusts the 1.4 rule and does not reset the core reads wrong pairs from then on.
+     - ``last_dropped`` is set by a dropped line with ``fill_last`` and makes the next pop end the pair, so the
+       bank is marked full and the later lines go to the other bank. Such a line always ends a pair of at most
+       9 lines, whose data are undefined, and ``PAIR_LENGTH`` is set with ``CREDIT_OVERRUN``.
+     - transposed: a line with ``fill_last`` into a full buffer sets both flags, and the short pair and the two
+       pairs after it are read as named, those two word for word, with no reset.

@@ -250,7 +250,7 @@ Views of release 1.4
 
 Release 1.4 changes only the metal of the top, through spare cells of release 1.3 (runs/eco-1.4.rst). The
 partitions' files are those of release 1.3, byte for byte, and so are the top's LEF, pin tables and written
-constraints. The top's netlist, SPEF, Liberty, DEF and GDS are new, and its spare list leaves out the eleven
+constraints. The top's netlist, SPEF, Liberty, DEF and GDS are new, and its spare list leaves out the sixteen
 spares that the change used (``osb_top/osb_top.spare_groups.csv`` gives what each group has left). The GDS
 differs from release 1.3 in the layers M2 to M6 and V1 to V5 only.
 
@@ -258,10 +258,13 @@ Link errors and the register map
 --------------------------------
 
 Release 1.2 reports two protocol errors of the L2 in ``STATUS`` (``CREDIT_OVERRUN``, bit 11, and
-``PAIR_LENGTH``, bit 12) and adds ``CTRL.ERROR_CLEAR`` (bit 2). ``ID`` reads 0x0102_0608, and software tells a
-block that has the flags by ``ID_VERSION`` 0x0102. The register map and the exact rules are in *Furud-OSB
-interface*, sections Fill link and Registers. The driver of the matrix unit should read ``STATUS`` after the
-operands of a command have been used, and treat a set flag as operands that were not the ones it sent. To clear
+``PAIR_LENGTH``, bit 12) and adds ``CTRL.ERROR_CLEAR`` (bit 2). ``ID`` reads 0x0102_0608 in releases 1.2 and
+1.3 and 0x0103_0608 from release 1.4 on, and software tells a block that has the flags by ``ID_VERSION`` 0x0102
+or above. The register map and the exact rules are in *Furud-OSB interface*, sections Fill link and Registers.
+The driver of the matrix unit should read ``STATUS`` after the operands of a command have been used, and treat a
+set flag as operands that were not the ones it sent. After ``CREDIT_OVERRUN`` it resets the core when
+``ID_VERSION`` is 0x0102. With 0x0103 the link runs on, since release 1.4 drops a line that would overrun a
+full fill buffer (section Overrun into a full fill buffer above). To clear
 the flags without a core reset it writes ``CTRL`` with ERROR_CLEAR = 1, reads ``STATUS`` once, and writes
 ``CTRL`` with ERROR_CLEAR = 0, keeping ENABLE and CLOCK_FORCE as they were. Errors in between are not recorded.
 Nothing else at the ports changes: no port was added or moved, and the timing of every other behaviour, the

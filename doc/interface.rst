@@ -132,13 +132,19 @@ L2 and the issue logic agree on that pair between themselves.
 The register ``LINES`` counts every line sampled with ``fill_valid`` and ``fill_ready`` both high.
 
 Two protocol errors of the L2 are detected and reported as sticky flags in ``STATUS`` (release 1.2, ``ID_VERSION``
-0x0102). What happens to the lines themselves is not changed by them (see Conflicts and resets).
+0x0102). What happens to the lines themselves is not changed by them, except that since release 1.4
+(``ID_VERSION`` 0x0103) a line that would overrun a full fill buffer is dropped (see Conflicts and resets).
 
 - ``CREDIT_OVERRUN`` is set by a line sampled with ``fill_valid`` and ``fill_ready`` high while the L2 holds no
   credit as the block counts it: the cycles with ``fill_credit`` high since ``fill_ready`` rose, up to the cycle
   before the line's, less the lines sampled before it in that time. A line in the cycle in which ``fill_credit``
   is high therefore cannot use that credit. The count goes below 0 with every overrun and comes back only with
-  credits, so every later line beyond the credits is reported as well. It stops at -16.
+  credits, so every later line beyond the credits is reported as well. It stops at -16. Since release 1.4 a line
+  that the block drops from a full fill buffer also comes back: the count takes it back in two edges after the
+  edge of the drop, as if ``fill_credit`` had been high in the cycle after that edge, a cycle in which it is
+  never high. The count then equals again the credits that the L2 holds by the protocol, so a later overrun is
+  still reported, and a line that the L2 sends with a credit after the drop is not. With every taken line
+  either held in the buffer or counted back, the count stays between -3 and 8 and no longer reaches -16.
 - ``PAIR_LENGTH`` is set by ``fill_last`` on a line that is not the 512th of its pair, or by a 512th line without
   ``fill_last``. Lines are counted from the first line after ``fill_ready`` rises and from the line after each
   ``fill_last``. A pair that runs long is reported at its 512th line only, and each pair after a bad one is
@@ -146,6 +152,11 @@ Two protocol errors of the L2 are detected and reported as sticky flags in ``STA
 
 A flag is set at the ``core_clk`` edge after the edge that samples the line, so a ``STATUS`` read whose request
 reaches the core at any later edge returns it.
+
+A driver that reads ``CREDIT_OVERRUN`` with ``ID_VERSION`` 0x0103 need not reset the core: an overrun into a full
+buffer is dropped, and the link runs on. The pair that the dropped line belongs to holds undefined data. With
+``ID_VERSION`` 0x0102 the driver resets the core after any ``CREDIT_OVERRUN``, since an overrun into a full
+buffer may have taken the occupancy past 8.
 
 
 Registers
@@ -158,7 +169,7 @@ The registers are 32 bits wide and are reached by word accesses only. Bits not l
 ======  =======  ======  ==========  ===================  ==============================================
 addr    name     access  held in     reset value          fields
 ======  =======  ======  ==========  ===================  ==============================================
-0x000   ID       RO      fabric      0x0102_0608          [31:16] ID_VERSION 0x0102, [15:8] REUSE_DEPTH,
+0x000   ID       RO      fabric      0x0103_0608          [31:16] ID_VERSION 0x0103, [15:8] REUSE_DEPTH,
                                                           [7:0] FILL_DEPTH
 0x004   CTRL     RW      fabric,     0x0000_0001          [0] ENABLE, commands are accepted while 1,
                          copied to                        [1] CLOCK_FORCE, every top clock gate is
@@ -252,11 +263,24 @@ order is free.
    * - a command while no bank is full
      - The command waits in the queue, and ``cmd_ready`` stays high while the queue has room. Each edge without
        a beat counts in ``STALLS``. The command starts at the edge after its pair's last line is popped.
-   * - ``fill_valid`` without a credit
-     - A protocol error of the L2. The line may be lost or may overwrite a waiting line, and the data of its pair
-       are then not defined. ``STATUS.CREDIT_OVERRUN`` is set, whatever the fill buffer holds at the time. An
-       overrun into a full buffer also leaves the buffer's occupancy (``STATUS[7:4]``) above 8, and it wraps
-       past 15, so waiting lines can be lost and the link can stall. Only a core reset recovers from that.
+   * - ``fill_valid`` without a credit, the fill buffer with room
+     - A protocol error of the L2. ``STATUS.CREDIT_OVERRUN`` is set. The line is taken and written in its turn as
+       in release 1.2, the occupancy (``STATUS[7:4]``) counts it, its pop returns a credit, and the data of its
+       pair are not defined.
+   * - ``fill_valid`` without a credit, the line reaching a full fill buffer (8 lines) at an edge at which none
+       leaves
+     - A protocol error of the L2. ``STATUS.CREDIT_OVERRUN`` is set. Since release 1.4 (``ID_VERSION`` 0x0103)
+       the line is dropped: no slice writes it, the write pointers and the occupancy do not move (``STATUS[7:4]``
+       stays 8), and no waiting line is overwritten. The rows that it would have written keep older data, so the
+       data of its pair are not defined. The credit count of the link checks takes the line back in two edges
+       after the drop, so a later overrun is still reported, and the link runs on with no reset: the pairs that
+       follow are filled, swapped and read correctly, and the credits come back to the protocol's count. In
+       releases 1.2 and 1.3 (0x0102) the line was pushed, the occupancy passed 8 and wrapped past 15, waiting
+       lines could be lost and the link could stall until a core reset.
+   * - ``fill_valid`` without a credit, the line reaching a full fill buffer at an edge at which a line leaves
+     - A protocol error of the L2. ``STATUS.CREDIT_OVERRUN`` is set. The line is taken as into a buffer with room,
+       and the occupancy stays 8. It takes the place of the leaving line, whose write into the SRAM then carries
+       the new line, and the data of the pair are not defined.
    * - ``fill_valid`` in the cycle in which ``fill_credit`` returns the L2's only credit
      - An overrun: the L2 samples that credit at the end of the cycle, so the line had none.
        ``STATUS.CREDIT_OVERRUN`` is set. The credit counts for the next line.
@@ -266,7 +290,11 @@ order is free.
        overwrite rows of the same pair. The alternation of banks is kept either way. ``STATUS.PAIR_LENGTH`` is
        set once for the bad pair, and the next pair is counted from the line after ``fill_last``.
    * - an overrun and a wrong pair length on one line
-     - Both flags are set at the same edge.
+     - Both flags are set at the same edge. A line with ``fill_last`` that reaches a full fill buffer at an edge
+       at which none leaves is dropped with its ``fill_last`` (release 1.4). It always ends a pair early, since
+       every line in a full buffer came after the last popped ``fill_last``. The next pop ends that pair instead:
+       its bank is marked full, the waiting lines after it go to the other bank, and the next pair writes their
+       rows again. The pairs that follow are read as named.
    * - an error and ``CTRL.ERROR_CLEAR`` at the same edge
      - The clear wins and the flag stays 0. An error that sets the flag at the first edge at which the core's
        copy of ERROR_CLEAR is 0 again is recorded.

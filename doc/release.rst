@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Furud-OSB drops a line that the L2 sends without a credit into a full fill buffer, so that the
+link rides through such an overrun without a core reset, and sets ``ID_VERSION`` to 0x0103 (doc/spec.rst,
+section Link checks, and doc/interface.rst, section Conflicts and resets). It is a metal-only ECO on the routed
+top of release 1.3: sixteen spare cells of the top are connected in the routing layers, and no cell of release
+1.3 is added, removed, moved or resized. The partitions are those of release 1.3, file for file.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The RTL and bench of the release are ``eco/overrun_drop.patch``, which make applies to a copy of ``rtl/``,
+  ``tb/`` and ``tests/``. ``rtl/`` and ``tb/`` stay those of release 1.3, from which make rebuilds the base, and
+  ``make bench`` runs the patched copy. The bench is the project's again (the lock holds only the limits).
+- The change is ``eco/overrun_drop.tcl``, a list of connections, which ``flow/eco_metal.tcl`` applies to the
+  routed top of 1.3 after checking that its DEF has the released sum (``ECO_BASE_SUM``). The stage routes the
+  changed nets and fails if any cell of the base was added, removed, moved or changed. Nothing is repaired.
+- The fill control's groups 4 and 3 give fifteen spares: the push that finds room (two gates, one for the slices'
+  push tree and one for the fill control's own counters), the dropped line registered under the core reset in a
+  spare flop and its credit back into the link check, and the end of a pair whose last line was dropped. The
+  register block's group 0 gives one AO21, which sets bit 16 of the ``ID`` word. runs/eco-1.4.rst has each
+  cell, its place, its nets and the layers that changed.
+- The first version of the gate into the slices took ``pop_next`` itself and missed setup at 1,250 MHz by
+  154.5 ps. With eight lines held the pop waits only on the bank and credit terms, so the gate takes those 110
+  ps earlier, in the group's OA211x2, and drives the second level of the push tree (runs/eco-1.4.rst).
+- ``make crosstalk`` bounds the delay that coupling can add or take on every level and the flat hierarchy
+  (runs/crosstalk-1.4.rst), and ``make flat-timing`` reports the worst paths through the ECO's gates.
+- A dropped line that carries ``fill_last`` would leave its pair open, and every later command would read the
+  pair after the one it named. A spare flop (``last_dropped``) makes the next pop end that pair instead, so the
+  pairs that follow keep their banks (design review, G3).
+
+Verdicts
+~~~~~~~~
+
+The partitions are the files of release 1.3, and their sign-off figures are those of its record run. The top's
+configurations were run with ``--record`` on the layout, timing and logic checks of the ECO'd layout
+(``--only placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions,size,equiv,rtl,structure,crossings,frozen,goals``), which renewed the top's rows of
+runs/signoff.csv. Every check run passed; ``goals`` failed there only because the bench was not run. The bench,
+coverage and mutants ran in ``--only lock,design,bench,coverage,mutants`` on the patched sources, and gave
+the bench's figures of release 1.3 unchanged. The release run below runs every check on every configuration.
+
+Figures of the ECO'd top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,125 MHz
+     - 1,250 MHz
+     - run
+   * - top setup slack at SS, func
+     - +105.6 ps (1.3: +105.6)
+     - +16.6 ps (1.3: +60.6), the push gate into ``u_slice3``
+     - sign-off record
+   * - top hold slack at FF
+     - +10.0 ps
+     - the same
+     - sign-off record
+   * - flat timing, func
+     - setup +102 ps, hold +8 ps
+     - setup +19 ps (1.3: +57), hold +8 ps
+     - ``make flat-timing``
+   * - flat timing, shift
+     - setup +545 ps, hold +8 ps
+     - setup +456 ps, hold +8 ps
+     - ``make flat-timing``
+   * - skew across partitions, read latency
+     - 26.9 ps, 8 cycles
+     - the same
+     - ``make skew``, ``make latency``
+   * - workload power with the partitions, IR drop
+     - 104.56 mW, 1.23%
+     - 115.96 mW, 1.37%
+     - sign-off record
+   * - frozen
+     - 0 cells added, removed, resized or moved; 26 nets rerouted
+     - the same
+     - sign-off frozen
+   * - synthesized cells of the patched RTL
+     - 4,646 (1.3: 4,640)
+     - the same
+     - sign-off size
+
+What changed in each level's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``osb_slice`` and ``osb_xbar``: nothing. Every file is that of release 1.3 (runs/eco-1.4.rst, section Hand-off).
+- ``osb_top``: the netlist, SPEF, DEF and GDS (layers M2 to M6 and V1 to V5), and the timing models, whose
+  delays through the push and set-full logic moved. The LEF, the pin tables and the written constraints are
+  those of release 1.3. The spare list leaves out the sixteen used spares, and ``osb_top.spare_groups.csv``
+  gives what each group has left.
+
+Weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every weakness of releases 1.0 to 1.3 still stands unless this list says otherwise:
+
+- The stall of release 1.2 is gone: the bench drops lines into a full buffer, one at a time and 22 in a row,
+  and reads the pairs after them word for word with no reset (doc/verification.rst).
+- The crosstalk bound misses in the slice, at the top's inputs and on the ECO's push path into the slices
+  (runs/crosstalk-1.4.rst). No metal-only fix was tried. The next base revision should put a spare group with a
+  strong AO or OA cell at the root of the slices' push tree, or register the drop ahead of the push stage.
+- The top's setup slack at 1,250 MHz fell from +60.6 to +16.6 ps, on the push gate into the slices.
+- A line that reaches a full buffer at an edge at which one leaves is taken, and its chunk replaces the leaving
+  line's before that line's SRAM write, so that pair's data are undefined (doc/spec.rst).
+- An L2 that counted a dropped line against its own credits stays one credit short until a core reset.
+- ``rebuffer7062`` of release 1.3 now drives nothing, and the credit count's hold at -16 can no longer be reached,
+  so coverage misses that one branch.
+- Group 4 has no AO21, AO221, NAND2 or OA211 left, so the next change at the fill control takes them from groups
+  3 and 5.
+
+
 Release 1.3
 -----------
 

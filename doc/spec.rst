@@ -201,18 +201,23 @@ credit returned by them brings a new line to the buffer by the ninth pop.
 Link checks
 ~~~~~~~~~~~
 
-Release 1.2 adds two sticky flags that report an L2 breaking the link protocol. They only observe the link. A bad
-line is still taken, lost or written over a waiting line as before, and no other behaviour moves by a cycle. The
-checks (``osb_link_check`` in the top) work one edge behind the fill input register, from registered signals only:
-the captured line's valid and ``fill_last``, and ``fill_credit`` with a copy one edge old.
+Release 1.2 adds two sticky flags that report an L2 breaking the link protocol. They only observe the link, and
+no other behaviour moves by a cycle. In releases 1.2 and 1.3 a bad line is still taken, lost or written over a
+waiting line as before. Release 1.4 drops a line that would overrun a full buffer (section Overrun into a full
+buffer). The checks (``osb_link_check`` in the top) work one edge behind the fill input register, from
+registered signals only: the captured line's valid and ``fill_last``, ``fill_credit`` with a copy one edge old,
+and since release 1.4 a line dropped at the edge before.
 
 - Credit overrun. The block keeps the L2's credit count as the L2 must keep it: credits returned since
   ``fill_ready`` rose, less lines taken. The L2 samples a credit at the edge that ends the cycle in which
   ``fill_credit`` is high, so a credit counts from the next cycle, and a line sent in the credit's own cycle
   cannot use it. A line taken while the count is 0 or below sets ``CREDIT_OVERRUN``. The
-  count then goes below 0 and comes back as the block returns credits for the lines it holds, so an L2 whose own
-  count ran one too high is reported again at its next overrun. A 5-bit count covers 8 credits above and 16 lines
-  below 0, and stops at -16.
+  count then goes below 0 and comes back as the block returns credits for the lines it holds, and since release
+  1.4 as it counts back the lines it drops, so an L2 whose own count ran one too high is reported again at its
+  next overrun. A 5-bit count covers 8 credits above and 16 lines below 0, and stops at -16. Since release 1.4
+  every line taken either waits in the buffer until its credit returns or is counted back two edges after its
+  drop, and at most three lines are on their way to either, so the count stays between -3 and 8 and the stop at
+  -16 is no longer reached.
 - Pair length. The block counts the lines of each pair from 0 to 511. ``fill_last`` on any line but the 512th, or a
   512th line without it, sets ``PAIR_LENGTH``. The count restarts after every line with ``fill_last``, which is
   the pair boundary that the banks follow. A pair that runs long is reported at its 512th line and not again, and
@@ -222,9 +227,43 @@ Both flags live in the core domain and read through ``STATUS``. The core reset c
 counts. ``CTRL.ERROR_CLEAR`` reaches the core as ``ENABLE`` and ``CLOCK_FORCE`` do, and holds both flags at 0 for
 as long as the core's copy is 1. Software writes it to 1 and back to 0, and an error in between is not recorded.
 The counts go on through a clear. The checks have a clock gate of their own, opened only by a taken line, a
-returned credit, a clear or a forced clock, so they draw almost nothing while the unit idles. ``ID_VERSION`` is
-0x0102 from this release on.
+returned credit, a dropped line (release 1.4), a clear or a forced clock, so they draw almost nothing while the
+unit idles. ``ID_VERSION`` is 0x0102 in releases 1.2 and 1.3, and 0x0103 from release 1.4 on.
 
+Overrun into a full buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.3 a line that came without a credit while 8 lines waited was pushed like any other. The occupancy
+passed 8, the write pointer wrapped over a waiting line, and the link could stall until a core reset. Release 1.4
+(``ID_VERSION`` 0x0103) exists to change that (design review, G1 and G2).
+
+- A line that would enter the fill buffer (edge t+3 in the table above) while it holds 8 lines, at an edge at
+  which no line leaves by a pop, is dropped. No slice writes it, and neither the write pointers nor the occupancy
+  move, so the occupancy never passes 8 and no waiting line is overwritten. ``CREDIT_OVERRUN`` is set as for any
+  overrun. The rows that the line would have written keep older data, so the data of its pair are undefined, as
+  after any overrun.
+- The link runs on with no reset. The pairs that follow are filled, swapped and read as usual, and the credits
+  come back to the protocol's count, since the dropped line holds no entry. The link checks count it back in:
+  it was counted when it was taken, and no pop will return its credit. A flop (``drop_seen``, on the core clock
+  outside the checks' gate) takes the drop at its edge and enters it into the credit copy at the next edge, the
+  slot of a credit returned in the cycle after the drop, so the count takes it two edges after the drop. No
+  credit can meet that slot: it would be the credit of a pop at the edge of the drop, which a drop excludes, or an
+  opening credit, and those are all out before the buffer can hold 8 lines. The count then equals the credits
+  that the L2 holds by the protocol, and a later overrun is still reported.
+- A line that finds 8 lines at an edge at which one leaves is taken, as into a buffer with room, and the
+  occupancy stays at 8. Its chunk goes into the entry that the leaving line has left at that edge, whose write
+  into the SRAM comes two edges later (edge t+5 of that line), so the write carries the new line in place of the
+  leaving one. The data of the pair are undefined.
+- An overrun into a buffer with room behaves as in release 1.2.
+- The buffer holds 8 lines with no pop only while its fill bank is full, which only a popped ``fill_last`` line
+  makes it, so every waiting line came after that line. A dropped line that carries ``fill_last`` therefore ends
+  a pair of at most 9 lines and sets ``PAIR_LENGTH`` as well. The next pop ends that pair in its place: it marks
+  the bank full and moves the fill pointer, and the waiting lines after it go to the other bank, whose own pair
+  writes their rows again before it is full. The pairs that follow keep their banks and are read as named
+  (design review, G3).
+
+A driver that reads ``CREDIT_OVERRUN`` with ``ID_VERSION`` 0x0103 need not reset the core. With ``ID_VERSION``
+0x0102 it must reset the core, since the occupancy may have passed 8.
 
 
 
@@ -334,8 +373,10 @@ rest on that (doc/budgets.rst). Placement estimates read the top's deeper tree a
 partitions, so the clock tree stage allows 25 ps. The requirement is 100 ps of skew across partitions. The slice's
 registers are built to sit 200 ps (SS) and 112 ps (FF) from its clock pin on average, the crossbar's 182 ps and
 102 ps, and the stage stops if a tree lands more than 15 ps off. Flat timing of the routed hierarchy puts the skew
-across partitions at 21.9 ps in release 1.0 (runs/hold-classes.rst) and at 29.3 ps in release 1.1, with every
-partition's mean arrival within 6.7 ps of the top's registers (runs/grade-1250.rst).
+across partitions at 21.9 ps in release 1.0 (runs/hold-classes.rst), at 29.3 ps in release 1.1, with every
+partition's mean arrival within 6.7 ps of the top's registers (runs/grade-1250.rst), and at 26.9 ps in release
+1.3 (``make skew`` of its record run, doc/release.rst), with every partition's mean within 7.6 ps of the top's
+registers.
 
 Configuration crosses from the fabric to the core by a request and acknowledge handshake with held data, and status
 and counters cross back the same way. Every crossing uses two-flop synchronizers (``osb_sync``).
@@ -397,8 +438,9 @@ Clock gating and the idle state
 -------------------------------
 
 Every clock gate is an ``osb_clkgate``, which wraps the ASAP7 cell ``ICGx1_ASAP7_75t_R``. Its test enable is
-``scan_en`` everywhere. The ECO of release 1.2 sizes the link checks' gate up to ``ICGx4_ASAP7_75t_R``, because it
-drives its 18 flops directly, as a leaf buffer of the tree would.
+``scan_en`` everywhere. Only the ECO of release 1.2 sized the link checks' gate up to ``ICGx4_ASAP7_75t_R``,
+because it drove its 18 flops directly, as a leaf buffer of the tree would. Since release 1.3 the top is
+synthesized anew, and that gate is the wrapper's ``ICGx1_ASAP7_75t_R`` in the netlist like every other.
 
 ===============================  ===================================================================================
 gate                             enabled by
@@ -408,8 +450,8 @@ slice k (top)                    a read beat in stages 0 to 3, a fill push at th
 crossbar (top)                   a valid beat in stages 4 to 7 (which covers the edge that drops ``arr_valid``),
                                  or ``CTRL.CLOCK_FORCE``
 fill input, rotation (top)       a line entering that register group, or ``CTRL.CLOCK_FORCE``
-link checks (top, release 1.2)   a taken line, ``fill_credit`` or its copy one edge old, ``CTRL.ERROR_CLEAR``, or
-                                 ``CTRL.CLOCK_FORCE``
+link checks (top, release 1.2)   a taken line, ``fill_credit`` or its copy one edge old, a line dropped at the
+                                 edge before (release 1.4), ``CTRL.ERROR_CLEAR``, or ``CTRL.CLOCK_FORCE``
 fill buffer entry (slice)        a push into that entry
 reuse entry (slice)              a fetch that writes that entry
 output registers (slice)         a beat at edge 4
@@ -429,6 +471,8 @@ stalled. We measure the idle ratio (idle standard-cell power over full-load stan
 banks full and the fill buffers full of waiting lines, which is the most the buffer can hold while idle. The limit
 is 15%. The ratio comes from two windows of the sustained workload run (runs/full-pass.rst). The link checks
 of release 1.2 stay shut while the link is stalled, and added 7 uW to the idle power at TT (0.951 to 0.958 mW).
+Release 1.4 adds one flop outside their gate (``drop_seen``), clocked in every cycle; its idle power has not
+been measured yet.
 
 
 Scan
@@ -602,4 +646,7 @@ Link checks). It was carried as an ECO on the routed top of release 1.1, with ``
 and the change as a patch on a copy (runs/eco-1.2.rst). Release 1.3 folds that patch into ``rtl/`` and ``tb/``,
 so they hold the RTL and testbench of release 1.2, and rebuilds every level from them. Its one RTL change, for a
 reason that the baseline power report gave, holds each broadcast half of the crossbar once (edge 7 in the
-pipeline table); no cycle of the function moves.
+pipeline table); no cycle of the function moves. Release 1.4 changes the fill control and the link checks, for
+that release (review rows G1 and G2): a line that would overrun a full fill buffer is dropped and counted back
+in (section Overrun into a full buffer), and ``ID_VERSION`` becomes 0x0103. No port is added or moved, no
+cycle of any other behaviour moves, and read latency and feed stay as released.

@@ -9,10 +9,11 @@ broadcast. ``arr_valid`` is checked in every cycle, and the array outputs must h
 the crossbar are tested where they stand, so all four slices carry traffic in every run.
 
 Release 1.2 added the link error flags, first as a patch on the RTL and bench of release 1.1. Release 1.3
-folds that patch into ``rtl/``, ``tb/`` and ``tests/``: ``tb/osb_tb.sv`` and ``tb/osb_ref_pkg.sv`` are the
-sign-off bench of release 1.2 byte for byte and stand in the lock, and ``make bench`` runs ``tb/run.sh`` on
-``rtl/``. Every released run and check stays, and the link error cases ride in the released runs (section Link
-errors).
+folds that patch into ``rtl/``, ``tb/`` and ``tests/``, and ``make bench`` runs ``tb/run.sh`` on ``rtl/``.
+Release 1.4 drops a line that would overrun a full fill buffer and counts it back into the link checks' credit
+count. Its bench adds those cases to the released runs, which stay twelve, and no lock holds the bench any more.
+Every released run and check stays, and the link error cases ride in the released runs (sections Link errors
+and Overruns into a full buffer).
 
 Runs
 ----
@@ -27,7 +28,8 @@ run               what it shows
 workload          sustained 2x2 traffic at full link rate over at least four swaps; prints ``feed_pct`` and
                   ``read_latency`` and the busy window for power
 cold_start        the first pair after reset, with the reset credits and the first pops
-transposed        transposed lines with quarters out of order, interleaved with the other operand
+transposed        transposed lines with quarters out of order, interleaved with the other operand, then pairs of
+                  wrong length and a ``fill_last`` dropped from a full buffer (release 1.4)
 single_beat       isolated beats and stall bubbles, ``arr_valid`` in every cycle
 core_reset        ``core_rst_n`` alone in mid-traffic, a fill and a command in the first cycle after it
 fab_reset         ``fab_rst_n`` alone in mid-traffic, an AHB access in the first cycle after it
@@ -35,7 +37,8 @@ ahb               every register, the ERROR cases and core-side accesses during 
                   with the fill pointer on pong and lines waiting, then 128 pairs at full rate that take
                   ``LINES`` and ``BEATS`` past 65,536 (the carry out of their low halves)
 order3x3          3x3 commands mixed with 2x2 ones (``REUSE_DEPTH`` is 6)
-idle              both banks and the fill buffer full, then a quiet window for the idle power
+idle              both banks and the fill buffer full, then a quiet window for the idle power, then the overruns
+                  into a full buffer of release 1.4 and six pairs after them
 ctrl_reset        a non-default ``CTRL`` across a core-only reset, ``cmd_ready`` until it arrives
 random            random line order, layouts, commands and link latency (seeds 1 and 2)
 ================  ==============================================================================================
@@ -60,15 +63,15 @@ The L2 model can send a line without a credit at a chosen cycle, in the cycle th
 burst, put ``fill_last`` on such a line, and send a pair that ends early or runs long. The reference model
 predicts both flags from the traffic that the bench drives, and every ``STATUS`` read is checked against it over
 the same window of edges as the ``LINES`` check below. A run fails if the model sees a protocol error that the
-run did not plan. ``ID`` is checked against the literal 0x0102_0608.
+run did not plan. ``ID`` is checked against the literal 0x0103_0608.
 
 After a deliberate error the data of the damaged pair are undefined, so the bench stops checking the data of the
 beats from the bank that took a bad line (their count, timing and hold are still checked), and the SRAM cell
-rule rests until the next clean fill. Overruns are placed inside a pair with no ``fill_last`` waiting, so the pair
-boundaries hold. After an overrun into a full buffer a core reset comes before any further data check, because
-the occupancy leaves its range there (see Survivors and known weaknesses). Each clear of the flags also writes
-``ENABLE`` to 0, so that ``cmd_ready``, which follows the core's copy of ``CTRL`` at the next edge, shows the edge
-at which the copy of ERROR_CLEAR changes.
+rule rests until the next clean fill. A pair that only lost lines to drops is still checked (next section).
+Overruns are placed inside a pair with no ``fill_last`` waiting, so the pair boundaries hold, but for the one
+case that drops a ``fill_last`` on purpose. Each clear of the flags also writes ``ENABLE`` to 0, so that
+``cmd_ready``, which follows the core's copy of ``CTRL`` at the next edge, shows the edge at which the copy of
+ERROR_CLEAR changes.
 
 ==========  =========================================================  ========================================
 run         case                                                       checked
@@ -89,12 +92,14 @@ transposed  a pair of 532 lines                                        flag at t
 idle        both banks and the buffer full, the L2 without credits     a line one cycle after the only credit
                                                                        leaves 0, a line in the credit's own
                                                                        cycle (7 waiting) sets ``CREDIT_OVERRUN``
-ahb         ``ID``, ``CTRL[2]`` read back, ERROR_CLEAR with no error   0x0102_0608, ``CTRL`` 0x4, flags 0
-ctrl_reset  an overrun at occupancy 8                                  ``CREDIT_OVERRUN`` 1, cleared with
-                                                                       CLOCK_FORCE set
+ahb         ``ID``, ``CTRL[2]`` read back, ERROR_CLEAR with no error   0x0103_0608, ``CTRL`` 0x4, flags 0
+ctrl_reset  an overrun at occupancy 8, dropped since release 1.4       ``CREDIT_OVERRUN`` 1, cleared with
+                                                                       CLOCK_FORCE set, occupancy 8
 ctrl_reset  an overrun and an early ``fill_last`` on one line          both flags from that line
-ctrl_reset  20 more lines without credit, a clear, one more line       the count held at -16 through the clear,
-                                                                       the overrun recorded again
+ctrl_reset  20 more lines without credit, a clear, one more line       all 22 dropped, occupancy 8; the overrun
+                                                                       recorded again after the clear (since
+                                                                       release 1.4 each drop is counted back, so
+                                                                       the count no longer reaches -16)
 ctrl_reset  errors around a held ERROR_CLEAR, 12 placements            a set at the last clearing edge is lost,
                                                                        a set at the first edge after it is
                                                                        recorded
@@ -107,6 +112,52 @@ fab_reset   ``PAIR_LENGTH`` set, then a fabric reset alone             still 1 i
                                                                        in a later one
 fab_reset   ERROR_CLEAR held in the core, errors during the fabric     both 0, ``CTRL`` reads 0x1, an error
             reset and before ``CTRL``'s reset value arrives            after the hold ends is recorded
+==========  =========================================================  ========================================
+
+Overruns into a full buffer
+---------------------------
+
+The bench keeps the fill buffer as the ports show it (``fill_buffer_model`` in ``tb/osb_ref_pkg.sv``), from the
+specification's timing: a line on the port in cycle t enters the buffer at edge t+3, and once the 8 opening
+credits are out, each ``fill_credit`` is the credit of a pop at the edge that registered it. A line that finds 8
+lines at an edge with no pop is dropped. The reference model takes every kept line at its push edge and never a
+dropped one, so the rows that a dropped line would have written keep the bank's older data in the model as in
+the block, and such a pair is compared word for word. The link checks' model counts a dropped line back as a
+credit in the cycle after the drop, and records as a fault a credit in that cycle. The L2 model takes a dropped
+line back into its own count when the block does, as an L2 whose count ran one too high holds it after the line.
+
+With that, four checks hold in every run: each ``STATUS`` read gives an occupancy of at most 8 that the buffer
+held after an edge of the read's window; at every quiet register check the credits returned equal the lines
+taken, less the lines dropped and the lines waiting, plus 8 (the 1.2 bench allowed a lost line per overrun
+here); a line sent with a credit never finds the buffer full; and the credit count of the model never falls
+below -3.
+
+==========  =========================================================  ========================================
+run         case                                                       checked
+==========  =========================================================  ========================================
+idle        both banks full, lines 0 to 7 of pair 7 waiting, the L2    dropped, ``CREDIT_OVERRUN`` 1, occupancy
+            out of credits: line 8 without a credit                    8, credits exact
+idle        lines 9 to 13 in a row                                     all five dropped, the flag, occupancy 8
+idle        a command frees bank 1, a line one cycle after the only    legal, flags 0: the six drops were
+            credit                                                     counted back
+idle        pair 7 read                                                word for word, its rows 4 to 6 of both
+                                                                       operands holding those of pair 5
+idle        a command frees bank 0, a line that enters the full        taken, occupancy stays 8,
+            buffer at the edge of its first pop (edge 503 after the    ``CREDIT_OVERRUN`` 1: a later overrun is
+            command's first beat)                                      still reported; its pair not compared
+idle        six pairs after them at full rate, link latency 4, no      word for word, feed 100% over commands
+            reset                                                      10 to 14 (the run's note)
+transposed  both banks full, 8 lines of a pair waiting: a line with    dropped, both flags; the short pair
+            ``fill_last`` without a credit                             ends at the next pop, and the two pairs
+                                                                       after it are read as named, word for
+                                                                       word, with no reset
+ctrl_reset  22 lines into a full buffer (above)                        every one dropped, occupancy 8
+core_reset  the overrun of release 1.2 into an empty buffer            unchanged: taken, written, its credit
+                                                                       returned (credits exact)
+idle        the overrun of release 1.2 in the credit's own cycle, the  unchanged: taken, written, its credit
+            buffer with room                                           returned (credits exact)
+all         every ``STATUS`` read, ``ID``                              occupancy at most 8 and as the buffer
+                                                                       held it, ``ID_VERSION`` 0x0103
 ==========  =========================================================  ========================================
 
 Cell checks
@@ -128,16 +179,23 @@ crossbar groups             input, realign and broadcast registers clocked exact
 crossbar clock (top)        runs exactly at edges 5 to 8 of each beat, unless ``CLOCK_FORCE`` may be set
 fill input, rotation (top)  clocked exactly for a line on the link and for a line taken, unless ``CLOCK_FORCE``
                             may be set
-fill buffer entry           clocked only at the edge of a push
+fill buffer entry           clocked only at the edge of a push, and never at the edge of a dropped line
 link checks (top)           clocked exactly at the edges after a taken line, a credit in that cycle or the one
-                            before, or an ERROR_CLEAR edge, unless ``CLOCK_FORCE`` may be set
+                            before, a line dropped at that edge or the one before (counted as a credit in the
+                            cycle after its edge), or an ERROR_CLEAR edge, unless ``CLOCK_FORCE`` may be set
 SRAM macro                  a fill writes each of the 256 rows of a macro exactly once, and the macro is read
                             only after all 256 are written
+link check count (RTL)      ``fill_credit`` and ``drop_seen`` are never 1 in one cycle, ``drop_seen`` follows
+                            exactly the drops of the bench's fill buffer, and the count never falls below -3
 ==========================  ======================================================================================
 
-Beats are placed by ``arr_valid``, whose edge 7 is known at the port, so each rule is judged up to three cycles
-late. In release 1.2's ECO'd top the link checks' gate was an ``ICGx4_ASAP7_75t_R``, which the bind did not
-reach. The top of release 1.3 is synthesized from its RTL, and the gate is the wrapper's ``ICGx1_ASAP7_75t_R``
+The count check is bound into ``osb_link_check``, which only the RTL holds, so in a netlist its bind finds no
+target and is left out. The others are bound into cells and macros. After a pair with link errors the SRAM rule
+starts again at the first write after a read, once the bench resumes it, so a fill already under way when the
+rule resumes is not judged (since release 1.4; the drops' pairs stream on at full rate, where a fill is always
+under way). Beats are placed by ``arr_valid``, whose edge 7 is known at the port, so each rule is judged up to
+three cycles late. In release 1.2's ECO'd top the link checks' gate was an ``ICGx4_ASAP7_75t_R``, which the
+bind did not reach. The top of release 1.3 is synthesized from its RTL, and the gate is the wrapper's ``ICGx1_ASAP7_75t_R``
 (``u_link_check.u_check_clkgate.u_icg``) in the final netlist, so its rule runs there too. The spare clock
 gates are ``ICGx4_ASAP7_75t_R`` cells outside the RTL, which the bind does not reach. The idle rules skip twelve
 cycles after every core reset. The bench treats ``CLOCK_FORCE`` as possibly set
@@ -151,12 +209,58 @@ such a place. ``designs/*.json`` therefore leave ``tb/osb_checks.sv`` out, and t
 Results
 -------
 
-On the RTL of release 1.3 every run passes in Verilator with the cell checks (``make bench``, 8.2 s for all
-twelve after a build of about seven minutes on a loaded machine), and the workload prints ``FIGURE feed_pct 100``
-and ``FIGURE read_latency 8``. The locked files ``tb/osb_tb.sv`` and ``tb/osb_ref_pkg.sv`` are those of release
-1.2, which sign-off's lock check confirms.
+On the RTL of release 1.4 (commit 384d403) and the bench of commit 8199d2c, ``make bench`` ended with
+``12 passed, 0 failed``, with the cell checks (10.0 s for all twelve runs after a build of about 16 minutes on
+a loaded machine). The workload prints ``FIGURE feed_pct 100`` and ``FIGURE read_latency 8``, and the idle run
+notes a feed of 100% over the five commands after its drops (2,560 beats in 2,560 cycles). The runs dropped 6
+lines (idle), 1 (transposed) and 42 (ctrl_reset), and compared 512 beats of a pair with dropped lines in idle and
+in transposed.
 
-Sign-off's function checks ran in the record run of release 1.3 (``make signoff SIGNOFF_FLAGS=--record``,
+Sign-off's function checks at the top, on the same tree (``signoff run signoff/osb_top.toml -j 4 --only
+lock,design,bench,coverage,mutants``, then ``--only mutants --seed 2``), all passed:
+
+=================  ============================================================================================
+check              result
+=================  ============================================================================================
+lock, design       2 of 2 and 14 of 14 items; no lock holds the bench
+bench              all twelve runs, at 0.889 ns
+coverage           lines 100% (428 of 428), branches 99.5% (194 of 195); the branch left is the hold of the
+                   credit count at -16 (``rtl/osb_link_check.sv`` line 64), which release 1.4 no longer
+                   reaches
+mutants            28 of 30 over all modules, 20 of 20 in control logic; survivors 7 and 18
+mutants, seed 2    29 of 30 and 19 of 20; survivors 11 and 94
+=================  ============================================================================================
+
+The survivors are those of release 1.3's draw and of release 1.2's second draw, at the same lines and operators,
+and are listed below; no new survivor came up. Sign-off set aside mutants 14 and 109 of the first draw by its
+rules and redrew them, and 13 of the second, where it also proved two others equivalent. Of the logic that
+release 1.4 changed, the first draw drew ``~drop`` stuck at 0 in the fill push (control mutant 97, caught by
+cold_start), and the second drew none. A scratch copy of the RTL with nine mutants of that logic, chosen by
+hand and run through the bench as sign-off runs it (without the cell checks), gave:
+
+==================================================  =================================================================
+mutant                                              caught by
+==================================================  =================================================================
+the drop left out of the credit copy                idle (the line one cycle after the only credit, after six drops,
+                                                    reads ``CREDIT_OVERRUN`` 1) and transposed
+the drop left out of the checks' gate enable        the same
+``drop_seen`` stuck at 0                            the same
+``fill_last`` flag written at a drop                transposed (beats where none are due, after the dropped
+                                                    ``fill_last``)
+tail advanced at a drop                             transposed (data) and idle (the link stalls)
+occupancy counting a dropped line                   idle, transposed and ctrl_reset (``STATUS`` occupancy 9)
+a line dropped although a line leaves               idle (``STATUS`` occupancy below the buffer's)
+the slices writing a dropped line                   idle and transposed (data)
+the count's hold at -16 taken out                   no run: the count no longer reaches -16
+==================================================  =================================================================
+
+The count check of ``tb/osb_checks.sv`` was seen to fail on a scratch copy of the RTL that returns a credit in
+the cycle after a drop: idle, ctrl_reset and transposed reported ``fill_credit`` and ``drop_seen`` both 1, and
+``drop_seen`` where the bench's fill buffer dropped no line. In the same copy without that change, the pair of
+the idle run's line at the edge of a pop, read with its differences shown, differed from the lines sent only in
+A row 0, the row of the line that left at that edge.
+
+Sign-off's function checks of release 1.3 ran in its record run (``make signoff SIGNOFF_FLAGS=--record``,
 runs/signoff.csv), on every level at both grades, and passed. Its coverage check counted 100% of lines and
 branches at every level.
 
@@ -201,6 +305,7 @@ Survivors and known weaknesses
 ------------------------------
 
 Every survivor of sign-off's draws changes only a clock gate or an SRAM pin, and no run at the ports can see it.
+The top's survivors 7, 18, 11 and 94 of release 1.4's draws are among them, on unchanged lines.
 
 ===================================================  ===========================================================
 mutant                                               effect, and the cell check that catches it
@@ -215,10 +320,10 @@ with its reset term inverted                         registers reload values the
 crossbar 99, 103: broadcast or realign gate stuck    The registers reload values they already hold, so the
 on                                                   outputs hold while ``arr_valid`` is low. Crossbar group
                                                      rule.
-seed 2, top 11: crossbar clock enable stuck on     The crossbar's valids take a 0 at the extra edges, and its
+seed 2, top 11: crossbar clock enable stuck on       The crossbar's valids take a 0 at the extra edges, and its
                                                      data registers sit behind their own gates. Only power
                                                      changes. Crossbar clock rule.
-seed 2, top 94: a slice's bypass operand register   The register is reloaded at every slice edge, and a line
+seed 2, top 94: a slice's bypass operand register    The register is reloaded at every slice edge, and a line
 loads 1                                              pushed into an empty buffer is written two edges later at
                                                      the earliest, so the wrong value is never used. Only an
                                                      overrun into a full buffer, whose data are undefined,
@@ -240,6 +345,11 @@ slice 93: A ping write enable stuck on               Every read of that macro al
 
 The bench's own trial with random operator flips, in a scratch copy, left two more: the reset value of
 ``CLOCK_FORCE`` (visible only as power) and a line of the sequencer that ``REUSE_DEPTH`` of 6 switches off.
+
+Since release 1.4 the link checks' count stays between -3 and 8, so its hold at -16 is never reached: one branch
+stays uncovered, and a mutant there changes nothing that a run can see. A dropped line that carries
+``fill_last`` leaves the pairs one behind until a core reset (design review, G3); the transposed run checks that
+outcome, and the driver must reset the core when both flags are set.
 
 Protocol models
 ---------------

@@ -15,7 +15,7 @@ ECO_BASE ?= $(BUILD)/osb_top
 ECO_BASE_SUM ?= c5c507b08056ae1ae76a30a8c600f1875362e937212e34b1db522120a341b33e
 # Outputs of the change's gates, whose worst paths the flat timing reports at both grades
 ECO_THROUGH ?= spare_g4_oa211_0/Y spare_g4_ao21_1/Y spare_g4_ao21_0/Y spare_g4_ao221_0/Y spare_g4_flop0/QN \
-  spare_g0_ao21_0/Y
+  spare_g3_ao21_0/Y spare_g4_flop1/QN spare_g0_ao21_0/Y
 ECO_SRC := $(BUILD)/eco/src
 ECO := $(BUILD)/osb_top_eco
 

@@ -1,5 +1,5 @@
 diff --git a/rtl/osb_fill.sv b/rtl/osb_fill.sv
-index 0811836..72d749c 100644
+index 0811836..953b48a 100644
 --- a/rtl/osb_fill.sv
 +++ b/rtl/osb_fill.sv
 @@ -21,7 +21,8 @@ module osb_fill
@@ -12,7 +12,7 @@ index 0811836..72d749c 100644
    output logic                                push_operand,
    output logic [SLICES-1:0][QUARTER_BITS-1:0] push_chunk,
    output logic [SLICES-1:0][ADDR_BITS-1:0]    push_addr,
-@@ -44,6 +45,7 @@ module osb_fill
+@@ -44,11 +45,13 @@ module osb_fill
    logic [SLICES-1:0]          in_select;      // the same, one-hot
    logic [1:0]                 shift;
  
@@ -20,7 +20,19 @@ index 0811836..72d749c 100644
    logic                       push_last;
    logic [FILL_DEPTH-1:0]      last_flags;
    logic [FILL_PTR_BITS-1:0]   head;
-@@ -138,8 +140,15 @@ module osb_fill
+   logic [FILL_PTR_BITS-1:0]   tail;
+   logic                       head_last;
++  logic                       last_dropped;   // the pair's last line was dropped
+   logic                       pop_next;
+ 
+   logic [3:0]                 unadvertised;
+@@ -133,17 +136,37 @@ module osb_fill
+   // POP SCHEDULING
+   // A line may be popped in the edge after its push, so an empty buffer bypasses the pushed flag.
+   // Pops wait until every reset credit is out; a pop credit owed behind them would cut the link rate for a whole pair.
+-  assign head_last = (occupancy == 4'd0) ? push_last : last_flags[head];
++  assign head_last = ((occupancy == 4'd0) ? push_last : last_flags[head]) | last_dropped;
+   assign pop_next = ((occupancy != 4'd0) | push) & ~bank_full[fill_bank] & (unadvertised == 4'd0);
    assign set_full = pop_next & head_last;
    assign pop_request = pop_next;
  
@@ -37,7 +49,24 @@ index 0811836..72d749c 100644
        last_flags[tail] <= push_last;
      end
    end
-@@ -152,8 +161,8 @@ module osb_fill
+ 
++  // A dropped last line would leave its pair open, and every later pair would land in the wrong bank.
++  // The next pop ends the pair instead. All eight waiting lines belong to it, and those after that
++  // pop go to the next bank, whose own pair overwrites their rows before it is full.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      last_dropped <= 1'b0;
++    end else if (drop & push_last) begin
++      last_dropped <= 1'b1;
++    end else if (pop_next) begin
++      last_dropped <= 1'b0;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       head <= '0;
+@@ -152,8 +175,8 @@ module osb_fill
        pop <= 1'b0;
      end else begin
        head <= head + FILL_PTR_BITS'(pop_next);
@@ -301,7 +330,7 @@ index 73fd22a..eb28b34 100644
  bind fakeram_256x128 osb_sram_check u_sram_check (.clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in));
 +bind osb_link_check osb_link_count_check u_link_count_check (.credit(credit), .drop_seen(drop_seen), .held(held));
 diff --git a/tb/osb_ref_pkg.sv b/tb/osb_ref_pkg.sv
-index 32b16c0..b5c67d1 100644
+index 32b16c0..e8b3b42 100644
 --- a/tb/osb_ref_pkg.sv
 +++ b/tb/osb_ref_pkg.sv
 @@ -19,6 +19,7 @@ package osb_ref_pkg;
@@ -495,11 +524,24 @@ index 32b16c0..b5c67d1 100644
            moved = 1;
          end
          if (commands.size() > 0 && full[read_bank]) begin
-@@ -487,9 +562,11 @@ package osb_ref_pkg;
+@@ -487,9 +562,24 @@ package osb_ref_pkg;
        end
      endfunction
  
 -    function void push_line(fill_line line, bit bad = 0);
++    // A dropped last line ends its pair at the next line written, the oldest waiting. The waiting lines
++    // after it go to the next bank, whose own pair writes their rows again, so every waiting line
++    // counts as one after a hole.
++    function void drop_last();
++      if (waiting.size() == 0) begin
++        faults.push_back("a last line dropped with no line waiting");
++        return;
++      end
++      waiting[0].last = 1;
++      foreach (waiting_holes[i])
++        waiting_holes[i] = 1;
++    endfunction
++
 +    // a line that enters the fill buffer; hole: lines of its pair were dropped before it
 +    function void push_line(fill_line line, bit bad = 0, bit hole = 0);
        waiting.push_back(line);
@@ -509,7 +551,7 @@ index 32b16c0..b5c67d1 100644
      endfunction
  
 diff --git a/tb/osb_tb.sv b/tb/osb_tb.sv
-index 1048e56..8368221 100644
+index 1048e56..e86156a 100644
 --- a/tb/osb_tb.sv
 +++ b/tb/osb_tb.sv
 @@ -29,8 +29,8 @@ module osb_tb;
@@ -567,7 +609,7 @@ index 1048e56..8368221 100644
    int core_resets = 0;
  
    // LINES AS THE CORE COUNTS THEM
-@@ -328,16 +351,53 @@ module osb_tb;
+@@ -328,16 +351,55 @@ module osb_tb;
      bit bad;
      bit overrun;
      bit length;
@@ -601,6 +643,8 @@ index 1048e56..8368221 100644
 +        fill_drops++;
 +        drops_since_ready++;
 +        hole_pending = 1'b1;
++        if (entry.line.last)
++          model.drop_last();
 +      end
 +      else begin
 +        model.push_line(entry.line, entry.bad, hole_pending);
@@ -622,7 +666,7 @@ index 1048e56..8368221 100644
  
      // credit checks
      if (checks_on) begin
-@@ -349,7 +409,7 @@ module osb_tb;
+@@ -349,7 +411,7 @@ module osb_tb;
          burst_started = 1'b0;
          credits_since_ready = 0;
          lines_since_ready = 0;
@@ -631,7 +675,7 @@ index 1048e56..8368221 100644
          first_credit_cycle = -1;
          first_line_cycle = -1;
        end
-@@ -430,7 +490,8 @@ module osb_tb;
+@@ -430,7 +492,8 @@ module osb_tb;
            line = new line;
            line.last = 1'b1;
          end
@@ -641,7 +685,7 @@ index 1048e56..8368221 100644
          lines_accepted++;
          lines_since_ready++;
          line_driven = 1'b1;
-@@ -438,8 +499,6 @@ module osb_tb;
+@@ -438,8 +501,6 @@ module osb_tb;
            first_line_cycle = cycle;
          if (link_log_on)
            line_log.push_back(cycle);
@@ -650,7 +694,7 @@ index 1048e56..8368221 100644
          if (line.last)
            pair_done_cycle[link_pairs[0].id] = cycle;
        end
-@@ -463,8 +522,10 @@ module osb_tb;
+@@ -463,8 +524,10 @@ module osb_tb;
        end
      end
  
@@ -662,7 +706,7 @@ index 1048e56..8368221 100644
      if (overrun)
        overrun_edges.push_back(cycle + 2);
      if (length)
-@@ -501,6 +562,25 @@ module osb_tb;
+@@ -501,6 +564,25 @@ module osb_tb;
      return low;
    endfunction
  
@@ -688,7 +732,7 @@ index 1048e56..8368221 100644
    // the core's copy of ERROR_CLEAR before an edge, which is what that edge acts on
    function automatic bit clear_before(int edge_number);
      foreach (clear_on[i])
-@@ -618,7 +698,10 @@ module osb_tb;
+@@ -618,7 +700,10 @@ module osb_tb;
        beats_unchecked++;
        return;
      end
@@ -700,7 +744,7 @@ index 1048e56..8368221 100644
        golden = broadcast(pair.rows[OPERAND_A][beat.a_row], pair.rows[OPERAND_B][beat.b_row]);
        if (golden !== beat.data)
          fail({"reference model disagrees with the pair it was given at ", where});
-@@ -1015,6 +1098,8 @@ module osb_tb;
+@@ -1015,6 +1100,8 @@ module osb_tb;
      high = edge_at(ahb_end_ns[id] - 2.0 * fab_period_ns);
      if (high < low)
        high = low;
@@ -709,7 +753,7 @@ index 1048e56..8368221 100644
    endtask
  
    task automatic status_expect(logic [10:0] expected, string where);
-@@ -1235,10 +1320,13 @@ module osb_tb;
+@@ -1235,10 +1322,13 @@ module osb_tb;
      reg_read(REG_STALLS, value);
      if (int'(value) < stall_estimate - starts - 1 || int'(value) > stall_estimate + starts + 1)
        fail($sformatf("%s: STALLS %0d, expected %0d within %0d", where, value, stall_estimate, starts + 1));
@@ -727,7 +771,7 @@ index 1048e56..8368221 100644
    endtask
  
    // counters read in traffic, bounded by what the bench saw before and after
-@@ -1309,11 +1397,21 @@ module osb_tb;
+@@ -1309,11 +1399,21 @@ module osb_tb;
      finishing = 1'b1;
      foreach (model.faults[i])
        fail({"reference model: ", model.faults[i]});
@@ -749,7 +793,7 @@ index 1048e56..8368221 100644
      note($sformatf("%0d commands accepted, %0d lines sent, %0d beats checked", commands_total, lines_sent_total, beats_checked));
      $display("FIGURE cycles %0d", cycle);
      if (failures == 0)
-@@ -1516,6 +1614,73 @@ module osb_tb;
+@@ -1516,6 +1616,62 @@ module osb_tb;
      wait_completed(12, 3000);
      finish_traffic();
      check_quiet_registers("after pairs of wrong length");
@@ -758,20 +802,17 @@ index 1048e56..8368221 100644
 +
 +  // A LINE WITH fill_last INTO A FULL BUFFER (release 1.4)
 +  // A full buffer that no pop leaves sits behind a popped fill_last, so a dropped fill_last ends a pair of
-+  // at most nine lines and sets PAIR_LENGTH with CREDIT_OVERRUN. The fill_last goes with the line: the bank
-+  // is not marked full there, the next pair is written into the same bank, and each later command reads
-+  // the pair after the one it names, until a core reset. Pairs A and B fill both banks, and lines 0 to 7
-+  // of the short pair wait; line 8 carries fill_last without a credit. The issue logic names A, B, the
-+  // short pair, P and Q, and the commands read A, B, then P (written over the short pair's lines) where
-+  // the short pair is named, and Q where P is named. The command for Q would wait for good, so the core
-+  // is reset instead, and the pair after it is read as named.
++  // at most nine lines and sets PAIR_LENGTH with CREDIT_OVERRUN. The next pop ends that pair, and the
++  // lines after it go to the next bank, so the pairs that follow are read as named with no reset. Pairs A
++  // and B fill both banks, and lines 0 to 7 of the short pair wait; line 8 carries fill_last without a
++  // credit. The issue logic names A, B, the short pair (undefined data), P and Q, and each is read as
++  // named, P and Q word for word.
 +  task automatic test_dropped_last();
 +    panel_pair a_pair;
 +    panel_pair b_pair;
 +    panel_pair short_pair;
 +    panel_pair p_pair;
 +    panel_pair q_pair;
-+    panel_pair fresh;
 +    int sent;
 +    int drops;
 +    int first;
@@ -781,7 +822,6 @@ index 1048e56..8368221 100644
 +    short_pair = new_pair(STYLE_ROW_INTERLEAVED);
 +    p_pair = new_pair(STYLE_MIXED_SHUFFLED);
 +    q_pair = new_pair(STYLE_ROW_SHUFFLED);
-+    fresh = new_pair(STYLE_MIXED_SHUFFLED);
 +    sent = lines_sent_total;
 +    link_budget = 2 * PAIR_LINES + FILL_DEPTH;
 +    send_pair(a_pair);
@@ -804,26 +844,19 @@ index 1048e56..8368221 100644
 +    first = command_accept.size() + command_queue.size();
 +    queue_command(a_pair);
 +    queue_command(b_pair);
++    queue_command(short_pair);
 +    queue_command(p_pair);
 +    queue_command(q_pair);
 +    wait_completed(first + 2, 6000);
 +    resume_fill_rule();
-+    wait_completed(first + 3, 3000);
++    wait_completed(first + 4, 6000);
 +    finish_traffic();
 +    expect_flags(1'b0, 1'b0, "the pairs after a dropped fill_last");
-+    check_quiet_registers("one pair behind after a dropped fill_last");
-+
-+    core_reset(24);
-+    wait_cmd_ready(1'b1, 2 * CTRL_LIMIT, "cmd_ready after the core reset");
-+    queue_command(fresh);
-+    send_pair(fresh);
-+    wait_completed(0, 3000);
-+    finish_traffic();
-+    check_quiet_registers("after the core reset that follows a dropped fill_last");
++    check_quiet_registers("after a dropped fill_last, with no reset");
    endtask
  
    // an isolated command, bubbles of set lengths, and a stall on a slow fill
-@@ -2056,6 +2221,13 @@ module osb_tb;
+@@ -2056,6 +2212,13 @@ module osb_tb;
                       index + 1, last_issue, index));
    endtask
  
@@ -837,7 +870,7 @@ index 1048e56..8368221 100644
    // quiet windows for power: both banks full, first with an empty buffer, then a full one
    task automatic test_idle();
      panel_pair pairs[$];
-@@ -2131,12 +2303,111 @@ module osb_tb;
+@@ -2131,12 +2294,111 @@ module osb_tb;
      wait_completed(4, 3000);
      finish_traffic();
      check_quiet_registers("after the idle windows and an overrun");
@@ -949,7 +982,7 @@ index 1048e56..8368221 100644
      int delay;
      int target;
      int offset;
-@@ -2219,16 +2490,24 @@ module osb_tb;
+@@ -2219,16 +2481,24 @@ module osb_tb;
      if (model.waiting.size() != FILL_DEPTH || !model.full[0] || !model.full[1])
        fail("bench: both banks and the buffer not full");
      check_quiet_registers("both banks and the buffer full");
@@ -975,7 +1008,7 @@ index 1048e56..8368221 100644
      clear_begin(1'b1);
      expect_flags(1'b0, 1'b0, "ERROR_CLEAR held");
      rogue_line();
-@@ -2237,7 +2516,7 @@ module osb_tb;
+@@ -2237,7 +2507,7 @@ module osb_tb;
      clear_end();
      expect_flags(1'b0, 1'b0, "an overrun while ERROR_CLEAR is held");
      rogue_line();
@@ -984,7 +1017,7 @@ index 1048e56..8368221 100644
  
      // An error set at the last edge of a clear is lost, and one at the first edge after it is
      // recorded. The clear ends a few cycles after the write, so the line is placed from the delay
-@@ -2367,6 +2646,7 @@ module osb_tb;
+@@ -2367,6 +2637,7 @@ module osb_tb;
      plan_random = new(longint'(seed) * 7 + 3);
      model = new();
      link_check = new();

@@ -41,6 +41,25 @@ eco_connect spare_g4_ao221_0 A2 spare_g4_flop0 QN
 eco_connect spare_g4_ao221_0 C _06285_ Y
 eco_connect u_link_check.u_check_clkgate.u_icg ENA spare_g4_ao221_0 Y
 
+# FILL CONTROL, SPARE GROUPS 3 AND 4
+# A dropped last line sets a spare flop under the core reset, and the next pop clears it. While it is
+# set, that pop ends the pair: the flop joins the pair-end term ahead of the three loads of set_full.
+# The flop's output is its complement, so it takes ~(reset_n & ((drop & push_last) | (flop & ~pop_next))).
+eco_connect spare_g4_inv2 A spare_g4_nand2_0 Y
+eco_connect spare_g3_ao221_0 A1 spare_g4_flop1 QN
+eco_connect spare_g3_ao221_0 A2 _06440_ Y
+eco_connect spare_g3_ao221_0 B1 spare_g4_inv2 Y
+eco_connect spare_g3_ao221_0 B2 load_slew6720 Y
+eco_connect spare_g3_nand2_0 A spare_g3_ao221_0 Y
+eco_connect spare_g3_nand2_0 B load_slew6400 Y
+eco_connect spare_g4_flop1 D spare_g3_nand2_0 Y
+eco_connect spare_g3_ao21_0 A1 _06441_ Y
+eco_connect spare_g3_ao21_0 A2 spare_g4_flop1 QN
+eco_connect spare_g3_ao21_0 B _06457_ Y
+foreach {gate pin} {_08737_ A1 _06489_ B _06487_ A3} {
+  eco_connect $gate $pin spare_g3_ao21_0 Y
+}
+
 # REGISTER BLOCK, SPARE GROUP 0
 # ID_VERSION 0x0103 sets bit 16 of the ID word, so the ID read joins that bit's read data ahead of
 # its port buffer.

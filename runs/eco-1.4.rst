@@ -21,8 +21,8 @@ d0efccd). On this build it printed::
 Change
 ------
 
-The drop needs three signals that the top of release 1.3 does not have as nets: the push that finds room, the
-dropped line a cycle later, and bit 16 of the ``ID`` word. The patched RTL (``eco/overrun_drop.patch``) was
+The drop needs four signals that the top of release 1.3 does not have as nets: the push that finds room, the
+dropped line a cycle later, the end of a pair whose last line was dropped, and bit 16 of the ``ID`` word. The patched RTL (``eco/overrun_drop.patch``) was
 written so that each is a function of nets that exist, and the change list maps it onto them:
 
 - ``push_kept = push & ~(occupancy[3] & ~pop_next)`` replaces the raw push at the slices, the tail, the
@@ -30,6 +30,9 @@ written so that each is a function of nets that exist, and the change list maps 
   ``pop_next``. The occupancy never passes 8, so its top bit marks a full buffer.
 - ``drop_seen``, the dropped line registered under the core reset, enters the link check through
   ``credit_seen`` and the check's clock enable, two edges after the drop.
+- ``last_dropped``, set under the core reset by a dropped line that carries ``fill_last`` and cleared by the
+  next pop, joins the pair-end term, so that pop ends the pair (``set_full``) and the pairs after it keep their
+  banks. Without it every later command read the pair after the one it named, until a core reset.
 - bit 16 of the ``ID`` read data joins ``read_id`` ahead of its port buffer.
 
 We traced each net in the routed database by its drivers and loads (the push register's inverter tree, the
@@ -51,7 +54,8 @@ base, release 1.3                                                     +58.1     
 OA211 on ``pop_next``, into ``rebuffer7062``                          -154.5         0
 AO21 on the pop's blocked term, into ``rebuffer7065`` and ``7066``    -5.4           0
 the same, one AO21 for the slices and one for the fill control       +2.2           0
-OA211x2 on the blocked term and a NAND2, slices alone (kept)          +18.7          0
+OA211x2 on the blocked term and a NAND2, slices alone                 +18.7          0
+the same, with the pair end of a dropped last line (kept)             +18.3          0
 ====================================================================  =============  ==========
 
 The first form put ``pop_next`` (fill bank register, 661 ps at SS) and three more stages ahead of the slices.
@@ -93,85 +97,104 @@ Footprint
 ---------
 
 ``make build/osb_top_eco/8_footprint.txt`` runs ``scripts/eco_footprint.py`` on the final DEF of release 1.3
-(``build/osb_top``) and of the ECO'd top, in 22 s:
+(``build/osb_top``) and of the ECO'd top. No cell is added, removed, resized or moved, fill, decap and taps
+included, and only wires and vias change:
 
-=========================  ==================================
-figure                     release 1.3 to 1.4
-=========================  ==================================
-cells added                0
-cells removed              0
-cells resized              0
-cells moved                0 (fill, decap and taps included)
-nets added                 10, one for each used spare's output but the flop's
-nets removed               0
-nets rerouted              16
-routed wirelength          199,687.8 to 199,799.4 um (+111.6)
-=========================  ==================================
+.. code-block:: text
+
+   item                                        all    without fill/decap/tap
+   cells added                                   0                         0
+   cells removed                                 0                         0
+   cells resized                                 0                         0
+   cells moved                                   0                         0
+   largest move um                               -                         -
+   nets added                                   14                          
+   nets removed                                  0                          
+   nets rerouted                                22                          
+   wirelength base um                   199687.775                          
+   wirelength eco um                    199930.477                          
+   wirelength change um                   +242.702
 
 The wirelength is the sum of the DEF wire paths. Every changed net, from the same report:
 
 .. code-block:: text
 
+   changed nets: 36 in the ECO'd layout, 0 gone
      net                                 base um     eco um  change um  pins gained  lost
      eco_spare_g0_ao21_0_Y                     -      1.915        new     2      2     0
+     eco_spare_g3_ao21_0_Y                     -     18.353        new     4      4     0
+     eco_spare_g3_ao221_0_Y                    -      2.448        new     2      2     0
+     eco_spare_g3_nand2_0_Y                    -     13.362        new     2      2     0
      eco_spare_g4_ao21_0_Y                     -      4.529        new     2      2     0
      eco_spare_g4_ao21_1_Y                     -     43.336        new    10     10     0
      eco_spare_g4_ao221_0_Y                    -      5.562        new     2      2     0
      eco_spare_g4_inv0_Y                       -      1.440        new     2      2     0
      eco_spare_g4_inv1_Y                       -      1.296        new     2      2     0
-     eco_spare_g4_nand2_0_Y                    -      1.224        new     2      2     0
+     eco_spare_g4_inv2_Y                       -     13.548        new     2      2     0
+     eco_spare_g4_nand2_0_Y                    -      1.548        new     3      3     0
      eco_spare_g4_nand2_1_Y                    -      2.142        new     3      3     0
      eco_spare_g4_nor2_0_Y                     -      1.620        new     2      2     0
      eco_spare_g4_oa211_0_Y                    -     38.736        new     2      2     0
      _00073_                               5.667     10.041     +4.374     7      2     0
+     _00093_                               4.230      4.380     +0.150     5      0     0
      _01362_                               0.432      5.040     +4.608     4      1     0
      _01372_                               3.078      5.433     +2.355     4      2     0
      _02473_                               3.006      5.922     +2.916     8      1     0
-     _02516_                               7.722     13.599     +5.877     5      2     0
+     _02516_                               7.722     13.917     +6.195     5      2     0
      _03073_                               5.328     11.322     +5.994     2      1     1
      _03227_                               0.497      4.871     +4.374     3      1     0
-     _03228_                              11.609     14.741     +3.132     7      1     0
+     _03228_                              11.609     27.917    +16.308     8      2     0
+     _03229_                              10.323     26.253    +15.930    10      1     0
+     _03245_                               2.376     15.984    +13.608     2      1     3
      _05611_                               1.548      5.418     +3.870     2      1     1
      net4238                               2.340      2.322     -0.018     3      2     1
-     net6380                              38.742     39.246     +0.504    50      1     0
+     net6380                              38.742     47.223     +8.481    51      2     0
+     net6700                              98.652    116.283    +17.631    11      1     0
      net7040                               9.846      7.797     -2.049     3      0     7
      net7041                              25.830      0.000    -25.830     1      0     2
      spare_g0_low                         10.188     10.206     +0.018    40      0     3
+     spare_g3_low                         10.278      9.360     -0.918    34      0     9
      spare_g4_flop0_scan                   2.088      3.222     +1.134     5      3     0
-     spare_g4_low                          9.198      7.758     -1.440    21      0    22
+     spare_g4_flop1_scan                   1.836     17.012    +15.176     4      2     0
+     spare_g4_low                          9.198      7.758     -1.440    19      0    24
 
 The report counts a spare as used when its output drives loads that it did not drive in release 1.3. A spare
 flop's output already feeds the next scan input, and a tie cell feeds its group's unused inputs, so neither
-counts for that alone. Eleven of the 200 spares of the top are used:
+counts for that alone. Sixteen of the 200 spares of the top are used, twelve of group 4, three of group 3 and
+one of group 0 (lower left corner in um, the net each drives, its inputs and its new loads):
 
-=====  ================  ===================  =================  ==========================================
-group  instance          cell                 lower left (um)    new loads of its output
-=====  ================  ===================  =================  ==========================================
-0      spare_g0_ao21_0   AO21x1_ASAP7_75t_L   2.376, 93.960 N    ``output4238/A``, a port buffer
-4      spare_g4_nand2_1  NAND2x1_ASAP7_75t_L  23.544, 94.230 FS  ``spare_g4_oa211_0/B`` and ``/C``
-4      spare_g4_oa211_0  OA211x2_ASAP7_75t_L  22.518, 95.310 FS  ``rebuffer7066/A``, into the slices' push
-                                                                 tree
-4      spare_g4_inv0     INVx1_ASAP7_75t_L    21.870, 94.230 FS  ``spare_g4_ao21_1/A1``
-4      spare_g4_ao21_1   AO21x1_ASAP7_75t_L   22.788, 95.040 N   ``rebuffer7065/A``, seven gates of the fill
-                                                                 control, ``spare_g4_nand2_0/B``
-4      spare_g4_nand2_0  NAND2x1_ASAP7_75t_L  21.546, 94.230 FS  ``spare_g4_nor2_0/A``
-4      spare_g4_nor2_0   NOR2x1_ASAP7_75t_L   22.302, 93.420 N   ``spare_g4_inv1/A``
-4      spare_g4_inv1     INVx1_ASAP7_75t_L    23.382, 94.230 FS  ``spare_g4_flop0/D``
-4      spare_g4_flop0    SDFHx1_ASAP7_75t_L   22.032, 94.230 FS  ``spare_g4_ao21_0/A1``,
-                                                                 ``spare_g4_ao221_0/A1`` and ``/A2``
-4      spare_g4_ao21_0   AO21x1_ASAP7_75t_L   22.788, 93.420 N   ``u_link_check.credit_seen$_SDFF_PP0_/D``
-4      spare_g4_ao221_0  AO221x1_ASAP7_75t_L  22.464, 93.150 FS  ``u_link_check.u_check_clkgate.u_icg/ENA``
-=====  ================  ===================  =================  ==========================================
+.. code-block:: text
 
-The report also takes each cell's function from the comment of the change file above its first connection:
-the complement of the push that finds room (nand2_1, oa211_0, inv0 and ao21_1), the dropped line registered
-under the core reset and credited back into the link check (nand2_0, nor2_0, inv1, flop0, ao21_0 and
-ao221_0), and bit 16 of the ID word (group 0). No spare had its inputs moved without also driving a new load.
+   spare cells used: 16 of 200 in 8 groups (group 0: 1 of 25, group 3: 3 of 25, group 4: 12 of 25)
+     group instance           cell                     x_um     y_um orient drives                     inputs                                                       feeds
+     0     spare_g0_ao21_0    AO21x1_ASAP7_75t_L      2.376   93.960 N      Y eco_spare_g0_ao21_0_Y    A1=net4238 A2=net4238 B=_02473_                              output4238/A
+     3     spare_g3_ao21_0    AO21x1_ASAP7_75t_L      9.666   95.040 N      Y eco_spare_g3_ao21_0_Y    A1=_03229_ A2=spare_g4_flop1_scan B=_03245_                  _06487_/A3 _06489_/B _08737_/A1
+     3     spare_g3_ao221_0   AO221x1_ASAP7_75t_L     9.828   93.150 FS     Y eco_spare_g3_ao221_0_Y   A1=spare_g4_flop1_scan A2=_03228_ B1=eco_spare_g4_inv2_Y B2=net6700 C=spare_g3_low spare_g3_nand2_0/A
+     3     spare_g3_nand2_0   NAND2x1_ASAP7_75t_L     8.910   94.230 FS     Y eco_spare_g3_nand2_0_Y   A=eco_spare_g3_ao221_0_Y B=net6380                           spare_g4_flop1/D
+     4     spare_g4_ao21_0    AO21x1_ASAP7_75t_L     22.788   93.420 N      Y eco_spare_g4_ao21_0_Y    A1=spare_g4_flop0_scan A2=net6380 B=_05611_                  u_link_check.credit_seen$_SDFF_PP0_/D
+     4     spare_g4_ao21_1    AO21x1_ASAP7_75t_L     22.788   95.040 N      Y eco_spare_g4_ao21_1_Y    A1=eco_spare_g4_inv0_Y A2=_03228_ B=_01372_                  _08669_/B3 _08670_/C _08752_/C _08756_/C _08760_/C _08764_/B _08768_/B rebuffer7065/A spare_g4_nand2_0/B
+     4     spare_g4_ao221_0   AO221x1_ASAP7_75t_L    22.464   93.150 FS     Y eco_spare_g4_ao221_0_Y   A1=spare_g4_flop0_scan A2=spare_g4_flop0_scan B1=spare_g4_low B2=spare_g4_low C=_03073_ u_link_check.u_check_clkgate.u_icg/ENA
+     4     spare_g4_flop0     SDFHx1_ASAP7_75t_L     22.032   94.230 FS     QN spare_g4_flop0_scan     CLK=clknet_leaf_17_core_clk D=eco_spare_g4_inv1_Y SE=net6752 SI=net7040 spare_g4_ao21_0/A1 spare_g4_ao221_0/A1 spare_g4_ao221_0/A2 (and, from the base, u_fill.occupancy[3]$_SDFF_PP0_/SI)
+     4     spare_g4_flop1     SDFHx1_ASAP7_75t_L     22.032   93.960 N      QN spare_g4_flop1_scan     CLK=clknet_leaf_17_core_clk D=eco_spare_g3_nand2_0_Y SE=net6752 SI=_00111_ spare_g3_ao21_0/A2 spare_g3_ao221_0/A1 (and, from the base, u_seq.u_beat_counter.low[5]$_SDFFE_PP0P_/SI)
+     4     spare_g4_inv0      INVx1_ASAP7_75t_L      21.870   94.230 FS     Y eco_spare_g4_inv0_Y      A=_00073_                                                    spare_g4_ao21_1/A1
+     4     spare_g4_inv1      INVx1_ASAP7_75t_L      23.382   94.230 FS     Y eco_spare_g4_inv1_Y      A=eco_spare_g4_nor2_0_Y                                      spare_g4_flop0/D
+     4     spare_g4_inv2      INVx1_ASAP7_75t_L      22.626   93.420 N      Y eco_spare_g4_inv2_Y      A=eco_spare_g4_nand2_0_Y                                     spare_g3_ao221_0/B1
+     4     spare_g4_nand2_0   NAND2x1_ASAP7_75t_L    21.546   94.230 FS     Y eco_spare_g4_nand2_0_Y   A=_02516_ B=eco_spare_g4_ao21_1_Y                            spare_g4_inv2/A spare_g4_nor2_0/A
+     4     spare_g4_nand2_1   NAND2x1_ASAP7_75t_L    23.544   94.230 FS     Y eco_spare_g4_nand2_1_Y   A=_02516_ B=_00073_                                          spare_g4_oa211_0/B spare_g4_oa211_0/C
+     4     spare_g4_nor2_0    NOR2x1_ASAP7_75t_L     22.302   93.420 N      Y eco_spare_g4_nor2_0_Y    A=eco_spare_g4_nand2_0_Y B=_01362_                           spare_g4_inv1/A
+     4     spare_g4_oa211_0   OA211x2_ASAP7_75t_L    22.518   95.310 FS     Y eco_spare_g4_oa211_0_Y   A1=_01372_ A2=_03227_ B=eco_spare_g4_nand2_1_Y C=eco_spare_g4_nand2_1_Y rebuffer7066/A
+   spare cells with new inputs and no new loads: none
 
-One cell of release 1.3 is left driving nothing. ``rebuffer7062`` (INVx1) drove ``rebuffer7065`` and
+The report takes each cell's function from the comment of the change file above its first connection: the
+complement of the push that finds room (group 4: nand2_1, oa211_0, inv0 and ao21_1), the dropped line
+registered under the core reset and credited back into the link check (group 4: nand2_0, nor2_0, inv1, flop0,
+ao21_0 and ao221_0), the pair ended at the next pop after a dropped last line (group 4: inv2 and flop1, group
+3: ao221_0, nand2_0 and ao21_0), and bit 16 of the ID word (group 0). No spare had its inputs moved without
+also driving a new load.
+
+One cell of release 1.3 is left driving nothing. ``rebuffer7062`` (INVx2) drove ``rebuffer7065`` and
 ``rebuffer7066`` on ``net7041``, and the change moved both inputs onto spare outputs. The inverter stays placed
-and its input still loads ``_02516_``, and its output net has no wire left. The report lists it as an output
-that lost every load. Nothing else was found this way.
+and its input still loads ``_02516_``, and its output net has no wire left.
 
 ``make build/osb_top_eco/6_final_eco.png`` draws the top with the used spares (yellow), the new nets (cyan)
 and the nets of release 1.3 that were routed again (magenta). On the whole top the change is a few micrometres
@@ -179,18 +202,15 @@ in the west band between ``u_slice0`` and ``u_slice2``, so the same run writes a
 (``6_final_eco_zoom.png``) and one picture for each used group with the cell names (``6_final_eco_g4.png``,
 ``6_final_eco_g0.png``). Copies are in ``doc/images``:
 
-.. image:: ../doc/images/osb_top_eco_1_4.png
-   :width: 520
-
 .. image:: ../doc/images/osb_top_eco_1_4_zoom.png
    :width: 520
 
 .. image:: ../doc/images/osb_top_eco_1_4_g4.png
    :width: 520
 
-The zoom shows group 0 at the west edge and group 4 about 20 um east of it. The two long new wires run from
-group 4 to ``rebuffer7065`` and ``rebuffer7066`` near x = 60 um. The magenta nets around both groups include
-their tie nets, which lost the inputs that the change moved.
+The zoom shows group 0 at the west edge, group 3 about 7 um east of it and group 4 about 20 um east. The two
+long new wires run from group 4 to ``rebuffer7065`` and ``rebuffer7066`` near x = 60 um. The magenta nets around
+the groups include their tie nets, which lost the inputs that the change moved.
 
 Masks
 -----
@@ -199,20 +219,19 @@ Masks
 ``build/osb_top_eco/6_final.gds``. Layer names come from the platform's ``asap7.lyp``, and from the LEF/DEF
 layer map of ``asap7.lyt`` for the die area. The ten layers that differ:
 
-==========  ======  ============  ==============
-layer       GDS     XOR polygons  XOR area (um2)
-==========  ======  ============  ==============
-M2          20/0    94            0.4982
-V1          21/0    67            0.0217
-V2          25/0    134           0.0434
-M3          30/0    65            0.8046
-V3          35/0    24            0.0104
-M4          40/0    12            0.4955
-V4          45/0    4             0.0023
-M5          50/0    4             0.0590
-V5          55/0    4             0.0031
-M6          60/0    2             1.4222
-==========  ======  ============  ==============
+.. code-block:: text
+
+   layer                    gds  result   xor polygons   xor area um2 texts differ
+   M2 drawing            20/0    differs           129         0.6898            0
+   V1 drawing            21/0    differs            97         0.0314            0
+   V2 drawing            25/0    differs           183         0.0593            0
+   M3 drawing            30/0    differs            96         0.9565            0
+   V3 drawing            35/0    differs            44         0.0190            0
+   M4 drawing            40/0    differs            32         1.4981            0
+   V4 drawing            45/0    differs            23         0.0132            0
+   M5 drawing            50/0    differs            19         0.3554            0
+   V5 drawing            55/0    differs            16         0.0123            0
+   M6 drawing            60/0    differs             8         3.6690            0
 
 The other 36 layer and datatype pairs are the same: every base layer from well to V0 with the threshold-voltage
 and boundary layers, M1, M7 to M9 with V6 to V8, the die area, and the pin and label shapes of every metal. No
@@ -222,7 +241,7 @@ carries no split of a layer into several exposures.
 A flat XOR of whole layers took 29 to 57 s for each of the three layers we timed, and 2,042 s for all 46
 (``--flat``). The default method is exact and faster. It compares the cells below the top as written (KLayout's
 layout diff), finds that none differs, and XORs only the top's own shapes with the top instances that differ.
-These are 76 of 285,430 instances in release 1.3 and 157 of 285,511 in 1.4, all of them vias of V1 to V5. The
+These are 106 of 285,430 instances in release 1.3 and 257 of 285,581 in 1.4, all of them vias of V1 to V5. The
 result is then taken again from every flattened shape of both layouts in the boxes around it. It took 16.6 s
 (30 s with make's content sums), and the ``--flat`` run printed the same polygon count and area on every
 layer.
@@ -245,20 +264,22 @@ Spare cells
 
 ``make build/osb_top_eco/osb_top.spares.csv`` runs ``flow/spare_list.py`` over the six placed stages of release
 1.3 and the two stages of the ECO. All 200 spares are present, fixed and in place in each stage. It writes the
-list without the eleven used cells (189 cells) and ``osb_top.spare_groups.csv``, the cells each group has left:
+list without the sixteen used cells (184 cells) and ``osb_top.spare_groups.csv``, the cells each group has left:
 
 =====  =====  ====  ====  ======================================================
 group  built  used  left  cells left
 =====  =====  ====  ====  ======================================================
 0      25     1     24    as built less one AO21
-1-3    25     0     25    as built (table in doc/integration.rst)
-4      25     10    15    4 kinds gone: AO21, AO221, NAND2 and OA211. 3 flops,
-                          2 inverters and 1 NOR2 left
+1, 2   25     0     25    as built (table in doc/integration.rst)
+3      25     3     22    as built less one AO21, the AO221 and one NAND2
+4      25     12    13    no AO21, AO221, NAND2 or OA211; 2 flops, 1 inverter,
+                          1 NOR2, the XOR2, FA, buffers, hold buffers, clock
+                          gate and tie left
 5-7    25     0     25    as built
 =====  =====  ====  ====  ======================================================
 
-A later change at the fill control must take these four kinds from another group. Group 4's tie cell, which
-the list still offers, also holds the unused inputs B1 and B2 of the used ``spare_g4_ao221_0``.
+A later change at the fill control finds AO21, NAND2 and OA211 cells in group 3 and every kind in group 5.
+Group 4's tie cell, which the list still offers, also holds the unused inputs B1 and B2 of the used ``spare_g4_ao221_0``.
 The partitions' lists and the list of release 1.3's top come out byte-identical to those of release 1.3.
 
 Hand-off

@@ -6,33 +6,37 @@ the other half of its 64 KiB of SRAM fills from the cluster L2 at one 64-byte li
 ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C) as a top level (`osb_top`) with two hardened partitions: the
 bank slice (`osb_slice`, placed four times, four 256x128 SRAMs each) and the crossbar (`osb_xbar`). The same
 layout is also signed off as a 1.25 GHz speed grade (800 ps at the same corner). It reports credit overruns and
-wrong pair lengths of the L2 in `STATUS`. Release 1.3 is a base revision: every level rebuilt from the RTL of
-release 1.2, with a tenth of the cells and a twentieth of the full-load power recovered and spare cells laid in.
+wrong pair lengths of the L2 in `STATUS`. Release 1.4 drops a line that the L2 sends without a credit into a
+full fill buffer, so the link rides through such an overrun without a core reset (`ID_VERSION` 0x0103). It is
+made in metal only, by connecting sixteen spare cells of the routed top of release 1.3, the base revision, whose
+partitions and base layers it leaves as they were.
 
 <img src="doc/images/osb_top_final.png" width="520" alt="osb_top routed">
 
-*`osb_top` of release 1.3 routed: four slices at the corners, the crossbar at the north edge under its port band,
-the register block in the west band and the top's logic in the centre. Written by `make final` (flow/image.tcl);
+*`osb_top` of release 1.4 routed: four slices at the corners, the crossbar at the north edge under its port band,
+the register block in the west band and the top's logic in the centre. Written by `make eco` (flow/image.tcl).
+`doc/images/osb_top_eco_1_4_zoom.png` marks the spares that the change used and the wires it drew, and
 `doc/images/osb_top_spares.png`, `osb_slice_spares.png` and `osb_xbar_spares.png` mark each level's spare cells.*
 
-**Status:** release 1.3 is commit d0efccd. All six configurations give `SIGNOFF PASS` with `--release` (each level
-at 1,125 MHz, `signoff/LEVEL.toml`, and at 1,250 MHz, `signoff/LEVEL_1250.toml`) with the locked limits, the
-locked bench and the outline goals, in a clean-checkout `make signoff SIGNOFF_FLAGS=--release` of that commit,
-whose figures equal those of the record run in runs/signoff.csv; every own check of `make own-checks` passes at
-both grades. Both recovery targets are met at both grades. No `signoff/pending` or `tb/pending` file exists,
-since nothing is open. Figures that rest on the SRAM macro's typical-only Liberty carry a 10% derate and are
-estimates. Releases 1.0 to 1.2 are commits 5002b33, a2c8dc8 and 253da41 (`doc/release.rst`).
+**Status:** release 1.4 is the commit tagged `v1.4` (`doc/release.rst`, section Release 1.4). All six
+configurations give `SIGNOFF PASS` with `--release` (each level at 1,125 MHz, `signoff/LEVEL.toml`, and at
+1,250 MHz, `signoff/LEVEL_1250.toml`) with the locked limits and the outline goals, the top's on its ECO'd layout
+with sign-off's frozen check against release 1.3, in a clean-checkout `make signoff SIGNOFF_FLAGS=--release`;
+every own check of `make own-checks` passes at both grades. No `signoff/pending` or `tb/pending` file exists,
+since nothing in sign-off is open. The crosstalk bound, which no limit sets, misses in places (runs/crosstalk-1.4.rst).
+Figures that rest on the SRAM macro's typical-only Liberty carry a 10% derate and are estimates. Releases 1.0 to
+1.3 are commits 5002b33, a2c8dc8, 253da41 and d0efccd.
 
 ## Targets and results
 
-Figures come from the record run of release 1.3: sign-off of all six configurations with `--record` and
-`make own-checks` on the release's views (`doc/release.rst`, section Release 1.3). The clean-checkout release run
-of d0efccd printed the same figures. Where a row gives two figures,
-the first is at 1,125 MHz and the second at 1,250 MHz.
+The partitions' figures come from the record run of release 1.3, whose layouts release 1.4 keeps, and the top's
+from the record runs of its ECO'd layout at both grades (runs/signoff.csv); own checks from `make own-checks` on
+the release's views (`doc/release.rst`, section Release 1.4). Where a row gives two figures, the first is at
+1,125 MHz and the second at 1,250 MHz.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps and 800 ps, slack >= 0 | slice +99.9 / +99.9 ps, crossbar +145.3 / +145.3 ps, top +105.6 / +60.6 ps; flat hierarchy +102 / +57 ps | sign-off slack; `make flat-timing` |
+| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps and 800 ps, slack >= 0 | slice +99.9 / +99.9 ps, crossbar +145.3 / +145.3 ps, top +105.6 / +16.6 ps; flat hierarchy +102 / +19 ps | sign-off slack; `make flat-timing` |
 | hold at FF, both modes | slack >= 0 | slice +4.7 ps, crossbar +9.0 ps, top +10.0 ps; flat hierarchy +8 ps (both grades) | sign-off slack; `make flat-timing` |
 | shift mode, 10 ns | slack >= 0 | flat setup +545 / +456 ps (SS), hold +8 ps (FF) | `make flat-timing` |
 | fabric clock | 1.666 ns | met (top sign-off slack covers both clocks) | sign-off slack |
@@ -50,8 +54,10 @@ the first is at 1,125 MHz and the second at 1,250 MHz.
 | routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as set; sign-off routing check on each level | sign-off routing |
 | scan chains | at most 1,500 flops | 20 chains, longest 988 (top 463, 463, 461 and 56), spare flops included; all flushed | `make scan-flush` |
 | no control output unknown after reset | all known | 124 of 124 items, RTL and netlist, the link error flags included | `make reset-xcheck` |
-| synthesized cells | at most 1.5 times the plan (10,100, 20,600, 9,100) | 4,983, 9,276, 4,640; 33,848 in the design | sign-off size |
-| spare cells | on every level, on the chains, in the hand-off | slice 100 (4 groups), crossbar 250 (10), top 200 (8) | `make hold-classes`, `make handoff` |
+| synthesized cells | at most 1.5 times the plan (10,100, 20,600, 9,100) | 4,983, 9,276, 4,646 (the top's patched RTL); 33,854 in the design | sign-off size |
+| spare cells | on every level, on the chains, in the hand-off | slice 100 (4 groups), crossbar 250 (10), top 200 (8), of which the ECO of 1.4 uses 16 | `make hold-classes`, `make handoff` |
+| ECO of release 1.4, metal only | no cell added, removed, moved or resized; base layers, placement, clock tree, ports, pins, outline kept | 0 / 0 / 0 / 0 cells, 36 nets changed (+243 um), masks M2-M6 and V1-V5 | sign-off frozen; `make eco` (runs/eco-1.4.rst) |
+| crosstalk delay bound (no limit) | coupling doubled late, removed early | misses: slice hold -11.9 ps, top input hold -6.2 ps, the push path into the slices -2.9 / -91.9 ps (flat) | `make crosstalk` (runs/crosstalk-1.4.rst) |
 
 ## Size
 
@@ -72,15 +78,22 @@ fixed or why it was kept.
 ## Open
 
 Nothing is open in sign-off at either grade. The weaknesses and estimates that remain are listed in
-`doc/release.rst`, `runs/power-recovery.rst` and `doc/verification.rst`: the SRAM macro's typical-only Liberty
-(every figure through it is an estimate) and its missing layout, 14 mutants of sign-off's draws that only the
-bound cell checks of `tb/run.sh` kill, the top's nets into the partitions left without the router's noise cures
-and with no glitch analysis, a crosstalk delay bound that misses hold by up to 11.9 ps at the inputs and inside
-the slice and setup by 9.1 ps in the slice at 1,250 MHz, mostly through the slice's clock nets
-(runs/crosstalk-1.4.rst), the doubled buffering of the array outputs and part of the fill inputs' hold
-cells kept, no cell-size or threshold-voltage recovery, a power target met by 0.4 mW, a crossbar clock tree whose
-depth the placement can tip, edge gaps of 12.86 um that the channel script does not judge, and an overrun into
-a full fill buffer that can stall the link until a core reset (reported, not prevented).
+`doc/release.rst`, `runs/eco-1.4.rst`, `runs/crosstalk-1.4.rst`, `runs/power-recovery.rst` and
+`doc/verification.rst`:
+
+- the crosstalk delay bound misses in the slice (hold -11.9 ps, setup -9.1 ps at 1,250 MHz, mostly through its
+  clock nets), at the top's inputs (hold -6.2 ps) and on the ECO's push path into the slices (setup -2.9 and
+  -91.9 ps in the flat hierarchy); no fix was tried, and glitches are not analysed
+- the ECO's push gate sets the top's setup slack at 1,250 MHz, +16.6 ps against +60.6 in release 1.3
+- a line that reaches a full buffer at an edge at which one leaves is taken, as the specification states, and
+  its chunk replaces the leaving line's before that line's SRAM write; that pair's data are undefined
+- an L2 that counted a dropped line against its own credits stays one credit short until a core reset
+- the SRAM macro's typical-only Liberty (every figure through it is an estimate) and its missing layout
+- 14 mutants of sign-off's draws that only the bound cell checks of `tb/run.sh` kill
+- the doubled buffering of the array outputs and part of the fill inputs' hold cells kept, no cell-size or
+  threshold-voltage recovery, a power target of release 1.3 met by 0.4 mW
+- a crossbar clock tree whose depth the placement can tip, and edge gaps of 12.86 um that the channel script
+  does not judge
 
 ## Using it
 
@@ -89,10 +102,10 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 
 | command | what it does |
 |---|---|
-| `make bench` | the test command: builds the testbench on `rtl/` and runs its twelve runs, ending with `N passed, N failed` |
+| `make bench` | the test command: applies the release's patch (`eco/overrun_drop.patch`) to a copy of `rtl/`, `tb/` and `tests/`, builds the testbench there and runs its twelve runs, ending with `N passed, N failed` |
 | `make place` | synthesis, floorplan, power grid, scan, placement of every level (partitions through routing) |
 | `make final` | every level to GDS: clock tree, global and detailed route, ECO stage, fill and views |
-| `make eco ECO_PATCH=eco/NAME.patch` | a change to the released top as an ECO: synthesis of the patched RTL, the base's scan chains on the new netlist, the layout update of the base's routed top (`ECO_BASE`, by default `build/osb_top`), route, repair, fill, GDS, the footprint against the base (spare cells used and nets changed), the layers whose masks differ and the pictures, in `build/osb_top_eco`; `make equiv-top` then proves its netlist against the patched RTL |
+| `make eco` | release 1.4's ECO on the routed top of release 1.3 (`ECO_BASE`, by default `build/osb_top`, checked against its released DEF sum): the patched RTL synthesized for the proofs, and the metal-only change `eco/overrun_drop.tcl` (`ECO_CHANGE`) connected, routed and taken to GDS in `build/osb_top_eco`, with the footprint (spares used, nets changed), the mask layers that differ and the pictures. `make eco ECO_PATCH=eco/NAME.patch ECO_CHANGE=` runs a change that places new cells instead |
 | `make handoff` | every level's GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC, pin table by mode and grade and spare-cell list, and the latency and idle-ratio reports of both grades, into `build/handoff/` with a manifest, then checks the folder |
 | `make signoff` | everything above from a clean checkout, every level and sign-off of all six configurations, then `make own-checks`; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | floorplan rules, utilization, scan flush, reset check, channels, final-netlist proofs, and at both grades flat timing, skew, latency and idle ratio, on the final views |
@@ -108,7 +121,8 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 `signoff run signoff/NAME.toml` for `osb_slice`, `osb_xbar` and then `osb_top`, and for the same names with
 `_1250` at 1,250 MHz; only `SIGNOFF PASS` is signed off. Each grade's configuration gives the constraints their
 core period and port budgets (doc/budgets.rst), and the flow builds the layout to the 1,250 MHz figures.
-`rtl/` and `tb/` hold the RTL and testbench of release 1.2, from which release 1.3 rebuilds every level.
+`rtl/` and `tb/` hold the RTL and testbench of release 1.3, from which make rebuilds the base, and
+`eco/overrun_drop.patch` turns a copy of them into release 1.4's.
 
 ## Documents
 
