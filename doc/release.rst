@@ -37,12 +37,13 @@ Verdicts
 ~~~~~~~~
 
 The partitions are the files of release 1.3, and their sign-off figures are those of its record run. The top's
-configurations were run with ``--record`` on the layout, timing and logic checks of the ECO'd layout
-(``--only placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,
-constrained,exceptions,size,equiv,rtl,structure,crossings,frozen,goals``), which renewed the top's rows of
-runs/signoff.csv. Every check run passed; ``goals`` failed there only because the bench was not run. The bench,
-coverage and mutants ran in ``--only lock,design,bench,coverage,mutants`` on the patched sources, and gave
-the bench's figures of release 1.3 unchanged. The release run below runs every check on every configuration.
+configurations were run with ``--record`` on the layout, timing and logic checks of the ECO'd layout before the
+pair-end spares joined it, every check of that list passing (``goals`` failed there only because the bench was
+not run), and again on the final layout with ``--only placement,size,structure,frozen,equiv,rtl,parasitics,
+electrical,slack,power,exceptions,clocks,constrained,sdc,ir`` and then ``--only routing``, all passing. These
+runs renewed the top's rows of runs/signoff.csv. The bench, coverage and mutants ran in ``--only
+lock,design,bench,coverage,mutants`` on the patched sources, and gave the bench's figures of release 1.3
+unchanged. The release run below runs every check on every configuration.
 
 Figures of the ECO'd top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -55,8 +56,8 @@ Figures of the ECO'd top
      - 1,250 MHz
      - run
    * - top setup slack at SS, func
-     - +105.6 ps (1.3: +105.6)
-     - +16.6 ps (1.3: +60.6), the push gate into ``u_slice3``
+     - +105.3 ps (1.3: +105.6)
+     - +16.3 ps (1.3: +60.6), the push gate into ``u_slice3``
      - sign-off record
    * - top hold slack at FF
      - +10.0 ps
@@ -79,11 +80,11 @@ Figures of the ECO'd top
      - 115.96 mW, 1.37%
      - sign-off record
    * - frozen
-     - 0 cells added, removed, resized or moved; 26 nets rerouted
+     - 0 cells added, removed, resized or moved; 36 nets rerouted
      - the same
      - sign-off frozen
    * - synthesized cells of the patched RTL
-     - 4,646 (1.3: 4,640)
+     - 4,658 (1.3: 4,640)
      - the same
      - sign-off size
 
@@ -106,7 +107,7 @@ Every weakness of releases 1.0 to 1.3 still stands unless this list says otherwi
 - The crosstalk bound misses in the slice, at the top's inputs and on the ECO's push path into the slices
   (runs/crosstalk-1.4.rst). No metal-only fix was tried. The next base revision should put a spare group with a
   strong AO or OA cell at the root of the slices' push tree, or register the drop ahead of the push stage.
-- The top's setup slack at 1,250 MHz fell from +60.6 to +16.6 ps, on the push gate into the slices.
+- The top's setup slack at 1,250 MHz fell from +60.6 to +16.3 ps, on the push gate into the slices.
 - A line that reaches a full buffer at an edge at which one leaves is taken, and its chunk replaces the leaving
   line's before that line's SRAM write, so that pair's data are undefined (doc/spec.rst).
 - An L2 that counted a dropped line against its own credits stays one credit short until a core reset.

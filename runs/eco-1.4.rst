@@ -74,8 +74,8 @@ grade                  setup at SS       hold at FF        whole design
 1,250 MHz              +18.9 ps          +117.8 ps         +19 / +8 ps
 =====================  ================  ================  ==============
 
-Against the slices' timing models, which hold each slice's input budget, sign-off gives the top +105.6 ps at
-1,125 MHz and +16.6 ps at 1,250 MHz, where the push gate into ``u_slice3`` is the worst path (release 1.3:
+Against the slices' timing models, which hold each slice's input budget, sign-off gives the top +105.3 ps at
+1,125 MHz and +16.3 ps at 1,250 MHz, where the push gate into ``u_slice3`` is the worst path (release 1.3:
 +105.6 and +60.6 ps). Hold is unchanged at +10.0 ps. The shortest new path, ``spare_g4_flop0`` to the next scan
 input, has +17.3 ps of hold at FF.
 
@@ -84,7 +84,7 @@ Proofs and sign-off
 
 - Sign-off's ``[frozen]`` check on both top configurations keeps ``base_layers``, ``placement``,
   ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against ``build/osb_top/6_final.def``, and
-  passed with 0 cells added, removed, resized or moved and 26 nets rerouted.
+  passed with 0 cells added, removed, resized or moved and 36 nets rerouted.
 - Sign-off's ``equiv`` (the ECO'd netlist against the synthesis of the patched RTL) and ``rtl`` (against the
   patched RTL) passed.
 - ``make equiv-final`` proves the ECO'd netlist equivalent to the patched RTL (16 s). With the patched

@@ -57,14 +57,14 @@ osb_top,core_area_um2,64951.5
 osb_top,die_area_um2,66087.4
 osb_top,excepted_endpoints,3236
 osb_top,exceptions,15
-osb_top,hold_slack_ns,0.01001
+osb_top,hold_slack_ns,0.010012
 osb_top,max_delays_ns,7.555
 osb_top,period_ns,0.889
-osb_top,power_mw,104.558
-osb_top,setup_slack_ns,0.10564
-osb_top,synth_cells,4646
-osb_top,timed_endpoints,14842
-osb_top,wire_length_um,199799
+osb_top,power_mw,104.559
+osb_top,setup_slack_ns,0.105332
+osb_top,synth_cells,4658
+osb_top,timed_endpoints,14844
+osb_top,wire_length_um,199930
 osb_top_1250,bench_busy_end_ns,4165
 osb_top_1250,bench_busy_start_ns,1298
 osb_top_1250,bench_cycles,5313
@@ -79,14 +79,14 @@ osb_top_1250,core_area_um2,64951.5
 osb_top_1250,die_area_um2,66087.4
 osb_top_1250,excepted_endpoints,3236
 osb_top_1250,exceptions,15
-osb_top_1250,hold_slack_ns,0.01001
+osb_top_1250,hold_slack_ns,0.010012
 osb_top_1250,max_delays_ns,7.466
 osb_top_1250,period_ns,0.8
-osb_top_1250,power_mw,115.96
-osb_top_1250,setup_slack_ns,0.016641
-osb_top_1250,synth_cells,4646
-osb_top_1250,timed_endpoints,14842
-osb_top_1250,wire_length_um,199799
+osb_top_1250,power_mw,115.961
+osb_top_1250,setup_slack_ns,0.016332
+osb_top_1250,synth_cells,4658
+osb_top_1250,timed_endpoints,14844
+osb_top_1250,wire_length_um,199930
 osb_xbar,bench_busy_end_ns,4627
 osb_xbar,bench_busy_start_ns,1442
 osb_xbar,bench_cycles,5305

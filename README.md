@@ -36,7 +36,7 @@ the release's views (`doc/release.rst`, section Release 1.4). Where a row gives 
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps and 800 ps, slack >= 0 | slice +99.9 / +99.9 ps, crossbar +145.3 / +145.3 ps, top +105.6 / +16.6 ps; flat hierarchy +102 / +19 ps | sign-off slack; `make flat-timing` |
+| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps and 800 ps, slack >= 0 | slice +99.9 / +99.9 ps, crossbar +145.3 / +145.3 ps, top +105.3 / +16.3 ps; flat hierarchy +102 / +19 ps | sign-off slack; `make flat-timing` |
 | hold at FF, both modes | slack >= 0 | slice +4.7 ps, crossbar +9.0 ps, top +10.0 ps; flat hierarchy +8 ps (both grades) | sign-off slack; `make flat-timing` |
 | shift mode, 10 ns | slack >= 0 | flat setup +545 / +456 ps (SS), hold +8 ps (FF) | `make flat-timing` |
 | fabric clock | 1.666 ns | met (top sign-off slack covers both clocks) | sign-off slack |
@@ -54,7 +54,7 @@ the release's views (`doc/release.rst`, section Release 1.4). Where a row gives 
 | routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as set; sign-off routing check on each level | sign-off routing |
 | scan chains | at most 1,500 flops | 20 chains, longest 988 (top 463, 463, 461 and 56), spare flops included; all flushed | `make scan-flush` |
 | no control output unknown after reset | all known | 124 of 124 items, RTL and netlist, the link error flags included | `make reset-xcheck` |
-| synthesized cells | at most 1.5 times the plan (10,100, 20,600, 9,100) | 4,983, 9,276, 4,646 (the top's patched RTL); 33,854 in the design | sign-off size |
+| synthesized cells | at most 1.5 times the plan (10,100, 20,600, 9,100) | 4,983, 9,276, 4,658 (the top's patched RTL); 33,866 in the design | sign-off size |
 | spare cells | on every level, on the chains, in the hand-off | slice 100 (4 groups), crossbar 250 (10), top 200 (8), of which the ECO of 1.4 uses 16 | `make hold-classes`, `make handoff` |
 | ECO of release 1.4, metal only | no cell added, removed, moved or resized; base layers, placement, clock tree, ports, pins, outline kept | 0 / 0 / 0 / 0 cells, 36 nets changed (+243 um), masks M2-M6 and V1-V5 | sign-off frozen; `make eco` (runs/eco-1.4.rst) |
 | crosstalk delay bound (no limit) | coupling doubled late, removed early | misses: slice hold -11.9 ps, top input hold -6.2 ps, the push path into the slices -2.9 / -91.9 ps (flat) | `make crosstalk` (runs/crosstalk-1.4.rst) |
@@ -84,7 +84,7 @@ Nothing is open in sign-off at either grade. The weaknesses and estimates that r
 - the crosstalk delay bound misses in the slice (hold -11.9 ps, setup -9.1 ps at 1,250 MHz, mostly through its
   clock nets), at the top's inputs (hold -6.2 ps) and on the ECO's push path into the slices (setup -2.9 and
   -91.9 ps in the flat hierarchy); no fix was tried, and glitches are not analysed
-- the ECO's push gate sets the top's setup slack at 1,250 MHz, +16.6 ps against +60.6 in release 1.3
+- the ECO's push gate sets the top's setup slack at 1,250 MHz, +16.3 ps against +60.6 in release 1.3
 - a line that reaches a full buffer at an edge at which one leaves is taken, as the specification states, and
   its chunk replaces the leaving line's before that line's SRAM write; that pair's data are undefined
 - an L2 that counted a dropped line against its own credits stays one credit short until a core reset
