@@ -74,6 +74,18 @@ grade                  setup at SS       hold at FF        whole design
 1,250 MHz              +18.9 ps          +117.8 ps         +19 / +8 ps
 =====================  ================  ================  ==============
 
+Sign-off and the flat timing before and after the change (release 1.3's record run, and the record runs and
+``make flat-timing`` of the ECO'd top):
+
+=====================================  ==================  ==================
+figure                                 release 1.3         release 1.4
+=====================================  ==================  ==================
+top setup at SS, 1,125 / 1,250 MHz     +105.6 / +60.6 ps   +105.3 / +16.3 ps
+top hold at FF, both grades            +10.0 ps            +10.0 ps
+flat setup at SS, 1,125 / 1,250 MHz    +102 / +57 ps       +102 / +19 ps
+flat hold at FF, both grades           +8 ps               +8 ps
+=====================================  ==================  ==================
+
 Against the slices' timing models, which hold each slice's input budget, sign-off gives the top +105.3 ps at
 1,125 MHz and +16.3 ps at 1,250 MHz, where the push gate into ``u_slice3`` is the worst path (release 1.3:
 +105.6 and +60.6 ps). Hold is unchanged at +10.0 ps. The shortest new path, ``spare_g4_flop0`` to the next scan

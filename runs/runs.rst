@@ -398,6 +398,86 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      -
      -
      -
+   * - `eco-1.4`_ (gate on ``pop_next`` into ``rebuffer7062``)
+     - osb_top, 1,250 MHz
+     - ECO route (flow timing)
+     - -154.5
+     - -504.8
+     - +28.2
+     -
+     - 0
+     -
+     -
+   * - `eco-1.4`_ (AO21 on the blocked term into ``rebuffer7065``, ``7066``)
+     - osb_top, 1,250 MHz
+     - ECO route (flow timing)
+     - -5.4
+     - -8.4
+     - +28.2
+     -
+     - 0
+     -
+     -
+   * - `eco-1.4`_ (OA211x2 into the slices' tree alone)
+     - osb_top, 1,250 MHz
+     - ECO route (flow timing)
+     - +18.7
+     - 0
+     - +28.2
+     -
+     - 0
+     -
+     -
+   * - `eco-1.4`_ (final, with the pair end of a dropped last line)
+     - osb_top, 1,250 MHz
+     - ECO route (flow timing)
+     - +18.3
+     - 0
+     - +28.2
+     -
+     - 0
+     - 8,660
+     - 1,251.1
+   * - `eco-1.4`_ (final, sign-off record)
+     - osb_top, 1,125 MHz
+     - sign-off
+     - +105.3
+     - 0
+     - +10.0
+     -
+     - 0
+     - 8,660
+     - 1,251.1
+   * - `eco-1.4`_ (final, sign-off record)
+     - osb_top, 1,250 MHz
+     - sign-off
+     - +16.3
+     - 0
+     - +10.0
+     -
+     - 0
+     - 8,660
+     - 1,251.1
+   * - `crosstalk-1.4`_ (release 1.4 views, coupling x2 late and x0 early)
+     - flat hierarchy, 1,125 MHz
+     - crosstalk bound
+     - -2.9
+     - -3.2
+     - -11.9
+     -
+     -
+     -
+     -
+   * - `crosstalk-1.4`_ (release 1.4 views, coupling x2 late and x0 early)
+     - flat hierarchy, 1,250 MHz
+     - crosstalk bound
+     - -91.9
+     - -714.1
+     - -11.9
+     -
+     -
+     -
+     -
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -414,3 +494,4 @@ whose area is their outline.
 .. _power-baseline: power-baseline.rst
 .. _power-recovery: power-recovery.rst
 .. _crosstalk-1.4: crosstalk-1.4.rst
+.. _eco-1.4: eco-1.4.rst
