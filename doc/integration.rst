@@ -249,8 +249,9 @@ Views of release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 changes only the metal of the top, through spare cells of release 1.3 (runs/eco-1.4.rst). The
-partitions' files are those of release 1.3, byte for byte, and so are the top's LEF, pin tables and written
-constraints. The top's netlist, SPEF, Liberty, DEF and GDS are new, and its spare list leaves out the sixteen
+partitions' files are those of release 1.3, byte for byte, and so are the top's LEF and pin tables. The top's
+written constraints differ only in the register that the port budgets take as their reference. The top's
+netlist, SPEF, Liberty, DEF and GDS are new, and its spare list leaves out the sixteen
 spares that the change used (``osb_top/osb_top.spare_groups.csv`` gives what each group has left). The GDS
 differs from release 1.3 in the layers M2 to M6 and V1 to V5 only.
 

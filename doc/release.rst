@@ -93,9 +93,9 @@ What changed in each level's views
 
 - ``osb_slice`` and ``osb_xbar``: nothing. Every file is that of release 1.3 (runs/eco-1.4.rst, section Hand-off).
 - ``osb_top``: the netlist, SPEF, DEF and GDS (layers M2 to M6 and V1 to V5), and the timing models, whose
-  delays through the push and set-full logic moved. The LEF, the pin tables and the written constraints are
-  those of release 1.3. The spare list leaves out the sixteen used spares, and ``osb_top.spare_groups.csv``
-  gives what each group has left.
+  delays through the push and set-full logic moved. The LEF and the pin tables are those of release 1.3, and the
+  written constraints differ only in the register that the port budgets take as their reference. The spare
+  list leaves out the sixteen used spares, and ``osb_top.spare_groups.csv`` gives what each group has left.
 
 Weaknesses and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~

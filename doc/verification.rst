@@ -209,15 +209,20 @@ such a place. ``designs/*.json`` therefore leave ``tb/osb_checks.sv`` out, and t
 Results
 -------
 
-On the RTL of release 1.4 (commit 384d403) and the bench of commit 8199d2c, ``make bench`` ended with
-``12 passed, 0 failed``, with the cell checks (10.0 s for all twelve runs after a build of about 16 minutes on
-a loaded machine). The workload prints ``FIGURE feed_pct 100`` and ``FIGURE read_latency 8``, and the idle run
-notes a feed of 100% over the five commands after its drops (2,560 beats in 2,560 cycles). The runs dropped 6
-lines (idle), 1 (transposed) and 42 (ctrl_reset), and compared 512 beats of a pair with dropped lines in idle and
-in transposed.
+On the sources of release 1.4 as ``eco/overrun_drop.patch`` gives them (with the pair end of a dropped last
+line), ``make bench`` ended with ``12 passed, 0 failed``, with the cell checks (8.4 s for all twelve runs after a
+build of about 16 minutes on a loaded machine). The workload prints ``FIGURE feed_pct 100`` and ``FIGURE
+read_latency 8``, and the idle run notes a feed of 100% over the five commands after its drops (2,560 beats in
+2,560 cycles). The runs dropped 6 lines (idle), 1 (transposed) and 42 (ctrl_reset), and compared 512 beats of a
+pair with dropped lines in idle and in transposed. The same bench on the RTL without the pair end (commit 384d403
+of the fill control) ended with ``11 passed, 1 failed``: transposed read wrong data from command 15 on, the first
+command after the dropped ``fill_last``, so the case catches the fault it was written for.
 
-Sign-off's function checks at the top, on the same tree (``signoff run signoff/osb_top.toml -j 4 --only
-lock,design,bench,coverage,mutants``, then ``--only mutants --seed 2``), all passed:
+Sign-off's function checks at the top (``signoff run signoff/osb_top.toml -j 4 --only
+lock,design,bench,coverage,mutants``, then ``--only mutants --seed 2``) all passed. The first run below was on
+the RTL and bench before the pair end was added. On the final sources (CI's run on the release commit and a
+second draw in a work tree of the same sources) every figure and survivor came out the same, with coverage of
+434 of 434 lines and 196 of 197 branches:
 
 =================  ============================================================================================
 check              result

@@ -297,8 +297,9 @@ The partitions' lists and the list of release 1.3's top come out byte-identical 
 Hand-off
 --------
 
-``make handoff`` collected release 1.4 (base 1.3) in ``build/handoff`` in 36 minutes, nearly all of it the
-idle-ratio runs of both grades on the release views. Its check passed 111 items, against 110 in release 1.3.
+``make handoff`` collected release 1.4 (base 1.3) in ``build/handoff`` in 57 minutes on a loaded machine, nearly
+all of it the idle-ratio runs of both grades on the release views. Its check passed 111 items, against 110 in
+release 1.3.
 The new item is the view ``osb_top/osb_top.spare_groups.csv``, which the check expects wherever a level carries
 one. The spare-list item now checks such a summary against the list, group by group and kind by kind, instead of
 requiring every group to be alike. The manifest names ``osb_top/`` and ``reports/`` as rebuilt and ``osb_slice/``
@@ -354,21 +355,24 @@ osb_top.func.pins.csv                       1e1700203b952f33  1e1700203b952f33  
 osb_top.shift.pins.csv                      10b05b7880f8907d  10b05b7880f8907d  same
 osb_top_1250.func.pins.csv                  723fbd3817066c1e  723fbd3817066c1e  same
 osb_top_1250.shift.pins.csv                 4474d99345325235  4474d99345325235  same
-osb_top.func.sdc                            03d060a80a84bf79  03d060a80a84bf79  same
-osb_top.shift.sdc                           03725074266933f6  03725074266933f6  same
-osb_top_1250.func.sdc                       ae986605ccf51569  ae986605ccf51569  same
-osb_top_1250.shift.sdc                      4dc0f69d2b8368f7  4dc0f69d2b8368f7  same
-osb_top_SS.lib                              93b7ec8d6fc6b081  cc466b0346696d3f  differs
-osb_top_FF.lib                              219298b4f165c918  31d681e4d5b891b7  differs
-6_final.v (osb_top.v)                       33538716785d47a5  3f728c0730d5f77e  differs
-6_final.spef (osb_top.spef)                 ede09b97e90c42e5  f4f7cb6c89566fb3  differs
-6_final.gds (osb_top.gds)                   58a170440f361888  ff3edf933d67c11e  differs
-6_final.def                                 c5c507b08056ae1a  7c4083df51dfbf8f  differs
-osb_top.spares.csv                          200 cells         191 cells         differs
+osb_top.func.sdc                            03d060a80a84bf79  4e2631ff417eff72  differs
+osb_top.shift.sdc                           03725074266933f6  a217d2dfd45c746c  differs
+osb_top_1250.func.sdc                       ae986605ccf51569  5f9649cd6a9022ec  differs
+osb_top_1250.shift.sdc                      4dc0f69d2b8368f7  6b51e94c4ef8d029  differs
+osb_top_SS.lib                              93b7ec8d6fc6b081  80572521d1123fb6  differs
+osb_top_FF.lib                              219298b4f165c918  610fd24bcc013ed0  differs
+6_final.v (osb_top.v)                       33538716785d47a5  b1d9a42a9a377706  differs
+6_final.spef (osb_top.spef)                 ede09b97e90c42e5  e4a1c37d5d3b6697  differs
+6_final.gds (osb_top.gds)                   58a170440f361888  268e10f94a3283d7  differs
+6_final.def                                 c5c507b08056ae1a  00aa9fdb5545dab5  differs
+osb_top.spares.csv                          200 cells         184 cells         differs
 ==========================================  ================  ================  ========
 
-The top's abstract, pin tables and written constraints are unchanged, so an integrator's floorplan and
-budgets of release 1.3 hold. Its timing models, netlist, parasitics and layout are new. Release 1.3 left
+The top's abstract and pin tables are unchanged, so an integrator's floorplan and budgets of release 1.3
+hold. The written constraints differ only in the register that the port budgets take as their reference
+(``u_fill.push_chunk[261]`` against ``[118]``), which the constraints pick as the one whose clock arrives
+nearest the registers' mean, and the extracted wires of the change moved that by a fraction of a picosecond.
+Its timing models, netlist, parasitics and layout are new. Release 1.3 left
 no hand-off folder on disk, so its top pin tables and constraints in this table were written from the routed
 top of release 1.3 in this build, with the same rules, for the comparison.
 
