@@ -64,12 +64,12 @@ Figures of the ECO'd top
      - the same
      - sign-off record
    * - flat timing, func
-     - setup +102 ps, hold +8 ps
-     - setup +19 ps (1.3: +57), hold +8 ps
+     - setup +100 ps (1.3: +102), hold +8 ps
+     - setup +18 ps (1.3: +57), hold +8 ps
      - ``make flat-timing``
    * - flat timing, shift
-     - setup +545 ps, hold +8 ps
-     - setup +456 ps, hold +8 ps
+     - setup +544 ps (1.3: +545), hold +8 ps
+     - setup +455 ps (1.3: +456), hold +8 ps
      - ``make flat-timing``
    * - skew across partitions, read latency
      - 26.9 ps, 8 cycles

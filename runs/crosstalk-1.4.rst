@@ -144,29 +144,49 @@ between the two runs of this check is judged here.
 On the ECO'd top
 ----------------
 
-The same bound on the release's views (the ECO'd top of release 1.4 with the partitions of 1.3), run with
-``make crosstalk SIGNOFF_WORK=build/xt-eco`` beside ``make crosstalk CROSSTALK_BUILD=build
-SIGNOFF_WORK=build/xt-base`` on the base in the same build. The base's run printed the figures of the tables
-above. The partitions alone do not change. The top and the flat hierarchy, func mode, where they moved:
+The same bound on the release's views (the final ECO'd top of release 1.4 with the partitions of 1.3), run
+with ``make crosstalk SIGNOFF_WORK=build/xt-eco`` in the clone of the release run (commit 2d7a171, 165 s of
+wall time for both grades), and compared with the base's figures in the tables above. The partitions alone do
+not change. The top and the flat hierarchy, func mode, every class that moved (setup at SS, hold at FF, in ps;
+a miss in bold):
 
-==================================  =========  ==========================  ==========================
-view and class                      grade      setup x1 / bound (ps)       hold x1 / bound (ps)
-==================================  =========  ==========================  ==========================
-``osb_top``, inputs                 both       (as the base)               +10.5 / -6.2 (22 ends)
-``osb_top``, into the partitions    1,125 MHz  +107.7 / +50.7              +18.3 / +11.0
-``osb_top``, into the partitions    1,250 MHz  +18.7 / **-38.3** (2 ends)  +18.3 / +11.0
-flat, into the partitions           1,125 MHz  +117.0 / **-2.9** (2 ends)  +18.4 / +1.9
-flat, into the partitions           1,250 MHz  +28.0 / **-91.9** (4 ends)  +18.4 / +1.9
-flat, clock gating                  1,125 MHz  +107.6 / +12.6              +80.4 / +71.0
-flat, clock gating                  1,250 MHz  +18.6 / **-76.4** (16 ends) +80.4 / +71.0
-==================================  =========  ==========================  ==========================
+==================================  =========  ==============================  ====================================
+view and class                      grade      setup x1 / bound (base's)       hold x1 / bound (base's)
+==================================  =========  ==============================  ====================================
+``osb_top``, top's registers        1,125 MHz  +208.5 / +176.8 (+204.0)        +10.4 / +7.2 (+7.3)
+``osb_top``, top's registers        1,250 MHz  +119.5 / +87.8 (+115.0)         +10.4 / +7.2 (+7.3)
+``osb_top``, inputs                 1,125 MHz  +100.7 / +72.8 (+72.7)          +10.5 / **-6.1** (-5.3), 19 ends
+``osb_top``, inputs                 1,250 MHz  +55.7 / +27.8 (+27.7)           +10.5 / **-6.1** (-5.3), 19 ends
+``osb_top``, outputs                1,125 MHz  +147.6 / +113.1 (+113.4)        +44.1 / +44.1 (+39.6)
+``osb_top``, into the partitions    1,125 MHz  +107.3 / +50.3 (+159.4)         +18.3 / +11.0 (+11.0)
+``osb_top``, into the partitions    1,250 MHz  +18.3 / **-38.7** (+70.4), 2    +18.3 / +11.0 (+11.0)
+``osb_top``, out of the partitions  both       setup moved by 0.3 ps at most   +35.1 / +28.6 (+29.4)
+``osb_top``, clock gating           both       setup moved by 0.3 ps at most   +80.5 / +76.1 (+76.8)
+flat, top's registers               1,125 MHz  +208.5 / +176.8 (+204.0)        +10.4 / +7.2 (+7.3)
+flat, inputs                        1,125 MHz  +99.3 / +66.8 (+70.9)           +8.5 / **-13.4** (-11.1), 315 ends
+flat, inputs                        1,250 MHz  +54.3 / +21.8 (+25.9)           +8.5 / **-13.4** (-11.1), 315 ends
+flat, outputs                       1,125 MHz  +136.9 / +76.1 (+80.7)          +40.9 / +21.9 (+23.9)
+flat, into the partitions           1,125 MHz  +116.6 / **-3.3** (+124.1), 2   +18.4 / +1.9 (+1.9)
+flat, into the partitions           1,250 MHz  +27.6 / **-92.3** (+35.1), 4    +18.4 / +1.9 (+1.9)
+flat, out of the partitions         1,125 MHz  +179.8 / +103.1 (+107.2)        +33.3 / +15.3 (+17.6)
+flat, clock gating                  1,125 MHz  +107.2 / +12.3 (+81.8)          +80.5 / +68.7 (+71.0)
+flat, clock gating                  1,250 MHz  +18.2 / **-76.7** (+36.8), 16   +80.5 / +68.7 (+71.0)
+==================================  =========  ==============================  ====================================
 
-Every new miss is the ECO's push path into the slices: from the fill bank or reset-credit registers through
-``spare_g4_oa211_0`` and the push tree (``rebuffer7066``, ``rebuffer7086``) to ``u_slice3``'s fill buffer
-entries and their clock gates. It crosses the top in long wires, 38.7 um from group 4 to ``rebuffer7066`` and
-150 um on to the east slices, of which 41% and 32% is coupling, and the bound then shifts the path by 120 ps
-in the flat hierarchy. The top's input hold miss grew from 6 to 22 ends and from -5.3 to -6.2 ps, on scan and
-fill inputs whose neighbours the change rerouted.
+The counts after a miss are the ends below zero. The rows given at 1,125 MHz alone moved by the same amount at
+1,250 MHz.
+
+Every new setup miss is the ECO's push path into the slices: from the fill bank or reset-credit registers
+through ``spare_g4_oa211_0`` and the push tree (``rebuffer7066``, ``rebuffer7086``) to ``u_slice3``'s fill
+buffer entries and their clock gates. It crosses the top in long wires, 38.7 um from group 4 to
+``rebuffer7066`` and 150 um on to the east slices, of which 41% and 32% is coupling, and the bound then shifts
+the path by 120 ps in the flat hierarchy. The hold misses at the inputs grew, at the top from 6 to 19 ends and
+from -5.3 to -6.1 ps, and in the flat hierarchy from 206 to 315 ends and from -11.1 to -13.4 ps, on scan and
+fill inputs whose neighbours the change rerouted (worst ``scan_in[18]`` to ``u_fill.in_data[197]/SI`` in both).
+
+An earlier run of this check, on the ECO'd layout before the five pair-end spares joined it, printed the top's
+input hold at -6.2 ps on 22 ends, the push path at -38.3 ps at the top (1,250 MHz) and at -2.9 and -91.9 ps in
+the flat hierarchy, and the flat clock gating at -76.4 ps. The table above replaces those figures.
 
 These misses are listed, not fixed. Spacing or shielding the push tree's nets (``eco_spare_g4_oa211_0_Y``,
 ``net7045``, ``net7063``) is a metal-only fix that could join the ECO, but it was not tried. By reasoning alone
@@ -287,7 +307,9 @@ hold              flat hierarchy       inside the slices     -9.1    16     as i
 
 Every hold miss is at both grades and in both modes. Hold TNS at the bound is -832.0 ps in the slice, -5.3 ps
 in the crossbar, -12.0 ps at the top and -1,439.1 ps in the flat hierarchy. We changed no constraint, layout or
-limit.
+limit. These are release 1.3's views. On the ECO'd top (section On the ECO'd top) the push path adds setup
+misses into the partitions and at clock gates, and hold TNS at the bound is -21.8 ps at the top and -2,007.7 ps
+in the flat hierarchy; setup TNS there is -4.0 ps at 1,125 MHz and -721.4 ps at 1,250 MHz.
 
 Causes
 ------

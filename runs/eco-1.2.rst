@@ -88,18 +88,18 @@ synthesis to GDS, runs in about 45 seconds.
 Footprint, from ``scripts/eco_footprint.py`` on the released and the ECO'd ``6_final.def``, and from sign-off's
 frozen check (``signoff run signoff/osb_top_1250.toml --only logic,timing,layout,decks``):
 
-=====================================  ==============================  ==============
-figure                                 footprint script                sign-off
-=====================================  ==============================  ==============
-cells added                            149 (without fill, decap, taps)  149
-cells removed                          9                                9
-cells resized                          7                                7
-existing cells moved                   1, by 0.108 um                   2
-nets rerouted                          49, and 151 new, 7 removed       207
-routed wirelength                      198,041 to 199,156 um (+1,115)   199,156 um
-standard cells                         13,002 to 13,142                 13,142
-cell area                              1,515.0 to 1,533.6 um2           1,533.6 um2
-=====================================  ==============================  ==============
+=====================================  =================================  ==============
+figure                                 footprint script                   sign-off
+=====================================  =================================  ==============
+cells added                            149 (without fill, decap, taps)     149
+cells removed                          9                                   9
+cells resized                          7                                   7
+existing cells moved                   1, by 0.108 um                      2
+nets rerouted                          49, and 151 new, 7 removed          207
+routed wirelength                      198,041 to 199,156 um (+1,115)      199,156 um
+standard cells                         13,002 to 13,142                    13,142
+cell area                              1,515.0 to 1,533.6 um2              1,533.6 um2
+=====================================  =================================  ==============
 
 Around the new cells 931 fill and decap cells were removed and 951 placed again (1,100 added and 940 removed
 in all).

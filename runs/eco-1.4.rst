@@ -53,7 +53,7 @@ gate into the slices' push tree                                       setup (ps)
 base, release 1.3                                                     +58.1          0
 OA211 on ``pop_next``, into ``rebuffer7062``                          -154.5         0
 AO21 on the pop's blocked term, into ``rebuffer7065`` and ``7066``    -5.4           0
-the same, one AO21 for the slices and one for the fill control       +2.2           0
+the same, one AO21 for the slices and one for the fill control        +2.2           0
 OA211x2 on the blocked term and a NAND2, slices alone                 +18.7          0
 the same, with the pair end of a dropped last line (kept)             +18.3          0
 ====================================================================  =============  ==========
@@ -65,24 +65,25 @@ the OA211x2 of group 4, the strongest drive among the spares. The fill control's
 ``~pop_next`` from a second gate, which has 138 ps to spare. ``rebuffer7062`` is left driving nothing.
 
 ``make flat-timing`` times the whole hierarchy and reports the worst path through each used spare's output
-(``ECO_THROUGH``). The push gate into the slices:
+(``ECO_THROUGH``). The push gate into the slices, from ``make own-checks`` of the release run of commit
+2d7a171 on the final ECO'd layout:
 
 =====================  ================  ================  ==============
 grade                  setup at SS       hold at FF        whole design
 =====================  ================  ================  ==============
-1,125 MHz              +107.9 ps         +117.8 ps         +102 / +8 ps
-1,250 MHz              +18.9 ps          +117.8 ps         +19 / +8 ps
+1,125 MHz              +107.5 ps         +118.1 ps         +100 / +8 ps
+1,250 MHz              +18.5 ps          +118.1 ps         +18 / +8 ps
 =====================  ================  ================  ==============
 
-Sign-off and the flat timing before and after the change (release 1.3's record run, and the record runs and
-``make flat-timing`` of the ECO'd top):
+Sign-off and the flat timing before and after the change (release 1.3's record run, and the record runs of the
+ECO'd top and ``make flat-timing`` in the release run of commit 2d7a171):
 
 =====================================  ==================  ==================
 figure                                 release 1.3         release 1.4
 =====================================  ==================  ==================
 top setup at SS, 1,125 / 1,250 MHz     +105.6 / +60.6 ps   +105.3 / +16.3 ps
 top hold at FF, both grades            +10.0 ps            +10.0 ps
-flat setup at SS, 1,125 / 1,250 MHz    +102 / +57 ps       +102 / +19 ps
+flat setup at SS, 1,125 / 1,250 MHz    +102 / +57 ps       +100 / +18 ps
 flat hold at FF, both grades           +8 ps               +8 ps
 =====================================  ==================  ==================
 

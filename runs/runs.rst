@@ -458,22 +458,22 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      - 0
      - 8,660
      - 1,251.1
-   * - `crosstalk-1.4`_ (release 1.4 views, coupling x2 late and x0 early)
+   * - `crosstalk-1.4`_ (release 1.4 views in the release run, coupling x2 late and x0 early)
      - flat hierarchy, 1,125 MHz
      - crosstalk bound
-     - -2.9
-     - -3.2
-     - -11.9
+     - -3.3
+     - -4.0
+     - -13.4
      -
      -
      -
      -
-   * - `crosstalk-1.4`_ (release 1.4 views, coupling x2 late and x0 early)
+   * - `crosstalk-1.4`_ (release 1.4 views in the release run, coupling x2 late and x0 early)
      - flat hierarchy, 1,250 MHz
      - crosstalk bound
-     - -91.9
-     - -714.1
-     - -11.9
+     - -92.3
+     - -721.4
+     - -13.4
      -
      -
      -

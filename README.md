@@ -36,9 +36,9 @@ the release's views (`doc/release.rst`, section Release 1.4). Where a row gives 
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps and 800 ps, slack >= 0 | slice +99.9 / +99.9 ps, crossbar +145.3 / +145.3 ps, top +105.3 / +16.3 ps; flat hierarchy +102 / +19 ps | sign-off slack; `make flat-timing` |
+| core clock, setup at SS with extracted parasitics and 5% OCV | 889 ps and 800 ps, slack >= 0 | slice +99.9 / +99.9 ps, crossbar +145.3 / +145.3 ps, top +105.3 / +16.3 ps; flat hierarchy +100 / +18 ps | sign-off slack; `make flat-timing` |
 | hold at FF, both modes | slack >= 0 | slice +4.7 ps, crossbar +9.0 ps, top +10.0 ps; flat hierarchy +8 ps (both grades) | sign-off slack; `make flat-timing` |
-| shift mode, 10 ns | slack >= 0 | flat setup +545 / +456 ps (SS), hold +8 ps (FF) | `make flat-timing` |
+| shift mode, 10 ns | slack >= 0 | flat setup +544 / +455 ps (SS), hold +8 ps (FF) | `make flat-timing` |
 | fabric clock | 1.666 ns | met (top sign-off slack covers both clocks) | sign-off slack |
 | read latency, issue to array port | at most 10 cycles | 8 from command acceptance (7 from issue) at both grades, RTL and final netlist | bench `workload`, `make latency` |
 | array feed over four swaps at full fill rate | 100% | 100% at both grades | bench `workload` (`FIGURE feed_pct`) |
@@ -57,7 +57,7 @@ the release's views (`doc/release.rst`, section Release 1.4). Where a row gives 
 | synthesized cells | at most 1.5 times the plan (10,100, 20,600, 9,100) | 4,983, 9,276, 4,658 (the top's patched RTL); 33,866 in the design | sign-off size |
 | spare cells | on every level, on the chains, in the hand-off | slice 100 (4 groups), crossbar 250 (10), top 200 (8), of which the ECO of 1.4 uses 16 | `make hold-classes`, `make handoff` |
 | ECO of release 1.4, metal only | no cell added, removed, moved or resized; base layers, placement, clock tree, ports, pins, outline kept | 0 / 0 / 0 / 0 cells, 36 nets changed (+243 um), masks M2-M6 and V1-V5 | sign-off frozen; `make eco` (runs/eco-1.4.rst) |
-| crosstalk delay bound (no limit) | coupling doubled late, removed early | misses: slice hold -11.9 ps, top input hold -6.2 ps, the push path into the slices -2.9 / -91.9 ps (flat) | `make crosstalk` (runs/crosstalk-1.4.rst) |
+| crosstalk delay bound (no limit) | coupling doubled late, removed early | misses: slice hold -11.9 ps, input hold -6.1 ps (top) and -13.4 ps (flat), the push path into the slices -3.3 / -92.3 ps (flat) | `make crosstalk` (runs/crosstalk-1.4.rst) |
 
 ## Size
 
@@ -82,8 +82,9 @@ Nothing is open in sign-off at either grade. The weaknesses and estimates that r
 `doc/verification.rst`:
 
 - the crosstalk delay bound misses in the slice (hold -11.9 ps, setup -9.1 ps at 1,250 MHz, mostly through its
-  clock nets), at the top's inputs (hold -6.2 ps) and on the ECO's push path into the slices (setup -2.9 and
-  -91.9 ps in the flat hierarchy); no fix was tried, and glitches are not analysed
+  clock nets), at the inputs (hold -6.1 ps at the top, -13.4 ps in the flat hierarchy) and on the ECO's push
+  path into the slices (setup -3.3 and -92.3 ps in the flat hierarchy); no fix was tried, and glitches are not
+  analysed
 - the ECO's push gate sets the top's setup slack at 1,250 MHz, +16.3 ps against +60.6 in release 1.3
 - a line that reaches a full buffer at an edge at which one leaves is taken, as the specification states, and
   its chunk replaces the leaving line's before that line's SRAM write; that pair's data are undefined
