@@ -109,7 +109,10 @@ endif
 
 $(eval $(call final_rules,osb_top_eco,osb_top))
 
-eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/8_footprint.txt $(ECO)/6_final_eco.png $(ECO)/8_masks.txt
+# The synthesis of the patched RTL is what sign-off's size, equiv and gatesim checks compare the ECO'd
+# netlist with, so the stage builds it although a metal-only change does not use it.
+eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/8_footprint.txt $(ECO)/6_final_eco.png $(ECO)/8_masks.txt \
+  $(ECO)/1_synth.v
 
 # VIEWS OF THE RELEASE
 # The own checks, sign-off and the hand-off read the levels of the release under one folder: the
