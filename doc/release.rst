@@ -8,7 +8,9 @@ Release 1.4 of Furud-OSB drops a line that the L2 sends without a credit into a 
 link rides through such an overrun without a core reset, and sets ``ID_VERSION`` to 0x0103 (doc/spec.rst,
 section Link checks, and doc/interface.rst, section Conflicts and resets). It is a metal-only ECO on the routed
 top of release 1.3: sixteen spare cells of the top are connected in the routing layers, and no cell of release
-1.3 is added, removed, moved or resized. The partitions are those of release 1.3, file for file.
+1.3 is added, removed, moved or resized. The partitions are those of release 1.3, file for file. The tag
+``v1.4`` marks the commit that records the release run below; its design files are those of commit bbe2709,
+and commit c9e0819 adds the patched synthesis to ``make eco``.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -43,7 +45,50 @@ not run), and again on the final layout with ``--only placement,size,structure,f
 electrical,slack,power,exceptions,clocks,constrained,sdc,ir`` and then ``--only routing``, all passing. These
 runs renewed the top's rows of runs/signoff.csv. The bench, coverage and mutants ran in ``--only
 lock,design,bench,coverage,mutants`` on the patched sources, and gave the bench's figures of release 1.3
-unchanged. The release run below runs every check on every configuration.
+unchanged. The release run below ran every check on every configuration.
+
+Release run
+~~~~~~~~~~~
+
+A clean clone of commit 2d7a171 (the design of commit bbe2709; the commits between them change documents only)
+rebuilt every level to GDS with ``make -j3 final eco release-views`` in 4 minutes. The ECO stage found release
+1.3's sum on the rebuilt base (``c5c507b0...``), and the ECO'd top's DEF came out with the sum of the record
+runs' layout (``00aa9fdb...``). ``make signoff SIGNOFF_FLAGS=--release`` then ran ``signoff run --release`` on
+all six configurations, with the locked limits, the lock and record checks and nothing open:
+
+==============  ================================================================
+configuration   verdict
+==============  ================================================================
+osb_slice       SIGNOFF PASS (29 passed)
+osb_slice_1250  SIGNOFF PASS (29 passed)
+osb_xbar        SIGNOFF PASS (28 passed)
+osb_xbar_1250   SIGNOFF PASS (28 passed)
+osb_top         SIGNOFF PASS (31 passed)
+osb_top_1250    SIGNOFF PASS (31 passed)
+==============  ================================================================
+
+The four partitions passed in that run, in 65 minutes side by side. At both tops ``size``, ``equiv`` and
+``gatesim`` stopped with an error, since the synthesis of the patched RTL that they read was not in the build:
+``make eco`` did not make it, and the record runs had found it in a build that had made it for another
+target. Commit c9e0819 makes it part of ``make eco``. In the same build, once ``make eco`` had made it, the two
+top configurations ran again with the command that ``make signoff`` gives them (``signoff run
+signoff/osb_top.toml -j 6 --release``, and the same for ``osb_top_1250``), reading the partitions' reports of
+this run; the table gives those verdicts. The first start of these reruns was stopped, at both tops, by a kill
+of processes on the machine that ended their mutant and gate-level builds, not by a check, and each was
+started again: ``osb_top`` took 78 minutes and ``osb_top_1250`` 73 minutes, most of it in the design-rule
+check. The record check compared 24 figures at each level, all equal to runs/signoff.csv, and the frozen check
+counted 0 cells added, removed, resized or moved and 36 nets rerouted against the rebuilt base.
+
+``make own-checks`` in the same build passed every own check at both grades: flat timing setup +100 / +18 ps
+and hold +8 ps, skew across the partitions 26.9 ps, read latency 8 on the RTL and the final netlist, idle ratio
+2.02% and 1.98%, channels up to 11.99 um, the scan flush of all 20 chains and the reset check. ``make
+equiv-final`` found the final netlists of the slice, the crossbar and the ECO'd top equivalent to their RTL. A
+first ``make own-checks``, started beside ``make signoff`` on the same build, stopped at once on a content sum
+that both makes wrote (``3_pdn.sum.new``); started alone afterwards, it passed. ``make crosstalk`` on the same
+build gave the figures of runs/crosstalk-1.4.rst, section On the ECO'd top. ``make handoff`` on the same build
+collected every level's views and spare list and passed all 111 items of its check. CI (``.ci/run``) passed on
+a clean clone of commit c9e0819, under ``env -i`` with an empty home folder, in 54 minutes while the tops'
+sign-off shared the machine.
 
 Figures of the ECO'd top
 ~~~~~~~~~~~~~~~~~~~~~~~~

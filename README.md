@@ -21,8 +21,10 @@ the register block in the west band and the top's logic in the centre. Written b
 **Status:** release 1.4 is the commit tagged `v1.4` (`doc/release.rst`, section Release 1.4). All six
 configurations give `SIGNOFF PASS` with `--release` (each level at 1,125 MHz, `signoff/LEVEL.toml`, and at
 1,250 MHz, `signoff/LEVEL_1250.toml`) with the locked limits and the outline goals, the top's on its ECO'd layout
-with sign-off's frozen check against release 1.3, in a clean-checkout `make signoff SIGNOFF_FLAGS=--release`;
-every own check of `make own-checks` passes at both grades. No `signoff/pending` or `tb/pending` file exists,
+with sign-off's frozen check against release 1.3, in a clean-checkout `make signoff SIGNOFF_FLAGS=--release`
+(whose tops were run again in the same build once `make eco` made the patched synthesis that three of their
+checks read: `doc/release.rst`, section Release run); every own check of `make own-checks` passes at both
+grades, and `make handoff` passes its 111 items. No `signoff/pending` or `tb/pending` file exists,
 since nothing in sign-off is open. The crosstalk bound, which no limit sets, misses in places
 (runs/crosstalk-1.4.rst). Figures that rest on the SRAM macro's typical-only Liberty carry a 10% derate and are
 estimates. Releases 1.0 to 1.3 are commits 5002b33, a2c8dc8, 253da41 and d0efccd.
