@@ -79,6 +79,46 @@ started again: ``osb_top`` took 78 minutes and ``osb_top_1250`` 73 minutes, most
 check. The record check compared 24 figures at each level, all equal to runs/signoff.csv, and the frozen check
 counted 0 cells added, removed, resized or moved and 36 nets rerouted against the rebuilt base.
 
+The check lines of ``osb_top_1250`` in that run, as sign-off printed them:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  parasitics   3 of 3 items passed, 84 s
+    PASS  electrical   13 of 13 items passed, 87 s
+    PASS  size         2 of 2 items passed, 96 s
+    PASS  slack        42 of 42 items passed, 96 s
+    PASS  corners      11 of 11 items passed, 100 s
+    PASS  structure    7 of 7 items passed, 103 s
+    PASS  placement    4 of 4 items passed, 104 s
+    PASS  frozen       7 of 7 items passed, 132 s
+    PASS  design       14 of 14 items passed, 133 s
+    PASS  grid         7 of 7 items passed, 323 s
+    PASS  clocks       16 of 16 items passed, 367 s
+    PASS  exceptions   3 of 3 items passed, 384 s
+    PASS  constrained  19 of 19 items passed, 387 s
+    PASS  crossings    5 of 5 items passed, 394 s
+    PASS  sdc          21 of 21 items passed, 402 s
+    PASS  lvs          7 of 7 items passed, 1007 s
+    PASS  equiv        6 of 6 items passed, 1495 s
+    PASS  rtl          6 of 6 items passed, 1529 s
+    PASS  routing      6 of 6 items passed, 1621 s
+    PASS  bench        16 of 16 items passed, 2205 s
+    PASS  macros       11 of 11 items passed, 2208 s
+    PASS  power        4 of 4 items passed, 2252 s
+    PASS  coverage     3 of 3 items passed, 2738 s
+    PASS  gatesim      24 of 24 items passed, 2932 s
+    PASS  ir           2 of 2 items passed, 2963 s
+    PASS  mutants      2 of 2 items passed, 4058 s
+    PASS  drc          3 of 3 items passed, 4375 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS osb_top_1250: 31 passed; not applicable: antenna, rebuilt, faults
+
 ``make own-checks`` in the same build passed every own check at both grades: flat timing setup +100 / +18 ps
 and hold +8 ps, skew across the partitions 26.9 ps, read latency 8 on the RTL and the final netlist, idle ratio
 2.02% and 1.98%, channels up to 11.99 um, the scan flush of all 20 chains and the reset check. ``make
