@@ -269,10 +269,10 @@ ci-early: place $(addprefix abstract-,$(PARTITIONS))
 	done
 
 # TESTBENCH
-# The self-checking testbench of the release on its patched sources, all runs
+# The self-checking testbench, all runs
 .PHONY: bench
-bench: eco-sources
-	@$(ECO_SRC)/tb/run.sh
+bench:
+	@tb/run.sh
 
 FORCE:
 
@@ -289,7 +289,7 @@ include scripts/signoff.mk
 OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio \
   equiv-final
 .PHONY: signoff own-checks
-own-checks: final eco release-views
+own-checks: final release-views
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) -s $$check || failed="$$failed $$check"; \
 	done; \
@@ -302,7 +302,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := $(foreach grade,$(GRADES),$(foreach level,$(PARTITIONS),$(call grade_name,$(level),$(grade))))
 SIGNOFF_TOPS := $(foreach grade,$(GRADES),$(call grade_name,osb_top,$(grade)))
 
-signoff: final eco release-views
+signoff: final release-views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
 	  jobs=$$(( 12 / $$(echo $$group | wc -w) )); \

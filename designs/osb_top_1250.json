@@ -1,23 +1,23 @@
 {
   "top": "osb_top",
   "files": [
-    "build/eco/src/rtl/osb_pkg.sv",
-    "build/eco/src/rtl/osb_clkgate.sv",
-    "build/eco/src/rtl/osb_sync.sv",
-    "build/eco/src/rtl/osb_rst_sync.sv",
-    "build/eco/src/rtl/osb_sram.sv",
-    "build/eco/src/rtl/osb_slice_fill.sv",
-    "build/eco/src/rtl/osb_slice_reuse.sv",
-    "build/eco/src/rtl/osb_slice.sv",
-    "build/eco/src/rtl/osb_xbar.sv",
-    "build/eco/src/rtl/osb_counter.sv",
-    "build/eco/src/rtl/osb_cmd.sv",
-    "build/eco/src/rtl/osb_seq.sv",
-    "build/eco/src/rtl/osb_swap.sv",
-    "build/eco/src/rtl/osb_fill.sv",
-    "build/eco/src/rtl/osb_link_check.sv",
-    "build/eco/src/rtl/osb_regs.sv",
-    "build/eco/src/rtl/osb_top.sv"
+    "rtl/osb_pkg.sv",
+    "rtl/osb_clkgate.sv",
+    "rtl/osb_sync.sv",
+    "rtl/osb_rst_sync.sv",
+    "rtl/osb_sram.sv",
+    "rtl/osb_slice_fill.sv",
+    "rtl/osb_slice_reuse.sv",
+    "rtl/osb_slice.sv",
+    "rtl/osb_xbar.sv",
+    "rtl/osb_counter.sv",
+    "rtl/osb_cmd.sv",
+    "rtl/osb_seq.sv",
+    "rtl/osb_swap.sv",
+    "rtl/osb_fill.sv",
+    "rtl/osb_link_check.sv",
+    "rtl/osb_regs.sv",
+    "rtl/osb_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,8 +47,8 @@
   "bench": {
     "top": "osb_tb",
     "files": [
-      "build/eco/src/tb/osb_ref_pkg.sv",
-      "build/eco/src/tb/osb_tb.sv"
+      "tb/osb_ref_pkg.sv",
+      "tb/osb_tb.sv"
     ],
     "plusargs": [
       "+test=workload",
@@ -67,7 +67,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/osb_ref_pkg.sv",
+  "model": "tb/osb_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "osb_slice",

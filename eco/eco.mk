@@ -2,20 +2,20 @@
 # A change to a released top reaches its routed database as an ECO, so that the base's layout and
 # scan chains stay. The change to the RTL and tests is a patch (ECO_PATCH) that goes onto a copy of
 # the sources, and the top is synthesized again from that copy with the released script. ECO_BASE
-# names the folder of the released top's build.
+# names the folder of the released top's build, and ECO_BASE_RELEASE the release that it must be:
+# its final DEF must have the sum that eco/bases.txt gives for that release.
 # - A metal-only change (ECO_CHANGE, a list of connections) rewires the base's final layout and its
 #   spare cells, and the new synthesis serves only the proofs.
 # - Otherwise the new netlist takes the base's scan chains, and the router applies it to the base's
 #   routed database, placing new cells.
-# Release 1.4 is the metal-only change below, on the routed top of release 1.3, whose final DEF must
-# have the sum ECO_BASE_SUM. make eco ECO_PATCH=eco/NAME.patch ECO_CHANGE= names another change.
-ECO_PATCH ?= eco/overrun_drop.patch
-ECO_CHANGE ?= eco/overrun_drop.tcl
+# No change is pending: make eco ECO_PATCH=eco/NAME.patch ECO_CHANGE=eco/NAME.tcl names one.
+ECO_PATCH ?=
+ECO_CHANGE ?=
 ECO_BASE ?= $(BUILD)/osb_top
-ECO_BASE_SUM ?= c5c507b08056ae1ae76a30a8c600f1875362e937212e34b1db522120a341b33e
+ECO_BASE_RELEASE ?= 1.5
+ECO_BASE_SUM ?= $(shell sed -n 's/^$(ECO_BASE_RELEASE) osb_top \([0-9a-f]*\)$$/\1/p' eco/bases.txt)
 # Outputs of the change's gates, whose worst paths the flat timing reports at both grades
-ECO_THROUGH ?= spare_g4_oa211_0/Y spare_g4_ao21_1/Y spare_g4_ao21_0/Y spare_g4_ao221_0/Y spare_g4_flop0/QN \
-  spare_g3_ao21_0/Y spare_g4_flop1/QN spare_g0_ao21_0/Y
+ECO_THROUGH ?=
 ECO_SRC := $(BUILD)/eco/src
 ECO := $(BUILD)/osb_top_eco
 
@@ -36,7 +36,7 @@ $(ECO_SRC)/.applied: $(BUILD)/eco/src.sum
 eco-sources: $(ECO_SRC)/.applied
 
 # RTL OF THE NEW TOP
-ECO_RTL_FILES := $(sort $(notdir $(wildcard rtl/*.sv)) $(notdir $(shell sed -n 's|^+++ b/\(rtl/[^ ]*\.sv\)$$|\1|p' $(ECO_PATCH))))
+ECO_RTL_FILES := $(sort $(notdir $(wildcard rtl/*.sv)) $(if $(ECO_PATCH),$(notdir $(shell sed -n 's|^+++ b/\(rtl/[^ ]*\.sv\)$$|\1|p' $(ECO_PATCH)))))
 RTL_osb_top_eco := $(ECO_SRC)/rtl/osb_pkg.sv $(addprefix $(ECO_SRC)/rtl/,$(filter-out osb_pkg.sv,$(ECO_RTL_FILES)))
 # Constraints that the change adds, read after the top's own
 ECO_SDC ?=
@@ -82,9 +82,10 @@ ifneq ($(ECO_CHANGE),)
 # metal-only change keeps, are copied for the scan flush.
 $(ECO)/8_base.txt: $(ECO_BASE)/6_final.odb
 	@mkdir -p $(@D)
+	@test -n "$(ECO_BASE_SUM)" || { echo "eco: eco/bases.txt gives no sum for release $(ECO_BASE_RELEASE)"; exit 1; }
 	@sum=$$(sha256sum $(ECO_BASE)/6_final.def | cut -d' ' -f1); \
 	  if [ "$$sum" != "$(ECO_BASE_SUM)" ]; then \
-	    echo "eco: base $(ECO_BASE)/6_final.def has sum $$sum, not the released $(ECO_BASE_SUM)"; exit 1; fi; \
+	    echo "eco: base $(ECO_BASE)/6_final.def has sum $$sum, not that of release $(ECO_BASE_RELEASE), $(ECO_BASE_SUM)"; exit 1; fi; \
 	  echo "$$sum  $(ECO_BASE)/6_final.def" > $@
 	@echo "eco: base DEF $$(cat $@)"
 	@grep "^scan: chain " $(ECO_BASE)/5_place.log > $(ECO)/8_base_chains.log
@@ -115,16 +116,21 @@ eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/8_footprint.txt $(ECO)/6_final
   $(ECO)/1_synth.v
 
 # VIEWS OF THE RELEASE
-# The own checks, sign-off and the hand-off read the levels of the release under one folder: the
-# ECO'd top and the partitions of the base, with the patched sources.
+# The own checks, sign-off and the hand-off read the levels of the release under one folder, with
+# the release's sources. A base release is the levels as built from rtl/. A release made by an ECO
+# names its top's folder and the patched sources:
+# make signoff RELEASE_TOP=osb_top_eco RELEASE_SOURCES=build/eco/src ECO_PATCH=... ECO_CHANGE=...
 RELEASE_VIEWS := $(BUILD)/release
-$(RELEASE_VIEWS)/.links:
-	@mkdir -p $(@D)
-	@ln -sfn ../osb_slice $(@D)/osb_slice
-	@ln -sfn ../osb_xbar $(@D)/osb_xbar
-	@ln -sfn ../osb_top_eco $(@D)/osb_top
-	@touch $@
-release-views: $(RELEASE_VIEWS)/.links $(ECO_SRC)/.applied
+RELEASE_TOP ?= osb_top
+RELEASE_SOURCES ?= .
+RELEASE_ECO := $(filter $(notdir $(ECO)),$(RELEASE_TOP))
+RELEASE_RTL_osb_top := $(if $(RELEASE_ECO),$(RTL_osb_top_eco),$(RTL_osb_top))
+RELEASE_THROUGH := $(if $(RELEASE_ECO),$(ECO_THROUGH))
+release-views: $(if $(RELEASE_ECO),eco $(ECO_SRC)/.applied)
+	@mkdir -p $(RELEASE_VIEWS)
+	@ln -sfn ../osb_slice $(RELEASE_VIEWS)/osb_slice
+	@ln -sfn ../osb_xbar $(RELEASE_VIEWS)/osb_xbar
+	@ln -sfn ../$(RELEASE_TOP) $(RELEASE_VIEWS)/osb_top
 
 # TOP ABSTRACT
 # The ECO'd top's LEF and timing views, as the released top's, each corner in a session of its own

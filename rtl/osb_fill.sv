@@ -21,7 +21,8 @@ module osb_fill
   output logic                                line_captured,  // push to the slices on the next edge
   output logic                                line_last,      // fill_last of the captured line
   output logic                                pop_request,    // pop register set on the next edge
-  output logic                                push,
+  output logic                                push_kept,      // the pushed line is written
+  output logic                                drop,           // the pushed line finds the buffer full
   output logic                                push_operand,
   output logic [SLICES-1:0][QUARTER_BITS-1:0] push_chunk,
   output logic [SLICES-1:0][ADDR_BITS-1:0]    push_addr,
@@ -44,11 +45,13 @@ module osb_fill
   logic [SLICES-1:0]          in_select;      // the same, one-hot
   logic [1:0]                 shift;
 
+  logic                       push;           // a line at the push stage
   logic                       push_last;
   logic [FILL_DEPTH-1:0]      last_flags;
   logic [FILL_PTR_BITS-1:0]   head;
   logic [FILL_PTR_BITS-1:0]   tail;
   logic                       head_last;
+  logic                       last_dropped;   // the pair's last line was dropped
   logic                       pop_next;
 
   logic [3:0]                 unadvertised;
@@ -133,14 +136,34 @@ module osb_fill
   // POP SCHEDULING
   // A line may be popped in the edge after its push, so an empty buffer bypasses the pushed flag.
   // Pops wait until every reset credit is out; a pop credit owed behind them would cut the link rate for a whole pair.
-  assign head_last = (occupancy == 4'd0) ? push_last : last_flags[head];
+  assign head_last = ((occupancy == 4'd0) ? push_last : last_flags[head]) | last_dropped;
   assign pop_next = ((occupancy != 4'd0) | push) & ~bank_full[fill_bank] & (unadvertised == 4'd0);
   assign set_full = pop_next & head_last;
   assign pop_request = pop_next;
 
+  // OVERRUN INTO A FULL BUFFER
+  // A line pushed while eight lines wait and none leaves is dropped, so that it cannot overwrite the
+  // head. The occupancy never passes eight, so its top bit alone marks a full buffer. The bypass of
+  // the pop above keeps the raw push, which also avoids a loop through pop_next.
+  assign drop = push & occupancy[3] & ~pop_next;
+  assign push_kept = push & ~drop;
+
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (push_kept) begin
       last_flags[tail] <= push_last;
+    end
+  end
+
+  // A dropped last line would leave its pair open, and every later pair would land in the wrong bank.
+  // The next pop ends the pair instead. All eight waiting lines belong to it, and those after that
+  // pop go to the next bank, whose own pair overwrites their rows before it is full.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_dropped <= 1'b0;
+    end else if (drop & push_last) begin
+      last_dropped <= 1'b1;
+    end else if (pop_next) begin
+      last_dropped <= 1'b0;
     end
   end
 
@@ -152,8 +175,8 @@ module osb_fill
       pop <= 1'b0;
     end else begin
       head <= head + FILL_PTR_BITS'(pop_next);
-      tail <= tail + FILL_PTR_BITS'(push);
-      occupancy <= occupancy + {3'd0, push} - {3'd0, pop_next};
+      tail <= tail + FILL_PTR_BITS'(push_kept);
+      occupancy <= occupancy + {3'd0, push_kept} - {3'd0, pop_next};
       pop <= pop_next;
     end
   end

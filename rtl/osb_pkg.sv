@@ -41,6 +41,6 @@ package osb_pkg;
   localparam logic [11:0] REG_BEATS = 12'h00C;
   localparam logic [11:0] REG_LINES = 12'h010;
   localparam logic [11:0] REG_STALLS = 12'h014;
-  localparam logic [15:0] ID_VERSION = 16'h0102;
+  localparam logic [15:0] ID_VERSION = 16'h0103;
 
 endpackage

@@ -85,7 +85,8 @@ module osb_top
   logic                                credit_overrun;
   logic                                pair_length;
   logic                                pop_request;
-  logic                                push;
+  logic                                push_kept;
+  logic                                drop;
   logic                                push_operand;
   logic [SLICES-1:0][QUARTER_BITS-1:0] push_chunk;
   logic [SLICES-1:0][ADDR_BITS-1:0]    push_addr;
@@ -238,7 +239,8 @@ module osb_top
     .line_captured (line_captured),
     .line_last     (line_last),
     .pop_request   (pop_request),
-    .push          (push),
+    .push_kept     (push_kept),
+    .drop          (drop),
     .push_operand  (push_operand),
     .push_chunk    (push_chunk),
     .push_addr     (push_addr),
@@ -256,6 +258,7 @@ module osb_top
     .gate_force     (gate_force),
     .line           (line_captured),
     .line_last      (line_last),
+    .drop           (drop),
     .credit         (fill_credit),
     .error_clear    (error_clear),
     .credit_overrun (credit_overrun),
@@ -341,7 +344,7 @@ module osb_top
     .rd_b_addr    (rd_b_addr),
     .rd_a_entry   (rd_a_entry),
     .rd_b_entry   (rd_b_entry),
-    .fill_push    (push),
+    .fill_push    (push_kept),
     .fill_chunk   (push_chunk[0]),
     .fill_operand (push_operand),
     .fill_addr    (push_addr[0]),
@@ -365,7 +368,7 @@ module osb_top
     .rd_b_addr    (rd_b_addr),
     .rd_a_entry   (rd_a_entry),
     .rd_b_entry   (rd_b_entry),
-    .fill_push    (push),
+    .fill_push    (push_kept),
     .fill_chunk   (push_chunk[1]),
     .fill_operand (push_operand),
     .fill_addr    (push_addr[1]),
@@ -389,7 +392,7 @@ module osb_top
     .rd_b_addr    (rd_b_addr),
     .rd_a_entry   (rd_a_entry),
     .rd_b_entry   (rd_b_entry),
-    .fill_push    (push),
+    .fill_push    (push_kept),
     .fill_chunk   (push_chunk[2]),
     .fill_operand (push_operand),
     .fill_addr    (push_addr[2]),
@@ -413,7 +416,7 @@ module osb_top
     .rd_b_addr    (rd_b_addr),
     .rd_a_entry   (rd_a_entry),
     .rd_b_entry   (rd_b_entry),
-    .fill_push    (push),
+    .fill_push    (push_kept),
     .fill_chunk   (push_chunk[3]),
     .fill_operand (push_operand),
     .fill_addr    (push_addr[3]),

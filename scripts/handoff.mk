@@ -5,16 +5,15 @@ HANDOFF_REPORTS := $(BUILD)/handoff_reports
 .PHONY: handoff handoff-check handoff-selftest
 
 # RELEASE
-# Build folder of each level's views and the constraints read after the level's own. The top of
-# release 1.4 is the metal-only ECO of the routed top of release 1.3, and the partitions are those
-# of release 1.3.
-HANDOFF_RELEASE := 1.4
-HANDOFF_BASE := 1.3
+# Build folder of each level's views and the constraints read after the level's own. Release 1.5
+# is a base release: every level is rebuilt from rtl/.
+HANDOFF_RELEASE := 1.5
+HANDOFF_BASE := 1.4
 HANDOFF_FOLDER_osb_slice := osb_slice
 HANDOFF_FOLDER_osb_xbar := osb_xbar
-HANDOFF_FOLDER_osb_top := $(notdir $(ECO))
-HANDOFF_SDC_osb_top := $(ECO_SDC)
-HANDOFF_CHANGED := $(strip $(foreach level,$(LEVELS),$(if $(filter-out $(level),$(HANDOFF_FOLDER_$(level))),$(level))))
+HANDOFF_FOLDER_osb_top := $(RELEASE_TOP)
+HANDOFF_SDC_osb_top := $(if $(RELEASE_ECO),$(ECO_SDC))
+HANDOFF_CHANGED := $(LEVELS)
 
 # PIN TABLES AND WRITTEN CONSTRAINTS
 # One session a level, mode and grade on the routed database in $(BUILD)/$(4) with its parasitics,
@@ -44,20 +43,21 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRAD
   $(eval $(call handoff_pin_rules,$(level),$(mode),$(grade),$(HANDOFF_FOLDER_$(level)),$(HANDOFF_SDC_$(level)))))))
 
 # MEASURED FIGURES
-# The read latency and idle ratio checks on the release views and the patched sources, run again
-# only when their inputs change. The source list is expanded when the sum is taken, after the
-# patch has been applied. A failing check stops the hand-off.
+# The read latency and idle ratio checks on the release views and sources, run again only when
+# their inputs change. The source list is expanded when the sum is taken, after any patch has been
+# applied. A failing check stops the hand-off.
 HANDOFF_FIGURE_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.v \
   $(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.spef) \
-  $(ECO_PATCH) $(RTL_osb_top_eco) $(sort $(wildcard $(ECO_SRC)/tb/*.sv $(ECO_SRC)/tb/*.f $(ECO_SRC)/tb/cells/*)) \
-  $(ECO_SRC)/models/fakeram_256x128.v $(ECO_SRC)/tests/cases/activity_tb.sv \
+  $(if $(RELEASE_ECO),$(ECO_PATCH)) $(RELEASE_RTL_osb_top) \
+  $(sort $(wildcard $(RELEASE_SOURCES)/tb/*.sv $(RELEASE_SOURCES)/tb/*.f $(RELEASE_SOURCES)/tb/cells/*)) \
+  $(RELEASE_SOURCES)/models/fakeram_256x128.v $(RELEASE_SOURCES)/tests/cases/activity_tb.sv \
   constraints/osb_top.func.sdc constraints/osb_top.sdc $(HANDOFF_SDC_osb_top) signoff/osb_top.toml \
   signoff/osb_top_1250.toml scripts/sdc_vars.py scripts/grade.sh scripts/workload.sh scripts/timing/flat.tcl \
   scripts/timing/cell_groups.tcl scripts/timing/placed_cells.tcl scripts/timing/estimate_spef.tcl
 
 define handoff_figure_rules
 $(HANDOFF_REPORTS)/$(1).sum: FORCE $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/6_final.odb) \
-  $(RELEASE_VIEWS)/.links $(ECO_SRC)/.applied
+  release-views
 	$$(call content_sum,$$(HANDOFF_FIGURE_INPUTS))
 $(HANDOFF_REPORTS)/$(1).txt: $(HANDOFF_REPORTS)/$(1).sum
 	@echo "$(1) on the release views"
@@ -69,20 +69,21 @@ $(foreach check,latency idle-ratio,$(eval $(call handoff_figure_rules,$(check)))
 
 # SPARE CELLS
 # Each level's spare cells from its final layout, once every stage from placement on is found to
-# hold all of them in their places. The whole design's build makes them too. The ECO'd top's list,
-# without the cells its change used, and its group summary come from eco/eco.mk.
+# hold all of them in their places, with each group's cells by kind. The whole design's build makes
+# them too. An ECO'd top's list, without the cells its change used, comes from eco/eco.mk.
 define handoff_spare_rules
 $(BUILD)/$(1)/7_spares.sum: FORCE $(BUILD)/$(1)/6_final.odb
 	$$(call content_sum,$(foreach stage,5_place 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_final,$(BUILD)/$(1)/$(stage).def) \
 	  flow/$(1).tcl flow/spare_list.py)
 $(BUILD)/$(1)/$(1).spares.csv: $(BUILD)/$(1)/7_spares.sum
 	$$(call run_stage,$(1),7_spares,python3 flow/spare_list.py $(BUILD)/$(1) $(1) \
-	  --groups $$$$(sed -n 's/^set spare_groups //p' flow/$(1).tcl) --csv $$@)
+	  --groups $$$$(sed -n 's/^set spare_groups //p' flow/$(1).tcl) --csv $$@ --summary $(BUILD)/$(1)/$(1).spare_groups.csv)
 	@tail -1 $(BUILD)/$(1)/7_spares.log
+$(BUILD)/$(1)/$(1).spare_groups.csv: $(BUILD)/$(1)/$(1).spares.csv
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_spare_rules,$(level))))
-HANDOFF_SPARES := $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/$(level).spares.csv) \
-  $(ECO)/osb_top.spare_groups.csv
+HANDOFF_SPARES := $(foreach level,$(LEVELS),$(BUILD)/$(HANDOFF_FOLDER_$(level))/$(level).spares.csv \
+  $(BUILD)/$(HANDOFF_FOLDER_$(level))/$(level).spare_groups.csv)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).spares.csv)
 
 # COLLECTION

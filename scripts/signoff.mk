@@ -1,12 +1,12 @@
 # OWN SIGN-OFF SCRIPTS
 # Targets that the sign-off command does not measure, on the final views of every level of the
-# release (the ECO'd top and the partitions) and its patched sources. The scripts fail on a missing
-# view and build nothing. For a trial on placed data:
+# release and its sources. The scripts fail on a missing view and build nothing. For a trial on
+# placed data:
 # make flat-timing SIGNOFF_STAGE=5_place FLAT_PARASITICS=estimate
 SIGNOFF_WORK ?= $(BUILD)/scripts
 SIGNOFF_STAGE ?= 6_final
 FLAT_PARASITICS ?= extracted
-SIGNOFF_ENV = BUILD=$(RELEASE_VIEWS) SOURCES=$(ECO_SRC) FLAT_THROUGH="$(ECO_THROUGH)" SIGNOFF_STAGE=$(SIGNOFF_STAGE) FLAT_PARASITICS=$(FLAT_PARASITICS) THREADS=$(THREADS)
+SIGNOFF_ENV = BUILD=$(RELEASE_VIEWS) SOURCES=$(RELEASE_SOURCES) FLAT_THROUGH="$(RELEASE_THROUGH)" SIGNOFF_STAGE=$(SIGNOFF_STAGE) FLAT_PARASITICS=$(FLAT_PARASITICS) THREADS=$(THREADS)
 SIGNOFF_SIM_ENV = SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" SIM_TOP="$(SIM_TOP)"
 
 .PHONY: flat-timing skew channels idle-ratio latency power-groups

@@ -1,13 +1,13 @@
 # GATE-LEVEL SIMULATION
-# A scan shift through every chain of the final design, and a four-state reset run on
-# the RTL and on the same netlist, both of the release: the ECO'd top and its patched sources.
+# A scan shift through every chain of the final design, and a four-state reset run on the RTL and
+# on the same netlist, both of the release.
 SIM_WORK ?= $(BUILD)/dft
 SIM_STAGE ?= 6_final
-SIM_NETLISTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(SIM_STAGE).v) $(ECO)/$(SIM_STAGE).v
+SIM_NETLISTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(SIM_STAGE).v) $(BUILD)/$(RELEASE_TOP)/$(SIM_STAGE).v
 SIM_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 SIM_CELLS = $(SIM_WORK)/cells/cells.f
-SIM_ENV = BUILD=$(RELEASE_VIEWS) SOURCES=$(ECO_SRC) SIM_STAGE=$(SIM_STAGE) SIM_CELLS=$(SIM_CELLS) SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" SIM_TOP="$(SIM_TOP)"
+SIM_ENV = BUILD=$(RELEASE_VIEWS) SOURCES=$(RELEASE_SOURCES) SIM_STAGE=$(SIM_STAGE) SIM_CELLS=$(SIM_CELLS) SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" SIM_TOP="$(SIM_TOP)"
 
 .PHONY: scan-flush reset-xcheck
 

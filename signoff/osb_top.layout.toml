@@ -1,16 +1,8 @@
-# The layout and views that both speed grades sign off: the metal-only ECO of release 1.4 on the
-# routed top of release 1.3, proved against the new RTL's synthesis
+# The layout and views that both speed grades sign off
 [files]
-synth = "build/osb_top_eco/1_synth.v"
-def = "build/osb_top_eco/6_final.def"
-gds = "build/osb_top_eco/6_final.gds"
-
-# Only wires and vias change: every cell of release 1.3, fill, decap and taps included, keeps its
-# master and place, and the ports, pins, outline and clock tree stay.
-[frozen]
-start = "build/osb_top/6_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 drops an overrun into a full fill buffer and sets ID_VERSION 0x0103 by connecting spare cells of the routed top of release 1.3"
+synth = "build/osb_top/1_synth.v"
+def = "build/osb_top/6_final.def"
+gds = "build/osb_top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

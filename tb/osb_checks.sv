@@ -165,17 +165,23 @@ module osb_gate_check (
               fail(ticks[0] ? "rotation registers clocked with no line taken"
                             : "rotation registers not clocked for a line taken");
           // Judged two edges late, once cmd_ready has shown where ERROR_CLEAR changed. The checks move on
-          // a line taken at the edge before, a credit in this cycle or the one before, and a clear.
+          // a line taken at the edge before, a credit in this cycle or the one before, and a clear. A line
+          // dropped at an edge counts back as a credit in the cycle after that edge (release 1.4).
           GATE_LINK_CHECK: begin
-            opened = accepted[3] || credits[3] || credits[4] || osb_tb.clear_before(cycle - 2);
+            opened = accepted[3] || credits[3] || credits[4] || osb_tb.dropped_at(cycle - 3)
+                     || osb_tb.dropped_at(cycle - 4) || osb_tb.clear_before(cycle - 2);
             if (opened && !ticks[2])
-              fail("link checks not clocked for a line, a credit or ERROR_CLEAR");
+              fail("link checks not clocked for a line, a credit, a dropped line or ERROR_CLEAR");
             if (force_off && !opened && ticks[2])
-              fail("link checks clocked with no line, credit or ERROR_CLEAR");
+              fail("link checks clocked with no line, credit, dropped line or ERROR_CLEAR");
           end
-          GATE_FILL_ENTRY:
+          // A line enters the buffer two edges after it was taken, and a dropped line enters no entry.
+          GATE_FILL_ENTRY: begin
             if (ticks[0] && !accepted[2])
               fail("fill buffer entry clocked with no push");
+            if (ticks[1] && osb_tb.dropped_at(cycle - 1))
+              fail("fill buffer entry clocked at the edge of a dropped line");
+          end
           default: ;
         endcase
       end
@@ -222,7 +228,8 @@ module osb_sram_check (
       known = 1'b1;
     end
 
-    // pairs with link errors fill and read rows as they come, so the rule waits for a fresh fill
+    // pairs with link errors fill and read rows as they come, so the rule waits for a fresh fill: the
+    // first write after a read, once the rule applies again
     if (osb_tb.fill_rule_off)
       known = 1'b0;
 
@@ -232,8 +239,8 @@ module osb_sram_check (
         written = '0;
         rows_written = 0;
       end
-      else if (ce === 1'b1 && we === 1'b0)
-        filling = 1'b0;
+      else if (ce === 1'b1)
+        filling = (we === 1'b1);
     end
 
     if (known && osb_tb.checks_on && osb_tb.core_rst_n === 1'b1 && ce === 1'b1) begin
@@ -262,8 +269,58 @@ module osb_sram_check (
 
 endmodule
 
+// LINK CHECK COUNT (RTL ONLY)
+// A line dropped from the full fill buffer at an edge is counted back through credit_seen at the next
+// edge, the slot of a credit in the cycle after the drop. The count is exact only if no credit meets
+// that slot, so fill_credit and drop_seen must never be 1 in one cycle. drop_seen must also follow the
+// drops that the bench derives from the ports, and the count cannot fall below -3: every line taken is
+// either held in the buffer or counted back, and at most three are on their way. The names are the
+// RTL's, so in a netlist the bind finds no target and is left out.
+module osb_link_count_check (
+  input logic              credit,
+  input logic              drop_seen,
+  input logic signed [4:0] held
+);
+
+  localparam int HELD_LOWEST = -3;
+
+  string name;
+  bit judged_before = 1'b0;
+  bit drop_seen_before = 1'b0;
+
+  initial
+    name = $sformatf("%m");
+
+  function automatic void fail(string text);
+    osb_tb.fail($sformatf("link check %s: %s", name, text));
+  endfunction
+
+  always @(negedge osb_tb.core_clk) begin : rules
+    int cycle;
+    bit judged;
+    cycle = osb_tb.cycle;
+    judged = osb_tb.checks_on && !osb_tb.finishing && osb_tb.core_rst_n === 1'b1 && cycle > osb_tb.core_rise_cycle + 2;
+    if (judged) begin
+      if ($isunknown(drop_seen) || $isunknown(held))
+        fail("drop_seen or the count unknown");
+      if (credit === 1'b1 && drop_seen === 1'b1)
+        fail("fill_credit and drop_seen both 1 in one cycle");
+      if (judged_before && drop_seen_before != osb_tb.dropped_at(cycle - 1))
+        fail($sformatf("drop_seen %b after edge %0d, where the bench's fill buffer dropped %0s line", drop_seen_before,
+                       cycle - 1, osb_tb.dropped_at(cycle - 1) ? "a" : "no"));
+      if (int'(held) < HELD_LOWEST)
+        fail($sformatf("count %0d, below %0d", held, HELD_LOWEST));
+    end
+    judged_before = judged;
+    drop_seen_before = (drop_seen === 1'b1);
+  end
+
+endmodule
+
 // BINDINGS
-// The checkers go into the cell and macro modules, which keep their names in the RTL, in a flattened
-// design and in every netlist. Sign-off's design check refuses a bind, so designs/*.json leave this file out.
+// The cell and macro checkers go into the cell and macro modules, which keep their names in the RTL, in a
+// flattened design and in every netlist. The count check goes into the RTL's link check alone. Sign-off's
+// design check refuses a bind, so designs/*.json leave this file out.
 bind ICGx1_ASAP7_75t_R osb_gate_check u_gate_check (.gated_clk(GCLK));
 bind fakeram_256x128 osb_sram_check u_sram_check (.clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in));
+bind osb_link_check osb_link_count_check u_link_count_check (.credit(credit), .drop_seen(drop_seen), .held(held));

@@ -19,6 +19,7 @@ package osb_ref_pkg;
     int b_row;
     beat_t data;
     bit undefined;                                // the pair broke the link protocol
+    bit holes;                                    // the block dropped lines of the pair, whose rows keep older data
   } expect_t;
 
   typedef struct {
@@ -276,9 +277,13 @@ package osb_ref_pkg;
   // LINK PROTOCOL CHECKS
   // The L2's credit count as the interface defines it, and the line count of each pair. Each call
   // gives what one core_clk edge samples, and returns the errors that set the flags one edge later.
+  // Since release 1.4 a line that the block drops from a full fill buffer is counted back in, as a
+  // credit returned in the cycle after the edge of the drop. No credit can come in that cycle.
   class link_check_model;
     int held;                                     // credits the L2 holds for a line at the next edge
     int pair_lines;                               // lines of the pair so far
+    int lowest = 0;                               // lowest count over the run
+    string faults[$];
 
     function new();
       reset();
@@ -290,13 +295,16 @@ package osb_ref_pkg;
     endfunction
 
     // credit: fill_credit in the cycle that this edge ends, usable from the next line on
-    function void sample(bit ready, bit valid, bit last, bit credit, output bit overrun, output bit length);
+    // dropped: the block dropped a line at the edge that began this cycle
+    function void sample(bit ready, bit valid, bit last, bit credit, bit dropped, output bit overrun, output bit length);
       overrun = 0;
       length = 0;
       if (!ready) begin
         reset();
         return;
       end
+      if (credit && dropped)
+        faults.push_back("a credit in the cycle in which a dropped line is counted back");
       if (valid) begin
         overrun = held <= 0;
         pair_lines++;
@@ -307,9 +315,68 @@ package osb_ref_pkg;
         if (last)
           pair_lines = 0;
       end
-      held = held + int'(credit) - int'(valid);
+      held = held + int'(credit || dropped) - int'(valid);
       if (held < -16)
         held = -16;
+      if (held < lowest)
+        lowest = held;
+    endfunction
+  endclass
+
+  // FILL BUFFER AS THE PORTS SHOW IT
+  // A line on the port in cycle t enters the buffer at edge t+3, and a pop at an edge registers
+  // fill_credit at that edge once the FILL_DEPTH opening credits are out (the pipeline and the credit
+  // loop of the specification). A line that finds FILL_DEPTH lines at an edge at which none leaves
+  // is dropped (release 1.4). Call edge_passed after each core_clk edge, then line_driven with the
+  // line driven for the next edge.
+  class fill_buffer_model;
+    int occupancy;                                // lines in the buffer after the last edge
+    int earlier;                                  // the same before it
+    int opening;                                  // opening credits still to come
+    bit taken[3];                                 // entry k: a line driven k + 1 falling edges ago
+    string faults[$];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      occupancy = 0;
+      earlier = 0;
+      opening = FILL_DEPTH;
+      taken = '{1'b0, 1'b0, 1'b0};
+    endfunction
+
+    // ready, credit: fill_ready and fill_credit after the edge
+    function void edge_passed(bit ready, bit credit, output bit pushed, output bit dropped, output bit popped);
+      pushed = 1'b0;
+      dropped = 1'b0;
+      popped = 1'b0;
+      earlier = occupancy;
+      if (!ready) begin
+        reset();
+        return;
+      end
+      if (credit) begin
+        if (opening > 0)
+          opening--;
+        else
+          popped = 1'b1;
+      end
+      pushed = taken[2];
+      dropped = pushed && occupancy == FILL_DEPTH && !popped;
+      if (popped && occupancy == 0 && !pushed)
+        faults.push_back("a credit for a pop from an empty fill buffer");
+      occupancy = occupancy + int'(pushed && !dropped) - int'(popped);
+      if (occupancy < 0 || occupancy > FILL_DEPTH)
+        faults.push_back($sformatf("fill buffer occupancy %0d", occupancy));
+    endfunction
+
+    // line: a line on the port, taken at the next edge
+    function void line_driven(bit line);
+      taken[2] = taken[1];
+      taken[1] = taken[0];
+      taken[0] = line;
     endfunction
   endclass
 
@@ -323,10 +390,12 @@ package osb_ref_pkg;
     int bank_lines[2];
     bit full[2];
     bit spoiled[2];                               // a line of a bad pair went into the bank
+    bit holes[2];                                 // lines of the pair in the bank were dropped
     int fill_bank;
     int read_bank;
     fill_line waiting[$];
     bit waiting_spoiled[$];
+    bit waiting_holes[$];
     bit commands[$];
     expect_t expected[$];
     int served;
@@ -343,6 +412,7 @@ package osb_ref_pkg;
       for (int b = 0; b < 2; b++) begin
         full[b] = 0;
         spoiled[b] = 0;
+        holes[b] = 0;
         bank_lines[b] = 0;
         for (int operand = 0; operand < 2; operand++)
           for (int row = 0; row < ROWS; row++)
@@ -352,6 +422,7 @@ package osb_ref_pkg;
       read_bank = 0;
       waiting.delete();
       waiting_spoiled.delete();
+      waiting_holes.delete();
       commands.delete();
       expected.delete();
       served = 0;
@@ -379,21 +450,23 @@ package osb_ref_pkg;
       end
     endfunction
 
-    function void write_line(fill_line line, bit bad);
+    // hole: lines of this line's pair were dropped before it, so rows of the bank keep older data
+    function void write_line(fill_line line, bit bad, bit hole);
       chunk_t chunk[SLICES];
       int address[SLICES];
       rotate(line, chunk, address);
       spoiled[fill_bank] |= bad;
+      holes[fill_bank] |= hole;
       for (int s = 0; s < SLICES; s++) begin
         int quarter = wrap4(s - address[s]);       // slice s holds quarter (s - r) mod 4 of row r
-        if (written[fill_bank][line.operand][address[s]][quarter] && !spoiled[fill_bank])
+        if (written[fill_bank][line.operand][address[s]][quarter] && !spoiled[fill_bank] && !holes[fill_bank])
           faults.push_back($sformatf("bank %0d operand %0d row %0d quarter %0d written twice in one pair",
                                      fill_bank, line.operand, address[s], quarter));
         written[fill_bank][line.operand][address[s]][quarter] = 1'b1;
         bank[fill_bank][line.operand][address[s]][QUARTER_BITS*quarter +: QUARTER_BITS] = chunk[s];
       end
       bank_lines[fill_bank]++;
-      if (line.last && spoiled[fill_bank]) begin
+      if (line.last && (spoiled[fill_bank] || holes[fill_bank])) begin
         full[fill_bank] = 1;
         fill_bank ^= 1;
       end
@@ -457,6 +530,7 @@ package osb_ref_pkg;
         beat.a_row = plan[n].a_row;
         beat.b_row = plan[n].b_row;
         beat.undefined = spoiled[read_bank];
+        beat.holes = holes[read_bank];
         beat.data = broadcast(operand_beat(read_bank, OPERAND_A, plan[n].a_row, plan[n].a_fetch),
                               operand_beat(read_bank, OPERAND_B, plan[n].b_row, plan[n].b_fetch));
         expected.push_back(beat);
@@ -464,6 +538,7 @@ package osb_ref_pkg;
       served++;
       full[read_bank] = 0;
       spoiled[read_bank] = 0;
+      holes[read_bank] = 0;
       bank_lines[read_bank] = 0;
       for (int operand = 0; operand < 2; operand++)
         for (int row = 0; row < ROWS; row++)
@@ -477,7 +552,7 @@ package osb_ref_pkg;
       while (moved) begin
         moved = 0;
         while (waiting.size() > 0 && !full[fill_bank]) begin
-          write_line(waiting.pop_front(), waiting_spoiled.pop_front());
+          write_line(waiting.pop_front(), waiting_spoiled.pop_front(), waiting_holes.pop_front());
           moved = 1;
         end
         if (commands.size() > 0 && full[read_bank]) begin
@@ -487,9 +562,24 @@ package osb_ref_pkg;
       end
     endfunction
 
-    function void push_line(fill_line line, bit bad = 0);
+    // A dropped last line ends its pair at the next line written, the oldest waiting. The waiting lines
+    // after it go to the next bank, whose own pair writes their rows again, so every waiting line
+    // counts as one after a hole.
+    function void drop_last();
+      if (waiting.size() == 0) begin
+        faults.push_back("a last line dropped with no line waiting");
+        return;
+      end
+      waiting[0].last = 1;
+      foreach (waiting_holes[i])
+        waiting_holes[i] = 1;
+    endfunction
+
+    // a line that enters the fill buffer; hole: lines of its pair were dropped before it
+    function void push_line(fill_line line, bit bad = 0, bit hole = 0);
       waiting.push_back(line);
       waiting_spoiled.push_back(bad);
+      waiting_holes.push_back(hole);
       advance();
     endfunction
 

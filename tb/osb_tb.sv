@@ -29,8 +29,8 @@ module osb_tb;
   localparam logic [2:0] HSIZE_WORD = 3'b010;
   localparam logic [2:0] HSIZE_DOUBLE = 3'b011;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
-  localparam logic [31:0] ID_RELEASE = 32'h0102_0608;  // the ID of this release, as the register table gives it
-  localparam logic [15:0] ID_VERSION_RELEASE = 16'h0102;
+  localparam logic [31:0] ID_RELEASE = 32'h0103_0608;  // the ID of this release, as the register table gives it
+  localparam logic [15:0] ID_VERSION_RELEASE = 16'h0103;
   localparam int CTRL_ERROR_CLEAR = 2;
   localparam int STATUS_CREDIT_OVERRUN = 11;
   localparam int STATUS_PAIR_LENGTH = 12;
@@ -222,11 +222,33 @@ module osb_tb;
   bit rogue_last = 1'b0;                          // the next rogue line carries fill_last and ends its pair
   int rogue_sent_cycle = -1;
   int rogue_lines = 0;
-  int lines_at_risk = 0;                          // rogue lines since fill_ready rose, which may be lost
   bit link_log_on = 1'b0;
   int credit_log[$];                              // cycles with a credit, and with a line taken, while logging
   int line_log[$];
   bit fill_rule_off = 1'b0;
+
+  // FILL BUFFER AS THE PORTS SHOW IT
+  // Lines taken from the link wait in fill_pending until their push edge, where the buffer model keeps
+  // or drops them. Kept lines go on to the reference model. A line dropped from a full buffer leaves
+  // its rows with older data, which the reference model keeps too, so its pair is still compared.
+  typedef struct {
+    fill_line line;
+    bit bad;
+    bit rogue;
+  } pending_t;
+
+  fill_buffer_model fill_buffer;
+  pending_t fill_pending[$];
+  bit drop_now = 1'b0;                            // a line dropped at the edge just passed
+  bit hole_pending = 1'b0;                        // the next kept line follows a dropped line of its pair
+  bit drop_edges[int];                            // edges that dropped a line
+  int occupancy_at[int];                          // fill buffer occupancy after each edge
+  int fill_drops = 0;
+  longint drops_since_ready = 0;
+  int rogue_push_cycle = -1;                      // push edge of the last rogue line, and the buffer there
+  int rogue_push_before = -1;
+  bit rogue_push_popped = 1'b0;
+  bit rogue_push_dropped = 1'b0;
 
   // LINK CHECKS AS THE REFERENCE MODEL SEES THEM
   // Errors are kept as the edges that set a flag, and clears as windows of the core's copy of
@@ -264,6 +286,7 @@ module osb_tb;
   int fab_fall_cycle = -100;
   int fab_rise_cycle = -100;
   int beats_checked = 0;
+  int beats_with_holes = 0;
   int core_resets = 0;
 
   // LINES AS THE CORE COUNTS THEM
@@ -328,16 +351,55 @@ module osb_tb;
     bit bad;
     bit overrun;
     bit length;
+    bit pushed;
+    bit popped;
+    bit queued;
+    pending_t entry;
     fill_line line;
 
     ready_now = (fill_ready === 1'b1);
     credit_now = (fill_credit === 1'b1);
+
+    // the fill buffer at the edge just passed: the line taken two edges before it enters or is dropped
+    fill_buffer.edge_passed(ready_now, credit_now, pushed, drop_now, popped);
+    if (!ready_now) begin
+      fill_pending.delete();
+      hole_pending = 1'b0;
+    end
+    else if (pushed) begin
+      entry = fill_pending.pop_front();
+      if (entry.rogue) begin
+        rogue_push_cycle = cycle;
+        rogue_push_before = fill_buffer.earlier;
+        rogue_push_popped = popped;
+        rogue_push_dropped = drop_now;
+      end
+      if (drop_now) begin
+        if (!entry.rogue && checks_on)
+          fail("a line sent with a credit found the fill buffer full");
+        drop_edges[cycle] = 1'b1;
+        fill_drops++;
+        drops_since_ready++;
+        hole_pending = 1'b1;
+        if (entry.line.last)
+          model.drop_last();
+      end
+      else begin
+        model.push_line(entry.line, entry.bad, hole_pending);
+        hole_pending = 1'b0;
+      end
+    end
+    occupancy_at[cycle] = fill_buffer.occupancy;
+
+    // The L2 takes a dropped line back into its count when the block does, as an L2 whose count
+    // ran one too high holds it after the line.
     for (int i = 7; i > 0; i--) begin
       ready_seen[i] = ready_seen[i-1];
       credit_seen[i] = credit_seen[i-1];
     end
     ready_seen[0] = ready_now;
-    credit_seen[0] = credit_now;
+    credit_seen[0] = credit_now || drop_now;
+    queued = 1'b0;
 
     // credit checks
     if (checks_on) begin
@@ -349,7 +411,7 @@ module osb_tb;
         burst_started = 1'b0;
         credits_since_ready = 0;
         lines_since_ready = 0;
-        lines_at_risk = 0;
+        drops_since_ready = 0;
         first_credit_cycle = -1;
         first_line_cycle = -1;
       end
@@ -430,7 +492,8 @@ module osb_tb;
           line = new line;
           line.last = 1'b1;
         end
-        model.push_line(line, bad);
+        fill_pending.push_back('{line, bad, rogue});
+        queued = 1'b1;
         lines_accepted++;
         lines_since_ready++;
         line_driven = 1'b1;
@@ -438,8 +501,6 @@ module osb_tb;
           first_line_cycle = cycle;
         if (link_log_on)
           line_log.push_back(cycle);
-        if (rogue)
-          lines_at_risk++;
         if (line.last)
           pair_done_cycle[link_pairs[0].id] = cycle;
       end
@@ -463,8 +524,10 @@ module osb_tb;
       end
     end
 
+    fill_buffer.line_driven(queued);
+
     // what the next edge samples, and the flags it sets one edge later
-    link_check.sample(ready_now && core_rst_n, fill_valid, fill_last, credit_now, overrun, length);
+    link_check.sample(ready_now && core_rst_n, fill_valid, fill_last, credit_now, drop_now, overrun, length);
     if (overrun)
       overrun_edges.push_back(cycle + 2);
     if (length)
@@ -499,6 +562,25 @@ module osb_tb;
         high = middle - 1;
     end
     return low;
+  endfunction
+
+  // a line dropped from the full fill buffer at an edge
+  function automatic bit dropped_at(int edge_number);
+    return drop_edges.exists(edge_number);
+  endfunction
+
+  // STATUS occupancy read in a transfer: never above FILL_DEPTH, and a value that the buffer held after
+  // an edge between the one that took the address and two fabric edges before the end
+  function automatic void check_occupancy(logic [3:0] value, int low, int high, string where);
+    string held = "";
+    if ($isunknown(value) || value > 4'(FILL_DEPTH))
+      fail($sformatf("%s: STATUS occupancy %0d, above %0d", where, value, FILL_DEPTH));
+    for (int e = low; e <= high; e++) begin
+      if (occupancy_at.exists(e) && occupancy_at[e] == int'(value))
+        return;
+      held = {held, $sformatf(" %0d", occupancy_at.exists(e) ? occupancy_at[e] : -1)};
+    end
+    fail($sformatf("%s: STATUS occupancy %0d, the fill buffer held%s after edges %0d to %0d", where, value, held, low, high));
   endfunction
 
   // the core's copy of ERROR_CLEAR before an edge, which is what that edge acts on
@@ -618,7 +700,10 @@ module osb_tb;
       beats_unchecked++;
       return;
     end
-    if (pair != null) begin
+    // rows that dropped lines would have written keep older data, which the reference model keeps too
+    if (beat.holes)
+      beats_with_holes++;
+    else if (pair != null) begin
       golden = broadcast(pair.rows[OPERAND_A][beat.a_row], pair.rows[OPERAND_B][beat.b_row]);
       if (golden !== beat.data)
         fail({"reference model disagrees with the pair it was given at ", where});
@@ -1015,6 +1100,8 @@ module osb_tb;
     high = edge_at(ahb_end_ns[id] - 2.0 * fab_period_ns);
     if (high < low)
       high = low;
+    if (!error)
+      check_occupancy(value[7:4], low, high, where);
   endtask
 
   task automatic status_expect(logic [10:0] expected, string where);
@@ -1235,10 +1322,13 @@ module osb_tb;
     reg_read(REG_STALLS, value);
     if (int'(value) < stall_estimate - starts - 1 || int'(value) > stall_estimate + starts + 1)
       fail($sformatf("%s: STALLS %0d, expected %0d within %0d", where, value, stall_estimate, starts + 1));
-    if (credits_since_ready > lines_since_ready - model.waiting.size() + FILL_DEPTH
-        || credits_since_ready < lines_since_ready - model.waiting.size() + FILL_DEPTH - lines_at_risk)
-      fail($sformatf("%s: %0d credits returned for %0d lines with %0d waiting and %0d sent without a credit", where,
-                     credits_since_ready, lines_since_ready, model.waiting.size(), lines_at_risk));
+    // every line taken returns its credit once written, but a dropped one
+    if (credits_since_ready != lines_since_ready - drops_since_ready - model.waiting.size() + FILL_DEPTH)
+      fail($sformatf("%s: %0d credits returned for %0d lines with %0d waiting and %0d dropped", where,
+                     credits_since_ready, lines_since_ready, model.waiting.size(), drops_since_ready));
+    if (fill_buffer.occupancy != model.waiting.size())
+      fail($sformatf("bench: %s: the fill buffer holds %0d lines, the reference model %0d", where, fill_buffer.occupancy,
+                     model.waiting.size()));
   endtask
 
   // counters read in traffic, bounded by what the bench saw before and after
@@ -1309,11 +1399,21 @@ module osb_tb;
     finishing = 1'b1;
     foreach (model.faults[i])
       fail({"reference model: ", model.faults[i]});
+    foreach (fill_buffer.faults[i])
+      fail({"fill buffer: ", fill_buffer.faults[i]});
+    foreach (link_check.faults[i])
+      fail({"link check: ", link_check.faults[i]});
+    // every line taken waits in the buffer for its credit or is counted back after its drop (release 1.4)
+    if (link_check.lowest < -3)
+      fail($sformatf("reference model: the credit count of the link checks reached %0d, below -3", link_check.lowest));
     if (rogue_lines == 0 && !bad_pairs_sent && (overrun_edges.size() > 0 || length_edges.size() > 0))
       fail($sformatf("bench: the L2 broke the link protocol (%0d overruns, %0d pair lengths) in a run without planned errors",
                      overrun_edges.size(), length_edges.size()));
     if (beats_unchecked > 0)
       note($sformatf("%0d beats of pairs with link errors not compared", beats_unchecked));
+    if (fill_drops > 0)
+      note($sformatf("%0d lines dropped from a full fill buffer, %0d beats of their pairs compared with older data in their rows",
+                     fill_drops, beats_with_holes));
     note($sformatf("%0d commands accepted, %0d lines sent, %0d beats checked", commands_total, lines_sent_total, beats_checked));
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
@@ -1516,6 +1616,62 @@ module osb_tb;
     wait_completed(12, 3000);
     finish_traffic();
     check_quiet_registers("after pairs of wrong length");
+    test_dropped_last();
+  endtask
+
+  // A LINE WITH fill_last INTO A FULL BUFFER (release 1.4)
+  // A full buffer that no pop leaves sits behind a popped fill_last, so a dropped fill_last ends a pair of
+  // at most nine lines and sets PAIR_LENGTH with CREDIT_OVERRUN. The next pop ends that pair, and the
+  // lines after it go to the next bank, so the pairs that follow are read as named with no reset. Pairs A
+  // and B fill both banks, and lines 0 to 7 of the short pair wait; line 8 carries fill_last without a
+  // credit. The issue logic names A, B, the short pair (undefined data), P and Q, and each is read as
+  // named, P and Q word for word.
+  task automatic test_dropped_last();
+    panel_pair a_pair;
+    panel_pair b_pair;
+    panel_pair short_pair;
+    panel_pair p_pair;
+    panel_pair q_pair;
+    int sent;
+    int drops;
+    int first;
+
+    a_pair = new_pair(STYLE_ROW_SHUFFLED);
+    b_pair = new_pair(STYLE_TRANSPOSED_INTERLEAVED);
+    short_pair = new_pair(STYLE_ROW_INTERLEAVED);
+    p_pair = new_pair(STYLE_MIXED_SHUFFLED);
+    q_pair = new_pair(STYLE_ROW_SHUFFLED);
+    sent = lines_sent_total;
+    link_budget = 2 * PAIR_LINES + FILL_DEPTH;
+    send_pair(a_pair);
+    send_pair(b_pair);
+    send_pair(short_pair);
+    send_pair(p_pair);
+    send_pair(q_pair);
+    wait_lines(sent + 2 * PAIR_LINES + FILL_DEPTH);
+    wait_quiet();
+    expect_full_buffer("both banks and the buffer full before a line with fill_last");
+    drops = fill_drops;
+    rogue_line(1'b1);
+    expect_flags(1'b1, 1'b1, "a line with fill_last into a full buffer");
+    if (fill_drops != drops + 1)
+      fail("bench: the line with fill_last into the full buffer was not dropped");
+    expect_full_buffer("after a line with fill_last dropped from a full buffer");
+    error_clear("after a dropped fill_last");
+
+    link_budget = -1;
+    first = command_accept.size() + command_queue.size();
+    queue_command(a_pair);
+    queue_command(b_pair);
+    queue_command(short_pair);
+    queue_command(p_pair);
+    queue_command(q_pair);
+    wait_completed(first + 2, 6000);
+    resume_fill_rule();
+    wait_completed(first + 4, 6000);
+    finish_traffic();
+    expect_flags(1'b0, 1'b0, "the pairs after a dropped fill_last");
+    check_quiet_registers("after a dropped fill_last, with no reset");
   endtask
 
   // an isolated command, bubbles of set lengths, and a stall on a slow fill
@@ -2056,6 +2212,13 @@ module osb_tb;
                      index + 1, last_issue, index));
   endtask
 
+  // both banks and the fill buffer full, with the L2 out of credits
+  task automatic expect_full_buffer(string where);
+    if (link_credits != 0 || model.waiting.size() != FILL_DEPTH || !model.full[0] || !model.full[1])
+      fail($sformatf("bench: %s: both banks and the buffer not full with the L2 out of credits", where));
+    check_quiet_registers(where);
+  endtask
+
   // quiet windows for power: both banks full, first with an empty buffer, then a full one
   task automatic test_idle();
     panel_pair pairs[$];
@@ -2131,12 +2294,111 @@ module osb_tb;
     wait_completed(4, 3000);
     finish_traffic();
     check_quiet_registers("after the idle windows and an overrun");
+    test_drops(pairs);
+  endtask
+
+  // OVERRUNS INTO A FULL FILL BUFFER (release 1.4)
+  // Pairs 5 and 6 fill both banks and lines 0 to 7 of pair 7 wait, the L2 out of credits. Lines 8 to 13
+  // of pair 7 come without credits and are dropped, first one, then five in a row. Pair 7 is read word
+  // for word, its rows 4 to 6 holding the rows of pair 5 that the bank held before. The count of the
+  // link checks must then be exact both ways: a line one cycle after the only credit is legal, and a
+  // line at the edge of the first pop from the full buffer, which that line enters, is an overrun.
+  // The pairs after them stream at full rate with no reset and are checked word for word.
+  task automatic test_drops(ref panel_pair pairs[$]);
+    int sent;
+    int drops;
+    int beats;
+    int feed;
+
+    cycle_limit = cycle + 16000;
+    for (int i = 5; i < 15; i++)
+      pairs.push_back(new_pair(i == 7 ? STYLE_ROW_INTERLEAVED : STYLE_MIXED_SHUFFLED));
+    for (int i = 5; i < 15; i++)
+      send_pair(pairs[i]);
+    link_latency = 1;
+    sent = lines_sent_total;
+    link_budget = 2 * PAIR_LINES + FILL_DEPTH;
+    wait_lines(sent + 2 * PAIR_LINES + FILL_DEPTH);
+    wait_quiet();
+    expect_full_buffer("both banks and the buffer full before the drops");
+
+    // one line into the full buffer, which is dropped
+    drops = fill_drops;
+    rogue_line();
+    expect_flags(1'b1, 1'b0, "a line into a full buffer");
+    if (fill_drops != drops + 1 || !rogue_push_dropped)
+      fail("bench: the line into the full buffer was not dropped");
+    expect_full_buffer("after a line dropped from a full buffer");
+    error_clear("after a dropped line");
+
+    // five in a row
+    rogue_count = 5;
+    wait_cycles(12);
+    expect_flags(1'b1, 1'b0, "five lines in a row into a full buffer");
+    if (fill_drops != drops + 6)
+      fail($sformatf("bench: %0d of six lines into the full buffer dropped", fill_drops - drops));
+    expect_full_buffer("after six dropped lines");
+    error_clear("after six dropped lines");
+
+    // The command for pair 5 frees its bank, and the first pop returns the only credit. The L2 sends one cycle
+    // after it, which is legal only if the six dropped lines were counted back. Pair 7 completes and
+    // eight lines of pair 8 wait.
+    credit_log.delete();
+    line_log.delete();
+    sent = lines_sent_total;
+    link_budget = PAIR_LINES - 14 + FILL_DEPTH;
+    link_log_on = 1'b1;
+    queue_command(pairs[5]);
+    wait_lines(sent + 2);
+    link_log_on = 1'b0;
+    if (credit_log.size() == 0 || line_log.size() == 0 || line_log[0] != credit_log[0] + 1)
+      fail("bench: the first line after the drops did not follow the only credit by one cycle");
+    expect_flags(1'b0, 1'b0, "a line one cycle after the only credit, after six dropped lines");
+    wait_lines(sent + PAIR_LINES - 14 + FILL_DEPTH);
+    wait_quiet();
+    expect_full_buffer("pair 7 complete without its dropped lines, eight lines of pair 8 waiting");
+
+    // The command for pair 6 frees its bank. Its first pop is issued two edges after the last SRAM read is issued
+    // (edge I+510), which is edge 503 after its first beat reached the array port. A line without a
+    // credit is driven to enter the full buffer at exactly that edge.
+    link_latency = 4;
+    link_budget = -1;
+    queue_command(pairs[6]);
+    wait_started(6);
+    rogue_cycle = command_first[6] + 503 - 3;
+    while (cycle <= rogue_cycle + 3)
+      @(negedge core_clk);
+    if (rogue_sent_cycle != rogue_cycle || rogue_push_cycle != rogue_cycle + 3 || rogue_push_before != FILL_DEPTH
+        || !rogue_push_popped || rogue_push_dropped)
+      fail($sformatf("bench: the line did not enter a full buffer at the edge of a pop (edge %0d, %0d lines, pop %b, dropped %b)",
+                     rogue_push_cycle, rogue_push_before, rogue_push_popped, rogue_push_dropped));
+    expect_flags(1'b1, 1'b0, "a line into the full buffer at the edge of its first pop");
+    error_clear("after a line taken into a full buffer at the edge of a pop");
+
+    // pair 7 with older rows, pair 8 undefined, then six well-formed pairs at full rate, with no reset
+    for (int i = 7; i < 15; i++)
+      queue_command(pairs[i]);
+    wait_completed(8, 4000);
+    resume_fill_rule();
+    wait_completed(14, 6000);
+    beats = 0;
+    for (int i = 10; i <= 14; i++)
+      beats += command_beats[i];
+    feed = (100 * beats) / (command_last[14] - command_first[10] + 1);
+    note($sformatf("feed %0d%% over commands 10 to 14 after the drops: %0d beats in %0d cycles", feed, beats,
+                   command_last[14] - command_first[10] + 1));
+    if (feed < 100)
+      fail($sformatf("feed %0d%% after the drops: %0d beats in %0d cycles", feed, beats,
+                     command_last[14] - command_first[10] + 1));
+    finish_traffic();
+    check_quiet_registers("after the drops and six pairs at full rate");
   endtask
 
   // CTRL as the core uses it across core-only resets
   task automatic test_ctrl_reset();
     panel_pair pairs[$];
     int sent;
+    int drops;
     int delay;
     int target;
     int offset;
@@ -2219,16 +2481,24 @@ module osb_tb;
     if (model.waiting.size() != FILL_DEPTH || !model.full[0] || !model.full[1])
       fail("bench: both banks and the buffer not full");
     check_quiet_registers("both banks and the buffer full");
+    drops = fill_drops;
     rogue_line();
     expect_flags(1'b1, 1'b0, "a line without a credit into a full buffer");
+    if (fill_drops != drops + 1)
+      fail("bench: the line into the full buffer was not dropped");
+    check_quiet_registers("after a line dropped from a full buffer");
     error_clear("after an overrun into a full buffer", 1'b1);
     rogue_line(1'b1);
     expect_flags(1'b1, 1'b1, "an overrun and an early fill_last on one line");
 
-    // 20 more take the count to its floor, where it stays through a clear
+    // 20 more in a row, each dropped and counted back two edges later (release 1.4), so the count
+    // no longer reaches its floor and the buffer stays at 8
     rogue_count = 20;
     wait_cycles(24);
     expect_flags(1'b1, 1'b1, "20 lines without credits");
+    if (fill_drops != drops + 22)
+      fail($sformatf("bench: %0d of 22 lines into the full buffer dropped", fill_drops - drops));
+    check_quiet_registers("after 22 lines dropped from a full buffer");
     clear_begin(1'b1);
     expect_flags(1'b0, 1'b0, "ERROR_CLEAR held");
     rogue_line();
@@ -2237,7 +2507,7 @@ module osb_tb;
     clear_end();
     expect_flags(1'b0, 1'b0, "an overrun while ERROR_CLEAR is held");
     rogue_line();
-    expect_flags(1'b1, 1'b0, "an overrun after the clear, the count at its floor");
+    expect_flags(1'b1, 1'b0, "an overrun after the clear");
 
     // An error set at the last edge of a clear is lost, and one at the first edge after it is
     // recorded. The clear ends a few cycles after the write, so the line is placed from the delay
@@ -2367,6 +2637,7 @@ module osb_tb;
     plan_random = new(longint'(seed) * 7 + 3);
     model = new();
     link_check = new();
+    fill_buffer = new();
     for (int i = 0; i < 8; i++) begin
       ready_seen[i] = 1'b0;
       credit_seen[i] = 1'b0;

@@ -105,10 +105,10 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 
 | command | what it does |
 |---|---|
-| `make bench` | the test command: applies the release's patch (`eco/overrun_drop.patch`) to a copy of `rtl/`, `tb/` and `tests/`, builds the testbench there and runs its twelve runs, ending with `N passed, N failed` |
+| `make bench` | the test command: builds the testbench from `rtl/` and `tb/` and runs its twelve runs, ending with `N passed, N failed` |
 | `make place` | synthesis, floorplan, power grid, scan, placement of every level (partitions through routing) |
 | `make final` | every level to GDS: clock tree, global and detailed route, ECO stage, fill and views |
-| `make eco` | release 1.4's ECO on the routed top of release 1.3 (`ECO_BASE`, by default `build/osb_top`, checked against its released DEF sum): the patched RTL synthesized for the proofs, and the metal-only change `eco/overrun_drop.tcl` (`ECO_CHANGE`) connected, routed and taken to GDS in `build/osb_top_eco`, with the footprint (spares used, nets changed), the mask layers that differ and the pictures. `make eco ECO_PATCH=eco/NAME.patch ECO_CHANGE=` runs a change that places new cells instead |
+| `make eco ECO_PATCH=eco/NAME.patch ECO_CHANGE=eco/NAME.tcl` | a change to the routed top (`ECO_BASE`, by default `build/osb_top`, whose final DEF must have the sum that `eco/bases.txt` gives for `ECO_BASE_RELEASE`): the patched RTL synthesized for the proofs, and the metal-only change connected, routed and taken to GDS in `build/osb_top_eco`, with the footprint (spares used, nets changed), the mask layers that differ and the pictures. With `ECO_CHANGE=` the change places new cells instead. No change is pending |
 | `make handoff` | every level's GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC, pin table by mode and grade and spare-cell list, and the latency and idle-ratio reports of both grades, into `build/handoff/` with a manifest, then checks the folder |
 | `make signoff` | everything above from a clean checkout, every level and sign-off of all six configurations, then `make own-checks`; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | floorplan rules, utilization, scan flush, reset check, channels, final-netlist proofs, and at both grades flat timing, skew, latency and idle ratio, on the final views |
@@ -124,8 +124,8 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 `signoff run signoff/NAME.toml` for `osb_slice`, `osb_xbar` and then `osb_top`, and for the same names with
 `_1250` at 1,250 MHz; only `SIGNOFF PASS` is signed off. Each grade's configuration gives the constraints their
 core period and port budgets (doc/budgets.rst), and the flow builds the layout to the 1,250 MHz figures.
-`rtl/` and `tb/` hold the RTL and testbench of release 1.3, from which make rebuilds the base, and
-`eco/overrun_drop.patch` turns a copy of them into release 1.4's.
+`rtl/` and `tb/` hold the RTL and testbench of release 1.4, from which every level is built. Release 1.4 itself,
+the metal-only ECO of release 1.3, rebuilds at its tagged commit.
 
 ## Documents
 
