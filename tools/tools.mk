@@ -42,11 +42,12 @@ $(eval $(call equiv_rules,osb_slice,5_place,7_equiv))
 $(foreach level,$(PARTITIONS),$(eval $(call equiv_rules,$(level),6_final,7_equiv_final)))
 
 # The final netlists beside sign-off's own proof, with the spare cells in: the partitions here, the
-# ECO'd top through equiv-top against the patched sources, with its partitions as boxes. The ECO'd
-# top is the base's netlist rewired, not the patched sources' synthesis, whose stages as hints left
-# eqcheck with no relation between the registers (INCONCLUSIVE), so it goes without them.
+# release's top through equiv-top with its partitions as boxes. An ECO'd top is the base's netlist
+# rewired, not the patched sources' synthesis, whose stages as hints left eqcheck with no relation
+# between the registers (INCONCLUSIVE), so it goes without them.
 equiv-final: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/7_equiv_final.pass)
-	@$(MAKE) -s equiv-top NETLIST=$(ECO)/6_final.v EQUIV_SOURCES="$(RTL_osb_top_eco)" EQUIV_NAME=final EQUIV_HINTS=""
+	@$(MAKE) -s equiv-top NETLIST=$(BUILD)/$(RELEASE_TOP)/6_final.v EQUIV_SOURCES="$(RELEASE_RTL_osb_top)" \
+	  EQUIV_NAME=final $(if $(RELEASE_ECO),EQUIV_HINTS="")
 
 # SIMULATION
 # Four-state, from X, with the cells' timing blocks off. The scripts add -f FILES, the top and
