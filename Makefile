@@ -295,27 +295,31 @@ own-checks: final release-views
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# The four partition runs go side by side, then the two tops, which take each partition's power from
-# its run at the same grade. Each run's output stays in its log under $(BUILD)/signoff.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# The four partition runs go side by side with the own checks, then the two tops, which take each
+# partition's power from its run at the same grade. Each run's output stays in its log under
+# $(BUILD)/signoff. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := $(foreach grade,$(GRADES),$(foreach level,$(PARTITIONS),$(call grade_name,$(level),$(grade))))
 SIGNOFF_TOPS := $(foreach grade,$(GRADES),$(call grade_name,osb_top,$(grade)))
 
 signoff: final release-views
 	@mkdir -p $(BUILD)/signoff
-	@failed=""; for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
+	@failed=""; \
+	$(MAKE) -s own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
+	for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
 	  jobs=$$(( 12 / $$(echo $$group | wc -w) )); \
+	  runs=""; \
 	  for config in $$group; do \
-	    signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 & \
+	    signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 & runs="$$runs $$!"; \
 	  done; \
-	  for config in $$group; do \
-	    wait -n || true; \
+	  for run in $$runs; do \
+	    wait $$run || true; \
 	  done; \
 	  for config in $$group; do \
 	    tail -1 $(BUILD)/signoff/$$config.log; \
 	    tail -1 $(BUILD)/signoff/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$config"; \
 	  done; \
 	done; \
-	$(MAKE) -s own-checks || failed="$$failed own-checks"; \
+	wait $$own || failed="$$failed own-checks"; \
+	tail -1 $(BUILD)/signoff/own-checks.log; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

@@ -649,4 +649,6 @@ reason that the baseline power report gave, holds each broadcast half of the cro
 pipeline table); no cycle of the function moves. Release 1.4 changes the fill control and the link checks, for
 that release (review rows G1 and G2): a line that would overrun a full fill buffer is dropped and counted back
 in (section Overrun into a full buffer), and ``ID_VERSION`` becomes 0x0103. No port is added or moved, no
-cycle of any other behaviour moves, and read latency and feed stay as released.
+cycle of any other behaviour moves, and read latency and feed stay as released. It was made as a metal-only ECO
+with its RTL as a patch on a copy. Release 1.5 folds that patch into ``rtl/`` and ``tb/`` and rebuilds every
+level from them, with ``ID_VERSION`` kept at 0x0103, since software sees no change.

@@ -11,7 +11,9 @@ the crossbar are tested where they stand, so all four slices carry traffic in ev
 Release 1.2 added the link error flags, first as a patch on the RTL and bench of release 1.1. Release 1.3
 folds that patch into ``rtl/``, ``tb/`` and ``tests/``, and ``make bench`` runs ``tb/run.sh`` on ``rtl/``.
 Release 1.4 drops a line that would overrun a full fill buffer and counts it back into the link checks' credit
-count. Its bench adds those cases to the released runs, which stay twelve, and no lock holds the bench any more.
+count. Its bench adds those cases to the released runs, which stay twelve. It was carried as a patch on release
+1.3's sources, and release 1.5 folds it into ``rtl/``, ``tb/`` and ``tests/``. The lock now holds that bench
+(``tb/osb_tb.sv`` and ``tb/osb_ref_pkg.sv``), and sign-off's lock check compares them byte for byte.
 Every released run and check stays, and the link error cases ride in the released runs (sections Link errors
 and Overruns into a full buffer).
 
