@@ -12,10 +12,15 @@ clocks=${CROSSTALK_CLOCKS:-bound}
 top_nets=${CROSSTALK_TOP_NETS:-20}
 grade=${GRADE:-}
 views=${CROSSTALK_VIEWS:-osb_slice osb_xbar osb_top flat}
+least=${CROSSTALK_LEAST_SLACK:-0}
+misses_file=${CROSSTALK_MISSES-scripts/timing/crosstalk_misses.txt}
 modes="func shift"
 passed=0
+accepted=0
 failed=0
 mkdir -p "$work"
+summary=$work/summary.csv
+echo "grade,view,mode,check,class,x1_ps,bound_ps,shift_ps,ends,listed_ps,verdict" > "$summary"
 
 pass() {
   echo "PASS $*"
@@ -27,7 +32,18 @@ fail() {
   failed=$((failed + 1))
 }
 
+accept() {
+  echo "ACCEPTED $*"
+  accepted=$((accepted + 1))
+}
+
+# True when slack $1 is below $2
+below() {
+  awk -v slack="$1" -v limit="$2" 'BEGIN { exit !(slack + 0 < limit + 0) }'
+}
+
 finish() {
+  echo "accepted misses: $accepted"
   echo "$passed passed, $failed failed"
   [ "$failed" -eq 0 ] && exit 0
   exit 1
@@ -53,6 +69,23 @@ main() {
   if [ -z "$timer" ]; then
     fail "timer: CROSSTALK_TIMER is not set (make crosstalk takes it from the tool settings)"
     finish
+  fi
+  if [[ ! $least =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
+    fail "settings: CROSSTALK_LEAST_SLACK is a slack in ps, not '$least'"
+    finish
+  fi
+
+  # SETTINGS
+  # Only the check's own settings can pass. Other views, factors, clocks or limits give figures to
+  # compare, and fail.
+  changed=""
+  [ "$views" = "osb_slice osb_xbar osb_top flat" ] || changed="$changed, views $views"
+  [ "$stage" = 6_final ] || changed="$changed, stage $stage"
+  [ "$late_factor $early_factor" = "2 0" ] || changed="$changed, coupling x$late_factor late and x$early_factor early"
+  [ "$clocks" = bound ] || changed="$changed, clock nets as extracted"
+  [ "$least" = 0 ] || changed="$changed, classes judged against $least ps"
+  if [ -n "$changed" ]; then
+    fail "settings: ${changed#, } instead of the check's, so this run cannot pass"
   fi
 
   # VIEWS
@@ -93,6 +126,60 @@ main() {
       runnable="$runnable $view"
     fi
   done
+
+  # ACCEPTED MISSES
+  # One line a class: grade, view, mode, check, class, the worst slack at the bound that is accepted
+  # (ps) and the reason. Lines of the other grade are checked for form only.
+  declare -A expected=(
+    [osb_slice]="inside inputs outputs sram clock_gating"
+    [osb_xbar]="inside inputs outputs clock_gating"
+    [osb_top]="inside_top inputs outputs into_partitions out_of_partitions between_partitions clock_gating"
+    [flat]="inside_top inside_slices inside_crossbar inputs outputs into_partitions out_of_partitions between_partitions sram clock_gating"
+  )
+  declare -A listed=() entries=()
+  header="grade view mode check class figure_ps reason"
+  echo
+  if [ -z "$misses_file" ]; then
+    echo "NOTE no list of accepted misses: every class below $least ps fails"
+  elif [ ! -f "$misses_file" ]; then
+    fail "misses: no list $misses_file"
+  elif [ "$(head -1 "$misses_file")" != "$header" ]; then
+    fail "misses: $misses_file does not begin with the line '$header'"
+  else
+    number=1
+    while read -r entry_grade entry_view entry_mode entry_check entry_class figure reason; do
+      number=$((number + 1))
+      if [ -z "$entry_grade" ] || [[ $entry_grade == \#* ]]; then
+        continue
+      fi
+      key="$entry_grade $entry_view $entry_mode $entry_check $entry_class"
+      problem=""
+      if [[ ! $entry_grade =~ ^(1125|1250)$ ]]; then
+        problem="grade $entry_grade"
+      elif [ -z "${expected[$entry_view]:-}" ]; then
+        problem="view $entry_view"
+      elif [[ ! $entry_mode =~ ^(func|shift)$ ]]; then
+        problem="mode $entry_mode"
+      elif [[ ! $entry_check =~ ^(setup|hold)$ ]]; then
+        problem="check $entry_check"
+      elif [[ " ${expected[$entry_view]} " != *" $entry_class "* ]]; then
+        problem="class $entry_class, which $entry_view does not report"
+      elif [[ ! $figure =~ ^-?[0-9]+(\.[0-9])?$ ]] || ! below "$figure" "$least"; then
+        problem="figure '$figure', which must be a slack below $least ps to 0.1 ps"
+      elif [ -z "$reason" ]; then
+        problem="no reason"
+      elif [ -n "${entries[$key]:-}" ]; then
+        problem="$key is listed twice"
+      fi
+      if [ -n "$problem" ]; then
+        fail "misses: $misses_file line $number: $problem"
+        continue
+      fi
+      entries[$key]=$number
+      [ "$entry_grade" = "$grade" ] && listed[$key]=$figure
+    done < <(tail -n +2 "$misses_file")
+    echo "accepted misses listed in $misses_file: ${#entries[@]}, ${#listed[@]} at $grade MHz"
+  fi
 
   # COUPLING SHARE
   # A SPEF without coupling capacitors, or whose capacitors do not add up to the net totals, fails its
@@ -175,12 +262,6 @@ main() {
   echo "sessions: ${#sessions[@]} in $(( $(date +%s) - start )) s, logs in $work"
 
   # SESSION RESULTS
-  declare -A expected=(
-    [osb_slice]="inside inputs outputs sram clock_gating"
-    [osb_xbar]="inside inputs outputs clock_gating"
-    [osb_top]="inside_top inputs outputs into_partitions out_of_partitions between_partitions clock_gating"
-    [flat]="inside_top inside_slices inside_crossbar inputs outputs into_partitions out_of_partitions between_partitions sram clock_gating"
-  )
   declare -A usable
   for session in "${sessions[@]}"; do
     IFS=. read -r view mode corner bound <<< "$session"
@@ -194,7 +275,7 @@ main() {
     unannotated=$(awk '$1 == "result" && $2 == "unannotated" { print $3 }' "$log")
     untimed=$(awk '$1 == "result" && $2 == "untimed" { print $3 }' "$log")
     ideal=$(awk '$1 == "result" && $2 == "ideal_clocks" { print $3 }' "$log")
-    if [ -z "$unannotated" ] || [ -z "$untimed" ] || [ -z "$ideal" ]; then
+    if [[ ! "$unannotated $untimed $ideal" =~ ^[0-9]+\ [0-9]+\ [0-9]+$ ]]; then
       fail "session $session: coverage not reported, see $log"
       continue
     fi
@@ -202,9 +283,21 @@ main() {
       fail "session $session: $unannotated loaded nets without parasitics, $untimed registers without a clock edge, $ideal ideal clocks"
       continue
     fi
-    bad=$(awk '$1 == "class" && (NF != 7 || $4 !~ /^-?[0-9]+\.[0-9]$/ || $5 !~ /^[0-9]+$/)' "$log" | head -1)
+
+    # Every class line must parse, with the session's check and a class that the view reports
+    check=setup
+    [ "$corner" = FF ] && check=hold
+    bad=$(awk -v check=$check -v classes="${expected[$view]} other" '
+      BEGIN { split(classes, names); for (i in names) known[names[i]] = 1 }
+      $1 == "class" && (NF != 7 || $2 != check || !($3 in known) || $4 !~ /^-?[0-9]+\.[0-9]$/ || $5 !~ /^[0-9]+$/)' \
+      "$log" | head -1)
     if [ -n "$bad" ]; then
       fail "session $session: unparsed class line '$bad'"
+      continue
+    fi
+    results=$(awk -v check=$check '$1 == "result" && ($2 == check "_wns_ps" || $2 == check "_tns_ps") { print $3 }' "$log")
+    if [[ ! $(echo $results) =~ ^-?[0-9]+\.[0-9]\ -?[0-9]+\.[0-9]$ ]]; then
+      fail "session $session: worst and total slack not reported as one number each, see $log"
       continue
     fi
     absent=""
@@ -219,7 +312,9 @@ main() {
   done
 
   # WORST SLACK BY CLASS
-  # Setup at SS and hold at FF. A negative slack fails, as extracted or at the bound.
+  # Setup at SS and hold at FF. Only the bound is judged, since sign-off and the flat timing judge the
+  # timing as extracted. A class below the least slack fails unless it is listed and no worse than
+  # its figure.
   for view in $runnable; do
     for mode in $modes; do
       echo
@@ -262,35 +357,87 @@ main() {
           fail "bound $view $mode $corner: no class moved, so the coupling factors did not reach the timer"
         fi
       done
+
       for corner in SS FF; do
         check=setup
         [ "$corner" = FF ] && check=hold
-        for bound in extracted bound; do
-          session=$view.$mode.$corner.$bound
-          [ -n "${usable[$session]:-}" ] || continue
-          wns=$(awk -v check=$check '$1 == "result" && $2 == check "_wns_ps" { print $3 }' "$work/$session.log")
-          tns=$(awk -v check=$check '$1 == "result" && $2 == check "_tns_ps" { print $3 }' "$work/$session.log")
-          if [ -z "$wns" ] || [ -z "$tns" ]; then
-            fail "$check $view $mode $corner $bound: worst slack not reported, see $work/$session.log"
-            continue
+        session=$view.$mode.$corner.bound
+        [ -n "${usable[$session]:-}" ] || continue
+        wns=$(awk -v check=$check '$1 == "result" && $2 == check "_wns_ps" { print $3 }' "$work/$session.log")
+        tns=$(awk -v check=$check '$1 == "result" && $2 == check "_tns_ps" { print $3 }' "$work/$session.log")
+        echo "FIGURE crosstalk_${check}_ps_${view}_${mode}$suffix $wns"
+        x1_log=/dev/null
+        [ -n "${usable[$view.$mode.$corner.extracted]:-}" ] && x1_log=$work/$view.$mode.$corner.extracted.log
+
+        # Class, worst slack at x1 and at the bound, ends below 0 at the bound, worst path
+        classes=$(awk -v bound_log="$work/$session.log" '
+          $1 != "class" { next }
+          !($3 in seen) { seen[$3] = 1; order[++count] = $3 }
+          FILENAME == bound_log {
+            if (!($3 in bound) || $4 < bound[$3]) { bound[$3] = $4; path[$3] = $6 " -> " $7 }
+            ends[$3] += $5
+            next
+          }
+          !($3 in x1) || $4 < x1[$3] { x1[$3] = $4 }
+          END {
+            for (i = 1; i <= count; i++) {
+              class = order[i]
+              if (!(class in bound)) continue
+              print class, (class in x1) ? sprintf("%.1f", x1[class]) : "-", sprintf("%.1f", bound[class]), \
+                ends[class] + 0, path[class]
+            }
+          }' "$x1_log" "$work/$session.log")
+        judged="$check $view $mode $corner bound"
+        trouble=0
+        listed_below=0
+        while read -r class x1 slack ends path; do
+          [ -n "$class" ] || continue
+          key="$grade $view $mode $check $class"
+          figure=${listed[$key]:-}
+          shift=""
+          if [ "$x1" = - ]; then
+            x1=""
+          else
+            shift=$(awk -v a="$slack" -v b="$x1" 'BEGIN { printf "%.1f", a - b }')
           fi
-          [ "$bound" = bound ] && echo "FIGURE crosstalk_${check}_ps_${view}_${mode}$suffix $wns"
-          misses=$(awk '$1 == "class" {
-              if (!($3 in worst) || $4 < worst[$3]) { worst[$3] = $4; path[$3] = $6 " -> " $7 }
-              ends[$3] += $5 }
-            END { for (class in worst) if (worst[class] < 0) print class, worst[class], ends[class], path[class] }' \
-            "$work/$session.log" | sort -k2 -n)
-          if [ -z "$misses" ]; then
-            pass "$check $view $mode $corner $bound: worst $wns ps, no class below 0"
-            continue
+          if ! below "$slack" "$least"; then
+            verdict=pass
+            if [ -n "$figure" ]; then
+              verdict=cleared
+              echo "CLEARED $judged: $class $slack ps, at or above $least ps, so its entry ($figure ps) can go"
+            fi
+          elif [ -z "$figure" ]; then
+            verdict=miss
+            trouble=$((trouble + 1))
+            fail "$judged: $class $slack ps, not listed, $ends ends below 0, worst $path"
+          elif below "$slack" "$figure"; then
+            verdict=worse
+            trouble=$((trouble + 1))
+            fail "$judged: $class $slack ps, worse than its listed $figure ps, $ends ends below 0, worst $path"
+          else
+            verdict=accepted
+            listed_below=$((listed_below + 1))
+            accept "$judged: $class $slack ps, listed at $figure ps, $ends ends below 0"
           fi
-          while read -r class slack ends path; do
-            fail "$check $view $mode $corner $bound: $class $slack ps, $ends ends below 0, worst $path"
-          done <<< "$misses"
+          echo "$grade,$view,$mode,$check,$class,$x1,$slack,$shift,$ends,$figure,$verdict" >> "$summary"
+        done <<< "$classes"
+        if [ "$trouble" -gt 0 ]; then
           echo "  all classes: TNS $tns ps"
-        done
+        elif [ "$listed_below" -gt 0 ]; then
+          pass "$judged: worst $wns ps, every class below $least ps is listed"
+        else
+          pass "$judged: worst $wns ps, no class below $least ps"
+        fi
       done
     done
+  done
+
+  # Entries of this grade that no class of this run met
+  for key in "${!listed[@]}"; do
+    read -r _ view mode check class <<< "$key"
+    if ! grep -q "^$grade,$view,$mode,$check,$class," "$summary"; then
+      echo "NOTE listed miss $key (line ${entries[$key]}) was not timed in this run"
+    fi
   done
   echo
   echo "worst path of every class in full: $work/<view>.<mode>.<corner>.<bound>.rpt"
