@@ -286,7 +286,7 @@ include tools/tools.mk
 include scripts/sim.mk
 include scripts/signoff.mk
 
-OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio \
+OWN_CHECKS := ci-floorplan utilization scan-flush reset-xcheck flat-timing skew channels latency idle-ratio crosstalk \
   equiv-final
 .PHONY: signoff own-checks
 own-checks: final release-views
