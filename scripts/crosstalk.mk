@@ -10,9 +10,13 @@ CROSSTALK_ENV = BUILD=$(CROSSTALK_BUILD) CROSSTALK_TIMER="$(PNR_RUN)"
 .PHONY: crosstalk crosstalk-data crosstalk-selftest crosstalk-table
 
 # Runs the bound at each grade into $(SIGNOFF_WORK)/NAME and NAME_1250, gathers the grades' summaries
-# in $(SIGNOFF_WORK)/NAME.csv and fails if any grade did
+# in $(SIGNOFF_WORK)/NAME.csv and fails if any grade did. A grade left out of GRADES fails as well.
 define crosstalk_grades
-	@rm -f $(SIGNOFF_WORK)/$(1).csv; failed=""; summaries=""; for grade in $(GRADES); do \
+	@rm -f $(SIGNOFF_WORK)/$(1).csv; failed=""; summaries=""; \
+	for grade in 1125 1250; do \
+	  case " $(GRADES) " in *" $$grade "*) ;; *) echo "crosstalk: grade $$grade is not in GRADES"; failed="$$failed $$grade";; esac; \
+	done; \
+	for grade in $(GRADES); do \
 	  work=$(SIGNOFF_WORK)/$(1)$$([ $$grade = 1250 ] && echo _1250); \
 	  $(SIGNOFF_ENV) $(CROSSTALK_ENV) $(2) GRADE=$$grade scripts/timing/crosstalk.sh $$work || failed="$$failed $$grade"; \
 	  [ -s $$work/summary.csv ] && summaries="$$summaries $$work/summary.csv"; \

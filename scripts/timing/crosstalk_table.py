@@ -9,6 +9,7 @@ parser.add_argument("after")
 parser.add_argument("--names", nargs=2, default=["before", "after"], metavar=("BEFORE", "AFTER"))
 parser.add_argument("--mode", choices=["func", "shift", "all"], default="all")
 parser.add_argument("--moved", type=float, default=0.0, help="rows whose bound moved less than this (ps) are left out")
+parser.add_argument("--misses", action="store_true", help="only classes below zero at the bound in either run")
 args = parser.parse_args()
 
 columns = "grade view mode check class x1_ps bound_ps shift_ps ends listed_ps verdict".split()
@@ -69,6 +70,8 @@ for grade in sorted({key[0] for key in keys}):
         old, new = before.get(key), after.get(key)
         change = moved(old, new)
         if change is not None and abs(change) < args.moved:
+            continue
+        if args.misses and not any(row and float(row["bound_ps"]) < 0 for row in (old, new)):
             continue
         rows.append([view_names.get(key[1], key[1]), key[4], key[2], key[3],
                      figure(old, "x1_ps"), figure(old, "bound_ps"), figure(new, "x1_ps"), figure(new, "bound_ps"),
