@@ -115,7 +115,7 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 | `make hold-classes` | hold-repair cells by endpoint class and placed cells by origin, spare cells apart, on the routed levels |
 | `make power-groups` | full-load and idle standard-cell power at TT and placed cells by cell group (clock tree, registers, clock gates, logic, hold cells, setup and slew repair, port buffers, spares), at both grades |
 | `make spare-images` | each level's final layout with its spare groups marked, in `build/LEVEL/6_final_spares.png` |
-| `make crosstalk` | every level and the flat hierarchy at both grades with the coupling capacitance doubled on late paths and removed on early ones, beside the timing as extracted: worst slack by path class and the nets with the most coupling (delay only, no glitches); `make crosstalk-data` keeps the clock nets as extracted, `make crosstalk-selftest` checks that bad views fail |
+| `make crosstalk` | every level and the flat hierarchy at both grades with the coupling capacitance doubled on late paths and removed on early ones, beside the timing as extracted: worst slack by path class and the nets with the most coupling (delay only, no glitches). Fails on a class below zero at the bound unless `scripts/timing/crosstalk_misses.txt` lists it and it is no worse than the listed figure, and writes the classes to `build/scripts/crosstalk.csv` (part of `make own-checks`, runs/crosstalk-check.rst). `make crosstalk-data` keeps the clock nets as extracted, `make crosstalk-table` sets two summaries side by side, `make crosstalk-selftest` checks that bad views and unlisted or worse misses fail |
 | `make equiv-final` | proves each level's final netlist, spare cells included, against its RTL (part of `make own-checks`) |
 | `make model` | the Murphi models of the fill link and the sequencer pipeline (needs the Debian package rumur) |
 | `.ci/run` | what CI runs on every landing |
