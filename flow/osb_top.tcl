@@ -45,16 +45,24 @@ set delay_ports fill_*
 set delay_port_cell HB4xp67_ASAP7_75t_L
 
 # SPARE CELLS
-# One group per 1,600 placed cells of release 1.2 (13,142), rounded, and at least two a level.
-# Each entry lists the cells that its groups go near: the register block in the west channel, the
-# fill control and the sequencer.
-set spare_groups 8
+# One group per 1,600 placed cells of release 1.2 (13,142), rounded, and at least two a level, and
+# one more at the roots of the trees into the slices. Each entry lists the cells that its groups go
+# near: the register block in the west channel, the fill control and the sequencer.
+set spare_groups 9
 set spare_places {
   {u_regs.*} 3
   {u_fill.tail* u_fill.head* u_fill.occupancy* u_fill.unadvertised* u_fill.in_select* u_fill.in_shift*
     u_fill.in_row* u_fill.last_flags* u_fill.u_line_counter.* u_fill.*clkgate*} 3
   {u_seq.*} 2
 }
+# A group at the root of each control tree into the slices: the push, the bank select and the read
+# command. Roots within spare_root_share um of each other share a group.
+set spare_roots {
+  u_slice*/fill_push
+  u_slice*/fill_bank
+  u_slice*/rd_*
+}
+set spare_root_share 10
 
 # CLOCK TREE
 # The top's registers hang below the partitions' insertion delay, so the top states no aim of its

@@ -55,6 +55,24 @@ for path in DEFS:
         failures.append(f"{stage}: missing {missing[:3]}, resized {resized[:3]}, moved {moved[:3]}, not fixed {unfixed[:3]}")
     previous = current
 
+# LOGIC KINDS
+# Every group is built with at least two cells of each logic kind. Flops, the clock gate, the tie,
+# buffers and hold buffers are no logic kinds. A change's base may be a release built before this
+# rule, so with --used a shortfall is only reported.
+NOT_LOGIC = re.compile(r"(flop|gate|tie|buf\d*|hold\d*)$")
+built_kinds = {}
+for name in reference:
+    kind = KIND.match(name)
+    if kind and not NOT_LOGIC.match(kind.group(1)):
+        built_kinds.setdefault(re.match(r"spare_g(\d+)_", name).group(1), Counter())[kind.group(1)] += 1
+logic_kinds = set().union(*built_kinds.values())
+short = sorted(f"group {group} {kind} {kinds[kind]}" for group, kinds in built_kinds.items()
+               for kind in logic_kinds if kinds[kind] < 2)
+print(f"spares: {args.level} {len(built_kinds)} groups built with {len(logic_kinds)} logic kinds, "
+      + (f"{len(short)} kinds fewer than two, such as {short[0]}" if short else "at least two of each"))
+if short and not args.used:
+    failures.append(f"logic kinds fewer than two: {short[:3]}")
+
 # USED CELLS
 used = set()
 if args.used:

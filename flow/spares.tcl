@@ -6,11 +6,11 @@ set spare_cells {
   inv   INVx1_ASAP7_75t_L   4
   nand2 NAND2x1_ASAP7_75t_L 2
   nor2  NOR2x1_ASAP7_75t_L  2
-  ao21  AO21x1_ASAP7_75t_L  2
-  ao221 AO221x1_ASAP7_75t_L 1
-  oa211 OA211x2_ASAP7_75t_L 1
-  xor2  XOR2x1_ASAP7_75t_L  1
-  fa    FAx1_ASAP7_75t_L    1
+  ao21  AO21x2_ASAP7_75t_L  2
+  ao221 AO221x2_ASAP7_75t_L 2
+  oa211 OA211x2_ASAP7_75t_L 2
+  xor2  XOR2x1_ASAP7_75t_L  2
+  fa    FAx1_ASAP7_75t_L    2
   buf2  BUFx2_ASAP7_75t_L   2
   buf4  BUFx4_ASAP7_75t_L   1
   hold1 HB1xp67_ASAP7_75t_L 1
@@ -21,6 +21,42 @@ foreach {kind cell count} $spare_cells {
   if {[[ord::get_db] findMaster $cell] eq "NULL"} {
     error "spare cell $cell is in no loaded library"
   }
+}
+
+# RULE
+# A change of release 1.4 used up one group's AO21, AO221, NAND2 and OA211, so every logic kind comes
+# at least twice. Buffers, hold buffers, flops, the clock gate and the tie are not logic kinds.
+# Every AO and OA cell has the highest drive of its family among the LVT and RVT cells with timing
+# views, because a spare that drives a tree into the partitions sets the path's delay.
+proc drive_strength {cell} {
+  if {![regexp {x(\d*)(?:p(\d+))?_ASAP7} $cell -> whole fraction]} {
+    return 0
+  }
+  return [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : "0.$fraction")}]
+}
+set rule_failures {}
+foreach {kind cell count} $spare_cells {
+  if {$kind ni {flop gate tie buf2 buf4 hold1 hold2} && $count < 2} {
+    lappend rule_failures "$count $kind"
+  }
+  if {[regexp {^((?:AO|OA)\d+)x} $cell -> family]} {
+    if {[get_lib_cells -quiet */$cell] eq "" || ![regexp {_[LR]$} $cell]} {
+      lappend rule_failures "$cell, not an LVT or RVT cell with a timing view"
+    }
+    set strongest $cell
+    foreach lib_cell [get_lib_cells -quiet */${family}x*] {
+      set name [get_name $lib_cell]
+      if {[regexp "^${family}x\[0-9p\]+_ASAP7_75t_\[LR\]\$" $name] && [drive_strength $name] > [drive_strength $strongest]} {
+        set strongest $name
+      }
+    }
+    if {$strongest ne $cell} {
+      lappend rule_failures "$cell, where $strongest drives more"
+    }
+  }
+}
+if {[llength $rule_failures] > 0} {
+  error "spare cells: [join $rule_failures {, }]"
 }
 
 set block [ord::get_db_block]
@@ -71,8 +107,95 @@ foreach {patterns count} $spare_places {
     lappend anchors [list {*}[lrange $nearest 0 1] [lindex $patterns 0]]
   }
 }
+# ROOTS OF THE TREES INTO THE PARTITIONS
+# One group for each entry of spare_roots, at the root of the tree that drives those partition pins.
+# The tree is built by the repair after this point, and the timed placement pulls a gate that drives
+# it toward the pins: the push gate moved 77 um from where this first placement had put it. So each
+# net gives the median point of its driver and its partition pins, and the group goes to the median
+# of these points. The driver is found through buffers and inverters.
+proc tree_driver {net} {
+  for {set step 0} {$step < 16} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] || [llength $inputs] != 1 || \
+      [[lindex $inputs 0] getNet] eq "NULL"} {
+      return $driver
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $driver
+}
+proc median {values} {
+  return [lindex [lsort -integer $values] [expr {[llength $values] / 2}]]
+}
+proc middle {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {![info exists spare_roots]} {
+  set spare_roots {}
+}
+set root_first [llength $anchors]
+foreach pin_pattern $spare_roots {
+  lassign [split $pin_pattern /] inst_pattern term_pattern
+  set net_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $inst_pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match $term_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        dict lappend net_pins [[$iterm getNet] getName] [middle [$iterm getBBox]]
+      }
+    }
+  }
+  set net_points {}
+  set drivers [dict create]
+  dict for {name pins} $net_pins {
+    set driver [tree_driver [$block findNet $name]]
+    if {$driver ne ""} {
+      lappend pins [middle [$driver getBBox]]
+      dict set drivers [$driver getName] 1
+    }
+    lappend net_points [list [median [lmap pin $pins {lindex $pin 0}]] [median [lmap pin $pins {lindex $pin 1}]]]
+  }
+  if {[dict size $drivers] == 0} {
+    error "spare cells: no cell drives $pin_pattern"
+  }
+  set x [median [lmap point $net_points {lindex $point 0}]]
+  set y [median [lmap point $net_points {lindex $point 1}]]
+  set label "$pin_pattern ([dict size $net_pins] nets from [dict size $drivers] drivers such as [lindex [dict keys $drivers] 0])"
+
+  # Shared root group
+  set shared 0
+  for {set index $root_first} {$index < [llength $anchors]} {incr index} {
+    lassign [lindex $anchors $index] other_x other_y other_label
+    if {abs($x - $other_x) + abs($y - $other_y) <= [ord::microns_to_dbu $spare_root_share]} {
+      lset anchors $index 2 "$other_label, $label"
+      set shared 1
+      break
+    }
+  }
+  if {!$shared} {
+    lappend anchors [list $x $y $label]
+  }
+}
+
 if {[llength $anchors] != $spare_groups} {
-  error "spare cells: spare_places gives [llength $anchors] groups, spare_groups $spare_groups"
+  error "spare cells: spare_places and spare_roots give [llength $anchors] groups, spare_groups $spare_groups"
 }
 
 # SHAPES THAT HOLD SITES
