@@ -149,23 +149,33 @@ Spare cells
 Every level carries groups of spare cells, so that a later logic change can be made in the metal layers alone.
 We place one group for every 1,600 placed cells that the level had in release 1.2, rounded, and at least two in
 each level. The groups stand next to the logic that a change would most likely touch, which is the control of
-each level and not its wide datapath.
+each level and not its wide datapath. At the top, one more group stands at the roots of the control trees that
+leave the top for the slices: the push (``fill_push``), the bank select (``fill_bank``) and the read command
+(the ``rd_*`` pins).
 
 =========  ================  ======  ==================================================================
 level      placed cells 1.2  groups  placed near
 =========  ================  ======  ==================================================================
-osb_top    13,142            8       the register block in the west channel (3), the fill control (3,
-                                     two in the west channel and one by the fill data in the south), and
-                                     the sequencer (2, west channel and centre)
-osb_slice  6,484             4       the fill buffer control (1), the read select (2, one in the east
-                                     region and one in the channel between the B SRAMs) and the reuse
-                                     files' write control (1). Every slice instance holds all four.
-osb_xbar   15,491            10      the valid pipeline and its clock gates (4) and the rotation select
-                                     (6, three at each end of it), all in the south quarter
+osb_top    13,142            9       the register block in the west channel (groups 0 to 2), the fill
+                                     control (3 to 5: two in the west channel and one by the fill data
+                                     in the south), the sequencer (6 and 7, west channel and centre)
+                                     and the roots of the trees into the slices (8)
+osb_slice  6,484             4       the fill buffer control (0), the read select (1 and 2, one in the
+                                     east region and one in the channel between the B SRAMs) and the
+                                     reuse files' write control (3). Every slice instance holds all four.
+osb_xbar   15,491            10      the valid pipeline and its clock gates (0 to 3) and the rotation
+                                     select (4 to 9, three at each end of it), all in the south quarter
 =========  ================  ======  ==================================================================
 
-The group count and the logic that each level's groups go near are set in the level's settings
-(``flow/LEVEL.tcl``, section SPARE CELLS). One group holds 25 cells, about 3.5 um2:
+The groups and the logic that they go near are set in the level's settings (``flow/LEVEL.tcl``, section SPARE
+CELLS). A group that goes near logic is placed at the cell of that logic nearest the middle of its share. The
+roots are not named: the flow finds them on the placed design as the cells that drive the nets on the slices'
+pins, followed back through buffers and inverters. Those trees are built later, by the repair, and the timed
+placement pulls their drivers towards the slices, so each root group stands at the median point of the
+drivers and the slice pins that they feed, where the trees divide between the slices. Roots that lie within
+10 um of each other share one group, and the three roots of the top do.
+
+Every group holds the same 29 cells, about 4.2 um2:
 
 =====  ======================  =====  ==================================================================
 kind   cell                    count  connection as built
@@ -177,17 +187,40 @@ gate   ICGx4_ASAP7_75t_R       1      CLK on the level's ``core_clk`` tree, ENA 
 inv    INVx1_ASAP7_75t_L       4      input tied low, output open
 nand2  NAND2x1_ASAP7_75t_L     2      inputs tied low, output open
 nor2   NOR2x1_ASAP7_75t_L      2      as above
-ao21   AO21x1_ASAP7_75t_L      2      as above
-ao221  AO221x1_ASAP7_75t_L     1      as above
-oa211  OA211x2_ASAP7_75t_L     1      as above
-xor2   XOR2x1_ASAP7_75t_L      1      as above
-fa     FAx1_ASAP7_75t_L        1      as above
+ao21   AO21x2_ASAP7_75t_L      2      as above
+ao221  AO221x2_ASAP7_75t_L     2      as above
+oa211  OA211x2_ASAP7_75t_L     2      as above
+xor2   XOR2x1_ASAP7_75t_L      2      as above
+fa     FAx1_ASAP7_75t_L        2      as above
 buf2   BUFx2_ASAP7_75t_L       2      as above
 buf4   BUFx4_ASAP7_75t_L       1      as above
 hold1  HB1xp67_ASAP7_75t_L     1      as above
 hold2  HB2xp67_ASAP7_75t_L     1      as above
 tie    TIELOx1_ASAP7_75t_L     1      drives every tied input of the group
 =====  ======================  =====  ==================================================================
+
+The contents follow two rules. The placement stage stops before it makes the groups if either is broken, and the
+spare list checks the first again on the placed layout of the level:
+
+- Every group holds at least two cells of each logic kind: inverter, NAND2, NOR2, AO21, AO221, OA211, XOR2 and
+  full adder. Buffers, hold buffers, flops, the clock gate and the tie are not logic kinds.
+- Every AO and OA cell is the strongest of its family among the LVT and RVT cells that the flow reads timing
+  for (x2 for AO21, AO221 and OA211). SLVT cells are not used as spares.
+
+In all, the design holds 1,015 spare cells (464 in the four slices, 290 in the crossbar and 261 in the top),
+against 850 in release 1.4. They take 148 um2, 1.6% of the placed standard-cell area, and move the placed
+utilization of a level by 0.1% at most. The figures of the change are in runs/spares-1.5.rst.
+
+We changed the rule for release 1.5 after the metal-only change of release 1.4 (runs/eco-1.4.rst):
+
+- The gate that the change put into the push to the slices came from group 4, by the fill control, and drove
+  the root of the slices' push tree (``rebuffer7066``, near x = 60 um) through a 39 um wire. It set the top's
+  worst path at 1,250 MHz (+16.3 ps, against +60.6 ps in release 1.3), and the push into ``u_slice3`` missed the
+  crosstalk bound. A group at the root of each tree into the slices keeps such a gate next to the tree that it
+  drives.
+- The change used every AO21, AO221, NAND2 and OA211 of group 4 and three cells of group 3. With two of each
+  logic kind a group can take a small change at one place.
+- The only strong cell of a group was its one OA211x2, and the AO cells were x1. Every AO and OA cell is now x2.
 
 Every spare instance is named ``spare_gN_KIND`` with an index (``spare_g3_flop0``, ``spare_g3_nand2_1``), and its
 own nets start with ``spare_`` too (``spare_g3_low``), so that cell counts, power groups and
@@ -199,17 +232,18 @@ of the level's other registers. The final stage fails if a group has lost or cha
 fails if any stage from placement on has moved, resized or lost one.
 
 The spare flops are stitched into the level's chains like any other flop, so the chain lengths above include
-them (16 in a slice, 40 in the crossbar and 32 in the top's core-clock chains), and ``make scan-flush``
+them (16 in a slice, 40 in the crossbar and 36 in the top's core-clock chains), and ``make scan-flush``
 checks them with the rest of each chain. They are clocked in both modes, so the timer times their shift paths
 and hold repair covers them. In functional mode they load their tied-low D and hold it, which costs the clock
 power of their pins. Behind a gate with a tied-low enable they were clocked in no mode of the timer, and sign-off
 found the functional flops after them on a chain with unconstrained scan inputs.
 
 The hand-off lists every spare cell of each level (``LEVEL/LEVEL.spares.csv``) with its group, cell,
-instance, lower left corner in um and orientation, in the level's own coordinates. Where a metal-only change has
-used spares, the list leaves them out and ``LEVEL/LEVEL.spare_groups.csv`` gives the cells each group was built
-with, used and has left, with the cells left by kind. ``make spare-images`` draws each level's final layout with
-its groups marked (``build/LEVEL/6_final_spares.png``).
+instance, lower left corner in um and orientation, in the level's own coordinates, and
+``LEVEL/LEVEL.spare_groups.csv`` gives the cells each group was built with, used and has left, with the cells
+left by kind. Where a metal-only change has used spares, the list leaves them out. ``make spare-images`` draws
+each level's final layout with its groups marked (``build/LEVEL/6_final_spares.png``). At the top it also marks
+the roots of the trees into the slices and reports how far each lies from the nearest group.
 
 A metal-only change uses a spare cell by moving its inputs from the group's tie net to the new signals and by
 wiring its output to the loads, all in the routing layers. A new register takes a spare flop. Its D pin moves
