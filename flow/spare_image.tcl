@@ -65,6 +65,21 @@ proc centre {inst} {
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+# Distance from a point to the nearest cell of each group, in um
+proc group_distances {point_x point_y} {
+  global groups
+  set nearest [dict create]
+  dict for {group insts} $groups {
+    foreach spare $insts {
+      lassign [centre $spare] x y
+      set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+      if {![dict exists $nearest $group] || $distance < [dict get $nearest $group]} {
+        dict set nearest $group $distance
+      }
+    }
+  }
+  return $nearest
+}
 set first_root_group 0
 foreach {patterns count} $spare_places {
   incr first_root_group $count
@@ -100,30 +115,10 @@ if {[info exists spare_roots]} {
         error "$pin_pattern: the paths back from $term share no cell"
       }
       dict set tree_roots [$root getName] $root
-      lassign [centre $root] root_x root_y
-      set nearest [dict create]
-      dict for {other insts} $groups {
-        foreach spare $insts {
-          lassign [centre $spare] x y
-          set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-          if {![dict exists $nearest $other] || $distance < [dict get $nearest $other]} {
-            dict set nearest $other $distance
-          }
-        }
-      }
+      set nearest [group_distances {*}[centre $root]]
       set closest [lindex [lsort -real -stride 2 -index 1 $nearest] 1]
-      lassign [centre [lindex $term_paths 0 end]] source_x source_y
-      set source_nearest ""
-      dict for {other insts} $groups {
-        foreach spare $insts {
-          lassign [centre $spare] x y
-          set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
-          if {$source_nearest eq "" || $distance < $source_nearest} {
-            set source_nearest $distance
-          }
-        }
-      }
-      lappend source_distances $source_nearest
+      set from_source [group_distances {*}[centre [lindex $term_paths 0 end]]]
+      lappend source_distances [lindex [lsort -real -stride 2 -index 1 $from_source] 1]
       set root_groups [dict filter $nearest script {other distance} {expr {$other >= $first_root_group}}]
       lappend distances [expr {[dict size $root_groups] > 0 ? [lindex [lsort -real -stride 2 -index 1 $root_groups] 1] : "inf"}]
       lappend closest_distances $closest
