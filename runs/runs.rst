@@ -478,6 +478,26 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      -
      -
      -
+   * - `spares-1.5`_ (spare rule of release 1.4, commit 08ca36d)
+     - osb_top, 1,250 MHz
+     - sign-off slack and routing
+     - +65.9
+     - 0
+     - +9.6
+     -
+     - 0
+     - 8,729
+     -
+   * - `spares-1.5`_ (spare rule of release 1.5)
+     - osb_top, 1,250 MHz
+     - sign-off slack and routing
+     - +55.2
+     - 0
+     - +9.7
+     -
+     - 0
+     - 8,647
+     -
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -495,3 +515,4 @@ whose area is their outline.
 .. _power-recovery: power-recovery.rst
 .. _crosstalk-1.4: crosstalk-1.4.rst
 .. _eco-1.4: eco-1.4.rst
+.. _spares-1.5: spares-1.5.rst

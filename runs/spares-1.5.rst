@@ -10,7 +10,8 @@ the top a group at the roots of the push, bank select and read command trees int
 carried by ``flow/spares.tcl`` and the levels' settings, and checked there and in ``flow/spare_list.py``.
 
 Every figure below comes from ``make -j2 final`` with four threads, before on a clean copy of commit 08ca36d and
-after on the commit that adds this record, and from ``make flat-timing`` on each of these builds.
+after on the commit that adds this record, and from ``make flat-timing``, ``make scan-flush`` and sign-off's
+slack and routing checks of the top at 1,250 MHz on each of these builds.
 
 Finding the roots
 -----------------
@@ -37,16 +38,19 @@ inverters. The root is the cell nearest the pins that the paths from all four sl
 
 .. code-block:: text
 
-   roots: u_slice*/fill_push, 1 roots such as _05730_, to a root group 1.1 um, to any group 1.1 um
-   roots: u_slice*/fill_bank, 1 roots such as _05869_, to a root group 39.5 um, to any group 35.8 um
-   roots: u_slice*/rd_*, 25 roots such as _05700_, to a root group 0.3 to 6.6 um (median 2.1)
+   roots: u_slice*/fill_push, 1 pin names, 1 roots such as _05730_, to a root group 1.1 to 1.1 um (median 1.1), to
+        any group 1.1 to 1.1 um, from the driving logic to any group 1.1 to 1.1 um
+   roots: u_slice*/fill_bank, 1 pin names, 1 roots such as _05869_, to a root group 39.5 to 39.5 um (median 39.5),
+        to any group 35.8 to 35.8 um, from the driving logic to any group 26.8 to 26.8 um
+   roots: u_slice*/rd_*, 26 pin names, 25 roots such as _05700_, to a root group 0.3 to 6.6 um (median 2.1), to any
+        group 0.3 to 6.6 um, from the driving logic to any group 0.6 to 26.6 um
 
 On the top of commit 08ca36d, group 7 of the sequencer happened to stand 6.7 um from the push root and 13.9 um from
 the bank select's, and the read roots were 1.0 to 37.7 um from the nearest group. The push and read roots now have
 a group by construction. The bank select's root is an inverter (``CKINVDCx20``) that the placement put halfway
 along the trunk from ``u_fill.pop_bank`` in the west channel to the slices, 35.8 um from the nearest group. A
-change at the bank select can still take its gate from group 8 where the trunk divides, or from the fill control's
-groups by the register, but not at the root itself.
+change at the bank select can take its gate from group 8 where the trunk divides, or from group 4, 26.8 um from
+the register, but finds no group at the root itself.
 
 Figures
 -------
@@ -65,10 +69,13 @@ placed cells without spares, top          8,729                        8,647
 placed cells without spares, design       48,949                       47,479
 setup at SS, slice / crossbar / top       +73.8 / +119.1 / +73.9 ps    +80.7 / +122.9 / +58.7 ps
 hold at FF, slice / crossbar / top        +10.1 / +10.1 / +10.1 ps     +10.0 / +10.1 / +10.4 ps
+top sign-off setup / hold, 1,250 MHz      +65.9 / +9.6 ps              +55.2 / +9.7 ps
 flat setup at SS, 1,125 / 1,250 MHz       +105 / +60 ps                +95 / +50 ps
 flat hold at SS / FF                      +28 / +6 ps                  +26 / +10 ps
 detailed route violations                 0 on every level             0 on every level
+top sign-off routing                      6 of 6 passed                6 of 6 passed
 longest scan chain                        988 (top 463)                988 (top 465)
+scan flush                                -                            23 passed, 0 failed
 ========================================  ===========================  ===========================
 
 The level figures are the final stage's lines (``slack: final``, ``cells:``), in the flow's 1,250 MHz budgets.
@@ -94,16 +101,19 @@ change of the fixed groups moves. Most of it is hold repair in the slice, whose 
 in front of the SRAMs, from 160 to 102 on scan links and from 218 to 156 at outputs. We did not trace the cause
 further.
 
-The top lost 15.2 ps of setup at the flow's 1,250 MHz budgets and the flat hierarchy 10 ps at both grades, on the
-same path as before, the input ``fill_valid`` to the fill input's clock gate. The port budget counts from the mean
-clock arrival at the top's registers, and the clock gate sits early in the tree. The new slice's timing model
-carries 23.5 ps less insertion delay (179.8 ps inside ``u_slice0``, against 203.3 ps), so the top's tree reaches
-the slices' pins later and its registers' mean moved from 366.4 to 394.7 ps, while the gate's clock moved from
-222.7 to 232.7 ps. The logic of the path is 7.1 ps faster than before. Both partitions gained setup slack.
+The top lost 15.2 ps of setup at the flow's 1,250 MHz budgets, on the same path as before, the input
+``fill_valid`` to the fill input's clock gate. Sign-off gives it 10.6 ps less, and the flat hierarchy lost 10 ps
+at both grades. The port budget
+counts from the mean clock arrival at the top's registers, and the clock gate sits early in the tree. The new
+slice's timing model carries 23.5 ps less insertion delay (179.8 ps inside ``u_slice0``, against 203.3 ps), so
+the top's tree reaches the slices' pins later, and its registers' mean moved from 366.6 to 394.7 ps while the
+gate's clock moved from 222.8 to 232.7 ps. The path's logic is 6.1 ps faster than before. Both partitions gained
+setup slack. With the new groups and no root group (8 groups at the top) the top gave +34.4 ps, so the root group
+is not what the top lost.
 
 Not checked
 -----------
 
-The sign-off command, the bench and the crosstalk bound were not run on the new layouts, and nor was
-``make power-groups``. No change was made with the new spares, so their use is shown only by the distances
-above.
+Of the sign-off checks only slack and routing ran, and the bench, the crosstalk bound and ``make power-groups``
+were not run on the new layouts. No change was made with the new spares, so their use is shown only by the
+distances above.
