@@ -11,7 +11,8 @@ carried by ``flow/spares.tcl`` and the levels' settings, and checked there and i
 
 Every figure below comes from ``make -j2 final`` with four threads, before on a clean copy of commit 08ca36d and
 after on the commit that adds this record, and from ``make flat-timing``, ``make scan-flush`` and sign-off's
-slack and routing checks of the top at 1,250 MHz on each of these builds.
+slack and routing checks of each level at 1,250 MHz on each of these builds
+(``signoff run signoff/LEVEL_1250.toml --only slack,routing``).
 
 Finding the roots
 -----------------
@@ -69,17 +70,27 @@ placed cells without spares, top          8,729                        8,647
 placed cells without spares, design       48,949                       47,479
 setup at SS, slice / crossbar / top       +73.8 / +119.1 / +73.9 ps    +80.7 / +122.9 / +58.7 ps
 hold at FF, slice / crossbar / top        +10.1 / +10.1 / +10.1 ps     +10.0 / +10.1 / +10.4 ps
-top sign-off setup / hold, 1,250 MHz      +65.9 / +9.6 ps              +55.2 / +9.7 ps
+sign-off setup, 1,250 MHz, slice          +99.9 ps                     +103.8 ps
+sign-off setup, 1,250 MHz, crossbar       +145.3 ps                    +145.2 ps
+sign-off setup, 1,250 MHz, top            +65.9 ps                     +55.2 ps
+sign-off hold, slice / crossbar / top     +4.7 / +9.0 / +9.6 ps        +6.0 / +8.3 / +9.7 ps
 flat setup at SS, 1,125 / 1,250 MHz       +105 / +60 ps                +95 / +50 ps
 flat hold at SS / FF                      +28 / +6 ps                  +26 / +10 ps
 detailed route violations                 0 on every level             0 on every level
-top sign-off routing                      6 of 6 passed                6 of 6 passed
+sign-off routing, every level             6 of 6 passed                6 of 6 passed
 longest scan chain                        988 (top 463)                988 (top 465)
 scan flush                                -                            23 passed, 0 failed
 ========================================  ===========================  ===========================
 
 The level figures are the final stage's lines (``slack: final``, ``cells:``), in the flow's 1,250 MHz budgets.
-Both grades of the flat timing pass every check, in both modes.
+Both grades of the flat timing pass every check, in both modes. The spare lists and group summaries of ``make
+final`` pass the spare item of the hand-off check (``scripts/check_handoff.sh``), run on the build's own files:
+
+.. code-block:: text
+
+   4 groups of 29 cells, 0 used, 116 left as the summary says
+   10 groups of 29 cells, 0 used, 290 left as the summary says
+   9 groups of 29 cells, 0 used, 261 left as the summary says
 
 The count of placed cells without the spares fell by 1,470, most of it in the slice (305 in each of four). The
 split of ``scripts/timing/hold_classes.tcl`` on each build (``make hold-classes`` reads the ECO'd top of
@@ -103,13 +114,13 @@ further.
 
 The top lost 15.2 ps of setup at the flow's 1,250 MHz budgets, on the same path as before, the input
 ``fill_valid`` to the fill input's clock gate. Sign-off gives it 10.6 ps less, and the flat hierarchy lost 10 ps
-at both grades. The port budget
-counts from the mean clock arrival at the top's registers, and the clock gate sits early in the tree. The new
-slice's timing model carries 23.5 ps less insertion delay (179.8 ps inside ``u_slice0``, against 203.3 ps), so
-the top's tree reaches the slices' pins later, and its registers' mean moved from 366.6 to 394.7 ps while the
-gate's clock moved from 222.8 to 232.7 ps. The path's logic is 6.1 ps faster than before. Both partitions gained
-setup slack. With the new groups and no root group (8 groups at the top) the top gave +34.4 ps, so the root group
-is not what the top lost.
+at both grades. The port budget counts from the mean clock arrival at the top's registers, and the clock gate sits
+early in the tree. The new slice's timing model carries 23.5 ps less insertion delay (179.8 ps inside
+``u_slice0``, against 203.3 ps), so the top's tree reaches the slices' pins later, and its registers' mean moved
+from 366.6 to 394.7 ps while the gate's clock moved from 222.8 to 232.7 ps. The path's logic is 6.1 ps faster than
+before. Both partitions gained setup slack in the flow, and at sign-off the slice gained 3.9 ps while the crossbar
+lost 0.1 ps of setup and 0.7 ps of hold. With the new groups and no root group (8 groups at the top) the top gave
++34.4 ps, so the root group is not what the top lost.
 
 Not checked
 -----------
