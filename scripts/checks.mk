@@ -38,8 +38,8 @@ ci-floorplan-selftest:
 # Hold buffers and delay cells of each routed level by the endpoint class that they serve, and the
 # placed cells by origin
 .PHONY: hold-classes
-hold-classes: final eco
-	@set -o pipefail; $(foreach env,$(foreach level,$(PARTITIONS),$(level)_ENV) osb_top_eco_ENV,$($(env)) $(PNR_RUN) \
+hold-classes: final release-views
+	@set -o pipefail; $(foreach env,$(foreach level,$(PARTITIONS),$(level)_ENV) $(if $(RELEASE_ECO),osb_top_eco_ENV,osb_top_ENV),$($(env)) $(PNR_RUN) \
 	  scripts/timing/hold_classes.tcl 2>&1 | grep "^hold cells:\|^placed cells:\|rror" &&) true
 
 # SPARE CELL PICTURES
