@@ -17,11 +17,13 @@ module osb_fill
   output logic                                fill_ready,
   input  logic [1:0]                          bank_full,
   input  logic                                fill_bank,
+  input  logic [1:0]                          bank_full_next,
+  input  logic                                fill_bank_next,
   output logic                                set_full,
   output logic                                line_captured,  // push to the slices on the next edge
   output logic                                line_last,      // fill_last of the captured line
   output logic                                pop_request,    // pop register set on the next edge
-  output logic                                push_kept,      // the pushed line is written
+  output logic                                push_kept,      // the pushed line is written, registered
   output logic                                drop,           // the pushed line finds the buffer full
   output logic                                push_operand,
   output logic [SLICES-1:0][QUARTER_BITS-1:0] push_chunk,
@@ -53,6 +55,8 @@ module osb_fill
   logic                       head_last;
   logic                       last_dropped;   // the pair's last line was dropped
   logic                       pop_next;
+  logic [3:0]                 occupancy_next;
+  logic                       blocked_next;   // a push at the next edge would be dropped
 
   logic [3:0]                 unadvertised;
   logic                       credit_next;
@@ -143,10 +147,22 @@ module osb_fill
 
   // OVERRUN INTO A FULL BUFFER
   // A line pushed while eight lines wait and none leaves is dropped, so that it cannot overwrite the
-  // head. The occupancy never passes eight, so its top bit alone marks a full buffer. The bypass of
-  // the pop above keeps the raw push, which also avoids a loop through pop_next.
-  assign drop = push & occupancy[3] & ~pop_next;
-  assign push_kept = push & ~drop;
+  // head. The occupancy never passes eight, so its top bit alone marks a full buffer. The reset credits
+  // are all out before eight lines can wait, so a full buffer pops exactly while its fill bank is not full.
+  // The kept push is decided a cycle ahead from the next occupancy and bank state and registered, because
+  // it fans out to every slice and pop_next arrives late. The bypass of the pop above keeps the raw push.
+  assign occupancy_next = occupancy + {3'd0, push_kept} - {3'd0, pop_next};
+  assign blocked_next = occupancy_next[3] & bank_full_next[fill_bank_next];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_kept <= 1'b0;
+    end else begin
+      push_kept <= in_valid & ~blocked_next;
+    end
+  end
+
+  assign drop = push & ~push_kept;
 
   always_ff @(posedge clk) begin
     if (push_kept) begin
@@ -176,7 +192,7 @@ module osb_fill
     end else begin
       head <= head + FILL_PTR_BITS'(pop_next);
       tail <= tail + FILL_PTR_BITS'(push_kept);
-      occupancy <= occupancy + {3'd0, push_kept} - {3'd0, pop_next};
+      occupancy <= occupancy_next;
       pop <= pop_next;
     end
   end

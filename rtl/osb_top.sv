@@ -64,6 +64,8 @@ module osb_top
 
   logic [1:0]                          bank_full;
   logic                                fill_bank;
+  logic [1:0]                          bank_full_next;
+  logic                                fill_bank_next;
   logic                                read_bank;
   logic                                set_full;
   logic                                release_read;
@@ -186,13 +188,15 @@ module osb_top
 
   // BANKS
   osb_swap u_swap (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .set_full     (set_full),
-    .release_read (release_read),
-    .full         (bank_full),
-    .fill_bank    (fill_bank),
-    .read_bank    (read_bank)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .set_full       (set_full),
+    .release_read   (release_read),
+    .full           (bank_full),
+    .fill_bank      (fill_bank),
+    .read_bank      (read_bank),
+    .full_next      (bank_full_next),
+    .fill_bank_next (fill_bank_next)
   );
 
   // SEQUENCER
@@ -220,34 +224,36 @@ module osb_top
 
   // FILL
   osb_fill u_fill (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
-    .gate_force    (gate_force),
-    .fill_valid    (fill_valid),
-    .fill_data     (fill_data),
-    .fill_operand  (fill_operand),
-    .fill_layout   (fill_layout),
-    .fill_row      (fill_row),
-    .fill_quarter  (fill_quarter),
-    .fill_last     (fill_last),
-    .fill_credit   (fill_credit),
-    .fill_ready    (fill_ready),
-    .bank_full     (bank_full),
-    .fill_bank     (fill_bank),
-    .set_full      (set_full),
-    .line_captured (line_captured),
-    .line_last     (line_last),
-    .pop_request   (pop_request),
-    .push_kept     (push_kept),
-    .drop          (drop),
-    .push_operand  (push_operand),
-    .push_chunk    (push_chunk),
-    .push_addr     (push_addr),
-    .pop           (pop),
-    .pop_bank      (pop_bank),
-    .occupancy     (fill_occupancy),
-    .line_count    (line_count)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
+    .gate_force     (gate_force),
+    .fill_valid     (fill_valid),
+    .fill_data      (fill_data),
+    .fill_operand   (fill_operand),
+    .fill_layout    (fill_layout),
+    .fill_row       (fill_row),
+    .fill_quarter   (fill_quarter),
+    .fill_last      (fill_last),
+    .fill_credit    (fill_credit),
+    .fill_ready     (fill_ready),
+    .bank_full      (bank_full),
+    .fill_bank      (fill_bank),
+    .bank_full_next (bank_full_next),
+    .fill_bank_next (fill_bank_next),
+    .set_full       (set_full),
+    .line_captured  (line_captured),
+    .line_last      (line_last),
+    .pop_request    (pop_request),
+    .push_kept      (push_kept),
+    .drop           (drop),
+    .push_operand   (push_operand),
+    .push_chunk     (push_chunk),
+    .push_addr      (push_addr),
+    .pop            (pop),
+    .pop_bank       (pop_bank),
+    .occupancy      (fill_occupancy),
+    .line_count     (line_count)
   );
 
   // LINK CHECKS
