@@ -40,8 +40,9 @@ set block_net_cures 0
 set band_ports arr_*
 # The fill inputs need about 50 ps of hold delay at FF against the registers' mean clock arrival
 # (runs/hold-classes.rst). Their port buffers are the largest delay cell, so that repair adds at most
-# one hold buffer behind each.
-set delay_ports fill_*
+# one hold buffer behind each. fill_valid keeps a plain buffer, because it also opens the input clock
+# gate, which sits high in the tree and leaves the port less time than a register does.
+set delay_ports {fill_data* fill_operand fill_layout fill_row* fill_quarter* fill_last}
 set delay_port_cell HB4xp67_ASAP7_75t_L
 
 # SPARE CELLS
