@@ -262,6 +262,16 @@ passed 8, the write pointer wrapped over a waiting line, and the link could stal
   writes their rows again before it is full. The pairs that follow keep their banks and are read as named
   (design review, G3).
 
+The drop is decided one edge ahead. At the edge that moves a line from the input register to the push stage
+(t+2), the fill control takes the occupancy and the bank flags that this edge leaves, finds whether the line
+would meet 8 waiting lines and a full fill bank at the next edge, and registers its push (``push_kept``) only if
+it would not. A full buffer pops exactly while its fill bank is not full, because the reset credits are all out
+before 8 lines can wait, so the bank flag and the occupancy are all that the decision needs. ``push_kept`` drives
+the fill buffers of all four slices straight from its register, and a dropped line is the push stage's valid
+without it. The first form of release 1.4 gated the push with ``pop_next``, which waits on the fill bank's full
+flag and the credit count. On the release's ECO'd layout that path set the top's setup slack at 1,250 MHz and
+missed the crosstalk bound (runs/push-register.rst). Both forms give the same cycles at every port.
+
 A driver that reads ``CREDIT_OVERRUN`` with ``ID_VERSION`` 0x0103 need not reset the core. With ``ID_VERSION``
 0x0102 it must reset the core, since the occupancy may have passed 8.
 
@@ -650,3 +660,9 @@ pipeline table); no cycle of the function moves. Release 1.4 changes the fill co
 that release (review rows G1 and G2): a line that would overrun a full fill buffer is dropped and counted back
 in (section Overrun into a full buffer), and ``ID_VERSION`` becomes 0x0103. No port is added or moved, no
 cycle of any other behaviour moves, and read latency and feed stay as released.
+
+A later change registers the fill control's kept push (section Overrun into a full buffer), for the reason that
+the crosstalk bound and the top's setup slack at 1,250 MHz gave on the layout of release 1.4
+(runs/push-register.rst). A proof against the fill control and bank flags of release 1.4
+(``tests/cases/push_register_proof.sh``) shows every output the same in every cycle after a reset, and
+``ID_VERSION`` stays 0x0103.

@@ -265,6 +265,29 @@ the cycle after a drop: idle, ctrl_reset and transposed reported ``fill_credit``
 the idle run's line at the edge of a pop, read with its differences shown, differed from the lines sent only in
 A row 0, the row of the line that left at that edge.
 
+The fill control was later changed to register its kept push (doc/spec.rst, section Overrun into a full
+buffer). ``tests/cases/push_register_proof.sh`` proves that the fill control and bank flags give the outputs of
+release 1.4's in every cycle after a reset, and it fails on a copy that reads the bank flag of the current fill
+bank instead of the next one. On the changed RTL (commit 846233b, which 49a86c2 keeps) ``make bench`` ended with
+``12 passed, 0 failed``, and sign-off's function checks at the top (``signoff run signoff/osb_top.toml --only
+design,bench,coverage,mutants,equiv,rtl,size -j 4``) all passed:
+
+=================  ============================================================================================
+check              result
+=================  ============================================================================================
+design, bench      14 of 14 and 16 of 16 items, all twelve runs
+coverage           lines 100% (439 of 439), branches 99.5% (198 of 199); the branch left is the same hold of
+                   the credit count at -16
+mutants            28 of 30 over all modules, 20 of 20 in control logic; survivors 7 and 18
+equiv, rtl, size   passed on the final netlist of 49a86c2 (a run of its own), 4,647 synthesized cells
+=================  ============================================================================================
+
+The survivors are 7 and 18 of release 1.4's draw, at the same lines and operators (listed below). Sign-off set
+aside mutants 15 and 109 by its rules and redrew them. The changed text moved one mutant of the draw into the
+new logic: mutant 14, bit 0 of the bank clear stuck at 1 in ``osb_swap``'s next full flags, which cold_start
+catches. Control mutant 97 is now the registered ``push_kept`` inverted, caught by cold_start as well. No drawn
+mutant reached the drop decision itself, which the proof covers.
+
 Sign-off's function checks of release 1.3 ran in its record run (``make signoff SIGNOFF_FLAGS=--record``,
 runs/signoff.csv), on every level at both grades, and passed. Its coverage check counted 100% of lines and
 branches at every level.
