@@ -379,6 +379,11 @@ stays uncovered, and a mutant there changes nothing that a run can see. A droppe
 ``fill_last`` leaves the pairs one behind until a core reset (design review, G3); the transposed run checks that
 outcome, and the driver must reset the core when both flags are set.
 
+The bench does not reach an overrun into a full buffer at the edge that pops a pair's last line. A scratch copy
+of the registered push that reads the full flag of the current fill bank instead of the next one, which drops
+a line there that release 1.4 takes, passed all twelve runs of ``tb/run.sh``. Such a test needs stimulus in the
+locked bench, so the case is listed here. ``tests/cases/push_register_proof.sh`` fails on that copy at step 15.
+
 Protocol models
 ---------------
 
