@@ -35,6 +35,9 @@ module osb_slice
   localparam int SRAM_B_PING = 2;
   localparam int SRAM_B_PONG = 3;
 
+  // Copies of each read select, one for every 16 bits of an operand
+  localparam int SELECT_GROUPS = 8;
+
   logic                    rst_n_q;
 
   logic                    valid_s1;
@@ -56,8 +59,8 @@ module osb_slice
   logic [ENTRY_BITS-1:0]   b_entry_s2;
 
   logic                    valid_s3;
-  logic [REUSE_DEPTH-1:0]  a_select_s3;
-  logic [REUSE_DEPTH-1:0]  b_select_s3;
+  logic [SELECT_GROUPS-1:0][REUSE_DEPTH-1:0] a_select_s3;
+  logic [SELECT_GROUPS-1:0][REUSE_DEPTH-1:0] b_select_s3;
 
   logic [QUARTER_BITS-1:0] head_chunk;
   logic                    head_operand;
@@ -202,7 +205,9 @@ module osb_slice
   assign b_read_data = bank_s2 ? sram_rdata[SRAM_B_PONG] : sram_rdata[SRAM_B_PING];
 
   // REUSE FILES (EDGE 3)
-  osb_slice_reuse u_reuse_a (
+  osb_slice_reuse #(
+    .SELECT_GROUPS(SELECT_GROUPS)
+  ) u_reuse_a (
     .clk(core_clk),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
@@ -213,7 +218,9 @@ module osb_slice
     .read_data(a_reuse_data)
   );
 
-  osb_slice_reuse u_reuse_b (
+  osb_slice_reuse #(
+    .SELECT_GROUPS(SELECT_GROUPS)
+  ) u_reuse_b (
     .clk(core_clk),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
@@ -234,10 +241,15 @@ module osb_slice
     end
   end
 
-  for (genvar i = 0; i < REUSE_DEPTH; i++) begin : g_select
-    always_ff @(posedge core_clk) begin
-      a_select_s3[i] <= a_entry_s2 == ENTRY_BITS'(i);
-      b_select_s3[i] <= b_entry_s2 == ENTRY_BITS'(i);
+  // Each group of mux bits gets its own copy of the selects, so that the placer can put every copy
+  // beside its gates. One register per select drove all 128 bits, spread across two SRAMs.
+  // Synthesis is set to keep every register, so the copies are not merged.
+  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_select_group
+    for (genvar i = 0; i < REUSE_DEPTH; i++) begin : g_select
+      always_ff @(posedge core_clk) begin
+        a_select_s3[group][i] <= a_entry_s2 == ENTRY_BITS'(i);
+        b_select_s3[group][i] <= b_entry_s2 == ENTRY_BITS'(i);
+      end
     end
   end
 

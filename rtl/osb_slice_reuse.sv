@@ -1,6 +1,9 @@
 // Reuse register file of one operand, one clock gate per entry.
 module osb_slice_reuse
   import osb_pkg::*;
+#(
+  parameter int SELECT_GROUPS = 1
+)
 (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -8,9 +11,11 @@ module osb_slice_reuse
   input  logic                    write,
   input  logic [ENTRY_BITS-1:0]   write_entry,
   input  logic [QUARTER_BITS-1:0] write_data,
-  input  logic [REUSE_DEPTH-1:0]  read_select,
+  input  logic [SELECT_GROUPS-1:0][REUSE_DEPTH-1:0] read_select,
   output logic [QUARTER_BITS-1:0] read_data
 );
+
+  localparam int GROUP_BITS = QUARTER_BITS / SELECT_GROUPS;
 
   logic [QUARTER_BITS-1:0] entry [REUSE_DEPTH];
 
@@ -34,11 +39,17 @@ module osb_slice_reuse
   end
 
   // READ SELECT
-  always_comb begin
-    read_data = '0;
-    for (int i = 0; i < REUSE_DEPTH; i++) begin
-      read_data = read_data | ({QUARTER_BITS{read_select[i]}} & entry[i]);
+  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_read
+    logic [GROUP_BITS-1:0] group_data;
+
+    always_comb begin
+      group_data = '0;
+      for (int i = 0; i < REUSE_DEPTH; i++) begin
+        group_data = group_data | ({GROUP_BITS{read_select[group][i]}} & entry[i][group * GROUP_BITS +: GROUP_BITS]);
+      end
     end
+
+    assign read_data[group * GROUP_BITS +: GROUP_BITS] = group_data;
   end
 
 endmodule
