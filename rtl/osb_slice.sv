@@ -35,8 +35,8 @@ module osb_slice
   localparam int SRAM_B_PING = 2;
   localparam int SRAM_B_PONG = 3;
 
-  // Copies of each read select, one for every 16 bits of an operand
-  localparam int SELECT_GROUPS = 8;
+  // Copies of each A read select, one for every 32 bits
+  localparam int A_SELECT_GROUPS = 4;
 
   logic                    rst_n_q;
 
@@ -59,8 +59,8 @@ module osb_slice
   logic [ENTRY_BITS-1:0]   b_entry_s2;
 
   logic                    valid_s3;
-  logic [SELECT_GROUPS-1:0][REUSE_DEPTH-1:0] a_select_s3;
-  logic [SELECT_GROUPS-1:0][REUSE_DEPTH-1:0] b_select_s3;
+  logic [A_SELECT_GROUPS-1:0][REUSE_DEPTH-1:0] a_select_s3;
+  logic [REUSE_DEPTH-1:0]  b_select_s3;
 
   logic [QUARTER_BITS-1:0] head_chunk;
   logic                    head_operand;
@@ -206,7 +206,7 @@ module osb_slice
 
   // REUSE FILES (EDGE 3)
   osb_slice_reuse #(
-    .SELECT_GROUPS(SELECT_GROUPS)
+    .SELECT_GROUPS(A_SELECT_GROUPS)
   ) u_reuse_a (
     .clk(core_clk),
     .rst_n(rst_n_q),
@@ -218,9 +218,7 @@ module osb_slice
     .read_data(a_reuse_data)
   );
 
-  osb_slice_reuse #(
-    .SELECT_GROUPS(SELECT_GROUPS)
-  ) u_reuse_b (
+  osb_slice_reuse u_reuse_b (
     .clk(core_clk),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
@@ -241,15 +239,21 @@ module osb_slice
     end
   end
 
-  // Each group of mux bits gets its own copy of the selects, so that the placer can put every copy
-  // beside its gates. One register per select drove all 128 bits, spread across two SRAMs.
+  // Each group of A mux bits gets its own copy of the selects, so that the placer can put every
+  // copy beside its gates. The A file is placed in both SRAM channels, and one register per select
+  // drove all 128 bits across them. The B file sits in the strip beside its selects.
   // Synthesis is set to keep every register, so the copies are not merged.
-  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_select_group
+  for (genvar group = 0; group < A_SELECT_GROUPS; group++) begin : g_a_select
     for (genvar i = 0; i < REUSE_DEPTH; i++) begin : g_select
       always_ff @(posedge core_clk) begin
         a_select_s3[group][i] <= a_entry_s2 == ENTRY_BITS'(i);
-        b_select_s3[group][i] <= b_entry_s2 == ENTRY_BITS'(i);
       end
+    end
+  end
+
+  for (genvar i = 0; i < REUSE_DEPTH; i++) begin : g_b_select
+    always_ff @(posedge core_clk) begin
+      b_select_s3[i] <= b_entry_s2 == ENTRY_BITS'(i);
     end
   end
 
