@@ -478,6 +478,26 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      -
      -
      -
+   * - `slice-read-select`_ (A select copies, final flow)
+     - osb_slice
+     - final views
+     - +83.5
+     - 0
+     - +10.1
+     -
+     - 0
+     - 6,714
+     - 1,514.1
+   * - `slice-read-select`_ (coupling x2 late and x0 early)
+     - osb_slice, 1,250 MHz
+     - crosstalk bound
+     - +54.4
+     - 0
+     - -14.2
+     -
+     -
+     -
+     -
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -495,3 +515,4 @@ whose area is their outline.
 .. _power-recovery: power-recovery.rst
 .. _crosstalk-1.4: crosstalk-1.4.rst
 .. _eco-1.4: eco-1.4.rst
+.. _slice-read-select: slice-read-select.rst
