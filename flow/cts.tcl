@@ -18,8 +18,37 @@ set options {}
 if {[info exists tree_options]} {
   set options $tree_options
 }
-clock_tree_synthesis -max_skew $tree_skew {*}$options
+# The builder's own rule is left off, since each clock net gets its rule below.
+clock_tree_synthesis -max_skew $tree_skew -apply_ndr none {*}$options
 report_cts
+
+# CLOCK NET RULES
+foreach factor [lsort -unique [dict values $clock_spacing]] {
+  if {$factor > 1} {
+    create_ndr -name clock_spacing_$factor -spacing [list [string map {- :} $clock_layers] *$factor]
+  }
+}
+set ruled [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set name [$net getName]
+  switch -glob $name {
+    clknet_leaf_* {set role leaf}
+    clknet_0_* {set role root}
+    clknet_* {set role branch}
+    default {set role root}
+  }
+  set factor [dict get $clock_spacing $role]
+  if {$factor > 1} {
+    assign_ndr -ndr clock_spacing_$factor -net $name
+  }
+  dict incr ruled "$role x$factor"
+}
+dict for {rule count} $ruled {
+  puts "clock nets: $count $rule spacing"
+}
 # The spare flops join the other spares' protection now that the tree stands.
 set_dont_touch [get_cells spare_*_flop*]
 
@@ -40,13 +69,8 @@ if {[llength $failures] > 0} {
 # fakeram inputs ask 50 ps of hold at every corner, so hold is repaired at SS and FF together.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# The platform bars the delay cells with the other weak cells. Hold repair may use them, which
-# takes a third of the buffers that it would need otherwise. The tool's hook may limit the padding
-# to the ends that miss the margin.
 if {![info exists tree_hold_repair] || $tree_hold_repair} {
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent 40
-  set_dont_use $dont_use_cells
+  repair_hold
 }
 detailed_placement
 check_placement

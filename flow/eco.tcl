@@ -30,9 +30,7 @@ set before [cell_places]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent 40
-set_dont_use $dont_use_cells
+repair_hold
 detailed_placement
 check_placement
 

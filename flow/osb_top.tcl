@@ -67,6 +67,11 @@ set tree_offset 15
 # than on the routed top (runs/hold-classes.rst), so the tree stage allows 10 ps more.
 set tree_offset_placed 25
 set tree_skew 30
+# Spacing of the clock nets on the clock layers, in multiples of the layer's own, by their place in
+# the tree: roots of the tree and of the gated branches, branches, leaf nets at the registers. On the
+# routed top of release 1.3 these were 4%, 15% and 7% coupling (runs/clock-ndr.rst). The leaf nets
+# take the top's inputs to their registers, whose hold has no common clock path to credit.
+set clock_spacing {root 1 branch 2 leaf 2}
 # On the routed top a partition may see the clock only so much later than the registers that send to
 # it, which the partitions' hold budgets assume (doc/budgets.rst): receivers, senders and the credit
 # at each corner in ps. At SS every sender needs twice its FF time from clock to output.

@@ -180,3 +180,38 @@ proc report_clock_tree {stage {offset_allowed ""}} {
   }
   return $failures
 }
+
+# Hold repair at the stage's margin. The platform bars the delay cells with the other weak cells.
+# Hold repair may use them, which takes a third of the buffers that it would need otherwise. The
+# tool's hook may limit the padding to the ends that miss the margin.
+# A class in hold_class_margins gets its extra margin as a minimum delay on its paths, set for the
+# repair alone and taken back after it, so that neither the stage's reports nor sign-off see it.
+proc repair_hold {} {
+  global hold_margin hold_repair_options hold_cells dont_use_cells
+  set margins {}
+  if {[info exists ::hold_class_margins]} {
+    set margins $::hold_class_margins
+  }
+  set block [ord::get_db_block]
+  set flops {}
+  set macros {}
+  foreach cell [all_registers -cells -edge_triggered] {
+    if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+      lappend macros $cell
+    } else {
+      lappend flops $cell
+    }
+  }
+  set paths [dict create inputs [list -from [all_inputs -no_clocks]] registers [list -from $flops -to $flops] \
+    macros [list -to $macros]]
+  dict for {class margin} $margins {
+    set_min_delay $margin {*}[dict get $paths $class]
+    puts [format "hold: %s ends get %.1f ps over the %.1f ps margin in repair" $class $margin $hold_margin]
+  }
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent 40
+  set_dont_use $dont_use_cells
+  dict for {class margin} $margins {
+    unset_path_exceptions -hold {*}[dict get $paths $class]
+  }
+}
