@@ -92,6 +92,9 @@ set route_stop 44
 # than the block alone does.
 set setup_margin 20
 set hold_margin 10
+# The inputs, whose hold shifts by 16.0 ps at the crosstalk bound with the clock rules in place, get
+# that plus 3 ps, less the margin above, in repair alone (runs/clock-ndr.rst).
+set hold_class_margins {inputs 9}
 # Hold is repaired on global routes, not behind the tree on placement estimates, which padded the
 # fill inputs 14 ps past the margin.
 set tree_hold_repair 0
