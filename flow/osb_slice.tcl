@@ -49,6 +49,10 @@ set tree_tolerance 15
 set tree_offset 30
 set tree_offset_placed 30
 set tree_skew 30
+# Spacing of the clock nets on the clock layers, in multiples of the layer's own, by their place in
+# the tree: roots of the tree and of the gated branches, branches, leaf nets at the registers. On the
+# routed slice of release 1.3 these were 39%, 38% and 17% coupling (runs/clock-ndr.rst).
+set clock_spacing {root 3 branch 3 leaf 2}
 
 # ROUTING
 # Share of each signal layer's global routing capacity held back for the detailed router
@@ -62,3 +66,8 @@ set route_stop 44
 # than the block alone does.
 set setup_margin 20
 set hold_margin 10
+# Ends of a class that the crosstalk bound moves most get more in repair alone: the class's hold
+# shift at the bound with the clock rules in place, plus 3 ps, less the margin above (SRAM write data
+# 21.5 ps, inputs 10.9 ps; runs/clock-ndr.rst). Register paths, 18.5 ps, are left out, since nearly
+# every scan path of the reuse files would take a hold cell.
+set hold_class_margins {macros 14 inputs 4}
