@@ -49,6 +49,9 @@ set tree_tolerance 15
 set tree_offset 30
 set tree_offset_placed 30
 set tree_skew 30
+# Tree buffers at most 60 um apart. With the read-select copies and the spare groups of release 1.5
+# the builder's default left the registers' mean 27 ps over the insertion aim at SS.
+set tree_options {-distance_between_buffers 60}
 # Spacing of the clock nets on the clock layers, in multiples of the layer's own, by their place in
 # the tree: roots of the tree and of the gated branches, branches, leaf nets at the registers. On the
 # routed slice of release 1.3 these were 39%, 38% and 17% coupling (runs/clock-ndr.rst).
