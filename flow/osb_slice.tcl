@@ -51,7 +51,7 @@ set tree_offset_placed 30
 set tree_skew 30
 # Spacing of the clock nets on the clock layers, in multiples of the layer's own, by their place in
 # the tree: roots of the tree and of the gated branches, branches, leaf nets at the registers. On the
-# routed slice of release 1.3 these were 39%, 38% and 17% coupling (runs/clock-ndr.rst).
+# routed slice before these rules they were 39%, 38% and 17% coupling (runs/clock-ndr.rst).
 set clock_spacing {root 3 branch 3 leaf 2}
 
 # ROUTING

@@ -69,9 +69,10 @@ set tree_offset_placed 25
 set tree_skew 30
 # Spacing of the clock nets on the clock layers, in multiples of the layer's own, by their place in
 # the tree: roots of the tree and of the gated branches, branches, leaf nets at the registers. On the
-# routed top of release 1.3 these were 4%, 15% and 7% coupling (runs/clock-ndr.rst). The leaf nets
-# take the top's inputs to their registers, whose hold has no common clock path to credit.
-set clock_spacing {root 1 branch 2 leaf 2}
+# routed top before these rules they were 4%, 15% and 7% coupling. No rule lowered the top's share,
+# and the runs with spaced leaves ended 18 to 43 ps lower in setup at 1,250 MHz than the run without
+# (runs/clock-ndr.rst).
+set clock_spacing {root 2 branch 2 leaf 1}
 # On the routed top a partition may see the clock only so much later than the registers that send to
 # it, which the partitions' hold budgets assume (doc/budgets.rst): receivers, senders and the credit
 # at each corner in ps. At SS every sender needs twice its FF time from clock to output.

@@ -52,7 +52,7 @@ set tree_offset_placed 30
 set tree_skew 30
 # Spacing of the clock nets on the clock layers, in multiples of the layer's own, by their place in
 # the tree: roots of the tree and of the gated branches, branches, leaf nets at the registers. On the
-# routed crossbar of release 1.3 these were 36%, 23% and 3% coupling (runs/clock-ndr.rst).
+# routed crossbar before these rules they were 36%, 23% and 3% coupling (runs/clock-ndr.rst).
 set clock_spacing {root 3 branch 2 leaf 1}
 # The builder's own leaf clusters gave the tree six levels on one placement and seven on another
 # (183 and 205 ps at SS). Leaves of up to 40 registers within 60 um keep it at six.
