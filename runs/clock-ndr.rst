@@ -81,7 +81,10 @@ run within the cell limit whose top keeps +50 ps of setup at 1,250 MHz.
 
 With the clock nets as extracted (``make crosstalk-data``), attempt 1 leaves one miss, the slice's SRAM write
 data at -2.2 ps on 7 ends (base -2.9 ps on 4), so the clock rules took most of what clock work can gain in the
-slice and the crossbar but little at the SRAM, whose write data shift comes mostly from the data nets.
+slice and the crossbar but little at the SRAM, whose write data shift comes mostly from the data nets. On the
+committed views (attempt 4) the same check leaves only one flat input end, ``scan_in[17]`` at -8.7 ps, and
+holds the slice at +4.4 ps, the crossbar at +6.3 ps and the top at +1.8 ps, so the misses that remain come
+from the clock nets' coupling.
 
 Setup at the bound at 1,250 MHz went from -9.1 ps in the slice and flat hierarchy (one read-select path) to
 +34.2 ps after attempt 1 and +9.8 ps after attempt 2. The top's setup at 1,250 MHz is the figure that moved
