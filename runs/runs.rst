@@ -518,6 +518,26 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      -
      -
      -
+   * - `clock-ndr`_ (clock nets spaced by class, hold margins by class in repair)
+     - flat hierarchy, 1,125 MHz
+     - crosstalk bound
+     - +71.3
+     - 0
+     - -27.4
+     -
+     - 0
+     - 49,807
+     -
+   * - `clock-ndr`_ (clock nets spaced by class, hold margins by class in repair)
+     - flat hierarchy, 1,250 MHz
+     - crosstalk bound
+     - +9.8
+     - 0
+     - -27.4
+     -
+     - 0
+     - 49,807
+     -
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -537,3 +557,4 @@ whose area is their outline.
 .. _eco-1.4: eco-1.4.rst
 .. _spares-1.5: spares-1.5.rst
 .. _slice-read-select: slice-read-select.rst
+.. _clock-ndr: clock-ndr.rst
