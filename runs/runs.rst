@@ -478,6 +478,36 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      -
      -
      -
+   * - `push-register`_ (kept push registered, ``fill_valid`` without a delay cell)
+     - osb_top, 1,250 MHz
+     - route
+     - +61.8
+     - 0
+     - +10.4
+     -
+     - 0
+     - 8,662
+     -
+   * - `push-register`_ (coupling x2 late and x0 early)
+     - flat hierarchy, 1,125 MHz
+     - crosstalk bound
+     - +71.6
+     - 0
+     - -11.9
+     -
+     -
+     -
+     -
+   * - `push-register`_ (coupling x2 late and x0 early)
+     - flat hierarchy, 1,250 MHz
+     - crosstalk bound
+     - -9.1
+     - -36.4
+     - -11.9
+     -
+     -
+     -
+     -
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -495,3 +525,4 @@ whose area is their outline.
 .. _power-recovery: power-recovery.rst
 .. _crosstalk-1.4: crosstalk-1.4.rst
 .. _eco-1.4: eco-1.4.rst
+.. _push-register: push-register.rst
