@@ -306,6 +306,30 @@ rotation, fill buffer entry, crossbar input registers, and a read of an SRAM bef
 each seen to fail in a scratch copy of the RTL, on a gate enable tied to 1 or on an A pong read enable that
 ignores the bank.
 
+Split read selects of the slice
+-------------------------------
+
+The slice's A read selects were split into four copies, one per 32 output bits (runs/slice-read-select.rst).
+On that RTL (commit 8eea14c) ``make bench`` ended with ``12 passed, 0 failed``, and sign-off's rtl and equiv
+checks of the slice proved the synthesized netlist equal to the RTL and the final netlist equal to the
+synthesized one (256 outputs, 2,975 register next states, 24 A select copies among them). We ran the function
+checks again at the top (``signoff run signoff/osb_top.toml --only design,bench,coverage,mutants -j 4``) and on
+the slice's own draw (the same command on ``signoff/osb_slice.toml``, whose mutants come from the slice's
+modules and are judged by the top's bench). Both passed design, bench, coverage and mutants:
+
+=========  ============  =============  ===============  ==========================================================
+level      all modules   control logic  set aside        survivors
+=========  ============  =============  ===============  ==========================================================
+osb_top    28 of 30      20 of 20       14, 109          6, 18
+osb_slice  27 of 30      18 of 20       4, 90            3, 6, 12, 93, 103
+=========  ============  =============  ===============  ==========================================================
+
+Every survivor is of a kind listed below, on an unchanged line: top 6 and slice 6 are a fill buffer entry's gate
+no longer forced on in reset, and slice 12 is ``valid_s3`` stuck at 1, which keeps the output group gate on.
+The other numbers are those of release 1.3. Of the changed logic the draws took a select copy stuck at 1 (slice
+0), a bit of the entry decode (top 23, slice 11), an output bit of a group's mux (top 8, slice 20) and a B
+select stuck at 0 (slice 23), all caught by cold_start.
+
 Survivors and known weaknesses
 ------------------------------
 
