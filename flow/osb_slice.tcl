@@ -73,4 +73,5 @@ set hold_margin 10
 # shift at the bound with the clock rules in place, plus 3 ps, less the margin above (SRAM write data
 # 21.5 ps, inputs 10.9 ps; runs/clock-ndr.rst). Register paths, 18.5 ps, are left out, since nearly
 # every scan path of the reuse files would take a hold cell.
-set hold_class_margins {macros 14 inputs 4}
+set hold_class_margins {macros 11}
+set hold_setup_keep 55

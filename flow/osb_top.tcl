@@ -105,6 +105,9 @@ set hold_margin 10
 # The inputs, whose hold shifts by 16.0 ps at the crosstalk bound with the clock rules in place, get
 # that plus 3 ps, less the margin above, in repair alone (runs/clock-ndr.rst).
 set hold_class_margins {inputs 9}
+# Hold repair leaves every path 60 ps of setup slack at the flow's grade where it can. The fill
+# inputs' padding had taken the top's setup at 1,250 MHz down to +30 ps.
+set hold_setup_keep 60
 # Hold is repaired on global routes, not behind the tree on placement estimates, which padded the
 # fill inputs 14 ps past the margin.
 set tree_hold_repair 0

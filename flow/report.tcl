@@ -208,8 +208,13 @@ proc repair_hold {} {
     set_min_delay $margin {*}[dict get $paths $class]
     puts [format "hold: %s ends get %.1f ps over the %.1f ps margin in repair" $class $margin $hold_margin]
   }
+  # A level may ask hold repair to leave setup some slack, where padding would take the setup margin.
+  set keep {}
+  if {[info exists ::hold_setup_keep]} {
+    set keep [list -setup_margin $::hold_setup_keep]
+  }
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent 40
+  repair_timing -hold -hold_margin $hold_margin {*}$keep {*}$hold_repair_options -max_buffer_percent 40
   set_dont_use $dont_use_cells
   dict for {class margin} $margins {
     unset_path_exceptions -hold {*}[dict get $paths $class]
