@@ -126,16 +126,16 @@ of flops delivers its data inverted.
 =========  ========  ========  ======  ============================================================
 chains     level     clock     flops   order
 =========  ========  ========  ======  ============================================================
-0 to 2     u_slice0  core_clk  988,    the flops behind one clock gate in a run, runs west to east
-                               988,
-                               987
+0 to 2     u_slice0  core_clk  994,    the flops behind one clock gate in a run, runs west to east
+                               994,
+                               993
 3 to 5     u_slice1  core_clk  as 0-2  as chains 0 to 2
 6 to 8     u_slice2  core_clk  as 0-2  as chains 0 to 2
 9 to 11    u_slice3  core_clk  as 0-2  as chains 0 to 2
 12 to 15   u_xbar    core_clk  787     as chains 0 to 2
-16 to 18   top       core_clk  463,    as chains 0 to 2, the reset synchronizers left out
-                               463,
-                               461
+16 to 18   top       core_clk  465,    as chains 0 to 2, the reset synchronizers left out
+                               465,
+                               464
 19         top       fab_clk   56      the register block's fabric-clock flops
 =========  ========  ========  ======  ============================================================
 

@@ -143,3 +143,8 @@ What failed
   the design had no cells left under the limit.
 - Power at full load was not measured after the change (``make power-groups`` takes about 20 minutes). The
   base read 50.08 mW at 1,125 MHz.
+
+The release does not keep attempt 4's margins. Merged with the read-select copies, the new spare groups and the
+registered push, the margins cost the cell limit and the top's setup at 1,250 MHz. The settings of release 1.5
+come from the merged builds of runs/integration-1.5.rst: the same clock rules, 11 ps on the slice's SRAM write
+data, none on its inputs, 9 ps on the top's inputs, and a setup margin that hold repair must leave.

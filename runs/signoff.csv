@@ -8,19 +8,19 @@ osb_slice,bench_idle_start_ns,2013
 osb_slice,bench_quiet_end_ns,1918
 osb_slice,bench_quiet_start_ns,1028
 osb_slice,bench_read_latency,8
-osb_slice,cell_area_um2,1498.02
+osb_slice,cell_area_um2,1516.68
 osb_slice,core_area_um2,6737.01
 osb_slice,die_area_um2,8631.36
-osb_slice,excepted_endpoints,5992
+osb_slice,excepted_endpoints,6028
 osb_slice,exceptions,3
-osb_slice,hold_slack_ns,0.004748
+osb_slice,hold_slack_ns,0.009634
 osb_slice,max_delays_ns,4
 osb_slice,period_ns,0.889
-osb_slice,power_mw,20.3361
-osb_slice,setup_slack_ns,0.09993
-osb_slice,synth_cells,4983
-osb_slice,timed_endpoints,16480
-osb_slice,wire_length_um,99421
+osb_slice,power_mw,20.3495
+osb_slice,setup_slack_ns,0.101358
+osb_slice,synth_cells,4988
+osb_slice,timed_endpoints,16570
+osb_slice,wire_length_um,96483.9
 osb_slice_1250,bench_busy_end_ns,4165
 osb_slice_1250,bench_busy_start_ns,1298
 osb_slice_1250,bench_cycles,5313
@@ -30,19 +30,19 @@ osb_slice_1250,bench_idle_start_ns,1820
 osb_slice_1250,bench_quiet_end_ns,1731
 osb_slice_1250,bench_quiet_start_ns,932
 osb_slice_1250,bench_read_latency,8
-osb_slice_1250,cell_area_um2,1498.02
+osb_slice_1250,cell_area_um2,1516.68
 osb_slice_1250,core_area_um2,6737.01
 osb_slice_1250,die_area_um2,8631.36
-osb_slice_1250,excepted_endpoints,5992
+osb_slice_1250,excepted_endpoints,6028
 osb_slice_1250,exceptions,3
-osb_slice_1250,hold_slack_ns,0.004748
+osb_slice_1250,hold_slack_ns,0.009634
 osb_slice_1250,max_delays_ns,4
 osb_slice_1250,period_ns,0.8
-osb_slice_1250,power_mw,22.5447
-osb_slice_1250,setup_slack_ns,0.09993
-osb_slice_1250,synth_cells,4983
-osb_slice_1250,timed_endpoints,16480
-osb_slice_1250,wire_length_um,99421
+osb_slice_1250,power_mw,22.5596
+osb_slice_1250,setup_slack_ns,0.101358
+osb_slice_1250,synth_cells,4988
+osb_slice_1250,timed_endpoints,16570
+osb_slice_1250,wire_length_um,96483.9
 osb_top,bench_busy_end_ns,4627
 osb_top,bench_busy_start_ns,1442
 osb_top,bench_cycles,5305
