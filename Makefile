@@ -297,8 +297,12 @@ own-checks: final release-views
 
 # The four partition runs go side by side with the own checks, then the two tops, which take each
 # partition's power from its run at the same grade. Each run's output stays in its log under
-# $(BUILD)/signoff. SIGNOFF_FLAGS=--release applies the release bars.
+# $(BUILD)/signoff. SIGNOFF_FLAGS=--release applies the release bars. Configurations named in
+# SIGNOFF_RECORD also write their figures to runs/signoff.csv. A top counts each partition's power from
+# that partition's run only once the run has passed whole, so a base revision records its tops in the
+# run that first passes its partitions.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?=
 SIGNOFF_PARTITIONS := $(foreach grade,$(GRADES),$(foreach level,$(PARTITIONS),$(call grade_name,$(level),$(grade))))
 SIGNOFF_TOPS := $(foreach grade,$(GRADES),$(call grade_name,osb_top,$(grade)))
 
@@ -310,7 +314,8 @@ signoff: final release-views
 	  jobs=$$(( 12 / $$(echo $$group | wc -w) )); \
 	  runs=""; \
 	  for config in $$group; do \
-	    signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 & runs="$$runs $$!"; \
+	    record=$$(case " $(SIGNOFF_RECORD) " in *" $$config "*) echo --record;; esac); \
+	    signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) $$record > $(BUILD)/signoff/$$config.log 2>&1 & runs="$$runs $$!"; \
 	  done; \
 	  for run in $$runs; do \
 	    wait $$run || true; \

@@ -52,19 +52,19 @@ osb_top,bench_idle_start_ns,2013
 osb_top,bench_quiet_end_ns,1918
 osb_top,bench_quiet_start_ns,1028
 osb_top,bench_read_latency,8
-osb_top,cell_area_um2,1251.11
+osb_top,cell_area_um2,1251.37
 osb_top,core_area_um2,64951.5
 osb_top,die_area_um2,66087.4
-osb_top,excepted_endpoints,3236
+osb_top,excepted_endpoints,3252
 osb_top,exceptions,15
-osb_top,hold_slack_ns,0.010012
+osb_top,hold_slack_ns,0.010342
 osb_top,max_delays_ns,7.555
 osb_top,period_ns,0.889
-osb_top,power_mw,104.559
-osb_top,setup_slack_ns,0.105332
-osb_top,synth_cells,4658
-osb_top,timed_endpoints,14844
-osb_top,wire_length_um,199930
+osb_top,power_mw,9.23331
+osb_top,setup_slack_ns,0.121449
+osb_top,synth_cells,4624
+osb_top,timed_endpoints,14868
+osb_top,wire_length_um,200526
 osb_top_1250,bench_busy_end_ns,4165
 osb_top_1250,bench_busy_start_ns,1298
 osb_top_1250,bench_cycles,5313
@@ -74,19 +74,19 @@ osb_top_1250,bench_idle_start_ns,1820
 osb_top_1250,bench_quiet_end_ns,1731
 osb_top_1250,bench_quiet_start_ns,932
 osb_top_1250,bench_read_latency,8
-osb_top_1250,cell_area_um2,1251.11
+osb_top_1250,cell_area_um2,1251.37
 osb_top_1250,core_area_um2,64951.5
 osb_top_1250,die_area_um2,66087.4
-osb_top_1250,excepted_endpoints,3236
+osb_top_1250,excepted_endpoints,3252
 osb_top_1250,exceptions,15
-osb_top_1250,hold_slack_ns,0.010012
+osb_top_1250,hold_slack_ns,0.010342
 osb_top_1250,max_delays_ns,7.466
 osb_top_1250,period_ns,0.8
-osb_top_1250,power_mw,115.961
-osb_top_1250,setup_slack_ns,0.016332
-osb_top_1250,synth_cells,4658
-osb_top_1250,timed_endpoints,14844
-osb_top_1250,wire_length_um,199930
+osb_top_1250,power_mw,10.2502
+osb_top_1250,setup_slack_ns,0.072449
+osb_top_1250,synth_cells,4624
+osb_top_1250,timed_endpoints,14868
+osb_top_1250,wire_length_um,200526
 osb_xbar,bench_busy_end_ns,4627
 osb_xbar,bench_busy_start_ns,1442
 osb_xbar,bench_cycles,5305
@@ -96,19 +96,19 @@ osb_xbar,bench_idle_start_ns,2013
 osb_xbar,bench_quiet_end_ns,1918
 osb_xbar,bench_quiet_start_ns,1028
 osb_xbar,bench_read_latency,8
-osb_xbar,cell_area_um2,2084.91
+osb_xbar,cell_area_um2,2087.07
 osb_xbar,core_area_um2,4531.9
 osb_xbar,die_area_um2,4847.19
 osb_xbar,excepted_endpoints,6322
 osb_xbar,exceptions,3
-osb_xbar,hold_slack_ns,0.009022
+osb_xbar,hold_slack_ns,0.009942
 osb_xbar,max_delays_ns,4
 osb_xbar,period_ns,0.889
-osb_xbar,power_mw,13.9632
-osb_xbar,setup_slack_ns,0.145271
+osb_xbar,power_mw,13.9501
+osb_xbar,setup_slack_ns,0.135766
 osb_xbar,synth_cells,9276
 osb_xbar,timed_endpoints,19785
-osb_xbar,wire_length_um,163819
+osb_xbar,wire_length_um,163401
 osb_xbar_1250,bench_busy_end_ns,4165
 osb_xbar_1250,bench_busy_start_ns,1298
 osb_xbar_1250,bench_cycles,5313
@@ -118,16 +118,16 @@ osb_xbar_1250,bench_idle_start_ns,1820
 osb_xbar_1250,bench_quiet_end_ns,1731
 osb_xbar_1250,bench_quiet_start_ns,932
 osb_xbar_1250,bench_read_latency,8
-osb_xbar_1250,cell_area_um2,2084.91
+osb_xbar_1250,cell_area_um2,2087.07
 osb_xbar_1250,core_area_um2,4531.9
 osb_xbar_1250,die_area_um2,4847.19
 osb_xbar_1250,excepted_endpoints,6322
 osb_xbar_1250,exceptions,3
-osb_xbar_1250,hold_slack_ns,0.009022
+osb_xbar_1250,hold_slack_ns,0.009942
 osb_xbar_1250,max_delays_ns,4
 osb_xbar_1250,period_ns,0.8
-osb_xbar_1250,power_mw,15.5118
-osb_xbar_1250,setup_slack_ns,0.145271
+osb_xbar_1250,power_mw,15.4972
+osb_xbar_1250,setup_slack_ns,0.135766
 osb_xbar_1250,synth_cells,9276
 osb_xbar_1250,timed_endpoints,19785
-osb_xbar_1250,wire_length_um,163819
+osb_xbar_1250,wire_length_um,163401
