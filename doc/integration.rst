@@ -85,18 +85,18 @@ Clock insertion delay
 Every port budget counts from the mean clock arrival at the level's own registers, so the chip's clock tree must
 deliver the clocks of the array, the L2 and the issue logic to their registers at the time at which ours see
 them. Measured from the clock pins of ``osb_top`` on the routed hierarchy with extracted parasitics
-(``make skew``, run of runs/grade-1250.rst). The layout and its tree are the same at both grades, and so are
+(``make skew`` on the views of release 1.5). The layout and its tree are the same at both grades, and so are
 these delays:
 
 =========  ===================================================  ============  ============
 clock      registers                                            SS (ps)       FF (ps)
 =========  ===================================================  ============  ============
-core_clk   the top's registers (mean)                           378.2         221.0
-core_clk   each partition's registers (mean), against the top   -6.7 to -2.2  -6.1 to -3.7
-fab_clk    the register block (mean)                            62.0          35.8
+core_clk   the top's registers (mean)                           341.2         205.3
+core_clk   each partition's registers (mean), against the top   -1.2 to +2.4  -8.8 to -3.9
+fab_clk    the register block (mean)                            64.4          37.6
 =========  ===================================================  ============  ============
 
-The spread of the core registers across the four slices and the crossbar is 29.3 ps at SS and 21.6 ps at FF. The
+The spread of the core registers across the four slices and the crossbar is 18.0 ps at SS and 15.6 ps at FF. The
 top's timing model (``osb_top_SS.lib``, ``osb_top_FF.lib``) carries these delays as the clock pins' clock tree
 paths.
 
