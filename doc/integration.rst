@@ -173,11 +173,11 @@ roots are not named: the flow finds them on the placed design as the cells that 
 pins, followed back through buffers and inverters. Those trees are built later, by the repair, and the timed
 placement pulls their drivers towards the slices, so each root group stands at the median point of the
 drivers and the slice pins that they feed, where the trees divide between the slices. Roots that lie within
-10 um of each other share one group, and the three roots of the top do. On the routed top the push tree starts
-1.1 um and the read command's trees 0.3 to 6.6 um from group 8. The bank select's trunk runs from its register
-in the west channel through an inverter that the placement put 35.8 um from the nearest group, so a change there
-takes its gate from group 8, where the trunk divides, or from group 4, 26.8 um from the register
-(runs/spares-1.5.rst).
+10 um of each other share one group, and the three roots of the top do. On the routed top of release 1.5
+(``make spare-images``) the read command's trees start 0.2 to 4.0 um from group 8, the push tree's root buffer
+14.6 um from it (11.7 um from the nearest group, and its driving register 5.8 um) and the bank select's root
+12.7 um from it (9.4 um from the nearest group). A development build put the bank select's inverter 35.8 um
+from any group (runs/spares-1.5.rst), so the roots' places move with the placement.
 
 Every group holds the same 29 cells, about 4.2 um2:
 

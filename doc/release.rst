@@ -1,6 +1,175 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of Furud-OSB is a base revision: every level is rebuilt from ``rtl/`` and ``tb/``, which now hold the
+RTL and testbench of release 1.4, with the function and every cycle at the ports unchanged and ``ID_VERSION``
+kept at 0x0103. It closes the coupling bound of release 1.4 at its causes, where three attempts allowed, and
+takes the top's setup margin at 1,250 MHz back. The release commit is @RELCOMMIT@ (tag ``v1.5``).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The patch of release 1.4 is folded into ``rtl/``, ``tb/`` and ``tests/``. The two locked bench files are its
+  result byte for byte, and sign-off's lock check passes. The patch, its change list and ``build/eco/src`` are
+  retired. The ECO stages stay in ``eco/eco.mk`` for the next change and take a named base
+  (``ECO_BASE_RELEASE``), whose final DEF must have the sum that ``eco/bases.txt`` gives, now 1.5's
+  (``80b555ed...``). A change that alters only a comment (``make eco ECO_PATCH=tests/cases/eco_null.patch
+  ECO_CHANGE=tests/cases/eco_null.tcl``) ran on the development build of the release's top in 2.3 minutes: the
+  base check took 1.5's sum and refused 1.3's, the patched RTL was synthesized, the metal-only stage changed 0
+  nets, kept all 92,897 cells in place and routed with 0 violations, and the footprint counted 0 cells added,
+  removed, resized or moved. It stopped at the ECO picture, which refuses a change with nothing to mark, so the
+  mask comparison did not run.
+- Release 1.4 still rebuilds at its commit. In a work tree of cd63fe3, ``make final`` rebuilt the 1.3 base
+  (final DEF ``c5c507b0...``, the released sum) and ``make eco`` the ECO'd top, whose final DEF has the release
+  run's sum ``00aa9fdb...``, in 4.5 minutes.
+- Clock nets of every level are routed under spacing rules by their place in the tree, set from each class's
+  coupling share (runs/clock-ndr.rst). The router has no shielding command, so the roots of the gated branches
+  are spaced, not shielded.
+- The slice's A read selects have four copies, one per 32 output bits, so that no select net spans the
+  operand (runs/slice-read-select.rst). This was the cause of the slice's setup miss at the bound.
+- The fill control decides the kept push an edge ahead and registers it, so the push leaves the top from a
+  register through a short tree (runs/push-register.rst). A proof against the fill control of release 1.4
+  shows every output equal in every cycle after a reset.
+- Hold repair adds a margin by class on the slice's SRAM write data (11 ps) and the top's inputs (9 ps), and
+  keeps a setup margin of its own (55 ps in the slice, 60 ps at the top), where padding had taken the setup
+  margin at 1,250 MHz (runs/integration-1.5.rst). The slice's tree buffers stand at most 60 um apart.
+- The spare rule is revised from the ECO of release 1.4 (doc/integration.rst, section Spare cells): every group
+  holds two of each logic kind and the strongest AO21, AO221 and OA211, and the top places a group where its
+  push, bank select and read command trees meet the slices.
+- ``make crosstalk`` is an own check and part of ``make own-checks`` (runs/crosstalk-check.rst). Classes left
+  below zero after three attempts stand with their figures in ``scripts/timing/crosstalk_misses.txt``.
+- ``make signoff`` runs the own checks beside the partitions' sign-off, so the release run is one pass.
+
+Verdicts
+~~~~~~~~
+
+The six configurations were first run with ``--record`` on every check but ``drc``, ``lvs``, ``gatesim``,
+``coverage`` and ``mutants`` on the development build of commit a1501e2 (partitions side by side, then the two
+tops), every check of that list passing. These runs renewed runs/signoff.csv. The release run below ran every
+check on every configuration.
+
+@RELEASERUN@
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,125 MHz
+     - 1,250 MHz
+     - run
+   * - setup slack at SS, func: slice, crossbar, top
+     - +101.4, +135.8, +121.4 ps (1.3: +99.9, +145.3, +105.6)
+     - +101.4, +135.8, +72.4 ps (1.3: +99.9, +145.3, +60.6; 1.4 top +16.3)
+     - sign-off record
+   * - hold slack at FF: slice, crossbar, top
+     - +9.6, +9.9, +10.3 ps
+     - the same
+     - sign-off record
+   * - flat timing, func
+     - setup +117 ps (1.3: +102), hold +10 ps
+     - setup +68 ps (1.3: +57), hold +10 ps
+     - ``make flat-timing``
+   * - flat timing, shift
+     - setup +541 ps, hold +10 ps
+     - setup +452 ps, hold +10 ps
+     - ``make flat-timing``
+   * - skew across partitions, read latency
+     - 18.0 ps (1.3: 26.9), 8 cycles
+     - the same
+     - ``make skew``, ``make latency``
+   * - IR drop: slice, crossbar, top
+     - 0.28%, 0.31%, @TIRREL1125@
+     - 0.31%, 0.35%, @TIRREL1250@
+     - sign-off record
+   * - synthesized cells: slice, crossbar, top
+     - 4,988, 9,276, 4,624 (1.3: 4,983, 9,276, 4,640)
+     - the same
+     - sign-off size
+
+Cells and power against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both targets hold at both grades: 49,786 placed standard cells, spares aside, against 49,900 (1.3: 48,880), and
+full-load standard-cell power at TT of 50.24 and 55.81 mW against 51.2 and 56.9 mW (1.3: 50.2 and 55.8)
+(``make power-groups``, busy window of the workload, spares included). Whole design, 1,125 MHz:
+
+=====================  ==========  ==========  ===========  ===========
+group                  cells 1.3   cells 1.5   mW 1.3       mW 1.5
+=====================  ==========  ==========  ===========  ===========
+clock tree             1,012       1,120       5.77         5.91
+registers              16,311      16,386      19.21        19.43
+clock gates            111         111         0.11         0.11
+logic                  17,337      17,209      11.16        9.63
+hold cells             2,998       3,793       0.99         1.23
+setup and slew repair  3,730       3,698       4.70         5.46
+port buffers           7,381       7,469       8.10         8.27
+all, spares aside      48,880      49,786      50.03        50.03
+spare cells            850         1,015       0.21         0.21
+=====================  ==========  ==========  ===========  ===========
+
+The slice grew by 255 cells: the read-select copies (about 190 in runs/slice-read-select.rst) and the padding
+on its SRAM write data, less the hold cells that the new spare placement saved. The 18 always-clocked select
+copies of each slice add to its register power.
+
+What changed in each level's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every level is rebuilt, so every file differs from release 1.4's. The ports, pin places, outlines and port
+budgets do not change, so the LEFs and pin tables keep their pins and the written constraints their budgets.
+
+- ``osb_slice``: new netlist (four copies of each A read select), layout, SPEF and GDS. Its timing models carry
+  199.1 ps at SS and 114.9 ps at FF (aims 200 and 112) of insertion delay.
+- ``osb_xbar``: new layout, SPEF and GDS from the clock rules; the netlist's logic is release 1.4's. Its timing
+  models carry 173.9 ps at SS and 97.8 ps at FF.
+- ``osb_top``: new netlist (the registered push, with ``push_kept`` from a register), layout, SPEF, GDS and timing
+  models. Its spare list now has nine groups and ``osb_top.spare_groups.csv`` gives what each holds, as every
+  level's does. The top's registers now see the clock 341.2 ps (SS) and 205.3 ps (FF) after its clock pin,
+  against 378.2 and 221.0 ps in release 1.4, and the chip's tree must follow (doc/integration.rst, section
+  Clock insertion delay).
+
+Crosstalk bound of 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+runs/crosstalk-1.5.rst sets the two side by side by class. Every setup class now meets the bound at both grades,
+among them the push into the slices (flat -92.3 to +93.9 ps at 1,250 MHz) and the slice's register class (-9.1
+to +72.0 ps). Of the hold classes, the SRAM write data (-11.9 to +0.5 ps) and the crossbar's inputs (-3.8 to
++3.2 ps) now pass, and five classes stay below zero and are listed (below).
+
+Weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every weakness of releases 1.0 to 1.4 still stands unless this list says otherwise:
+
+- The coupling bound leaves five hold classes below zero at both grades, each after three or more attempts
+  (runs/clock-ndr.rst, runs/integration-1.5.rst): the slice's register class (-2.0 ps, one scan link between two
+  clock-gate branches of the reuse file), the slice's inputs (-4.8 ps, 42 of the 1,024 fill chunk inputs), the
+  top's inputs (-1.4 ps, one scan input), and in the flat hierarchy the inputs (-11.0 ps, eight ends, all scan
+  inputs) and the slices' register class (-2.0 ps). They stand in ``scripts/timing/crosstalk_misses.txt`` with
+  what limits each. The bound covers delay only; glitches are not analysed.
+- The top's clock nets kept 7.7 to 8.4% coupling under every rule tried, and we did not find where it lies.
+- The slice's tree stage sits 4.8 ps over its insertion aim of 200 ps with a tolerance of 15 ps, so a small change
+  to the slice's RTL or spares can trip the tree check again.
+- The spare groups at the roots of the control trees are placed before the timed placement and repair that
+  build those trees, so a root's final place is an estimate. On the release's top the push and bank select
+  roots stand 14.6 and 12.7 um from the root group, and one development build put the bank select's root
+  35.8 um from any group.
+- A line that reaches a full buffer at an edge at which one leaves is taken, and its chunk replaces the leaving
+  line's before that line's SRAM write, so that pair's data are undefined (doc/spec.rst).
+- An L2 that counted a dropped line against its own credits stays one credit short until a core reset.
+- The bench never sends an overrun at the edge that pops a pair's last line. A copy of the registered push that
+  reads the current fill bank passes all twelve runs, and only ``tests/cases/push_register_proof.sh`` fails it.
+  The stimulus would go into the locked bench, so the case is listed (doc/verification.rst).
+- The credit count's hold at -16 still cannot be reached, so coverage misses that one branch (198 of 199).
+- Of release 1.4's own list, the rebuild removes three: the top's setup at 1,250 MHz is +72.4 ps again, no cell
+  drives nothing, and every spare group is whole.
+
+
 Release 1.4
 -----------
 
