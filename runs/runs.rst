@@ -568,6 +568,56 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      -
      -
      -
+   * - `integration-1.5`_ (int2: merged, margins 14/4/9)
+     - osb_top, 1,250 MHz
+     - final views
+     - +46.5
+     - 0
+     - +10.1
+     -
+     - 0
+     - 8,748
+     - 1,220.3
+   * - `integration-1.5`_ (E3: setup kept by hold repair, release settings)
+     - osb_slice, 1,250 MHz
+     - final views
+     - +73.5
+     - 0
+     - +10.4
+     -
+     - 0
+     - 6,779
+     - 1,499.8
+   * - `integration-1.5`_ (E3: setup kept by hold repair, release settings)
+     - osb_top, 1,250 MHz
+     - final views
+     - +67.6
+     - 0
+     - +10.2
+     -
+     - 0
+     - 8,656
+     - 1,213.3
+   * - `integration-1.5`_ (E3, coupling x2 late and x0 early)
+     - flat hierarchy, 1,250 MHz
+     - crosstalk bound
+     - +28.7
+     - 0
+     - -11.0
+     -
+     -
+     - 49,786
+     -
+   * - record run of release 1.5 (commit a1501e2)
+     - osb_top_1250
+     - sign-off, all but drc, lvs, gatesim, coverage, mutants
+     - +72.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 8,656
+     - 1,251.4
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -589,3 +639,4 @@ whose area is their outline.
 .. _slice-read-select: slice-read-select.rst
 .. _clock-ndr: clock-ndr.rst
 .. _push-register: push-register.rst
+.. _integration-1.5: integration-1.5.rst
