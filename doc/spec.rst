@@ -105,6 +105,11 @@ beat only reads its entry at edge 4. Read data of a macro are only sampled in th
 captured a read, and the ping/pong select uses the registered read bank, because read data are unknown after an
 edge with the chip enable low.
 
+The A operand's reuse file selects its output through four copies of each select register at edge 3, one for
+every 32 output bits, so that no select net spans the 128-bit operand across the slice. The copies load from the
+same source in the same cycle and always hold equal values. The B file sits beside its select registers and
+keeps one copy.
+
 
 Tile orders
 -----------
