@@ -298,9 +298,9 @@ own-checks: final release-views
 # The four partition runs go side by side with the own checks, then the two tops, which take each
 # partition's power from its run at the same grade. Each run's output stays in its log under
 # $(BUILD)/signoff. SIGNOFF_FLAGS=--release applies the release bars. Configurations named in
-# SIGNOFF_RECORD also write their figures to runs/signoff.csv. A top counts each partition's power from
-# that partition's run only once the run has passed whole, so a base revision records its tops in the
-# run that first passes its partitions.
+# SIGNOFF_RECORD also write their figures to runs/signoff.csv, in a run without --release, which
+# sign-off refuses to record. A top counts each partition's power only from a partition run that passed
+# whole, so a base revision records its tops after such a run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?=
 SIGNOFF_PARTITIONS := $(foreach grade,$(GRADES),$(foreach level,$(PARTITIONS),$(call grade_name,$(level),$(grade))))

@@ -60,7 +60,7 @@ osb_top,exceptions,15
 osb_top,hold_slack_ns,0.010342
 osb_top,max_delays_ns,7.555
 osb_top,period_ns,0.889
-osb_top,power_mw,9.23331
+osb_top,power_mw,104.581
 osb_top,setup_slack_ns,0.121449
 osb_top,synth_cells,4624
 osb_top,timed_endpoints,14868
@@ -82,7 +82,7 @@ osb_top_1250,exceptions,15
 osb_top_1250,hold_slack_ns,0.010342
 osb_top_1250,max_delays_ns,7.466
 osb_top_1250,period_ns,0.8
-osb_top_1250,power_mw,10.2502
+osb_top_1250,power_mw,115.986
 osb_top_1250,setup_slack_ns,0.072449
 osb_top_1250,synth_cells,4624
 osb_top_1250,timed_endpoints,14868
