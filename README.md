@@ -17,12 +17,20 @@ the register block in the west band and the top's logic in the centre. Written b
 (flow/image.tcl). `doc/images/osb_top_spares.png`, `osb_slice_spares.png` and `osb_xbar_spares.png` mark each
 level's spare cells.*
 
-**Status:** release 1.5 (`doc/release.rst`, section Release 1.5). Every level is rebuilt from `rtl/` and `tb/`, and the lock check passes. The record runs of the six configurations passed every check that they ran (all but design rules, LVS, gate-level simulation, coverage and mutants), and every own check passes at both grades, the crosstalk bound among them with five hold classes listed after three attempts each. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, is recorded in `doc/release.rst`, section Release run. Figures that rest on the SRAM macro's typical-only Liberty carry a 10% derate and are estimates. Releases 1.0 to 1.4 are commits 5002b33, a2c8dc8, 253da41, d0efccd and cd63fe3.
+**Status:** release 1.5 is commit 49f90bc (tag `v1.5`; `doc/release.rst`, section Release 1.5). Every level is
+rebuilt from `rtl/` and `tb/`, and the lock check passes. In a clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` of commit b16a5fe the four partitions gave `SIGNOFF PASS` and every own check passed at
+both grades, the crosstalk bound among them with five hold classes listed after three attempts each. The tops
+stopped at once, because sign-off refuses to record in a release run. Once their power was recorded from the
+partitions' passing runs (commit 49f90bc), the two tops ran with `--release` in the same build: @TOPSTATUS@.
+No clean-checkout run of 49f90bc has gone through in one pass. Figures that rest on the SRAM macro's
+typical-only Liberty carry a 10% derate and are estimates. Releases 1.0 to 1.4 are commits 5002b33, a2c8dc8,
+253da41, d0efccd and cd63fe3.
 
 ## Targets and results
 
 Sign-off figures come from the record runs of release 1.5 (runs/signoff.csv) and the own checks from `make
-own-checks` on the same build (`doc/release.rst`, section Release 1.5). Where a row gives two figures, the first
+own-checks` on the same build, whose final DEFs the release run rebuilt (`doc/release.rst`, section Release 1.5). Where a row gives two figures, the first
 is at 1,125 MHz and the second at 1,250 MHz.
 
 | target | limit | measured | from |
@@ -34,8 +42,8 @@ is at 1,125 MHz and the second at 1,250 MHz.
 | read latency, issue to array port | at most 10 cycles | 8 from command acceptance (7 from issue) at both grades, RTL and final netlist | bench `workload`, `make latency` |
 | array feed over four swaps at full fill rate | 100% | 100% at both grades | bench `workload` (`FIGURE feed_pct`) |
 | core-domain skew across partitions | at most 100 ps | 18.0 ps; partition means within 8.8 ps of the top's registers | `make skew` |
-| idle standard-cell power | at most 15% of full load | 2.16% at 1,125 MHz | `make idle-ratio` |
-| full-load standard-cell power, release 1.5 target | at most 51.2 / 56.9 mW (1.3: 50.2 / 55.8) | 50.24 mW at 1,125 MHz (spares included) | `make power-groups` |
+| idle standard-cell power | at most 15% of full load | 2.16% (1.087 mW idle, 50.24 mW busy) / 2.13% (1.186 mW idle, 55.81 mW busy), TT, SRAMs left out | `make idle-ratio` |
+| full-load standard-cell power, release 1.5 target | at most 51.2 / 56.9 mW (1.3: 50.2 / 55.8) | 50.24 / 55.81 mW, spares included (50.03 mW without them, as in 1.3) | `make power-groups` |
 | placed standard cells, release 1.5 target | at most 49,900, spares aside (1.3: 48,880) | 49,786, and 1,015 spare cells | `make power-groups` |
 | static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.28 / 0.31%, crossbar 0.31 / 0.35%, top 0.68 / 0.75% with the partitions' power from Liberty only (record run) | sign-off ir |
 | SLVT share of cells | at most 28% | slice 4.4%, crossbar 0.4%, top 3.6% | `make utilization` |
