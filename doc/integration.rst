@@ -411,13 +411,13 @@ the platform's, which ORs each write into the old word and so corrupts a refille
 Status
 ------
 
-All six configurations (each level at 1,125 and at 1,250 MHz) give ``SIGNOFF PASS`` on the layouts of release 1.3,
-and the project's own checks pass on the routed hierarchy at both grades: flat timing in both modes at SS and FF,
-26.9 ps of skew across partitions, a read latency of 8 cycles from command acceptance on the RTL and the final
-netlist, an idle ratio of 2.02% at 1,125 MHz and 1.98% at 1,250 MHz, plain channels of at most 11.99 um, the scan
-flush and reset checks, and the proofs of every final netlist. The static drop on the worse rail is 1.23% at the
-top, 0.19% in a slice and 0.30% in the crossbar at 1,125 MHz, and 1.37%, 0.21% and 0.33% at 1,250 MHz, so a path
-through the crossbar drops at most 1.68% of the 3%. The outlines are 99.9 x 86.4 um for the slice, 88.3 x 54.9 um
-for the crossbar and 314.2 x 210.3 um for the top. ``rtl/`` and ``tb/`` hold the RTL and testbench of release
-1.2, from which release 1.3 is built. Releases 1.0 to 1.2 are commits 5002b33, a2c8dc8 and 253da41
-(doc/release.rst).
+All six configurations (each level at 1,125 and at 1,250 MHz) give ``SIGNOFF PASS`` with ``--release`` on the
+layouts of release 1.5, and the project's own checks pass on the routed hierarchy at both grades: flat timing in
+both modes at SS and FF, 18.0 ps of skew across partitions, a read latency of 8 cycles from command acceptance on
+the RTL and the final netlist, an idle ratio of 2.16% at 1,125 MHz and 2.13% at 1,250 MHz, plain channels of at
+most 11.99 um, the scan flush and reset checks, the proofs of every final netlist and the crosstalk bound with
+its listed misses. The static drop on the worse rail is 1.23% at the top, 0.28% in a slice and 0.31% in the
+crossbar at 1,125 MHz, and 1.37%, 0.31% and 0.35% at 1,250 MHz. The outlines are 99.9 x 86.4 um for the slice,
+88.3 x 54.9 um for the crossbar and 314.2 x 210.3 um for the top. ``rtl/`` and ``tb/`` hold the RTL and
+testbench of release 1.5, from which every level is built. Releases 1.0 to 1.4 are commits 5002b33, a2c8dc8,
+253da41, d0efccd and cd63fe3 (doc/release.rst).

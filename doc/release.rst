@@ -7,7 +7,7 @@ Release 1.5
 Release 1.5 of Furud-OSB is a base revision: every level is rebuilt from ``rtl/`` and ``tb/``, which now hold the
 RTL and testbench of release 1.4, with the function and every cycle at the ports unchanged and ``ID_VERSION``
 kept at 0x0103. It closes the coupling bound of release 1.4 at its causes, where three attempts allowed, and
-takes the top's setup margin at 1,250 MHz back. The release commit is @RELCOMMIT@ (tag ``v1.5``).
+takes the top's setup margin at 1,250 MHz back. The release commit is 49f90bc, whose tops passed in the same build as the partitions of b16a5fe; no clean-checkout run of it went through in one pass (tag ``v1.5``).
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -66,8 +66,8 @@ osb_slice       SIGNOFF PASS (29 passed)
 osb_slice_1250  SIGNOFF PASS (29 passed)
 osb_xbar        SIGNOFF PASS (28 passed)
 osb_xbar_1250   SIGNOFF PASS (28 passed)
-osb_top         @TOP1125@
-osb_top_1250    @TOP1250@
+osb_top         SIGNOFF PASS (30 passed), in the same build, on 49f90bc's record
+osb_top_1250    SIGNOFF PASS (30 passed), in the same build, on 49f90bc's record
 ==============  ================================================================
 
 The partitions' record check compared their figures with the record runs above, all within 2%, and their lock
@@ -81,7 +81,7 @@ A top counts each partition's power only from a partition run that passed whole,
 out design rules, LVS, gate-level simulation, coverage and mutants, so the tops' recorded power was their own
 alone (9.23 and 10.25 mW). In the same build, with the partitions' release runs in place, ``signoff run
 signoff/osb_top.toml --record --only power`` (and the same for ``osb_top_1250``) renewed the tops' power in
-runs/signoff.csv (104.58 and 115.99 mW), which commit 49f90bc holds. The two tops then ran with the command
+runs/signoff.csv (104.58 and 115.99 mW), which commit 49f90bc holds. The two tops (06:51 to 08:17 UTC, record check 24 of 24 within 2%) then ran with the command
 that ``make signoff`` gives them, ``signoff run signoff/osb_top.toml -j 6 --release``, in the same build,
 reading the partitions' reports of this run; the table gives those verdicts. A clean-checkout run of the
 corrected commit through in one pass was not made before the release was handed over.
@@ -117,8 +117,8 @@ Figures
      - the same
      - ``make skew``, ``make latency``
    * - IR drop: slice, crossbar, top
-     - 0.28%, 0.31%, @TIRREL1125@
-     - 0.31%, 0.35%, @TIRREL1250@
+     - 0.28%, 0.31%, 1.23%
+     - 0.31%, 0.35%, 1.37%
      - sign-off record
    * - synthesized cells: slice, crossbar, top
      - 4,988, 9,276, 4,624 (1.3: 4,983, 9,276, 4,640)
