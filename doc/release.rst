@@ -7,7 +7,8 @@ Release 1.5
 Release 1.5 of Furud-OSB is a base revision: every level is rebuilt from ``rtl/`` and ``tb/``, which now hold the
 RTL and testbench of release 1.4, with the function and every cycle at the ports unchanged and ``ID_VERSION``
 kept at 0x0103. It closes the coupling bound of release 1.4 at its causes, where three attempts allowed, and
-takes the top's setup margin at 1,250 MHz back. The release commit is 49f90bc, whose tops passed in the same build as the partitions of b16a5fe; no clean-checkout run of it went through in one pass (tag ``v1.5``).
+takes the top's setup margin at 1,250 MHz back. The release commit is 3c9a6ea (tag ``v1.5``),
+whose clean-checkout release run went through in one pass.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -54,10 +55,11 @@ check on every configuration.
 Release run
 ~~~~~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD="osb_top osb_top_1250"`` from a clean checkout of
-commit b16a5fe rebuilt every level to GDS, with final DEFs equal to those of the development build (top
-``80b555ed...``, slice ``33d7c992...``, crossbar ``3a5f1781...``). It ran ``signoff run --release`` on the four
-partitions with the new lock and the locked limits, and every own check beside them, from 05:40 to 06:46 UTC:
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 3c9a6ea ran from 09:35 to 10:36 UTC and
+went through in one pass (runs/release-1.5.rst). It rebuilt every level to GDS, with final DEFs equal to those of
+the development build (top ``80b555ed...``, slice ``33d7c992...``, crossbar ``3a5f1781...``), and ran ``signoff
+run --release`` with the new lock and the locked limits on the four partitions, with every own check beside
+them, and then on the two tops:
 
 ==============  ================================================================
 configuration   verdict
@@ -66,25 +68,23 @@ osb_slice       SIGNOFF PASS (29 passed)
 osb_slice_1250  SIGNOFF PASS (29 passed)
 osb_xbar        SIGNOFF PASS (28 passed)
 osb_xbar_1250   SIGNOFF PASS (28 passed)
-osb_top         SIGNOFF PASS (30 passed), in the same build, on 49f90bc's record
-osb_top_1250    SIGNOFF PASS (30 passed), in the same build, on 49f90bc's record
+osb_top         SIGNOFF PASS (30 passed)
+osb_top_1250    SIGNOFF PASS (30 passed)
 ==============  ================================================================
 
-The partitions' record check compared their figures with the record runs above, all within 2%, and their lock
+The record check compared every figure with runs/signoff.csv, all within 2% (the tops 24 of 24), and the lock
 check compared ``tb/osb_tb.sv`` and ``tb/osb_ref_pkg.sv`` with the lock byte for byte. ``make own-checks``
-passed every own check at both grades, the crosstalk bound with its five listed misses among them.
+passed every own check at both grades, the crosstalk bound with its five listed misses among them. ``make
+handoff`` then ran in the same build and passed 113 of 113 items.
 
-The run did not go through in one piece. Both tops stopped at once with ``SIGNOFF ERROR: CI and releases
-compare figures with the record; write it in a run of your own``: sign-off refuses ``--record`` with
-``--release``. The tops had been named for recording because the record runs above could not give their power.
-A top counts each partition's power only from a partition run that passed whole, and the record runs had left
-out design rules, LVS, gate-level simulation, coverage and mutants, so the tops' recorded power was their own
-alone (9.23 and 10.25 mW). In the same build, with the partitions' release runs in place, ``signoff run
-signoff/osb_top.toml --record --only power`` (and the same for ``osb_top_1250``) renewed the tops' power in
-runs/signoff.csv (104.58 and 115.99 mW), which commit 49f90bc holds. The two tops (06:51 to 08:17 UTC, record check 24 of 24 within 2%) then ran with the command
-that ``make signoff`` gives them, ``signoff run signoff/osb_top.toml -j 6 --release``, in the same build,
-reading the partitions' reports of this run; the table gives those verdicts. A clean-checkout run of the
-corrected commit through in one pass was not made before the release was handed over.
+An earlier clean-checkout run, of commit b16a5fe, did not go through. It named the tops for recording, since the
+record runs had left their power without the partitions' (9.23 and 10.25 mW), and both tops stopped at once
+with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``. A top
+counts each partition's power only from a partition run that passed whole, and the record runs had left out
+design rules, LVS, gate-level simulation, coverage and mutants. With that run's partitions in place,
+``signoff run signoff/osb_top.toml --record --only power`` (and the same for ``osb_top_1250``) renewed the
+tops' power in runs/signoff.csv (104.58 and 115.99 mW, commit 49f90bc), and the run above started again from a
+clean checkout.
 
 Figures
 ~~~~~~~
@@ -99,27 +99,27 @@ Figures
    * - setup slack at SS, func: slice, crossbar, top
      - +101.4, +135.8, +121.4 ps (1.3: +99.9, +145.3, +105.6)
      - +101.4, +135.8, +72.4 ps (1.3: +99.9, +145.3, +60.6; 1.4 top +16.3)
-     - sign-off record
+     - sign-off, release run of 3c9a6ea
    * - hold slack at FF: slice, crossbar, top
      - +9.6, +9.9, +10.3 ps
      - the same
-     - sign-off record
+     - sign-off, release run of 3c9a6ea
    * - flat timing, func
      - setup +117 ps (1.3: +102), hold +10 ps
      - setup +68 ps (1.3: +57), hold +10 ps
-     - ``make flat-timing``
+     - ``make flat-timing``, release run of 3c9a6ea
    * - flat timing, shift
      - setup +541 ps, hold +10 ps
      - setup +452 ps, hold +10 ps
-     - ``make flat-timing``
+     - ``make flat-timing``, release run of 3c9a6ea
    * - skew across partitions, read latency
      - 18.0 ps (1.3: 26.9), 8 cycles
      - the same
-     - ``make skew``, ``make latency``
+     - ``make skew``, ``make latency``, release run of 3c9a6ea
    * - IR drop: slice, crossbar, top
      - 0.28%, 0.31%, 1.23%
      - 0.31%, 0.35%, 1.37%
-     - sign-off record
+     - sign-off, release run of 3c9a6ea
    * - synthesized cells: slice, crossbar, top
      - 4,988, 9,276, 4,624 (1.3: 4,983, 9,276, 4,640)
      - the same

@@ -618,6 +618,26 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      - 0
      - 8,656
      - 1,251.4
+   * - `release-1.5`_ (clean checkout of commit 3c9a6ea, one pass)
+     - osb_top
+     - sign-off, every check, ``--release``
+     - +121.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 8,656
+     - 1,251.4
+   * - `release-1.5`_ (clean checkout of commit 3c9a6ea, one pass)
+     - osb_top_1250
+     - sign-off, every check, ``--release``
+     - +72.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 8,656
+     - 1,251.4
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -638,5 +658,6 @@ whose area is their outline.
 .. _spares-1.5: spares-1.5.rst
 .. _slice-read-select: slice-read-select.rst
 .. _clock-ndr: clock-ndr.rst
+.. _release-1.5: release-1.5.rst
 .. _push-register: push-register.rst
 .. _integration-1.5: integration-1.5.rst

@@ -17,13 +17,11 @@ the register block in the west band and the top's logic in the centre. Written b
 (flow/image.tcl). `doc/images/osb_top_spares.png`, `osb_slice_spares.png` and `osb_xbar_spares.png` mark each
 level's spare cells.*
 
-**Status:** release 1.5 is commit 49f90bc (tag `v1.5`; `doc/release.rst`, section Release 1.5). Every level is
-rebuilt from `rtl/` and `tb/`, and the lock check passes. In a clean-checkout `make signoff
-SIGNOFF_FLAGS=--release` of commit b16a5fe the four partitions gave `SIGNOFF PASS` and every own check passed at
-both grades, the crosstalk bound among them with five hold classes listed after three attempts each. The tops
-stopped at once, because sign-off refuses to record in a release run. Once their power was recorded from the
-partitions' passing runs (commit 49f90bc), the two tops ran with `--release` in the same build: both gave `SIGNOFF PASS` (30 checks each, record 24 of 24).
-No clean-checkout run of 49f90bc has gone through in one pass. Figures that rest on the SRAM macro's
+**Status:** release 1.5 is commit 3c9a6ea (tag `v1.5`; `doc/release.rst`, section Release 1.5). Every level is
+rebuilt from `rtl/` and `tb/`, and the lock check passes. A clean-checkout `make signoff SIGNOFF_FLAGS=--release`
+of 3c9a6ea went through in one pass in 61 minutes (runs/release-1.5.rst): all six configurations gave `SIGNOFF
+PASS` and every own check passed at both grades, the crosstalk bound among them with five hold classes listed
+after three attempts each. The figures below come from that run. Figures that rest on the SRAM macro's
 typical-only Liberty carry a 10% derate and are estimates. Releases 1.0 to 1.4 are commits 5002b33, a2c8dc8,
 253da41, d0efccd and cd63fe3.
 
@@ -45,7 +43,7 @@ is at 1,125 MHz and the second at 1,250 MHz.
 | idle standard-cell power | at most 15% of full load | 2.16% (1.087 mW idle, 50.24 mW busy) / 2.13% (1.186 mW idle, 55.81 mW busy), TT, SRAMs left out | `make idle-ratio` |
 | full-load standard-cell power, release 1.5 target | at most 51.2 / 56.9 mW (1.3: 50.2 / 55.8) | 50.24 / 55.81 mW, spares included (50.03 mW without them, as in 1.3) | `make power-groups` |
 | placed standard cells, release 1.5 target | at most 49,900, spares aside (1.3: 48,880) | 49,786, and 1,015 spare cells | `make power-groups` |
-| static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.28 / 0.31%, crossbar 0.31 / 0.35%, top 1.23 / 1.37% (release run) | sign-off ir |
+| static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.28 / 0.31%, crossbar 0.31 / 0.35%, top 1.23 / 1.37% (release run of 3c9a6ea) | sign-off ir |
 | SLVT share of cells | at most 28% | slice 4.4%, crossbar 0.4%, top 3.6% | `make utilization` |
 | starting utilization | slice 52%, crossbar 50% | 54.8% and 45.4% placed, at the outlines of release 1.2 | `make utilization` |
 | die area (outline goals) | slice 8,632, crossbar 4,848, top 66,088 um2 | 8,631 (99.9 x 86.4 um), 4,847 (88.3 x 54.9 um), 66,087 um2 (314.2 x 210.3 um, 1.49:1) | sign-off goals |
