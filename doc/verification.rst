@@ -408,7 +408,9 @@ outcome, and the driver must reset the core when both flags are set.
 On the sources of release 1.5, with both changes (commit b16a5fe), CI's function checks at the top
 (``signoff run signoff/osb_top.toml --only lock,design,bench,coverage,mutants``) passed: bench 16 of 16 items,
 lines 442 of 442 and branches 198 of 199 (the credit count's hold at -16), mutants 28 of 30 over all modules and
-20 of 20 in control logic, with survivors 6 and 18 as above and 15 and 109 set aside by sign-off's rules.
+20 of 20 in control logic, with survivors 6 and 18 as above and 15 and 109 set aside by sign-off's rules. The
+whole of ``.ci/run`` then passed in a clean clone of commit ada83e6 with an empty home folder in 19 minutes,
+with the same survivors.
 
 The bench does not reach an overrun into a full buffer at the edge that pops a pair's last line. A scratch copy
 of the registered push that reads the full flag of the current fill bank instead of the next one, which drops
