@@ -198,7 +198,7 @@ module osb_regs
       clock_force <= 1'b0;
       error_clear <= 1'b0;
       config_valid <= 1'b0;
-    end else if (config_req_core & ~config_ack_core) begin
+    end else if (fab_running_core & config_req_core & ~config_ack_core) begin
       ctrl_enable <= config_hold[0];
       clock_force <= config_hold[1];
       error_clear <= config_hold[2];
@@ -250,8 +250,10 @@ module osb_regs
     end
   end
 
+  // The value is taken only at the edge that raises the acknowledge. A reset of either domain clears the
+  // acknowledge while the request is still high, and a capture then would load a value from inside the reset.
   always_ff @(posedge core_clk) begin
-    if (read_req_core & ~read_ack_core) begin
+    if (core_rst_n & fab_running_core & read_req_core & ~read_ack_core) begin
       read_data_core <= core_value;
     end
   end
