@@ -52,8 +52,11 @@ module osb_fill
   logic [FILL_DEPTH-1:0]      last_flags;
   logic [FILL_PTR_BITS-1:0]   head;
   logic [FILL_PTR_BITS-1:0]   tail;
+  logic                       head_own_last;  // the head line carries its own fill_last
   logic                       head_last;
-  logic                       last_dropped;   // the pair's last line was dropped
+  logic [3:0]                 ends_dropped;   // pair ends of dropped lines not yet taken by a pop
+  logic                       end_dropped;
+  logic                       end_taken;
   logic                       pop_next;
   logic [3:0]                 occupancy_next;
   logic                       blocked_next;   // a push at the next edge would be dropped
@@ -140,7 +143,8 @@ module osb_fill
   // POP SCHEDULING
   // A line may be popped in the edge after its push, so an empty buffer bypasses the pushed flag.
   // Pops wait until every reset credit is out; a pop credit owed behind them would cut the link rate for a whole pair.
-  assign head_last = ((occupancy == 4'd0) ? push_last : last_flags[head]) | last_dropped;
+  assign head_own_last = (occupancy == 4'd0) ? push_last : last_flags[head];
+  assign head_last = head_own_last | (ends_dropped != 4'd0);
   assign pop_next = ((occupancy != 4'd0) | push) & ~bank_full[fill_bank] & (unadvertised == 4'd0);
   assign set_full = pop_next & head_last;
   assign pop_request = pop_next;
@@ -171,15 +175,17 @@ module osb_fill
   end
 
   // A dropped last line would leave its pair open, and every later pair would land in the wrong bank.
-  // The next pop ends the pair instead. All eight waiting lines belong to it, and those after that
-  // pop go to the next bank, whose own pair overwrites their rows before it is full.
+  // Each dropped end is counted, and the pops that follow end one pair each, in order. A popped line
+  // with its own fill_last ends its own pair and leaves the count alone. The lines after such a pop go
+  // to the next bank, whose own pair writes their rows again. The count holds at 15.
+  assign end_dropped = drop & push_last & ((ends_dropped != 4'd15) | end_taken);
+  assign end_taken = pop_next & ~head_own_last & (ends_dropped != 4'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_dropped <= 1'b0;
-    end else if (drop & push_last) begin
-      last_dropped <= 1'b1;
-    end else if (pop_next) begin
-      last_dropped <= 1'b0;
+      ends_dropped <= 4'd0;
+    end else begin
+      ends_dropped <= ends_dropped + {3'd0, end_dropped} - {3'd0, end_taken};
     end
   end
 
