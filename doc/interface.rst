@@ -99,7 +99,9 @@ edge at which the sequencer issues its last beat, so the queue holds the running
 - The CTRL register has arrived in the core since the last core reset.
 - ``CTRL.ENABLE`` is 1 in the core.
 
-``cmd_ready`` is registered, so it follows a change of these at the next ``core_clk`` edge.
+``cmd_ready`` is registered from the queue as each edge leaves it, so a place freed by the last beat at edge L
+shows from edge L and a command can be accepted at L+1. A change of the core's ``CTRL`` copy shows at the next
+edge.
 
 A command starts once its pair is full in the read bank and the previous command has issued its last beat. It
 then issues 512 beats (2x2) or 765 beats (3x3), one per cycle. A 3x3 command with ``REUSE_DEPTH`` below 6 runs as
@@ -115,7 +117,7 @@ fields valid in that cycle) only while the count is above zero.
 
 ``fill_ready`` is low while the core domain is in reset. While it is low the L2 sets its count to zero and sends
 nothing, and ``fill_valid`` is ignored. After ``fill_ready`` rises the buffer returns ``FILL_DEPTH`` (8)
-credits in consecutive cycles, the first in the cycle after ``fill_ready`` rises or later. After that it returns
+credits in consecutive cycles, the first in the cycle after ``fill_ready`` rises. After that it returns
 one credit for each buffered line that is scheduled into the SRAMs, in the cycle after the scheduling edge or, if
 another credit takes that cycle, in a later one. A line that cannot be written yet, because no bank is free, keeps
 its credit until it is. The L2's credit count therefore never exceeds 8.
@@ -177,10 +179,12 @@ addr    name     access  held in     reset value          fields
                                                           flags of STATUS are held at 0 while 1
 0x008   STATUS   RO      core        0x0000_0000          [0] bank 0 full, [1] bank 1 full, [2] read
                                                           bank, [3] fill bank, [7:4] fill buffer
-                                                          occupancy (lines not yet written, 0 to 8),
+                                                          occupancy (lines pushed into the fill
+                                                          buffer and not yet popped, 0 to 8),
                                                           [9:8] command queue occupancy (0 to 2),
-                                                          [10] read pipeline busy (a command running
-                                                          or a beat in stages 0 to 7), [11]
+                                                          [10] read pipeline busy (a command that
+                                                          has issued its first beat and not its
+                                                          last, or a beat in stages 0 to 7), [11]
                                                           CREDIT_OVERRUN, [12] PAIR_LENGTH (sticky,
                                                           see Fill link)
 0x00C   BEATS    RO      core        0                    beats issued since the last core reset
@@ -228,16 +232,19 @@ Otherwise the transfer ends with OKAY.
 - A write of ``CTRL`` has no wait state. The fabric register takes the new value, and a transfer to the core
   starts, with the data held until the core acknowledges them. A write during a transfer in flight is also taken
   at once, and its value is sent when that transfer completes. The core therefore always ends with the last value
-  written, and a value written in between may never reach it.
+  written, and a value written in between may never reach it. Unless a later write replaces it, the core's copy
+  takes a written value within 10 ``fab_clk`` cycles of the end of the write, and within 3 when no transfer is in
+  flight.
 - A read of a core-side register holds ``ahb_hreadyout`` low while a request crosses to the core and the value
   crosses back, each through a two-flop synchronizer. The value is the one that the core held when the request
-  arrived. The number of wait states depends on the phase of the two clocks, and the testbench must not assume a
-  fixed count.
+  arrived. The number of wait states depends on the phase of the two clocks. A core-side read has 4 to 7 wait
+  states at the rated clocks, the most when it follows another core-side read.
 
 ``ahb_hrdata`` is defined only in the cycle that completes a read with OKAY.
 
 While ``fab_rst_n`` is low, or before its synchronizer has released, the slave holds ``ahb_hreadyout`` high and
 ``ahb_hresp`` at OKAY and accepts no transfer. A write offered then has no effect, and read data are not defined.
+The first transfer is taken at the third ``fab_clk`` edge after ``fab_rst_n`` rises.
 
 
 Conflicts and resets
@@ -279,8 +286,9 @@ order is free.
        lines could be lost and the link could stall until a core reset.
    * - ``fill_valid`` without a credit, the line reaching a full fill buffer at an edge at which a line leaves
      - A protocol error of the L2. ``STATUS.CREDIT_OVERRUN`` is set. The line is taken as into a buffer with room,
-       and the occupancy stays 8. It takes the place of the leaving line, whose write into the SRAM then carries
-       the new line, and the data of the pair are not defined.
+       and the occupancy stays 8. An overrun line that enters the fill buffer at a pop edge or the edge after,
+       while 8 lines waited, replaces the popped line in its SRAM write, so the popped line's pair is undefined as
+       well as its own.
    * - ``fill_valid`` in the cycle in which ``fill_credit`` returns the L2's only credit
      - An overrun: the L2 samples that credit at the end of the cycle, so the line had none.
        ``STATUS.CREDIT_OVERRUN`` is set. The credit counts for the next line.
@@ -321,13 +329,16 @@ A reset of one domain stops every port whose logic is in that reset, and the oth
      - outcome
    * - core reset, command port
      - ``cmd_ready`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls at the latest. Every command accepted
-       before the reset is discarded, whether it had started or not. After the reset ``cmd_ready`` stays low until
+       before the reset is discarded, whether it had started or not, and so is a command sampled at the first
+       ``core_clk`` edge after ``core_rst_n`` falls. After the reset ``cmd_ready`` stays low until
        the ``CTRL`` register sent by ``osb_regs`` has arrived, so a command offered in the first cycle after the
        reset waits.
    * - core reset, fill link
      - ``fill_ready`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls at the latest. Lines on the port are
        ignored, lines in the input and rotation registers and in the fill buffer are dropped, and both banks are
-       emptied. After ``fill_ready`` rises the 8 credits follow. A line sent before the first credit is a protocol
+       emptied. A line sampled at the first ``core_clk`` edge after ``core_rst_n`` falls is discarded with those
+       before the reset. ``fill_ready`` rises at the third ``core_clk`` edge after ``core_rst_n`` rises, and the 8
+       credits follow. A line sent before the first credit is a protocol
        error and sets ``STATUS.CREDIT_OVERRUN``. Both error flags, the credit count and the pair count are
        cleared, and the first line after ``fill_ready`` rises starts a pair.
    * - core reset, array port

@@ -192,7 +192,7 @@ Pops wait until all ``FILL_DEPTH`` reset credits have gone out, so ``fill_credit
 protocol model found the alternative unsafe: with an L2 that answers in one cycle, the first pops land while reset
 credits still go out, a counter of owed credits keeps one credit behind for as long as pops run at full rate, and
 an L2 that later slows to 4 cycles then loses a beat at the next swap. Holding the first pops costs a cold start
-``FILL_DEPTH`` - 3 - d cycles once, where d is the L2's answer time, and nothing when d is 4 or more.
+``FILL_DEPTH`` - 4 - d cycles once, where d is the L2's answer time, and nothing when d is 4 or more.
 
 The L2 samples ``fill_ready`` and ``fill_credit`` on the same edge, zeroes its credits whenever it sees
 ``fill_ready`` low, whatever ``fill_credit`` shows, and may answer a credit in 0 to 4 cycles, changing from line to
@@ -258,7 +258,8 @@ passed 8, the write pointer wrapped over a waiting line, and the link could stal
 - A line that finds 8 lines at an edge at which one leaves is taken, as into a buffer with room, and the
   occupancy stays at 8. Its chunk goes into the entry that the leaving line has left at that edge, whose write
   into the SRAM comes two edges later (edge t+5 of that line), so the write carries the new line in place of the
-  leaving one. The data of the pair are undefined.
+  leaving one. An overrun line that enters the fill buffer at a pop edge or the edge after, while 8 lines waited,
+  replaces the popped line in its SRAM write, so the popped line's pair is undefined as well as its own.
 - An overrun into a buffer with room behaves as in release 1.2.
 - The buffer holds 8 lines with no pop only while its fill bank is full, which only a popped ``fill_last`` line
   makes it, so every waiting line came after that line. A dropped line that carries ``fill_last`` therefore ends
