@@ -223,7 +223,7 @@ has no effect in these cases.
 - ``ahb_haddr`` is not one of the six register addresses, which includes any address with bits [1:0] not zero.
 - The transfer writes a read-only register.
 - It accesses a core-side register while the core domain is in reset, as seen in the fabric domain.
-- It reads a core-side register and the core enters reset before the value has returned.
+- It reads a core-side register that the core has not answered when it enters reset (see Conflicts and resets).
 
 Otherwise the transfer ends with OKAY.
 
@@ -345,8 +345,9 @@ A reset of one domain stops every port whose logic is in that reset, and the oth
      - ``arr_valid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls at the latest, and stays low until the
        first beat of a command accepted after the reset.
    * - core reset, AHB
-     - Accesses to ``STATUS`` and the counters end with ERROR while the fabric domain sees the core in reset, and
-       a read of them still waiting when the core enters reset also ends with ERROR. ``ID`` and ``CTRL`` work as
+     - Accesses to ``STATUS`` and the counters end with ERROR while the fabric domain sees the core in reset. A
+       core-side read that the core has not answered when it enters reset ends with ERROR, and one answered just
+       before may end OKAY with the value that it returned. ``ID`` and ``CTRL`` work as
        usual, and a ``CTRL`` write is kept in the fabric. Once the end of the core reset has crossed into the
        fabric domain (at most 3 ``fab_clk`` edges after the core synchronizer releases), core-side accesses are
        served again. An access in that window may still end with ERROR.

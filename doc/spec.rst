@@ -407,7 +407,8 @@ synchronizer's output, and datapath registers have no reset. Each partition take
 reset on its ``core_rst_n`` port and registers it once before fanning it out.
 
 Each domain's synchronized reset is also synchronized into the other domain, where it clears that side's half of
-every handshake. Every clock-gate enable but the SRAMs' is forced on while its domain is in reset, so the
+every handshake. The core takes held data only at the edge that raises its acknowledge, with both resets released,
+so a reset that clears an acknowledge while the request is still high loads nothing. Every clock-gate enable but the SRAMs' is forced on while its domain is in reset, so the
 partitions and every register group see clock edges and every stage valid clears.
 
 A reset pin must be held low for at least 16 cycles of its own clock. With the synchronizer's release the reset
