@@ -177,15 +177,18 @@ module osb_fill
   // A dropped last line would leave its pair open, and every later pair would land in the wrong bank.
   // Each dropped end is counted, and the pops that follow end one pair each, in order. A popped line
   // with its own fill_last ends its own pair and leaves the count alone. The lines after such a pop go
-  // to the next bank, whose own pair writes their rows again. The count holds at 15.
-  assign end_dropped = drop & push_last & ((ends_dropped != 4'd15) | end_taken);
+  // to the next bank, whose own pair writes their rows again. The count holds at 15. A drop leaves the
+  // fill bank full, so no pop meets it, and pop_next, which arrives late, only selects the decrement.
+  assign end_dropped = drop & push_last & (ends_dropped != 4'd15);
   assign end_taken = pop_next & ~head_own_last & (ends_dropped != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ends_dropped <= 4'd0;
-    end else begin
-      ends_dropped <= ends_dropped + {3'd0, end_dropped} - {3'd0, end_taken};
+    end else if (end_dropped) begin
+      ends_dropped <= ends_dropped + 4'd1;
+    end else if (end_taken) begin
+      ends_dropped <= ends_dropped - 4'd1;
     end
   end
 
