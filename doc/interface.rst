@@ -299,10 +299,13 @@ order is free.
        set once for the bad pair, and the next pair is counted from the line after ``fill_last``.
    * - an overrun and a wrong pair length on one line
      - Both flags are set at the same edge. A line with ``fill_last`` that reaches a full fill buffer at an edge
-       at which none leaves is dropped with its ``fill_last`` (release 1.4). It always ends a pair early, since
-       every line in a full buffer came after the last popped ``fill_last``. The next pop ends that pair instead:
-       its bank is marked full, the waiting lines after it go to the other bank, and the next pair writes their
-       rows again. The pairs that follow are read as named.
+       at which none leaves is dropped with its ``fill_last``. It always ends a pair early, since every line in
+       a full buffer came after the last popped ``fill_last``. Every dropped ``fill_last`` ends exactly one pair,
+       in order. Each pop of a line without a ``fill_last`` of its own takes one dropped end and ends its pair:
+       its bank is marked full, and the waiting lines after it go to the other bank, where the next pair writes
+       their rows again. A popped line with its own ``fill_last`` ends only its own pair. The pairs that follow
+       are read as named. The block keeps up to 15 dropped ends that no pop has taken yet, and one more is lost,
+       after which every command reads the pair after the one it names until a core reset.
    * - an error and ``CTRL.ERROR_CLEAR`` at the same edge
      - The clear wins and the flag stays 0. An error that sets the flag at the first edge at which the core's
        copy of ERROR_CLEAR is 0 again is recorded.

@@ -263,10 +263,14 @@ passed 8, the write pointer wrapped over a waiting line, and the link could stal
 - An overrun into a buffer with room behaves as in release 1.2.
 - The buffer holds 8 lines with no pop only while its fill bank is full, which only a popped ``fill_last`` line
   makes it, so every waiting line came after that line. A dropped line that carries ``fill_last`` therefore ends
-  a pair of at most 9 lines and sets ``PAIR_LENGTH`` as well. The next pop ends that pair in its place: it marks
-  the bank full and moves the fill pointer, and the waiting lines after it go to the other bank, whose own pair
-  writes their rows again before it is full. The pairs that follow keep their banks and are read as named
-  (design review, G3).
+  a pair of at most 9 lines and sets ``PAIR_LENGTH`` as well. Every dropped ``fill_last`` ends exactly one pair,
+  in order. The fill control counts the dropped ends (``ends_dropped``). Each pop of a line without a
+  ``fill_last`` of its own takes one of them and ends its pair in its place: it marks the bank full and moves the
+  fill pointer. A popped line with its own ``fill_last`` ends only its own pair and leaves the count alone. The
+  waiting lines after the pop that takes the last dropped end go to the other bank, whose own pair writes their
+  rows again before it is full. The pairs that follow keep their banks and are read as named (design review,
+  G3). The count keeps up to 15 dropped ends that no pop has taken yet. One more is lost, and every later
+  command then reads the pair after the one it names until a core reset.
 
 The drop is decided one edge ahead. At the edge that moves a line from the input register to the push stage
 (t+2), the fill control takes the occupancy and the bank flags that this edge leaves, finds whether the line

@@ -31,7 +31,8 @@ workload          sustained 2x2 traffic at full link rate over at least four swa
                   ``read_latency`` and the busy window for power
 cold_start        the first pair after reset, with the reset credits and the first pops
 transposed        transposed lines with quarters out of order, interleaved with the other operand, then pairs of
-                  wrong length and a ``fill_last`` dropped from a full buffer (release 1.4)
+                  wrong length and lines with ``fill_last`` dropped from a full buffer: one, two back to back, and
+                  one behind a one-line pair, the last two at link latencies 1 to 4
 single_beat       isolated beats and stall bubbles, ``arr_valid`` in every cycle
 core_reset        ``core_rst_n`` alone in mid-traffic, a fill and a command in the first cycle after it
 fab_reset         ``fab_rst_n`` alone in mid-traffic, an AHB access in the first cycle after it
@@ -70,10 +71,10 @@ run did not plan. ``ID`` is checked against the literal 0x0103_0608.
 After a deliberate error the data of the damaged pair are undefined, so the bench stops checking the data of the
 beats from the bank that took a bad line (their count, timing and hold are still checked), and the SRAM cell
 rule rests until the next clean fill. A pair that only lost lines to drops is still checked (next section).
-Overruns are placed inside a pair with no ``fill_last`` waiting, so the pair boundaries hold, but for the one
-case that drops a ``fill_last`` on purpose. Each clear of the flags also writes ``ENABLE`` to 0, so that
-``cmd_ready``, which follows the core's copy of ``CTRL`` at the next edge, shows the edge at which the copy of
-ERROR_CLEAR changes.
+Overruns are placed inside a pair with no ``fill_last`` waiting, so the pair boundaries hold, but for the
+transposed cases that drop a ``fill_last`` on purpose. Each clear of the flags also writes ``ENABLE`` to 0, so
+that ``cmd_ready``, which follows the core's copy of ``CTRL`` at the next edge, shows the edge at which the copy
+of ERROR_CLEAR changes.
 
 ==========  =========================================================  ========================================
 run         case                                                       checked
@@ -153,6 +154,15 @@ transposed  both banks full, 8 lines of a pair waiting: a line with    dropped, 
             ``fill_last`` without a credit                             ends at the next pop, and the two pairs
                                                                        after it are read as named, word for
                                                                        word, with no reset
+transposed  the same, then line 8 of the pair and a one-line pair,     both dropped at consecutive edges, both
+            each with ``fill_last`` and without a credit, back to      flags; the first two pops end a pair
+            back, at link latencies 1 to 4                             each, and the three pairs after them are
+                                                                       read as named, word for word, the first
+                                                                       over six waiting lines, with no reset
+transposed  the same with a one-line pair at the head of the buffer    dropped, both flags; the one-line pair
+            and 7 lines of the next pair behind it: line 7 of that     ends only itself, the next pop ends the
+            pair with ``fill_last`` and without a credit, at link      short pair, and the two pairs after them
+            latencies 1 to 4                                           are read as named, word for word
 ctrl_reset  22 lines into a full buffer (above)                        every one dropped, occupancy 8
 core_reset  the overrun of release 1.2 into an empty buffer            unchanged: taken, written, its credit
                                                                        returned (credits exact)
@@ -401,9 +411,10 @@ The bench's own trial with random operator flips, in a scratch copy, left two mo
 ``CLOCK_FORCE`` (visible only as power) and a line of the sequencer that ``REUSE_DEPTH`` of 6 switches off.
 
 Since release 1.4 the link checks' count stays between -3 and 8, so its hold at -16 is never reached: one branch
-stays uncovered, and a mutant there changes nothing that a run can see. A dropped line that carries
-``fill_last`` leaves the pairs one behind until a core reset (design review, G3); the transposed run checks that
-outcome, and the driver must reset the core when both flags are set.
+stays uncovered, and a mutant there changes nothing that a run can see. Every dropped line that carries
+``fill_last`` ends one pair at a later pop (design review, G3), which the transposed run checks for one such line,
+two back to back and one behind a one-line pair. No run reaches the hold of the fill control's count at 15
+dropped ends.
 
 On the sources of release 1.5, with both changes (commit b16a5fe), CI's function checks at the top
 (``signoff run signoff/osb_top.toml --only lock,design,bench,coverage,mutants``) passed: bench 16 of 16 items,

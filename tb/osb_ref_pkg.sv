@@ -396,6 +396,8 @@ package osb_ref_pkg;
     fill_line waiting[$];
     bit waiting_spoiled[$];
     bit waiting_holes[$];
+    int ends_dropped;                             // pair ends of dropped lines not yet taken by a pop
+    bit ends_carried;                             // the next line written follows a line that took one
     bit commands[$];
     expect_t expected[$];
     int served;
@@ -423,6 +425,8 @@ package osb_ref_pkg;
       waiting.delete();
       waiting_spoiled.delete();
       waiting_holes.delete();
+      ends_dropped = 0;
+      ends_carried = 0;
       commands.delete();
       expected.delete();
       served = 0;
@@ -552,7 +556,7 @@ package osb_ref_pkg;
       while (moved) begin
         moved = 0;
         while (waiting.size() > 0 && !full[fill_bank]) begin
-          write_line(waiting.pop_front(), waiting_spoiled.pop_front(), waiting_holes.pop_front());
+          pop_line();
           moved = 1;
         end
         if (commands.size() > 0 && full[read_bank]) begin
@@ -562,17 +566,30 @@ package osb_ref_pkg;
       end
     endfunction
 
-    // A dropped last line ends its pair at the next line written, the oldest waiting. The waiting lines
-    // after it go to the next bank, whose own pair writes their rows again, so every waiting line
-    // counts as one after a hole.
-    function void drop_last();
-      if (waiting.size() == 0) begin
-        faults.push_back("a last line dropped with no line waiting");
-        return;
+    // The oldest waiting line, written with a dropped pair end if it has no fill_last of its own. Such a line
+    // ends a short pair, and the lines after it go to the next bank, whose own pair writes their rows again.
+    function void pop_line();
+      fill_line line = waiting.pop_front();
+      bit bad = waiting_spoiled.pop_front();
+      bit hole = waiting_holes.pop_front() | ends_carried;
+      ends_carried = 0;
+      if (!line.last && ends_dropped > 0) begin
+        line = new line;                          // the pair's own line object stays as sent
+        line.last = 1;
+        hole = 1;
+        ends_carried = 1;
+        ends_dropped--;
       end
-      waiting[0].last = 1;
-      foreach (waiting_holes[i])
-        waiting_holes[i] = 1;
+      write_line(line, bad, hole);
+    endfunction
+
+    // The block drops a line only with FILL_DEPTH lines waiting, none of them popped yet. Its count of
+    // dropped ends holds at 15, and a further end is lost.
+    function void drop_last();
+      if (waiting.size() != FILL_DEPTH)
+        faults.push_back($sformatf("a last line dropped with %0d lines waiting", waiting.size()));
+      if (ends_dropped < 15)
+        ends_dropped++;
     endfunction
 
     // a line that enters the fill buffer; hole: lines of its pair were dropped before it

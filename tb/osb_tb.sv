@@ -172,6 +172,7 @@ module osb_tb;
     panel_pair pair;
     int not_before;
     bit exact;                                    // bank known full: first beat at max(accept + 8, previous last + 1)
+    bit named;                                    // compared with its pair's rows even after holes in its bank
   endclass
 
   command_item command_queue[$];
@@ -181,6 +182,7 @@ module osb_tb;
   int command_last[$];
   int command_beats[$];
   bit command_exact[$];
+  bit command_named[$];
   bit command_reported[$];
   int commands_started = 0;
   int commands_completed = 0;
@@ -216,10 +218,11 @@ module osb_tb;
   // A rogue line is the next line of the stream, sent whatever the L2's credit count. Its pair, and
   // every pair with fill_last early or late, has undefined data, so beats read from its bank are not
   // compared, and the SRAM rule of the cell checks rests until the test calls resume_fill_rule().
-  int rogue_cycle = -1;                           // a rogue line at this cycle
+  int rogue_cycle = -1;                           // rogue lines from this cycle on
+  int rogue_run = 1;                              // how many, back to back
   bit rogue_on_credit = 1'b0;                     // a rogue line in the next cycle with fill_credit high
   int rogue_count = 0;                            // rogue lines back to back
-  bit rogue_last = 1'b0;                          // the next rogue line carries fill_last and ends its pair
+  int rogue_lasts = 0;                            // the next rogue lines that carry fill_last and end their pairs
   int rogue_sent_cycle = -1;
   int rogue_lines = 0;
   bit link_log_on = 1'b0;
@@ -450,7 +453,8 @@ module osb_tb;
       link_credits++;
 
     rogue = ready_now && link_pairs.size() > 0
-            && (cycle == rogue_cycle || (rogue_on_credit && credit_now) || rogue_count > 0);
+            && ((cycle >= rogue_cycle && cycle < rogue_cycle + rogue_run) || (rogue_on_credit && credit_now)
+                || rogue_count > 0);
     if (cycle == stray_cycle || (link_stray && !ready_now && !ready_view)) begin
       // a line without a credit, which the design must ignore
       if (ready_now)
@@ -473,7 +477,7 @@ module osb_tb;
       fill_layout = line.layout;
       fill_row = line.row;
       fill_quarter = line.quarter;
-      fill_last = line.last || (rogue && rogue_last);
+      fill_last = line.last || (rogue && rogue_lasts > 0);
       link_credits--;
       lines_sent_total++;
       if (rogue) begin
@@ -509,8 +513,8 @@ module osb_tb;
         void'(link_pairs.pop_front());
         link_position = 0;
       end
-      if (rogue)
-        rogue_last = 1'b0;
+      if (rogue && rogue_lasts > 0)
+        rogue_lasts--;
     end
     else begin
       fill_valid = 1'b0;
@@ -665,6 +669,7 @@ module osb_tb;
         command_last.push_back(-1);
         command_beats.push_back(model.beats_of(item.order));
         command_exact.push_back(item.exact);
+        command_named.push_back(item.named);
         command_reported.push_back(1'b0);
         commands_total++;
         model.push_command(item.order);
@@ -693,6 +698,7 @@ module osb_tb;
 
   function automatic void compare_beat(expect_t beat);
     panel_pair pair = (beat.command < command_pair.size()) ? command_pair[beat.command] : null;
+    bit named = (beat.command < command_named.size()) && command_named[beat.command];
     beat_t golden;
     string where;
     where = $sformatf("command %0d beat %0d (A row %0d, B row %0d)", beat.command, beat.index, beat.a_row, beat.b_row);
@@ -703,7 +709,7 @@ module osb_tb;
     // rows that dropped lines would have written keep older data, which the reference model keeps too
     if (beat.holes)
       beats_with_holes++;
-    else if (pair != null) begin
+    if (pair != null && (!beat.holes || named)) begin
       golden = broadcast(pair.rows[OPERAND_A][beat.a_row], pair.rows[OPERAND_B][beat.b_row]);
       if (golden !== beat.data)
         fail({"reference model disagrees with the pair it was given at ", where});
@@ -740,6 +746,7 @@ module osb_tb;
     command_last.delete();
     command_beats.delete();
     command_exact.delete();
+    command_named.delete();
     command_reported.delete();
     commands_started = 0;
     commands_completed = 0;
@@ -1166,14 +1173,17 @@ module osb_tb;
     expect_flags(1'b0, 1'b0, {where, ", after ERROR_CLEAR"});
   endtask
 
-  // one line without a credit two cycles from now
-  task automatic rogue_line(bit last = 1'b0);
+  // lines without a credit from two cycles from now, back to back
+  task automatic rogue_line(bit last = 1'b0, int count = 1);
+    int sent = rogue_lines;
     @(negedge core_clk);
-    rogue_last = last;
+    rogue_lasts = last ? count : 0;
+    rogue_run = count;
     rogue_cycle = cycle + 2;
-    wait_cycles(3);
-    if (rogue_sent_cycle != rogue_cycle)
-      fail("bench: the rogue line was not sent");
+    wait_cycles(count + 2);
+    if (rogue_sent_cycle != rogue_cycle + count - 1 || rogue_lines != sent + count)
+      fail($sformatf("bench: %0d of %0d rogue lines sent", rogue_lines - sent, count));
+    rogue_run = 1;
   endtask
 
   // the SRAM rule of the cell checks starts again with the next fill of each macro
@@ -1247,12 +1257,14 @@ module osb_tb;
     link_pairs.push_back(pair);
   endfunction
 
-  function automatic void queue_command(panel_pair pair, bit order = ORDER_2X2, int not_before = 0, bit exact = 0);
+  function automatic void queue_command(panel_pair pair, bit order = ORDER_2X2, int not_before = 0, bit exact = 0,
+                                       bit named = 0);
     command_item item = new();
     item.order = order;
     item.pair = pair;
     item.not_before = not_before;
     item.exact = exact;
+    item.named = named;
     command_queue.push_back(item);
   endfunction
 
@@ -1617,6 +1629,10 @@ module osb_tb;
     finish_traffic();
     check_quiet_registers("after pairs of wrong length");
     test_dropped_last();
+    for (int latency = 1; latency <= 4; latency++) begin
+      test_two_ends_dropped(latency);
+      test_end_behind_own_last(latency);
+    end
   endtask
 
   // A LINE WITH fill_last INTO A FULL BUFFER (release 1.4)
@@ -1664,7 +1680,7 @@ module osb_tb;
     queue_command(a_pair);
     queue_command(b_pair);
     queue_command(short_pair);
-    queue_command(p_pair);
+    queue_command(p_pair, ORDER_2X2, 0, 0, 1'b1);
     queue_command(q_pair);
     wait_completed(first + 2, 6000);
     resume_fill_rule();
@@ -1672,6 +1688,90 @@ module osb_tb;
     finish_traffic();
     expect_flags(1'b0, 1'b0, "the pairs after a dropped fill_last");
     check_quiet_registers("after a dropped fill_last, with no reset");
+  endtask
+
+  // TWO PAIR ENDS DROPPED BEFORE A POP
+  // Pairs 0 and 1 fill both banks and lines 0 to 7 of pair 2 wait. Line 8 of pair 2 and the first line of pair 3
+  // follow back to back, each with fill_last and without a credit, and both are dropped. The first two pops end
+  // one pair each, so pairs 2 and 3 hold one waiting line each over older rows, and pairs 4 to 6 are read as
+  // named, word for word. The bank of pair 4 takes the six other waiting lines first.
+  task automatic test_two_ends_dropped(int latency);
+    panel_pair pairs[$];
+    int sent;
+    int drops;
+    int first;
+
+    cycle_limit = cycle + 16000;
+    link_latency = latency;
+    for (int i = 0; i < 7; i++)
+      pairs.push_back(new_pair(style_t'(i % 4)));
+    sent = lines_sent_total;
+    link_budget = 2 * PAIR_LINES + FILL_DEPTH;
+    foreach (pairs[i])
+      send_pair(pairs[i]);
+    wait_lines(sent + 2 * PAIR_LINES + FILL_DEPTH);
+    wait_quiet();
+    expect_full_buffer("both banks and the buffer full before two lines with fill_last");
+    drops = fill_drops;
+    rogue_line(1'b1, 2);
+    expect_flags(1'b1, 1'b1, "two lines with fill_last into a full buffer, back to back");
+    if (fill_drops != drops + 2 || !dropped_at(rogue_cycle + 3) || !dropped_at(rogue_cycle + 4))
+      fail("bench: the two lines with fill_last were not dropped at consecutive edges");
+    expect_full_buffer("after two lines with fill_last dropped from a full buffer");
+    error_clear("after two dropped fill_last");
+
+    link_budget = -1;
+    first = command_accept.size() + command_queue.size();
+    foreach (pairs[i])
+      queue_command(pairs[i], ORDER_2X2, 0, 0, i >= 4);
+    wait_completed(first + 3, 6000);
+    resume_fill_rule();
+    wait_completed(first + 6, 6000);
+    finish_traffic();
+    expect_flags(1'b0, 1'b0, "the pairs after two dropped fill_last");
+    check_quiet_registers("after two dropped fill_last, with no reset");
+  endtask
+
+  // A PAIR END DROPPED BEHIND A LINE WITH ITS OWN fill_last
+  // Pairs 0 and 1 fill both banks, and a one-line pair waits at the head of the buffer ahead of lines 0 to 6 of
+  // pair 3. Line 7 of pair 3 carries fill_last without a credit and is dropped. The pop of the one-line pair ends
+  // only its own pair, the next pop ends pair 3, and pairs 4 and 5 are read as named, word for word.
+  task automatic test_end_behind_own_last(int latency);
+    panel_pair pairs[$];
+    int sent;
+    int drops;
+    int first;
+
+    cycle_limit = cycle + 16000;
+    link_latency = latency;
+    for (int i = 0; i < 6; i++)
+      pairs.push_back(new_pair(style_t'((i + 1) % 4)));
+    pairs[2].cut(1);
+    sent = lines_sent_total;
+    link_budget = 2 * PAIR_LINES + FILL_DEPTH;
+    foreach (pairs[i])
+      send_pair(pairs[i]);
+    wait_lines(sent + 2 * PAIR_LINES + FILL_DEPTH);
+    wait_quiet();
+    expect_full_buffer("both banks full, a one-line pair and 7 lines of the next waiting");
+    drops = fill_drops;
+    rogue_line(1'b1);
+    expect_flags(1'b1, 1'b1, "a line with fill_last into a full buffer behind a one-line pair");
+    if (fill_drops != drops + 1)
+      fail("bench: the line with fill_last behind a one-line pair was not dropped");
+    expect_full_buffer("after a line with fill_last dropped behind a one-line pair");
+    error_clear("after a dropped fill_last behind a one-line pair");
+
+    link_budget = -1;
+    first = command_accept.size() + command_queue.size();
+    foreach (pairs[i])
+      queue_command(pairs[i], ORDER_2X2, 0, 0, i >= 4);
+    wait_completed(first + 3, 6000);
+    resume_fill_rule();
+    wait_completed(first + 5, 6000);
+    finish_traffic();
+    expect_flags(1'b0, 1'b0, "the pairs after a one-line pair and a dropped fill_last");
+    check_quiet_registers("after a dropped fill_last behind a one-line pair, with no reset");
   endtask
 
   // an isolated command, bubbles of set lengths, and a stall on a slow fill
