@@ -34,7 +34,9 @@ transposed        transposed lines with quarters out of order, interleaved with 
                   wrong length and lines with ``fill_last`` dropped from a full buffer: one, two back to back, and
                   one behind a one-line pair, the last two at link latencies 1 to 4
 single_beat       isolated beats and stall bubbles, ``arr_valid`` in every cycle
-core_reset        ``core_rst_n`` alone in mid-traffic, a fill and a command in the first cycle after it
+core_reset        ``core_rst_n`` alone in mid-traffic, a fill and a command in the first cycle after it, then
+                  the core reset swept across reads of every core-side register (section Core resets across
+                  reads)
 fab_reset         ``fab_rst_n`` alone in mid-traffic, an AHB access in the first cycle after it
 ahb               every register, the ERROR cases and core-side accesses during a core reset, both banks full
                   with the fill pointer on pong and lines waiting, then 128 pairs at full rate that take
@@ -58,6 +60,40 @@ Three port checks follow the interface closely:
   that took the address phase and the count two ``fab_clk`` edges before the transfer ended, the time the
   acknowledge needs to cross back through its synchronizer. The reads of the long ``ahb`` run fall while lines
   arrive in every cycle, so a held value that follows the counter shows.
+
+Core resets across reads
+------------------------
+
+The core_reset run ends with a sweep of ``core_rst_n`` across core-side reads. At each point one command runs
+from a full bank while the next pair fills the other, so ``BEATS``, ``LINES`` and ``STALLS`` are counting and
+``STATUS`` shows the full bank, one queued command and the busy pipeline. The bench reads ``STATUS``,
+``BEATS``, ``LINES`` or ``STALLS`` in turn and lets the pin fall 0.05 ns plus a multiple of 0.15 ns after the
+edge that takes the address phase, up to seven ``fab_clk`` cycles plus one ``core_clk`` cycle, which is past
+the end of the longest data phase. Each reset lasts 16 to 24 core cycles. At 0.889 ns that gives 84 offsets for
+each register, 336 points. The step divides neither clock period, the address phases fall all over the core
+cycle, and a random gap of 0 to 16 core cycles before each read puts some reads right behind the previous
+handshake and others after it has closed. A fall within 10 ps of a core edge is moved 20 ps later, since the
+bench cannot tell on which side of the edge the design sees it. ``+sweep_step_ns`` sets another step.
+
+Each read is checked as follows:
+
+- ERROR is allowed, except for a read that ended before the pin fell.
+- OKAY is allowed only after the core can have answered, that is, when the pin falls after the second core edge
+  after the address phase.
+- An OKAY read returns a value that the core held between the address phase and the fall of the pin. For
+  ``STATUS`` that means the bank, queue and busy bits of the running command, with the occupancy and the flags
+  checked as in any ``STATUS`` read. A counter must lie between the bench's counts at those two moments, with
+  ``BEATS`` up to 8 ahead and ``STALLS`` within the margin of the quiet check. A value of the core reset fails
+  (0 for a counter, 0x0000_0000 or 0x0000_0400 for ``STATUS``).
+- For each register the sweep must give at least one ERROR, at least one OKAY whose reset fell inside the data
+  phase, and at least one read that ended before its reset. The run notes these counts and how many address
+  phases fell in each eighth of the core cycle.
+
+After each reset the link and a command start again, and once the command runs the bench reads ``ID``,
+``CTRL`` and the four core-side registers, which must show the traffic since the reset. The last pair is then
+read out and every register is checked quiet. The sweep takes about 220,000 core cycles, most of the run's 6 s.
+Earlier in the run, the ``BEATS`` read issued one ``fab_clk`` cycle before the second core reset, with the design
+quiet, may end with ERROR or with OKAY and the count before the reset.
 
 Link errors
 -----------

@@ -1823,6 +1823,245 @@ module osb_tb;
     check_quiet_registers("after bubbles and stalls");
   endtask
 
+  // CORE RESETS ACROSS CORE-SIDE READS
+  localparam real SWEEP_START_NS = 0.05;
+  localparam real SWEEP_STEP_NS = 0.15;           // no divisor of either clock period, so the phases drift
+  localparam int SWEEP_RESET_MIN = 16;
+  localparam int SWEEP_TRAFFIC_GRACE = 8;         // core cycles into the reset before the next traffic is queued
+  localparam logic [11:0] CORE_REGISTERS[4] = '{REG_STATUS, REG_BEATS, REG_LINES, REG_STALLS};
+  localparam string CORE_NAMES[4] = '{"STATUS", "BEATS", "LINES", "STALLS"};
+
+  // what the bench knows of the core at one moment
+  typedef struct {
+    real time_ns;
+    int edge_number;
+    int beats;
+    int lines;
+    int stalls;
+    int starts;
+  } core_view_t;
+
+  function automatic core_view_t core_view(real time_ns);
+    core_view_t view;
+    view.time_ns = time_ns;
+    view.edge_number = edge_at(time_ns);
+    view.beats = arr_beats;
+    view.lines = lines_counted_by(time_ns);
+    view.stalls = stall_estimate;
+    view.starts = commands_started;
+    return view;
+  endfunction
+
+  // A core-side value read while one command runs from bank `bank` and the next pair fills the other
+  // bank: a value that the core held between the two views
+  function automatic void check_running_value(int index, logic [31:0] value, core_view_t first, core_view_t last,
+                                              int bank, string where);
+    logic [31:0] held;
+    string reset_note;
+    reset_note = value === (index == 0 ? 32'h0000_0400 : 32'h0) ? ", a value of the core reset" : "";
+    case (index)
+      0: begin
+        held = 32'h0000_0500 | (32'h1 << bank) | (32'(bank) << 2) | (32'(bank ^ 1) << 3);
+        if ((value & ~32'h0000_18F0) !== held)
+          fail($sformatf("%s: STATUS 0x%08h, the core held 0x%08h with the occupancy in [7:4]%s", where, value, held,
+                         reset_note));
+        check_occupancy(value[7:4], first.edge_number, last.edge_number, where);
+        check_flags(value, first.edge_number, last.edge_number, where);
+      end
+      1: if (int'(value) < first.beats || int'(value) > last.beats + READ_LATENCY)
+           fail($sformatf("%s: BEATS %0d, the core held %0d..%0d%s", where, value, first.beats,
+                          last.beats + READ_LATENCY, reset_note));
+      2: if (int'(value) < first.lines || int'(value) > last.lines)
+           fail($sformatf("%s: LINES %0d, the core held %0d..%0d%s", where, value, first.lines, last.lines, reset_note));
+      default: if (int'(value) < first.stalls - last.starts - 1 || int'(value) > last.stalls + last.starts + 1)
+           fail($sformatf("%s: STALLS %0d, the core held %0d..%0d%s", where, value, first.stalls - last.starts - 1,
+                          last.stalls + last.starts + 1, reset_note));
+    endcase
+  endfunction
+
+  // every register during the command of a sweep point
+  task automatic check_running_registers(int bank, string where);
+    core_view_t first;
+    core_view_t last;
+    logic [31:0] value;
+    bit error;
+    bit touched;
+    int id;
+    check_id();
+    reg_expect(REG_CTRL, CTRL_RESET, {where, ": CTRL"});
+    foreach (CORE_REGISTERS[i]) begin
+      first = core_view($realtime);
+      id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, CORE_REGISTERS[i], HSIZE_WORD, 32'h0);
+      ahb_wait(id, value, error, touched);
+      last = core_view(ahb_end_ns[id] - 2.0 * fab_period_ns);
+      if (error)
+        fail($sformatf("%s: read of %s answered ERROR", where, CORE_NAMES[i]));
+      else
+        check_running_value(i, value, first, last, bank, where);
+    end
+  endtask
+
+  // two pairs, and a command on the first that waits for the pin to rise
+  function automatic void sweep_traffic(int not_before, output int running, output int bank, ref panel_pair pairs[$]);
+    pairs.delete();
+    pairs.push_back(new_pair(STYLE_ROW_SHUFFLED));
+    pairs.push_back(new_pair(STYLE_MIXED_SHUFFLED));
+    running = command_accept.size();
+    bank = model.read_bank;
+    if (model.fill_bank != bank || model.full[0] || model.full[1] || model.waiting.size() > 0)
+      fail("bench: sweep traffic queued into a buffer that is not empty");
+    send_pair(pairs[0]);
+    send_pair(pairs[1]);
+    queue_command(pairs[0], ORDER_2X2, not_before);
+  endfunction
+
+  // core_rst_n falls at every offset from the edge that takes the address phase to past the end of the
+  // data phase, for each core-side register in turn, with a command running
+  task automatic reset_read_sweep();
+    panel_pair pairs[$];
+    core_view_t taken;
+    core_view_t fall;
+    logic [31:0] value;
+    bit error;
+    bit touched;
+    bit answered;
+    int okay[4] = '{0, 0, 0, 0};
+    int okay_late[4] = '{0, 0, 0, 0};
+    int errors[4] = '{0, 0, 0, 0};
+    int wrong[4] = '{0, 0, 0, 0};
+    int before_reset[4] = '{0, 0, 0, 0};
+    real last_error[4] = '{-1.0, -1.0, -1.0, -1.0};
+    real first_late[4] = '{-1.0, -1.0, -1.0, -1.0};
+    real longest = 0.0;
+    int phases[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int offsets;
+    int points;
+    int index;
+    int running;
+    int bank;
+    int point_bank;
+    int length;
+    int id;
+    int failures_before;
+    int moved = 0;
+    real offset;
+    real start_ns;
+    real step = SWEEP_STEP_NS;
+    string where;
+
+    void'($value$plusargs("sweep_step_ns=%f", step));
+    offsets = int'($floor((7.0 * fab_period_ns + core_period_ns - SWEEP_START_NS) / step)) + 1;
+    points = 4 * offsets;
+    cycle_limit = cycle + (points + 2) * 1500;
+    start_ns = $realtime;
+    sweep_traffic(0, running, bank, pairs);
+
+    for (int p = 0; p <= points; p++) begin
+      wait_started(running, 3000);
+      wait_cycles(plan_random.range(2, 40));
+      if (p > 0)
+        check_running_registers(bank, $sformatf("after sweep reset %0d", p));
+      if (p == points)
+        break;
+      // a read right behind the last one waits for its handshake to close
+      wait_cycles(plan_random.range(0, 16));
+
+      index = p % 4;
+      offset = SWEEP_START_NS + real'(p / 4) * step;
+      length = plan_random.range(SWEEP_RESET_MIN, SWEEP_RESET_MIN + 8);
+      where = $sformatf("%s read, core reset %0.2f ns after its address phase", CORE_NAMES[index], offset);
+      point_bank = bank;
+      id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, CORE_REGISTERS[index], HSIZE_WORD, 32'h0);
+      forever begin
+        @(posedge fab_clk);
+        if (ahb_taken_ns.exists(id) && ahb_taken_ns[id] < $realtime + 0.01)
+          break;
+      end
+      taken = core_view($realtime);
+      phases[int'($floor(8.0 * (taken.time_ns - edge_ns[taken.edge_number]) / core_period_ns)) % 8]++;
+      fork
+        begin
+          /* verilator lint_off ZERODLY */
+          #(offset);
+          // A pin that falls in the timestep of a core edge races the bench's count of edges after it
+          if ($realtime - edge_ns[cycle] < 0.01 || edge_ns[cycle] + core_period_ns - $realtime < 0.01) begin
+            moved++;
+            #0.02;
+          end
+          /* verilator lint_on ZERODLY */
+          if (command_last[running] >= 0 || pair_done_cycle.exists(pairs[1].id))
+            fail($sformatf("bench: %s: the command or the second pair ended before the reset", where));
+          fall = core_view($realtime);
+          core_pin_fall();
+          @(negedge core_clk);
+          core_rise_plan = cycle + length;
+          wait_cycles(SWEEP_TRAFFIC_GRACE);
+          sweep_traffic(core_rise_plan, running, bank, pairs);
+          wait_cycles(length - SWEEP_TRAFFIC_GRACE);
+          core_pin_rise();
+        end
+        ahb_wait(id, value, error, touched);
+      join
+
+      offset = fall.time_ns - taken.time_ns;
+      where = $sformatf("%s read, core reset %0.2f ns after its address phase", CORE_NAMES[index], offset);
+
+      // the request crosses two core flops, so the core answers at its second edge after the address phase
+      // at the earliest
+      answered = fall.time_ns > edge_ns[taken.edge_number + 2];
+      if (ahb_end_ns[id] <= fall.time_ns) begin
+        before_reset[index]++;
+        if (ahb_end_ns[id] - taken.time_ns > longest)
+          longest = ahb_end_ns[id] - taken.time_ns;
+      end
+      if (error) begin
+        errors[index]++;
+        last_error[index] = offset;
+        if (ahb_end_ns[id] <= fall.time_ns)
+          fail($sformatf("%s: ERROR, and the read had ended before the reset", where));
+      end
+      else begin
+        okay[index]++;
+        if (ahb_end_ns[id] > fall.time_ns) begin
+          okay_late[index]++;
+          if (first_late[index] < 0.0)
+            first_late[index] = offset;
+        end
+        failures_before = failures;
+        if (!answered)
+          fail($sformatf("%s: OKAY with 0x%08h, before the core can have answered", where, value));
+        check_running_value(index, value, taken, fall, point_bank, where);
+        if (failures > failures_before)
+          wrong[index]++;
+      end
+    end
+
+    foreach (CORE_REGISTERS[i]) begin
+      note({$sformatf("%s reads across a core reset: %0d OKAY (%0d with the reset falling in the data phase, from %0.2f ns, ",
+                      CORE_NAMES[i], okay[i], okay_late[i], first_late[i]),
+            $sformatf("%0d with a wrong value), %0d ERROR (up to %0.2f ns), %0d ended before the reset", wrong[i], errors[i],
+                      last_error[i], before_reset[i])});
+      if (okay_late[i] == 0 || errors[i] == 0)
+        fail($sformatf("%s reads across a core reset: %0d OKAY in the data phase and %0d ERROR, the sweep must see both",
+                       CORE_NAMES[i], okay_late[i], errors[i]));
+      if (before_reset[i] == 0)
+        fail($sformatf("%s reads across a core reset: no read ended before its reset, the sweep stops short",
+                       CORE_NAMES[i]));
+    end
+    note($sformatf("reset sweep: %0d points in %0.2f ns steps, %0d falls moved off a core edge, %0d cycles, longest read %0.2f ns",
+                   points, step, moved, edge_at($realtime) - edge_at(start_ns), longest));
+    note($sformatf("address phases per eighth of a core cycle after its edge: %p", phases));
+    if (longest >= SWEEP_START_NS + real'(offsets - 1) * step)
+      fail($sformatf("bench: a read took %0.2f ns, past the last offset of the sweep", longest));
+
+    // the last point's traffic runs out
+    wait_completed(running, 3000);
+    queue_command(pairs[1]);
+    wait_completed(running + 1, 3000);
+    finish_traffic();
+    check_quiet_registers("after the reset sweep");
+  endtask
+
   // core reset alone in mid-traffic, then with both banks full
   task automatic test_core_reset();
     panel_pair pairs[$];
@@ -1833,6 +2072,7 @@ module osb_tb;
     int id;
     int rise;
     int checks_done;
+    int beats;
 
     link_latency = plan_random.range(2, 4);
     link_stray = 1'b1;
@@ -1872,12 +2112,15 @@ module osb_tb;
     // both banks full and lines waiting, all dropped by the next reset
     wait_quiet();
     check_quiet_registers("before the second core reset");
+    beats = arr_beats;
     id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_BEATS, HSIZE_WORD, 32'h0);
     wait_fab_cycles(1);
     fork
       core_reset(100);
       begin
         ahb_wait(id, value, error, touched);
+        if (!error && value !== 32'(beats))
+          fail($sformatf("BEATS read across the second core reset: OKAY with %0d, the core held %0d", value, beats));
         wait_fab_cycles(6);
         reg_expect_error(1'b0, REG_STATUS, HSIZE_WORD, "STATUS during core reset");
         reg_expect_error(1'b0, REG_BEATS, HSIZE_WORD, "BEATS during core reset");
@@ -1936,6 +2179,8 @@ module osb_tb;
     wait_completed(0, 3000);
     finish_traffic();
     check_quiet_registers("after the flag was cleared by a core reset");
+
+    reset_read_sweep();
   endtask
 
   // fabric reset alone during core traffic and in a core-side read
