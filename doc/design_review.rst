@@ -81,10 +81,12 @@ core_reset, fab_reset, ahb, order3x3, idle, ctrl_reset and two random runs). The
      - A fabric reset between the core's acknowledge and its arrival in the fabric leaves a stale acknowledge, so
        the next AHB write gets OKAY and is lost. During a core reset a write either stalls the bus for the whole
        reset or is taken by logic in reset.
-     - Each domain's reset is synchronized into the other and clears its half of every handshake. Core-side
-       accesses during a core reset end with ERROR. The specification states what each reset alone does.
+     - Each domain's reset is synchronized into the other and clears its half of every handshake. The core takes
+       held data only at the edge that raises its acknowledge, with both resets released. Core-side accesses
+       during a core reset end with ERROR. The specification states what each reset alone does.
      - fab_reset and core_reset, each alone in mid-traffic with an AHB access in the first cycle after the reset
-       ends. ahb.
+       ends. core_reset also sweeps the reset across reads of each core-side register and reads every register
+       after each reset. ahb.
    * - R9
      - medium
      - One valid bit per row cannot follow transposed lines, which write one quarter of four rows each. A row can
@@ -323,8 +325,10 @@ and fixed.
        ``fill_last``. The bank is not marked full there, the next pair's lines are written into the same bank
        behind the waiting lines, and from then on each command reads the pair after the one that it names. A
        driver that trusts the 1.4 rule and does not reset the core reads wrong pairs from then on.
-     - ``last_dropped`` is set by a dropped line with ``fill_last`` and makes the next pop end the pair, so the
-       bank is marked full and the later lines go to the other bank. Such a line always ends a pair of at most
-       9 lines, whose data are undefined, and ``PAIR_LENGTH`` is set with ``CREDIT_OVERRUN``.
+     - ``ends_dropped`` counts the dropped lines with ``fill_last``, and each pop of a line without its own
+       ``fill_last`` takes one and ends its pair, so the bank is marked full and the later lines go to the other
+       bank. Such a line always ends a pair of at most 9 lines, whose data are undefined, and ``PAIR_LENGTH`` is
+       set with ``CREDIT_OVERRUN``.
      - transposed: a line with ``fill_last`` into a full buffer sets both flags, and the short pair and the two
-       pairs after it are read as named, those two word for word, with no reset.
+       pairs after it are read as named, those two word for word, with no reset. The same with two such lines
+       back to back, and with one behind a one-line pair.

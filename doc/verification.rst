@@ -12,8 +12,7 @@ Release 1.2 added the link error flags, first as a patch on the RTL and bench of
 folds that patch into ``rtl/``, ``tb/`` and ``tests/``, and ``make bench`` runs ``tb/run.sh`` on ``rtl/``.
 Release 1.4 drops a line that would overrun a full fill buffer and counts it back into the link checks' credit
 count. Its bench adds those cases to the released runs, which stay twelve. It was carried as a patch on release
-1.3's sources, and release 1.5 folds it into ``rtl/``, ``tb/`` and ``tests/``. The lock now holds that bench
-(``tb/osb_tb.sv`` and ``tb/osb_ref_pkg.sv``), and sign-off's lock check compares them byte for byte.
+1.3's sources, and release 1.5 folds it into ``rtl/``, ``tb/`` and ``tests/``. The lock holds only the limits.
 Every released run and check stays, and the link error cases ride in the released runs (sections Link errors
 and Overruns into a full buffer).
 
@@ -452,6 +451,11 @@ stays uncovered, and a mutant there changes nothing that a run can see. Every dr
 two back to back and one behind a one-line pair. No run reaches the hold of the fill control's count at 15
 dropped ends.
 
+The core takes the ``CTRL`` copy only with the fabric reset released, as it takes read data. No run shows a
+difference without that condition: a fabric reset would have to clear the acknowledge while the request is still
+high and the fabric's held value has already changed, a window of about 0.1 ns that the fab_reset run does not
+place a reset in.
+
 On the sources of release 1.5, with both changes (commit b16a5fe), CI's function checks at the top
 (``signoff run signoff/osb_top.toml --only lock,design,bench,coverage,mutants``) passed: bench 16 of 16 items,
 lines 442 of 442 and branches 198 of 199 (the credit count's hold at -16), mutants 28 of 30 over all modules and
@@ -461,8 +465,8 @@ with the same survivors.
 
 The bench does not reach an overrun into a full buffer at the edge that pops a pair's last line. A scratch copy
 of the registered push that reads the full flag of the current fill bank instead of the next one, which drops
-a line there that release 1.4 takes, passed all twelve runs of ``tb/run.sh``. Such a test needs stimulus in the
-locked bench, so the case is listed here. ``tests/cases/push_register_proof.sh`` fails on that copy at step 15.
+a line there that release 1.4 takes, passed all twelve runs of ``tb/run.sh``. No run has that stimulus, so the
+case is listed here. ``tests/cases/push_register_proof.sh`` fails on that copy at step 15.
 
 Protocol models
 ---------------
