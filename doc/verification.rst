@@ -452,9 +452,8 @@ two back to back and one behind a one-line pair. No run reaches the hold of the 
 dropped ends.
 
 The core takes the ``CTRL`` copy only with the fabric reset released, as it takes read data. No run shows a
-difference without that condition: a fabric reset would have to clear the acknowledge while the request is still
-high and the fabric's held value has already changed, a window of about 0.1 ns that the fab_reset run does not
-place a reset in.
+difference without that condition. A fabric reset would have to clear the acknowledge while the request is still
+high, after the fabric's held value has changed, and the fab_reset run places no reset so.
 
 On the sources of release 1.5, with both changes (commit b16a5fe), CI's function checks at the top
 (``signoff run signoff/osb_top.toml --only lock,design,bench,coverage,mutants``) passed: bench 16 of 16 items,
