@@ -314,10 +314,13 @@ A row 0, the row of the line that left at that edge.
 
 The fill control was later changed to register its kept push (doc/spec.rst, section Overrun into a full
 buffer). ``tests/cases/push_register_proof.sh`` proves that the fill control and bank flags give the outputs of
-release 1.4's in every cycle after a reset, and it fails on a copy that reads the bank flag of the current fill
-bank instead of the next one. On the changed RTL (commit 846233b, which 49a86c2 keeps) ``make bench`` ended with
-``12 passed, 0 failed``, and sign-off's function checks at the top (``signoff run signoff/osb_top.toml --only
-design,bench,coverage,mutants,equiv,rtl,size -j 4``) all passed:
+release 1.4's in every cycle after a reset, as long as at most one dropped pair end waits and no pop of a line
+with its own ``fill_last`` meets it. Release 1.4 kept a single dropped end, which any pop took, so the two differ
+by design outside those traces. A cover run of the same script reaches a drop, a dropped end taken by a pop and
+a push into a full buffer at a pop edge within them. The proof fails on a copy that reads the bank flag of the
+current fill bank instead of the next one. On the changed RTL (commit 846233b, which 49a86c2 keeps)
+``make bench`` ended with ``12 passed, 0 failed``, and sign-off's function checks at the top (``signoff run
+signoff/osb_top.toml --only design,bench,coverage,mutants,equiv,rtl,size -j 4``) all passed:
 
 =================  ============================================================================================
 check              result
@@ -465,7 +468,8 @@ with the same survivors.
 The bench does not reach an overrun into a full buffer at the edge that pops a pair's last line. A scratch copy
 of the registered push that reads the full flag of the current fill bank instead of the next one, which drops
 a line there that release 1.4 takes, passed all twelve runs of ``tb/run.sh``. No run has that stimulus, so the
-case is listed here. ``tests/cases/push_register_proof.sh`` fails on that copy at step 15.
+case is listed here. ``tests/cases/push_register_proof.sh`` fails on that copy, at step 15 or 16 of the
+engine's trace.
 
 Protocol models
 ---------------

@@ -26,8 +26,12 @@ without ``push_kept``. The slices now see the push from a register, an inverter 
 
 ``tests/cases/push_register_proof.sh`` proves with the model checker that the fill control and bank flags give
 the outputs of release 1.4's (commit 08ca36d) in every cycle after a reset, with a free release from the
-sequencer, on lines narrowed to 8 bits (44 s). With the current copy reading the wrong fill bank it fails at
-step 15, on ``push_kept`` and ``drop``.
+sequencer, on lines narrowed to 8 bits. The comparison is limited to traces in which at most one dropped pair
+end waits and no pop of a line with its own ``fill_last`` meets it, where the count of dropped ends that
+replaced 1.4's single flag behaves as that flag. On the RTL of commit 0e3700c the proof passed in 9 to 18 s
+over five runs, and its cover run reached a drop and a push into a full buffer at a pop edge at step 14 and a
+dropped end taken at such a push at step 15. With the current copy reading the wrong fill bank it fails at
+step 15 or 16 of the engine's trace (15 in a bounded check), on ``push_kept`` and ``drop``.
 
 The first build of the change moved the top's worst path to another one. The fill inputs' port buffers are delay
 cells (``HB4xp67``), and ``fill_valid``'s also drives the enable of the input clock gate, which sits high in the

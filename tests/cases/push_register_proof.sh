@@ -1,7 +1,9 @@
 #!/bin/sh
 # Usage: tests/cases/push_register_proof.sh [WORK] [REFERENCE]
 # Proves that the fill control and bank flags give the outputs of release 1.4's in every cycle after a
-# reset. SPOIL=1 reads the wrong fill bank in the current copy, and the proof must then fail.
+# reset, while at most one dropped pair end waits and no pop of a line with its own fill_last meets it,
+# and covers drops and pushes into a full buffer at a pop edge in those traces. SPOIL=1 reads the wrong
+# fill bank in the current copy, and the proof must then fail.
 set -eu
 cd "$(dirname "$0")/../.."
 work=${1:-build/push_proof}
@@ -34,11 +36,18 @@ endmodule
 GATE
 
 cat > "$work/proof.sby" <<'SBY'
+[tasks]
+prove
+cover
+
 [options]
-mode prove
+prove: mode prove
+cover: mode cover
+cover: depth 20
 
 [engines]
-abc pdr
+prove: abc pdr
+cover: smtbmc yices
 
 [script]
 read_slang pkg.sv gate.sv counter.sv old.sv new.sv miter.sv --top push_register_miter
@@ -54,10 +63,10 @@ miter.sv
 SBY
 
 cd "$work"
-if sby -f proof.sby > proof.log 2>&1; then
+if sby -j 2 -f proof.sby > proof.log 2>&1; then
   echo "push register proof: PASS against $reference"
 else
-  grep "failed assertion\|ERROR" proof.log | head -5
+  grep "failed assertion\|Unreached cover\|ERROR" proof.log | head -5
   echo "push register proof: FAIL against $reference (see $work/proof.log)"
   exit 1
 fi
