@@ -677,5 +677,7 @@ level from them, with ``ID_VERSION`` kept at 0x0103, since software sees no chan
 Release 1.5 also registers the fill control's kept push (section Overrun into a full buffer), for the reason that
 the crosstalk bound and the top's setup slack at 1,250 MHz gave on the layout of release 1.4
 (runs/push-register.rst). A proof against the fill control and bank flags of release 1.4
-(``tests/cases/push_register_proof.sh``) shows every output the same in every cycle after a reset, and
-``ID_VERSION`` stays 0x0103.
+(``tests/cases/push_register_proof.sh``) shows every output the same in every cycle after a reset, as long as
+at most one dropped pair end waits and no line with its own ``fill_last`` is popped against it, and
+``ID_VERSION`` stays 0x0103. Release 1.5.1 counts the dropped pair ends (section Overrun into a full buffer) and
+keeps ``ID_VERSION`` 0x0103, the version whose rule that a driver need not reset the core the count makes true.
