@@ -1,6 +1,114 @@
 Releases
 ========
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 of Furud-OSB mends two faults of the top's RTL of release 1.5, with no new function and
+``ID_VERSION`` kept at 0x0103. The top is synthesized and laid out again from ``rtl/``, and the partitions, whose
+sources did not change, rebuild to the final DEFs of release 1.5. The release is tagged ``v1.5.1``.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- ``osb_regs``: the core takes the value of a core-side read only at the edge that raises the acknowledge, with
+  the core out of reset and the fabric reset released. A core reset cleared the acknowledge while the fabric
+  still held the request, and the next core edge took the value again, now from inside the reset. Where the
+  fabric had already seen the one-cycle acknowledge, the read ended OKAY with 0 (STATUS 0x00000400). The
+  capture of the ``CTRL`` copy takes the same fabric-reset condition. The interface now states the outcome: a
+  core-side read that the core has not answered when it enters reset ends with ERROR, and one answered just
+  before may end OKAY with the value that it returned. The held-data exception of ``constraints/osb_top.sdc``
+  and the crossing waiver of ``signoff/osb_top.layout.toml`` rest on that value changing only at its capture,
+  which now holds in every case.
+- ``osb_fill``: the pair ends of dropped ``fill_last`` lines are counted (``ends_dropped``, four bits, holding
+  at 15). Each pop of a line without its own ``fill_last`` takes one and ends its pair, and a popped line with
+  its own ``fill_last`` ends only its own pair. Release 1.5 kept one bit, so a second dropped end before a pop
+  was lost, and every later command read the pair after the one that it named until a core reset. The count
+  steps by enables, so that ``pop_next`` only selects (runs/release-1.5.1.rst).
+- The bench sweeps the core reset across reads of each core-side register in the core_reset run and reads every
+  register after each reset, and the transposed run drops two ``fill_last`` lines back to back and one behind a
+  one-line pair. Both fail on the RTL of release 1.5 at both grades and pass on 1.5.1. The reference model counts
+  dropped ends as the RTL does. The proof of the registered push (``tests/cases/push_register_proof.sh``) now
+  compares with release 1.4's fill control in the traces where the count acts as 1.4's flag, and a cover task
+  shows that those traces reach drops and pushes at a pop edge.
+- The interface and the specification state eleven behaviours more exactly, among them the cold-start cost
+  (``FILL_DEPTH`` - 4 - d cycles), the wait states of a core-side read (4 to 7) and the time that a ``CTRL``
+  write takes to reach the core (within 10 ``fab_clk`` cycles).
+
+Verdicts
+~~~~~~~~
+
+On the development build, ``make signoff`` gave ``SIGNOFF PASS`` for the four partitions (29, 29, 28 and 28
+checks) with every own check beside them, and the tops then failed only their record check on the figures that
+the new layout moved (setup slack and excepted endpoints). The tops' record runs (``signoff run --record``, every
+check, on that build with the partitions' runs in place) gave ``SIGNOFF PASS`` at both grades (29 checks each)
+and renewed their rows of runs/signoff.csv. Coverage is 443 of 443 lines and 200 of 201 branches (the credit
+count's hold at -16), and the mutants 28 of 30 and 20 of 20, with survivors 6 and 18 as in release 1.5.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,125 MHz
+     - 1,250 MHz
+     - run
+   * - setup slack at SS, func: top (slice and crossbar as in 1.5)
+     - +100.1 ps (1.5: +121.4)
+     - +55.1 ps (1.5: +72.4)
+     - sign-off, record runs of 1.5.1
+   * - hold slack at FF, top
+     - +10.2 ps (1.5: +10.3)
+     - the same
+     - sign-off, record runs of 1.5.1
+   * - flat timing, func
+     - setup +97 ps (1.5: +117), hold +10 ps
+     - setup +52 ps (1.5: +68), hold +10 ps
+     - ``make flat-timing``, own checks of the development build
+   * - flat timing, shift
+     - setup +462 ps, hold +10 ps
+     - setup +373 ps, hold +10 ps
+     - ``make flat-timing``, own checks of the development build
+   * - skew across partitions, read latency
+     - 17.3 ps (1.5: 18.0), 8 cycles
+     - the same
+     - ``make skew``, ``make latency``, own checks of the development build
+   * - IR drop, top
+     - 1.23% (1.5: 1.23%)
+     - 1.37% (1.5: 1.37%)
+     - sign-off, record runs of 1.5.1
+   * - idle ratio, full-load standard-cell power
+     - 2.13%, 50.38 mW (1.5: 2.16%, 50.24 mW)
+     - 2.10%, 55.97 mW (1.5: 2.13%, 55.81 mW)
+     - ``make idle-ratio``, own checks of the development build
+   * - placed standard cells, spares aside
+     - 49,828 (1.5: 49,786; release target 49,900)
+     - the same
+     - ``make power-groups``
+   * - synthesized cells, top
+     - 4,657 (1.5: 4,624)
+     - the same
+     - sign-off size
+
+The top's registers now see the clock 365.7 ps (SS) and 219.1 ps (FF) after its clock pin, against 341.2 and
+205.3 ps in release 1.5, and the chip's tree must follow (doc/integration.rst, section Clock insertion delay).
+The top's LEF keeps its pins and outline, and the partitions' views equal release 1.5's.
+
+Weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every weakness of release 1.5 still stands unless this list says otherwise:
+
+- The crosstalk bound leaves four hold classes below zero: the top's input class now passes (+6.2 ps at the
+  bound), and the flat input class is at -2.3 ps (1.5: -11.0 ps).
+- No run reaches the hold of the dropped-end count at 15, and no run shows a difference without the
+  fabric-reset condition of the core's ``CTRL`` capture (doc/verification.rst).
+- The spare group at the top's control-tree roots stands 53.0 um from the push tree's root buffer on this
+  placement (11.7 um in 1.5), so a metal-only change to the push tree would need a longer wire or a new cell.
+- The push register proof covers the traces in which at most one dropped end waits. The bench checks the rest.
+
 Release 1.5
 -----------
 

@@ -465,6 +465,11 @@ lines 442 of 442 and branches 198 of 199 (the credit count's hold at -16), mutan
 whole of ``.ci/run`` then passed in a clean clone of commit ada83e6 with an empty home folder in 19 minutes,
 with the same survivors.
 
+On the sources of release 1.5.1, with the core_reset sweep and the new transposed cases, the tops' record runs
+(every check, runs/release-1.5.1.rst) passed: bench 16 of 16 items, lines 443 of 443 and branches 200 of 201
+(the same hold at -16), mutants 28 of 30 and 20 of 20, with survivors 6 and 18, and gate-level simulation 24 of
+24 items.
+
 The bench does not reach an overrun into a full buffer at the edge that pops a pair's last line. A scratch copy
 of the registered push that reads the full flag of the current fill bank instead of the next one, which drops
 a line there that release 1.4 takes, passed all twelve runs of ``tb/run.sh``. No run has that stimulus, so the

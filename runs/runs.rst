@@ -638,6 +638,46 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      - 0
      - 8,656
      - 1,251.4
+   * - `release-1.5.1`_ (first build, count on the pop path)
+     - osb_top
+     - final, flow figures at 800 ps
+     - +47.6
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,773
+     -
+   * - `release-1.5.1`_ (commit 5ab4a6a)
+     - osb_top
+     - final, flow figures at 800 ps
+     - +56.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 8,698
+     -
+   * - `release-1.5.1`_ (record run, new bench)
+     - osb_top
+     - sign-off, every check, ``--record``
+     - +100.1
+     - 0
+     - +10.2
+     -
+     - 0
+     - 8,698
+     - 1,274.7
+   * - `release-1.5.1`_ (record run, new bench)
+     - osb_top_1250
+     - sign-off, every check, ``--record``
+     - +55.1
+     - 0
+     - +10.2
+     -
+     - 0
+     - 8,698
+     - 1,274.7
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -661,3 +701,4 @@ whose area is their outline.
 .. _release-1.5: release-1.5.rst
 .. _push-register: push-register.rst
 .. _integration-1.5: integration-1.5.rst
+.. _release-1.5.1: release-1.5.1.rst
