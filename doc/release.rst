@@ -6,7 +6,8 @@ Release 1.5.1
 
 Release 1.5.1 of Furud-OSB mends two faults of the top's RTL of release 1.5, with no new function and
 ``ID_VERSION`` kept at 0x0103. The top is synthesized and laid out again from ``rtl/``, and the partitions, whose
-sources did not change, rebuild to the final DEFs of release 1.5. The release is tagged ``v1.5.1``.
+sources did not change, rebuild to the final DEFs of release 1.5. The release commit is 6d79897 (tag
+``v1.5.1``), whose clean-checkout release run went through in one pass.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -45,6 +46,26 @@ check, on that build with the partitions' runs in place) gave ``SIGNOFF PASS`` a
 and renewed their rows of runs/signoff.csv. Coverage is 443 of 443 lines and 200 of 201 branches (the credit
 count's hold at -16), and the mutants 28 of 30 and 20 of 20, with survivors 6 and 18 as in release 1.5.
 
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 6d79897 then ran from 00:40 to 02:00 UTC and
+exited 0 (runs/release-1.5.1.rst). It rebuilt every level to GDS with the final DEFs of the development build
+(top ``1e0216fc...``, slice ``33d7c992...``, crossbar ``3a5f1781...``):
+
+==============  ================================================================
+configuration   verdict
+==============  ================================================================
+osb_slice       SIGNOFF PASS (29 passed)
+osb_slice_1250  SIGNOFF PASS (29 passed)
+osb_xbar        SIGNOFF PASS (28 passed)
+osb_xbar_1250   SIGNOFF PASS (28 passed)
+osb_top         SIGNOFF PASS (30 passed)
+osb_top_1250    SIGNOFF PASS (30 passed)
+==============  ================================================================
+
+The lock check compared the six limits files with the lock (2 of 2 items at every level), the tops' record
+check passed 24 of 24 items, and ``make own-checks`` passed every own check at both grades, the crosstalk bound
+with its listed misses (four classes, each in both modes and at both grades). ``make handoff`` then ran in the same build
+and passed 113 of 113 items.
+
 Figures
 ~~~~~~~
 
@@ -58,31 +79,31 @@ Figures
    * - setup slack at SS, func: top (slice and crossbar as in 1.5)
      - +100.1 ps (1.5: +121.4)
      - +55.1 ps (1.5: +72.4)
-     - sign-off, record runs of 1.5.1
+     - sign-off, release run of 6d79897
    * - hold slack at FF, top
      - +10.2 ps (1.5: +10.3)
      - the same
-     - sign-off, record runs of 1.5.1
+     - sign-off, release run of 6d79897
    * - flat timing, func
      - setup +97 ps (1.5: +117), hold +10 ps
      - setup +52 ps (1.5: +68), hold +10 ps
-     - ``make flat-timing``, own checks of the development build
+     - ``make flat-timing``, release run of 6d79897
    * - flat timing, shift
      - setup +462 ps, hold +10 ps
      - setup +373 ps, hold +10 ps
-     - ``make flat-timing``, own checks of the development build
+     - ``make flat-timing``, release run of 6d79897
    * - skew across partitions, read latency
      - 17.3 ps (1.5: 18.0), 8 cycles
      - the same
-     - ``make skew``, ``make latency``, own checks of the development build
+     - ``make skew``, ``make latency``, release run of 6d79897
    * - IR drop, top
      - 1.23% (1.5: 1.23%)
      - 1.37% (1.5: 1.37%)
-     - sign-off, record runs of 1.5.1
+     - sign-off, release run of 6d79897
    * - idle ratio, full-load standard-cell power
      - 2.13%, 50.38 mW (1.5: 2.16%, 50.24 mW)
      - 2.10%, 55.97 mW (1.5: 2.13%, 55.81 mW)
-     - ``make idle-ratio``, own checks of the development build
+     - ``make idle-ratio``, release run of 6d79897
    * - placed standard cells, spares aside
      - 49,828 (1.5: 49,786; release target 49,900)
      - the same

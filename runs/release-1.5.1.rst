@@ -94,3 +94,32 @@ cell area (um2)              1,251.4     1,274.7     1,251.4     1,274.7
 
 Coverage was 443 of 443 lines and 200 of 201 branches, the mutants 28 of 30 and 20 of 20, with survivors 6 and
 18 as in release 1.5, and gate-level simulation passed 24 of 24 items with the new bench.
+
+Release run
+-----------
+
+A clean clone of commit 6d79897 (tag ``v1.5.1``), beside the project's other work trees and with an empty
+build folder, ran ``make signoff SIGNOFF_FLAGS=--release`` from 00:40 to 02:00 UTC and exited 0. The final DEFs
+have the sums of the development build (top ``1e0216fc...``, slice ``33d7c992...``, crossbar ``3a5f1781...``)::
+
+   SIGNOFF PASS osb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS osb_xbar: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS osb_slice_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS osb_xbar_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS osb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS osb_top_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own checks passed
+
+The lock check passed 2 of 2 items in every configuration and the tops' record check 24 of 24. The tops'
+figures equal the record runs' (setup +100.1 / +55.1 ps, hold +10.2 ps, power 104.67 / 116.09 mW, IR 1.23 /
+1.37%), and the own checks give flat setup +97 / +52 ps, flat hold +10 ps, 17.3 ps of skew, idle ratios of 2.13
+and 2.10% and channels of at most 11.99 um.
+``make handoff`` then ran in the same build and passed 113 of 113 items.
+
+A first start of the same run, in a clone under the cache folder, was stopped after 20 minutes: there the lock
+check could not find the lock and reported itself not applicable, which a release run must not rest on.
+
+``.ci/run`` passed in a clean clone of 6d79897 with an empty home folder in 29.8 minutes, while the release run
+shared the machine. ``make eco ECO_PATCH=tests/cases/eco_null.patch ECO_CHANGE=tests/cases/eco_null.tcl`` on the
+development build took the 1.5.1 base, changed 0 nets and used 0 spares, and stopped at the ECO picture, which
+refuses a change with nothing to mark, as on release 1.5.

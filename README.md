@@ -19,11 +19,12 @@ the register block in the west band and the top's logic in the centre. Written b
 (flow/image.tcl). `doc/images/osb_top_spares.png`, `osb_slice_spares.png` and `osb_xbar_spares.png` mark each
 level's spare cells.*
 
-**Status:** release 1.5.1 is tagged `v1.5.1` (`doc/release.rst`, section Release 1.5.1). Every level is built
-from `rtl/` and `tb/`, and the partitions' final DEFs equal release 1.5's. On the development build, all six
-configurations gave `SIGNOFF PASS` (the partitions in `make signoff`, the tops in their record runs with every
-check) and every own check passed at both grades, the crosstalk bound among them with four hold classes listed
-after three attempts each. The figures below come from those runs. Figures that rest on the SRAM macro's
+**Status:** release 1.5.1 is commit 6d79897 (tag `v1.5.1`; `doc/release.rst`, section Release 1.5.1). Every
+level is built from `rtl/` and `tb/`, and the partitions' final DEFs equal release 1.5's. A clean-checkout `make
+signoff SIGNOFF_FLAGS=--release` of 6d79897 went through in one pass in 80 minutes (runs/release-1.5.1.rst): all
+six configurations gave `SIGNOFF PASS` and every own check passed at both grades, the crosstalk bound among them
+with four hold classes listed after three attempts each. The figures below come from that run and the record
+runs of the same layout. Figures that rest on the SRAM macro's
 typical-only Liberty carry a 10% derate and are estimates. Releases 1.0 to 1.5 are commits 5002b33, a2c8dc8,
 253da41, d0efccd, cd63fe3 and 3c9a6ea. The ECO stages (`make eco`) take this top as their base; with
 `ECO_BASE_RELEASE=1.5` they run on a build of 3c9a6ea, and the patch and change of release 1.4 run at cd63fe3.
@@ -46,7 +47,7 @@ is at 1,125 MHz and the second at 1,250 MHz.
 | idle standard-cell power | at most 15% of full load | 2.13% (1.075 mW idle, 50.38 mW busy) / 2.10% (1.173 mW idle, 55.97 mW busy), TT, SRAMs left out | `make idle-ratio` |
 | full-load standard-cell power, release 1.5 target | at most 51.2 / 56.9 mW (1.3: 50.2 / 55.8) | 50.38 / 55.97 mW, spares included (50.17 mW without them) | `make power-groups` |
 | placed standard cells, release 1.5 target | at most 49,900, spares aside (1.3: 48,880) | 49,828, and 1,015 spare cells | `make power-groups` |
-| static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.28 / 0.31%, crossbar 0.31 / 0.35%, top 1.23 / 1.37% (record runs of 1.5.1) | sign-off ir |
+| static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.28 / 0.31%, crossbar 0.31 / 0.35%, top 1.23 / 1.37% (release run of 6d79897) | sign-off ir |
 | SLVT share of cells | at most 28% | slice 4.4%, crossbar 0.4%, top 4.0% | `make utilization` |
 | starting utilization | slice 52%, crossbar 50% | 54.8% and 45.4% placed, at the outlines of release 1.2 | `make utilization` |
 | die area (outline goals) | slice 8,632, crossbar 4,848, top 66,088 um2 | 8,631 (99.9 x 86.4 um), 4,847 (88.3 x 54.9 um), 66,087 um2 (314.2 x 210.3 um, 1.49:1) | sign-off goals |
