@@ -284,7 +284,7 @@ Release 1.4: overrun into a full fill buffer
 The reason for the change is release 1.4: an L2 that overruns a full fill buffer must no longer be able to stall
 the link. The change moves the top's fill control and link checks, so concrete cases were worked through it
 against the specification, the interface and the bench. Case G3 was found while the bench's cases were written,
-and fixed.
+and fixed. Case G4 was found in the first fix of G3 and is fixed in release 1.5.2.
 
 .. list-table::
    :header-rows: 1
@@ -325,10 +325,24 @@ and fixed.
        ``fill_last``. The bank is not marked full there, the next pair's lines are written into the same bank
        behind the waiting lines, and from then on each command reads the pair after the one that it names. A
        driver that trusts the 1.4 rule and does not reset the core reads wrong pairs from then on.
-     - ``ends_dropped`` counts the dropped lines with ``fill_last``, and each pop of a line without its own
-       ``fill_last`` takes one and ends its pair, so the bank is marked full and the later lines go to the other
-       bank. Such a line always ends a pair of at most 9 lines, whose data are undefined, and ``PAIR_LENGTH`` is
-       set with ``CREDIT_OVERRUN``.
+     - Every dropped ``fill_last`` ends exactly one pair, in arrival order, so the bank is marked full and the
+       later lines go to the other bank (G4 gives how). Such a line always ends a pair of at most 9 lines,
+       whose data are undefined, and ``PAIR_LENGTH`` is set with ``CREDIT_OVERRUN``.
      - transposed: a line with ``fill_last`` into a full buffer sets both flags, and the short pair and the two
        pairs after it are read as named, those two word for word, with no reset. The same with two such lines
        back to back, and with one behind a one-line pair.
+   * - G4
+     - medium
+     - Both banks are full and 8 lines of pair 2 wait. Pair 2's ninth line and the one-line pairs 3 to 10 come
+       with ``fill_last`` and without credits, and all nine are dropped. Under the count of release 1.5.1 each
+       of the 8 waiting lines takes one end, the ninth end waits, and the first line of pair 11, sent after the
+       drops, takes it: that line ends a bank of its own, and pair 11 is read with older rows. Short pairs
+       waiting ahead of a dropped end are split over two banks in the same way.
+     - Each dropped end is kept in arrival order behind the newest waiting line: it ends that line's pair if
+       the line has no end yet, and is otherwise a pair of no line behind it. Once that line is popped, pops
+       wait, and each pair of no line marks a free fill bank full with no write. The kept push also waits for
+       them, so the occupancy stays at most 8.
+     - transposed: ``nine_ends``, ``behind_short_pairs``, ``fifteen_ends``, ``short_pair_ahead``,
+       ``second_overrun`` and ``overrun_at_empty_pair`` at link latencies 1 to 5, each failing on release
+       1.5.1 and passing now. ``tests/cases/fill_bound_proof.sh``: occupancy at most 8 and no pop while pairs
+       of no line wait, for any inputs.

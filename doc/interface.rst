@@ -119,8 +119,9 @@ fields valid in that cycle) only while the count is above zero.
 nothing, and ``fill_valid`` is ignored. After ``fill_ready`` rises the buffer returns ``FILL_DEPTH`` (8)
 credits in consecutive cycles, the first in the cycle after ``fill_ready`` rises. After that it returns
 one credit for each buffered line that is scheduled into the SRAMs, in the cycle after the scheduling edge or, if
-another credit takes that cycle, in a later one. A line that cannot be written yet, because no bank is free, keeps
-its credit until it is. The L2's credit count therefore never exceeds 8.
+another credit takes that cycle, in a later one. A line that cannot be written yet, because no bank is free or
+because pairs of no line wait ahead of it (see Conflicts and resets), keeps its credit until it is. The L2's
+credit count therefore never exceeds 8.
 
 The lines of a panel pair are 512 lines, 256 of each operand, row-wise and transposed in any mix and in any order,
 such that every quarter of every row of both operands is sent exactly once. ``fill_last`` is high on the pair's
@@ -300,12 +301,16 @@ order is free.
    * - an overrun and a wrong pair length on one line
      - Both flags are set at the same edge. A line with ``fill_last`` that reaches a full fill buffer at an edge
        at which none leaves is dropped with its ``fill_last``. It always ends a pair early, since every line in
-       a full buffer came after the last popped ``fill_last``. Every dropped ``fill_last`` ends exactly one pair,
-       in order. Each pop of a line without a ``fill_last`` of its own takes one dropped end and ends its pair:
-       its bank is marked full, and the waiting lines after it go to the other bank, where the next pair writes
-       their rows again. A popped line with its own ``fill_last`` ends only its own pair. The pairs that follow
-       are read as named. The block keeps up to 15 dropped ends that no pop has taken yet, and one more is lost,
-       after which every command reads the pair after the one it names until a core reset.
+       a full buffer came after the last pair end that the block has taken. Every dropped ``fill_last`` ends
+       exactly one pair, in arrival order, after the newest line that waits at its edge. If that line has no
+       end yet (its own ``fill_last`` or a dropped one), the dropped end ends the line's pair at its pop, and the
+       line's bank is marked full. Otherwise the dropped end is a pair of no line. Once the line before it is
+       popped, no line is popped until the fill bank is free, and that bank is then marked full with no write,
+       one bank for each pair of no line, so the rows keep older data. A command that names such a pair starts
+       at the edge after its bank is marked full. The waiting lines of every other pair, and every pair sent
+       after the last dropped line, keep their banks and are read as named. Up to 15 pairs of no line are kept
+       behind one waiting line, and a further dropped end is lost, after which every command reads the pair
+       after the one it names until a core reset.
    * - an error and ``CTRL.ERROR_CLEAR`` at the same edge
      - The clear wins and the flag stays 0. An error that sets the flag at the first edge at which the core's
        copy of ERROR_CLEAR is 0 again is recorded.

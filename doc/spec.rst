@@ -261,22 +261,29 @@ passed 8, the write pointer wrapped over a waiting line, and the link could stal
   leaving one. An overrun line that enters the fill buffer at a pop edge or the edge after, while 8 lines waited,
   replaces the popped line in its SRAM write, so the popped line's pair is undefined as well as its own.
 - An overrun into a buffer with room behaves as in release 1.2.
-- The buffer holds 8 lines with no pop only while its fill bank is full, which only a popped ``fill_last`` line
-  makes it, so every waiting line came after that line. A dropped line that carries ``fill_last`` therefore ends
-  a pair of at most 9 lines and sets ``PAIR_LENGTH`` as well. Every dropped ``fill_last`` ends exactly one pair,
-  in order. The fill control counts the dropped ends (``ends_dropped``). Each pop of a line without a
-  ``fill_last`` of its own takes one of them and ends its pair in its place: it marks the bank full and moves the
-  fill pointer. A popped line with its own ``fill_last`` ends only its own pair and leaves the count alone. The
-  waiting lines after the pop that takes the last dropped end go to the other bank, whose own pair writes their
-  rows again before it is full. The pairs that follow keep their banks and are read as named (design review,
-  G3). The count keeps up to 15 dropped ends that no pop has taken yet. One more is lost, and every later
-  command then reads the pair after the one it names until a core reset.
+- The buffer holds 8 lines with no pop only while its fill bank is full, which only the end of a pair makes it,
+  so every waiting line came after the last pair end that the fill control has taken. A dropped line that carries
+  ``fill_last`` therefore ends a pair of at most 9 lines and sets ``PAIR_LENGTH`` as well. Every dropped
+  ``fill_last`` ends exactly one pair, in arrival order, so its end is kept behind the newest waiting line, which
+  no pop can take at the edge of a drop. Each fill buffer entry carries an end flag (``last_flags``), set by the
+  line's own ``fill_last`` or by a dropped end, and a count of pairs of no line behind it (``empty_after``). A
+  dropped end sets the newest line's flag if it is clear, and otherwise adds one pair of no line behind it. The
+  count holds at 15, and a further dropped end is lost, after which every command reads the pair after the one it
+  names until a core reset. Copies of the newest line's flag and count (``newest_last``, ``newest_empty``) spare
+  a read of the entry.
+- A popped line whose end flag is set ends its pair and marks its bank full, as a popped ``fill_last`` does. Its
+  count moves to ``empty_pairs``, and while that is not 0 no line is popped. Each edge at which the fill bank is
+  free then marks it full with no write and takes one from ``empty_pairs``, so each pair of no line has a bank
+  whose rows keep older data. The waiting lines of every other pair, and every pair sent after the last dropped
+  line, keep their banks and are read as named (design review, G3 and G4). A pair of no line returns no credit,
+  since it holds no entry.
 
 The drop is decided one edge ahead. At the edge that moves a line from the input register to the push stage
 (t+2), the fill control takes the occupancy and the bank flags that this edge leaves, finds whether the line
-would meet 8 waiting lines and a full fill bank at the next edge, and registers its push (``push_kept``) only if
-it would not. A full buffer pops exactly while its fill bank is not full, because the reset credits are all out
-before 8 lines can wait, so the bank flag and the occupancy are all that the decision needs. ``push_kept`` drives
+would meet 8 waiting lines and no pop at the next edge, and registers its push (``push_kept``) only if it would
+not. A full buffer pops exactly while its fill bank is not full and no pair of no line waits, because the reset
+credits are all out before 8 lines can wait, so the bank flag, the occupancy and whether ``empty_pairs`` will be
+0 are all that the decision needs. ``push_kept`` drives
 the fill buffers of all four slices straight from its register, and a dropped line is the push stage's valid
 without it. The first form of release 1.4 gated the push with ``pop_next``, which waits on the fill bank's full
 flag and the credit count. On the release's ECO'd layout that path set the top's setup slack at 1,250 MHz and
@@ -678,6 +685,8 @@ Release 1.5 also registers the fill control's kept push (section Overrun into a 
 the crosstalk bound and the top's setup slack at 1,250 MHz gave on the layout of release 1.4
 (runs/push-register.rst). A proof against the fill control and bank flags of release 1.4
 (``tests/cases/push_register_proof.sh``) shows every output the same in every cycle after a reset, as long as
-at most one dropped pair end waits and no line with its own ``fill_last`` is popped against it, and
-``ID_VERSION`` stays 0x0103. Release 1.5.1 counts the dropped pair ends (section Overrun into a full buffer) and
-keeps ``ID_VERSION`` 0x0103, the version whose rule that a driver need not reset the core the count makes true.
+no line with ``fill_last`` is dropped, and ``ID_VERSION`` stays 0x0103. A second proof
+(``tests/cases/fill_bound_proof.sh``) shows for any inputs that the occupancy never passes 8 and that no line is
+popped while pairs of no line wait. Release 1.5.1 counted the dropped pair ends, and release 1.5.2 keeps each
+one in arrival order behind the newest waiting line (section Overrun into a full buffer). Both keep
+``ID_VERSION`` 0x0103, the version whose rule that a driver need not reset the core they make true.

@@ -49,14 +49,19 @@ module osb_fill
 
   logic                       push;           // a line at the push stage
   logic                       push_last;
-  logic [FILL_DEPTH-1:0]      last_flags;
+  logic [FILL_DEPTH-1:0]      last_flags;     // the line ends its pair
+  logic [FILL_DEPTH-1:0][3:0] empty_after;    // pairs of no line that follow the line
   logic [FILL_PTR_BITS-1:0]   head;
   logic [FILL_PTR_BITS-1:0]   tail;
-  logic                       head_own_last;  // the head line carries its own fill_last
+  logic [FILL_PTR_BITS-1:0]   newest;         // the last line pushed
+  logic                       newest_last;    // its last flag
+  logic [3:0]                 newest_empty;   // its empty_after
   logic                       head_last;
-  logic [3:0]                 ends_dropped;   // pair ends of dropped lines not yet taken by a pop
+  logic [3:0]                 head_empty;
+  logic [3:0]                 empty_pairs;    // pairs of no line ahead of the head line
+  logic                       empty_set;
   logic                       end_dropped;
-  logic                       end_taken;
+  logic                       hold_next;      // no pop at the next edge while pairs of no line wait
   logic                       pop_next;
   logic [3:0]                 occupancy_next;
   logic                       blocked_next;   // a push at the next edge would be dropped
@@ -143,20 +148,34 @@ module osb_fill
   // POP SCHEDULING
   // A line may be popped in the edge after its push, so an empty buffer bypasses the pushed flag.
   // Pops wait until every reset credit is out; a pop credit owed behind them would cut the link rate for a whole pair.
-  assign head_own_last = (occupancy == 4'd0) ? push_last : last_flags[head];
-  assign head_last = head_own_last | (ends_dropped != 4'd0);
-  assign pop_next = ((occupancy != 4'd0) | push) & ~bank_full[fill_bank] & (unadvertised == 4'd0);
-  assign set_full = pop_next & head_last;
+  // Pairs of no line ahead of the head line are ended first, each by marking the fill bank full once it is free.
+  assign head_last = (occupancy == 4'd0) ? push_last : last_flags[head];
+  assign head_empty = (occupancy == 4'd0) ? 4'd0 : empty_after[head];
+  assign pop_next = ((occupancy != 4'd0) | push) & ~bank_full[fill_bank] & (unadvertised == 4'd0) & (empty_pairs == 4'd0);
+  assign empty_set = (empty_pairs != 4'd0) & ~bank_full[fill_bank];
+  assign set_full = (pop_next & head_last) | empty_set;
   assign pop_request = pop_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_pairs <= 4'd0;
+    end else if (pop_next) begin
+      empty_pairs <= head_empty;
+    end else if (empty_set) begin
+      empty_pairs <= empty_pairs - 4'd1;
+    end
+  end
 
   // OVERRUN INTO A FULL BUFFER
   // A line pushed while eight lines wait and none leaves is dropped, so that it cannot overwrite the
   // head. The occupancy never passes eight, so its top bit alone marks a full buffer. The reset credits
-  // are all out before eight lines can wait, so a full buffer pops exactly while its fill bank is not full.
-  // The kept push is decided a cycle ahead from the next occupancy and bank state and registered, because
-  // it fans out to every slice and pop_next arrives late. The bypass of the pop above keeps the raw push.
+  // are all out before eight lines can wait, so a full buffer pops exactly while its fill bank is not full
+  // and no pair of no line waits. The kept push is decided a cycle ahead from the next occupancy, bank
+  // state and wait for pairs of no line, and registered, because it fans out to every slice and pop_next
+  // arrives late. The bypass of the pop above keeps the raw push.
   assign occupancy_next = occupancy + {3'd0, push_kept} - {3'd0, pop_next};
-  assign blocked_next = occupancy_next[3] & bank_full_next[fill_bank_next];
+  assign hold_next = pop_next ? (head_empty != 4'd0) : ((empty_pairs > 4'd1) | ((empty_pairs == 4'd1) & ~empty_set));
+  assign blocked_next = occupancy_next[3] & (bank_full_next[fill_bank_next] | hold_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,29 +187,38 @@ module osb_fill
 
   assign drop = push & ~push_kept;
 
+  // A dropped last line would leave its pair open, and every later pair would land in the wrong bank.
+  // Its end is kept in arrival order, after the newest waiting line: that line ends its pair if it has
+  // no end yet, and each further end is a pair of no line after it. A drop meets no pop, since the fill
+  // bank is full, so the newest line is still waiting. The count of pairs of no line holds at 15.
+  assign end_dropped = drop & push_last;
+
   always_ff @(posedge clk) begin
     if (push_kept) begin
       last_flags[tail] <= push_last;
+      empty_after[tail] <= 4'd0;
+    end else if (end_dropped & ~newest_last) begin
+      last_flags[newest] <= 1'b1;
+    end else if (end_dropped & (newest_empty != 4'd15)) begin
+      empty_after[newest] <= newest_empty + 4'd1;
     end
   end
-
-  // A dropped last line would leave its pair open, and every later pair would land in the wrong bank.
-  // Each dropped end is counted, and the pops that follow end one pair each, in order. A popped line
-  // with its own fill_last ends its own pair and leaves the count alone. The lines after such a pop go
-  // to the next bank, whose own pair writes their rows again. The count holds at 15. A drop leaves the
-  // fill bank full, so no pop meets it, and pop_next, which arrives late, only selects the decrement.
-  assign end_dropped = drop & push_last & (ends_dropped != 4'd15);
-  assign end_taken = pop_next & ~head_own_last & (ends_dropped != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ends_dropped <= 4'd0;
-    end else if (end_dropped) begin
-      ends_dropped <= ends_dropped + 4'd1;
-    end else if (end_taken) begin
-      ends_dropped <= ends_dropped - 4'd1;
+      newest_last <= 1'b0;
+      newest_empty <= 4'd0;
+    end else if (push_kept) begin
+      newest_last <= push_last;
+      newest_empty <= 4'd0;
+    end else if (end_dropped & ~newest_last) begin
+      newest_last <= 1'b1;
+    end else if (end_dropped & (newest_empty != 4'd15)) begin
+      newest_empty <= newest_empty + 4'd1;
     end
   end
+
+  assign newest = tail - FILL_PTR_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
