@@ -30,8 +30,9 @@ workload          sustained 2x2 traffic at full link rate over at least four swa
                   ``read_latency`` and the busy window for power
 cold_start        the first pair after reset, with the reset credits and the first pops
 transposed        transposed lines with quarters out of order, interleaved with the other operand, then pairs of
-                  wrong length and lines with ``fill_last`` dropped from a full buffer: one, two back to back, and
-                  one behind a one-line pair, the last two at link latencies 1 to 4
+                  wrong length and lines with ``fill_last`` dropped from a full buffer: one alone, then eight
+                  cases of dropped pair ends at link latencies 1 to 5, L2 answer times 0 to 4
+                  (``+drop_case=<name>`` runs one alone)
 single_beat       isolated beats and stall bubbles, ``arr_valid`` in every cycle
 core_reset        ``core_rst_n`` alone in mid-traffic, a fill and a command in the first cycle after it, then
                   the core reset swept across reads of every core-side register (section Core resets across
@@ -185,19 +186,39 @@ idle        a command frees bank 0, a line that enters the full        taken, oc
             command's first beat)                                      still reported; its pair not compared
 idle        six pairs after them at full rate, link latency 4, no      word for word, feed 100% over commands
             reset                                                      10 to 14 (the run's note)
-transposed  both banks full, 8 lines of a pair waiting: a line with    dropped, both flags; the short pair
-            ``fill_last`` without a credit                             ends at the next pop, and the two pairs
-                                                                       after it are read as named, word for
-                                                                       word, with no reset
+transposed  both banks full, 8 lines of a pair waiting: a line with    dropped, both flags; line 7 ends the
+            ``fill_last`` without a credit                             short pair, whose rows with no line keep
+                                                                       older data, and the two pairs after it
+                                                                       are read as named, word for word, with
+                                                                       no reset
 transposed  the same, then line 8 of the pair and a one-line pair,     both dropped at consecutive edges, both
-            each with ``fill_last`` and without a credit, back to      flags; the first two pops end a pair
-            back, at link latencies 1 to 4                             each, and the three pairs after them are
-                                                                       read as named, word for word, the first
-                                                                       over six waiting lines, with no reset
-transposed  the same with a one-line pair at the head of the buffer    dropped, both flags; the one-line pair
-            and 7 lines of the next pair behind it: line 7 of that     ends only itself, the next pop ends the
-            pair with ``fill_last`` and without a credit, at link      short pair, and the two pairs after them
-            latencies 1 to 4                                           are read as named, word for word
+            each with ``fill_last`` and without a credit, back to      flags; line 7 ends the pair and the
+            back (``two_ends``)                                        one-line pair is a pair of no line (a
+                                                                       bank marked full with no write), and the
+                                                                       three pairs after them are read as named
+transposed  a one-line pair at the head of the buffer and 7 lines of   dropped, both flags; the one-line pair
+            the next pair behind it: line 7 of that pair with          keeps its bank, line 6 ends the next
+            ``fill_last`` and without a credit (``behind_own_last``)   pair, and the two pairs after are read
+                                                                       as named
+transposed  line 8 of the pair and the one-line pairs 3 to 10, back    all nine dropped; eight pairs of no
+            to back (``nine_ends``)                                    line, and pairs 11 to 13 are read as
+                                                                       named
+transposed  six one-line pairs and a two-line pair waiting, three      three pairs of no line behind the newest
+            one-line pairs dropped (``behind_short_pairs``)            line, each waiting line in its own pair,
+                                                                       the two pairs after read as named
+transposed  an eight-line pair waiting, fifteen one-line pairs         fifteen pairs of no line; the eight-line
+            dropped (``fifteen_ends``)                                 pair read with the rows it sent, the two
+                                                                       pairs after read as named
+transposed  a three-line pair ahead of 5 lines of the next pair,       the three-line pair in a bank of its
+            line 5 of that pair with ``fill_last`` dropped             own, its rows read as sent; line 4 ends
+            (``short_pair_ahead``)                                     the next pair, the two pairs after read
+                                                                       as named
+transposed  two pairs of no line ahead of 8 lines of a later pair,     the ends kept in arrival order, the two
+            then its line 8 and a one-line pair dropped                pairs after read as named
+            (``second_overrun``)
+transposed  the same two pairs of no line, a line without a credit     dropped with the fill bank free (the
+            at each edge at which a freed bank is marked full for      fill control check shows it), occupancy
+            one of them (``overrun_at_empty_pair``)                    8, the two pairs after read as named
 ctrl_reset  22 lines into a full buffer (above)                        every one dropped, occupancy 8
 core_reset  the overrun of release 1.2 into an empty buffer            unchanged: taken, written, its credit
                                                                        returned (credits exact)
@@ -234,19 +255,22 @@ SRAM macro                  a fill writes each of the 256 rows of a macro exactl
                             only after all 256 are written
 link check count (RTL)      ``fill_credit`` and ``drop_seen`` are never 1 in one cycle, ``drop_seen`` follows
                             exactly the drops of the bench's fill buffer, and the count never falls below -3
+fill control (RTL)          the occupancy never passes 8, and each edge at which a line is dropped with the fill
+                            bank free is reported to the bench (``overrun_at_empty_pair`` requires one)
 ==========================  ======================================================================================
 
-The count check is bound into ``osb_link_check``, which only the RTL holds, so in a netlist its bind finds no
-target and is left out. The others are bound into cells and macros. After a pair with link errors the SRAM rule
-starts again at the first write after a read, once the bench resumes it, so a fill already under way when the
-rule resumes is not judged (since release 1.4; the drops' pairs stream on at full rate, where a fill is always
-under way). Beats are placed by ``arr_valid``, whose edge 7 is known at the port, so each rule is judged up to
-three cycles late. In release 1.2's ECO'd top the link checks' gate was an ``ICGx4_ASAP7_75t_R``, which the
-bind did not reach. The top of release 1.3 is synthesized from its RTL, and the gate is the wrapper's ``ICGx1_ASAP7_75t_R``
-(``u_link_check.u_check_clkgate.u_icg``) in the final netlist, so its rule runs there too. The spare clock
-gates are ``ICGx4_ASAP7_75t_R`` cells outside the RTL, which the bind does not reach. The idle rules skip twelve
-cycles after every core reset. The bench treats ``CLOCK_FORCE`` as possibly set
-for the rest of a run once it has written a 1 to it. The SRAM gates are left out of the reset rule, because
+The count check is bound into ``osb_link_check`` and the fill control check into ``osb_fill``, which only the RTL
+holds, so in a netlist their binds find no target and are left out. Without the fill control check the transposed
+case ``overrun_at_empty_pair`` rests on the port checks alone. The others are bound into cells and macros. After a
+pair with link errors the SRAM rule starts again at the first write after a read, once the bench resumes it, so a
+fill already under way when the rule resumes is not judged (since release 1.4; the drops' pairs stream on at full
+rate, where a fill is always under way). Beats are placed by ``arr_valid``, whose edge 7 is known at the port, so
+each rule is judged up to three cycles late. In release 1.2's ECO'd top the link checks' gate was an
+``ICGx4_ASAP7_75t_R``, which the bind did not reach. The top of release 1.3 is synthesized from its RTL, and the
+gate is the wrapper's ``ICGx1_ASAP7_75t_R`` (``u_link_check.u_check_clkgate.u_icg``) in the final netlist, so its
+rule runs there too. The spare clock gates are ``ICGx4_ASAP7_75t_R`` cells outside the RTL, which the bind does
+not reach. The idle rules skip twelve cycles after every core reset. The bench treats ``CLOCK_FORCE`` as possibly
+set for the rest of a run once it has written a 1 to it. The SRAM gates are left out of the reset rule, because
 their enable is the chip enable alone, which stays low in reset, as the specification states.
 
 Sign-off's design check does not accept a bench that reaches inside the design, and it counts each ``bind`` as

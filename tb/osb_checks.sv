@@ -317,10 +317,44 @@ module osb_link_count_check (
 
 endmodule
 
+// FILL CONTROL (RTL ONLY)
+// The ports do not show the banks, so the bench learns here where a line was dropped at an edge at which the
+// fill bank is free, which only a pair of no line holding the pops allows. The occupancy must never pass 8.
+module osb_fill_drop_check (
+  input logic       drop,
+  input logic [1:0] bank_full,
+  input logic       fill_bank,
+  input logic [3:0] occupancy
+);
+
+  string name;
+
+  initial begin
+    name = $sformatf("%m");
+    osb_tb.fill_watched = 1'b1;
+  end
+
+  function automatic void fail(string text);
+    osb_tb.fail($sformatf("fill control %s: %s", name, text));
+  endfunction
+
+  // judged between edges, for the edge that follows
+  always @(negedge osb_tb.core_clk) begin : rules
+    if (osb_tb.checks_on && osb_tb.core_rst_n === 1'b1 && occupancy > 4'd8)
+      fail($sformatf("fill buffer occupancy %0d", occupancy));
+    if (drop === 1'b1 && bank_full[fill_bank] === 1'b0)
+      osb_tb.free_bank_drops[osb_tb.cycle + 1] = 1'b1;
+  end
+
+endmodule
+
 // BINDINGS
 // The cell and macro checkers go into the cell and macro modules, which keep their names in the RTL, in a
-// flattened design and in every netlist. The count check goes into the RTL's link check alone. Sign-off's
-// design check refuses a bind, so designs/*.json leave this file out.
+// flattened design and in every netlist. The count check goes into the RTL's link check alone, and the drop
+// check into the RTL's fill control alone. Sign-off's design check refuses a bind, so designs/*.json leave
+// this file out.
 bind ICGx1_ASAP7_75t_R osb_gate_check u_gate_check (.gated_clk(GCLK));
 bind fakeram_256x128 osb_sram_check u_sram_check (.clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in));
 bind osb_link_check osb_link_count_check u_link_count_check (.credit(credit), .drop_seen(drop_seen), .held(held));
+bind osb_fill osb_fill_drop_check u_fill_drop_check (.drop(drop), .bank_full(bank_full), .fill_bank(fill_bank),
+                                                    .occupancy(occupancy));

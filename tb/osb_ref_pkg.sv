@@ -87,6 +87,7 @@ package osb_ref_pkg;
   class panel_pair;
     int id;
     bit bad;                                      // sent with a wrong pair length
+    bit rows_kept;                                // ended early, the rows sent compared and the others keeping older data
     row_t rows[2][ROWS];
     fill_line lines[$];
 
@@ -189,10 +190,11 @@ package osb_ref_pkg;
     endfunction
 
     // fill_last on line count, the rest of the pair never sent
-    function void cut(int count);
+    function void cut(int count, bit kept = 0);
       lines = lines[0:count-1];
       lines[count-1].last = 1;
-      bad = 1;
+      bad = !kept;
+      rows_kept = kept;
     endfunction
 
     // extra lines that rewrite rows of the pair with new data, fill_last on the last of them
@@ -396,8 +398,8 @@ package osb_ref_pkg;
     fill_line waiting[$];
     bit waiting_spoiled[$];
     bit waiting_holes[$];
-    int ends_dropped;                             // pair ends of dropped lines not yet taken by a pop
-    bit ends_carried;                             // the next line written follows a line that took one
+    int waiting_empty[$];                         // pairs of no line behind each waiting line
+    int empty_pairs;                              // pairs of no line ahead of the oldest waiting line
     bit commands[$];
     expect_t expected[$];
     int served;
@@ -425,8 +427,8 @@ package osb_ref_pkg;
       waiting.delete();
       waiting_spoiled.delete();
       waiting_holes.delete();
-      ends_dropped = 0;
-      ends_carried = 0;
+      waiting_empty.delete();
+      empty_pairs = 0;
       commands.delete();
       expected.delete();
       served = 0;
@@ -555,8 +557,11 @@ package osb_ref_pkg;
       bit moved = 1;
       while (moved) begin
         moved = 0;
-        while (waiting.size() > 0 && !full[fill_bank]) begin
-          pop_line();
+        while ((empty_pairs > 0 || waiting.size() > 0) && !full[fill_bank]) begin
+          if (empty_pairs > 0)
+            end_empty_pair();
+          else
+            pop_line();
           moved = 1;
         end
         if (commands.size() > 0 && full[read_bank]) begin
@@ -566,30 +571,42 @@ package osb_ref_pkg;
       end
     endfunction
 
-    // The oldest waiting line, written with a dropped pair end if it has no fill_last of its own. Such a line
-    // ends a short pair, and the lines after it go to the next bank, whose own pair writes their rows again.
+    // The oldest waiting line. The pairs of no line behind it are ended before the next line is written.
     function void pop_line();
       fill_line line = waiting.pop_front();
       bit bad = waiting_spoiled.pop_front();
-      bit hole = waiting_holes.pop_front() | ends_carried;
-      ends_carried = 0;
-      if (!line.last && ends_dropped > 0) begin
-        line = new line;                          // the pair's own line object stays as sent
-        line.last = 1;
-        hole = 1;
-        ends_carried = 1;
-        ends_dropped--;
-      end
+      bit hole = waiting_holes.pop_front();
+      empty_pairs = waiting_empty.pop_front();
       write_line(line, bad, hole);
     endfunction
 
-    // The block drops a line only with FILL_DEPTH lines waiting, none of them popped yet. Its count of
-    // dropped ends holds at 15, and a further end is lost.
+    // A pair of no line takes the fill bank with no write, so its rows keep the data of the pair read before.
+    function void end_empty_pair();
+      holes[fill_bank] = 1;
+      full[fill_bank] = 1;
+      fill_bank ^= 1;
+      empty_pairs--;
+    endfunction
+
+    // The block drops a line only with FILL_DEPTH lines waiting, none of them popped yet. A dropped fill_last
+    // ends the pair of the newest waiting line if that line has no end yet, and the rows of that pair not sent
+    // keep older data. Otherwise it is a pair of no line behind that line, up to 15 of them, and a further end
+    // is lost.
     function void drop_last();
+      int newest = waiting.size() - 1;
+      fill_line line;
       if (waiting.size() != FILL_DEPTH)
         faults.push_back($sformatf("a last line dropped with %0d lines waiting", waiting.size()));
-      if (ends_dropped < 15)
-        ends_dropped++;
+      if (newest < 0)
+        return;
+      if (!waiting[newest].last) begin
+        line = new waiting[newest];               // the pair's own line object stays as sent
+        line.last = 1;
+        waiting[newest] = line;
+        waiting_holes[newest] = 1;
+      end
+      else if (waiting_empty[newest] < 15)
+        waiting_empty[newest]++;
     endfunction
 
     // a line that enters the fill buffer; hole: lines of its pair were dropped before it
@@ -597,6 +614,7 @@ package osb_ref_pkg;
       waiting.push_back(line);
       waiting_spoiled.push_back(bad);
       waiting_holes.push_back(hole);
+      waiting_empty.push_back(0);
       advance();
     endfunction
 

@@ -238,6 +238,7 @@ module osb_tb;
     fill_line line;
     bit bad;
     bit rogue;
+    bit kept;                                     // its pair ends early with the rows sent compared
   } pending_t;
 
   fill_buffer_model fill_buffer;
@@ -248,6 +249,8 @@ module osb_tb;
   int occupancy_at[int];                          // fill buffer occupancy after each edge
   int fill_drops = 0;
   longint drops_since_ready = 0;
+  bit fill_watched = 1'b0;                        // the fill control check is bound (RTL with the cell checks)
+  bit free_bank_drops[int];                       // edges at which it saw a line dropped with the fill bank free
   int rogue_push_cycle = -1;                      // push edge of the last rogue line, and the buffer there
   int rogue_push_before = -1;
   bit rogue_push_popped = 1'b0;
@@ -383,12 +386,13 @@ module osb_tb;
         drop_edges[cycle] = 1'b1;
         fill_drops++;
         drops_since_ready++;
-        hole_pending = 1'b1;
+        // a dropped fill_last still ends a pair, so the next kept line starts a new one
+        hole_pending = !entry.line.last;
         if (entry.line.last)
           model.drop_last();
       end
       else begin
-        model.push_line(entry.line, entry.bad, hole_pending);
+        model.push_line(entry.line, entry.bad, hole_pending || entry.kept);
         hole_pending = 1'b0;
       end
     end
@@ -489,14 +493,14 @@ module osb_tb;
       end
       else if (link_budget > 0)
         link_budget--;
-      if (bad)
+      if (bad || link_pairs[0].rows_kept)
         fill_rule_off = 1'b1;
       if (ready_now) begin
         if (fill_last != line.last) begin
           line = new line;
           line.last = 1'b1;
         end
-        fill_pending.push_back('{line, bad, rogue});
+        fill_pending.push_back('{line, bad, rogue, link_pairs[0].rows_kept});
         queued = 1'b1;
         lines_accepted++;
         lines_since_ready++;
@@ -1252,7 +1256,7 @@ module osb_tb;
   endfunction
 
   function automatic void send_pair(panel_pair pair);
-    if (pair.bad)
+    if (pair.bad || pair.rows_kept)
       bad_pairs_sent = 1'b1;
     link_pairs.push_back(pair);
   endfunction
@@ -1276,8 +1280,8 @@ module osb_tb;
 
   task automatic power_on();
     void'($value$plusargs("latency=%d", link_latency));
-    if (link_latency < 1 || link_latency > 4) begin
-      fail($sformatf("link latency %0d outside 1 to 4", link_latency));
+    if (link_latency < 1 || link_latency > 5) begin
+      fail($sformatf("link latency %0d outside 1 to 5", link_latency));
       link_latency = 4;
     end
     wait_cycles(10);
@@ -1538,8 +1542,31 @@ module osb_tb;
     check_quiet_registers("after the cold start");
   endtask
 
-  // transposed groups with quarters out of order and operands interleaved
+  // transposed groups with quarters out of order and operands interleaved, then the dropped pair ends at
+  // link latencies 1 to 5 (L2 answer times 0 to 4), or with +drop_case=<name> one dropped-end case alone at
+  // the link latency given
   task automatic test_transposed();
+    string drop_cases[$] = '{"two_ends", "behind_own_last", "nine_ends", "behind_short_pairs", "fifteen_ends",
+                             "short_pair_ahead", "second_overrun", "overrun_at_empty_pair"};
+    string single_case;
+    int first_latency = 1;
+    int last_latency = 5;
+
+    if ($value$plusargs("drop_case=%s", single_case)) begin
+      power_on();
+      note($sformatf("case %s at link latency %0d", single_case, link_latency));
+      drop_cases = '{single_case};
+      first_latency = link_latency;
+      last_latency = link_latency;
+    end
+    else
+      transposed_fills();
+    for (int latency = first_latency; latency <= last_latency; latency++)
+      foreach (drop_cases[i])
+        dropped_end_case(drop_cases[i], latency);
+  endtask
+
+  task automatic transposed_fills();
     panel_pair pairs[$];
     panel_pair filler;
     panel_pair single;
@@ -1629,19 +1656,14 @@ module osb_tb;
     finish_traffic();
     check_quiet_registers("after pairs of wrong length");
     test_dropped_last();
-    for (int latency = 1; latency <= 4; latency++) begin
-      test_two_ends_dropped(latency);
-      test_end_behind_own_last(latency);
-    end
   endtask
 
   // A LINE WITH fill_last INTO A FULL BUFFER (release 1.4)
-  // A full buffer that no pop leaves sits behind a popped fill_last, so a dropped fill_last ends a pair of
-  // at most nine lines and sets PAIR_LENGTH with CREDIT_OVERRUN. The next pop ends that pair, and the
-  // lines after it go to the next bank, so the pairs that follow are read as named with no reset. Pairs A
-  // and B fill both banks, and lines 0 to 7 of the short pair wait; line 8 carries fill_last without a
-  // credit. The issue logic names A, B, the short pair (undefined data), P and Q, and each is read as
-  // named, P and Q word for word.
+  // A full buffer that no pop leaves sits behind a popped fill_last, so a dropped fill_last always ends a pair
+  // early and sets PAIR_LENGTH with CREDIT_OVERRUN. Pairs A and B fill both banks, and lines 0 to 7 of the short
+  // pair wait; line 8 carries fill_last without a credit. Line 7 of the short pair, the newest waiting line, takes
+  // the dropped end, so the short pair fills one bank with older data in the rows not sent. The issue logic names
+  // A, B, the short pair, P and Q, and each is read as named with no reset, P and Q word for word.
   task automatic test_dropped_last();
     panel_pair a_pair;
     panel_pair b_pair;
@@ -1681,7 +1703,7 @@ module osb_tb;
     queue_command(b_pair);
     queue_command(short_pair);
     queue_command(p_pair, ORDER_2X2, 0, 0, 1'b1);
-    queue_command(q_pair);
+    queue_command(q_pair, ORDER_2X2, 0, 0, 1'b1);
     wait_completed(first + 2, 6000);
     resume_fill_rule();
     wait_completed(first + 4, 6000);
@@ -1690,11 +1712,104 @@ module osb_tb;
     check_quiet_registers("after a dropped fill_last, with no reset");
   endtask
 
+  // RUNS OF DROPPED PAIR ENDS
+  // Each starts with both banks empty and no traffic, and ends the same way. The cases after the first two only
+  // set up their pairs, and the steps below run them from this one place, because the simulator's build copies
+  // a task's body into every place that calls it.
+  task automatic dropped_end_case(string name, int latency);
+    panel_pair pairs[$];
+    int ends[2] = '{0, 0};                        // lines with fill_last dropped before and after pair 5 arrives
+    int first = 0;                                // first pair read at the end
+    int named = 0;                                // first pair compared with its rows
+    bit behind = 1'b0;                            // pair 5 waits behind pairs 3 and 4 as pairs of no line
+    bit at_edges = 1'b0;                          // overruns at the edges that end those pairs
+    int sent;
+    int base;                                     // command index of pairs[0]
+
+    cycle_limit = cycle + 30000;
+    link_latency = latency;
+    case (name)
+      "two_ends": test_two_ends_dropped(latency);
+      "behind_own_last": test_end_behind_own_last(latency);
+      "nine_ends": nine_ends_dropped(pairs, ends[0], named);
+      "behind_short_pairs": ends_behind_short_pairs(pairs, ends[0], named);
+      "fifteen_ends": fifteen_empty_pairs(pairs, ends[0], named);
+      "short_pair_ahead": short_pair_ahead(pairs, ends[0], named);
+      "second_overrun": second_overrun(pairs, ends[1], named);
+      "overrun_at_empty_pair": overrun_at_empty_pair(pairs, named);
+      default: fail({"unknown dropped-end case ", name});
+    endcase
+    if (pairs.size() == 0)
+      return;
+
+    // Pairs 0 and 1 fill both banks, the next FILL_DEPTH lines wait, and the L2 is out of credits
+    if (name == "second_overrun" || name == "overrun_at_empty_pair") begin
+      behind = 1'b1;
+      at_edges = (name == "overrun_at_empty_pair");
+      pairs[3].cut(1);
+      pairs[4].cut(1);
+      ends[0] = 3;
+      first = at_edges ? 3 : 1;
+    end
+    sent = lines_sent_total;
+    link_budget = 2 * PAIR_LINES + FILL_DEPTH;
+    foreach (pairs[i])
+      send_pair(pairs[i]);
+    wait_lines(sent + 2 * PAIR_LINES + FILL_DEPTH);
+    wait_quiet();
+    expect_full_buffer({name, ": both banks and the buffer full"});
+
+    for (int round = 0; round < 2; round++) begin
+      // Pair 0 is read and pair 2 takes its bank. Eight lines of pair 5 come on the credits of those pops and
+      // wait behind pairs 3 and 4, which are pairs of no line.
+      if (round == 1 && behind) begin
+        sent = lines_sent_total;
+        link_budget = FILL_DEPTH;
+        queue_command(pairs[0]);
+        wait_lines(sent + FILL_DEPTH);
+        wait_quiet();
+        expect_full_buffer({name, ": eight lines of pair 5 behind two pairs of no line"});
+        if (model.empty_pairs != 2)
+          fail($sformatf("bench: %s: %0d pairs of no line ahead of pair 5, 2 expected", name, model.empty_pairs));
+      end
+      if (ends[round] > 0)
+        drop_ends(ends[round], $sformatf("%s: %0d lines with fill_last into a full buffer", name, ends[round]));
+    end
+    if (at_edges)
+      overruns_at_empty_pairs(pairs);
+
+    // commands for pairs[first] on, those from pairs[named] on compared with their rows
+    base = command_accept.size() + command_queue.size() - first;
+    link_budget = -1;
+    for (int i = first; i < pairs.size(); i++)
+      queue_command(pairs[i], ORDER_2X2, 0, 0, i >= named);
+    wait_completed(base + named - 1, 16000);
+    resume_fill_rule();
+    wait_completed(base + pairs.size() - 1, 6000);
+    finish_traffic();
+    expect_flags(1'b0, 1'b0, {name, ": the pairs after the drops"});
+    check_quiet_registers({name, ": after the drops, with no reset"});
+  endtask
+
+  // lines with fill_last and without credits, back to back, each dropped from the full buffer
+  task automatic drop_ends(int count, string where);
+    int drops = fill_drops;
+    rogue_line(1'b1, count);
+    expect_flags(1'b1, 1'b1, where);
+    for (int i = 0; i < count; i++)
+      if (!dropped_at(rogue_cycle + 3 + i))
+        fail($sformatf("bench: %s: line %0d of %0d not dropped at edge %0d", where, i, count, rogue_cycle + 3 + i));
+    if (fill_drops != drops + count)
+      fail($sformatf("bench: %s: %0d of %0d lines dropped", where, fill_drops - drops, count));
+    expect_full_buffer({"after ", where});
+    error_clear({"after ", where});
+  endtask
+
   // TWO PAIR ENDS DROPPED BEFORE A POP
   // Pairs 0 and 1 fill both banks and lines 0 to 7 of pair 2 wait. Line 8 of pair 2 and the first line of pair 3
-  // follow back to back, each with fill_last and without a credit, and both are dropped. The first two pops end
-  // one pair each, so pairs 2 and 3 hold one waiting line each over older rows, and pairs 4 to 6 are read as
-  // named, word for word. The bank of pair 4 takes the six other waiting lines first.
+  // follow back to back, each with fill_last and without a credit, and both are dropped. Line 7 of pair 2 takes
+  // the first end, and pair 3 is a pair of no line behind it: once pair 2 is written, the next free bank is marked
+  // full with no write. Pairs 4 to 6 keep their banks and are read as named, word for word.
   task automatic test_two_ends_dropped(int latency);
     panel_pair pairs[$];
     int sent;
@@ -1734,8 +1849,9 @@ module osb_tb;
 
   // A PAIR END DROPPED BEHIND A LINE WITH ITS OWN fill_last
   // Pairs 0 and 1 fill both banks, and a one-line pair waits at the head of the buffer ahead of lines 0 to 6 of
-  // pair 3. Line 7 of pair 3 carries fill_last without a credit and is dropped. The pop of the one-line pair ends
-  // only its own pair, the next pop ends pair 3, and pairs 4 and 5 are read as named, word for word.
+  // pair 3. Line 7 of pair 3 carries fill_last without a credit and is dropped. Line 6 of pair 3, the newest
+  // waiting line, takes the end, the one-line pair keeps a bank of its own, and pairs 4 and 5 are read as named,
+  // word for word.
   task automatic test_end_behind_own_last(int latency);
     panel_pair pairs[$];
     int sent;
@@ -1772,6 +1888,116 @@ module osb_tb;
     finish_traffic();
     expect_flags(1'b0, 1'b0, "the pairs after a one-line pair and a dropped fill_last");
     check_quiet_registers("after a dropped fill_last behind a one-line pair, with no reset");
+  endtask
+
+  // NINE PAIR ENDS DROPPED AT ONCE
+  // Pairs 0 and 1 fill both banks and lines 0 to 7 of pair 2 wait. Line 8 of pair 2 and the one-line pairs 3 to 10
+  // follow back to back, with fill_last and without credits, and all nine are dropped. Line 7 of pair 2 takes the
+  // first end, and pairs 3 to 10 are pairs of no line behind it, each taking one bank with older rows. Pairs 11 to
+  // 13 come on credits and are read as named, word for word.
+  function automatic void nine_ends_dropped(ref panel_pair pairs[$], output int ends, output int named);
+    for (int i = 0; i < 14; i++)
+      pairs.push_back(new_pair(style_t'(i % 4)));
+    for (int i = 3; i <= 10; i++)
+      pairs[i].cut(1);
+    ends = 9;
+    named = 11;
+  endfunction
+
+  // PAIRS OF NO LINE BEHIND SHORT PAIRS
+  // Pairs 0 and 1 fill both banks, and the waiting lines are the one-line pairs 2, 3 and 5 to 8 and the two lines
+  // of pair 4. The one-line pairs 9 to 11 are dropped. Pair 8, the newest waiting line, ends with its own fill_last,
+  // so all three are pairs of no line behind it, and every waiting line stays in its own pair. Pairs 12 and 13 are
+  // read as named, word for word.
+  function automatic void ends_behind_short_pairs(ref panel_pair pairs[$], output int ends, output int named);
+    for (int i = 0; i < 14; i++)
+      pairs.push_back(new_pair(style_t'((i + 2) % 4)));
+    for (int i = 2; i <= 11; i++)
+      pairs[i].cut(i == 4 ? 2 : 1);
+    ends = 3;
+    named = 12;
+  endfunction
+
+  // FIFTEEN PAIRS OF NO LINE
+  // Pairs 0 and 1 fill both banks, and pair 2 waits, eight lines with fill_last on line 7. The one-line pairs 3 to
+  // 17 are dropped, the most pairs of no line that one waiting line keeps. Pair 2 is read with the rows that it
+  // sent, and pairs 18 and 19 are read as named, word for word.
+  function automatic void fifteen_empty_pairs(ref panel_pair pairs[$], output int ends, output int named);
+    for (int i = 0; i < 20; i++)
+      pairs.push_back(new_pair(style_t'((i + 3) % 4)));
+    pairs[2].cut(FILL_DEPTH, 1'b1);
+    for (int i = 3; i <= 17; i++)
+      pairs[i].cut(1);
+    ends = 15;
+    named = 18;
+  endfunction
+
+  // A SHORT PAIR AHEAD OF THE DROPPED END
+  // Pairs 0 and 1 fill both banks, and pair 2, three lines with fill_last on the third, waits ahead of lines 0 to 4
+  // of pair 3. Line 5 of pair 3 carries fill_last without a credit and is dropped, and line 4 of pair 3 takes the
+  // end. Pair 2 is written whole into a bank of its own, so the rows that it sent are read as sent and the others
+  // hold the rows of pair 0. Pairs 4 and 5 are read as named, word for word.
+  function automatic void short_pair_ahead(ref panel_pair pairs[$], output int ends, output int named);
+    for (int i = 0; i < 6; i++)
+      pairs.push_back(new_pair(style_t'(i % 4)));
+    pairs[2].cut(3, 1'b1);
+    ends = 1;
+    named = 4;
+  endfunction
+
+  // A SECOND OVERRUN BEHIND PAIRS OF NO LINE
+  // Pairs 0 and 1 fill both banks and lines 0 to 7 of pair 2 wait. Line 8 of pair 2 and the one-line pairs 3 and 4
+  // are dropped, so pair 2 ends at its line 7 with pairs 3 and 4 behind it as pairs of no line. Pair 0 is read and
+  // eight lines of pair 5 come to wait behind the two pairs of no line. Then line 8 of pair 5 and the one-line pair
+  // 6 are dropped: line 7 of pair 5 takes the first end and pair 6 is a pair of no line behind it. The banks take
+  // pairs 3, 4, 5 and 6 in that order, and pairs 7 and 8 are read as named, word for word.
+  function automatic void second_overrun(ref panel_pair pairs[$], output int ends, output int named);
+    for (int i = 0; i < 9; i++)
+      pairs.push_back(new_pair(style_t'((i + 1) % 4)));
+    pairs[6].cut(1);
+    ends = 2;
+    named = 7;
+  endfunction
+
+  // OVERRUNS AT THE EDGE OF A PAIR OF NO LINE
+  // The same start as the second overrun, with eight lines of pair 5 behind pairs 3 and 4. The reads of pairs 1
+  // and 2 free their banks in turn. Each bank is marked full for a pair of no line at the edge at which a pop
+  // would otherwise be issued, edge 503 after the first beat of the read. A line without a credit is driven to
+  // reach the full buffer at each of these edges, line 8 of pair 5 at the first and line 9 with fill_last at the
+  // second. Both are dropped with the fill bank free, and the occupancy stays 8. Line 7 of pair 5 takes the end,
+  // and pairs 6 and 7 are read as named, word for word.
+  function automatic void overrun_at_empty_pair(ref panel_pair pairs[$], output int named);
+    for (int i = 0; i < 8; i++)
+      pairs.push_back(new_pair(style_t'((i + 2) % 4)));
+    named = 6;
+  endfunction
+
+  task automatic overruns_at_empty_pairs(ref panel_pair pairs[$]);
+    int index;
+    int edge_number;
+    for (int k = 1; k <= 2; k++) begin
+      index = command_accept.size() + command_queue.size();
+      queue_command(pairs[k]);
+      wait_started(index, 3000);
+      edge_number = command_first[index] + 503;
+      rogue_lasts = k - 1;
+      rogue_cycle = edge_number - 3;
+      while (cycle <= edge_number)
+        @(negedge core_clk);
+      if (rogue_sent_cycle != rogue_cycle || rogue_push_cycle != edge_number || rogue_push_before != FILL_DEPTH
+          || rogue_push_popped || !rogue_push_dropped || (fill_watched && !free_bank_drops.exists(edge_number)))
+        fail($sformatf("bench: no line dropped with the fill bank free at edge %0d (push at %0d, %0d lines, pop %b, dropped %b, bank free %0d)",
+                       edge_number, rogue_push_cycle, rogue_push_before, rogue_push_popped, rogue_push_dropped,
+                       free_bank_drops.exists(edge_number)));
+      else if (fill_watched)
+        note($sformatf("line dropped at edge %0d, at which the free fill bank is marked full for pair %0d", edge_number,
+                       k + 2));
+      wait_completed(index, 3000);
+      wait_quiet();
+      expect_flags(1'b1, k == 2, "a line into the full buffer at the edge of a pair of no line");
+      expect_full_buffer("after a line dropped at the edge of a pair of no line");
+      error_clear("after a line dropped at the edge of a pair of no line");
+    end
   endtask
 
   // an isolated command, bubbles of set lengths, and a stall on a slow fill
@@ -2974,6 +3200,10 @@ module osb_tb;
   endtask
 
   // RUN SELECTION
+  // Each run starts from an initial block of its own, so that the simulator builds each run as a function of its
+  // own. One function for all of them took the C++ compiler over ten minutes.
+  bit set_up = 1'b0;
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2987,22 +3217,99 @@ module osb_tb;
       ready_seen[i] = 1'b0;
       credit_seen[i] = 1'b0;
     end
+    set_up = 1'b1;
+    if (!(test_name inside {"workload", "cold_start", "transposed", "single_beat", "core_reset", "fab_reset", "ahb", "order3x3", "idle", "ctrl_reset", "random"})) begin
+      fail({"unknown test ", test_name});
+      finish_bench();
+    end
+  end
 
-    case (test_name)
-      "workload": test_workload();
-      "cold_start": test_cold_start();
-      "transposed": test_transposed();
-      "single_beat": test_single_beat();
-      "core_reset": test_core_reset();
-      "fab_reset": test_fab_reset();
-      "ahb": test_ahb();
-      "order3x3": test_order3x3();
-      "idle": test_idle();
-      "ctrl_reset": test_ctrl_reset();
-      "random": test_random();
-      default: fail({"unknown test ", test_name});
-    endcase
-    finish_bench();
+  initial begin : run_workload
+    wait (set_up);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_cold_start
+    wait (set_up);
+    if (test_name == "cold_start") begin
+      test_cold_start();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_transposed
+    wait (set_up);
+    if (test_name == "transposed") begin
+      test_transposed();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_single_beat
+    wait (set_up);
+    if (test_name == "single_beat") begin
+      test_single_beat();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (set_up);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_fab_reset
+    wait (set_up);
+    if (test_name == "fab_reset") begin
+      test_fab_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_ahb
+    wait (set_up);
+    if (test_name == "ahb") begin
+      test_ahb();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_order3x3
+    wait (set_up);
+    if (test_name == "order3x3") begin
+      test_order3x3();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_idle
+    wait (set_up);
+    if (test_name == "idle") begin
+      test_idle();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_ctrl_reset
+    wait (set_up);
+    if (test_name == "ctrl_reset") begin
+      test_ctrl_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_random
+    wait (set_up);
+    if (test_name == "random") begin
+      test_random();
+      finish_bench();
+    end
   end
 
 endmodule
