@@ -300,17 +300,17 @@ order is free.
        set once for the bad pair, and the next pair is counted from the line after ``fill_last``.
    * - an overrun and a wrong pair length on one line
      - Both flags are set at the same edge. A line with ``fill_last`` that reaches a full fill buffer at an edge
-       at which none leaves is dropped with its ``fill_last``. It always ends a pair early, since every line in
-       a full buffer came after the last pair end that the block has taken. Every dropped ``fill_last`` ends
-       exactly one pair, in arrival order, after the newest line that waits at its edge. If that line has no
-       end yet (its own ``fill_last`` or a dropped one), the dropped end ends the line's pair at its pop, and the
-       line's bank is marked full. Otherwise the dropped end is a pair of no line. Once the line before it is
-       popped, no line is popped until the fill bank is free, and that bank is then marked full with no write,
-       one bank for each pair of no line, so the rows keep older data. A command that names such a pair starts
-       at the edge after its bank is marked full. The waiting lines of every other pair, and every pair sent
-       after the last dropped line, keep their banks and are read as named. Up to 15 pairs of no line are kept
-       behind one waiting line, and a further dropped end is lost, after which every command reads the pair
-       after the one it names until a core reset.
+       at which none leaves is dropped with its ``fill_last``. It always ends a pair early, since every line in a
+       full buffer came after the last pair end that the block has taken. Every dropped ``fill_last`` ends exactly
+       one pair, in arrival order, after the newest line that waits at its edge. If that line has no end yet (its
+       own ``fill_last`` or a dropped one), the dropped end ends the line's pair at its pop, and the line's bank
+       is marked full. Otherwise the dropped end is a pair of no line behind that line. Once the line is popped,
+       each pair of no line behind it takes the fill bank at the first edge at which that bank is free, which
+       marks the bank full with no write, so its rows keep older data, and no line is popped until every one has a
+       bank. A command that waits for such a pair starts at the edge after its bank is marked full. The waiting
+       lines of every other pair, and every pair sent after the last dropped line, keep their banks and are read
+       as named. Up to 15 pairs of no line are kept behind one waiting line, and a further dropped end is lost,
+       after which every command reads the pair after the one it names until a core reset.
    * - an error and ``CTRL.ERROR_CLEAR`` at the same edge
      - The clear wins and the flag stays 0. An error that sets the flag at the first edge at which the core's
        copy of ERROR_CLEAR is 0 again is recorded.

@@ -30,7 +30,7 @@ workload          sustained 2x2 traffic at full link rate over at least four swa
                   ``read_latency`` and the busy window for power
 cold_start        the first pair after reset, with the reset credits and the first pops
 transposed        transposed lines with quarters out of order, interleaved with the other operand, then pairs of
-                  wrong length and lines with ``fill_last`` dropped from a full buffer: one alone, then eight
+                  wrong length and lines with ``fill_last`` dropped from a full buffer: one alone, then nine
                   cases of dropped pair ends at link latencies 1 to 5, L2 answer times 0 to 4
                   (``+drop_case=<name>`` runs one alone)
 single_beat       isolated beats and stall bubbles, ``arr_valid`` in every cycle
@@ -219,6 +219,21 @@ transposed  two pairs of no line ahead of 8 lines of a later pair,     the ends 
 transposed  the same two pairs of no line, a line without a credit     dropped with the fill bank free (the
             at each edge at which a freed bank is marked full for      fill control check shows it), occupancy
             one of them (``overrun_at_empty_pair``)                    8, the two pairs after read as named
+transposed  an eight-line pair waiting, sixteen one-line pairs         fifteen pairs of no line and the last
+            dropped (``lost_end``)                                     end lost, so the commands that name the
+                                                                       three pairs after them read the pair
+                                                                       after the one named, word for word, and
+                                                                       the one that names the last pair waits
+                                                                       with both banks empty; after a core
+                                                                       reset two pairs are read as named
+transposed  every command on a pair of no line (235 in the run), with  first beat at exactly the latest of 8
+            the fill control check bound                               edges after its bank is marked full, 8
+                                                                       after its acceptance and the cycle after
+                                                                       the last beat of the command before; the
+                                                                       mark sets none of them, which start 513
+                                                                       to 873 edges later, 230 after the
+                                                                       command before and 5 after their
+                                                                       acceptance
 ctrl_reset  22 lines into a full buffer (above)                        every one dropped, occupancy 8
 core_reset  the overrun of release 1.2 into an empty buffer            unchanged: taken, written, its credit
                                                                        returned (credits exact)
@@ -256,22 +271,24 @@ SRAM macro                  a fill writes each of the 256 rows of a macro exactl
 link check count (RTL)      ``fill_credit`` and ``drop_seen`` are never 1 in one cycle, ``drop_seen`` follows
                             exactly the drops of the bench's fill buffer, and the count never falls below -3
 fill control (RTL)          the occupancy never passes 8, and each edge at which a line is dropped with the fill
-                            bank free is reported to the bench (``overrun_at_empty_pair`` requires one)
+                            bank free is reported to the bench (``overrun_at_empty_pair`` requires one), as is
+                            each edge at which a bank is marked full for a pair of no line
 ==========================  ======================================================================================
 
 The count check is bound into ``osb_link_check`` and the fill control check into ``osb_fill``, which only the RTL
 holds, so in a netlist their binds find no target and are left out. Without the fill control check the transposed
-case ``overrun_at_empty_pair`` rests on the port checks alone. The others are bound into cells and macros. After a
-pair with link errors the SRAM rule starts again at the first write after a read, once the bench resumes it, so a
-fill already under way when the rule resumes is not judged (since release 1.4; the drops' pairs stream on at full
-rate, where a fill is always under way). Beats are placed by ``arr_valid``, whose edge 7 is known at the port, so
-each rule is judged up to three cycles late. In release 1.2's ECO'd top the link checks' gate was an
-``ICGx4_ASAP7_75t_R``, which the bind did not reach. The top of release 1.3 is synthesized from its RTL, and the
-gate is the wrapper's ``ICGx1_ASAP7_75t_R`` (``u_link_check.u_check_clkgate.u_icg``) in the final netlist, so its
-rule runs there too. The spare clock gates are ``ICGx4_ASAP7_75t_R`` cells outside the RTL, which the bind does
-not reach. The idle rules skip twelve cycles after every core reset. The bench treats ``CLOCK_FORCE`` as possibly
-set for the rest of a run once it has written a 1 to it. The SRAM gates are left out of the reset rule, because
-their enable is the chip enable alone, which stays low in reset, as the specification states.
+case ``overrun_at_empty_pair`` rests on the port checks alone, and the start of a command on a pair of no line is
+not judged. The others are bound into cells and macros. After a pair with link errors the SRAM rule starts again
+at the first write after a read, once the bench resumes it, so a fill already under way when the rule resumes is
+not judged (since release 1.4; the drops' pairs stream on at full rate, where a fill is always under way). Beats
+are placed by ``arr_valid``, whose edge 7 is known at the port, so each rule is judged up to three cycles late. In
+release 1.2's ECO'd top the link checks' gate was an ``ICGx4_ASAP7_75t_R``, which the bind did not reach. The top
+of release 1.3 is synthesized from its RTL, and the gate is the wrapper's ``ICGx1_ASAP7_75t_R``
+(``u_link_check.u_check_clkgate.u_icg``) in the final netlist, so its rule runs there too. The spare clock gates
+are ``ICGx4_ASAP7_75t_R`` cells outside the RTL, which the bind does not reach. The idle rules skip twelve cycles
+after every core reset. The bench treats ``CLOCK_FORCE`` as possibly set for the rest of a run once it has written
+a 1 to it. The SRAM gates are left out of the reset rule, because their enable is the chip enable alone, which
+stays low in reset, as the specification states.
 
 Sign-off's design check does not accept a bench that reaches inside the design, and it counts each ``bind`` as
 such a place. ``designs/*.json`` therefore leave ``tb/osb_checks.sv`` out, and the checks run in ``tb/run.sh``
@@ -474,9 +491,9 @@ The bench's own trial with random operator flips, in a scratch copy, left two mo
 
 Since release 1.4 the link checks' count stays between -3 and 8, so its hold at -16 is never reached: one branch
 stays uncovered, and a mutant there changes nothing that a run can see. Every dropped line that carries
-``fill_last`` ends one pair at a later pop (design review, G3), which the transposed run checks for one such line,
-two back to back and one behind a one-line pair. No run reaches the hold of the fill control's count at 15
-dropped ends.
+``fill_last`` ends one pair in arrival order (design review, G3 and G4), which the transposed run checks in ten
+cases. The transposed case ``lost_end`` reaches the hold of the fill control's count at 15 dropped ends, and fails
+at every link latency on a scratch copy whose count wraps to 0 there.
 
 The core takes the ``CTRL`` copy only with the fabric reset released, as it takes read data. No run shows a
 difference without that condition. A fabric reset would have to clear the acknowledge while the request is still

@@ -319,9 +319,11 @@ endmodule
 
 // FILL CONTROL (RTL ONLY)
 // The ports do not show the banks, so the bench learns here where a line was dropped at an edge at which the
-// fill bank is free, which only a pair of no line holding the pops allows. The occupancy must never pass 8.
+// fill bank is free, which only a pair of no line holding the pops allows, and at which edges a bank is marked
+// full for a pair of no line. The occupancy must never pass 8.
 module osb_fill_drop_check (
   input logic       drop,
+  input logic       empty_set,
   input logic [1:0] bank_full,
   input logic       fill_bank,
   input logic [3:0] occupancy
@@ -344,6 +346,8 @@ module osb_fill_drop_check (
       fail($sformatf("fill buffer occupancy %0d", occupancy));
     if (drop === 1'b1 && bank_full[fill_bank] === 1'b0)
       osb_tb.free_bank_drops[osb_tb.cycle + 1] = 1'b1;
+    if (empty_set === 1'b1)
+      osb_tb.empty_marks.push_back(osb_tb.cycle + 1);
   end
 
 endmodule
@@ -356,5 +360,5 @@ endmodule
 bind ICGx1_ASAP7_75t_R osb_gate_check u_gate_check (.gated_clk(GCLK));
 bind fakeram_256x128 osb_sram_check u_sram_check (.clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in));
 bind osb_link_check osb_link_count_check u_link_count_check (.credit(credit), .drop_seen(drop_seen), .held(held));
-bind osb_fill osb_fill_drop_check u_fill_drop_check (.drop(drop), .bank_full(bank_full), .fill_bank(fill_bank),
-                                                    .occupancy(occupancy));
+bind osb_fill osb_fill_drop_check u_fill_drop_check (.drop(drop), .empty_set(empty_set), .bank_full(bank_full),
+                                                    .fill_bank(fill_bank), .occupancy(occupancy));

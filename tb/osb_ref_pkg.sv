@@ -20,6 +20,7 @@ package osb_ref_pkg;
     beat_t data;
     bit undefined;                                // the pair broke the link protocol
     bit holes;                                    // the block dropped lines of the pair, whose rows keep older data
+    bit no_line;                                  // a pair of no line, its bank marked full with no write
   } expect_t;
 
   typedef struct {
@@ -393,6 +394,7 @@ package osb_ref_pkg;
     bit full[2];
     bit spoiled[2];                               // a line of a bad pair went into the bank
     bit holes[2];                                 // lines of the pair in the bank were dropped
+    bit no_line[2];                               // the bank holds a pair of no line
     int fill_bank;
     int read_bank;
     fill_line waiting[$];
@@ -400,6 +402,8 @@ package osb_ref_pkg;
     bit waiting_holes[$];
     int waiting_empty[$];                         // pairs of no line behind each waiting line
     int empty_pairs;                              // pairs of no line ahead of the oldest waiting line
+    int no_line_pairs;                            // pairs of no line ended since the reset
+    int lost_ends;                                // dropped ends beyond the 15 that one waiting line keeps
     bit commands[$];
     expect_t expected[$];
     int served;
@@ -417,6 +421,7 @@ package osb_ref_pkg;
         full[b] = 0;
         spoiled[b] = 0;
         holes[b] = 0;
+        no_line[b] = 0;
         bank_lines[b] = 0;
         for (int operand = 0; operand < 2; operand++)
           for (int row = 0; row < ROWS; row++)
@@ -429,6 +434,8 @@ package osb_ref_pkg;
       waiting_holes.delete();
       waiting_empty.delete();
       empty_pairs = 0;
+      no_line_pairs = 0;
+      lost_ends = 0;
       commands.delete();
       expected.delete();
       served = 0;
@@ -537,6 +544,7 @@ package osb_ref_pkg;
         beat.b_row = plan[n].b_row;
         beat.undefined = spoiled[read_bank];
         beat.holes = holes[read_bank];
+        beat.no_line = no_line[read_bank];
         beat.data = broadcast(operand_beat(read_bank, OPERAND_A, plan[n].a_row, plan[n].a_fetch),
                               operand_beat(read_bank, OPERAND_B, plan[n].b_row, plan[n].b_fetch));
         expected.push_back(beat);
@@ -545,6 +553,7 @@ package osb_ref_pkg;
       full[read_bank] = 0;
       spoiled[read_bank] = 0;
       holes[read_bank] = 0;
+      no_line[read_bank] = 0;
       bank_lines[read_bank] = 0;
       for (int operand = 0; operand < 2; operand++)
         for (int row = 0; row < ROWS; row++)
@@ -583,15 +592,17 @@ package osb_ref_pkg;
     // A pair of no line takes the fill bank with no write, so its rows keep the data of the pair read before.
     function void end_empty_pair();
       holes[fill_bank] = 1;
+      no_line[fill_bank] = 1;
       full[fill_bank] = 1;
       fill_bank ^= 1;
       empty_pairs--;
+      no_line_pairs++;
     endfunction
 
     // The block drops a line only with FILL_DEPTH lines waiting, none of them popped yet. A dropped fill_last
     // ends the pair of the newest waiting line if that line has no end yet, and the rows of that pair not sent
     // keep older data. Otherwise it is a pair of no line behind that line, up to 15 of them, and a further end
-    // is lost.
+    // is lost. The commands from then on read the pair after the one they name, until a core reset.
     function void drop_last();
       int newest = waiting.size() - 1;
       fill_line line;
@@ -607,6 +618,8 @@ package osb_ref_pkg;
       end
       else if (waiting_empty[newest] < 15)
         waiting_empty[newest]++;
+      else
+        lost_ends++;
     endfunction
 
     // a line that enters the fill buffer; hole: lines of its pair were dropped before it

@@ -251,6 +251,13 @@ module osb_tb;
   longint drops_since_ready = 0;
   bit fill_watched = 1'b0;                        // the fill control check is bound (RTL with the cell checks)
   bit free_bank_drops[int];                       // edges at which it saw a line dropped with the fill bank free
+  int empty_marks[$];                             // edges at which it saw a bank marked full for a pair of no line
+  int no_line_starts = 0;                         // commands on pairs of no line started since the last flush
+  int no_line_checked = 0;                        // the same over the run, with their start judged
+  int no_line_marked = 0;                         // those whose start the mark of their bank set
+  int no_line_accepted = 0;                       // those whose start their acceptance set
+  int no_line_wait_least = NEVER;                 // fewest edges that a start set otherwise came after the mark's cycle
+  int no_line_wait_most = 0;                      // most edges
   int rogue_push_cycle = -1;                      // push edge of the last rogue line, and the buffer there
   int rogue_push_before = -1;
   bit rogue_push_popped = 1'b0;
@@ -760,6 +767,46 @@ module osb_tb;
     last_beat_cycle = -10;
     starve_cycles = 0;
     starve_reported = 1'b0;
+    empty_marks.delete();
+    no_line_starts = 0;
+  endfunction
+
+  // A command on a pair of no line is issued at the edge after its bank is marked full, once it has been accepted
+  // and the command before it has issued its last beat. The pairs of no line are marked and read in order, so the
+  // k-th such command since the last flush reads the bank of the k-th mark.
+  function automatic void check_no_line_start(int index, int first);
+    int mark;
+    int due;
+    if (no_line_starts >= empty_marks.size()) begin
+      fail($sformatf("command %0d on a pair of no line: first beat at cycle %0d with no bank marked full for it", index,
+                     first));
+      no_line_starts++;
+      return;
+    end
+    mark = empty_marks[no_line_starts];
+    no_line_starts++;
+    due = mark + READ_LATENCY;
+    if (command_accept[index] + READ_LATENCY > due)
+      due = command_accept[index] + READ_LATENCY;
+    if (index > 0 && command_first[index-1] >= 0 && command_first[index-1] + command_beats[index-1] > due)
+      due = command_first[index-1] + command_beats[index-1];
+    if (index > 0 && command_first[index-1] < 0)
+      fail($sformatf("command %0d on a pair of no line started before command %0d", index, index - 1));
+    else if (first != due)
+      fail($sformatf("command %0d on a pair of no line: first beat at cycle %0d, expected %0d (bank marked full at edge %0d, accepted at %0d, command %0d ended at %0d)",
+                     index, first, due, mark, command_accept[index], index - 1,
+                     index > 0 ? command_first[index-1] + command_beats[index-1] - 1 : -1));
+    no_line_checked++;
+    if (due == mark + READ_LATENCY)
+      no_line_marked++;
+    else begin
+      if (due == command_accept[index] + READ_LATENCY)
+        no_line_accepted++;
+      if (due - (mark + READ_LATENCY) < no_line_wait_least)
+        no_line_wait_least = due - (mark + READ_LATENCY);
+      if (due - (mark + READ_LATENCY) > no_line_wait_most)
+        no_line_wait_most = due - (mark + READ_LATENCY);
+    end
   endfunction
 
   always @(negedge core_clk) begin : scoreboard
@@ -821,6 +868,8 @@ module osb_tb;
         if (beat.index == 0 && beat.command < command_first.size()) begin
           command_first[beat.command] = cycle;
           commands_started++;
+          if (beat.no_line && fill_watched)
+            check_no_line_start(beat.command, cycle);
           if (command_exact[beat.command] && !command_reported[beat.command]) begin
             due = first_due(beat.command);
             if (due >= 0 && cycle != due)
@@ -1430,6 +1479,13 @@ module osb_tb;
     if (fill_drops > 0)
       note($sformatf("%0d lines dropped from a full fill buffer, %0d beats of their pairs compared with older data in their rows",
                      fill_drops, beats_with_holes));
+    if (no_line_checked > no_line_marked)
+      note($sformatf("%0d commands on pairs of no line started as the interface gives: %0d set by the mark of their bank, %0d by their acceptance and %0d by the command before, %0d to %0d edges after the mark's cycle",
+                     no_line_checked, no_line_marked, no_line_accepted, no_line_checked - no_line_marked - no_line_accepted,
+                     no_line_wait_least, no_line_wait_most));
+    else if (no_line_checked > 0)
+      note($sformatf("%0d commands on pairs of no line started as the interface gives, each set by the mark of its bank",
+                     no_line_checked));
     note($sformatf("%0d commands accepted, %0d lines sent, %0d beats checked", commands_total, lines_sent_total, beats_checked));
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
@@ -1547,7 +1603,7 @@ module osb_tb;
   // the link latency given
   task automatic test_transposed();
     string drop_cases[$] = '{"two_ends", "behind_own_last", "nine_ends", "behind_short_pairs", "fifteen_ends",
-                             "short_pair_ahead", "second_overrun", "overrun_at_empty_pair"};
+                             "short_pair_ahead", "second_overrun", "overrun_at_empty_pair", "lost_end"};
     string single_case;
     int first_latency = 1;
     int last_latency = 5;
@@ -1723,8 +1779,11 @@ module osb_tb;
     int named = 0;                                // first pair compared with its rows
     bit behind = 1'b0;                            // pair 5 waits behind pairs 3 and 4 as pairs of no line
     bit at_edges = 1'b0;                          // overruns at the edges that end those pairs
+    bit lost = (name == "lost_end");              // commands from pairs[named] on read the pair after the one named
     int sent;
     int base;                                     // command index of pairs[0]
+    int no_line_pairs = model.no_line_pairs;
+    int no_line_checks = no_line_checked;
 
     cycle_limit = cycle + 30000;
     link_latency = latency;
@@ -1737,6 +1796,7 @@ module osb_tb;
       "short_pair_ahead": short_pair_ahead(pairs, ends[0], named);
       "second_overrun": second_overrun(pairs, ends[1], named);
       "overrun_at_empty_pair": overrun_at_empty_pair(pairs, named);
+      "lost_end": lost_end(pairs, ends[0], named);
       default: fail({"unknown dropped-end case ", name});
     endcase
     if (pairs.size() == 0)
@@ -1777,18 +1837,29 @@ module osb_tb;
     end
     if (at_edges)
       overruns_at_empty_pairs(pairs);
+    if (lost && (model.lost_ends != 1 || model.waiting_empty[FILL_DEPTH - 1] != 15))
+      fail($sformatf("bench: %s: the reference model lost %0d ends and keeps %0d pairs of no line, 1 and 15 expected", name,
+                     model.lost_ends, model.waiting_empty[FILL_DEPTH - 1]));
 
-    // commands for pairs[first] on, those from pairs[named] on compared with their rows
+    // commands for pairs[first] on, those from pairs[named] on compared with their rows, or after a lost end with
+    // the rows of the pair after the one that they name
     base = command_accept.size() + command_queue.size() - first;
     link_budget = -1;
-    for (int i = first; i < pairs.size(); i++)
-      queue_command(pairs[i], ORDER_2X2, 0, 0, i >= named);
+    for (int i = first; i < pairs.size() - int'(lost); i++)
+      queue_command(pairs[(lost && i >= named) ? i + 1 : i], ORDER_2X2, 0, 0, i >= named);
     wait_completed(base + named - 1, 16000);
     resume_fill_rule();
-    wait_completed(base + pairs.size() - 1, 6000);
-    finish_traffic();
-    expect_flags(1'b0, 1'b0, {name, ": the pairs after the drops"});
-    check_quiet_registers({name, ": after the drops, with no reset"});
+    wait_completed(base + pairs.size() - 1 - int'(lost), 6000);
+    if (fill_watched && no_line_checked - no_line_checks != model.no_line_pairs - no_line_pairs)
+      fail($sformatf("bench: %s: %0d of %0d commands on pairs of no line had their start judged", name,
+                     no_line_checked - no_line_checks, model.no_line_pairs - no_line_pairs));
+    if (lost)
+      reset_after_lost_end(name);
+    else begin
+      finish_traffic();
+      expect_flags(1'b0, 1'b0, {name, ": the pairs after the drops"});
+      check_quiet_registers({name, ": after the drops, with no reset"});
+    end
   endtask
 
   // lines with fill_last and without credits, back to back, each dropped from the full buffer
@@ -1998,6 +2069,47 @@ module osb_tb;
       expect_full_buffer("after a line dropped at the edge of a pair of no line");
       error_clear("after a line dropped at the edge of a pair of no line");
     end
+  endtask
+
+  // A LOST PAIR END
+  // Pairs 0 and 1 fill both banks, and pair 2 waits, eight lines with fill_last on line 7. The one-line pairs 3 to
+  // 18 are dropped. Pairs 3 to 17 are the fifteen pairs of no line that one waiting line keeps, and the end of pair
+  // 18 is lost. Pairs 19 to 21 come on credits into the banks that pairs 18 to 20 would have taken, so the commands
+  // that name pairs 18 to 20 read pairs 19 to 21, word for word, and the command that names pair 21 finds no pair.
+  // A core reset ends it, and the pairs sent after the reset are read as named.
+  function automatic void lost_end(ref panel_pair pairs[$], output int ends, output int named);
+    for (int i = 0; i < 22; i++)
+      pairs.push_back(new_pair(style_t'(i % 4)));
+    pairs[2].cut(FILL_DEPTH, 1'b1);
+    for (int i = 3; i <= 18; i++)
+      pairs[i].cut(1);
+    ends = 16;
+    named = 18;
+  endfunction
+
+  // The command that names the last pair sent waits with both banks empty until the core reset discards it. The
+  // two pairs sent after the reset are read as named, word for word.
+  task automatic reset_after_lost_end(string name);
+    panel_pair after[$];
+    int index = command_accept.size();
+
+    queue_command(null);
+    wait_quiet();
+    if (command_accept.size() != index + 1 || model.commands.size() != 1 || model.full[0] || model.full[1])
+      fail($sformatf("bench: %s: the command that names the last pair not waiting with both banks empty", name));
+    check_quiet_registers({name, ": a command on the pair after the last one sent"});
+
+    core_reset(24);
+    wait_cmd_ready(1'b1, 2 * CTRL_LIMIT, {name, ": cmd_ready after the core reset"});
+    for (int i = 0; i < 2; i++) begin
+      after.push_back(new_pair(style_t'(i + 1)));
+      send_pair(after[i]);
+      queue_command(after[i], ORDER_2X2, 0, 0, 1'b1);
+    end
+    wait_completed(1, 4000);
+    finish_traffic();
+    expect_flags(1'b0, 1'b0, {name, ": the pairs after the core reset"});
+    check_quiet_registers({name, ": after a lost end and a core reset"});
   endtask
 
   // an isolated command, bubbles of set lengths, and a stall on a slow fill
