@@ -102,9 +102,10 @@ set route_stop 44
 # than the block alone does.
 set setup_margin 20
 set hold_margin 10
-# The inputs, whose hold shifts by 16.0 ps at the crosstalk bound with the clock rules in place, get
-# that plus 3 ps, less the margin above, in repair alone (runs/clock-ndr.rst).
-set hold_class_margins {inputs 9}
+# The inputs shift by up to 16.4 ps at the crosstalk bound with the clock rules in place, and sign-off's
+# extraction reads their hold up to 2.8 ps below the flow's. They get that plus 3 ps, less the margin
+# above, in repair alone (runs/clock-ndr.rst, runs/release-1.5.2.rst).
+set hold_class_margins {inputs 12}
 # Hold repair leaves every path 60 ps of setup slack at the flow's grade where it can. The fill
 # inputs' padding had taken the top's setup at 1,250 MHz down to +30 ps.
 set hold_setup_keep 60
