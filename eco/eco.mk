@@ -12,7 +12,7 @@
 ECO_PATCH ?=
 ECO_CHANGE ?=
 ECO_BASE ?= $(BUILD)/osb_top
-ECO_BASE_RELEASE ?= 1.5.1
+ECO_BASE_RELEASE ?= 1.5.2
 ECO_BASE_SUM ?= $(shell sed -n 's/^$(ECO_BASE_RELEASE) osb_top \([0-9a-f]*\)$$/\1/p' eco/bases.txt)
 # Outputs of the change's gates, whose worst paths the flat timing reports at both grades
 ECO_THROUGH ?=

@@ -52,19 +52,19 @@ osb_top,bench_idle_start_ns,2013
 osb_top,bench_quiet_end_ns,1918
 osb_top,bench_quiet_start_ns,1028
 osb_top,bench_read_latency,8
-osb_top,cell_area_um2,1274.69
+osb_top,cell_area_um2,1296.37
 osb_top,core_area_um2,64951.5
 osb_top,die_area_um2,66087.4
-osb_top,excepted_endpoints,3258
+osb_top,excepted_endpoints,3332
 osb_top,exceptions,15
-osb_top,hold_slack_ns,0.010181
+osb_top,hold_slack_ns,0.010061
 osb_top,max_delays_ns,7.555
 osb_top,period_ns,0.889
-osb_top,power_mw,104.672
-osb_top,setup_slack_ns,0.100082
-osb_top,synth_cells,4657
-osb_top,timed_endpoints,14883
-osb_top,wire_length_um,202487
+osb_top,power_mw,104.816
+osb_top,setup_slack_ns,0.105175
+osb_top,synth_cells,4823
+osb_top,timed_endpoints,15068
+osb_top,wire_length_um,201136
 osb_top_1250,bench_busy_end_ns,4165
 osb_top_1250,bench_busy_start_ns,1298
 osb_top_1250,bench_cycles,5313
@@ -74,19 +74,19 @@ osb_top_1250,bench_idle_start_ns,1820
 osb_top_1250,bench_quiet_end_ns,1731
 osb_top_1250,bench_quiet_start_ns,932
 osb_top_1250,bench_read_latency,8
-osb_top_1250,cell_area_um2,1274.69
+osb_top_1250,cell_area_um2,1296.37
 osb_top_1250,core_area_um2,64951.5
 osb_top_1250,die_area_um2,66087.4
-osb_top_1250,excepted_endpoints,3258
+osb_top_1250,excepted_endpoints,3332
 osb_top_1250,exceptions,15
-osb_top_1250,hold_slack_ns,0.010181
+osb_top_1250,hold_slack_ns,0.010061
 osb_top_1250,max_delays_ns,7.466
 osb_top_1250,period_ns,0.8
-osb_top_1250,power_mw,116.086
-osb_top_1250,setup_slack_ns,0.055082
-osb_top_1250,synth_cells,4657
-osb_top_1250,timed_endpoints,14883
-osb_top_1250,wire_length_um,202487
+osb_top_1250,power_mw,116.246
+osb_top_1250,setup_slack_ns,0.060175
+osb_top_1250,synth_cells,4823
+osb_top_1250,timed_endpoints,15068
+osb_top_1250,wire_length_um,201136
 osb_xbar,bench_busy_end_ns,4627
 osb_xbar,bench_busy_start_ns,1442
 osb_xbar,bench_cycles,5305
