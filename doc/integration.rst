@@ -85,18 +85,18 @@ Clock insertion delay
 Every port budget counts from the mean clock arrival at the level's own registers, so the chip's clock tree must
 deliver the clocks of the array, the L2 and the issue logic to their registers at the time at which ours see
 them. Measured from the clock pins of ``osb_top`` on the routed hierarchy with extracted parasitics
-(``make skew`` on the views of release 1.5.1). The layout and its tree are the same at both grades, and so are
+(``make skew`` on the views of release 1.5.2). The layout and its tree are the same at both grades, and so are
 these delays:
 
 =========  ===================================================  ============  ============
 clock      registers                                            SS (ps)       FF (ps)
 =========  ===================================================  ============  ============
-core_clk   the top's registers (mean)                           365.7         219.1
-core_clk   each partition's registers (mean), against the top   +0.1 to +2.9  -8.3 to -5.7
-fab_clk    the register block (mean)                            58.7          34.5
+core_clk   the top's registers (mean)                           346.1         203.6
+core_clk   each partition's registers (mean), against the top   -2.3 to +0.6  -3.3 to -0.1
+fab_clk    the register block (mean)                            61.5          36.1
 =========  ===================================================  ============  ============
 
-The spread of the core registers across the four slices and the crossbar is 17.3 ps at SS and 13.2 ps at FF. The
+The spread of the core registers across the four slices and the crossbar is 17.4 ps at SS and 14.2 ps at FF. The
 top's timing model (``osb_top_SS.lib``, ``osb_top_FF.lib``) carries these delays as the clock pins' clock tree
 paths.
 
@@ -173,11 +173,11 @@ roots are not named: the flow finds them on the placed design as the cells that 
 pins, followed back through buffers and inverters. Those trees are built later, by the repair, and the timed
 placement pulls their drivers towards the slices, so each root group stands at the median point of the
 drivers and the slice pins that they feed, where the trees divide between the slices. Roots that lie within
-10 um of each other share one group, and the three roots of the top do. On the routed top of release 1.5.1
-(``make spare-images``) the read command's trees start 0.3 to 31.7 um from the root group (median 2.2 um) and
-the bank select's root 2.8 um from it, but the push tree's root buffer stands 53.0 um from any group (its driving
-register 51.3 um). On the top of release 1.5 the push root stood 11.7 um from the nearest group
-(runs/spares-1.5.rst), so the roots' places move with the placement.
+10 um of each other share one group, and the three roots of the top do. On the routed top of release 1.5.2
+(``make spare-images``) the read command's trees start 0.3 to 5.8 um from the root group (median 1.3 um), but
+the bank select's root stands 27.0 um from it and the push tree's root 52.1 um (27.2 um from any group). On the
+top of release 1.5 the push root stood 11.7 um from the nearest group (runs/spares-1.5.rst), and on that of
+1.5.1 53.0 um, so the roots' places move with the placement.
 
 Every group holds the same 29 cells, about 4.2 um2:
 
@@ -412,12 +412,12 @@ Status
 ------
 
 All six configurations (each level at 1,125 and at 1,250 MHz) give ``SIGNOFF PASS`` on the layouts of release
-1.5.1, and the project's own checks pass on the routed hierarchy at both grades: flat timing in both modes at SS
-and FF, 17.3 ps of skew across partitions, a read latency of 8 cycles from command acceptance on the RTL and the
-final netlist, an idle ratio of 2.13% at 1,125 MHz and 2.10% at 1,250 MHz, plain channels of at most 11.99 um,
+1.5.2, and the project's own checks pass on the routed hierarchy at both grades: flat timing in both modes at SS
+and FF, 17.4 ps of skew across partitions, a read latency of 8 cycles from command acceptance on the RTL and the
+final netlist, an idle ratio of 2.33% at 1,125 MHz and 2.29% at 1,250 MHz, plain channels of at most 11.99 um,
 the scan flush and reset checks, the proofs of every final netlist and the crosstalk bound with its listed
-misses. The static drop on the worse rail is 1.23% at the top, 0.28% in a slice and 0.31% in the crossbar at
+misses. The static drop on the worse rail is 1.24% at the top, 0.28% in a slice and 0.31% in the crossbar at
 1,125 MHz, and 1.37%, 0.31% and 0.35% at 1,250 MHz. The outlines are 99.9 x 86.4 um for the slice, 88.3 x 54.9
 um for the crossbar and 314.2 x 210.3 um for the top. ``rtl/`` and ``tb/`` hold the RTL and testbench of release
-1.5.1, from which every level is built. Releases 1.0 to 1.5 are commits 5002b33, a2c8dc8, 253da41, d0efccd,
-cd63fe3 and 3c9a6ea (doc/release.rst).
+1.5.2, from which every level is built. Releases 1.0 to 1.5.1 are commits 5002b33, a2c8dc8, 253da41, d0efccd,
+cd63fe3, 3c9a6ea and 6d79897 (doc/release.rst).

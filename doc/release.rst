@@ -1,6 +1,142 @@
 Releases
 ========
 
+Release 1.5.2
+-------------
+
+Release 1.5.2 of Furud-OSB mends one fault of the top's fill control of release 1.5.1, with no new function and
+``ID_VERSION`` kept at 0x0103. The top is synthesized and laid out again from ``rtl/``, and the partitions, whose
+sources did not change, rebuild to the final DEFs of release 1.5. The release is the commit tagged ``v1.5.2``,
+which adds only documents to commit ec30826, whose clean-checkout release run went through in one pass.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- ``osb_fill``: every dropped ``fill_last`` now ends exactly one pair in arrival order. Release 1.5.1 counted
+  the dropped ends, and each pop of a line without its own ``fill_last`` took one. With more dropped ends than
+  waiting lines, the extra ends were taken by lines sent after the drops, and the pair that those lines began
+  was read with older rows (design review, G4). The count also split a short pair that waited ahead of a
+  dropped end. Each fill buffer entry now carries an end flag and a count of pairs of no line behind it. A
+  dropped end sets the newest waiting line's flag if it is clear, and otherwise adds a pair of no line behind
+  it, up to 15. Once that line is popped, pops wait, and each pair of no line marks a free fill bank full with
+  no write. The registered push also waits for them, so the occupancy never passes 8. The interface and the
+  specification state the rule once.
+- The bench's transposed run adds seven cases at link latencies 1 to 5 (L2 answer times 0 to 4), among them the
+  nine dropped ends of G4, fifteen pairs of no line, a lost sixteenth end with the core reset that recovers
+  from it, a short pair ahead of a dropped end, and overruns while pairs of no line wait. All of them fail on
+  the fill control of release 1.5.1 and pass on 1.5.2. The reference model keeps the ends as the RTL does.
+  Each run of the bench now starts from an initial block of its own, which took ``tb/run.sh`` with its build
+  from 12.6 minutes to 2.5.
+- ``tests/cases/fill_bound_proof.sh`` proves for any inputs that the occupancy never passes 8 and that no line
+  is popped while pairs of no line wait. The push register proof is scoped to traces with no dropped
+  ``fill_last``.
+- The top's repair gives the inputs 12 ps over the hold margin (was 9), after the first layout missed the
+  crosstalk bound on the top's input class by 0.2 ps (runs/release-1.5.2.rst).
+
+Verdicts
+~~~~~~~~
+
+The tops' record runs (``signoff run --record``, every check, on the development build) passed 28 checks at
+both grades and renewed their rows of runs/signoff.csv. Their levels check failed, because the partitions'
+sign-off reports in that build predated the change to ``rtl/osb_fill.sv``, which the partitions' bench reads.
+Coverage is 461 of 461 lines and 211 of 212 branches (the credit count's hold at -16), and the mutants 28 of 30
+and 20 of 20, with survivors 6 and 18 as in release 1.5.1. ``make own-checks`` passed on the same build.
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ec30826 then ran from 07:17 to 08:06 UTC and
+exited 0 (runs/release-1.5.2.rst). It rebuilt every level to GDS with the final DEFs of the development build
+(top ``ade536f9...``, slice ``33d7c992...``, crossbar ``3a5f1781...``):
+
+==============  ================================================================
+configuration   verdict
+==============  ================================================================
+osb_slice       SIGNOFF PASS (29 passed)
+osb_slice_1250  SIGNOFF PASS (29 passed)
+osb_xbar        SIGNOFF PASS (28 passed)
+osb_xbar_1250   SIGNOFF PASS (28 passed)
+osb_top         SIGNOFF PASS (30 passed)
+osb_top_1250    SIGNOFF PASS (30 passed)
+==============  ================================================================
+
+The lock check compared the six limits files with the lock (2 of 2 items at every level), the tops' levels
+check passed 2 of 2 and their record check 24 of 24 items, and ``make own-checks`` passed every own check at both
+grades, the crosstalk bound with its listed misses (four classes, each in both modes and at both grades).
+``make handoff`` then ran in the same build and passed 113 of 113 items.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,125 MHz
+     - 1,250 MHz
+     - run
+   * - setup slack at SS, func: top (slice and crossbar as in 1.5)
+     - +105.2 ps (1.5.1: +100.1)
+     - +60.2 ps (1.5.1: +55.1)
+     - sign-off, record runs
+   * - hold slack at FF, top
+     - +10.1 ps (1.5.1: +10.2)
+     - the same
+     - sign-off, record runs
+   * - flat timing, func
+     - setup +103 ps (1.5.1: +97), hold +10 ps
+     - setup +58 ps (1.5.1: +52), hold +10 ps
+     - ``make flat-timing``
+   * - flat timing, shift
+     - setup +366 ps (1.5.1: +462), hold +10 ps
+     - setup +277 ps (1.5.1: +373), hold +10 ps
+     - ``make flat-timing``
+   * - skew across partitions, read latency
+     - 17.4 ps (1.5.1: 17.3), 8 cycles
+     - the same
+     - ``make skew``, ``make latency``
+   * - IR drop, top
+     - 1.24% (1.5.1: 1.23%)
+     - 1.37% (1.5.1: 1.37%)
+     - sign-off, record runs
+   * - power with the partitions
+     - 104.82 mW (1.5.1: 104.67)
+     - 116.25 mW (1.5.1: 116.09)
+     - sign-off, record runs
+   * - idle ratio, full-load standard-cell power
+     - 2.33%, 50.53 mW (1.5.1: 2.13%, 50.38 mW)
+     - 2.29%, 56.13 mW (1.5.1: 2.10%, 55.97 mW)
+     - ``make idle-ratio``
+   * - placed standard cells, spares aside
+     - 50,098 (1.5.1: 49,828; release target 49,900, missed)
+     - the same
+     - ``make power-groups``
+   * - synthesized cells, top
+     - 4,823 (1.5.1: 4,657)
+     - the same
+     - sign-off size
+
+The top's registers now see the clock 346.1 ps (SS) and 203.6 ps (FF) after its clock pin, against 365.7 and
+219.1 ps in release 1.5.1, and the chip's tree must follow (doc/integration.rst, section Clock insertion delay).
+The top's LEF keeps its pins and outline, and the partitions' views equal release 1.5's.
+
+Weaknesses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every weakness of release 1.5.1 still stands unless this list says otherwise:
+
+- The placed cells of the whole design miss the release 1.5 target of 49,900 by 198. The mend's 37 registers
+  and their logic add 166 cells in synthesis, and the top's hold repair 96 cells.
+- The idle ratio rises from 2.13 to 2.33%, since the new registers are clocked every cycle (1.175 mW idle
+  against 1.075).
+- The crosstalk bound leaves four hold classes below zero: the flat input class is now at -1.4 ps (1.5.1:
+  -2.3), and the top's input class passes at +0.6 ps.
+- The lost sixteenth end is now reached (transposed, ``lost_end``). No run shows a difference without the
+  fabric-reset condition of the core's ``CTRL`` capture, and the bench's check of when a command on a pair of
+  no line starts was never seen to fail on a late start (doc/verification.rst).
+- The push register proof covers the traces in which no line with ``fill_last`` is dropped; the bound proof
+  and the bench cover the rest. The bound proof shows no data, only the occupancy and the hold of pops.
+- The spare group at the top's control-tree roots stands 52.1 um from the push tree's root on this placement
+  (27.2 um from any group).
+- Software still cannot tell this release from 1.5 or 1.5.1 by ``ID_VERSION`` (0x0103).
+
 Release 1.5.1
 -------------
 

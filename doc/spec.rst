@@ -278,16 +278,16 @@ passed 8, the write pointer wrapped over a waiting line, and the link could stal
   line, keep their banks and are read as named (design review, G3 and G4). A pair of no line returns no credit,
   since it holds no entry.
 
-The drop is decided one edge ahead. At the edge that moves a line from the input register to the push stage
-(t+2), the fill control takes the occupancy and the bank flags that this edge leaves, finds whether the line
-would meet 8 waiting lines and no pop at the next edge, and registers its push (``push_kept``) only if it would
-not. A full buffer pops exactly while its fill bank is not full and no pair of no line waits, because the reset
-credits are all out before 8 lines can wait, so the bank flag, the occupancy and whether ``empty_pairs`` will be
-0 are all that the decision needs. ``push_kept`` drives
-the fill buffers of all four slices straight from its register, and a dropped line is the push stage's valid
-without it. The first form of release 1.4 gated the push with ``pop_next``, which waits on the fill bank's full
-flag and the credit count. On the release's ECO'd layout that path set the top's setup slack at 1,250 MHz and
-missed the crosstalk bound (runs/push-register.rst). Both forms give the same cycles at every port.
+The drop is decided one edge ahead. At the edge that moves a line from the input register to the push stage (t+2),
+the fill control takes the occupancy and the bank flags that this edge leaves, finds whether the line would meet 8
+waiting lines and no pop at the next edge, and registers its push (``push_kept``) only if it would not. A full
+buffer pops exactly while its fill bank is not full and no pair of no line waits, because the reset credits are
+all out before 8 lines can wait, so the bank flag, the occupancy and whether ``empty_pairs`` will be 0 are all
+that the decision needs. ``push_kept`` drives the fill buffers of all four slices straight from its register, and
+a dropped line is the push stage's valid without it. The first form of release 1.4 gated the push with
+``pop_next``, which waits on the fill bank's full flag and the credit count. On the release's ECO'd layout that
+path set the top's setup slack at 1,250 MHz and missed the crosstalk bound (runs/push-register.rst). Both forms
+give the same cycles at every port.
 
 A driver that reads ``CREDIT_OVERRUN`` with ``ID_VERSION`` 0x0103 need not reset the core. With ``ID_VERSION``
 0x0102 it must reset the core, since the occupancy may have passed 8.

@@ -353,15 +353,14 @@ the cycle after a drop: idle, ctrl_reset and transposed reported ``fill_credit``
 the idle run's line at the edge of a pop, read with its differences shown, differed from the lines sent only in
 A row 0, the row of the line that left at that edge.
 
-The fill control was later changed to register its kept push (doc/spec.rst, section Overrun into a full
-buffer). ``tests/cases/push_register_proof.sh`` proves that the fill control and bank flags give the outputs of
-release 1.4's in every cycle after a reset, as long as at most one dropped pair end waits and no pop of a line
-with its own ``fill_last`` meets it. Release 1.4 kept a single dropped end, which any pop took, so the two differ
-by design outside those traces. A cover run of the same script reaches a drop, a dropped end taken by a pop and
-a push into a full buffer at a pop edge within them. The proof fails on a copy that reads the bank flag of the
-current fill bank instead of the next one. On the changed RTL (commit 846233b, which 49a86c2 keeps)
-``make bench`` ended with ``12 passed, 0 failed``, and sign-off's function checks at the top (``signoff run
-signoff/osb_top.toml --only design,bench,coverage,mutants,equiv,rtl,size -j 4``) all passed:
+The fill control was later changed to register its kept push (doc/spec.rst, section Overrun into a full buffer).
+``tests/cases/push_register_proof.sh`` proves that the fill control and bank flags give the outputs of release
+1.4's in every cycle after a reset, as long as no line with ``fill_last`` is dropped. Release 1.4 kept a single
+dropped end, which the next pop took, so the two differ by design outside those traces. A cover run of the same
+script reaches a drop and a push into a full buffer at a pop edge within them. The proof fails on a copy that
+reads the bank flag of the current fill bank instead of the next one. On the changed RTL (commit 846233b, which
+49a86c2 keeps) ``make bench`` ended with ``12 passed, 0 failed``, and sign-off's function checks at the top
+(``signoff run signoff/osb_top.toml --only design,bench,coverage,mutants,equiv,rtl,size -j 4``) all passed:
 
 =================  ============================================================================================
 check              result
@@ -510,6 +509,14 @@ On the sources of release 1.5.1, with the core_reset sweep and the new transpose
 (every check, runs/release-1.5.1.rst) passed: bench 16 of 16 items, lines 443 of 443 and branches 200 of 201
 (the same hold at -16), mutants 28 of 30 and 20 of 20, with survivors 6 and 18, and gate-level simulation 24 of
 24 items.
+
+On the sources of release 1.5.2, with the ten dropped-end cases, the tops' record runs (every check,
+runs/release-1.5.2.rst) passed the function checks: bench 16 of 16 items, lines 461 of 461 and branches 211 of
+212 (the same hold at -16), mutants 28 of 30 and 20 of 20, with survivors 6 and 18, and gate-level simulation
+24 of 24 items. The fill control's bound proof (``tests/cases/fill_bound_proof.sh``) shows for any inputs that
+the occupancy never passes 8 and that no line is popped while pairs of no line wait, and reaches pairs of no
+line and a line into the full buffer while they hold the pops. It fails at step 40 of the engine's trace on a
+copy whose kept push leaves that hold out.
 
 The bench does not reach an overrun into a full buffer at the edge that pops a pair's last line. A scratch copy
 of the registered push that reads the full flag of the current fill bank instead of the next one, which drops

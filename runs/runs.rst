@@ -678,6 +678,46 @@ and corner. Overflow and DRC columns stay empty until global and detailed routin
      - 0
      - 8,698
      - 1,274.7
+   * - `release-1.5.2`_ (first layout)
+     - osb_top
+     - final, flow figures at 800 ps
+     - +61.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,056
+     -
+   * - `release-1.5.2`_ (inputs 12 ps over the hold margin)
+     - osb_top
+     - final, flow figures at 800 ps
+     - +60.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,968
+     -
+   * - `release-1.5.2`_ (record run)
+     - osb_top
+     - sign-off, every check, ``--record``
+     - +105.2
+     - 0
+     - +10.1
+     -
+     - 0
+     - 8,968
+     - 1,296.4
+   * - `release-1.5.2`_ (record run)
+     - osb_top_1250
+     - sign-off, every check, ``--record``
+     - +60.2
+     - 0
+     - +10.1
+     -
+     - 0
+     - 8,968
+     - 1,296.4
 
 Cells and area are those of synthesis up to placement, and of the placed cells (no fill, decap or taps) from
 routing on; from release 1.3 on, the cells leave the spare cells aside and the area (sign-off's cell area)
@@ -702,3 +742,4 @@ whose area is their outline.
 .. _push-register: push-register.rst
 .. _integration-1.5: integration-1.5.rst
 .. _release-1.5.1: release-1.5.1.rst
+.. _release-1.5.2: release-1.5.2.rst
