@@ -269,12 +269,13 @@ Some changes cannot be made this way:
 Overrun into a full fill buffer
 -------------------------------
 
-From release 1.4 (``ID`` reads 0x0103_0608) a line that the L2 sends without a credit into a full fill buffer
-is dropped: no slice writes it, and the buffer, its write pointers and the rest of the link go on as if it had
-not been sent. ``STATUS.CREDIT_OVERRUN`` is set as before, and the pair that the dropped line belonged to holds
-undefined data, as after any overrun. The link check counts the dropped line back in, so its credit count stays
-that of the protocol and a later overrun is reported again. An overrun into a buffer with room is not dropped
-and behaves as in release 1.2. The driver can tell the two behaviours apart by ``ID_VERSION``:
+From release 1.4 (``ID`` reads 0x0103_0608) a line that the L2 sends without a credit into a full fill buffer is
+dropped: no slice writes it, and the buffer and its write pointers go on as if it had not been sent, but a
+``fill_last`` that it carries still ends one pair (*Furud-OSB interface*, section Conflicts and resets).
+``STATUS.CREDIT_OVERRUN`` is set as before, and the pair that the dropped line belonged to holds undefined data,
+as after any overrun. The link check counts the dropped line back in, so its credit count stays that of the
+protocol and a later overrun is reported again. An overrun into a buffer with room is not dropped and behaves as
+in release 1.2. The driver can tell the two behaviours apart by ``ID_VERSION``:
 
 - 0x0103: after a ``CREDIT_OVERRUN`` the driver discards the operands of the pair in flight, clears the flag
   as below and goes on. No core reset is needed.

@@ -261,16 +261,16 @@ passed 8, the write pointer wrapped over a waiting line, and the link could stal
   leaving one. An overrun line that enters the fill buffer at a pop edge or the edge after, while 8 lines waited,
   replaces the popped line in its SRAM write, so the popped line's pair is undefined as well as its own.
 - An overrun into a buffer with room behaves as in release 1.2.
-- The buffer holds 8 lines with no pop only while its fill bank is full, which only the end of a pair makes it,
-  so every waiting line came after the last pair end that the fill control has taken. A dropped line that carries
-  ``fill_last`` therefore ends a pair of at most 9 lines and sets ``PAIR_LENGTH`` as well. Every dropped
-  ``fill_last`` ends exactly one pair, in arrival order, so its end is kept behind the newest waiting line, which
-  no pop can take at the edge of a drop. Each fill buffer entry carries an end flag (``last_flags``), set by the
-  line's own ``fill_last`` or by a dropped end, and a count of pairs of no line behind it (``empty_after``). A
-  dropped end sets the newest line's flag if it is clear, and otherwise adds one pair of no line behind it. The
-  count holds at 15, and a further dropped end is lost, after which every command reads the pair after the one it
-  names until a core reset. Copies of the newest line's flag and count (``newest_last``, ``newest_empty``) spare
-  a read of the entry.
+- The buffer holds 8 lines with no pop only while its fill bank is full or pairs of no line wait, which only the
+  end of a pair brings about, so every waiting line came after the last pair end that the fill control has taken.
+  A dropped line that carries ``fill_last`` therefore ends a pair of at most 9 lines and sets ``PAIR_LENGTH`` as
+  well. Every dropped ``fill_last`` ends exactly one pair, in arrival order, so its end is kept behind the newest
+  waiting line, which no pop can take at the edge of a drop. Each fill buffer entry carries an end flag
+  (``last_flags``), set by the line's own ``fill_last`` or by a dropped end, and a count of pairs of no line
+  behind it (``empty_after``). A dropped end sets the newest line's flag if it is clear, and otherwise adds one
+  pair of no line behind it. The count holds at 15, and a further dropped end is lost, after which every command
+  reads the pair after the one it names until a core reset. Copies of the newest line's flag and count
+  (``newest_last``, ``newest_empty``) spare a read of the entry.
 - A popped line whose end flag is set ends its pair and marks its bank full, as a popped ``fill_last`` does. Its
   count moves to ``empty_pairs``, and while that is not 0 no line is popped. Each edge at which the fill bank is
   free then marks it full with no write and takes one from ``empty_pairs``, so each pair of no line has a bank
