@@ -30,6 +30,18 @@ module osb_tb;
   localparam logic [2:0] HSIZE_DOUBLE = 3'b011;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
   localparam logic [31:0] ID_RELEASE = 32'h0103_0608;  // the ID of this release, as the register table gives it
+  localparam int RELEASE_REUSE_DEPTH = 6;
+
+  // REGISTER MAP
+  // The addresses are the register table's, not the design's package, so that a wrong decode constant shows.
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_BEATS = 12'h00C;
+  localparam logic [11:0] ADDRESS_LINES = 12'h010;
+  localparam logic [11:0] ADDRESS_STALLS = 12'h014;
+  localparam logic [11:0] REGISTER_ADDRESSES[6] = '{ADDRESS_ID, ADDRESS_CTRL, ADDRESS_STATUS, ADDRESS_BEATS,
+                                                    ADDRESS_LINES, ADDRESS_STALLS};
   localparam logic [15:0] ID_VERSION_RELEASE = 16'h0103;
   localparam int CTRL_ERROR_CLEAR = 2;
   localparam int STATUS_CREDIT_OVERRUN = 11;
@@ -145,6 +157,7 @@ module osb_tb;
   // RUN STATE
   string test_name = "workload";
   int seed = 1;
+  int reuse_depth = RELEASE_REUSE_DEPTH;        // +reuse_depth names the depth of a build other than the release's
   int cycle_limit = 20000;
   int failures = 0;
   bit checks_on = 1'b0;
@@ -1092,9 +1105,9 @@ module osb_tb;
     request.waits = waits;
     request.not_before = not_before;
     request.touched = 1'b0;
-    if (ours && write && address == REG_CTRL && wdata[1])
+    if (ours && write && address == ADDRESS_CTRL && wdata[1])
       clock_force_possible = 1'b1;
-    if (ours && write && trans == HTRANS_NONSEQ && size == HSIZE_WORD && address == REG_CTRL
+    if (ours && write && trans == HTRANS_NONSEQ && size == HSIZE_WORD && address == ADDRESS_CTRL
         && wdata[CTRL_ERROR_CLEAR] && !clear_sequence)
       fail("bench: CTRL.ERROR_CLEAR written outside a tracked clear");
     ahb_queue.push_back(request);
@@ -1147,12 +1160,20 @@ module osb_tb;
       fail($sformatf("%s: OKAY where ERROR is due", what));
   endtask
 
+  task automatic decode_expect(logic [11:0] address);
+    logic [31:0] value;
+    if (address inside {REGISTER_ADDRESSES})
+      reg_read(address, value);
+    else
+      reg_expect_error(1'b0, address, HSIZE_WORD, $sformatf("read of 0x%03h", address));
+  endtask
+
   // STATUS read with the edges between which the core may have taken its value
   task automatic status_read(output logic [31:0] value, output int low, output int high, input string where);
     int id;
     bit error;
     bit touched;
-    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, 32'h0);
+    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, ADDRESS_STATUS, HSIZE_WORD, 32'h0);
     ahb_wait(id, value, error, touched);
     if (error)
       fail($sformatf("%s: read of STATUS answered ERROR", where));
@@ -1197,8 +1218,8 @@ module osb_tb;
     clear_sequence = 1'b1;
     clear_expect = 1;
     clear_force.push_back(with_force);
-    reg_write(REG_CTRL, with_force ? 32'h6 : 32'h4);
-    reg_expect(REG_CTRL, with_force ? 32'h6 : 32'h4, "CTRL with ERROR_CLEAR");
+    reg_write(ADDRESS_CTRL, with_force ? 32'h6 : 32'h4);
+    reg_expect(ADDRESS_CTRL, with_force ? 32'h6 : 32'h4, "CTRL with ERROR_CLEAR");
     start = cycle;
     while (clear_expect != 0 && cycle < start + CTRL_LIMIT)
       @(negedge core_clk);
@@ -1210,7 +1231,7 @@ module osb_tb;
     int start;
     clear_expect = 2;
     clear_issue_cycle = cycle;
-    reg_write(REG_CTRL, CTRL_RESET);
+    reg_write(ADDRESS_CTRL, CTRL_RESET);
     clear_sequence = 1'b0;
     start = cycle;
     while (clear_expect != 0 && cycle < start + CTRL_LIMIT)
@@ -1382,9 +1403,9 @@ module osb_tb;
       fail($sformatf("%s: STATUS read 0x%08h, expected 0x%03h with the flags as the model holds them", where, value,
                      status_expected()));
     check_flags(value, low, high, {where, ": STATUS"});
-    reg_expect(REG_BEATS, 32'(arr_beats), {where, ": BEATS"});
-    reg_expect(REG_LINES, 32'(lines_accepted), {where, ": LINES"});
-    reg_read(REG_STALLS, value);
+    reg_expect(ADDRESS_BEATS, 32'(arr_beats), {where, ": BEATS"});
+    reg_expect(ADDRESS_LINES, 32'(lines_accepted), {where, ": LINES"});
+    reg_read(ADDRESS_STALLS, value);
     if (int'(value) < stall_estimate - starts - 1 || int'(value) > stall_estimate + starts + 1)
       fail($sformatf("%s: STALLS %0d, expected %0d within %0d", where, value, stall_estimate, starts + 1));
     // every line taken returns its credit once written, but a dropped one
@@ -1406,7 +1427,7 @@ module osb_tb;
     bit error;
     bit touched;
     low = arr_beats;
-    reg_read(REG_BEATS, value);
+    reg_read(ADDRESS_BEATS, value);
     high = arr_beats;
     if (!flush_pending && (int'(value) < low || int'(value) > high + READ_LATENCY))
       fail($sformatf("%s: BEATS %0d outside %0d..%0d", where, value, low, high + READ_LATENCY));
@@ -1414,7 +1435,7 @@ module osb_tb;
     // The value is the one the core held when the request arrived: not before the edge that took the
     // address, and at least two fabric edges before the end, which the acknowledge needs to cross back.
     resets = core_resets;
-    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_LINES, HSIZE_WORD, 32'h0);
+    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, ADDRESS_LINES, HSIZE_WORD, 32'h0);
     ahb_wait(id, value, error, touched);
     if (error)
       fail($sformatf("%s: read of LINES answered ERROR", where));
@@ -1433,21 +1454,22 @@ module osb_tb;
     bit error;
     bit touched;
     foreach (values[i])
-      id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, values[i]);
+      id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, ADDRESS_CTRL, HSIZE_WORD, values[i]);
     ahb_wait(id, rdata, error, touched);
     wait_cycles(CTRL_LIMIT);
     if (cmd_ready !== values[4][0])
       fail($sformatf("cmd_ready %0d after CTRL writes ending with 0x%0h", cmd_ready, values[4]));
-    reg_expect(REG_CTRL, values[4], "CTRL after back-to-back writes");
+    reg_expect(ADDRESS_CTRL, values[4], "CTRL after back-to-back writes");
   endtask
 
   task automatic check_id();
     logic [31:0] value;
-    reg_read(REG_ID, value);
+    reg_read(ADDRESS_ID, value);
     if (value[31:16] !== ID_VERSION_RELEASE)
       fail($sformatf("ID version 0x%04h, expected 0x%04h", value[31:16], ID_VERSION_RELEASE));
-    if (value !== ID_RELEASE)
-      fail($sformatf("ID 0x%08h, expected 0x%08h", value, ID_RELEASE));
+    if (value !== {ID_RELEASE[31:16], 8'(reuse_depth), ID_RELEASE[7:0]})
+      fail($sformatf("ID 0x%08h, expected 0x%08h with reuse depth %0d", value,
+                     {ID_RELEASE[31:16], 8'(reuse_depth), ID_RELEASE[7:0]}, reuse_depth));
     if (value[15:8] !== 8'(REUSE_DEPTH))
       fail($sformatf("ID reuse depth %0d, package says %0d", value[15:8], REUSE_DEPTH));
     if (value[7:0] !== 8'(FILL_DEPTH))
@@ -2166,7 +2188,7 @@ module osb_tb;
   localparam real SWEEP_STEP_NS = 0.15;           // no divisor of either clock period, so the phases drift
   localparam int SWEEP_RESET_MIN = 16;
   localparam int SWEEP_TRAFFIC_GRACE = 8;         // core cycles into the reset before the next traffic is queued
-  localparam logic [11:0] CORE_REGISTERS[4] = '{REG_STATUS, REG_BEATS, REG_LINES, REG_STALLS};
+  localparam logic [11:0] CORE_REGISTERS[4] = '{ADDRESS_STATUS, ADDRESS_BEATS, ADDRESS_LINES, ADDRESS_STALLS};
   localparam string CORE_NAMES[4] = '{"STATUS", "BEATS", "LINES", "STALLS"};
 
   // what the bench knows of the core at one moment
@@ -2226,7 +2248,7 @@ module osb_tb;
     bit touched;
     int id;
     check_id();
-    reg_expect(REG_CTRL, CTRL_RESET, {where, ": CTRL"});
+    reg_expect(ADDRESS_CTRL, CTRL_RESET, {where, ": CTRL"});
     foreach (CORE_REGISTERS[i]) begin
       first = core_view($realtime);
       id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, CORE_REGISTERS[i], HSIZE_WORD, 32'h0);
@@ -2451,7 +2473,7 @@ module osb_tb;
     wait_quiet();
     check_quiet_registers("before the second core reset");
     beats = arr_beats;
-    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_BEATS, HSIZE_WORD, 32'h0);
+    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, ADDRESS_BEATS, HSIZE_WORD, 32'h0);
     wait_fab_cycles(1);
     fork
       core_reset(100);
@@ -2460,13 +2482,13 @@ module osb_tb;
         if (!error && value !== 32'(beats))
           fail($sformatf("BEATS read across the second core reset: OKAY with %0d, the core held %0d", value, beats));
         wait_fab_cycles(6);
-        reg_expect_error(1'b0, REG_STATUS, HSIZE_WORD, "STATUS during core reset");
-        reg_expect_error(1'b0, REG_BEATS, HSIZE_WORD, "BEATS during core reset");
-        reg_expect_error(1'b0, REG_LINES, HSIZE_WORD, "LINES during core reset");
-        reg_expect_error(1'b0, REG_STALLS, HSIZE_WORD, "STALLS during core reset");
+        reg_expect_error(1'b0, ADDRESS_STATUS, HSIZE_WORD, "STATUS during core reset");
+        reg_expect_error(1'b0, ADDRESS_BEATS, HSIZE_WORD, "BEATS during core reset");
+        reg_expect_error(1'b0, ADDRESS_LINES, HSIZE_WORD, "LINES during core reset");
+        reg_expect_error(1'b0, ADDRESS_STALLS, HSIZE_WORD, "STALLS during core reset");
         check_id();
-        reg_expect(REG_CTRL, CTRL_RESET, "CTRL during core reset");
-        reg_write(REG_CTRL, CTRL_RESET);
+        reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL during core reset");
+        reg_write(ADDRESS_CTRL, CTRL_RESET);
         checks_done = cycle;
         after_pairs.delete();
         for (int i = 0; i < 3; i++)
@@ -2555,10 +2577,10 @@ module osb_tb;
     check_busy_counters("before the fabric reset");
 
     // the core keeps ENABLE=0 through the fabric reset, then takes the reset value
-    reg_write(REG_CTRL, 32'h0);
+    reg_write(ADDRESS_CTRL, 32'h0);
     wait_cmd_ready(1'b0, CTRL_LIMIT, "CTRL.ENABLE=0");
     cmd_ready_forbidden = 1'b1;
-    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, 32'h0);
+    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, ADDRESS_STATUS, HSIZE_WORD, 32'h0);
     wait_fab_cycles(2);
     fab_reset_fall();
     wait_fab_cycles(20);
@@ -2567,9 +2589,9 @@ module osb_tb;
     // writes in the first two cycles after the pin rises meet the unreleased synchronizer,
     // and the read behind them is the first transfer the slave takes
     rise = fab_cycle + 1;
-    first_write = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, 32'h0, 0, rise);
-    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, 32'h0, 0, rise);
-    read = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_CTRL, HSIZE_WORD, 32'h0, 0, rise);
+    first_write = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, ADDRESS_CTRL, HSIZE_WORD, 32'h0, 0, rise);
+    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, ADDRESS_CTRL, HSIZE_WORD, 32'h0, 0, rise);
+    read = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, ADDRESS_CTRL, HSIZE_WORD, 32'h0, 0, rise);
     @(negedge fab_clk);
     fab_pin_rise();
     cmd_ready_forbidden = 1'b0;
@@ -2583,24 +2605,24 @@ module osb_tb;
     if (error || value !== CTRL_RESET)
       fail($sformatf("CTRL read in the third cycle after the fabric reset: 0x%08h%s", value, error ? " with ERROR" : ""));
     wait_cmd_ready(1'b1, 3 * CTRL_LIMIT, "CTRL reset value after the fabric reset");
-    reg_expect(REG_CTRL, CTRL_RESET, "CTRL after writes during the synchronizer release");
+    reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after writes during the synchronizer release");
 
     // core-side read and CTRL changes right after the reset
     check_id();
     check_busy_counters("after the fabric reset");
-    reg_write(REG_CTRL, 32'h0);
+    reg_write(ADDRESS_CTRL, 32'h0);
     wait_cmd_ready(1'b0, CTRL_LIMIT, "CTRL.ENABLE=0 after the fabric reset");
-    reg_write(REG_CTRL, CTRL_RESET);
+    reg_write(ADDRESS_CTRL, CTRL_RESET);
     wait_cmd_ready(1'b1, CTRL_LIMIT, "CTRL.ENABLE=1 after the fabric reset");
 
     // a second fabric reset right behind a CTRL write
-    reg_write(REG_CTRL, 32'h2);
+    reg_write(ADDRESS_CTRL, 32'h2);
     fab_reset_fall();
     wait_fab_cycles(12);
     @(negedge fab_clk);
     fab_pin_rise();
     wait_fab_cycles(8);
-    reg_expect(REG_CTRL, CTRL_RESET, "CTRL after the second fabric reset");
+    reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after the second fabric reset");
     wait_cmd_ready(1'b1, 3 * CTRL_LIMIT, "cmd_ready after the second fabric reset");
 
     // a long fabric reset over a command boundary: the core keeps taking commands
@@ -2612,7 +2634,7 @@ module osb_tb;
     @(negedge fab_clk);
     fab_pin_rise();
     wait_fab_cycles(8);
-    reg_expect(REG_CTRL, CTRL_RESET, "CTRL after the long fabric reset");
+    reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after the long fabric reset");
 
     wait_completed(5, 8000);
     finish_traffic();
@@ -2663,7 +2685,7 @@ module osb_tb;
     if (reset_error <= clear_on[clear_on.size() - 1] || late_error > clear_off[clear_off.size() - 1]
         || late_error <= rise_edge)
       fail("bench: the errors did not fall in the fabric reset and before the CTRL reset value arrived");
-    reg_expect(REG_CTRL, CTRL_RESET, "CTRL after a fabric reset with ERROR_CLEAR");
+    reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after a fabric reset with ERROR_CLEAR");
     expect_flags(1'b0, 1'b0, "errors while the core kept ERROR_CLEAR over a fabric reset");
     rogue_line(1'b1);
     expect_flags(1'b0, 1'b1, "an error after the CTRL reset value arrived");
@@ -2695,20 +2717,20 @@ module osb_tb;
     link_latency = 2;
     power_on();
     check_id();
-    reg_expect(REG_CTRL, CTRL_RESET, "CTRL reset value");
+    reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL reset value");
     status_expect(11'h0, "STATUS after reset");
-    reg_expect(REG_BEATS, 32'h0, "BEATS after reset");
-    reg_expect(REG_LINES, 32'h0, "LINES after reset");
-    reg_expect(REG_STALLS, 32'h0, "STALLS after reset");
+    reg_expect(ADDRESS_BEATS, 32'h0, "BEATS after reset");
+    reg_expect(ADDRESS_LINES, 32'h0, "LINES after reset");
+    reg_expect(ADDRESS_STALLS, 32'h0, "STALLS after reset");
 
     // CTRL fields, reserved bits read as zero
-    reg_write(REG_CTRL, 32'h3);
-    reg_expect(REG_CTRL, 32'h3, "CTRL after writing 3");
-    reg_write(REG_CTRL, 32'hFFFF_FFF8);
-    reg_expect(REG_CTRL, 32'h0, "CTRL after writing reserved bits only");
+    reg_write(ADDRESS_CTRL, 32'h3);
+    reg_expect(ADDRESS_CTRL, 32'h3, "CTRL after writing 3");
+    reg_write(ADDRESS_CTRL, 32'hFFFF_FFF8);
+    reg_expect(ADDRESS_CTRL, 32'h0, "CTRL after writing reserved bits only");
     wait_cmd_ready(1'b0, CTRL_LIMIT, "CTRL.ENABLE=0");
-    reg_write(REG_CTRL, 32'hFFFF_FFF9);
-    reg_expect(REG_CTRL, 32'h1, "CTRL after writing ENABLE with reserved bits");
+    reg_write(ADDRESS_CTRL, 32'hFFFF_FFF9);
+    reg_expect(ADDRESS_CTRL, 32'h1, "CTRL after writing ENABLE with reserved bits");
     wait_cmd_ready(1'b1, CTRL_LIMIT, "CTRL.ENABLE=1");
 
     // ERROR_CLEAR reads back, and clears flags that are 0 without effect
@@ -2719,44 +2741,57 @@ module osb_tb;
     ctrl_burst('{32'h1, 32'h0, 32'h3, 32'h0, 32'h1});
 
     // error responses
-    reg_expect_error(1'b0, REG_ID, HSIZE_BYTE, "byte read of ID");
-    reg_expect_error(1'b0, REG_CTRL, HSIZE_HALF, "halfword read of CTRL");
-    reg_expect_error(1'b1, REG_CTRL, HSIZE_HALF, "halfword write of CTRL");
-    reg_expect_error(1'b1, REG_CTRL, HSIZE_DOUBLE, "doubleword write of CTRL");
-    reg_expect(REG_CTRL, CTRL_RESET, "CTRL after refused writes");
+    reg_expect_error(1'b0, ADDRESS_ID, HSIZE_BYTE, "byte read of ID");
+    reg_expect_error(1'b0, ADDRESS_CTRL, HSIZE_HALF, "halfword read of CTRL");
+    reg_expect_error(1'b1, ADDRESS_CTRL, HSIZE_HALF, "halfword write of CTRL");
+    reg_expect_error(1'b1, ADDRESS_CTRL, HSIZE_DOUBLE, "doubleword write of CTRL");
+    reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after refused writes");
     reg_expect_error(1'b0, 12'h018, HSIZE_WORD, "read of 0x018");
     reg_expect_error(1'b0, 12'h800, HSIZE_WORD, "read of 0x800");
     reg_expect_error(1'b0, 12'hFFC, HSIZE_WORD, "read of 0xFFC");
     reg_expect_error(1'b0, 12'h006, HSIZE_WORD, "unaligned read of 0x006");
     reg_expect_error(1'b1, 12'h018, HSIZE_WORD, "write of 0x018");
-    reg_expect_error(1'b1, REG_ID, HSIZE_WORD, "write of ID");
-    reg_expect_error(1'b1, REG_STATUS, HSIZE_WORD, "write of STATUS");
-    reg_expect_error(1'b1, REG_BEATS, HSIZE_WORD, "write of BEATS");
-    reg_expect_error(1'b1, REG_LINES, HSIZE_WORD, "write of LINES");
-    reg_expect_error(1'b1, REG_STALLS, HSIZE_WORD, "write of STALLS");
+    reg_expect_error(1'b1, ADDRESS_ID, HSIZE_WORD, "write of ID");
+    reg_expect_error(1'b1, ADDRESS_STATUS, HSIZE_WORD, "write of STATUS");
+    reg_expect_error(1'b1, ADDRESS_BEATS, HSIZE_WORD, "write of BEATS");
+    reg_expect_error(1'b1, ADDRESS_LINES, HSIZE_WORD, "write of LINES");
+    reg_expect_error(1'b1, ADDRESS_STALLS, HSIZE_WORD, "write of STALLS");
     check_id();
-    reg_expect(REG_BEATS, 32'h0, "BEATS after refused writes");
+    reg_expect(ADDRESS_BEATS, 32'h0, "BEATS after refused writes");
+
+    // address decode: the six registers answer OKAY, and every other address in the first 64 bytes, and every
+    // address one bit away from a register, answers ERROR
+    for (int address = 0; address < 64; address++)
+      decode_expect(12'(address));
+    foreach (REGISTER_ADDRESSES[i])
+      for (int bit_index = 0; bit_index < 12; bit_index++)
+        decode_expect(REGISTER_ADDRESSES[i] ^ (12'h1 << bit_index));
+    for (int bit_index = 0; bit_index < 12; bit_index++)
+      reg_expect_error(1'b1, ADDRESS_CTRL ^ (12'h1 << bit_index), HSIZE_WORD,
+                       $sformatf("write of 0x%03h", ADDRESS_CTRL ^ (12'h1 << bit_index)));
+    reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after writes next to its address");
+    reg_expect(ADDRESS_BEATS, 32'h0, "BEATS after the decode sweep");
 
     // IDLE and BUSY transfers and transfers to another slave change nothing
-    id = ahb_issue(1'b1, HTRANS_IDLE, 1'b1, REG_CTRL, HSIZE_WORD, 32'h0);
+    id = ahb_issue(1'b1, HTRANS_IDLE, 1'b1, ADDRESS_CTRL, HSIZE_WORD, 32'h0);
     ahb_wait(id, value, error, touched);
-    id = ahb_issue(1'b1, HTRANS_BUSY, 1'b1, REG_CTRL, HSIZE_WORD, 32'h0);
+    id = ahb_issue(1'b1, HTRANS_BUSY, 1'b1, ADDRESS_CTRL, HSIZE_WORD, 32'h0);
     ahb_wait(id, value, error, touched);
-    id = ahb_issue(1'b0, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, 32'h0, 3);
+    id = ahb_issue(1'b0, HTRANS_NONSEQ, 1'b1, ADDRESS_CTRL, HSIZE_WORD, 32'h0, 3);
     ahb_wait(id, value, error, touched);
-    reg_expect(REG_CTRL, CTRL_RESET, "CTRL after IDLE, BUSY and unselected writes");
+    reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after IDLE, BUSY and unselected writes");
 
     // pipelined: an address phase held by another slave's wait states, then back to back
     void'(ahb_issue(1'b0, HTRANS_NONSEQ, 1'b0, 12'h040, HSIZE_WORD, 32'h0, 5));
-    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, 32'h3);
-    void'(ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_CTRL, HSIZE_WORD, 32'h0));
-    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_ID, HSIZE_WORD, 32'h0);
+    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, ADDRESS_CTRL, HSIZE_WORD, 32'h3);
+    void'(ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, ADDRESS_CTRL, HSIZE_WORD, 32'h0));
+    id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, ADDRESS_ID, HSIZE_WORD, 32'h0);
     ahb_wait(id, value, error, touched);
     if (ahb_rdata[id - 1] !== 32'h3)
       fail($sformatf("CTRL read right behind a write returned 0x%08h", ahb_rdata[id - 1]));
     if (value[31:16] !== ID_VERSION_RELEASE)
       fail("ID read in a back-to-back sequence");
-    reg_write(REG_CTRL, CTRL_RESET);
+    reg_write(ADDRESS_CTRL, CTRL_RESET);
 
     // a pair, its STATUS, and counters
     for (int i = 0; i < 4; i++)
@@ -2821,19 +2856,19 @@ module osb_tb;
       core_reset(60);
       begin
         wait_fab_cycles(6);
-        reg_expect_error(1'b0, REG_STATUS, HSIZE_WORD, "STATUS during core reset");
-        reg_expect_error(1'b0, REG_BEATS, HSIZE_WORD, "BEATS during core reset");
-        reg_expect_error(1'b0, REG_LINES, HSIZE_WORD, "LINES during core reset");
-        reg_expect_error(1'b0, REG_STALLS, HSIZE_WORD, "STALLS during core reset");
-        reg_expect_error(1'b1, REG_BEATS, HSIZE_WORD, "write of BEATS during core reset");
+        reg_expect_error(1'b0, ADDRESS_STATUS, HSIZE_WORD, "STATUS during core reset");
+        reg_expect_error(1'b0, ADDRESS_BEATS, HSIZE_WORD, "BEATS during core reset");
+        reg_expect_error(1'b0, ADDRESS_LINES, HSIZE_WORD, "LINES during core reset");
+        reg_expect_error(1'b0, ADDRESS_STALLS, HSIZE_WORD, "STALLS during core reset");
+        reg_expect_error(1'b1, ADDRESS_BEATS, HSIZE_WORD, "write of BEATS during core reset");
         check_id();
-        reg_expect(REG_CTRL, CTRL_RESET, "CTRL during core reset");
+        reg_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL during core reset");
       end
     join
     wait_cmd_ready(1'b1, 2 * CTRL_LIMIT, "cmd_ready after core reset");
     wait_cycles(10);
-    reg_expect(REG_BEATS, 32'h0, "BEATS after core reset");
-    reg_expect(REG_LINES, 32'h0, "LINES after core reset");
+    reg_expect(ADDRESS_BEATS, 32'h0, "BEATS after core reset");
+    reg_expect(ADDRESS_LINES, 32'h0, "LINES after core reset");
     status_expect(11'h0, "STATUS after core reset");
   endtask
 
@@ -3106,7 +3141,7 @@ module osb_tb;
     wait_lines(PAIR_LINES);
 
     // ENABLE=0 and CLOCK_FORCE=1 written before the reset stay in force after it
-    reg_write(REG_CTRL, 32'h2);
+    reg_write(ADDRESS_CTRL, 32'h2);
     wait_cmd_ready(1'b0, CTRL_LIMIT, "CTRL 0x2");
     cmd_ready_forbidden = 1'b1;
     core_reset(20);
@@ -3115,7 +3150,7 @@ module osb_tb;
     send_pair(pairs[1]);
     send_pair(pairs[2]);
     wait_cycles(300);
-    reg_expect(REG_CTRL, 32'h2, "CTRL after a core reset");
+    reg_expect(ADDRESS_CTRL, 32'h2, "CTRL after a core reset");
     wait_cycles(100);
     cmd_ready_forbidden = 1'b0;
     if (command_accept.size() != 0)
@@ -3126,7 +3161,7 @@ module osb_tb;
       core_reset(40);
       begin
         wait_fab_cycles(4);
-        reg_write(REG_CTRL, 32'h3);
+        reg_write(ADDRESS_CTRL, 32'h3);
       end
     join
     clear_traffic();
@@ -3136,11 +3171,11 @@ module osb_tb;
     send_pair(pairs[4]);
     send_pair(pairs[5]);
     wait_cmd_ready(1'b1, 2 * CTRL_LIMIT, "CTRL 0x3 written during core reset");
-    reg_expect(REG_CTRL, 32'h3, "CTRL written during core reset");
+    reg_expect(ADDRESS_CTRL, 32'h3, "CTRL written during core reset");
     wait_completed(1, 3000);
 
     // default CTRL again, and a last reset with traffic behind it
-    reg_write(REG_CTRL, CTRL_RESET);
+    reg_write(ADDRESS_CTRL, CTRL_RESET);
     wait_quiet();
     core_reset(20);
     clear_traffic();
@@ -3230,7 +3265,7 @@ module osb_tb;
         clear_begin(1'b0);
         clear_end();
       end
-      id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, 32'h0);
+      id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, ADDRESS_STATUS, HSIZE_WORD, 32'h0);
       while (!ahb_taken_ns.exists(id))
         @(negedge core_clk);
       rogue_cycle = cycle + 1 + step;
@@ -3299,14 +3334,14 @@ module osb_tb;
       link_gap_percent = plan_random.below(3) == 0 ? plan_random.range(5, 60) : 0;
       case (plan_random.below(5))
         0: check_busy_counters("random traffic");
-        1: reg_write(REG_CTRL, {30'h0, 1'(plan_random.below(2)), 1'b1});
+        1: reg_write(ADDRESS_CTRL, {30'h0, 1'(plan_random.below(2)), 1'b1});
         2: for (int i = 0; i < 4; i++)
-             void'(ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, {30'h0, 2'(plan_random.below(4))}));
+             void'(ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, ADDRESS_CTRL, HSIZE_WORD, {30'h0, 2'(plan_random.below(4))}));
         default: wait_cycles(plan_random.range(20, 300));
       endcase
     end
     link_gap_percent = 0;
-    reg_write(REG_CTRL, CTRL_RESET);
+    reg_write(ADDRESS_CTRL, CTRL_RESET);
     finish_traffic();
     check_quiet_registers("after random traffic");
   endtask
@@ -3319,6 +3354,7 @@ module osb_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reuse_depth=%d", reuse_depth));
     data_random = new(longint'(seed) * 3 + 1);
     link_random = new(longint'(seed) * 5 + 2);
     plan_random = new(longint'(seed) * 7 + 3);
@@ -3330,6 +3366,10 @@ module osb_tb;
       credit_seen[i] = 1'b0;
     end
     set_up = 1'b1;
+    if (REUSE_DEPTH != reuse_depth) begin
+      fail($sformatf("the design is built with REUSE_DEPTH %0d and the run expects %0d", REUSE_DEPTH, reuse_depth));
+      finish_bench();
+    end
     if (!(test_name inside {"workload", "cold_start", "transposed", "single_beat", "core_reset", "fab_reset", "ahb", "order3x3", "idle", "ctrl_reset", "random"})) begin
       fail({"unknown test ", test_name});
       finish_bench();
