@@ -19,8 +19,12 @@ and Overruns into a full buffer).
 Runs
 ----
 
-``tb/run.sh`` builds the bench once and runs all twelve. Sign-off runs the same list from ``designs/*.json``,
-which name ``rtl/`` and ``tb/``, without the cell checks described below. The 1,250 MHz configurations read
+``tb/run.sh`` builds the bench twice and runs all twelve on each build. The first build reads ``rtl/`` as
+released, with ``REUSE_DEPTH`` 6. The second reads a copy of ``rtl/osb_pkg.sv`` with ``REUSE_DEPTH`` 4, the
+smallest depth that the specification allows, in which the sequencer has only the 2x2 order and runs the code
+that depth 6 leaves out. Its runs take ``+reuse_depth=4`` and expect 0x04 in ``ID[15:8]``, and a run whose
+depth differs from the package's fails at once. No build at depth 5 is run. Sign-off runs the twelve runs of the
+first build from ``designs/*.json``, which name ``rtl/`` and ``tb/``, without the cell checks described below. The 1,250 MHz configurations read
 ``designs/*_1250.json``, which differ only in the core period, so sign-off runs the bench there at 0.8 ns.
 
 ================  ==============================================================================================
@@ -38,10 +42,11 @@ core_reset        ``core_rst_n`` alone in mid-traffic, a fill and a command in t
                   the core reset swept across reads of every core-side register (section Core resets across
                   reads)
 fab_reset         ``fab_rst_n`` alone in mid-traffic, an AHB access in the first cycle after it
-ahb               every register, the ERROR cases and core-side accesses during a core reset, both banks full
-                  with the fill pointer on pong and lines waiting, then 128 pairs at full rate that take
+ahb               every register, the ERROR cases, the address decode (every address below 0x040 and every
+                  address one bit away from a register) and core-side accesses during a core reset, both banks
+                  full with the fill pointer on pong and lines waiting, then 128 pairs at full rate that take
                   ``LINES`` and ``BEATS`` past 65,536 (the carry out of their low halves)
-order3x3          3x3 commands mixed with 2x2 ones (``REUSE_DEPTH`` is 6)
+order3x3          3x3 commands mixed with 2x2 ones, which at ``REUSE_DEPTH`` 4 must run as 2x2 commands
 idle              both banks and the fill buffer full, then a quiet window for the idle power, then the overruns
                   into a full buffer of release 1.4 and six pairs after them
 ctrl_reset        a non-default ``CTRL`` across a core-only reset, ``cmd_ready`` until it arrives
@@ -102,7 +107,9 @@ The L2 model can send a line without a credit at a chosen cycle, in the cycle th
 burst, put ``fill_last`` on such a line, and send a pair that ends early or runs long. The reference model
 predicts both flags from the traffic that the bench drives, and every ``STATUS`` read is checked against it over
 the same window of edges as the ``LINES`` check below. A run fails if the model sees a protocol error that the
-run did not plan. ``ID`` is checked against the literal 0x0103_0608.
+run did not plan. ``ID`` is checked against the literal 0x0103_0608 (0x0103_0408 in the depth-4 runs). The
+bench takes the six register addresses from the interface's register table, not from the design's package, so
+a wrong address constant in the package shows as an ERROR or a wrong read.
 
 After a deliberate error the data of the damaged pair are undefined, so the bench stops checking the data of the
 beats from the bank that took a bad line (their count, timing and hold are still checked), and the SRAM cell
@@ -486,7 +493,13 @@ slice 93: A ping write enable stuck on               Every read of that macro al
 ===================================================  ===========================================================
 
 The bench's own trial with random operator flips, in a scratch copy, left two more: the reset value of
-``CLOCK_FORCE`` (visible only as power) and a line of the sequencer that ``REUSE_DEPTH`` of 6 switches off.
+``CLOCK_FORCE`` (visible only as power) and a line of the sequencer that ``REUSE_DEPTH`` of 6 switches off. The
+depth-4 build now runs the 2x2 order's own sequencer code (section Runs).
+
+The bench and its reference model still take the tile orders' K (``K_2X2``, ``K_3X3``), the fill depth and the
+row count from the design's package. A copy of the package with ``K_3X3`` set to 84 passed all 24 runs of
+``tb/run.sh``, although its 3x3 commands issue 756 beats where the interface gives 765. ``ID[7:0]`` is checked
+against the literal, so a wrong ``FILL_DEPTH`` shows, and a copy with ``K_2X2`` set to 127 failed every run.
 
 Since release 1.4 the link checks' count stays between -3 and 8, so its hold at -16 is never reached: one branch
 stays uncovered, and a mutant there changes nothing that a run can see. Every dropped line that carries
@@ -517,6 +530,22 @@ runs/release-1.5.2.rst) passed the function checks: bench 16 of 16 items, lines 
 the occupancy never passes 8 and that no line is popped while pairs of no line wait, and reaches pairs of no
 line and a line into the full buffer while they hold the pops. It fails at step 40 of the engine's trace on a
 copy whose kept push leaves that hold out.
+
+After release 1.5.2 the bench took its register addresses from the interface's table, gained the decode sweep
+of the ahb run and the depth-4 build (section Runs), with ``rtl/`` unchanged. On that bench (commit f466ddc)
+``tb/run.sh`` passed all 24 runs, and sign-off's function checks at the top gave, as on release 1.5.2, bench 16 of
+16 items, lines 461 of 461, branches 211 of 212, mutants 28 of 30 and 20 of 20 with survivors 6 and 18. Two
+scratch copies of the RTL then failed it:
+
+==============================================================  ==============================================
+copy                                                            ``tb/run.sh``
+==============================================================  ==============================================
+``REG_BEATS`` at 0x00D instead of 0x00C                         all 24 runs fail: 0x00C answers ERROR, and the
+                                                                sweep's read of 0x00D answers OKAY
+the 2x2 order's group count without its reset                   the depth-4 core_reset run fails: the first
+                                                                command after a reset in mid-command starts at
+                                                                row 108; the other 23 runs pass
+==============================================================  ==============================================
 
 The bench does not reach an overrun into a full buffer at the edge that pops a pair's last line. A scratch copy
 of the registered push that reads the full flag of the current fill bank instead of the next one, which drops

@@ -32,7 +32,9 @@ commits 5002b33, a2c8dc8, 253da41, d0efccd, cd63fe3, 3c9a6ea and 6d79897. The EC
 top as their base; with `ECO_BASE_RELEASE=1.5.1` they run on a build of 6d79897, with `ECO_BASE_RELEASE=1.5` on a
 build of 3c9a6ea, and the patch and change of release 1.4 run at cd63fe3. One target is missed: the placed cells
 of the whole design, 50,098 against the 49,900 of release 1.5, since the mend adds 37 registers to the top's fill
-control and their logic.
+control and their logic. The commits after the tag change only documents and the testbench, which now also
+runs every test on a build at `REUSE_DEPTH` 4 and checks the register addresses against the interface's table
+(doc/verification.rst, section Runs); `rtl/` and the layout are those of the release.
 
 ## Targets and results
 
@@ -106,6 +108,9 @@ Weaknesses and estimates), `runs/integration-1.5.rst`, `runs/clock-ndr.rst`, `ru
   tree's root stands 52.1 um from the root group and 27.2 um from any spare group
 - the SRAM macro's typical-only Liberty (every figure through it is an estimate) and its missing layout
 - mutants of sign-off's draws that only the bound cell checks of `tb/run.sh` kill
+- the bench takes the tile orders' K, the fill depth and the row count from the design's package: a copy with
+  `K_3X3` of 84 passes all 24 runs, though its 3x3 commands issue 756 beats where the interface gives 765; no
+  build at `REUSE_DEPTH` 5 is run
 - one extraction corner for SS and FF, and edge gaps of 12.86 um that the channel script does not judge
 
 ## Using it
@@ -115,7 +120,7 @@ tools that `tools/README.rst` lists with their versions and the steps they run.
 
 | command | what it does |
 |---|---|
-| `make bench` | the test command: builds the testbench from `rtl/` and `tb/` and runs its twelve runs, ending with `N passed, N failed` |
+| `make bench` | the test command: builds the testbench from `rtl/` and `tb/`, and again with `REUSE_DEPTH` 4 in a copy of the package, and runs its twelve runs on each build, ending with `N passed, N failed` |
 | `make place` | synthesis, floorplan, power grid, scan, placement of every level (partitions through routing) |
 | `make final` | every level to GDS: clock tree, global and detailed route, ECO stage, fill and views |
 | `make eco ECO_PATCH=eco/NAME.patch ECO_CHANGE=eco/NAME.tcl` | a change to the routed top (`ECO_BASE`, by default `build/osb_top`, whose final DEF must have the sum that `eco/bases.txt` gives for `ECO_BASE_RELEASE`): the patched RTL synthesized for the proofs, and the metal-only change connected, routed and taken to GDS in `build/osb_top_eco`, with the footprint (spares used, nets changed), the mask layers that differ and the pictures. With `ECO_CHANGE=` the change places new cells instead. No change is pending |
