@@ -533,9 +533,9 @@ copy whose kept push leaves that hold out.
 
 After release 1.5.2 the bench took its register addresses from the interface's table, gained the decode sweep
 of the ahb run and the depth-4 build (section Runs), with ``rtl/`` unchanged. On that bench (commit f466ddc)
-``tb/run.sh`` passed all 24 runs, and sign-off's function checks at the top gave, as on release 1.5.2, bench 16 of
-16 items, lines 461 of 461, branches 211 of 212, mutants 28 of 30 and 20 of 20 with survivors 6 and 18. Two
-scratch copies of the RTL then failed it:
+``tb/run.sh`` passed all 24 runs. Sign-off's function checks at the top gave the same figures as on release
+1.5.2: bench 16 of 16 items, lines 461 of 461, branches 211 of 212, and mutants 28 of 30 and 20 of 20 with
+survivors 6 and 18. Two scratch copies of the RTL then failed it:
 
 ==============================================================  ==============================================
 copy                                                            ``tb/run.sh``
